@@ -1,0 +1,154 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it and who worked concrete cases through it.
+Each row gives the failing case that they showed, its severity, the fix now in
+``doc/plan.rst`` and the test or run that covers it. Bench runs are runs of
+``tb/harz_tsp_tb.sv`` with the named ``test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - checked on
+   * - 1
+     - The stage budget had no room for clock to output, local skew or SRAM
+       access. A 512x16 read takes about 6.3 ns at the slow corner and
+       6.65 ns derated, so a bit select after the macro missed by about
+       0.5 ns in every lane.
+     - high
+     - Logic is planned at 5.5 ns a stage. Every SRAM wrapper registers read
+       data at the macro's pins with no logic in front, and the SRAM's clock
+       arrives no later than that register's.
+     - slow-corner timing of every SRAM read path at both levels after
+       routing, with the worst path in the run record in ``runs/``
+     - first full pass
+   * - 2
+     - The partitions did not know which slot they were sending. Counting
+       ``ctx_load`` pulses breaks after a time base load. After a load of
+       FN 101, TN 6, carrier 3's TN 7 burst was written at {1, 7, w} and the
+       lane read {0, 0, w}.
+     - high
+     - New partition input ``ctx_slot`` (frame parity and timeslot), taken
+       with ``ctx_load``. The lane's symbol counter restarts at ``ctx_load``.
+     - ``test=tb_load``
+     - first full pass
+   * - 3
+     - The SPI reset could not be released without SCLK. With a synchronized
+       release the first two SCLK edges of a transfer were lost, so a write
+       to 0x04 landed at 0x10 to 0x13 and every later frame was misaligned.
+     - high
+     - ``spi_cs_n`` high or ``rst_n`` low holds the SPI shift register, bit
+       counter and MISO register in reset, released when ``spi_cs_n`` falls.
+       The plan gives the wait after ``rst_n`` and the ``bst_clk`` edges
+       before the first burst byte.
+     - ``test=resets`` (SPI write and read in the first allowed cycle after
+       ``rst_n``, ``rst_n`` during a transfer), ``test=reset_sweep``
+     - first full pass
+   * - 4
+     - A time base load or ``bst_frame`` realignment let ``ctx_load`` copy
+       stale or half-written shadows. With HSN 0, N 7 and MAIO 0 the shadows
+       held MAI 2 for FN 100, and a load to FN 5001 twenty cycles before the
+       boundary sent the slot on MAI 2 where 3 was due.
+     - high
+     - A register load is taken at a strobe and sets the slot after it, so
+       ``ctx_load`` is never held back. A ``bst_frame`` places the next strobe
+       A = 1024 or 1025 cycles later, more than K (at most 900), and restarts
+       the hop engine.
+     - ``test=tb_load`` (loads just before and after a boundary),
+       ``test=frame_align``
+     - first full pass
+   * - 5
+     - The top SRAMs covered the partitions' pin zones. The 873 um
+       ``hop_ram`` group reached 123 um into the zones of ``u_mod0`` and
+       ``u_mod2``, and ``ctx_ram`` covered part of ``u_mod1``'s, so macros
+       that block Metal1 to Metal4 faced the sample and context pins.
+     - medium
+     - Partition pins within 110 um of the inner end, on Metal2 and Metal4.
+       No top SRAM or halo within 150 um of the spine's centre.
+     - ``make check-floorplan``, then the top's global route without
+       overflow at the pin zones
+     - trial netlist, route in the first full pass
+   * - 6
+     - No cell area met both utilization targets. At 17 um2 a cell the top
+       came to 53%. The scan flop (63.5 um2) and 15 to 20% of tree and repair
+       put a routed cell near 23 um2, which set the partition at 79%, and a
+       2.8 mm die left 30 um for the core ring.
+     - medium
+     - First sizes from 23 um2 a routed cell (partition 1150 x 900 um, spine
+       2350 x 410 um, die 3.1 mm). Outlines set from the first synthesis for
+       62% and 63% after routing.
+     - ``make check-utilization``
+     - trial netlist, routed figures in the first full pass
+   * - 7
+     - The sizing rule could pick one carrier for no reason. At 33,000 cells
+       with two carriers and 17,200 with one, one carrier comes nearer
+       116,000 cells in all, although 33,000 is within the limits and only
+       two carriers give 13 SRAMs.
+     - medium
+     - Logic cells are counted for both values. ``CARRIERS`` = 2 stands
+       unless it passes a level's ceiling or what sign-off can run, and a
+       count off the estimate corrects the plan.
+     - the first synthesis record in ``runs/``, with both counts
+     - trial netlist
+   * - 8
+     - The throughput figure had no stated window. Counted from reset release,
+       two slots of 150,000 cycles with 1,300 cycles of pipeline fill gave
+       64.44 MS/s against a minimum of 65.0.
+     - medium
+     - ``output_msps`` counts the matched samples less one over the time from
+       the first checked sample to the last (65.0026 when every sample
+       counts).
+     - ``test=workload`` and the ``goals`` check of sign-off
+     - first full pass
+   * - 9
+     - The limits gave shift mode no clock uncertainty, so scan hold was held
+       to 0 ps and not to the 50 ps of the core clock.
+     - medium
+     - ``uncertainty_ns = [0.05, 0.23]`` in the shift entries of both limits
+       files.
+     - sign-off's ``sdc`` check in mode ``shift`` at both levels
+     - trial netlist
+
+Findings 5, 6, 7 and 9 are covered by the trial netlist, and findings 1, 2, 3,
+4 and 8, with the routed parts of 5 and 6, by the first full pass. A finding
+stays open until its test or run has passed.
+
+A second review of the revised plan raised three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - case
+     - failing case
+     - status
+     - covered by
+   * - a
+     - A time base load that arrives after the shadows for the next boundary
+       are written would either send mixed contexts or have to hold back
+       ``ctx_load``.
+     - Handled by design. A load sets the slot after the next strobe, and
+       the hop engine is never restarted by a register load.
+     - ``test=tb_load``
+   * - b
+     - A slot restart off the 30-cycle grid, after a ``bst_frame``
+       realignment, would leave the CIC corrupted until reset.
+     - Handled by design. Every ``ctx_load`` clears the combs, integrators,
+       pulse-shaper history and sample phase, and the new slot starts at ramp
+       gain 0.
+     - ``test=frame_align``
+   * - c
+     - Scan capture between the former clock domains is timed in no mode.
+     - Constraints written, checked at placement. The shift constraints set
+       ``test_mode`` to 1 and leave ``scan_en`` free, so shift and capture
+       paths are both timed under ``core_clk`` with no asynchronous
+       exceptions between the former domains.
+     - sign-off timing in mode ``shift``

@@ -1,0 +1,618 @@
+==================
+Harz-TSP interface
+==================
+
+Harz-TSP sits in an 80-pad QFN with the pinout of the previous part, 20 pads a
+side. The host writes burst bits on the burst port and configures the chip
+through SPI, and the chip drives a dual 16-bit DAC. Inside, the chip top
+``harz_tsp`` talks to four placements of the partition ``modulator`` through
+the ports given at the end of this page. Core cycles are at 130 MHz
+(7.692 ns). Resets and the waits after them are given in the section
+"Resets" of ``doc/plan.rst``.
+
+
+Pads
+====
+
+Positions count from the left on the bottom and top sides and from the bottom
+on the left and right sides, so position 1 of the bottom and left sides lies
+at the lower-left corner. Signal pads use sg13g2_IOPadIn (inputs) and
+sg13g2_IOPadOut16mA (outputs), and the supply pads sg13g2_IOPadVdd,
+sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss, each behind a
+wrapper in ``rtl/top/``. The supply pads have no port in the RTL. There are
+six core supply pairs (``vdd``, ``vss``) and five I/O supply pairs
+(``iovdd``, ``iovss``).
+
+==========  ================  ================  ================  ================
+position    bottom            right             left              top
+==========  ================  ================  ================  ================
+1           ``core_clk``      ``dac_i[15]``     ``vdd``           ``vdd``
+2           ``dac_q[15]``     ``dac_i[14]``     ``vss``           ``vss``
+3           ``dac_q[14]``     ``dac_i[13]``     ``iovdd``         ``iovdd``
+4           ``dac_q[13]``     ``dac_i[12]``     ``iovss``         ``iovss``
+5           ``dac_q[12]``     ``dac_i[11]``     ``rst_n``         ``spi_sclk``
+6           ``dac_q[11]``     ``dac_i[10]``     ``bst_clk``       ``spi_cs_n``
+7           ``dac_q[10]``     ``dac_i[9]``      ``bst_valid``     ``spi_mosi``
+8           ``dac_q[9]``      ``dac_i[8]``      ``bst_frame``     ``spi_miso``
+9           ``dac_q[8]``      ``vdd``           ``bst_data[7]``   ``test_mode``
+10          ``iovdd``         ``vss``           ``bst_data[6]``   ``scan_en``
+11          ``dac_clk``       ``iovdd``         ``bst_data[5]``   ``scan_in[2]``
+12          ``iovss``         ``iovss``         ``bst_data[4]``   ``scan_in[1]``
+13          ``dac_q[7]``      ``dac_i[7]``      ``bst_data[3]``   ``scan_in[0]``
+14          ``dac_q[6]``      ``dac_i[6]``      ``bst_data[2]``   ``scan_out[2]``
+15          ``dac_q[5]``      ``dac_i[5]``      ``bst_data[1]``   ``scan_out[1]``
+16          ``dac_q[4]``      ``dac_i[4]``      ``bst_data[0]``   ``scan_out[0]``
+17          ``dac_q[3]``      ``dac_i[3]``      ``vdd``           ``vdd``
+18          ``dac_q[2]``      ``dac_i[2]``      ``vss``           ``vss``
+19          ``dac_q[1]``      ``dac_i[1]``      ``vdd``           ``iovdd``
+20          ``dac_q[0]``      ``dac_i[0]``      ``vss``           ``iovss``
+==========  ================  ================  ================  ================
+
+The signal pads are grouped in the middle of their sides, where the floorplan
+in ``doc/plan.rst`` places them.
+
+
+Chip ports
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 20 44
+
+   * - port
+     - dir
+     - width
+     - timed by
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 130 MHz (20 MHz in shift mode)
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - chip reset, active low
+   * - ``bst_clk``
+     - in
+     - 1
+     -
+     - burst port clock, 26 MHz, asynchronous to ``core_clk``
+   * - ``bst_valid``
+     - in
+     - 1
+     - ``bst_clk`` rising
+     - byte on ``bst_data`` is valid
+   * - ``bst_data[7:0]``
+     - in
+     - 8
+     - ``bst_clk`` rising
+     - burst byte
+   * - ``bst_frame``
+     - in
+     - 1
+     - ``bst_clk`` rising
+     - start of a TDMA frame, one-cycle pulse
+   * - ``spi_sclk``
+     - in
+     - 1
+     -
+     - SPI clock, up to 20 MHz, runs only during a transfer
+   * - ``spi_cs_n``
+     - in
+     - 1
+     - asynchronous
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - 1
+     - ``spi_sclk`` rising
+     - SPI data from the host
+   * - ``spi_miso``
+     - out
+     - 1
+     - ``spi_sclk`` falling
+     - SPI data to the host, 0 outside read data
+   * - ``dac_clk``
+     - out
+     - 1
+     - ``core_clk`` / 2
+     - DAC clock, 65 MHz, the DAC captures on its rising edge
+   * - ``dac_i[15:0]``
+     - out
+     - 16
+     - ``core_clk``
+     - I code, offset binary
+   * - ``dac_q[15:0]``
+     - out
+     - 16
+     - ``core_clk``
+     - Q code, offset binary
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in shift and capture, 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - ``core_clk``
+     - 1 to shift, 0 to capture and in functional operation
+   * - ``scan_in[2:0]``
+     - in
+     - 3
+     - ``core_clk``
+     - scan chain inputs
+   * - ``scan_out[2:0]``
+     - out
+     - 3
+     - ``core_clk``
+     - scan chain outputs
+
+
+Burst port
+==========
+
+A burst word is four consecutive bytes sampled with ``bst_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - byte
+     - content
+   * - B0
+     - [7:5] carrier (0 to 7), [4] frame parity, [3] reserved, [2:0] timeslot
+   * - B1
+     - [7:5] reserved, [4:0] word (0 to 31)
+   * - B2
+     - data[15:8]
+   * - B3
+     - data[7:0]
+
+The receiver counts valid bytes modulo 4 and resets the count whenever
+``bst_valid`` is sampled low, so a word cut short is dropped. Words may follow
+each other with ``bst_valid`` held high. Reserved bits are ignored, and you
+should send them as 0. The word is written to the burst SRAM of partition
+carrier / 2, lane carrier % 2, at address {parity, timeslot, word}. Bit 15 of
+word 0 is the first bit of the burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - parameter
+     - value
+   * - ``bst_clk`` frequency
+     - 26 MHz (38.46 ns)
+   * - ``bst_valid``, ``bst_data``, ``bst_frame`` valid at the pins
+     - from 8 ns before to 4 ns after each rising ``bst_clk`` edge
+   * - ``bst_frame`` pulse
+     - high for one ``bst_clk`` cycle, low for at least one cycle between
+       pulses, independent of ``bst_valid``
+   * - word in the burst SRAM
+     - at most 16 core cycles after the ``bst_clk`` edge that samples B3
+   * - words of a slot
+     - in the burst SRAM before the slot's ``ctx_load``, unchanged until the
+       next ``ctx_load``
+
+The FIFO to the core holds 8 words. The core drains one word a cycle, and a
+word takes at least four ``bst_clk`` periods (20 core cycles) on the port, so
+the FIFO does not fill at the port's rate. A word that finds it full is
+dropped and sets STATUS.OVERFLOW.
+
+
+SPI
+===
+
+A transfer is exactly 56 SCLK cycles with ``spi_cs_n`` low, in mode 0 (SCLK
+idles low), MSB first. Bit k of the transfer is sampled on rising SCLK edge k,
+counting the first edge as 0, and the MISO value for bit k is launched on the
+falling edge before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - bits
+     - MOSI
+     - MISO
+   * - 0
+     - 1 for a read, 0 for a write
+     - 0
+   * - 1 to 15
+     - word address A[14:0], A[14] first
+     - 0
+   * - 16 to 23
+     - turnaround, ignored
+     - 0
+   * - 24 to 55
+     - write data D[31:0], D[31] first, ignored for a read
+     - read data D[31:0], D[31] first, 0 for a write
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - parameter
+     - value
+   * - SCLK frequency
+     - up to 20 MHz
+   * - MOSI valid at the pins
+     - from 10 ns before to 10 ns after each rising SCLK edge
+   * - MISO
+     - launched on the falling SCLK edge, valid at the pin at most 20 ns
+       after it
+   * - ``spi_cs_n`` falling to the first rising SCLK edge
+     - at least 25 ns
+   * - last rising SCLK edge to ``spi_cs_n`` rising
+     - at least 25 ns, with SCLK low
+   * - ``spi_cs_n`` high between transfers
+     - at least 200 ns
+   * - write done in the core, register or SRAM
+     - at most 8 core cycles after ``spi_cs_n`` rises
+
+A read is carried out in the core once the address is complete, and its data
+is returned in bits 24 to 55. A write is carried out only after all 56
+bits. A transfer that ``spi_cs_n`` ends early writes nothing. Because
+``spi_cs_n`` stays high for at least 26 core cycles, every transfer sees the
+effect of the one before it. Reads have no side effects.
+
+Address map
+-----------
+
+================  ============================================================
+address           content
+================  ============================================================
+0x0000 - 0x00FF   registers
+0x1000 - 0x13FF   hop lists, 0x1000 + 64 L + i for list L, index i
+0x2000 - 0x207F   context entries, 0x2000 + 2e for bits [31:0] of entry e,
+                  0x2001 + 2e for bits [63:32]
+other             writes are ignored, reads return 0
+================  ============================================================
+
+
+Registers
+=========
+
+Unused register bits read 0, and unused addresses up to 0x00FF read 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 8 12 48
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - [31:0]
+     - RO
+     - 0x48545350
+     - chip identity ("HTSP")
+   * - 0x01
+     - CTRL
+     - [0] TB_LOAD
+     - W1S
+     - 0
+     - Writing 1 requests a time base load, and the bit reads 1 until a
+       strobe takes it. Writing 0 has no effect.
+   * - 0x02
+     - TB_FN
+     - [21:0]
+     - RW
+     - 0
+     - frame number to load, below 2,715,648
+   * - 0x03
+     - TB_TN
+     - [2:0]
+     - RW
+     - 0
+     - timeslot to load
+   * - 0x04
+     - TB_NOW
+     - [21:0] FN, [24:22] TN
+     - RO
+     - 0
+     - frame number and timeslot of the current slot
+   * - 0x05
+     - GAIN
+     - [11:0]
+     - RW
+     - 128
+     - output gain, o = (v GAIN + 512) >> 10
+   * - 0x06
+     - STATUS
+     - [0] OVERFLOW
+     - W1C
+     - 0
+     - a burst word was dropped at a full FIFO, sticky, cleared by writing 1
+   * -
+     -
+     - [1] BUSY
+     - RO
+     - 0
+     - the hop engine is computing the next slot's contexts
+
+A load is taken by the first strobe at which TB_LOAD is pending, with TB_FN
+and TB_TN as they are in that strobe's cycle, and sets the time of the slot
+that starts at the strobe after it. The rule and its reasons are given in
+``doc/plan.rst`` under "Time base load".
+
+
+Hop lists
+=========
+
+The four ``hop_ram`` macros hold 16 lists of 64 frequency words of 32 bits.
+A frequency word F sets the carrier's offset f = F x 65 MHz / 2^32 from the
+DAC's centre, with values from 2^31 up giving negative offsets.
+
+================  ========================  ===========================
+SPI address       list L, index i           ``hop_ram`` macro, row
+================  ========================  ===========================
+0x1000 + A        L = A[9:6], i = A[5:0]    macro A[9:8], row A[7:0]
+================  ========================  ===========================
+
+The macro is L div 4, and the row is (L mod 4) x 64 + i. No reset clears the
+lists.
+
+
+Context entries
+===============
+
+``ctx_ram`` holds one 64-bit entry for each timeslot and carrier, e = 8 TN +
+carrier (0 to 63). The host reads and writes each entry as two 32-bit words,
+bits [31:0] at 0x2000 + 2e and bits [63:32] at 0x2001 + 2e. No reset clears
+the entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - bits
+     - field
+     - meaning
+   * - [5:0]
+     - MAIO
+     - mobile allocation index offset
+   * - [11:6]
+     - HSN
+     - hopping sequence number, 0 for cyclic hopping
+   * - [17:12]
+     - NM1
+     - number of list entries in use, less one (N = 1 to 64)
+   * - [21:18]
+     - LIST
+     - hop list, 0 to 15
+   * - [22]
+     - HOP
+     - 1 to hop, 0 to stay on entry MAIO mod N
+   * - [23]
+     - MOD
+     - 0 for GMSK, 1 for 8PSK
+   * - [24]
+     - EN
+     - 1 if the carrier sends in this timeslot
+   * - [32:25]
+     - POWER
+     - gain P, 8 bits unsigned, 255 for full scale
+   * - [63:33]
+     - spare
+     - stored and read back, not used
+
+Note that POWER[7] lies in the upper word, so a power change may need both
+words.
+
+
+DAC output
+==========
+
+``dac_i`` and ``dac_q`` carry one I/Q pair every two core cycles (65 MS/s) in
+offset binary, the saturated sample with its MSB inverted (0x8000 for 0).
+They change on the core clock edge at which ``dac_clk`` falls, and the DAC
+captures them on the next rising edge of ``dac_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - parameter
+     - value
+   * - ``dac_clk``
+     - 65 MHz (15.384 ns), low during reset
+   * - data valid at the pins
+     - from 3.0 ns before to 1.5 ns after each rising ``dac_clk`` edge
+   * - load on every output pin
+     - 10 pF
+   * - output during reset
+     - 0x8000 on both buses
+
+The bench aligns on the first DAC sample that differs from 0x8000, because
+the latency from the burst port to the DAC pins is fixed by the RTL.
+
+
+Partition ports
+===============
+
+``modulator`` has one clock, ``clk``, which is ``core_clk``. Every input goes
+straight to a flip-flop, and every output comes straight from one. The port
+budgets are derived in ``doc/plan.rst`` under "Timing budget".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 71
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's synchronized core reset, active low, asynchronous assertion
+       and release synchronous to ``clk``
+   * - ``bw_valid``
+     - in
+     - 1
+     - burst word write, high for one cycle
+   * - ``bw_carrier``
+     - in
+     - 1
+     - lane of the write
+   * - ``bw_addr``
+     - in
+     - 9
+     - {frame parity, timeslot[2:0], word[4:0]}
+   * - ``bw_data``
+     - in
+     - 16
+     - burst word
+   * - ``ctx_valid``
+     - in
+     - 1
+     - shadow context write, high for one cycle
+   * - ``ctx_carrier``
+     - in
+     - 1
+     - lane of the shadow write
+   * - ``ctx_data``
+     - in
+     - 48
+     - shadow context, format below
+   * - ``ctx_load``
+     - in
+     - 1
+     - copy shadow to active in every lane, high for one cycle a slot
+   * - ``ctx_slot``
+     - in
+     - 4
+     - {frame parity, timeslot[2:0]} of the slot that starts, valid with
+       ``ctx_load``
+   * - ``smp_valid``
+     - out
+     - 1
+     - high in the first cycle of each sample
+   * - ``smp_i``, ``smp_q``
+     - out
+     - 18 each
+     - signed sum of the lanes, held for the two cycles of a sample
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 3
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 3
+     - scan chain outputs, tied to 0 in the RTL and stitched in the layout
+
+``CARRIERS`` (default 2) sets the number of lanes. ``bw_valid`` goes only to
+the partition that owns the carrier, and the other burst fields may go to all
+four. The top sends a partition at most one burst write in any 16 cycles. The
+new active contexts hold from the second cycle after ``ctx_load`` is high at
+the ports.
+
+``ctx_data`` carries the shadow context:
+
+=======  ======  ==================================
+bits     field   meaning
+=======  ======  ==================================
+[31:0]   F       frequency word
+[39:32]  P       power, 8 bits unsigned
+[40]     mod     0 for GMSK, 1 for 8PSK
+[41]     en      1 if the lane sends
+[47:42]          0
+=======  ======  ==================================
+
+The hop engine builds ``ctx_data`` from the context entry as {6'b0, EN, MOD,
+POWER, F}. Until the first ``ctx_load`` after reset, and in the slot that it
+starts, every lane is disabled.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - resource
+     - requests
+     - outcome
+   * - ``hop_ram`` or ``ctx_ram`` word
+     - a host write and a hop engine read in the same cycle
+     - The host access goes first, and the engine waits one cycle and reads
+       the new value.
+   * - ``hop_ram`` or ``ctx_ram`` word
+     - a host write in another cycle than the engine's read of that word
+     - The engine uses the value that the word holds in the cycle of its
+       read. The cycle is not visible at the pins, so change the entries of
+       the next slot while STATUS.BUSY reads 0, or accept the change taking
+       effect one slot later.
+   * - ``ctx_ram`` entry
+     - the two host writes of one entry and an engine read between them
+     - The engine reads a mixed entry. Write both words while STATUS.BUSY
+       reads 0, well before the next strobe.
+   * - ``hop_ram`` or ``ctx_ram`` word
+     - a host read and an engine read in the same cycle
+     - The host read goes first and the engine waits one cycle. Both see the
+       same value.
+   * - burst SRAM word
+     - a burst write and a ``burst_reader`` read in the same cycle
+     - The read goes first and returns the old word. The write is held one
+       cycle in a one-entry buffer.
+   * - burst SRAM, slot being read
+     - a burst write to a word of the active slot
+     - The reader fetches each word once, between ``ctx_load`` and the first
+       symbol that needs it, in a cycle chosen by the RTL. A write before the
+       fetch is sent and a later one is not. Keep a slot's words unchanged
+       while it is active.
+   * - shadow context of a lane
+     - ``ctx_valid`` and ``ctx_load`` in the same cycle
+     - The active context takes the shadow's value from before the write,
+       and the write then lands in the shadow. The top never sends a shadow
+       write for a new slot before that slot's ``ctx_load``.
+   * - time base, next slot
+     - a register load during a hop computation
+     - The computation runs on to the end with the old next. The next strobe
+       takes the load, which sets the slot after that strobe. The engine is
+       never restarted by a load.
+   * - time base, next slot
+     - a pending register load and a ``bst_frame`` pulse
+     - The load stays pending, is taken at the realignment strobe f + A and
+       sets the slot after it.
+   * - time base, slot counter
+     - two ``bst_frame`` pulses less than A core cycles apart
+     - The second one takes over. One strobe follows, A cycles after the
+       second pulse is visible in the core.
+   * - time base, slot counter
+     - a ``bst_frame`` pulse visible in the cycle of a strobe
+     - The realignment wins and that strobe does not happen.
+   * - CTRL.TB_LOAD
+     - a write of 1 while a load is pending
+     - One load, with TB_FN and TB_TN as they are at the strobe that takes
+       it.
+   * - STATUS.OVERFLOW
+     - an overflow and a write of 1 in the same cycle
+     - The bit stays set.
+   * - TB_NOW, STATUS.BUSY
+     - a host read and a strobe in the same cycle
+     - The order is free. The read returns the value from before or after the
+       strobe.
+   * - GAIN
+     - a write while samples flow
+     - The new gain applies from a sample boundary within the write's
+       8-cycle bound. Which sample is first is not fixed, but I and Q of one
+       sample always use the same gain.

@@ -1,0 +1,900 @@
+======================
+Harz-TSP specification
+======================
+
+Harz-TSP modulates eight GSM/EDGE downlink carriers and drives a dual 16-bit
+DAC at 65 MS/s. It is built in IHP SG13G2, and its whole core runs on one
+130 MHz clock. The chip top, ``harz_tsp``, holds the pad ring, the shared
+logic and four placements (``u_mod0`` to ``u_mod3``) of one hardened
+partition, ``modulator``. Each partition modulates ``CARRIERS`` = 2 carriers
+and sends their sum to the top. Carrier c (0 to 7) lives in partition c / 2,
+lane c % 2.
+
+The pads, ports, registers and memory maps are given in ``doc/interface.rst``.
+
+
+Data flow
+=========
+
+The host writes burst bits through the burst port and configures the chip
+through SPI. Burst words cross from ``bst_clk`` to the core clock in an
+asynchronous FIFO, and ``burst_writer`` sends each one to the burst SRAM of
+the lane that owns its carrier. The time base counts symbols, timeslots and
+frames and raises a slot strobe at each slot boundary. During every slot the
+hop engine works out each carrier's context for the next slot (frequency
+word, power, modulation and enable) from the context SRAM and the hop lists,
+and writes it into that lane's shadow context. At the strobe,
+``ctx_broadcast`` sends ``ctx_load`` to all four partitions, and all eight
+lanes copy shadow to active on the same cycle.
+
+Each lane then reads its burst from its SRAM, maps the bits to symbols,
+filters them with the linearized GMSK pulse at 16 samples a symbol,
+interpolates by 15 in a CIC filter to 65 MS/s, applies the power and guard
+ramps and mixes the result to the carrier's frequency offset. ``carrier_sum``
+adds the two lanes and sends one 36-bit complex sample every two cycles. The
+top adds the four partition sums, compensates the DAC's zero-order hold with
+an inverse-sinc FIR, applies the output gain, saturates to 16 bits and drives
+the DAC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - unit
+     - level
+     - function
+   * - ``burst_ram``
+     - lane
+     - 512x16 SRAM wrapper, two frames of 8 slots of 32 words
+   * - ``burst_reader``
+     - lane
+     - fetches the active slot's bits
+   * - ``mapper``
+     - lane
+     - GMSK (Laurent linearized) and 8PSK symbol mapping
+   * - ``pulse_shaper``
+     - lane
+     - 16-phase polyphase filter with the C0 pulse
+   * - ``cic_interp``
+     - lane
+     - CIC interpolator by 15, I and Q
+   * - ``ramp_shaper``
+     - lane
+     - power gain and guard-period ramps, one table per modulation
+   * - ``nco_mixer``
+     - lane
+     - 32-bit phase accumulator, sine table, complex mixer
+   * - ``ctx_regs``
+     - lane
+     - shadow and active slot context
+   * - ``carrier_sum``
+     - partition
+     - sum of the lanes, registered on ``smp_i`` and ``smp_q``
+   * - ``clock_reset``
+     - top
+     - reset synchronizers, test clock muxes, ``phase`` register and ``dac_clk``
+   * - ``burst_rx``
+     - top
+     - byte capture and word assembly on ``bst_clk``, FIFO to the core
+   * - ``burst_writer``
+     - top
+     - routes burst words to their partition and lane
+   * - ``spi_slave``, ``reg_file``
+     - top
+     - SPI shift register, handshake crossing, registers, host access to the
+       hop-list and context SRAMs
+   * - ``time_base``
+     - top
+     - slot cycle, TN, FN, T1, T2, T3, slot strobe
+   * - ``hop_engine``
+     - top
+     - mobile allocation index and frequency word of each carrier's next slot
+   * - ``hop_ram`` x4
+     - top
+     - 256x32 SRAM wrappers, 16 lists of 64 frequency words
+   * - ``ctx_ram``
+     - top
+     - 64x64 SRAM wrapper, one context entry per carrier and timeslot
+   * - ``ctx_broadcast``
+     - top
+     - shadow context writes, equal-depth ``ctx_load`` to every partition
+   * - ``wideband_sum``
+     - top
+     - sum of the four partition samples
+   * - ``inv_sinc``
+     - top
+     - 9-tap symmetric FIR
+   * - ``output_stage``
+     - top
+     - gain, saturation, offset binary, DAC output registers
+
+
+Rates
+=====
+
+The core clock is 130 MHz (7.692 ns). The GSM symbol rate is 13 MHz / 48, so
+a symbol is exactly 480 core cycles, a timeslot of 156.25 symbols is 75,000
+cycles and a TDMA frame of 8 timeslots is 600,000 cycles. A lane produces a
+pulse-shaper sample every 30 cycles (16 a symbol) and a CIC output sample
+every 2 cycles (65 MS/s).
+
+A free-running register, ``phase``, in ``clock_reset`` toggles on every core
+cycle. It is 0 in the first cycle out of reset. Every two-cycle sample in the
+core starts in a cycle with ``phase`` = 0, and ``dac_clk`` is this register
+forwarded to a pad.
+
+
+Burst port
+==========
+
+The host sends each 16-bit burst word as four bytes on ``bst_data`` with
+``bst_valid`` high. The first two bytes address the word by carrier, frame
+parity, timeslot and word index (0 to 31), and the last two carry the data,
+high byte first. ``burst_rx`` assembles the word on ``bst_clk`` and passes it
+through an 8-entry asynchronous FIFO. ``burst_writer`` then writes it to the
+burst SRAM of partition carrier / 2, lane carrier % 2, at address {parity,
+timeslot, word}.
+
+The frame parity is bit 0 of the FN of the slot that the burst belongs to.
+While the lanes read one parity, you fill the other with the next frame's
+bursts. A slot's burst is 512 bits, sent MSB first from word 0. GMSK uses bits
+0 to 156 and 8PSK bits 0 to 470, so words 10 to 31 (GMSK) and 30 to 31 (8PSK)
+do not affect the output. The byte format and the port timing are given in
+``doc/interface.rst``.
+
+
+SPI
+===
+
+SPI runs in mode 0 at up to 20 MHz. Every transfer is 56 SCLK cycles long and
+carries a read or write flag, a 15-bit word address, eight turnaround bits and
+32 data bits. The address space holds the registers, the 16 hop lists and the
+64 context entries. The register map and the transfer timing are in
+``doc/interface.rst``.
+
+A request crosses from ``spi_sclk`` to the core by a toggle handshake, after
+bit 15 for a read and after bit 55 for a write. Read data returns by a toggle
+with held data and is ready before the falling edge that launches bit 24. A
+host access to ``hop_ram`` or ``ctx_ram`` has priority over the hop engine,
+which waits one cycle.
+
+
+Time base
+=========
+
+The time base counts the slot cycle c (0 to 74,999), the timeslot TN (0 to 7)
+and the frame number FN (0 to 2,715,647). T1 = FN div 1326, T2 = FN mod 26
+and T3 = FN mod 51 are kept as counters beside FN, so that no division is
+needed. ``slot_strobe`` is high for one cycle whenever c wraps from 74,999 to
+0 (the cycle with c = 0). Because 75,000 is even and the first strobe falls on
+``phase`` = 0, every strobe does.
+
+The time base keeps two times. Current is the slot that the last strobe
+started, and next is the slot that the following strobe will start. At each
+strobe, current takes the value of next, and next advances by one slot (TN +
+1, wrapping to TN 0 with FN + 1 modulo 2,715,648) unless a register load is
+pending. The hop engine always works on next and starts right after each
+strobe.
+
+After reset, c, TN and FN are 0 and the first strobe falls in the first core
+cycle out of reset. That slot is FN 0, TN 0 and is sent with the reset
+contexts, in which every carrier is off. The hop engine then computes FN 0,
+TN 1.
+
+You can set the time from registers, and the host's frame strobe
+``bst_frame`` realigns it. Both are described under `Time base load`_ and
+`Frame alignment`_.
+
+
+Frequency hopping
+=================
+
+After each strobe the hop engine builds the eight contexts of next, carrier 0
+first. FN, TN, T1, T2 and T3 below are those of next. For carrier c it reads
+context entry e = 8 TN + c from ``ctx_ram``, works out the mobile allocation
+index MAI, reads the frequency word F from hop list LIST at index MAI, and
+writes the shadow context {EN, MOD, POWER, F} of partition c / 2, lane c % 2.
+The entry's fields are given in ``doc/interface.rst``.
+
+N = NM1 + 1 is the number of list entries in use (1 to 64). With HOP = 0 the
+carrier stays on one entry, MAI = MAIO mod N. With HOP = 1 the engine follows
+3GPP TS 45.002, clause 6.2.3::
+
+    HSN = 0 (cyclic):   MAI  = (FN + MAIO) mod N
+
+    HSN > 0:            T1R  = T1 mod 64
+                        M    = T2 + RNTABLE[(HSN xor T1R) + T3]
+                        NBIN = floor(log2(N)) + 1
+                        M'   = M mod 2^NBIN
+                        T3'  = T3 mod 2^NBIN
+                        S    = M'                  if M' < N
+                               (M' + T3') mod N    otherwise
+                        MAI  = (S + MAIO) mod N
+
+RNTABLE is the clause's table of 114 seven-bit values. It is typed once into
+``model/gen_tables.py``, which writes ``rtl/top/rn_rom.sv``, and the model
+takes the same list, so the values are not repeated here.
+
+The engine finishes all eight shadow writes within K cycles of the strobe,
+including the cycles in which it waits for host SRAM accesses (at most one
+per SPI transfer). K, the engine's worst case for eight carriers, is bounded
+under `Frame alignment`_. The RTL asserts that every shadow write is done
+before the next strobe. A shadow write for the new slot never reaches the
+partition ports before ``ctx_load`` does (cycle S + 2 below), so the load
+always copies the contexts computed during the slot before.
+
+
+Slot-context load
+=================
+
+The active context of all eight carriers changes on the same cycle, 4 cycles
+after the slot strobe, within the limit of 6 cycles in the requirements. With
+the strobe in cycle S:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - cycle
+     - event
+   * - S
+     - ``slot_strobe`` is high (``phase`` = 0)
+   * - S + 1
+     - first ``ctx_broadcast`` register holds the strobe
+   * - S + 2
+     - ``ctx_load`` and ``ctx_slot`` are high at the ports of all four
+       partitions, each from its own register of equal depth
+   * - S + 3
+     - the partitions' input registers hold ``ctx_load`` and ``ctx_slot``,
+       and every lane updates at the edge that ends this cycle
+   * - S + 4
+     - the new active contexts hold in all eight lanes (lane time t = 0)
+
+At that edge every lane copies its shadow context to its active context,
+takes ``ctx_slot`` (frame parity and timeslot of the new slot) as its burst
+SRAM address, and clears its symbol counter, the mapper's previous bit, the
+pulse shaper's symbol history, all CIC combs and integrators, the NCO phase
+and the ramp position. Because S falls on ``phase`` = 0, so does t = 0, and
+lane sample j covers lane cycles 2j and 2j + 1.
+
+
+Lane datapath
+=============
+
+Everything below is exact to the bit. Lane time t counts core cycles from the
+first cycle of the new active context (t = 0), and only the active context's
+fields F, P (POWER), mod and en are used.
+When en is 0 the lane's output is 0 for the whole slot. The constant tables
+are computed by ``model/gen_tables.py``, which writes ``c0_rom.sv``,
+``ramp_rom.sv`` and ``sine_rom.sv`` in ``rtl/modulator/``. Its output is the
+reference for both the RTL and the model. In the equations, ``>>`` is an
+arithmetic shift right, ``round`` rounds half away from zero and ``div`` is
+integer division.
+
+Bits and symbols
+----------------
+
+The lane reads the 32 words {parity, TN, w} of its burst SRAM and takes the
+bits MSB first::
+
+    b[k] = bit (15 - k mod 16) of word (k div 16),   k = 0 .. 511
+
+Symbol n covers lane cycles 480n to 480n + 479. A slot holds symbols 0 to
+156, and the next ``ctx_load`` cuts symbol 156 after 120 cycles.
+
+GMSK (3GPP TS 45.004, clause 2) uses one bit a symbol, differentially encoded
+and rotated by j a symbol::
+
+    d[n] = b[n]
+    a[n] = d[n] xor d[n-1],       d[-1] = 0
+    p[n] = (4n + 8 a[n]) mod 16
+
+8PSK (3GPP TS 45.004, clause 3) takes three bits, v = 4 b[3n] + 2 b[3n+1] +
+b[3n+2], maps them to l by the Gray code below, and rotates by 3 pi / 8 a
+symbol::
+
+    p[n] = (2 l + 3n) mod 16
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+v       7    3    2    0    1    5    4    6
+l       0    1    2    3    4    5    6    7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+The symbol is exp(j pi p[n] / 8).
+
+Pulse shaper
+------------
+
+The constellation tables are 8-bit signed::
+
+    COS[p] = round(127 cos(pi p / 8)),   p = 0 .. 15
+    SIN[p] = round(127 sin(pi p / 8))
+
+The pulse table h[i], i = 0 to 79, is 12-bit unsigned. It is the linearized
+GMSK pulse C0 of 3GPP TS 45.004, clause 3.5 (BT = 0.3), sampled at T / 16 and
+scaled to a peak of 2047::
+
+    g(t)  = 1/(2T) [ Q(2 pi 0.3 (t - 5T/2) / (T sqrt(ln 2)))
+                   - Q(2 pi 0.3 (t - 3T/2) / (T sqrt(ln 2))) ]
+
+    Q(x)  = erfc(x / sqrt 2) / 2
+
+    S(t)  = sin(pi * integral from 0 to t of g)              0 <= t <= 4T
+            sin(pi/2 - pi * integral from 0 to t-4T of g)    4T < t <= 8T
+            0                                                 otherwise
+
+    c0(t) = S(t) S(t+T) S(t+2T) S(t+3T),   0 <= t <= 5T
+
+    h[i]  = round(2047 c0(iT/16) / max over i of c0(iT/16))
+
+Sample q = 16n + m (m = 0 to 15) covers lane cycles 30q to 30q + 29. Symbols
+with a negative index count as 0::
+
+    xi[q]  = sum over k = 0..4 of COS[p[n-k]] * h[m + 16k]
+    xq[q]  = sum over k = 0..4 of SIN[p[n-k]] * h[m + 16k]
+    x_i[q] = (xi[q] + 64) >> 7
+    x_q[q] = (xq[q] + 64) >> 7
+
+x_i and x_q are 14-bit signed. Their magnitude stays below 2^13, so they
+never saturate.
+
+CIC interpolator
+----------------
+
+The CIC has N = 3 stages, R = 15 and M = 1, separately for I and Q. Every
+register is 24-bit two's complement and wraps modulo 2^24. Output sample
+j = 15q + r (r = 0 to 14) covers lane cycles 2j and 2j + 1::
+
+    c1[q] = x[q]  - x[q-1]
+    c2[q] = c1[q] - c1[q-1]
+    c3[q] = c2[q] - c2[q-1]
+    u[j]  = c3[q] if r = 0, else 0
+    i1[j] = i1[j-1] + u[j]
+    i2[j] = i2[j-1] + i1[j]
+    i3[j] = i3[j-1] + i2[j]
+    y[j]  = (i3[j] + 16) >> 5
+
+Every value with a negative index is 0, which is the state that ``ctx_load``
+leaves. The shift takes i3 + 16 as a signed 24-bit value, and y is 16-bit
+signed. The CIC's gain is R^(N-1) / 32 = 225 / 32, so the magnitude of y
+stays below 2^15.
+
+Ramp shaper
+-----------
+
+The ramp tables have 32 entries of 9 bits unsigned (0 to 256)::
+
+    RAMP_GMSK[i] = round(256 sin^2(pi i / 64))
+    RAMP_8PSK[i] = round(256 sin(pi i / 64)),    i = 0 .. 31
+
+T is the table of the active context's mod. With q = j div 15::
+
+    R[j]   = T[q]               q < 32
+             256                32 <= q < 2368
+             T[2399 - q]        2368 <= q < 2400
+             0                  q >= 2400
+    G[j]   = R[j] * P           17-bit unsigned, P taken as 0 when en = 0
+    b_i[j] = (y_i[j] * G[j] + 32768) >> 16
+    b_q[j] = (y_q[j] * G[j] + 32768) >> 16
+
+b_i and b_q are 16-bit signed and need no saturation. The ramp rises over
+symbols 0 and 1, holds full power to the end of symbol 147, falls over symbols
+148 and 149, and stays at 0 from symbol 150 until the next ``ctx_load``.
+
+NCO and mixer
+-------------
+
+F is the carrier's offset from the DAC's centre, f = F x 65 MHz / 2^32.
+Values from 2^31 up give negative offsets. The phase advances once a sample::
+
+    phi[0]   = 0
+    phi[j+1] = (phi[j] + F) mod 2^32
+    a        = phi[j] bits [31:22]
+
+The quarter-wave table has 256 entries of 15 bits signed (all positive)::
+
+    QT[k] = round(16383 sin(2 pi (k + 0.5) / 1024)),   k = 0 .. 255
+
+With k = a[7:0], SINE(a) is QT[k], QT[255 - k], -QT[k] or -QT[255 - k] for
+a[9:8] = 0, 1, 2 or 3, and COSINE(a) = SINE((a + 256) mod 1024)::
+
+    o_i[j] = sat16((b_i[j] COSINE(a) - b_q[j] SINE(a) + 8192) >> 14)
+    o_q[j] = sat16((b_i[j] SINE(a) + b_q[j] COSINE(a) + 8192) >> 14)
+
+sat16 clips to -32768 .. 32767. The ramp limits keep the mixer's output
+within range in practice, but the RTL contains the saturation.
+
+Carrier sum
+-----------
+
+``carrier_sum`` adds the lanes, smp_i[j] = sum of o_i[j] and smp_q[j] = sum of
+o_q[j], as 18-bit signed values. ``smp_valid`` is high in the first of the two
+cycles of each sample (``phase`` = 0). Sample j appears on the partition ports
+in cycle S + 4 + 2j + LP, where LP is an even latency fixed by the RTL. All
+four partitions have the same LP, so their samples arrive at the top together.
+Until the first ``ctx_load`` after reset every lane is disabled and the sum is
+0.
+
+
+Top datapath
+============
+
+The top adds the four partition samples, filters, scales and saturates,
+separately for I and Q::
+
+    w[j] = smp_0[j] + smp_1[j] + smp_2[j] + smp_3[j]          20-bit signed
+    H    = [1, -4, 10, -34, 310, -34, 10, -4, 1]
+    v[j] = (sum over k = 0..8 of H[k] w[j-k] + 128) >> 8      22-bit signed
+    o[j] = sat16((v[j] * GAIN + 512) >> 10)
+
+The FIR's taps sum to 256, so its DC gain is 1. Its history is 0 after reset
+and is not cleared by ``ctx_load``. GAIN is a 12-bit unsigned register with a
+reset value of 128, and the I and Q values of one sample always use the same
+GAIN.
+
+
+DAC interface
+=============
+
+The DAC gets one I/Q pair every two cycles (65 MS/s) on ``dac_i[15:0]`` and
+``dac_q[15:0]`` in offset binary, which is o[j] with its MSB inverted. The
+output registers run on the core clock and load only on the edge at which
+``phase`` goes from 1 to 0, which is the edge at which ``dac_clk`` falls.
+``dac_clk`` rises one core period later, half a DAC period after the data
+changed, and the DAC captures on that rising edge. Each code is held for
+exactly two core cycles. During reset the outputs show 0x8000 (zero). The
+pin timing is given in ``doc/interface.rst`` and derived under `Clocking`_.
+
+
+Verification
+============
+
+A bit-exact reference model (``model/harz_model.py``) is written from this
+document and gives the DAC samples for any register setting and burst
+content. The self-checking chip testbench (``tb/harz_tsp_tb.sv``) compares
+every DAC sample with it. Its sustained workload runs all eight carriers in
+8PSK and GMSK with hopping and prints ``FIGURE output_msps``. The figure is
+the number of DAC samples that matched the model, less one, divided by the
+time in microseconds from the first checked sample to the last. It is 65.0026
+at 7.692 ns when every sample counts, a missing or unchecked sample lowers it
+toward 65, and a wrong sample fails the bench. The bench reaches slot
+boundaries quickly by loading the time base from registers.
+
+
+Special cases
+=============
+
+Resets
+------
+
+The chip has one reset pin, ``rst_n``. Inside the core, ``spi_cs_n`` also
+acts as the reset of the SPI logic. There is no register-driven reset, so no
+clock domain other than the SPI logic can be reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - reset
+     - clears
+     - minimum length
+     - while asserted and after release
+   * - ``rst_n`` low
+     - Every register of the ``core_clk`` and ``bst_clk`` domains, the SPI
+       logic and both partitions. Registers take their reset values, every
+       lane is disabled, the DAC outputs show 0x8000 and ``dac_clk`` is low.
+       SRAM contents are kept.
+     - 200 ns
+     - The burst port, SPI and the partition ports accept nothing. The core
+       leaves reset on the second rising ``core_clk`` edge after ``rst_n``
+       rises, and the burst receiver on the second rising ``bst_clk`` edge.
+       Wait at least 32 core cycles (250 ns) before ``spi_cs_n`` falls for
+       the first transfer, and let at least 4 rising ``bst_clk`` edges pass
+       before the first burst byte or ``bst_frame`` pulse.
+   * - ``spi_cs_n`` high
+     - The SPI shift register, bit counter and MISO register. The crossing's
+       toggle registers and the core are not touched.
+     - 200 ns between transfers
+     - SPI accepts nothing and MISO is 0. The reset ends when ``spi_cs_n``
+       falls.
+
+``rst_n`` is asserted asynchronously and released through a two-register
+synchronizer in each of the ``core_clk`` and ``bst_clk`` domains. The 200 ns
+cover 26 core cycles and four ``bst_clk`` periods. The partition has no
+synchronizer of its own, because its ``rst_n`` port is the top's synchronized
+core reset. The two sides of every crossing reset to equal values (empty FIFO,
+equal toggles), so the order in which the domains leave reset does not
+matter. SCLK runs only during a transfer, so the SPI logic has no reset
+synchronizer. The wait of 32 core cycles lets the core and the SPI crossing
+leave reset well before the first SCLK edge.
+
+A transfer that ``spi_cs_n`` ends early is dropped. A read whose address was
+complete may still be carried out in the core, which has no effect because
+reads have no side effects.
+
+Time base load
+--------------
+
+You set the time by writing TB_FN and TB_TN and then 1 to CTRL.TB_LOAD. The
+request stays pending, and CTRL.TB_LOAD reads 1, until a strobe takes it. A
+strobe takes the load if it is pending in the strobe cycle, with TB_FN and
+TB_TN as they are in that cycle. At that strobe, B1, current takes next as
+usual and next takes the loaded time. The loaded time therefore starts at the
+following strobe, B2, and the hop engine computes its contexts during the slot
+between. ``ctx_load`` is never held back, and no slot is sent with contexts of
+two different times. A load never restarts the engine. A second write of
+TB_LOAD while one is pending has no further effect, and writing 0 does not
+cancel a load.
+
+TB_FN must be below 2,715,648. A larger value is not a frame number, and the
+time that it gives is not specified.
+
+Frame alignment
+---------------
+
+A ``bst_frame`` pulse tells the chip that a new TDMA frame starts. It crosses
+to the core clock through a toggle synchronizer, and f is the first core cycle
+in which the change is visible. At f the time base does the following:
+
+* It sets c so that the next strobe falls in cycle f + A, with A = 1024 if
+  ``phase`` is 0 in cycle f and A = 1025 if it is 1. This keeps every strobe
+  on ``phase`` = 0.
+* No strobe happens in cycles f to f + A - 1, including one that would have
+  fallen in cycle f.
+* Next becomes FN + 1 of the current slot, TN 0.
+* A pending register load stays pending, so it is taken at the strobe in
+  f + A and sets the slot after it.
+* The hop engine stops its computation and starts again for the new next.
+
+K is at most 900 cycles, and A = 1024 exceeds it, so all eight shadows hold
+the new slot's contexts before its ``ctx_load``. The slot that was being sent
+at f is cut short at f + A. Because ``ctx_load`` clears every lane's filter
+state and the new slot starts with a ramp gain of 0, a slot that starts off
+the usual 75,000-cycle grid needs nothing more. A second pulse that arrives
+before f + A takes over, and only one strobe follows, A cycles after the
+second pulse.
+
+Modulation change between bursts
+--------------------------------
+
+Both ramps of a burst use the table of that burst's own modulation. When a
+GMSK slot is followed by an 8PSK slot, the first ramps down with RAMP_GMSK and
+the second ramps up with RAMP_8PSK. The ramp-down ends at q = 2400, 100
+pulse-shaper samples before the next ``ctx_load``, so the two ramps never
+overlap. Every lane holds the ramp tables of both modulations, and the table
+selection is a small cone of logic beside a group of spare gates and
+flip-flops. A later change of which table each ramp uses then touches only
+that selection.
+
+Memory contents after power-up
+------------------------------
+
+No reset clears an SRAM. The hop engine runs from the first strobe, so the
+contexts that it builds from ``ctx_ram`` and the hop lists before you have
+written them are not specified, and neither is the DAC output in those slots.
+Write all 64 context entries, the hop-list words that they name and the
+bursts, and then load the time base. The output is specified from the slot
+that the load sets.
+
+
+Floorplan
+=========
+
+The die is square with 20 pads a side. The core holds the four partitions as
+a 2x2 array split by a horizontal spine of top logic::
+
+                     top pads: spi_*, test_mode, scan_*
+            +---------------------+----+---------------------+
+            |  u_mod2 (MX)        |    |  u_mod3 (R180)      |
+            |               pins  |    |  pins               |
+            +---------------------+----+---------------------+
+     left   |  hop_ram x4, hop_engine, burst_rx, time_base,  |  right
+     pads   |  ctx_broadcast, wideband_sum, inv_sinc,        |  pads
+     bst_*  |  output_stage, ctx_ram                         |  dac_i
+            +---------------------+----+---------------------+
+            |               pins  |    |  pins               |
+            |  u_mod0 (R0)        |    |  u_mod1 (MY)        |
+            +---------------------+----+---------------------+
+            |========== 30 um clock trunk channel ===========|
+            +------------------------------------------------+
+      core_clk (lower left)        bottom pads: dac_q, dac_clk
+
+Each partition's pins lie on its top edge within 110 um of its right end,
+alternating on Metal2 and Metal4, with the clock pin nearest that end. The
+orientations R0, MY, MX and R180 turn every pin edge toward the spine and
+bring all four clock pins to the spine's centre, where the vertical channels
+meet it. The channels between neighbouring partitions are 50 um wide. A 30 um
+channel along the core's bottom edge carries the clock trunk from the pad to
+the lower vertical channel and up it to the spine's centre.
+
+The five top SRAMs lie in the spine with their pins toward its centre line
+and at least 40 um apart. No SRAM or halo comes within 150 um of the spine's
+centre, because the pin zones reach 110 um plus half a channel (135 um) from
+it. The four ``hop_ram`` form a 2x2 group at the left end (about 870 um wide)
+with ``hop_engine`` between its rows. ``ctx_ram`` lies along the spine's
+lower edge at the right end, under ``output_stage``. The top registers that
+face the partition ports sit at the spine's centre. Inside a partition the two
+burst SRAMs sit at the end away from the pins, and each lane flows from its
+SRAM toward the pins, where ``carrier_sum`` sits.
+
+A partition has 129 signal pins (89 inputs and 40 outputs). Spread over
+110 um on two layers, that is 65 pins a layer at 1.7 um, or 3.5 tracks of
+0.48 um, which the router can reach without detours.
+
+The macro sizes are those of the kit's LEF:
+
+==================================  ================  ======  =======
+macro                               size (um)          um2     number
+==================================  ================  ======  =======
+RM_IHPSG13_1P_512x16_c2_bm_bist     236.8 x 191.3     45,309  8
+RM_IHPSG13_1P_256x32_c2_bm_bist     416.6 x 118.8     49,488  4
+RM_IHPSG13_1P_64x64_c2_bm_bist      784.5 x 64.4      50,489  1
+==================================  ================  ======  =======
+
+The outlines come from the cell area. A synthesized cell with scan flip-flops
+averages about 20 um2 (sg13g2_sdfrbpq_1 alone is 63.5 um2), and the clock tree
+and repair add 15 to 20%, so a routed cell is planned at 23 um2. Utilization
+in a partition is cells and macros over the partition's core. In the top it
+is top cells and top SRAMs over the core less the four partition outlines,
+channels included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - quantity
+     - derivation
+   * - partition area
+     - (24,000 x 23 + 2 x 45,309) / 0.62 = 1,036,000 um2, so 1150 x 900 um
+   * - core width
+     - 2 x 1150 + 50 = 2350 um
+   * - top area
+     - (20,000 x 23 + 4 x 49,488 + 50,489) / 0.63 = 1,124,500 um2
+   * - core height
+     - (1,124,500 + 4 x 1,035,000) / 2350 = 2240 um
+   * - spine
+     - 2240 - 2 x 900 - 30 = 410 um high, 2350 um long
+   * - spine check
+     - two ``hop_ram`` rows (2 x 118.8) with halos leave about 130 um for
+       ``hop_engine`` between them
+   * - pad ring depth
+     - core ring 30 um (two 10 um rings 5 um apart, 5 um from the core), 25 um
+       to the pads, 180 um pad cell, 140 um for the 70 um bond pads and the
+       seal ring, 375 um a side
+   * - die
+     - 2350 + 2 x 375 = 3100 um square
+
+The core height is less than the die allows, so the core is centred in the
+die and the extra height lies between the core ring and the top and bottom
+pads. The flow sizes the spine from the first synthesis in the same way. The
+pad order is given in ``doc/interface.rst``. The ``dac_q`` and ``dac_clk``
+pads sit in the middle of the bottom side under the lower vertical channel,
+the ``dac_i`` pads in the middle of the right side level with the spine, the
+burst pads in the middle of the left side level with the spine, and the SPI
+and test pads in the middle of the top side over the upper vertical channel.
+The core clock pad is the first pad of the bottom side at the lower-left
+corner.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 16 34
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``core_clk``
+     - pad at the lower-left corner (``clk`` at the partition)
+     - 7.692 ns, 50 ns in shift
+     - the core, both levels
+   * - ``dac_clk``
+     - ``phase`` register, ``core_clk`` divided by 2, forwarded on pad
+       ``dac_clk``
+     - 15.384 ns
+     - none inside, it only leaves the chip
+   * - ``bst_clk``
+     - pad, asynchronous
+     - 38.46 ns (26 MHz)
+     - ``burst_rx`` up to the FIFO
+   * - ``spi_sclk``
+     - pad, asynchronous, runs only during a transfer
+     - 50 ns (20 MHz)
+     - ``spi_slave`` shift side
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - crossing
+     - scheme
+   * - ``bst_clk`` to ``core_clk``
+     - asynchronous FIFO of 8 words, Gray pointers through two-register
+       synchronizers, words qualified by the pointers
+   * - ``bst_frame``
+     - toggle on ``bst_clk``, two-register synchronizer into ``core_clk``
+   * - ``spi_sclk`` to ``core_clk`` and back
+     - toggle handshake through synchronizers, held data qualified by the
+       toggle
+   * - ``spi_cs_n``
+     - asynchronous reset of the SPI shift register, bit counter and MISO
+       register while high
+   * - ``rst_n``
+     - asynchronous assertion, synchronized release in ``core_clk`` and
+       ``bst_clk``
+
+The core clock is the known risk. It enters at a corner, far from three
+partitions and most SRAMs, and late arrival there shows up as setup and hold
+on the sample buses and ``ctx_load``. The trunk therefore runs in its own
+30 um channel along the core's bottom edge to the lower vertical channel and
+up it to the spine's centre, about 2.5 mm in all, with no other cells on the
+way. At the spine's centre it splits into the four partition clock pins, which
+all lie there, and into the top's own tree. The top's tree is balanced to the
+partitions' insertion delay, so that the sample buses and ``ctx_load`` see the
+same clock at both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - insertion budget, slow corner
+     - ns
+     - basis
+   * - input pad cell
+     - 1.0
+     - kit Liberty, 0.7 to 1.1 ns
+   * - trunk to the spine's centre
+     - 1.5
+     - about 2.5 mm of buffered wire
+   * - partition tree below its clock pin
+     - 2.0
+     - 1150 x 900 um, balanced to 0.3 ns
+   * - reserve
+     - 1.5
+     -
+   * - total, limit
+     - 6.0
+     -
+
+The skew limit of 0.7 ns holds across both levels. The partition's own tree
+is built to 0.3 ns (the local skew of the stage budget), the top's tree ends
+are matched to the partitions' insertion within 0.2 ns, and 0.2 ns remains
+for variation between the two levels' branches.
+
+``dac_clk`` is a generated clock at the ``phase`` register divided by 2 from
+``core_clk``, with a second generated clock at the pad for the output
+constraints. The DAC data registers load one core period before ``dac_clk``
+rises and change again one core period after it. With t_data and t_clock as
+the delays from the core clock's pad to the data and clock pins, the data is
+valid 3.0 ns before the rising edge when t_data - t_clock <= 7.692 - 3.0 =
+4.69 ns and held 1.5 ns after it when t_data - t_clock >= -(7.692 - 1.5) =
+-6.19 ns. Data and clock leave through the same pad type into the same 10 pF,
+so the pad delay cancels to first order. Paths into the DAC data registers,
+which load on every other edge, are a two-cycle multicycle exception in the
+constraints, backed by an RTL assertion.
+
+
+Timing budget
+=============
+
+At the slow corner (1.08 V, 125 C) with OCV, one register-to-register stage
+has the following:
+
+==========================================  ======
+item                                         ns
+==========================================  ======
+period                                       7.692
+setup uncertainty                            -0.23
+setup with the scan mux                      -0.33
+clock to output                              -0.40
+local skew                                   -0.30
+derate, 5%                                   -0.38
+left for logic and wires                     6.05
+logic planned per stage, at most             5.5
+==========================================  ======
+
+The 0.55 ns between the last two lines is left for wires and repair. Every
+multiplier is pipelined over at least two stages, and adders wider than
+24 bits are split or use a fast structure.
+
+An SRAM read takes 6.3 ns (512x16) or 5.2 ns (256x32 and 64x64) from the
+macro's clock at the slow corner. With 5% derate and a capturing register's
+setup, the 512x16 needs 6.3 x 1.05 + 0.33 = 6.95 ns of the 7.16 ns left after
+uncertainty and skew, which leaves no room for logic. Every SRAM wrapper
+therefore registers read data in flip-flops placed at the macro's pins with
+no logic in front, and the SRAM's clock arrives no later than theirs. The
+smaller macros need 5.79 ns and keep 1.4 ns.
+
+Partition ports use at most 30% of the period (2.31 ns) inside the partition
+on each side. Every input goes straight to a flip-flop and every output comes
+straight from one. The partition's constraints give each port 70% of the
+period (5.38 ns) outside. Of that, 40% (3.08 ns) is the route between the
+partition pin and the top register, and 30% is the top register's own side.
+The budget holds for the worst of the four placements. From the spine's
+centre, where the top registers that face the ports sit, the farthest pin of
+any placement lies within 135 um along the spine and 205 um across it, so the
+longest route is about 340 um. The four placements mirror each other about
+that centre, so they differ only by the top's own placement. The flat timing
+across both levels, with extracted parasitics, is the final check.
+
+
+Power
+=====
+
+There is one core supply (VDD, VSS) and one I/O supply (IOVDD, IOVSS). Six
+core and five I/O supply pairs sit around the die. The bottom side, which the
+DAC Q bus fills, has no core pair. The right side has one, the left three and
+the top two.
+
+The partition routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
+horizontal Metal5 straps and vertical TopMetal1 straps, and its supply pins
+are on TopMetal1. The Metal5 straps cross the SRAMs' Metal4 supply pins. The
+top has a core ring and horizontal straps on TopMetal2, joined to the
+partitions' TopMetal1 pins by TopVia2, and top signals stay at or below
+TopMetal1.
+
+Rule TM2.bR of the SG13G2 layout rules asks for 5 um between TopMetal2
+lines that run side by side for more than 50 um where one is wider than
+5 um. The two 10 um ring lines are therefore 5 um apart. The 4 um straps are
+narrower than 5 um and keep the normal spacing among themselves, but the
+straps nearest the ring's horizontal sides stay 5 um from them. The rule is
+measured on the final layout.
+
+Static IR drop is at most 3% of the supply on each rail. Because the drops of
+the two levels add, the top takes 2.0% (24 mV at 1.2 V) and the partition 1.0%
+(12 mV). DC current density is held to the limits of the technology LEF.
+
+
+Size
+====
+
+The partition is planned at about 24,000 cells with ``CARRIERS`` = 2 (about
+11,500 a lane and 1,000 shared) and the top at about 20,000 cells, 116,000 in
+all, with 13 SRAMs. Each level's limits allow its synthesis up to 1.5 times
+twice its estimate, 72,000 cells for the partition and 60,000 for the top.
+
+**Synthesis count:** the first synthesis has not run yet, so the figures
+above are the plan's, and its logic cell counts for ``CARRIERS`` = 1 and 2
+replace them here.
+
+The first synthesis counts logic cells, buffers and ties aside, for both
+values of ``CARRIERS``. Only ``CARRIERS`` = 2 gives 13 SRAMs, so it stands
+unless its count passes a level's ceiling or what sign-off can run. A count
+that differs from the estimate corrects the planned size and the outlines.
+
+
+Scan
+====
+
+There are three chip scan chains. Chain k runs from ``scan_in[k]`` through a
+top segment and through chain k of each partition to ``scan_out[k]``. The
+chains are stitched after placement, by location. The partition's
+``scan_out`` ports are tied to 0 in the RTL until then. A lockup latch sits
+wherever a chain crosses between branches of the clock tree, and no chain
+ends on the first register of a synchronizer.
+
+In shift mode ``test_mode`` and ``scan_en`` are 1 and ``core_clk`` runs at
+20 MHz. The test clock muxes (``rtl/common/clock_mux.sv``) put the
+``bst_clk`` and ``spi_sclk`` registers on ``core_clk`` whenever ``test_mode``
+is 1, so in capture (``scan_en`` = 0) every register runs on ``core_clk`` too.
+The shift constraints set ``test_mode`` to 1 and leave ``scan_en`` free.
+Shift and capture paths are then timed under ``core_clk`` at 50 ns with
+0.05 ns hold and 0.23 ns setup uncertainty, with no asynchronous exceptions
+between the former domains. Clock gates, synchronizers, clock muxes and SRAMs
+are instantiated only through wrappers. The SRAMs' BIST inputs are tied off,
+A_DLY is tied to 1, and the bit masks are all ones except for the host's
+32-bit half writes of ``ctx_ram``.
+
+
+References
+==========
+
+* 3GPP TS 45.002, Multiplexing and multiple access on the radio path,
+  clause 6.2.3 (hopping sequence generation).
+* 3GPP TS 45.004, Modulation, clause 2 (GMSK), clause 3 (8PSK) and
+  clause 3.5 (pulse shaping).
+* IHP SG13G2 layout rules, rule TM2.bR.
+* IHP SG13G2 SRAM and I/O cell libraries, Liberty and LEF views.
