@@ -1,0 +1,105 @@
+#!/bin/sh
+# Equivalence of a placed netlist with the RTL
+
+set -e
+work=$1
+mkdir -p "$work/in"
+root=$(pwd)
+work=$(realpath "$work")
+
+# Write the reference without the scan outputs, which the RTL ties low
+echo "equiv: reference of $TOP"
+boxes=""
+for module in $BLACKBOX; do boxes="$boxes --blackbox $module"; done
+libs=""
+for lib in $LIB_FILES; do libs="$libs --lib $lib"; done
+gatesyn ref --top "$TOP" $libs $boxes --remove-port scan_out --findings "$work/in/findings.txt" \
+    -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+
+# Copy the netlist with its scan outputs turned into plain wires, without the
+# pads that drive them, and without the cells that have no function (bond
+# pads and pad ring fillers). The stitching rewires the scan pins of hardened
+# blocks, so those are left open in both designs.
+echo "equiv: candidate $NETLIST"
+python3 - "$work/in/ref.v" "$BLACKBOX" <<'PYTHON'
+import re, sys
+path, blocks = sys.argv[1], sys.argv[2].split()
+text = open(path).read()
+for block in blocks:
+    text = re.sub(r"(^\s*%s\s[^;]*;)" % re.escape(block),
+                  lambda match: re.sub(r"\.(scan_in|scan_out)\s*\([^()]*\)", r".\1()", match.group(1)), text, flags=re.M)
+open(path, "w").write(text)
+PYTHON
+python3 - "$NETLIST" "$work/in/net.v" "$TOP" "$work/in/ref.v.boxes" "$BLACKBOX" $LIB_FILES <<'PYTHON'
+import re, sys
+source, target, top, boxes, blocks, *libraries = sys.argv[1:]
+blocks = blocks.split()
+known = set()
+for path in libraries + [boxes]:
+    known |= set(re.findall(r'(?:\bcell\s*\(\s*"?|\bmodule\s+)([\w$]+)', open(path).read()))
+text = open(source).read()
+known |= set(re.findall(r"\bmodule\s+([\w$]+)", text))
+head = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
+ports = [port.strip() for port in head.group(1).split(",") if port.strip() != "scan_out"]
+text = text[:head.start(1)] + ",\n    ".join(ports) + text[head.end(1):]
+text = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text, count=1)
+dropped = {}
+def keep(match):
+    cell = match.group(1)
+    if cell in blocks:
+        return re.sub(r"\.(scan_in|scan_out)\s*\([^()]*\)", r".\1()", match.group(0))
+    if re.search(r"\.pad\s*\(\s*scan_out\b", match.group(0)):
+        cell = "scan output pad"
+    elif cell in known or cell in ("wire", "input", "output", "inout", "assign", "module", "endmodule"):
+        return match.group(0)
+    dropped[cell] = dropped.get(cell, 0) + 1
+    return ""
+text = re.sub(r"^\s*([\w$]+)\s+\S+\s*\([^;]*\);\s*$", keep, text, flags=re.M | re.S)
+# Hold the scan flops' enable low: at the chip it comes through an input pad,
+# which the checker takes as a box, so the job's constant does not reach it
+text, held = re.subn(r"\.SCE\s*\([^()]*\)", ".SCE(1'b0)", text)
+print(f"equiv: scan enable held low at {held} flops")
+for cell, count in sorted(dropped.items()):
+    print(f"equiv: {count} {cell} left out")
+open(target, "w").write(text)
+PYTHON
+rm -rf "$work/in/stages"
+cp -r "$STAGES" "$work/in/stages"
+
+# Write the job: functional mode, scan enable held low
+clocks=$(echo $CLOCKS | sed 's/ /, /g')
+libraries=$(for lib in $LIB_FILES; do printf "'%s', " "$lib"; done | sed 's/, $//')
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$TOP'
+verilog_design2_top: '$TOP'
+liberty_files: [$libraries]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$clocks]
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: ${THREADS:-4}
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'equiv.log'
+JOB
+if [ $(echo $CLOCKS | wc -w) -gt 1 ]; then
+    echo "control_rule: off" >> "$work/job.yaml"
+fi
+
+# Prove; only exit code 0 is a pass
+echo "equiv: proving $LEVEL"
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+cd "$root"
+if [ $status -ne 0 ]; then
+    echo "equiv: $LEVEL FAILED (exit $status)"
+    exit 1
+fi
+echo "equiv: $LEVEL passed"
