@@ -1,0 +1,127 @@
+# Harz-TSP implementation
+
+include tools/tools.mk
+include flow/common/common.mk
+-include flow/harz_tsp/rules.mk
+
+LEVELS := modulator harz_tsp
+rparen := )
+comma := ,
+SYNTH_EFFORT ?= medium
+SCAN_CHAINS := 3
+export THREADS DONT_USE SCAN_CHAINS
+
+.DEFAULT_GOAL := place
+
+# Synthesis
+modulator_SYNTH_LIBS := $(CELL_LIB_slow) $(call sram_lib,$(modulator_SRAMS),slow)
+modulator_SYNTH_LEFS := $(CELL_LEF) $(call sram_lef,$(modulator_SRAMS))
+harz_tsp_SYNTH_LIBS  := $(CELL_LIB_slow) $(IO_LIB_slow) $(call sram_lib,$(harz_tsp_SRAMS),slow)
+harz_tsp_SYNTH_LEFS  := $(CELL_LEF) $(IO_LEF) $(call sram_lef,$(harz_tsp_SRAMS))
+
+define synth_rules
+$(B)/$(1)/synth.stamp: $$($(1)_RTL) $(SYNTH_SCRIPT) $$($(1)_SDC) $(TOOL_VERSIONS) FORCE | $(B)/$(1)/logs $(B)/$(1)/reports
+	@$(STAMP) $$@ $$($(1)_RTL) $(SYNTH_SCRIPT) $$($(1)_SDC) $(TOOL_VERSIONS) $$($(1)_SYNTH_LIBS) $$($(1)_SYNTH_LEFS) $(TECH_LEF)
+
+$(B)/$(1)/synth.v: $(B)/$(1)/synth.stamp
+	@echo "== $(1): synthesis"
+	SYNTH_TOP=$$($(1)_TOP) SYNTH_DIR=$(B)/$(1) SYNTH_FILES="$$($(1)_RTL)" SYNTH_BLACKBOX="$$($(1)_BLACKBOX)" \
+	SYNTH_LIBS="$$($(1)_SYNTH_LIBS)" SYNTH_LEFS="$$($(1)_SYNTH_LEFS)" TECH_LEF=$(TECH_LEF) \
+	SYNTH_SDC=$$($(1)_SDC) SYNTH_RESET=rst_n SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$$(call SYNTH_RUN,$(B)/$(1)) > $(B)/$(1)/logs/synth.log 2>&1 || { tail -20 $(B)/$(1)/logs/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(B)/$(1)/synth_results.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(B)/$(1)/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Partition layout
+$(eval $(call layout_stage,modulator,2_floorplan,$(B)/modulator/synth.v,flow/modulator/floorplan.tcl,flow/common/scan_cells.tcl))
+$(eval $(call layout_stage,modulator,3_scan,$(B)/modulator/2_floorplan.odb,flow/modulator/scan.tcl,flow/common/scan_swap.tcl flow/common/scan_cells.tcl))
+$(eval $(call layout_stage,modulator,4_pdn,$(B)/modulator/3_scan.odb,flow/modulator/pdn.tcl,))
+$(eval $(call layout_stage,modulator,5_global_place,$(B)/modulator/4_pdn.odb,flow/modulator/global_place.tcl,))
+$(eval $(call layout_stage,modulator,6_stitch,$(B)/modulator/5_global_place.odb,flow/modulator/stitch.tcl,flow/common/scan_stitch.tcl flow/common/scan_cells.tcl))
+$(eval $(call layout_stage,modulator,7_place,$(B)/modulator/6_stitch.odb,flow/modulator/detail_place.tcl,))
+modulator_PLACED := $(B)/modulator/7_place.odb
+harz_tsp_PLACED ?= $(B)/harz_tsp/9_place.odb
+
+# Partition views for the top, each corner in a session of its own, since a
+# session with several corners gives every view the slow clock-to-output
+MODULATOR_LIBS := $(foreach corner,$(CORNERS),$(MODULATOR_VIEWS)/modulator_$(corner).lib)
+
+$(B)/modulator/views.stamp: $(modulator_PLACED) flow/modulator/views.tcl $(STAGE_TCL) FORCE
+	@$(STAMP) $@ $(modulator_PLACED) flow/modulator/views.tcl $(STAGE_TCL) $(modulator_SDC) \
+	  $(foreach corner,$(CORNERS),$(call modulator_LIBS,$(corner)))
+
+view_run = echo "== modulator: views, $(1) corner" && \
+	LEVEL=modulator TOP=modulator STAGE=views STAGE_IN=$(modulator_PLACED) STAGE_OUT=$(MODULATOR_VIEWS)/modulator \
+	LEF_FILES="$(modulator_LEFS)" LIB_FILES="$(call modulator_LIBS,$(1))" SDC_FILE=$(modulator_SDC) CORNER=$(1) \
+	REPORTS=$(B)/modulator/reports RCX_RULES=$(RCX_RULES) $(call PNR_RUN,$(B)/modulator/logs/views_$(1).log) flow/modulator/views.tcl > /dev/null
+
+$(MODULATOR_LEF) $(MODULATOR_LIBS) &: $(B)/modulator/views.stamp
+	@mkdir -p $(MODULATOR_VIEWS)
+	@$(foreach corner,$(CORNERS),$(call view_run,$(corner)) && ) true
+
+.PHONY: views-modulator place-modulator place-harz_tsp place
+views-modulator: $(MODULATOR_LEF) $(MODULATOR_LIBS)
+place-modulator: $(modulator_PLACED) views-modulator
+place-harz_tsp: $(harz_tsp_PLACED)
+place: place-modulator place-harz_tsp
+
+# Pictures and equivalence of the placed layouts
+define placed_rules
+$(B)/$(1)/$(1)_placed.png: $$($(1)_PLACED) flow/common/picture.tcl
+	LEF_FILES="$$($(1)_LEFS)" DEF_FILE=$$(basename $$($(1)_PLACED)).def PICTURE=$$@ \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/common/picture.tcl > $(B)/$(1)/logs/picture.log 2>&1
+
+.PHONY: equiv-$(1)
+equiv-$(1): $$($(1)_PLACED)
+	LEVEL=$(1) TOP=$$($(1)_TOP) NETLIST=$$(basename $$($(1)_PLACED)).v RTL_FILES="$$($(1)_RTL)" \
+	BLACKBOX="$$($(1)_BLACKBOX)" LIB_FILES="$$($(1)_SYNTH_LIBS)" STAGES=$(B)/$(1)/stages CLOCKS="$$($(1)_CLOCKS)" \
+	$(EQUIV_SCRIPT) $(B)/$(1)/equiv
+endef
+modulator_CLOCKS := clk
+harz_tsp_CLOCKS := core_clk bst_clk spi_sclk
+$(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))
+
+.PHONY: pictures equiv
+pictures: $(foreach level,$(LEVELS),$(B)/$(level)/$(level)_placed.png)
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
+
+# Sign-off, each level in its own out folder; a command fails at the end if
+# any level failed
+each_level = failed=""; for level in $(LEVELS); do $(1) || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: bench early signoff ci validate
+bench:
+	@$(call each_level,signoff run signoff/$$level.toml --only lock$(comma)design$(comma)bench --out $(B)/signoff/$$level.bench)
+
+early: $(modulator_PLACED) $(harz_tsp_PLACED)
+	@$(call each_level,signoff run signoff/$$level.toml --early $$(case $$level in \
+	  $(foreach level,$(LEVELS),$(level)$(rparen) echo $(basename $($(level)_PLACED)).def;;) esac))
+
+validate:
+	@$(call each_level,signoff validate signoff/$$level.toml)
+
+# The whole sign-off needs routed layouts and GDS, which the flow does not
+# build yet, so this target is expected to fail until it does.
+signoff: place
+	@$(call each_level,signoff run signoff/$$level.toml)
+
+# Continuous integration runs every check, one after the other, and fails at
+# the end if any of them failed
+CI_CHECKS := validate bench place early equiv pictures check-floorplan
+ci:
+	@failed=""; \
+	for check in $(CI_CHECKS); do \
+	  echo "== ci: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== ci: failed:$$failed"; exit 1; fi; \
+	echo "== ci: passed"
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(B)/,$(LEVELS))

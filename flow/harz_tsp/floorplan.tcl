@@ -1,0 +1,91 @@
+# Harz-TSP floorplan
+
+source flow/common/open.tcl
+source flow/common/scan_cells.tcl
+source flow/harz_tsp/geometry.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the top's own area, counting each flop at the size of its scan twin
+set cell_area 0.0
+set sram_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isCore]} {
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set scan [$db findMaster $twin]
+      set area [expr {[$scan getWidth] * double([$scan getHeight]) / ($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  } elseif {[$master isBlock] && [$master getName] ne $partition_master} {
+    set sram_area [expr {$sram_area + $area}]
+  }
+}
+puts [format "floorplan: %d top cells of %.0f um2 with scan flops, top SRAMs %.0f um2" \
+  $cell_count $cell_area $sram_area]
+
+# Size the core from the partitions, widened where the SRAMs at the spine's
+# ends would otherwise reach into the keep-out at its centre
+set partition [find_partition_master]
+set partition_width [expr {[$partition getWidth] / double($dbu)}]
+set partition_height [expr {[$partition getHeight] / double($dbu)}]
+set hop_ram [$db findMaster $hop_ram_master]
+set ctx_ram [$db findMaster $ctx_ram_master]
+set hop_reach [expr {4 * $sram_halo + 2 * [$hop_ram getWidth] / double($dbu) + $spine_keepout + $sram_snap}]
+set ctx_reach [expr {2 * $sram_halo + [$ctx_ram getWidth] / double($dbu) + $spine_keepout + $sram_snap}]
+set half_width [expr {max($partition_width + $channel_width / 2.0, $hop_reach, $ctx_reach)}]
+set core_width [expr {ceil(2 * $half_width / 0.96) * 0.96}]
+if {$half_width > $partition_width + $channel_width / 2.0} {
+  puts [format "floorplan: core widened by %.1f um to keep the SRAMs out of the spine's centre" \
+    [expr {$core_width - 2 * $partition_width - $channel_width}]]
+}
+
+# Size the spine for the top's utilization after tree and repair
+set site [[lindex [$db getLibs] 0] findSite CoreSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set needed [expr {($cell_area * $cell_growth + $sram_area) / $top_utilization}]
+set band [expr {$core_width * $trunk_channel + 2 * $partition_height * ($core_width - 2 * $partition_width)}]
+set spine_height [expr {($needed - $band) / $core_width}]
+
+# Keep room between the two hop_ram rows for hop_engine and the wiring of
+# the SRAMs' pins, which all face that gap
+set sram_stack [expr {2 * ([$hop_ram getHeight] / double($dbu) + $sram_edge_gap) + $hop_row_gap}]
+if {$spine_height < $sram_stack} {
+  puts [format "floorplan: spine held at %.1f um by the hop_ram rows, %.1f um from area" $sram_stack $spine_height]
+  set spine_height $sram_stack
+}
+set spine_height [expr {ceil($spine_height / $row_height) * $row_height}]
+set core_height [expr {$trunk_channel + 2 * $partition_height + $spine_height}]
+
+# Centre the core in a square die that holds the core and the pad ring
+set ring_depth [expr {$io_offset + $io_length + $core_to_pads}]
+set die [expr {max($core_width, $core_height) + 2 * $ring_depth}]
+set anchors [dict create bottom 0.0 top 0.0 left [expr {$trunk_channel / 2.0}] right [expr {$trunk_channel / 2.0}]]
+foreach side {bottom right left top} {
+  set pads [pad_offsets $side]
+  set reach [expr {max(-[lindex $pads 1], [lindex $pads end] + $pad_width) + abs([dict get $anchors $side])}]
+  set die [expr {max($die, 2 * ($io_offset + $io_length + $reach))}]
+}
+set die [expr {ceil($die / 10.0) * 10.0}]
+set core_x0 [expr {round(($die - $core_width) / 2.0 / 0.48) * 0.48}]
+set core_y0 [expr {round(($die - $core_height) / 2.0 / $row_height) * $row_height}]
+puts [format "floorplan: partition %.2f x %.2f, spine %.2f, core %.2f x %.2f, die %.0f um" \
+  $partition_width $partition_height $spine_height $core_width $core_height $die]
+
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die $die] \
+  -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+source flow/common/save.tcl

@@ -1,0 +1,9 @@
+# Harz-TSP scan flops
+
+source flow/common/open.tcl
+
+# Swap the flops ahead of the power grid, since the swap fails on a database
+# that holds the grid
+source flow/common/scan_swap.tcl
+
+source flow/common/save.tcl

@@ -1,0 +1,72 @@
+# Harz-TSP top floorplan settings
+
+# Partition
+set partition_master modulator
+set partition_orientations {R0 MY MX R180}
+
+# Planned partition outline, used only until the partition's own LEF exists
+set planned_partition_width 1150.08
+set planned_partition_height 899.64
+
+# Core
+set top_utilization 0.63
+set cell_growth 1.18
+set channel_width 49.92
+set trunk_channel 30.24
+set core_to_pads 55.0
+
+# Pad ring
+set io_offset 140.0
+set io_length 180.0
+set bondpad_master bondpad_70x70
+set bondpad_offset {5.0 -70.0}
+set corner_master sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set pad_pitch 115.0
+set pad_width 80.0
+set supply_masters {vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss iovdd sg13g2_IOPadIOVdd iovss sg13g2_IOPadIOVss}
+
+# Pad order, bottom and top from left to right, left and right from bottom to top
+set pads_bottom {core_clk dac_q[15:8] iovdd dac_clk iovss dac_q[7:0]}
+set pads_right {dac_i[15:8] vdd vss iovdd iovss dac_i[7:0]}
+set pads_left {vdd vss iovdd iovss rst_n bst_clk bst_valid bst_frame bst_data[7:0] vdd vss vdd vss}
+set pads_top {vdd vss iovdd iovss spi_sclk spi_cs_n spi_mosi spi_miso test_mode scan_en scan_in[2:0] scan_out[2:0] vdd vss iovdd iovss}
+
+# Pads centred on the channel or the spine
+set pad_groups_bottom {dac_*}
+set pad_groups_right {dac_i*}
+set pad_groups_left {rst_n bst_*}
+set pad_groups_top {spi_* test_mode scan_*}
+
+# SRAMs
+set hop_ram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set ctx_ram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_halo 20.0
+set sram_edge_gap 5.0
+set hop_row_gap 120.0
+set spine_keepout 150.0
+
+# Room for the SRAMs' move onto the routing grid
+set sram_snap 1.0
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_core_offset 5.0
+set tm2_strap_width 4.0
+set tm2_strap_spacing 4.0
+set tm2_strap_pitch 60.0
+set tm1_strap_width 2.2
+set tm1_strap_spacing 2.0
+set tm1_strap_pitch 75.6
+set sram_strap_width 1.8
+set sram_strap_pitch 10.0
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# Placement
+set place_density 0.70
+set channel_reach 150.0
+set channel_density 0.3

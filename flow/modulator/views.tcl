@@ -1,0 +1,43 @@
+# Modulator views for the top
+
+# Read the constraints without the port drivers, which the timing model
+# would otherwise count into every arc
+rename ::sta::set_driving_cell ::sta::set_driving_cell_kept
+proc ::sta::set_driving_cell {args} {}
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+source flow/common/open.tcl
+
+# Write the timing model of this corner
+estimate_parasitics -placement
+write_timing_model -library_name modulator_$::env(CORNER) -cell_name modulator $::env(STAGE_OUT)_$::env(CORNER).lib
+
+# Block Metal1 to Metal5 over the whole partition in the abstract, since
+# signal wires will fill them once it is routed. Leave a band 2 um deep open
+# along the pin zone on the pin layers, so that the top can reach the pins.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set zone [$die xMax]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set zone [expr {min($zone, [$box xMin])}]
+        }
+    }
+}
+set zone [expr {$zone - 2 * $unit}]
+set band [expr {[$die yMax] - 2 * $unit}]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$name in {Metal2 Metal4}} {
+        odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $band
+        odb::dbObstruction_create $block $layer [$die xMin] $band $zone [$die yMax]
+    } else {
+        odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+}
+write_abstract_lef -bloat_factor 1 $::env(STAGE_OUT).lef
