@@ -302,6 +302,15 @@ ignore writes.
      - 0
      - Writing 1 requests a time base load, and the bit reads 1 until a
        strobe takes it. Writing 0 has no effect.
+   * -
+     -
+     - [1] RUN
+     - RW
+     - 0
+     - Enables the hop engine. While RUN is 0 every engine run writes a
+       disabled context for each carrier and reads neither SRAM. Each CTRL
+       write sets RUN to its bit 1, and the engine samples it when a run
+       starts.
    * - 0x02
      - TB_FN
      - [21:0]

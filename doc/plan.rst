@@ -512,6 +512,20 @@ A transfer that ``spi_cs_n`` ends early is dropped. A read whose address was
 complete may still be carried out in the core, which has no effect because
 reads have no side effects.
 
+Hop engine enable
+-----------------
+
+The hop lists and the context RAM keep no defined contents after power-up,
+and the hop engine starts its first run at the first strobe out of reset. To
+keep never-written words off the air, the engine works only while CTRL.RUN is
+1. With RUN at 0 each run writes a disabled context for every carrier and
+reads neither SRAM, so every lane outputs 0. You write the hop lists and the
+context entries of every carrier that you enable, then set RUN (for example,
+CTRL = 3 sets RUN and requests a time base load). RUN is sampled when a run
+starts, after a strobe or a realignment, so the first slot with RUN in effect
+is the one after the next strobe. ``rst_n`` clears RUN, and the SRAM contents
+survive the reset.
+
 Time base load
 --------------
 
