@@ -14,8 +14,11 @@ run() returns a ModelResult:
 
     samples    numpy array (count, 2) of DAC codes (I, Q), offset binary, one
                row per 2 core cycles; row g covers bench cycles
-               core_start + 2g and core_start + 2g + 1
+               core_start + 2g and core_start + 2g + 1 until the first reset
     segments   sample indices at which the bench must re-align (row 0 first)
+    segment_kinds
+               one letter for each entry of segments: "" for the first, "S"
+               after a bst_frame realignment, "R" after a reset
     reads      (event index, address, value) for every R event, so that a
                generator can fill in the expected read data
     warnings   stimulus that races a crossing the bench cannot fix to the
@@ -23,36 +26,81 @@ run() returns a ModelResult:
     output     the same samples as signed output-stage values
     partitions numpy array (4, count, 2) of the partition sums smp_i, smp_q
                on the same rows, for benches of one partition
-    slots      one record a slot: strobe cycle, FN, TN, the eight contexts
-               (Context.ctx_data() gives the 48-bit shadow context word) and
-               the 32 burst words each carrier sends
+    slots      one record a slot: strobe cycle in the bench's count, FN,
+               TN, the eight contexts (Context.ctx_data() gives the 48-bit
+               shadow context word), the 32 burst words each carrier sends,
+               and the number of resets before it (epoch)
+    resets     one record a reset: the cycle of its X event, the stimulus
+               line, the new cycle 0 in the count before it (release), and
+               the first row after it
+    cut        event indices of the SPI transfers that a C or X event cut;
+               the bench checks no read data among them
 
 write_exp() writes the samples of each segment from its first nonzero row,
-with a line S between segments, and leaves out the last tail_margin rows so
-that the chip's pipeline delay cannot run past the end of the simulation. It
-refuses a stimulus whose output is not zero next to a segment boundary,
-because the bench could not re-align there.
+with a line S or R between segments, and leaves out the last tail_margin
+rows before the end of the run and before each reset, so that the chip's
+pipeline delay cannot carry a checked sample past either. It refuses a
+stimulus whose output is not zero next to an S boundary, because the bench
+could not re-align there.
 
 The core side is cycle-exact. The datapath has no pipeline delay in the
 model: sample j of a slot whose strobe is in cycle S is row
 (S + 4 + 2j - core_start) / 2. The bench aligns on the first nonzero sample,
 so the constant latency of the chip does not matter.
 
-Host-side timing is held in BenchTiming and must match the bench. Events are
-taken one at a time in file order, and each starts at its cycle or when the
-one before has finished, whichever is later. An SPI transfer runs at 8 core
-cycles an SCLK period; CS falls at its start and rises 452 cycles later,
-followed by 32 cycles with CS high. A register or SRAM write takes effect in
-the core 6 cycles after CS rises. A read is sampled in the core 6 cycles
-after the rising SCLK edge of bit 15. A burst word takes 20 cycles (4 bytes
-at 26 MHz) and reaches the burst SRAM 12 cycles after its last byte. A
-bst_frame pulse is seen by the time base 8 cycles after its start, and ends
-a segment because its crossing latency is not fixed to the cycle.
+Host-side timing is held in BenchTiming and follows tb/harz_tsp_tb.sv at
+7.692 ns. The bench drives every input 0.3 cycle after a rising core_clk
+edge, and an event whose cycle has passed starts in the next cycle. Events
+are taken one at a time in file order, and W, R, B and F each start at
+their cycle or when the one before has finished, whichever is later.
+
+An SPI transfer is counted in cycles from the rising edge of its start
+cycle. At 20 MHz, rising SCLK edge k comes spi_lead_cycles +
+k spi_sclk_cycles later (3.55 + 6.5k), CS rises after spi_transfer_cycles
+(368), and the next event starts spi_gap_cycles (26) after that. A transfer
+that has to wait until CS has been high for 200 ns, or until 250 ns after
+rst_n rose, is counted from where it starts, off the cycle grid. A read is
+sampled in the core 6 cycles after the cycle of SCLK edge 15, and a write
+takes effect 6 cycles after CS rises. A burst word takes 20 cycles and
+reaches the burst SRAM 12 cycles after its last byte. The first byte after
+a reset is sent no earlier than cycle 20, once four bst_clk edges have
+passed. A bst_frame pulse is seen by the time base 8 cycles after its
+start, and ends a segment because its crossing latency is not fixed to the
+cycle.
+
+C and X start at their own cycle without waiting for the event before.
+C raises spi_cs_n in the middle of the transfer in progress, and a C
+without one is an error. The transfer is dropped unless SCLK edge 55 came
+before the cut, in which case its write is taken, and the bench does not
+check the read data of a cut transfer. A second field keeps CS high for
+that many ns before the next transfer.
+
+X drives rst_n low for the given length in ns and cuts the SPI transfer and
+the burst word in progress (a third field of 1 lets the SPI transfer run
+on, and the chip ignores it). Every register returns to its reset value, so
+the time base, a pending load, RUN, GAIN, STATUS, the shadow and active
+contexts, the lanes and the FIR history are cleared, while the burst, hop
+list and context SRAMs keep their contents. A host write, burst word or
+bst_frame pulse that would reach the core at or after the X cycle is lost,
+and one within race_margin cycles of it is reported. After rst_n rises the
+bench restarts its cycle count at the first rising edge, so every later
+event, the E line included, counts from that cycle 0. The core leaves reset
+in cycle 1, which has phase 0 and the first strobe, and the model starts a
+new row grid and an R segment there. In the count before the reset, cycle 0
+falls floor(0.3 + length / 7.692) + 1 cycles after the X cycle (27 cycles
+for 200 ns), unless rst_n rises within 0.5 ns of a clock edge, where the
+bench moves it 0.5 ns past that edge.
+
+With RUN (CTRL[1]) at 0 the hop engine reads neither SRAM and writes a
+disabled context for every carrier. It samples RUN when it starts after a
+strobe or a realignment. Note that CTRL is a whole word, so a time base
+load that keeps the carriers on writes 3.
 
 SRAM contents are 0 in the model; reading a word that was never written is
 reported in the warnings, because the chip returns undefined data there.
 """
 
+import bisect
 import dataclasses
 import heapq
 import os
@@ -68,6 +116,7 @@ FN_MODULUS = 2715648
 CARRIER_COUNT = 8
 ENGINE_WORST_CYCLES = 900
 REALIGN_CYCLES = 1024
+SPI_BITS = 56
 
 INV_SINC = np.array([1, -4, 10, -34, 310, -34, 10, -4, 1], dtype=np.int64)
 
@@ -90,21 +139,32 @@ REG_GAIN = 0x05
 REG_STATUS = 0x06
 ID_VALUE = 0x48545350
 GAIN_RESET = 128
+CTRL_TB_LOAD = 0x1
+CTRL_RUN = 0x2
 
 
 @dataclasses.dataclass
 class BenchTiming:
     core_start: int = 1
-    spi_sclk_cycles: int = 8
-    spi_lead_cycles: int = 4
-    spi_transfer_cycles: int = 452
-    spi_gap_cycles: int = 32
+    period_ps: int = 7692
+    drive_ps: int = 2308
+    edge_guard_ps: int = 500
+    power_up_rise_ps: int = -2838
+    spi_sclk_cycles: float = 6.5
+    spi_lead_cycles: float = 3.55
+    spi_transfer_cycles: int = 368
+    spi_gap_cycles: int = 26
+    spi_cs_high_ps: int = 200000
+    spi_reset_wait_ps: int = 250000
     spi_write_latency: int = 6
     spi_read_latency: int = 6
     burst_word_cycles: int = 20
+    burst_last_byte_cycles: int = 15
     burst_latency: int = 12
+    burst_reset_cycles: int = 20
     frame_cycles: int = 5
     frame_latency: int = 8
+    reset_min_ps: int = 200000
     tail_margin: int = 256
     race_margin: int = 16
     pipeline_allowance: int = 256
@@ -141,6 +201,9 @@ class ModelResult:
     slots: list
     end_cycle: int
     timing: BenchTiming
+    segment_kinds: list = dataclasses.field(default_factory=list)
+    resets: list = dataclasses.field(default_factory=list)
+    cut: list = dataclasses.field(default_factory=list)
 
 
 # Stimulus parser
@@ -168,6 +231,12 @@ def parse_stim(source):
             events.append(Event(kind, int(fields[1]), (carrier, parity, tn, word, int(fields[6], 16)), number))
         elif kind == "F":
             events.append(Event(kind, int(fields[1]), (), number))
+        elif kind == "X":
+            keep = int(fields[3]) if len(fields) > 3 else 0
+            events.append(Event(kind, int(fields[1]), (int(fields[2]), keep), number))
+        elif kind == "C":
+            high_ns = int(fields[2]) if len(fields) > 2 else 0
+            events.append(Event(kind, int(fields[1]), (high_ns,), number))
         elif kind == "E":
             end_cycle = int(fields[1])
         else:
@@ -347,17 +416,33 @@ def decode_ctx_entry(value):
 class Chip:
     def __init__(self, timing):
         self.timing = timing
-        self.tb_fn = 0
-        self.tb_tn = 0
-        self.gain = GAIN_RESET
-        self.pending = False
-        self.overflow = False
         self.hop_ram = [[0] * 64 for _ in range(16)]
         self.hop_written = [[False] * 64 for _ in range(16)]
         self.ctx_ram = [0] * 64
         self.ctx_written = [[False, False] for _ in range(64)]
         self.burst_ram = [[0] * 512 for _ in range(CARRIER_COUNT)]
         self.burst_written = [[False] * 512 for _ in range(CARRIER_COUNT)]
+        self.epoch = 0
+        self.epoch_start = timing.core_start
+        self.strobe_generation = 0
+        self.gain_changes = [(0, GAIN_RESET)]
+        self.reset_cycles = []
+        self.bases = [0]
+        self.loads = []
+        self.realigned = []
+        self.reads = []
+        self.warnings = []
+        self.queue = []
+        self.sequence = 0
+        self.clear_registers()
+
+    def clear_registers(self):
+        self.tb_fn = 0
+        self.tb_tn = 0
+        self.gain = GAIN_RESET
+        self.pending = False
+        self.run_enabled = False
+        self.overflow = False
         self.current = (0, 0)
         self.next = (0, 0)
         self.shadow = [Context() for _ in range(CARRIER_COUNT)]
@@ -365,31 +450,27 @@ class Chip:
         self.engine_reads = set()
         self.last_strobe = None
         self.strobe_at = None
-        self.strobe_generation = 0
         self.active_region = None
+        self.active_contexts = None
         self.loading_region = None
-        self.gain_changes = [(0, GAIN_RESET)]
-        self.loads = []
-        self.frames = []
-        self.reads = []
-        self.warnings = []
-        self.queue = []
-        self.sequence = 0
+        self.loading_contexts = None
 
     def warn(self, cycle, text):
-        self.warnings.append(f"cycle {cycle}: {text}")
+        epoch = bisect.bisect_right(self.reset_cycles, cycle)
+        after = f" after reset {epoch}" if epoch else ""
+        self.warnings.append(f"cycle {cycle - self.bases[epoch]}{after}: {text}")
 
     def phase(self, cycle):
-        return (cycle - self.timing.core_start) & 1
+        return (cycle - self.epoch_start) & 1
 
     def push(self, cycle, order, kind, payload=None):
         self.sequence += 1
         heapq.heappush(self.queue, (cycle, order, self.sequence, kind, payload))
 
-    def schedule_strobe(self, cycle):
+    def schedule_strobe(self, cycle, realigned=False):
         self.strobe_generation += 1
         self.strobe_at = cycle
-        self.push(cycle, ORDER_STROBE, "strobe", self.strobe_generation)
+        self.push(cycle, ORDER_STROBE, "strobe", (self.strobe_generation, realigned))
 
     def near_strobe(self, cycle):
         margin = self.timing.race_margin
@@ -397,9 +478,24 @@ class Chip:
             return True
         return self.strobe_at is not None and 0 <= self.strobe_at - cycle <= margin
 
+    def near_engine_start(self, cycle):
+        margin = self.timing.race_margin
+        if self.near_strobe(cycle):
+            return True
+        if self.engine_start is not None and 0 <= cycle - self.engine_start <= margin:
+            return True
+        frames = [entry[0] for entry in self.queue if entry[3] == "frame"]
+        return any(0 <= when - cycle <= margin for when in frames)
+
     # hop engine
 
     def run_engine(self, cycle):
+        self.engine_start = cycle
+        if not self.run_enabled:
+            self.shadow = [Context() for _ in range(CARRIER_COUNT)]
+            self.engine_reads = set()
+            return
+
         fn, tn = self.next
         reads = set()
         contexts = []
@@ -416,7 +512,6 @@ class Chip:
             freq = self.hop_ram[fields["list"]][mai]
             contexts.append(Context(freq, fields["power"], fields["mod"], fields["en"], mai))
         self.shadow = contexts
-        self.engine_start = cycle
         self.engine_reads = reads
 
     def check_engine_race(self, cycle, key):
@@ -424,11 +519,11 @@ class Chip:
         if start is None or key not in self.engine_reads:
             return
         if start - self.timing.race_margin <= cycle <= start + ENGINE_WORST_CYCLES:
-            self.warn(cycle, f"SRAM write {key} races the hop engine run started in cycle {start}")
+            self.warn(cycle, f"SRAM write {key} races the hop engine run started in cycle {start - self.bases[-1]}")
 
     # time base
 
-    def strobe(self, cycle):
+    def strobe(self, cycle, realigned=False):
         self.current = self.next
         if self.pending:
             if self.tb_fn >= FN_MODULUS:
@@ -439,7 +534,10 @@ class Chip:
             self.next = advance(self.current)
         self.last_strobe = cycle
         self.loading_region = (self.current[0] & 1, self.current[1])
-        self.push(cycle + 4, ORDER_LOAD, "load", (cycle, self.current, list(self.shadow)))
+        self.loading_contexts = list(self.shadow)
+        if realigned:
+            self.realigned.append((self.epoch, cycle))
+        self.push(cycle + 4, ORDER_LOAD, "load", (self.epoch, cycle, self.current, list(self.shadow)))
         self.run_engine(cycle)
         self.schedule_strobe(cycle + SLOT_CYCLES)
 
@@ -453,25 +551,38 @@ class Chip:
             if contexts[carrier].en and not all(self.burst_written[carrier][base:base + 32]):
                 self.warn(cycle, f"carrier {carrier} sends burst words of parity {parity} TN {tn} that were never written")
         self.active_region = (parity, tn)
+        self.active_contexts = contexts
         self.loading_region = None
-        self.loads.append({"cycle": cycle, "strobe": strobe_cycle, "fn": fn, "tn": tn,
+        self.loading_contexts = None
+        self.loads.append({"cycle": cycle, "strobe": strobe_cycle, "fn": fn, "tn": tn, "epoch": self.epoch,
                            "contexts": contexts, "words": words})
 
     def realign(self, cycle):
         if self.near_strobe(cycle):
             self.warn(cycle, "bst_frame is seen next to a slot strobe")
         self.next = ((self.current[0] + 1) % FN_MODULUS, 0)
-        strobe_cycle = cycle + REALIGN_CYCLES + self.phase(cycle)
-        self.schedule_strobe(strobe_cycle)
-        self.frames.append((cycle, strobe_cycle))
+        self.schedule_strobe(cycle + REALIGN_CYCLES + self.phase(cycle), realigned=True)
         self.run_engine(cycle)
+
+    def reset(self, cycle, base):
+        self.epoch += 1
+        self.epoch_start = base + self.timing.core_start
+        self.clear_registers()
+        self.gain_changes.append((cycle, GAIN_RESET))
+        self.reset_cycles.append(cycle)
+        self.bases.append(base)
+        self.schedule_strobe(self.epoch_start)
 
     # host access
 
     def write(self, cycle, address, data):
         data &= 0xFFFFFFFF
         if address == REG_CTRL:
-            if data & 1:
+            running = bool(data & CTRL_RUN)
+            if running != self.run_enabled and self.near_engine_start(cycle):
+                self.warn(cycle, "RUN changes next to the start of a hop engine run")
+            self.run_enabled = running
+            if data & CTRL_TB_LOAD:
                 self.pending = True
                 if self.near_strobe(cycle):
                     self.warn(cycle, "time base load request next to a slot strobe")
@@ -509,7 +620,7 @@ class Chip:
         if address == REG_CTRL:
             if self.near_strobe(cycle):
                 self.warn(cycle, "CTRL read next to a slot strobe")
-            return int(self.pending)
+            return int(self.pending) | (int(self.run_enabled) << 1)
         if address == REG_TB_FN:
             return self.tb_fn
         if address == REG_TB_TN:
@@ -538,11 +649,19 @@ class Chip:
         self.burst_written[carrier][address] = True
 
         # The burst reader fetches words at times of its own choosing, so a
-        # write into the slot being sent is not defined to the cycle.
+        # write into the slot that an enabled carrier sends is not defined to
+        # the cycle.
         region = (parity, tn)
+        sending = []
+        if region == self.active_region:
+            sending.append(self.active_contexts[carrier])
+        if region == self.loading_region:
+            sending.append(self.loading_contexts[carrier])
         margin = self.timing.race_margin
         upcoming = self.strobe_at is not None and 0 <= self.strobe_at - cycle <= margin
-        if region in (self.active_region, self.loading_region) or (upcoming and region == (self.next[0] & 1, self.next[1])):
+        if upcoming and region == (self.next[0] & 1, self.next[1]):
+            sending.append(self.shadow[carrier])
+        if any(context.en for context in sending):
             self.warn(cycle, f"burst word for carrier {carrier} parity {parity} TN {tn} lands while that slot is sent")
 
 
@@ -558,45 +677,242 @@ ORDER_READ = 1
 ORDER_LOAD = 2
 ORDER_STROBE = 3
 ORDER_FRAME = 4
+ORDER_RESET = 5
 
 
-def schedule(events, timing):
-    """Turn bench events into core-domain actions (cycle, order, kind, payload)."""
-    actions = []
-    busy = 0
-    for index, event in enumerate(events):
-        start = max(event.cycle, busy)
+# Bench replay
+
+@dataclasses.dataclass
+class HostAction:
+    cycle: int
+    order: int
+    kind: str
+    payload: object
+    index: int
+    line: int
+    lost_before: int
+    dropped: bool = False
+
+
+ACTION_NAMES = {"write": "SPI write", "burst": "burst word", "frame": "bst_frame pulse"}
+
+
+class HostReplay:
+    """Replays the stimulus as the bench drives it; times in ps from the first cycle 0."""
+
+    def __init__(self, timing):
+        self.timing = timing
+        self.period = timing.period_ps
+        self.actions = []
+        self.lost_reads = []
+        self.cut = []
+        self.resets = []
+        self.row_starts = [timing.core_start]
+        self.reset_cycles = []
+        self.warnings = []
+        self.base = 0
+        self.now = 0
+        self.next_free = 0
+        self.worker_free = 0
+        self.spi_free = 0
+        self.cs_rise = None
+        self.reset_rise = timing.power_up_rise_ps
+        self.burst_free = None
+        self.transfer = None
+
+    def warn(self, cycle, text):
+        after = f" after reset {len(self.resets)}" if self.resets else ""
+        self.warnings.append(f"cycle {cycle - self.base}{after}: {text}")
+
+    # Move a time off the core clock edges, as the bench does to every
+    # asynchronous edge that it drives.
+    def off_edge(self, time):
+        half = self.period // 2
+        guard = self.timing.edge_guard_ps
+        phase = time % half
+        if phase < guard:
+            return time + guard - phase
+        if half - phase < guard:
+            return time + half - phase + guard
+        return time
+
+    def wait_cycle(self, after, cycle):
+        edge = max(after // self.period + 1, self.base + cycle)
+        return edge, edge * self.period + self.timing.drive_ps
+
+    def add(self, cycle, order, kind, payload, index, event, lost_before):
+        action = HostAction(cycle, order, kind, payload, index, event.line, lost_before)
+        self.actions.append(action)
+        return action
+
+    def drop(self, action):
+        action.dropped = True
+        if action.kind == "read":
+            self.lost_reads.append(action.payload)
+
+    def replay(self, events):
+        handlers = {"W": self.spi, "R": self.spi, "B": self.burst, "F": self.frame,
+                    "C": self.cut_event, "X": self.reset}
+        for index, event in enumerate(events):
+            handlers[event.kind](index, event)
+
+    def spi(self, index, event):
+        timing = self.timing
+        start = max(event.cycle, self.next_free)
+        edge, time = self.wait_cycle(max(self.now, self.worker_free), start)
+        ready = max(self.spi_free, self.reset_rise + timing.spi_reset_wait_ps)
+        if time < ready:
+            time = self.off_edge(ready)
+        cs_fall = self.off_edge(time)
+        if self.cs_rise is not None and cs_fall - self.cs_rise < timing.spi_cs_high_ps:
+            high_ns = (cs_fall - self.cs_rise) / 1000
+            self.warn(edge, f"spi_cs_n is high for only {high_ns:.1f} ns before line {event.line}")
+
+        # Count the transfer from the clock edge before CS falls, which is
+        # off the grid when the transfer had to wait.
+        origin = cs_fall - timing.drive_ps
+
+        def after_origin(cycles):
+            return origin + round(cycles * self.period)
+
+        cs_rise = after_origin(timing.spi_transfer_cycles)
+        address, data = event.args
         if event.kind == "W":
-            cs_rise = start + timing.spi_transfer_cycles
-            actions.append((cs_rise + timing.spi_write_latency, ORDER_WRITE, "write", event.args))
-            busy = cs_rise + timing.spi_gap_cycles
-        elif event.kind == "R":
-            bit15 = start + timing.spi_lead_cycles + 15 * timing.spi_sclk_cycles
-            actions.append((bit15 + timing.spi_read_latency, ORDER_READ, "read", (index, event.args[0])))
-            busy = start + timing.spi_transfer_cycles + timing.spi_gap_cycles
-        elif event.kind == "B":
-            done = start + timing.burst_word_cycles
-            actions.append((done + timing.burst_latency, ORDER_WRITE, "burst", event.args))
-            busy = done
-        elif event.kind == "F":
-            actions.append((start + timing.frame_latency, ORDER_FRAME, "frame", None))
-            busy = start + timing.frame_cycles
-    return actions
+            last = after_origin(timing.spi_lead_cycles + (SPI_BITS - 1) * timing.spi_sclk_cycles)
+            action = self.add(cs_rise // self.period + timing.spi_write_latency, ORDER_WRITE, "write",
+                              (address, data), index, event, last)
+        else:
+            last = after_origin(timing.spi_lead_cycles + 15 * timing.spi_sclk_cycles)
+            action = self.add(last // self.period + timing.spi_read_latency, ORDER_READ, "read", (index, address),
+                              index, event, last)
+
+        self.transfer = {"index": index, "line": event.line, "start": time, "end": cs_rise, "action": action,
+                         "cut": False}
+        self.next_free = start + timing.spi_transfer_cycles + timing.spi_gap_cycles
+        self.now = time
+        self.worker_free = cs_rise
+        self.spi_free = cs_rise + timing.spi_cs_high_ps
+        self.cs_rise = cs_rise
+
+    def burst(self, index, event):
+        timing = self.timing
+        start = max(event.cycle, self.next_free)
+        edge, time = self.wait_cycle(max(self.now, self.worker_free), start)
+        packet = max(edge, self.base + timing.burst_reset_cycles)
+        if self.burst_free is not None:
+            packet = max(packet, self.burst_free)
+        done = packet + timing.burst_word_cycles
+        last_byte = (packet + timing.burst_last_byte_cycles) * self.period + timing.drive_ps
+        self.add(done + timing.burst_latency, ORDER_WRITE, "burst", event.args, index, event, last_byte)
+        self.burst_free = done
+        self.next_free = start + timing.burst_word_cycles
+        self.now = time
+        self.worker_free = done * self.period - 1
+
+    def frame(self, index, event):
+        timing = self.timing
+        start = max(event.cycle, self.next_free)
+        edge, time = self.wait_cycle(max(self.now, self.worker_free), start)
+        if edge < self.base + timing.burst_reset_cycles:
+            self.warn(edge, "bst_frame pulse before four bst_clk edges have passed after reset")
+        self.add(edge + timing.frame_latency, ORDER_FRAME, "frame", None, index, event, time)
+        self.next_free = start + timing.frame_cycles
+        self.now = time
+        self.worker_free = (edge + timing.frame_cycles) * self.period - 1
+
+    def active_transfer(self, time):
+        transfer = self.transfer
+        if transfer is None or transfer["cut"]:
+            return None
+        if transfer["start"] <= time < transfer["end"]:
+            return transfer
+        return None
+
+    def cut_transfer(self, transfer, time):
+        transfer["cut"] = True
+        transfer["end"] = time
+        self.cut.append(transfer["index"])
+        self.cs_rise = time
+        if time < transfer["action"].lost_before:
+            self.drop(transfer["action"])
+
+    def cut_event(self, index, event):
+        edge, time = self.wait_cycle(self.now, event.cycle)
+        self.now = time
+        transfer = self.active_transfer(time)
+        if transfer is None:
+            raise ValueError(f"line {event.line}: no SPI transfer to cut in cycle {edge - self.base}")
+        self.cut_transfer(transfer, time)
+        self.worker_free = time
+        high_ns = event.args[0] if event.args else 0
+        self.spi_free = time + high_ns * 1000
+
+    def reset(self, index, event):
+        timing = self.timing
+        length_ns = event.args[0]
+        keep = event.args[1] if len(event.args) > 1 else 0
+        edge, fall = self.wait_cycle(self.now, event.cycle)
+        if length_ns * 1000 < timing.reset_min_ps:
+            self.warn(edge, f"rst_n is low for {length_ns} ns, less than the {timing.reset_min_ps // 1000} ns minimum")
+
+        # Cut the host's SPI transfer unless it is kept running
+        transfer = self.active_transfer(fall)
+        kept = transfer is not None and bool(keep)
+        if kept:
+            self.warn(edge, f"SPI transfer at line {transfer['line']} runs on through the reset, "
+                            "and the chip's view of it is not modelled")
+        elif transfer is not None:
+            self.cut_transfer(transfer, fall)
+            self.spi_free = fall + timing.spi_cs_high_ps
+
+        # Lose every host action that has not reached the core
+        for action in self.actions:
+            if action.dropped or action.kind == "reset" or action.cycle < edge - timing.race_margin:
+                continue
+            if fall < action.lost_before:
+                self.drop(action)
+                continue
+            if action.kind != "read":
+                self.warn(edge, f"{ACTION_NAMES[action.kind]} at line {action.line} races rst_n")
+            if action.cycle >= edge:
+                self.drop(action)
+
+        # Restart the count at the first rising edge after rst_n rises
+        rise = self.off_edge(fall + length_ns * 1000)
+        release = rise // self.period + 1
+        self.add(edge, ORDER_RESET, "reset", release, index, event, 0)
+        self.resets.append({"cycle": edge - self.base, "line": event.line, "release": release - self.base})
+        self.reset_cycles.append(edge)
+        self.row_starts.append(release + timing.core_start)
+        self.base = release
+        self.now = release * self.period
+        self.next_free = 0
+        self.reset_rise = rise
+        self.burst_free = None
+        self.worker_free = transfer["end"] if kept else fall
 
 
 def run_control(events, end_cycle, timing):
+    host = HostReplay(timing)
+    host.replay(events)
+    end_cycle += host.base
     chip = Chip(timing)
-    for action in schedule(events, timing):
-        chip.push(*action)
+    chip.host = host
+    for action in host.actions:
+        if not action.dropped:
+            chip.push(action.cycle, action.order, action.kind, action.payload)
     chip.schedule_strobe(timing.core_start)
 
     while chip.queue and chip.queue[0][0] < end_cycle:
         cycle, _order, _sequence, kind, payload = heapq.heappop(chip.queue)
         if kind == "strobe":
-            if payload == chip.strobe_generation:
-                chip.strobe(cycle)
+            generation, realigned = payload
+            if generation == chip.strobe_generation:
+                chip.strobe(cycle, realigned)
         elif kind == "load":
-            chip.ctx_load(cycle, *payload)
+            epoch, strobe_cycle, slot, contexts = payload
+            if epoch == chip.epoch:
+                chip.ctx_load(cycle, strobe_cycle, slot, contexts)
         elif kind == "write":
             chip.write(cycle, *payload)
         elif kind == "read":
@@ -606,6 +922,13 @@ def run_control(events, end_cycle, timing):
             chip.burst_write(cycle, *payload)
         elif kind == "frame":
             chip.realign(cycle)
+        elif kind == "reset":
+            chip.reset(cycle, payload)
+
+    # A read that never reached the core is not checked by the bench
+    for index, address in host.lost_reads:
+        chip.reads.append((index, address, 0))
+    chip.reads.sort()
     return chip
 
 
@@ -614,39 +937,60 @@ def run_control(events, end_cycle, timing):
 def run(events, end_cycle, timing=None):
     timing = timing or BenchTiming()
     chip = run_control(events, end_cycle, timing)
-    count = max(0, (end_cycle - timing.core_start) // 2)
+    host = chip.host
+    end = host.base + end_cycle
+
+    # Lay out one row grid for each stretch between resets
+    stops = host.reset_cycles + [end]
+    firsts = []
+    counts = []
+    for start, stop in zip(host.row_starts, stops):
+        firsts.append(sum(counts))
+        counts.append(max(0, (stop - start) // 2))
+    count = sum(counts)
+    grids = [start + 2 * np.arange(rows, dtype=np.int64) for start, rows in zip(host.row_starts, counts)]
+    row_cycles = np.concatenate(grids)
 
     partitions = np.zeros((CARRIER_COUNT // 2, count, 2), dtype=np.int64)
     slots = []
     for index, load in enumerate(chip.loads):
-        first = (load["cycle"] - timing.core_start) // 2
-        if index + 1 < len(chip.loads):
-            last = (chip.loads[index + 1]["cycle"] - timing.core_start) // 2
-        else:
-            last = count
-        last = min(last, count)
+        epoch = load["epoch"]
+        epoch_end = firsts[epoch] + counts[epoch]
+        first = firsts[epoch] + (load["cycle"] - host.row_starts[epoch]) // 2
+        last = epoch_end
+        if index + 1 < len(chip.loads) and chip.loads[index + 1]["epoch"] == epoch:
+            last = min(last, firsts[epoch] + (chip.loads[index + 1]["cycle"] - host.row_starts[epoch]) // 2)
+        strobe = load["strobe"] - host.row_starts[epoch] + timing.core_start
+        slots.append({"strobe": strobe, "fn": load["fn"], "tn": load["tn"], "epoch": epoch,
+                      "contexts": load["contexts"], "words": load["words"]})
+        if last <= first:
+            continue
         for carrier in range(CARRIER_COUNT):
             o_i, o_q = lane_output(load["contexts"][carrier], load["words"][carrier], last - first)
             partitions[carrier // 2, first:last, 0] += o_i
             partitions[carrier // 2, first:last, 1] += o_q
-        slots.append({"strobe": load["strobe"], "fn": load["fn"], "tn": load["tn"],
-                      "contexts": load["contexts"], "words": load["words"]})
 
-    # Sum partitions and filter
+    # Sum partitions and filter, from a clear FIR after each reset
     partitions = wrap_signed(partitions, 18)
     wideband = wrap_signed(partitions.sum(axis=0), 20)
-    filtered_i = wrap_signed(inv_sinc(wideband[:, 0]), 22)
-    filtered_q = wrap_signed(inv_sinc(wideband[:, 1]), 22)
+    filtered_i = np.zeros(count, dtype=np.int64)
+    filtered_q = np.zeros(count, dtype=np.int64)
+    for first, rows in zip(firsts, counts):
+        if rows:
+            stretch = slice(first, first + rows)
+            filtered_i[stretch] = wrap_signed(inv_sinc(wideband[stretch, 0]), 22)
+            filtered_q[stretch] = wrap_signed(inv_sinc(wideband[stretch, 1]), 22)
 
     # Apply gain per sample
     # The chip's output stage sees a sample some pipeline cycles after the
     # model does, so a GAIN change is only defined while the output is zero.
     gain = np.full(count, GAIN_RESET, dtype=np.int64)
-    sample_cycles = timing.core_start + 2 * np.arange(count)
     for cycle, value in chip.gain_changes[1:]:
-        gain[sample_cycles >= cycle] = value
+        gain[row_cycles >= cycle] = value
+        if cycle in chip.reset_cycles:
+            continue
         low = cycle - timing.pipeline_allowance - timing.race_margin
-        window = (sample_cycles >= low) & (sample_cycles <= cycle + timing.race_margin)
+        window = (row_cycles >= low) & (row_cycles <= cycle + timing.race_margin)
         if np.any(filtered_i[window]) or np.any(filtered_q[window]):
             chip.warn(cycle, "GAIN changes while the output is not zero")
 
@@ -654,13 +998,21 @@ def run(events, end_cycle, timing=None):
     out_q = output_stage(filtered_q, gain)
     output = np.stack((out_i, out_q), axis=1)
 
-    segments = [0]
-    for _seen, strobe_cycle in chip.frames:
-        boundary = (strobe_cycle + 4 - timing.core_start) // 2
-        if boundary < count:
-            segments.append(boundary)
+    # Mark realignments and resets for the bench
+    boundaries = []
+    for epoch, strobe_cycle in chip.realigned:
+        row = firsts[epoch] + (strobe_cycle + 4 - host.row_starts[epoch]) // 2
+        if row < firsts[epoch] + counts[epoch]:
+            boundaries.append((row, "S"))
+    boundaries += [(first, "R") for first in firsts[1:]]
+    boundaries.sort(key=lambda boundary: boundary[0])
+    segments = [0] + [row for row, _kind in boundaries]
+    kinds = [""] + [kind for _row, kind in boundaries]
 
-    return ModelResult(dac_code(output), output, partitions, segments, chip.reads, chip.warnings, slots, end_cycle, timing)
+    resets = [dict(record, row=first) for record, first in zip(host.resets, firsts[1:])]
+    warnings = host.warnings + chip.warnings
+    return ModelResult(dac_code(output), output, partitions, segments, chip.reads, warnings, slots, end_cycle, timing,
+                       kinds, resets, sorted(host.cut))
 
 
 def write_exp(path, result):
@@ -668,29 +1020,46 @@ def write_exp(path, result):
     samples = result.samples
     count = len(samples)
     margin = result.timing.race_margin
-    limit = count - result.timing.tail_margin
+    tail = result.timing.tail_margin
     idle = (samples[:, 0] == 0x8000) & (samples[:, 1] == 0x8000)
+    segments = result.segments
+    kinds = result.segment_kinds or [""] + ["S"] * (len(segments) - 1)
 
-    for boundary in result.segments[1:]:
+    for boundary, kind in zip(segments[1:], kinds[1:]):
         low = max(0, boundary - margin)
         high = min(count, boundary + margin)
-        if not np.all(idle[low:high]):
+        if kind == "S" and not np.all(idle[low:high]):
             raise ValueError(f"output is not zero around the segment boundary at sample {boundary}")
 
     lines = []
     total = 0
-    edges = result.segments + [count]
-    for index, start in enumerate(result.segments):
-        stop = min(edges[index + 1], limit)
+    open_has_data = False
+    edges = segments + [count]
+    for index, start in enumerate(segments):
+        if index > 0 and kinds[index] == "R":
+            lines.append("R")
+            open_has_data = False
+
+        # Stop short of the end of the run and of a reset, since the chip's
+        # output lags the model's rows.
+        stop = min(edges[index + 1], count - tail)
+        if index + 1 < len(segments) and kinds[index + 1] == "R":
+            stop = min(stop, edges[index + 1] - tail)
+            if not open_has_data and not np.all(idle[start:edges[index + 1]]) and np.all(idle[start:max(start, stop)]):
+                raise ValueError(f"output starts too close to the reset at sample {edges[index + 1]} to be checked")
+        if stop <= start:
+            continue
         busy = np.nonzero(~idle[start:stop])[0]
         if len(busy) == 0:
             continue
+
         first = start + busy[0]
-        if lines:
+        if open_has_data:
             lines.append("S")
         for code_i, code_q in samples[first:stop]:
             lines.append(f"{code_i:04x} {code_q:04x}")
         total += stop - first
+        open_has_data = True
 
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + ("\n" if lines else ""))
@@ -709,7 +1078,7 @@ def main(arguments):
         print(f"warning: {text}")
     expected = os.path.splitext(stim)[0] + ".exp"
     lines = write_exp(expected, result)
-    print(f"model: wrote {expected}, {lines} samples in {len(result.segments)} segments")
+    print(f"model: wrote {expected}, {lines} samples in {len(result.segments)} segments, {len(result.resets)} resets")
     return 0
 
 

@@ -339,7 +339,7 @@ def check_registers():
     check("shadow context word layout", word == 0x3C389ABCDEF, f"{word:x}")
 
 
-def workload(active=((0, 3), (0, 4))):
+def workload(active=((0, 3), (0, 4)), run=True):
     """All eight carriers on, hopping, both modulations, reached through a time base load."""
     active_tns = [tn for _parity, tn in active]
     generator = random.Random(3)
@@ -356,7 +356,8 @@ def workload(active=((0, 3), (0, 4))):
         for parity, tn in active:
             for word in range(32):
                 events.append(model.Event("B", 0, (carrier, parity, tn, word, generator.getrandbits(16))))
-    events += stim_writes([(model.REG_TB_FN, 2000), (model.REG_TB_TN, 3), (model.REG_CTRL, 1)], 0)
+    control = model.CTRL_TB_LOAD | (model.CTRL_RUN if run else 0)
+    events += stim_writes([(model.REG_TB_FN, 2000), (model.REG_TB_TN, 3), (model.REG_CTRL, control)], 0)
     return events
 
 
@@ -411,9 +412,197 @@ def check_expected_file():
     check("sample count matches", count == len(lines) - lines.count("S"))
 
 
+def read_value(result, index):
+    return next(value for number, _address, value in result.reads if number == index)
+
+
+def replay(events):
+    host = model.HostReplay(model.BenchTiming())
+    host.replay(events)
+    return host
+
+
+def check_bench_timing():
+    section("bench timing")
+    host = replay([model.Event("W", 1000, (model.REG_GAIN, 1)), model.Event("W", 1000, (model.REG_GAIN, 2)),
+                   model.Event("R", 1000, (model.REG_GAIN, 0))])
+    cycles = [action.cycle for action in host.actions]
+    check("SPI write lands 6 cycles after CS rises", cycles[0] == 1000 + 368 + 6, f"{cycles}")
+    check("back-to-back transfers start 394 cycles apart", cycles[1] - cycles[0] == 394, f"{cycles}")
+    check("SPI read is sampled 6 cycles after SCLK edge 15", cycles[2] == 1000 + 2 * 394 + 101 + 6, f"{cycles}")
+
+    host = replay([model.Event("X", 1000, (200, 0)), model.Event("W", 0, (model.REG_GAIN, 1))])
+    check("200 ns reset restarts the count 27 cycles after the X cycle", host.resets[0]["release"] == 1027,
+          f"{host.resets}")
+    waited = host.transfer["start"] - host.reset_rise
+    check("first transfer after reset waits 250 ns", 250000 <= waited < 250000 + 500, f"{waited} ps")
+
+    host = replay([model.Event("X", 1000, (1000, 0))])
+    check("1000 ns reset restarts the count 131 cycles after the X cycle", host.resets[0]["release"] == 1131,
+          f"{host.resets}")
+
+
+def check_run():
+    section("RUN bit")
+    result = model.run(workload(run=False), 375000)
+    check("RUN 0 sends no carrier although the contexts enable them",
+          not any(context.en for slot in result.slots for context in slot["contexts"]))
+    check("RUN 0 gives zero output", not result.output.any() and not result.partitions.any())
+    check("RUN 0 reads no SRAM, so nothing warns", not result.warnings, f"{result.warnings[:3]}")
+
+    result = model.run(workload(run=True), 375000)
+    check("RUN set after configuring gives no warnings", not result.warnings, f"{result.warnings[:3]}")
+    on = [(slot["fn"], slot["tn"]) for slot in result.slots if all(context.en for context in slot["contexts"])]
+    check("RUN 1 sends the enabled slots", on == [(2000, 3), (2000, 4)], f"{on}")
+
+    events = [
+        model.Event("W", 100, (model.REG_CTRL, model.CTRL_RUN)),
+        model.Event("R", 100, (model.REG_CTRL, 0)),
+        model.Event("W", 100, (model.REG_CTRL, model.CTRL_RUN | model.CTRL_TB_LOAD)),
+        model.Event("R", 100, (model.REG_CTRL, 0)),
+        model.Event("R", 80000, (model.REG_CTRL, 0)),
+        model.Event("W", 80000, (model.REG_CTRL, model.CTRL_TB_LOAD)),
+        model.Event("R", 80000, (model.REG_CTRL, 0)),
+    ]
+    result = model.run(events, 90000)
+    values = [value for _index, _address, value in result.reads]
+    check("CTRL reads TB_LOAD in bit 0 and RUN in bit 1", values == [2, 3, 2, 1], f"{values}")
+
+    quiet = model.run([model.Event("B", 100, (0, 0, 0, 0, 0x1234))], 2000)
+    check("burst word for a slot of disabled carriers is no race", not quiet.warnings, f"{quiet.warnings}")
+    late = model.run(workload(run=True) + [model.Event("B", 230000, (0, 0, 3, 5, 0x1111))], 260000)
+    check("burst word for the slot being sent is a race", any("lands while" in text for text in late.warnings),
+          f"{late.warnings}")
+
+    # Clear RUN once before and once after the strobe that starts TN 4's engine run
+    for cycle, expected in ((200000, [(2000, 3)]), (230000, [(2000, 3), (2000, 4)])):
+        events = workload(run=True) + [model.Event("W", cycle, (model.REG_CTRL, 0))]
+        result = model.run(events, 375000)
+        on = [(slot["fn"], slot["tn"]) for slot in result.slots if all(context.en for context in slot["contexts"])]
+        check(f"RUN cleared in cycle {cycle} is sampled at the next engine start", on == expected, f"{on}")
+
+
+def check_reset():
+    section("reset")
+    events = [
+        model.Event("W", 100, (model.REG_GAIN, 0x200)),
+        model.Event("W", 100, (model.REG_TB_FN, 77)),
+        model.Event("W", 100, (model.REG_CTRL, model.CTRL_RUN | model.CTRL_TB_LOAD)),
+        model.Event("W", 100, (0x1000 + 64 * 3 + 5, 0xCAFEF00D)),
+        model.Event("W", 100, (0x2000 + 2 * 17, 0x01234567)),
+        model.Event("X", 5000, (200, 0)),
+        model.Event("R", 0, (model.REG_GAIN, 0)),
+        model.Event("R", 0, (model.REG_CTRL, 0)),
+        model.Event("R", 0, (model.REG_TB_FN, 0)),
+        model.Event("R", 0, (model.REG_TB_NOW, 0)),
+        model.Event("R", 0, (0x1000 + 64 * 3 + 5, 0)),
+        model.Event("R", 0, (0x2000 + 2 * 17, 0)),
+    ]
+    result = model.run(events, 160000)
+    values = [value for _index, _address, value in result.reads]
+    check("reset clears GAIN, CTRL, TB_FN and TB_NOW", values[:4] == [128, 0, 0, 0], f"{[hex(v) for v in values]}")
+    check("hop list and context RAM keep their contents", values[4:] == [0xCAFEF00D, 0x01234567],
+          f"{[hex(v) for v in values]}")
+    strobes = [(slot["epoch"], slot["strobe"], slot["fn"], slot["tn"]) for slot in result.slots]
+    check("time base restarts with the first strobe in cycle 1",
+          strobes == [(0, 1, 0, 0), (1, 1, 0, 0), (1, 75001, 0, 1), (1, 150001, 0, 2)], f"{strobes}")
+    check("reset starts an R segment", result.segment_kinds == ["", "R"] and result.segments == [0, 2499],
+          f"{result.segments} {result.segment_kinds}")
+
+    # Reset in the middle of slot FN 2000 TN 3, then load the same slot again
+    reload = stim_writes([(model.REG_TB_FN, 2000), (model.REG_TB_TN, 3),
+                          (model.REG_CTRL, model.CTRL_RUN | model.CTRL_TB_LOAD)], 0)
+    events = workload() + [model.Event("X", 260000, (200, 0))] + reload
+    result = model.run(events, 260000)
+    check("mid-run reset is clean", not result.warnings, f"{result.warnings[:3]}")
+    before = next(slot for slot in result.slots if slot["epoch"] == 0 and slot["tn"] == 3)
+    after = next(slot for slot in result.slots if slot["epoch"] == 1 and slot["tn"] == 3)
+    same = all(a.ctx_data() == b.ctx_data() and a.mai == b.mai for a, b in zip(before["contexts"], after["contexts"]))
+    check("slot after reset gets the same contexts from the SRAMs", same and after["fn"] == 2000)
+    check("slot after reset sends the same burst words", before["words"] == after["words"])
+
+    restart = result.resets[0]["row"]
+    first_before = (before["strobe"] + 4 - 1) // 2
+    first_after = restart + (after["strobe"] + 4 - 1) // 2
+    length = restart - first_before
+    check("output before the reset is cut at the X cycle", restart == (260000 - 1) // 2 and length > 10000)
+    check("output after the reset repeats the slot from its start",
+          np.array_equal(result.samples[first_after:first_after + length], result.samples[first_before:restart]))
+    check("output is zero from the reset to the reloaded slot",
+          not result.output[restart:first_after].any() and result.output[first_after:first_after + 1000].any())
+
+    path = os.path.join(ROOT, "build", "model", "reset.exp")
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    count = model.write_exp(path, result)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    split = lines.index("R") if "R" in lines else -1
+    first_nonzero = np.nonzero(result.output[:, 0] | result.output[:, 1])[0][0]
+    check("expected file has one R line and no S line", lines.count("R") == 1 and "S" not in lines, f"{lines.count('R')}")
+    check("segment before the reset stops tail_margin rows short of it",
+          split == restart - model.BenchTiming().tail_margin - first_nonzero, f"{split}")
+    check("segment after the reset starts like the first", split > 0 and lines[split + 1] == lines[0])
+    print(f"        {count} samples in {len(result.segments)} segments")
+
+    result = model.run([model.Event("X", 0, (200, 0)), model.Event("X", 0, (200, 0))], 1000)
+    path = os.path.join(ROOT, "build", "model", "resets.exp")
+    model.write_exp(path, result)
+    with open(path) as handle:
+        check("every reset gets its R line even without output", handle.read().split() == ["R", "R"])
+
+
+def check_cut():
+    section("cut transfers")
+    hop_word = 0x1000 + 64 * 2 + 9
+    events = [
+        model.Event("W", 1000, (model.REG_GAIN, 0x155)),
+        model.Event("C", 1200),
+        model.Event("R", 0, (model.REG_GAIN, 0)),
+        model.Event("W", 3000, (hop_word, 0x11111111)),
+        model.Event("W", 5000, (hop_word, 0x22222222)),
+        model.Event("C", 5000 + 360),
+        model.Event("R", 0, (hop_word, 0)),
+        model.Event("W", 7000, (hop_word, 0x33333333)),
+        model.Event("C", 7000 + 361),
+        model.Event("R", 0, (hop_word, 0)),
+        model.Event("R", 9000, (model.REG_ID, 0)),
+        model.Event("C", 9050),
+        model.Event("W", 10000, (hop_word, 0x44444444)),
+        model.Event("X", 10100, (200, 0)),
+        model.Event("R", 0, (hop_word, 0)),
+    ]
+    for number, event in enumerate(events, 1):
+        event.line = number
+    result = model.run(events, 12000)
+    check("cut write leaves GAIN at its reset value", read_value(result, 2) == 128, f"{read_value(result, 2)}")
+    check("cut before SCLK edge 55 writes nothing", read_value(result, 6) == 0x11111111, f"{read_value(result, 6):x}")
+    check("cut after SCLK edge 55 keeps the write", read_value(result, 9) == 0x33333333, f"{read_value(result, 9):x}")
+    check("cut read still gets a reads entry", read_value(result, 10) == 0)
+    check("reset in a transfer writes nothing", read_value(result, 14) == 0x33333333, f"{read_value(result, 14):x}")
+    check("cut transfers are listed", result.cut == [0, 4, 7, 10, 12], f"{result.cut}")
+    check("cuts raise no warnings", not result.warnings, f"{result.warnings}")
+
+    try:
+        model.run([model.Event("W", 100, (model.REG_GAIN, 1)), model.Event("C", 2000, (), 7)], 3000)
+        refused = False
+    except ValueError as error:
+        refused = "line 7" in str(error)
+    check("C without a transfer in progress is refused", refused)
+
+    kept = model.run([model.Event("R", 100, (model.REG_ID, 0)), model.Event("X", 200, (200, 1))], 2000)
+    check("reset that keeps a transfer running warns and does not list it as cut",
+          kept.cut == [] and any("runs on through the reset" in text for text in kept.warnings), f"{kept.warnings}")
+
+    events, end_cycle = model.parse_stim("W 100 0005 00000200\nC 150 300\nX 900 250 1\nE 2000\n")
+    kinds = [(event.kind, event.args) for event in events]
+    check("parser takes C and X with their optional fields",
+          kinds == [("W", (5, 0x200)), ("C", (300,)), ("X", (250, 1))] and end_cycle == 2000, f"{kinds}")
+
+
 def main():
     for step in (check_tables, check_cic, check_mapper, check_lane, check_output_stage,
-                 check_hopping, check_time_base, check_registers, check_workload, check_expected_file):
+                 check_hopping, check_time_base, check_registers, check_bench_timing, check_run,
+                 check_workload, check_expected_file, check_reset, check_cut):
         step()
     if failures:
         print(f"{len(failures)} checks failed")
