@@ -30,7 +30,7 @@
     "instance": "dut.u_mod0",
     "plusargs": [
       "+test=workload",
-      "+test=frame",
+      "+test=hopping", "+test=frame",
       "+test=spi_access",
       "+test=reset_traffic",
       "+test=reset_sweep"
