@@ -30,3 +30,7 @@ TOOL_VERSIONS := build/tool_versions.txt
 $(TOOL_VERSIONS): FORCE
 	@mkdir -p $(@D)
 	@{ $(SYNTH) --version; $(PNR) -version; } > $@.new 2>&1; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Simulation of a check bench over a file list: $(call SIM_CHECK,TOP,LIST).
+# Netlists run on the kit's cell models without their timing.
+SIM_CHECK = $(SIM_RUN) --threads $(THREADS) -nospecify --top $(1) -f $(2)
