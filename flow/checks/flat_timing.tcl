@@ -1,0 +1,360 @@
+# Flat timing of the chip
+
+set stage $::env(FLAT_STAGE)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set suffix ${mode}_$corner
+set failed {}
+set waived {}
+
+# Read the pending misses of the project's own checks
+set pending [dict create]
+foreach path {signoff/pending tb/pending} {
+    if {![file exists $path]} {
+        continue
+    }
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        set words [regexp -inline -all {\S+} $line]
+        set key [lindex $words 0]
+        if {$key eq "" || [string index $key 0] eq "#" || [string first : $key] >= 0} {
+            continue
+        }
+        dict set pending $key [string trim [join [lrange $words 1 end]] " |#"]
+    }
+    close $file
+}
+
+proc verdict {key passed text} {
+    global pending failed waived
+    if {$passed} {
+        puts "PASS $key  $text"
+    } elseif {[dict exists $pending $key]} {
+        puts "FAIL $key  $text  (pending: [dict get $pending $key])"
+        lappend waived $key
+    } else {
+        puts "FAIL $key  $text"
+        lappend failed $key
+    }
+}
+
+puts "flat: $stage netlists, $mode mode, $corner corner"
+puts "flat: top $::env(TOP_NETLIST)"
+puts "flat: partition $::env(PARTITION_NETLIST)"
+foreach path [concat $::env(TOP_NETLIST) $::env(PARTITION_NETLIST) $::env(SDC_FILE) $::env(LEF_FILES) $::env(LIB_FILES)] {
+    if {![file exists $path]} {
+        verdict flat_timing_inputs_$suffix 0 "missing $path"
+        exit 1
+    }
+}
+
+# Link the top with the partition as a module, so that all four copies are
+# timed through their own cells
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier harz_tsp
+
+set partitions {u_mod0 u_mod1 u_mod2 u_mod3}
+foreach partition $partitions {
+    if {[llength [get_cells -quiet $partition/*]] == 0} {
+        verdict flat_timing_inputs_$suffix 0 "$partition is not linked to the partition netlist"
+        exit 1
+    }
+}
+
+# Read the extracted wires of each level; each partition copy has its own
+# annotation under its instance path
+if {$stage eq "final"} {
+    foreach path [list $::env(TOP_SPEF) $::env(PARTITION_SPEF)] {
+        if {![file exists $path]} {
+            verdict flat_timing_parasitics_$suffix 0 "missing $path"
+            exit 1
+        }
+    }
+    puts "flat: parasitics of the top from $::env(TOP_SPEF)"
+    read_spef $::env(TOP_SPEF)
+    foreach partition $partitions {
+        puts "flat: parasitics of $partition from $::env(PARTITION_SPEF)"
+        read_spef -path $partition $::env(PARTITION_SPEF)
+    }
+
+    # Count the drivers of loaded nets that the parasitics miss; spare
+    # cells drive nothing and need none
+    sta::with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+    set missed {}
+    foreach line [split $listing "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            lappend missed $name
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {$other ne $pin && [get_property $other direction] ne "output"} {
+                lappend missed $name
+                break
+            }
+        }
+    }
+    verdict flat_timing_parasitics_$suffix [expr {[llength $missed] == 0}] \
+        [expr {[llength $missed] ? "[llength $missed] loaded nets without parasitics, such as the one driven by [lindex $missed 0]" : "every loaded net has parasitics"}]
+} else {
+    puts "flat: parasitics are not read, so wires count as nothing, and clocks are ideal because no tree is built yet"
+}
+
+# Read the mode's constraints with the specification's uncertainty and
+# derates; the clock tree is built only in the final netlists
+set ::clock_tree_built [expr {$stage eq "final"}]
+read_sdc $::env(SDC_FILE)
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+if {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+}
+
+# Report the worst paths of the whole chip
+set report $::env(REPORT_DIR)/flat_${stage}_$suffix.txt
+proc note {text} {
+    set file [open $::report a]
+    puts $file $text
+    close $file
+}
+close [open $report w]
+note "Flat timing, $stage netlists, $mode mode, $corner corner\n"
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 -format full_clock_expanded >> $report
+set chip_setup [sta::worst_slack -max]
+set chip_hold [sta::worst_slack -min]
+puts [format "flat: whole chip, worst setup %.3f ns, worst hold %.3f ns" $chip_setup $chip_hold]
+
+# Give the leaf pins that lie beyond a partition pin: inside for an input,
+# outside for an output
+proc beyond {pin} {
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] eq "input"} {
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq ""} {
+        return {}
+    }
+    set leaves {}
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {![get_property $other is_hierarchical]} {
+            lappend leaves $other
+        }
+    }
+    return $leaves
+}
+
+# Collect the worst slack through every partition pin, by port, in each placement
+set required [dict create func {bw_ ctx_ smp_ rst_n} shift {bw_ ctx_ smp_ rst_n scan_}]
+set worst_setup 1e30
+set worst_hold 1e30
+set setup_where ""
+set hold_where ""
+set untimed {}
+note "\nPartition ports: worst setup and hold slack (ns) through each port, in each placement. Untimed bits have\nlogic beyond the pin but no timed path; open bits have nothing connected on the far side.\n"
+note [format "%-8s %-12s %5s %10s %10s %8s %8s" instance port bits setup hold untimed open]
+foreach partition $partitions {
+    set ports [dict create]
+    foreach pin [get_pins $partition/*] {
+        set port [regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $partition/] end] ""]
+        if {$port in {clk test_mode}} {
+            continue
+        }
+        set setup 1e30
+        set hold 1e30
+        set leaves [beyond $pin]
+        foreach leaf $leaves {
+            set value [get_property $leaf slack_max]
+            if {$value ne "" && $value < $setup} {
+                set setup $value
+            }
+            set value [get_property $leaf slack_min]
+            if {$value ne "" && $value < $hold} {
+                set hold $value
+            }
+        }
+        dict lappend ports $port [list [get_full_name $pin] $setup $hold [llength $leaves]]
+    }
+    foreach port [lsort [dict keys $ports]] {
+        set port_setup 1e30
+        set port_hold 1e30
+        set port_untimed 0
+        set port_open 0
+        foreach bit [dict get $ports $port] {
+            lassign $bit name setup hold leaves
+            if {$leaves == 0} {
+                incr port_open
+            } elseif {$setup >= 1e29 && $hold >= 1e29} {
+                incr port_untimed
+                set needed 0
+                foreach prefix [dict get $required $mode] {
+                    if {[string match $prefix* $port]} {
+                        set needed 1
+                    }
+                }
+                if {$needed} {
+                    lappend untimed $name
+                }
+            }
+            if {$setup < $port_setup} {
+                set port_setup $setup
+            }
+            if {$hold < $port_hold} {
+                set port_hold $hold
+            }
+            if {$setup < $worst_setup} {
+                set worst_setup $setup
+                set setup_where $name
+            }
+            if {$hold < $worst_hold} {
+                set worst_hold $hold
+                set hold_where $name
+            }
+        }
+        set shown [lmap value [list $port_setup $port_hold] {expr {$value >= 1e29 ? "none" : [format %.3f $value]}}]
+        note [format "%-8s %-12s %5d %10s %10s %8d %8d" $partition $port [llength [dict get $ports $port]] {*}$shown $port_untimed $port_open]
+        if {$port eq "ctx_load" || [string match smp_* $port]} {
+            puts [format "flat: %s %-9s setup %8s ns, hold %8s ns" $partition $port {*}$shown]
+        }
+    }
+}
+
+# Show the worst sample bus and context load paths in full
+foreach pattern {smp_* ctx_load} {
+    set pins [get_pins [lmap partition $partitions {string cat $partition / $pattern}]]
+    note "\nWorst setup and hold through $pattern of every placement"
+    report_checks -through $pins -path_delay max -digits 3 -format full_clock_expanded >> $report
+    report_checks -through $pins -path_delay min -digits 3 -format full_clock_expanded >> $report
+}
+
+# Judge setup and hold
+set setup_text [format "whole chip %.3f ns; partition ports %.3f ns at %s" $chip_setup $worst_setup $setup_where]
+set hold_text [format "whole chip %.3f ns; partition ports %.3f ns at %s" $chip_hold $worst_hold $hold_where]
+verdict flat_timing_setup_$suffix [expr {$chip_setup >= 0 && $worst_setup >= 0}] $setup_text
+verdict flat_timing_hold_$suffix [expr {$chip_hold >= 0 && $worst_hold >= 0}] $hold_text
+verdict flat_timing_untimed_$suffix [expr {[llength $untimed] == 0}] \
+    [expr {[llength $untimed] ? "[llength $untimed] partition pins without a timed path, such as [lindex $untimed 0]" : "every partition port of the mode has a timed path"}]
+
+# Measure the core clock at every register of both levels. Derates are set
+# to 1 here, because the limits are for the tree itself and the derates
+# would add a tenth of the insertion to the skew.
+if {$stage ne "final"} {
+    set_propagated_clock [all_clocks]
+}
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -late 1.0 -net_delay
+set latest -1e30
+set earliest 1e30
+set latest_pin ""
+
+# Take at each pin the transition that the rising edge at the pad causes,
+# which is the earlier of the two where the tree inverts the clock. The skew
+# is judged over the flip-flops; the lockup latches sit between branches of
+# the tree to absorb skew in shift and count for the insertion only. SRAM
+# clock pins are not registers. Registers are kept by the clocks that reach
+# them, since all_registers -clock also returns other clocks' registers.
+proc core_clock_pins {pins} {
+    set kept {}
+    foreach pin $pins {
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {"core_clk" ni $clocks} {
+            continue
+        }
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            continue
+        }
+        lappend kept $pin
+    }
+    return $kept
+}
+set flops [core_clock_pins [all_registers -edge_triggered -clock core_clk -clock_pins]]
+set pins [core_clock_pins [all_registers -clock core_clk -clock_pins]]
+if {![llength $flops]} {
+    verdict flat_timing_insertion_$suffix 0 "no flip-flop on core_clk"
+    exit 1
+}
+foreach pin $flops {
+    set is_flop([get_full_name $pin]) 1
+}
+set flop_latest -1e30
+set flop_earliest 1e30
+foreach pin $pins {
+    set arrivals {}
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        set value [get_property $pin $property]
+        if {$value eq ""} {
+            verdict flat_timing_insertion_$suffix 0 "no clock arrival at [get_full_name $pin]"
+            exit 1
+        }
+        lappend arrivals $value
+    }
+    lassign $arrivals late_rise late_fall early_rise early_fall
+    set late [expr {min($late_rise, $late_fall)}]
+    set early [expr {min($early_rise, $early_fall)}]
+    if {$late > $latest} {
+        set latest $late
+        set latest_pin [get_full_name $pin]
+    }
+    if {$early < $earliest} {
+        set earliest $early
+    }
+    if {[info exists is_flop([get_full_name $pin])]} {
+        if {$late > $flop_latest} {
+            set flop_latest $late
+            set flop_latest_pin [get_full_name $pin]
+        }
+        if {$early < $flop_earliest} {
+            set flop_earliest $early
+            set flop_earliest_pin [get_full_name $pin]
+        }
+    }
+}
+puts [format "flat: %d register clock pins on core_clk (%d of flip-flops), clock arrival %.3f to %.3f ns" \
+    [llength $pins] [llength $flops] $earliest $latest]
+set skew [expr {$flop_latest - $flop_earliest}]
+note [format "\nCore clock: insertion %.3f ns at %s; flip-flops from %.3f ns at %s to %.3f ns at %s, skew %.3f ns" \
+    $latest $latest_pin $flop_earliest $flop_earliest_pin $flop_latest $flop_latest_pin $skew]
+set tree_note [expr {$stage eq "final" ? "" : "; no clock tree is built in the placed netlists"}]
+verdict flat_timing_insertion_$suffix [expr {$stage eq "final" && $latest <= 6.0}] \
+    [format "%.3f ns at %s, limit 6.0 ns%s" $latest $latest_pin $tree_note]
+set skew_text [format "%.3f ns over the flip-flops of both levels, %.3f ns at %s to %.3f ns at %s" \
+    $skew $flop_earliest $flop_earliest_pin $flop_latest $flop_latest_pin]
+
+# Judge the skew in functional mode only. In shift the test clock muxes put
+# the burst and SPI registers on core_clk as well, behind branches of their
+# own that lockup latches bridge, and the limit is for the core clock's tree.
+if {$mode eq "func"} {
+    verdict flat_timing_skew_$suffix [expr {$stage eq "final" && $skew <= 0.7}] "$skew_text, limit 0.7 ns$tree_note"
+} else {
+    puts "flat: skew $skew_text, judged in func mode only"
+}
+puts "flat: report $report"
+
+if {[llength $failed]} {
+    puts "flat timing $suffix: FAIL ($failed)"
+    exit 1
+}
+puts "flat timing $suffix: PASS[expr {[llength $waived] ? " with pending misses ($waived)" : ""}]"

@@ -1,0 +1,170 @@
+# Flow gate
+
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set routed $::env(ROUTED)
+set failures 0
+
+# Read the open items
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lappend pending [lindex [split $line] 0]
+    }
+    close $handle
+}
+
+proc listed {key} {
+    foreach pattern $::pending {
+        if {[string match $pattern $key]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc verdict {key ok text} {
+    if {$ok} {
+        puts "gate: PASS $key $text"
+    } elseif {[listed $key]} {
+        puts "gate: OPEN $key $text (listed in signoff/pending)"
+    } else {
+        puts "gate: FAIL $key $text"
+        incr ::failures
+    }
+}
+
+# Read one corner; sign-off times each corner in a session of its own
+set corner $::env(CORNER)
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(DB)
+set block [ord::get_db_block]
+
+# Extract first and read the constraints after the tree, so that port delays
+# follow the extracted clock arrival; the make rule fails on any object that
+# the constraints miss
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $::env(SDC)
+    estimate_parasitics -placement
+}
+
+# Look for unconstrained endpoints and clocking faults
+set setup_file $::env(REPORTS)/gate_check_setup_${mode}_$corner.txt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $setup_file
+set handle [open $setup_file]
+set setup_log [read $handle]
+close $handle
+set setup_lines [llength [regexp -all -inline -line {^Warning:.*} $setup_log]]
+verdict "$level:constrained:$mode" [expr {$setup_lines == 0}] "check_setup warnings: $setup_lines"
+if {$setup_lines} {
+    puts [join [lrange [split $setup_log "\n"] 0 30] "\n"]
+}
+
+# Check macros: placed, inside the die, on the manufacturing grid, apart
+set die [$block getDieArea]
+set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set bad_macros 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set placed [$inst isPlaced]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    if {!($placed && $inside && $on_grid)} {
+        puts "gate: macro [$inst getName] placed $placed inside $inside on grid $on_grid"
+        incr bad_macros
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set first [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set second [[lindex $macros $j] getBBox]
+        if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+            puts "gate: macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+            incr bad_macros
+        }
+    }
+}
+verdict "$level:macros" [expr {$bad_macros == 0}] "[llength $macros] macros, $bad_macros illegal"
+
+# Check that every supply pin is on a supply net
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isSpecial]} {
+            if {$open_supplies < 10} {
+                puts "gate: open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            incr open_supplies
+        }
+    }
+}
+verdict "$level:grid" [expr {$open_supplies == 0}] "$open_supplies supply pins unconnected"
+
+# Check routing: every signal net with two or more pins has wires
+if {$routed} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
+            continue
+        }
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins >= 2 && [$net getWire] eq "NULL"} {
+            if {$unrouted < 10} {
+                puts "gate: unrouted net [$net getName]"
+            }
+            incr unrouted
+        }
+    }
+    verdict "$level:routing:unrouted" [expr {$unrouted == 0}] "$unrouted unrouted nets"
+    set violations -1
+    if {[info exists ::env(DRC_REPORT)] && [file exists $::env(DRC_REPORT)]} {
+        set handle [open $::env(DRC_REPORT)]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    verdict "$level:routing:router_violations" [expr {$violations == 0}] "router violations: $violations"
+}
+
+# Check slack; hold only once the clock tree is built
+set setup [worst_slack -max]
+verdict "$level:slack:setup/$mode/$corner" [expr {$setup >= 0}] [format "worst setup slack %.3f ns" $setup]
+if {$setup < 0} {
+    report_checks -path_delay max -digits 3
+}
+if {$routed} {
+    set hold [worst_slack -min]
+    verdict "$level:slack:hold/$mode/$corner" [expr {$hold >= 0}] [format "worst hold slack %.3f ns" $hold]
+    if {$hold < 0} {
+        report_checks -path_delay min -digits 3
+    }
+}
+
+if {$failures} {
+    puts "gate: $level $mode $corner: $failures failures"
+    exit 1
+}
+puts "gate: $level $mode $corner: passed"
