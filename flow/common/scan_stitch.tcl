@@ -259,3 +259,6 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 close $report
 puts "scan stitch: [llength $flops] flops in [llength $segments] segments, $lockups lockup latches"
+
+# Join the new buffers and latches to the supplies
+global_connect
