@@ -307,10 +307,11 @@ ignore writes.
      - [1] RUN
      - RW
      - 0
-     - Enables the hop engine. While RUN is 0 every engine run writes a
-       disabled context for each carrier and reads neither SRAM. Each CTRL
+     - Enables the hop engine. While RUN is 0 every engine run writes an
+       all-zero context for each carrier and reads neither SRAM. Each CTRL
        write sets RUN to its bit 1, and the engine samples it when a run
-       starts.
+       starts. Set it only after the context entries and hop-list words
+       are written (see `Context entries`_).
    * - 0x02
      - TB_FN
      - [21:0]
@@ -416,6 +417,12 @@ the entries.
 
 Note that POWER[7] lies in the upper word, so a power change may need both
 words.
+
+You must write all 64 entries before you set CTRL.RUN, with EN = 0 in the
+entry of every carrier and timeslot that does not send. The hop engine reads
+the hop-list word that an entry names only if its EN is 1, so you need to
+write only the hop-list words of enabled entries. For an entry with EN = 0 it
+sends the carrier an all-zero shadow context, whatever the other fields hold.
 
 
 DAC output
@@ -545,9 +552,15 @@ bits     field   meaning
 [47:42]          0
 =======  ======  ==================================
 
-The hop engine builds ``ctx_data`` from the context entry as {6'b0, EN, MOD,
-POWER, F}. Until the first ``ctx_load`` after reset, and in the slot that it
-starts, every lane is disabled.
+For an entry with EN = 1 the hop engine builds ``ctx_data`` as {6'b0, 1, MOD,
+POWER, F}. For an entry with EN = 0, and for every carrier while CTRL.RUN is
+0, it sends all 48 bits as 0. Until the first ``ctx_load`` after reset, and
+in the slot that it starts, every lane is disabled.
+
+A lane whose active context has en = 0 outputs exactly 0 for the whole slot.
+Neither its burst SRAM nor its frequency word F reaches the output, so this
+holds in four-state simulation too, where SRAM words that were never written
+or F are unknown.
 
 
 Requests that meet

@@ -194,7 +194,9 @@ first. FN, TN, T1, T2 and T3 below are those of next. For carrier c it reads
 context entry e = 8 TN + c from ``ctx_ram``, works out the mobile allocation
 index MAI, reads the frequency word F from hop list LIST at index MAI, and
 writes the shadow context {EN, MOD, POWER, F} of partition c / 2, lane c % 2.
-The entry's fields are given in ``doc/interface.rst``.
+The entry's fields are given in ``doc/interface.rst``. For an entry with EN =
+0 the engine reads no hop-list word. It writes an all-zero shadow context
+(F, POWER, MOD and EN all 0) and goes on to the next carrier.
 
 N = NM1 + 1 is the number of list entries in use (1 to 64). With HOP = 0 the
 carrier stays on one entry, MAI = MAIO mod N. With HOP = 1 the engine follows
@@ -518,13 +520,17 @@ Hop engine enable
 The hop lists and the context RAM keep no defined contents after power-up,
 and the hop engine starts its first run at the first strobe out of reset. To
 keep never-written words off the air, the engine works only while CTRL.RUN is
-1. With RUN at 0 each run writes a disabled context for every carrier and
-reads neither SRAM, so every lane outputs 0. You write the hop lists and the
-context entries of every carrier that you enable, then set RUN (for example,
-CTRL = 3 sets RUN and requests a time base load). RUN is sampled when a run
-starts, after a strobe or a realignment, so the first slot with RUN in effect
-is the one after the next strobe. ``rst_n`` clears RUN, and the SRAM contents
-survive the reset.
+1. With RUN at 0 each run writes an all-zero context for every carrier and
+reads neither SRAM, so every lane outputs 0.
+
+Before you set RUN, write all 64 context entries, with EN = 0 in the entry of
+every carrier and timeslot that does not send, and the hop-list words that
+entries with EN = 1 name. A hop-list word that only disabled entries name
+need not be written, because the engine does not read it. Then set RUN (for
+example, CTRL = 3 sets RUN and requests a time base load). RUN is sampled
+when a run starts, after a strobe or a realignment, so the first slot with
+RUN in effect is the one after the next strobe. ``rst_n`` clears RUN, and the
+SRAM contents survive the reset.
 
 Time base load
 --------------
@@ -583,12 +589,14 @@ that selection.
 Memory contents after power-up
 ------------------------------
 
-No reset clears an SRAM. The hop engine runs from the first strobe, so the
-contexts that it builds from ``ctx_ram`` and the hop lists before you have
-written them are not specified, and neither is the DAC output in those slots.
-Write all 64 context entries, the hop-list words that they name and the
-bursts, and then load the time base. The output is specified from the slot
-that the load sets.
+No reset clears an SRAM. While RUN is 0 the engine reads neither
+``ctx_ram`` nor the hop lists, and the DAC output is 0. Once you set RUN, a
+context entry that was never written, or a hop-list word that an enabled
+entry names and that was never written, makes that carrier's context and the
+DAC output of its slot unspecified. Write the context entries and hop-list
+words as described under `Hop engine enable`_ and the bursts of the enabled
+carriers, then set RUN and load the time base. The output is specified from
+the slot that the load sets.
 
 
 Floorplan

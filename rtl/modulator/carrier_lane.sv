@@ -153,6 +153,7 @@ module carrier_lane (
     .rst_n (rst_n),
     .phase (phase),
     .freq  (freq),
+    .en    (en),
     .first (y_first),
     .b     (b),
     .o     (o)

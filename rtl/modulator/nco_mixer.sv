@@ -5,6 +5,7 @@ module nco_mixer (
   input  logic               rst_n,
   input  logic               phase,
   input  logic [31:0]        freq,
+  input  logic               en,
   input  logic               first,
   input  logic signed [15:0] b,
   output logic signed [15:0] o
@@ -51,6 +52,8 @@ module nco_mixer (
   // The low half adds on phase 0 and the high half on phase 1, so the angle
   // of sample j is stable over both cycles of its lookup. The frequency word
   // is copied with sample 0 of a slot, after the previous slot has drained.
+  // A disabled lane takes 0, so that an unknown word cannot turn its zero
+  // samples unknown through the sine table in four-state simulation.
   assign low_sum = {1'b0, phase_low} + {1'b0, slot_freq[15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +64,7 @@ module nco_mixer (
       phase_high <= '0;
     end else if (!phase) begin
       if (first) begin
-        slot_freq <= freq;
+        slot_freq <= en ? freq : '0;
         phase_low <= '0;
         phase_carry <= 1'b0;
       end else begin

@@ -56,13 +56,17 @@ module ctx_broadcast (
     end
 
     // Load exactly two cycles after the strobe, in all four partitions at once
-    assert property (@(posedge clk) disable iff (!rst_n) slot_strobe |=> strobe_delayed);
+    // The time base holds slot_strobe high in reset. disable iff sees rst_n
+    // already high at the release edge, so an attempt starts there with a
+    // strobe sampled in reset, which no register took. The sampled rst_n in
+    // the antecedent skips that attempt.
+    assert property (@(posedge clk) disable iff (!rst_n) rst_n && slot_strobe |=> strobe_delayed);
     assert property (@(posedge clk) disable iff (!rst_n) strobe_delayed |-> $past(slot_strobe));
     assert property (@(posedge clk) disable iff (!rst_n) strobe_delayed |=> ctx_load == 4'b1111);
     assert property (@(posedge clk) disable iff (!rst_n) ctx_load != 4'b0000 |-> ctx_load == 4'b1111 && $past(strobe_delayed));
 
     // All eight shadow writes are done before the load, and none meets it
-    assert property (@(posedge clk) disable iff (!rst_n) slot_strobe |-> !engine_busy);
+    assert property (@(posedge clk) disable iff (!rst_n) rst_n && slot_strobe |-> !engine_busy);
     assert property (@(posedge clk) disable iff (!rst_n) ctx_load != 4'b0000 |-> ctx_valid == 4'b0000);
 
 endmodule

@@ -76,7 +76,6 @@ module hop_engine (
     logic [3:0]  list;
     logic        hopping;
     logic        modulation;
-    logic        enable;
     logic [7:0]  power;
 
     // MAI terms
@@ -166,7 +165,6 @@ module hop_engine (
             list           <= '0;
             hopping        <= 1'b0;
             modulation     <= 1'b0;
-            enable         <= 1'b0;
             power          <= '0;
             rn_addr        <= '0;
             rn_value       <= '0;
@@ -223,11 +221,27 @@ module hop_engine (
                         list       <= ctx_ram_rdata[21:18];
                         hopping    <= ctx_ram_rdata[22];
                         modulation <= ctx_ram_rdata[23];
-                        enable     <= ctx_ram_rdata[24];
                         power      <= ctx_ram_rdata[32:25];
                         rn_addr    <= {1'b0, ctx_ram_rdata[11:6] ^ next_t1r} + {1'b0, next_t3};
                         fn_low_sum <= {1'b0, next_fn[10:0]} + {6'h00, ctx_ram_rdata[5:0]};
-                        state      <= STATE_RN_LOOKUP;
+
+                        // Give a carrier with EN at 0 an all-zero context at
+                        // once, without reading its hop-list word, which the
+                        // host need not have written.
+                        if (ctx_ram_rdata[24]) begin
+                            state <= STATE_RN_LOOKUP;
+                        end else begin
+                            shadow_valid   <= 1'b1;
+                            shadow_carrier <= carrier;
+                            shadow_data    <= '0;
+                            carrier        <= carrier + 3'd1;
+                            if (carrier == 3'd7) begin
+                                busy  <= 1'b0;
+                                state <= STATE_IDLE;
+                            end else begin
+                                state <= STATE_CTX_READ;
+                            end
+                        end
                     end
                     STATE_RN_LOOKUP: begin
                         rn_value     <= rn_data;
@@ -301,7 +315,7 @@ module hop_engine (
                     STATE_HOP_TAKE: begin
                         shadow_valid   <= 1'b1;
                         shadow_carrier <= carrier;
-                        shadow_data    <= {6'h0, enable, modulation, power, hop_ram_rdata[list[3:2]]};
+                        shadow_data    <= {6'h0, 1'b1, modulation, power, hop_ram_rdata[list[3:2]]};
                         carrier        <= carrier + 3'd1;
                         if (carrier == 3'd7) begin
                             busy  <= 1'b0;
