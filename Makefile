@@ -44,30 +44,88 @@ $(eval $(call layout_stage,modulator,5_global_place,$(B)/modulator/4_pdn.odb,flo
 $(eval $(call layout_stage,modulator,6_stitch,$(B)/modulator/5_global_place.odb,flow/modulator/stitch.tcl,flow/common/scan_stitch.tcl flow/common/scan_cells.tcl))
 $(eval $(call layout_stage,modulator,7_place,$(B)/modulator/6_stitch.odb,flow/modulator/detail_place.tcl,))
 modulator_PLACED := $(B)/modulator/7_place.odb
+
+# Partition clock tree and routing. Repair runs with the fast corner loaded
+# as well, and detailed routing on 8 threads.
+modulator_FAST_LIBS = $(call modulator_LIBS,fast)
+$(eval $(call layout_stage,modulator,8_cts,$(B)/modulator/7_place.odb,flow/modulator/clock_tree.tcl,flow/modulator/spares.tcl flow/modulator/sram_clock.tcl))
+$(eval $(call layout_stage,modulator,9_repair,$(B)/modulator/8_cts.odb,flow/modulator/repair.tcl,flow/common/open_corners.tcl $(modulator_FAST_LIBS)))
+$(eval $(call layout_stage,modulator,10_global_route,$(B)/modulator/9_repair.odb,flow/modulator/global_route.tcl,flow/modulator/layers.tcl flow/common/open_corners.tcl $(modulator_FAST_LIBS)))
+$(eval $(call layout_stage,modulator,11_detail_route,$(B)/modulator/10_global_route.odb,flow/modulator/detail_route.tcl,))
+$(eval $(call layout_stage,modulator,final,$(B)/modulator/11_detail_route.odb,flow/modulator/final.tcl,))
+$(B)/modulator/9_repair.odb $(B)/modulator/10_global_route.odb: export FAST_LIB_FILES = $(modulator_FAST_LIBS)
+$(B)/modulator/11_detail_route.odb: private THREADS = 8
+modulator_ROUTED := $(B)/modulator/final.odb
+modulator_GDS_CELLS = $(CELL_GDS) $(call sram_gds,$(modulator_SRAMS))
+
+$(B)/modulator/gds.stamp: $(modulator_ROUTED) $(STREAM) FORCE
+	@$(STAMP) $@ $(basename $(modulator_ROUTED)).def $(STREAM) $(LAYOUT_TECH) $(LAYER_MAP) $(modulator_LEFS) $(modulator_GDS_CELLS)
+
+$(B)/modulator/final.gds: $(B)/modulator/gds.stamp
+	@echo "== modulator: GDS"
+	$(call stream_run,$(basename $(modulator_ROUTED)).def,$@,$(modulator_TOP),$(modulator_LEFS),$(modulator_GDS_CELLS)) \
+	  > $(B)/modulator/logs/gds.log 2>&1 || { tail -5 $(B)/modulator/logs/gds.log; exit 1; }
+
+.PHONY: route-modulator gds-modulator
+route-modulator: $(modulator_ROUTED)
+gds-modulator: $(B)/modulator/final.gds
+
+# Timing of the routed partition in each mode at the slow and fast corners,
+# one session each
+modulator_MODES := func shift
+modulator_TIMING := $(foreach mode,$(modulator_MODES),$(foreach corner,slow fast,$(B)/modulator/reports/final_$(mode)_$(corner).txt))
+
+$(B)/modulator/timing.stamp: $(modulator_ROUTED) flow/modulator/report.tcl flow/modulator/sram_clock.tcl $(STAGE_TCL) FORCE
+	@$(STAMP) $@ $(modulator_ROUTED) flow/modulator/report.tcl flow/modulator/sram_clock.tcl $(STAGE_TCL) $(modulator_SDC) $(modulator_SDC_shift) \
+	  $(call modulator_LIBS,slow) $(call modulator_LIBS,fast)
+
+timing_run = echo "== modulator: timing, $(1) mode, $(2) corner" && \
+	LEVEL=modulator TOP=modulator STAGE=timing STAGE_IN=$(modulator_ROUTED) MODE=$(1) CORNER=$(2) \
+	LEF_FILES="$(modulator_LEFS)" LIB_FILES="$(call modulator_LIBS,$(2))" \
+	SDC_FILE=$(if $(filter shift,$(1)),$(modulator_SDC_shift),$(modulator_SDC)) \
+	REPORTS=$(B)/modulator/reports RCX_RULES=$(RCX_RULES) \
+	$(call PNR_RUN,$(B)/modulator/logs/timing_$(1)_$(2).log) flow/modulator/report.tcl > /dev/null && \
+	cat $(B)/modulator/reports/final_$(1)_$(2).txt
+
+$(modulator_TIMING) &: $(B)/modulator/timing.stamp
+	@$(foreach mode,$(modulator_MODES),$(foreach corner,slow fast,$(call timing_run,$(mode),$(corner)) && )) true
+
+.PHONY: timing-modulator
+timing-modulator: $(modulator_TIMING)
+
+# Picture of the routed partition
+$(B)/modulator/modulator_final.png: $(modulator_ROUTED) flow/common/picture.tcl
+	LEF_FILES="$(modulator_LEFS)" DEF_FILE=$(basename $(modulator_ROUTED)).def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/common/picture.tcl > $(B)/modulator/logs/picture_final.log 2>&1
+
 harz_tsp_PLACED ?= $(B)/harz_tsp/9_place.odb
 
-# Partition views for the top, each corner in a session of its own, since a
-# session with several corners gives every view the slow clock-to-output
+# Partition views for the top, from the routed partition. Each corner is
+# written in a session of its own, since a session with several corners gives
+# every view the slow clock-to-output. The constraints are read without their
+# port drivers, which the timing model would otherwise count into every arc.
 MODULATOR_LIBS := $(foreach corner,$(CORNERS),$(MODULATOR_VIEWS)/modulator_$(corner).lib)
+MODULATOR_VIEWS_SDC := $(MODULATOR_VIEWS)/modulator_views.sdc
 
-$(B)/modulator/views.stamp: $(modulator_PLACED) flow/modulator/views.tcl $(STAGE_TCL) FORCE
-	@$(STAMP) $@ $(modulator_PLACED) flow/modulator/views.tcl $(STAGE_TCL) $(modulator_SDC) \
+$(B)/modulator/views.stamp: $(modulator_ROUTED) flow/modulator/views.tcl $(STAGE_TCL) FORCE
+	@$(STAMP) $@ $(modulator_ROUTED) flow/modulator/views.tcl $(STAGE_TCL) $(modulator_SDC) \
 	  $(foreach corner,$(CORNERS),$(call modulator_LIBS,$(corner)))
 
 view_run = echo "== modulator: views, $(1) corner" && \
-	LEVEL=modulator TOP=modulator STAGE=views STAGE_IN=$(modulator_PLACED) STAGE_OUT=$(MODULATOR_VIEWS)/modulator \
-	LEF_FILES="$(modulator_LEFS)" LIB_FILES="$(call modulator_LIBS,$(1))" SDC_FILE=$(modulator_SDC) CORNER=$(1) \
+	LEVEL=modulator TOP=modulator STAGE=views STAGE_IN=$(modulator_ROUTED) STAGE_OUT=$(MODULATOR_VIEWS)/modulator \
+	LEF_FILES="$(modulator_LEFS)" LIB_FILES="$(call modulator_LIBS,$(1))" SDC_FILE=$(MODULATOR_VIEWS_SDC) CORNER=$(1) \
 	REPORTS=$(B)/modulator/reports RCX_RULES=$(RCX_RULES) $(call PNR_RUN,$(B)/modulator/logs/views_$(1).log) flow/modulator/views.tcl > /dev/null
 
 $(MODULATOR_LEF) $(MODULATOR_LIBS) &: $(B)/modulator/views.stamp
 	@mkdir -p $(MODULATOR_VIEWS)
+	@grep -v "^ *set_driving_cell" $(modulator_SDC) > $(MODULATOR_VIEWS_SDC)
 	@$(foreach corner,$(CORNERS),$(call view_run,$(corner)) && ) true
 
 .PHONY: views-modulator place-modulator place-harz_tsp place
 views-modulator: $(MODULATOR_LEF) $(MODULATOR_LIBS)
-place-modulator: $(modulator_PLACED) views-modulator
+place-modulator: $(modulator_PLACED)
 place-harz_tsp: $(harz_tsp_PLACED)
-place: place-modulator place-harz_tsp
+place: place-modulator views-modulator place-harz_tsp
 
 # Pictures and equivalence of the placed layouts
 define placed_rules
@@ -105,9 +163,9 @@ early: $(modulator_PLACED) $(harz_tsp_PLACED)
 validate:
 	@$(call each_level,signoff validate signoff/$$level.toml)
 
-# The whole sign-off needs routed layouts and GDS, which the flow does not
-# build yet, so this target is expected to fail until it does.
-signoff: place
+# The whole sign-off needs routed layouts and GDS. The partition's are built
+# first; the top fails until its own are.
+signoff: place gds-modulator
 	@$(call each_level,signoff run signoff/$$level.toml)
 
 # Continuous integration runs every check, one after the other, and fails at
@@ -125,3 +183,9 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(B)/,$(LEVELS))
+
+# Flow gate of the last layout
+include flow/common/gate.mk
+
+# Project checks beyond sign-off
+-include flow/checks/rules.mk

@@ -47,6 +47,11 @@ output_pct = [0.0, 70.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[allow]]
+what = "unread_input"
+names = ["ctx_data[42]", "ctx_data[43]", "ctx_data[44]", "ctx_data[45]", "ctx_data[46]", "ctx_data[47]", "test_mode"]
+reason = "the slot context's bits 47 to 42 are zero by the interface, and the partition has no clock mux or test logic that reads test_mode"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

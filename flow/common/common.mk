@@ -28,6 +28,13 @@ sram_lef = $(foreach m,$(1),$(call kit_view,lef,$(m).lef))
 sram_lib = $(foreach m,$(1),$(call kit_view,lib,$(m)_$(SRAM_CORNER_$(2)).lib))
 sram_gds = $(foreach m,$(1),$(call kit_view,gds,$(m).gds))
 
+# GDS streaming from a DEF, with the platform's layer map
+LAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
+LAYER_MAP   := $(PLATFORM)/sg13g2.map
+STREAM      := flow/common/stream.py
+stream_run   = klayout -zz -r $(STREAM) -rd def_file=$(1) -rd gds_file=$(2) -rd top=$(3) \
+               -rd lyt=$(LAYOUT_TECH) -rd layer_map=$(LAYER_MAP) -rd lefs="$(4)" -rd cells="$(5)"
+
 # Pads
 IO_LEF := $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef
 IO_GDS := $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds

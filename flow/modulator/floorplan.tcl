@@ -26,10 +26,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core for 62% utilization once routed. The clock tree and timing
-# repair add about 17.5% to the cell area of the scan netlist.
+# Size the core for 62% utilization once routed. The clock tree, port
+# buffers and timing repair added 6.7% to the cell area of the scan netlist
+# in the first routed layout.
 set utilization 0.62
-set growth 1.175
+set growth 1.07
 set aspect 1.28
 set core_area [expr {($cell_area * $growth + $sram_area) / $utilization}]
 set site_width 0.48

@@ -1,20 +1,19 @@
 # Modulator views for the top
 
-# Read the constraints without the port drivers, which the timing model
-# would otherwise count into every arc
-rename ::sta::set_driving_cell ::sta::set_driving_cell_kept
-proc ::sta::set_driving_cell {args} {}
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
 source flow/common/open.tcl
 
+# Extract the routed wires and time them with the tree built
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(REPORTS)/views_$::env(CORNER).spef
+read_spef $::env(REPORTS)/views_$::env(CORNER).spef
+set_propagated_clock [all_clocks]
+
 # Write the timing model of this corner
-estimate_parasitics -placement
 write_timing_model -library_name modulator_$::env(CORNER) -cell_name modulator $::env(STAGE_OUT)_$::env(CORNER).lib
 
-# Block Metal1 to Metal5 over the whole partition in the abstract, since
-# signal wires will fill them once it is routed. Leave a band 2 um deep open
-# along the pin zone on the pin layers, so that the top can reach the pins.
+# Block Metal1 to Metal5 over the whole partition in the abstract, which its
+# own wires fill. Leave a band 2 um deep open along the pin zone on the pin
+# layers, so that the top can reach the pins.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
