@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bench cases of the Harz-TSP chip testbench
 
+import bisect
 import math
 import os
 import random
@@ -33,7 +34,14 @@ BURST_SLACK = 8
 FRAME = 5
 FRAME_SEEN = TIMING.frame_latency
 RESET_MIN_NS = 200
+
+# Core edges from the bst_clk edge after the one that samples B3 until the
+# burst SRAM write, as the RTL has them. Only the cases that aim words at the
+# burst reader's fetches use it, and their expected output does not depend on
+# whether they meet.
+BURST_WRITE_EDGES = 3
 SLOT = model.SLOT_CYCLES
+SYMBOL = 480
 REALIGN = model.REALIGN_CYCLES
 ENGINE_BOUND = model.ENGINE_WORST_CYCLES
 TAIL = TIMING.tail_margin
@@ -92,6 +100,7 @@ class Case:
         self.lines = []
         self.phase = 0
         self.frames = []
+        self.burst_data = {}
         self.start_phase(0)
 
     def start_phase(self, busy):
@@ -134,6 +143,7 @@ class Case:
         start = self.at(cycle)
         packet = max(start, self.burst_free)
         self.lines.append(f"B {start} {carrier} {parity} {tn} {word} {data & 0xFFFF:04x}")
+        self.burst_data[(carrier, parity, tn, word)] = data & 0xFFFF
         self.last_start = start
         self.cursor = packet + BURST_WORD
         self.burst_free = self.cursor
@@ -343,6 +353,84 @@ def meet_engine(case, strobe, offset, address):
         raise ValueError(f"{case.name}: the read of {address:04x} cannot start in cycle {start}")
 
 
+class BenchClock:
+    """Edge times of tb/harz_tsp_tb.sv in ps, valid until the first X event.
+
+    core_clk rises at odd multiples of half a period, rst_n rises at 201 ns,
+    and bst_clk toggles every 500/26 ns from 11.1 ns on, each edge moved
+    0.5 ns off the core clock's edges as the bench does.
+    """
+
+    def __init__(self, span_cycles):
+        self.half = round(PERIOD_NS * 500)
+        self.period = 2 * self.half
+        release = self.off_edge(round(1000 * (2.0 + RESET_MIN_NS - 1.0)))
+        rising = release // self.half + 1
+        if rising % 2 == 0:
+            rising += 1
+        self.cycle_zero = rising * self.half
+        end = self.cycle_zero + (span_cycles + 100) * self.period
+        self.rising = []
+        self.falling = []
+        ideal = 11.1
+        edge = 0
+        while True:
+            time = self.off_edge(round(ideal * 1000.0))
+            if time > end:
+                break
+            (self.falling if edge % 2 else self.rising).append(time)
+            ideal += 500.0 / 26.0
+            edge += 1
+
+    def off_edge(self, time):
+        phase = time % self.half
+        if phase < 500:
+            return time + 500 - phase
+        if self.half - phase < 500:
+            return time + self.half - phase + 500
+        return time
+
+    def cycle_after(self, time):
+        return (time - self.cycle_zero) // self.period + 1
+
+    def burst_write(self, cycle):
+        """Core cycle in which a B event started in cycle, on an idle port, writes the burst SRAM."""
+        pushed = self.cycle_zero + cycle * self.period + round(0.3 * self.period)
+        first = bisect.bisect_right(self.falling, pushed)
+        last_byte = self.falling[first + 3]
+        sampled = bisect.bisect_right(self.rising, last_byte)
+        return self.cycle_after(self.rising[sampled + 1]) + BURST_WRITE_EDGES
+
+
+def meet_reader(case, strobe, targets):
+    """Rewrite burst words so that each reaches the burst SRAM in a cycle in which the reader fetches.
+
+    The reader fetches a word at the start of every symbol, from lane time 0
+    at strobe + 4 on. Each word gets new data, so a write that the chip held
+    and then lost leaves the old word behind.
+    """
+    clock = BenchClock(case.cursor + 200 * SYMBOL)
+    symbol = (case.cursor - strobe) // SYMBOL + 1
+    for carrier, parity, tn, word in targets:
+        old = case.burst_data[(carrier, parity, tn, word)]
+        data = old
+        while data == old:
+            data = case.random.getrandbits(16)
+
+        # take the first fetch that a bst_clk phase can reach
+        for _ in range(100):
+            fetch = strobe + 4 + SYMBOL * symbol
+            symbol += 1
+            chosen = [cycle for cycle in range(case.cursor + BURST_SLACK, fetch - 20)
+                      if clock.burst_write(cycle) == fetch]
+            if chosen:
+                break
+        else:
+            raise ValueError(f"{case.name}: no burst word start meets a fetch")
+        case.burst(carrier, parity, tn, word, data, chosen[0])
+        case.burst_tail = case.cursor + BURST_SLACK
+
+
 def realign(case, wait=ENGINE_BOUND + 100):
     """Send bst_frame and wait until the hop engine is done after the realignment strobe."""
     strobe = strobe_after_frame(case.frame())
@@ -383,26 +471,30 @@ def workload():
     case.read(REG_TB_NOW)
 
     # FN 2715647 TN 6; host reads meet the engine's
-    meet_engine(case, boundary[1], 3, 0x2000 + 2 * (8 * 7 + 3))
+    # Each offset aims at the engine's first read of that SRAM in the run as
+    # the RTL times it. The chip's strobe comes 4 cycles after the model's
+    # here and its SPI read reaches the SRAM 2 cycles early, so a read lands
+    # 6 cycles before the offset.
+    meet_engine(case, boundary[1], 8, 0x2000 + 2 * (8 * 7 + 3))
     case.read(REG_TB_NOW)
     case.read(REG_STATUS, boundary[1] + ENGINE_BOUND + 100)
     write_slot_bursts(case, 0, 0, range(8))
     write_slot_bursts(case, 1, 3, range(8))
 
     # FN 2715647 TN 7; FN 5001 TN 3 set K + 1 cycles before the boundary
-    meet_engine(case, boundary[2], 9, 0x1000 + 64 * 5 + 4)
+    meet_engine(case, boundary[2], 36, 0x1000 + 64 * 5 + 4)
     case.read(REG_TB_NOW, boundary[2] + 2000)
     load_time(case, 5001, 3, ENGINE_BOUND + 1, boundary[3])
 
     # FN 0 TN 0; FN 1326 TN 2 set K - 1 cycles before the boundary
-    meet_engine(case, boundary[3], 17, 0x2001 + 2 * 3)
+    meet_engine(case, boundary[3], 31, 0x2001 + 2 * 3)
     case.read(REG_TB_NOW, boundary[3] + 2000)
     case.read(REG_CTRL)
     write_slot_bursts(case, 0, 2, range(8))
     load_time(case, 1326, 2, ENGINE_BOUND - 1, boundary[4])
 
     # FN 5001 TN 3; FN 77 TN 0 set 50 cycles before the boundary
-    meet_engine(case, boundary[4], 30, 0x1000 + 64 * 15 + 6)
+    meet_engine(case, boundary[4], 60, 0x1000 + 64 * 15 + 6)
     case.read(REG_TB_NOW, boundary[4] + 2000)
     load_time(case, 77, 0, 50, boundary[5])
 
@@ -415,25 +507,38 @@ def workload():
 
 def hopping():
     """A chain of realignments, each starting FN + 1 TN 0, so that the engine works through many T3 values with
-    every carrier on pseudo-random hopping, while host reads meet its SRAM reads."""
+    all eight carriers on pseudo-random hopping, while host reads and writes reach the SRAMs next to its runs.
+
+    Word 0 of every carrier is written a second time so that it reaches the
+    burst SRAM in a cycle in which the reader fetches. Five time base loads
+    in the chain start engine runs for slots that the next realignment
+    replaces, with T3 from 19 to 50 against HSN values of 56 to 63, and the
+    realignment then steps from the current slot and not from the loaded
+    one. The last slot starts with CTRL.RUN at 0, so the engine clears every
+    shadow context right after that slot's load.
+    """
     case = Case("hopping", "hop sequences over a chain of realignments", 29)
     lists = (0, 5, 9, 15)
     write_lists(case, {hop_list: HOP_LISTS[hop_list] for hop_list in lists})
-    for tn, first_hsn in ((0, 1), (1, 7)):
+    for tn in (0, 1):
         for carrier in range(8):
             hop_list = lists[carrier % 4]
-            hsn = 1 + (first_hsn - 1 + 12 * carrier) % 63
+            hsn = 1 + 12 * carrier % 63 if tn == 0 else 56 + carrier
             value = ctx_entry(maio=carrier + tn, hsn=hsn, count=len(HOP_LISTS[hop_list]), hop_list=hop_list,
-                              hop=1, mod=carrier % 2, en=1 if tn == 0 and carrier in (1, 6) else 0,
-                              power=230 - 9 * carrier, spare=0x5A5A)
+                              hop=1, mod=carrier % 2, en=1 - tn, power=230 - 9 * carrier, spare=0x5A5A)
             case.write_entry(tn, carrier, value)
+    case.write(REG_TB_TN, 1)
     case.write(REG_CTRL, RUN)
     for parity in (0, 1):
-        write_slot_bursts(case, parity, 0, (1, 6))
+        write_slot_bursts(case, parity, 0, range(8))
 
-    # host reads and writes that meet the engine's SRAM reads, a write to a list that no carrier uses
+    # word 0 again, each landing on a fetch of the reader
+    meet_reader(case, TIMING.core_start, [(carrier, parity, 0, 0) for parity in (0, 1) for carrier in range(8)])
+
+    # host reads and writes next to the engine's runs, writes to a list that no carrier uses
     spare = 0x1000 + 64 * 12
     written = {}
+    loads = dict(zip((1, 3, 5, 7, 9), (19, 27, 35, 43, 50)))
     strobe = strobe_after_frame(case.frame())
     for step in range(12):
         if step % 3 == 2:
@@ -444,7 +549,19 @@ def hopping():
             meet_engine(case, strobe, 1 + 2 * step, 0x2000 + 2 * (8 + step % 8) + step % 2)
         else:
             meet_engine(case, strobe, 1 + 2 * step, 0x1000 + 64 * lists[step % 4] + step % 5)
+
+        # load a frame number whose T2 differs from the one the realignment after it steps to
+        if step in loads:
+            fn = loads[step]
+            while (fn + 1) % 26 == (step + 3) % 26:
+                fn += 51
+            case.write(REG_TB_FN, fn)
         strobe = strobe_after_frame(case.frame(strobe + ENGINE_BOUND + 50))
+        if step in loads:
+            case.write(REG_CTRL, RUN | LOAD)
+
+    # clear RUN before the last strobe
+    case.write(REG_CTRL, 0, strobe - 200 - SPI_CS_RISE - TIMING.spi_write_latency, exact=True)
     case.read(REG_TB_NOW, strobe + ENGINE_BOUND + 100)
     for address in written:
         case.read(address)
