@@ -597,10 +597,13 @@ Requests that meet
        cycle in a one-entry buffer.
    * - burst SRAM, slot being read
      - a burst write to a word of the active slot
-     - The reader fetches each word once, between ``ctx_load`` and the first
-       symbol that needs it, in a cycle chosen by the RTL. A write before the
-       fetch is sent and a later one is not. Keep a slot's words unchanged
-       while it is active.
+     - The reader fetches the word that holds a symbol's last bit at the
+       start of that symbol (lane cycle 480n), so a word is fetched again for
+       every symbol that uses it. A symbol is sent with the word as it stood
+       at its own fetch, so a write lands from the next symbol that fetches
+       the word. The order of a write and the fetch in one cycle is the row
+       above. Keep a slot's words unchanged while it is active, since the
+       reference model does not model a change within a slot.
    * - shadow context of a lane
      - ``ctx_valid`` and ``ctx_load`` in the same cycle
      - The active context takes the shadow's value from before the write,
