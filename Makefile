@@ -127,15 +127,15 @@ place-modulator: $(modulator_PLACED)
 place-harz_tsp: $(harz_tsp_PLACED)
 place: place-modulator views-modulator place-harz_tsp
 
-# Pictures and equivalence of the placed layouts
+# Pictures of the placed layouts, and equivalence of the routed netlists
 define placed_rules
 $(B)/$(1)/$(1)_placed.png: $$($(1)_PLACED) flow/common/picture.tcl
 	LEF_FILES="$$($(1)_LEFS)" DEF_FILE=$$(basename $$($(1)_PLACED)).def PICTURE=$$@ \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/common/picture.tcl > $(B)/$(1)/logs/picture.log 2>&1
 
 .PHONY: equiv-$(1)
-equiv-$(1): $$($(1)_PLACED)
-	LEVEL=$(1) TOP=$$($(1)_TOP) NETLIST=$$(basename $$($(1)_PLACED)).v RTL_FILES="$$($(1)_RTL)" \
+equiv-$(1): $(B)/$(1)/final.odb
+	LEVEL=$(1) TOP=$$($(1)_TOP) NETLIST=$(B)/$(1)/final.v RTL_FILES="$$($(1)_RTL)" \
 	BLACKBOX="$$($(1)_BLACKBOX)" LIB_FILES="$$($(1)_SYNTH_LIBS)" STAGES=$(B)/$(1)/stages CLOCKS="$$($(1)_CLOCKS)" \
 	$(EQUIV_SCRIPT) $(B)/$(1)/equiv
 endef
@@ -154,7 +154,7 @@ each_level = failed=""; for level in $(LEVELS); do $(1) || failed="$$failed $$le
 
 .PHONY: bench early signoff ci validate
 bench:
-	@$(call each_level,signoff run signoff/$$level.toml --only lock$(comma)design$(comma)bench --out $(B)/signoff/$$level.bench)
+	@$(call each_level,signoff run signoff/$$level.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(B)/signoff/$$level.bench)
 
 early: $(modulator_PLACED) $(harz_tsp_PLACED)
 	@$(call each_level,signoff run signoff/$$level.toml --early $$(case $$level in \
@@ -170,7 +170,8 @@ signoff: place gds-modulator
 
 # Continuous integration runs every check, one after the other, and fails at
 # the end if any of them failed
-CI_CHECKS := validate bench place early equiv pictures check-floorplan
+CI_CHECKS := validate bench place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed \
+             equiv pictures check-floorplan check-scan check-xprop
 ci:
 	@failed=""; \
 	for check in $(CI_CHECKS); do \

@@ -8,7 +8,19 @@ set_clock_uncertainty -setup 0.23 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # DAC clock, divided by 2 in a register and forwarded through its own pad
-create_generated_clock -name dac_clk -source [get_ports core_clk] -divide_by 2 [get_ports dac_clk]
+# Once the tree is built the divided clock stands on the gate between the
+# divider register and the pad (dac_clk_gate, put in by the floorplan), and
+# the forwarded clock at the port follows it. The tree builder stops on a
+# divided clock at the register's own output, and before the tree the clock
+# at the port alone serves.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name dac_clk_div -source [get_ports core_clk] -divide_by 2 [get_pins dac_clk_gate/X]
+    create_generated_clock -name dac_clk -source [get_pins dac_clk_gate/X] -combinational [get_ports dac_clk]
+    set_clock_uncertainty -setup 0.23 [get_clocks dac_clk_div]
+    set_clock_uncertainty -hold 0.05 [get_clocks dac_clk_div]
+} else {
+    create_generated_clock -name dac_clk -source [get_ports core_clk] -divide_by 2 [get_ports dac_clk]
+}
 set_clock_uncertainty -setup 0.23 [get_clocks dac_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks dac_clk]
 

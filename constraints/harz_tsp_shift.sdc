@@ -25,6 +25,12 @@ set_input_delay -clock core_clk -min 0.0 $inputs
 set_output_delay -clock core_clk -max [expr {0.4 * $test_period}] [all_outputs]
 set_output_delay -clock core_clk -min 0.0 [all_outputs]
 
+# The MISO register is a scan flop of the SPI domain and launches on the
+# falling edge, so in shift it shows chain contents half a period before the
+# tester's strobe, which its pad alone (5 ns into 10 pF) does not meet. The
+# tester masks MISO during shift and compares only the scan outputs.
+set_false_path -to [get_ports spi_miso]
+
 # Reset
 # In test mode rst_n reaches the registers' resets directly, past the
 # synchronizers, so it is bounded rather than timed to the clock.

@@ -17,7 +17,7 @@ Each row gives the failing case that they showed, its severity, the fix now in
      - severity
      - fix
      - covered by
-     - checked on
+     - status
    * - 1
      - The stage budget had no room for clock to output, local skew or SRAM
        access. A 512x16 read takes about 6.3 ns at the slow corner and
@@ -28,8 +28,10 @@ Each row gives the failing case that they showed, its severity, the fix now in
        data at the macro's pins with no logic in front, and the SRAM's clock
        arrives no later than that register's.
      - slow-corner timing of every SRAM read path at both levels after
-       routing, with the worst path in the run record in ``runs/``
-     - first full pass
+       routing (``runs/modulator_first_route.rst``: worst read +0.76 ns, the
+       SRAM clocked 0.26 ns ahead of its read-data flops;
+       ``runs/harz_tsp_clock_tree.rst`` for the top's five SRAMs)
+     - closed
    * - 2
      - The partitions did not know which slot they were sending. Counting
        ``ctx_load`` pulses breaks after a time base load. After a load of
@@ -38,8 +40,9 @@ Each row gives the failing case that they showed, its severity, the fix now in
      - high
      - New partition input ``ctx_slot`` (frame parity and timeslot), taken
        with ``ctx_load``. The lane's symbol counter restarts at ``ctx_load``.
-     - ``test=tb_load``
-     - first full pass
+     - ``test=workload`` (FN 2,715,647 TN 6, then carrier 3's TN 7 burst at
+       {1, 7, w}, every sample checked)
+     - closed
    * - 3
      - The SPI reset could not be released without SCLK. With a synchronized
        release the first two SCLK edges of a transfer were lost, so a write
@@ -49,9 +52,11 @@ Each row gives the failing case that they showed, its severity, the fix now in
        counter and MISO register in reset, released when ``spi_cs_n`` falls.
        The plan gives the wait after ``rst_n`` and the ``bst_clk`` edges
        before the first burst byte.
-     - ``test=resets`` (SPI write and read in the first allowed cycle after
-       ``rst_n``, ``rst_n`` during a transfer), ``test=reset_sweep``
-     - first full pass
+     - ``test=spi_access`` (SPI write and read in the first allowed cycle
+       after ``rst_n``), ``test=reset_traffic`` (``rst_n`` and ``spi_cs_n``
+       during a transfer), ``test=reset_sweep`` (a reset started in every
+       cycle of an SPI transfer and a burst word)
+     - closed
    * - 4
      - A time base load or ``bst_frame`` realignment let ``ctx_load`` copy
        stale or half-written shadows. With HSN 0, N 7 and MAIO 0 the shadows
@@ -62,9 +67,10 @@ Each row gives the failing case that they showed, its severity, the fix now in
        ``ctx_load`` is never held back. A ``bst_frame`` places the next strobe
        A = 1024 or 1025 cycles later, more than K (at most 900), and restarts
        the hop engine.
-     - ``test=tb_load`` (loads just before and after a boundary),
-       ``test=frame_align``
-     - first full pass
+     - ``test=workload`` (loads K+1, K-1 and 50 cycles before a boundary),
+       ``test=frame`` and ``test=hopping`` (realignments, also while the
+       engine runs)
+     - closed
    * - 5
      - The top SRAMs covered the partitions' pin zones. The 873 um
        ``hop_ram`` group reached 123 um into the zones of ``u_mod0`` and
@@ -73,9 +79,9 @@ Each row gives the failing case that they showed, its severity, the fix now in
      - medium
      - Partition pins within 110 um of the inner end, on Metal2 and Metal4.
        No top SRAM or halo within 150 um of the spine's centre.
-     - ``make check-floorplan``, then the top's global route without
-       overflow at the pin zones
-     - trial netlist, route in the first full pass
+     - ``make check-floorplan``, and the top's global route with no overflow
+       at the pin zones (``runs/harz_tsp_route.rst``)
+     - closed
    * - 6
      - No cell area met both utilization targets. At 17 um2 a cell the top
        came to 53%. The scan flop (63.5 um2) and 15 to 20% of tree and repair
@@ -85,8 +91,9 @@ Each row gives the failing case that they showed, its severity, the fix now in
      - First sizes from 23 um2 a routed cell (partition 1150 x 900 um, spine
        2350 x 410 um, die 3.1 mm). Outlines set from the first synthesis for
        62% and 63% after routing.
-     - ``make check-utilization``
-     - trial netlist, routed figures in the first full pass
+     - ``make check-floorplan`` (utilization by the plan's definition) on the
+       routed layouts; ``runs/modulator_outline_62.rst``
+     - partition closed at 61.5%; top open (see ``signoff/pending``)
    * - 7
      - The sizing rule could pick one carrier for no reason. At 33,000 cells
        with two carriers and 17,200 with one, one carrier comes nearer
@@ -96,8 +103,8 @@ Each row gives the failing case that they showed, its severity, the fix now in
      - Logic cells are counted for both values. ``CARRIERS`` = 2 stands
        unless it passes a level's ceiling or what sign-off can run, and a
        count off the estimate corrects the plan.
-     - the first synthesis record in ``runs/``, with both counts
-     - trial netlist
+     - ``runs/first_synthesis.rst``, with both counts
+     - closed
    * - 8
      - The throughput figure had no stated window. Counted from reset release,
        two slots of 150,000 cycles with 1,300 cycles of pipeline fill gave
@@ -106,8 +113,8 @@ Each row gives the failing case that they showed, its severity, the fix now in
      - ``output_msps`` counts the matched samples less one over the time from
        the first checked sample to the last (65.0026 when every sample
        counts).
-     - ``test=workload`` and the ``goals`` check of sign-off
-     - first full pass
+     - ``test=workload`` (65.0026) and the ``goals`` check of sign-off
+     - closed
    * - 9
      - The limits gave shift mode no clock uncertainty, so scan hold was held
        to 0 ps and not to the 50 ps of the core clock.
@@ -115,11 +122,10 @@ Each row gives the failing case that they showed, its severity, the fix now in
      - ``uncertainty_ns = [0.05, 0.23]`` in the shift entries of both limits
        files.
      - sign-off's ``sdc`` check in mode ``shift`` at both levels
-     - trial netlist
+     - closed
 
-Findings 5, 6, 7 and 9 are covered by the trial netlist, and findings 1, 2, 3,
-4 and 8, with the routed parts of 5 and 6, by the first full pass. A finding
-stays open until its test or run has passed.
+A finding is closed once its test or run has passed on the design as it
+stands. The bench runs named here pass in both simulators.
 
 A second review of the revised plan raised three more cases.
 
@@ -137,18 +143,20 @@ A second review of the revised plan raised three more cases.
        ``ctx_load``.
      - Handled by design. A load sets the slot after the next strobe, and
        the hop engine is never restarted by a register load.
-     - ``test=tb_load``
+     - ``test=workload`` (a load 50 cycles before a boundary)
    * - b
      - A slot restart off the 30-cycle grid, after a ``bst_frame``
        realignment, would leave the CIC corrupted until reset.
      - Handled by design. Every ``ctx_load`` clears the combs, integrators,
        pulse-shaper history and sample phase, and the new slot starts at ramp
        gain 0.
-     - ``test=frame_align``
+     - ``test=frame`` (a realignment 14 cycles off the 30-cycle grid, then
+       later slots checked sample by sample)
    * - c
      - Scan capture between the former clock domains is timed in no mode.
-     - Constraints written, checked at placement. The shift constraints set
+     - Handled in the constraints. The shift constraints set
        ``test_mode`` to 1 and leave ``scan_en`` free, so shift and capture
        paths are both timed under ``core_clk`` with no asynchronous
        exceptions between the former domains.
-     - sign-off timing in mode ``shift``
+     - sign-off timing in mode ``shift`` at both levels (setup and hold
+       met at the slow and fast corners)

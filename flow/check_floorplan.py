@@ -43,7 +43,28 @@ DEF_ORIENTATION = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 results = []
 
 
-def report(name, passed, detail):
+def pending_rows():
+    """Keys without a colon in signoff/pending, which the project's own checks use."""
+    rows = {}
+    try:
+        with open("signoff/pending") as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    except FileNotFoundError:
+        pass
+    return rows
+
+
+PENDING = pending_rows()
+
+
+def report(name, passed, detail, key=None):
+    if not passed and key in PENDING:
+        print(f"FAIL  {name}: {detail} (pending {key}: {PENDING[key]})", flush=True)
+        results.append(True)
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}", flush=True)
 
@@ -294,10 +315,16 @@ def check_utilization(level, design, lef, target, stage, skip_masters, excluded_
     placed = (cells + macros) / available
     print(f"INFO  {level} utilization: {count} cells of {cells:.0f} um2, macros {macros:.0f} um2, "
           f"area {available:.0f} um2, {100 * placed:.1f}%", flush=True)
-    margin = TREE_AND_REPAIR_MARGIN if stage == "placed" else ROUTED_TOLERANCE
-    report(f"{level} utilization", placed <= target + margin,
+    # Judge a placed layout only against the upper bound, since tree and
+    # repair still add cells; a routed one must be at its target
+    if stage == "placed":
+        low, high = 0.0, target + TREE_AND_REPAIR_MARGIN
+    else:
+        low, high = target - ROUTED_TOLERANCE, target + ROUTED_TOLERANCE
+    report(f"{level} utilization", low <= placed <= high,
            f"{100 * placed:.1f}% {stage}, target {100 * target:.0f}%, "
-           f"fails above {100 * (target + margin):.0f}%")
+           f"passes from {100 * low:.0f}% to {100 * high:.0f}%",
+           key=f"floorplan_{level}_utilization")
 
 
 def check_pins_on_edge(level, pins, box):

@@ -3,3 +3,9 @@ harz_tsp_spine_from_area,harz_tsp,placed,-0.55,-17.06,-0.39,6289,-,388104
 harz_tsp_spine_from_srams,harz_tsp,placed,-0.57,-16.88,-0.35,1,-,372997
 harz_tsp_scan_constraints,harz_tsp,placed,-0.57,-16.79,-0.45,-,-,367777
 modulator_first_placement,modulator,placed,0.544,0.00,-0.42,-,-,405023
+modulator_first_route,modulator,routed,0.257,0.00,0.093,0,0,416184
+modulator_clock_tree,modulator,routed,0.305,0.00,0.104,6,0,415139
+modulator_outline_62,modulator,routed,0.233,0.00,0.082,4,0,415480
+modulator_metal2_cut,modulator,routed,0.291,0.00,0.083,0,0,416124
+modulator_signoff,modulator,signed off,0.206,0.00,0.068,0,0,416124
+modulator_signoff_new_rtl,modulator,signed off,0.184,0.00,0.078,2,0,414440

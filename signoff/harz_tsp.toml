@@ -1,5 +1,5 @@
 # Harz-TSP chip sign-off
-include = "signoff/harz_tsp.limits.toml"
+include = ["signoff/harz_tsp.limits.toml", "signoff/bench.toml"]
 design = "designs/harz_tsp.json"
 patience = 3
 
@@ -7,6 +7,15 @@ patience = 3
 synth = "build/harz_tsp/synth.v"
 def = "build/harz_tsp/final.def"
 gds = "build/harz_tsp/final.gds"
+
+# Views of the kit's cells and pads. The pad ring is laid out on the kit's own
+# pad LEF, whose filler cells carry obstructions of their own width, where the
+# flow platform's copy gives every filler the 80 um of a pad.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # Corners; the pads' Liberty models the chip testbench's pad cells
 [[corner]]
@@ -44,6 +53,14 @@ name = "modulator"
 lef = "build/modulator/views/modulator.lef"
 gds = "build/modulator/final.gds"
 lib = { slow = "build/modulator/views/modulator_slow.lib", typical = "build/modulator/views/modulator_typ.lib", fast = "build/modulator/views/modulator_fast.lib" }
+
+# The divided clock on the gate ahead of the dac_clk pad, whose forwarded copy
+# at the port is the specification's dac_clk
+[[timing.clock]]
+name = "dac_clk_div"
+modes = ["func"]
+period_ns = 15.384
+uncertainty_ns = [0.05, 0.23]
 
 # Clocks that the specification gives no uncertainty
 [[timing.clock]]

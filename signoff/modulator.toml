@@ -1,5 +1,5 @@
 # Modulator partition sign-off
-include = "signoff/modulator.limits.toml"
+include = ["signoff/modulator.limits.toml", "signoff/bench.toml"]
 design = "designs/modulator.json"
 
 [files]

@@ -38,3 +38,11 @@ gate-modulator-routed: $(B)/modulator/final.odb
 
 gate-harz_tsp-routed: $(B)/harz_tsp/final.odb
 	$(call gate_run,harz_tsp,$(B)/harz_tsp/final.odb,1,$(B)/harz_tsp/reports/repair_shift_drc.rpt)
+
+# Floorplan and scan targets on the routed layouts, utilization at its target
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(B)/modulator/final.odb $(B)/harz_tsp/final.odb
+	python3 flow/check_floorplan.py --stage routed \
+	  --top-def $(B)/harz_tsp/final.def --top-settings flow/harz_tsp/settings.tcl \
+	  --partition-def $(B)/modulator/final.def --partition-settings flow/modulator/floorplan.tcl \
+	  $(addprefix --lef ,$(harz_tsp_LEFS) $(call sram_lef,$(modulator_SRAMS)))

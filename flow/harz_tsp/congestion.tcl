@@ -5,8 +5,8 @@ source flow/harz_tsp/geometry.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 
 # Route the placed top globally, keeping what overflows

@@ -88,4 +88,27 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# Give the forwarded clock a gate of its own between the divider register and
+# its pad. The divided clock is created on this gate once the tree is built,
+# because one on the register's own output stops the tree builder.
+source flow/common/scan_cells.tcl
+set pad_net [core_side_net $block dac_clk]
+set pad_pin {}
+foreach iterm [$pad_net getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set pad_pin $iterm
+  }
+}
+if {$pad_pin eq ""} {
+  error "no pad on the dac_clk port"
+}
+set gate [odb::dbInst_create $block [$db findMaster $dac_clk_gate_master] $dac_clk_gate]
+set forward [odb::dbNet_create $block ${dac_clk_gate}_out]
+$pad_pin disconnect
+$pad_pin connect $forward
+[$gate findITerm A] connect $pad_net
+[$gate findITerm X] connect $forward
+$gate setDoNotTouch 1
+puts "floorplan: $dac_clk_gate ($dac_clk_gate_master) drives the dac_clk pad"
+
 source flow/common/save.tcl

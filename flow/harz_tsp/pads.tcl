@@ -97,4 +97,26 @@ connect_by_abutment
 place_bondpad -bond $bondpad_master -offset $bondpad_offset $placed
 remove_io_rows
 
+# Move the signal ports to TopMetal1 of their bond pads, since no signal net
+# may reach TopMetal2, which carries the supplies
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $pin $top_metal1 {*}$box
+    }
+    $pin setPlacementStatus $status
+  }
+}
+
 source flow/common/save.tcl

@@ -47,3 +47,97 @@ congestion-harz_tsp: $(harz_tsp_PLACED)
 	REPORTS=$(B)/harz_tsp/reports RCX_RULES=$(RCX_RULES) \
 	$(call PNR_RUN,$(B)/harz_tsp/logs/congestion.log) $(HARZ_TSP_FLOW)/congestion.tcl
 	@grep -E "^congestion:|^Total |GRT-9011" $(B)/harz_tsp/logs/congestion.log | sort -u
+
+# Stages after placement, at the slow and fast corners:
+# $(call harz_tsp_late_stage,STAGE,INPUT,SCRIPT,MORE_INPUTS,OUTPUT)
+HARZ_TSP_LATE_TCL := $(HARZ_TSP_FLOW)/open_corners.tcl $(HARZ_TSP_SETTINGS) flow/common/save.tcl $(PNR_SETUP)
+HARZ_TSP_STAGE_SDC = $(harz_tsp_SDC)
+
+define harz_tsp_late_stage
+$(B)/harz_tsp/$(1).stamp: $(2) $(3) $(4) $(HARZ_TSP_LATE_TCL) $(TOOL_VERSIONS) FORCE | $(B)/harz_tsp/logs $(B)/harz_tsp/reports
+	@$(STAMP) $$@ $(2) $(3) $(4) $(HARZ_TSP_LATE_TCL) $(TOOL_VERSIONS) $(harz_tsp_SDC) $(harz_tsp_SDC_shift) \
+	  $$(call harz_tsp_LIBS,slow) $$(call harz_tsp_LIBS,fast) $$(harz_tsp_LEFS)
+
+$(B)/harz_tsp/$(5).odb: $(B)/harz_tsp/$(1).stamp
+	@echo "== harz_tsp: $(1)"
+	@LEVEL=harz_tsp TOP=$(harz_tsp_TOP) STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$(B)/harz_tsp/$(5) \
+	SLOW_LIB_FILES="$$(call harz_tsp_LIBS,slow)" FAST_LIB_FILES="$$(call harz_tsp_LIBS,fast)" \
+	SDC_FILE=$$(HARZ_TSP_STAGE_SDC) REPORTS=$(B)/harz_tsp/reports RCX_RULES=$(RCX_RULES) \
+	$$(call PNR_RUN,$(B)/harz_tsp/logs/$(1).log) $(3) > /dev/null || { tail -30 $(B)/harz_tsp/logs/$(1).log; exit 1; }
+	@grep -E "^(clock|timing|route|final):" $(B)/harz_tsp/logs/$(1).log || true
+endef
+
+HARZ_TSP_ECO := $(HARZ_TSP_FLOW)/eco.tcl $(HARZ_TSP_FLOW)/clock_balance.tcl
+$(eval $(call harz_tsp_late_stage,10_cts,$(harz_tsp_PLACED),$(HARZ_TSP_FLOW)/cts.tcl,flow/common/scan_cells.tcl $(HARZ_TSP_FLOW)/clock_balance.tcl,10_cts))
+$(eval $(call harz_tsp_late_stage,11_global_route,$(B)/harz_tsp/10_cts.odb,$(HARZ_TSP_FLOW)/global_route.tcl,,11_global_route))
+$(eval $(call harz_tsp_late_stage,12_route,$(B)/harz_tsp/11_global_route.odb,$(HARZ_TSP_FLOW)/route.tcl,,12_route))
+$(eval $(call harz_tsp_late_stage,13_repair_func,$(B)/harz_tsp/12_route.odb,$(HARZ_TSP_FLOW)/repair_func.tcl,$(HARZ_TSP_ECO),13_repair_func))
+$(eval $(call harz_tsp_late_stage,14_repair_shift,$(B)/harz_tsp/13_repair_func.odb,$(HARZ_TSP_FLOW)/repair_shift.tcl,$(HARZ_TSP_ECO),14_repair_shift))
+$(eval $(call harz_tsp_late_stage,15_final,$(B)/harz_tsp/14_repair_shift.odb,$(HARZ_TSP_FLOW)/final.tcl,,final))
+
+# The detailed router runs on 8 threads, and the shift repair reads the shift
+# mode's constraints
+$(B)/harz_tsp/12_route.odb $(B)/harz_tsp/13_repair_func.odb $(B)/harz_tsp/14_repair_shift.odb: private THREADS := 8
+$(B)/harz_tsp/14_repair_shift.odb: private HARZ_TSP_STAGE_SDC = $(harz_tsp_SDC_shift)
+
+# Timing of the routed top, one corner and mode in each session, since the
+# divided clock takes the slow latency at the fast corner in a session that
+# holds both
+define harz_tsp_timing
+$(B)/harz_tsp/reports/final_$(1)_$(2).txt: $(B)/harz_tsp/final.odb $(HARZ_TSP_FLOW)/report.tcl constraints/harz_tsp_$(1).sdc
+	@echo "== harz_tsp: timing, $(1) mode, $(2) corner"
+	@LEVEL=harz_tsp STAGE=timing_$(1)_$(2) STAGE_IN=$(B)/harz_tsp/final.odb MODE=$(1) CORNER=$(2) \
+	LIB_FILES="$$(call harz_tsp_LIBS,$(2))" SDC_FILE=constraints/harz_tsp_$(1).sdc REPORT=$$@ \
+	REPORTS=$(B)/harz_tsp/reports RCX_RULES=$(RCX_RULES) \
+	$$(call PNR_RUN,$(B)/harz_tsp/logs/timing_$(1)_$(2).log) $(HARZ_TSP_FLOW)/report.tcl > /dev/null
+	@grep -h "^timing:" $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call harz_tsp_timing,$(mode),$(corner)))))
+HARZ_TSP_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(B)/harz_tsp/reports/final_$(mode)_$(corner).txt))
+
+.PHONY: route-harz_tsp timing-harz_tsp
+route-harz_tsp: $(B)/harz_tsp/final.odb
+timing-harz_tsp: $(HARZ_TSP_TIMING)
+
+# Chip GDS: the routed top with its cells, pads, SRAMs and partitions, a seal
+# ring round the die and metal fill. The partition's GDS joins once it exists;
+# until then the stamp names it as missing and the partitions stay abstracts.
+HARZ_TSP_GDS_CELLS = $(CELL_GDS) $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+                     $(call sram_gds,$(harz_tsp_SRAMS))
+HARZ_TSP_PARTITION_GDS := $(B)/modulator/final.gds
+HARZ_TSP_SEAL_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+
+$(B)/harz_tsp/gds.stamp: $(B)/harz_tsp/final.odb $(HARZ_TSP_FLOW)/gds.py FORCE
+	@$(STAMP) $@ $(B)/harz_tsp/final.def $(HARZ_TSP_FLOW)/gds.py $(HARZ_TSP_SEAL_SCRIPT) $(LAYOUT_TECH) $(LAYER_MAP) \
+	  $(harz_tsp_LEFS) $(HARZ_TSP_GDS_CELLS) $(HARZ_TSP_PARTITION_GDS)
+
+$(B)/harz_tsp/final.gds: $(B)/harz_tsp/gds.stamp
+	@echo "== harz_tsp: seal ring"
+	@die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' $(B)/harz_tsp/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	klayout -n sg13g2 -zz -r $(HARZ_TSP_SEAL_SCRIPT) -rd width=$${die% *} -rd height=$${die#* } \
+	  -rd output=$(B)/harz_tsp/sealring.gds > $(B)/harz_tsp/logs/sealring.log 2>&1 \
+	  || { tail -5 $(B)/harz_tsp/logs/sealring.log; exit 1; }
+	@echo "== harz_tsp: GDS"
+	@python3 $(HARZ_TSP_FLOW)/gds.py --def $(B)/harz_tsp/final.def --top $(harz_tsp_TOP) --lyt $(LAYOUT_TECH) \
+	  --layer-map $(LAYER_MAP) $(addprefix --lef ,$(harz_tsp_LEFS)) $(addprefix --cells ,$(HARZ_TSP_GDS_CELLS)) \
+	  --partition $(HARZ_TSP_PARTITION_GDS) --seal $(B)/harz_tsp/sealring.gds --jobs 8 \
+	  -o $@ > $(B)/harz_tsp/logs/gds.log 2>&1 || { tail -5 $(B)/harz_tsp/logs/gds.log; exit 1; }
+	@grep "^gds:" $(B)/harz_tsp/logs/gds.log
+
+
+.PHONY: gds-harz_tsp
+gds-harz_tsp: $(B)/harz_tsp/final.gds
+
+# TopMetal2 wide-line spacing on the chip GDS
+.PHONY: check-tm2
+check-tm2: $(B)/harz_tsp/final.gds
+	python3 $(HARZ_TSP_FLOW)/check_tm2.py $< --top $(harz_tsp_TOP) --report $(B)/harz_tsp/reports/check_tm2.txt
+
+# Picture of the routed top
+$(B)/harz_tsp/harz_tsp_routed.png: $(B)/harz_tsp/final.odb flow/common/picture.tcl
+	LEF_FILES="$(harz_tsp_LEFS)" DEF_FILE=$(B)/harz_tsp/final.def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/common/picture.tcl > $(B)/harz_tsp/logs/picture_routed.log 2>&1
+
+.PHONY: picture-harz_tsp
+picture-harz_tsp: $(B)/harz_tsp/harz_tsp_routed.png

@@ -62,6 +62,10 @@ set tm1_strap_pitch 75.6
 set sram_strap_width 1.8
 set sram_strap_pitch 10.0
 
+# Forwarded clock
+set dac_clk_gate dac_clk_gate
+set dac_clk_gate_master sg13g2_buf_8
+
 # Routing
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
@@ -70,3 +74,24 @@ set max_routing_layer TopMetal1
 set place_density 0.70
 set channel_reach 150.0
 set channel_density 0.3
+
+# Clock trunk and tree
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 300.0
+set tap_buffer sg13g2_buf_16
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 7
+set balance_delay_cell sg13g2_dlygate4sd3_1
+set balance_buffer sg13g2_buf_8
+set balance_delay_step 0.4
+set balance_tolerance 0.05
+
+# Repair after the tree
+set setup_margin 0.1
+set hold_margin 0.08
+
+# Fill cells, without decap cells, which break Metal1 spacing on this kit
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Antenna diodes at the partitions' edges
+set antenna_diode sg13g2_antennanp

@@ -13,4 +13,125 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
 # the first global placement
 source flow/common/scan_stitch.tcl
 
+# Read back the chains in their stitched order
+set listing $::env(REPORTS)/scan_chains.txt
+set handle [open $listing]
+set chains_read {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^chain (\d+)} $line -> k]} {
+    dict set chains_read $k {}
+  } elseif {[regexp {^  lockup (\S+)$} $line -> name]} {
+    dict lappend chains_read $k [list lockup $name]
+  } elseif {[regexp {^  (\S+)$} $line -> name] && ![string match to* $line]} {
+    dict lappend chains_read $k [list cell $name]
+  }
+}
+close $handle
+
+# Put the partitions first in each chain, straight from the scan input and
+# from one to the next, as the RTL joins them, and the top's segment after
+# them behind one lockup latch. The partitions share one clock branch, so they
+# need no latch between them, and the partitions' scan inputs then match the
+# RTL wherever the scan enable is low.
+set partition_names [lsort [lmap partition $partitions {$partition getName}]]
+set report [open $listing w]
+for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
+  set entries [dict get $chains_read $k]
+  set top_entries {}
+  set before {}
+  foreach entry $entries {
+    lassign $entry kind name
+    if {$kind eq "cell" && $name in $partition_names} {
+      dict set before $name [lindex $top_entries end]
+      set top_entries [lrange $top_entries 0 end-1]
+    } else {
+      lappend top_entries $entry
+    }
+  }
+  if {[dict size $before] != [llength $partition_names]} {
+    error "scan chain $k does not pass every partition"
+  }
+  foreach name $partition_names {
+    if {[lindex [dict get $before $name] 0] ne "lockup"} {
+      error "scan chain $k reaches $name without a lockup latch"
+    }
+  }
+
+  # Take the first partition's latch for the step into the top's segment and
+  # remove the others
+  set pad_net [core_side_net $block "scan_in\[$k\]"]
+  set top_inputs {}
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend top_inputs $iterm
+    }
+  }
+  set first_latch [$block findInst [lindex [dict get $before [lindex $partition_names 0]] 1]]
+  set top_output [[$first_latch findITerm D] getNet]
+  set net $pad_net
+  foreach name $partition_names {
+    set partition [$block findInst $name]
+    set input [$partition findITerm "scan_in\[$k\]"]
+    set latch [$block findInst [lindex [dict get $before $name] 1]]
+    $input disconnect
+    $input connect $net
+    if {$latch ne $first_latch} {
+      set latch_name [$latch getName]
+      odb::dbInst_destroy $latch
+      odb::dbInst_destroy [$block findInst ${latch_name}_tie]
+      odb::dbNet_destroy [$block findNet ${latch_name}_high]
+      odb::dbNet_destroy [$block findNet ${latch_name}_q]
+    }
+    set net [pin_net $partition "scan_out\[$k\]"]
+  }
+  # Give the last partition's scan output a net of its own where it still
+  # drives the scan output pad, as in the RTL
+  set tail [core_side_net $block "scan_out\[$k\]"]
+  set last [$block findInst [lindex $partition_names end]]
+  if {$net eq $tail} {
+    set net [odb::dbNet_create $block "scan_[$last getName]_$k"]
+    set iterm [$last findITerm "scan_out\[$k\]"]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach pin {D GATE_N} value [list $net [pin_net $last clk]] {
+    set iterm [$first_latch findITerm $pin]
+    $iterm disconnect
+    $iterm connect $value
+  }
+  set latch_output [[$first_latch findITerm Q] getNet]
+  foreach iterm $top_inputs {
+    $iterm disconnect
+    $iterm connect $latch_output
+  }
+
+  # Let the top's segment end at the scan output, through a buffer
+  set buffer [$block findInst scan_out_buffer_$k]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_out_buffer_$k]
+    [$buffer findITerm X] connect $tail
+    $buffer setLocation {*}[lmap value [location [[lindex [$top_output getITerms] 0] getInst]] {expr {int($value * $unit)}}]
+    $buffer setPlacementStatus PLACED
+  }
+  set iterm [$buffer findITerm A]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $top_output
+
+  # List the chain in its new order for the shift simulation
+  puts $report "chain $k from scan_in\[$k\]"
+  foreach name $partition_names {
+    puts $report "  $name"
+  }
+  puts $report "  lockup [$first_latch getName]"
+  foreach entry $top_entries {
+    lassign $entry kind name
+    puts $report [expr {$kind eq "lockup" ? "  lockup $name" : "  $name"}]
+  }
+  puts $report "  to scan_out\[$k\]"
+}
+close $report
+puts "scan stitch: partitions first in each chain, [expr {$::env(SCAN_CHAINS) * ([llength $partition_names] - 1)}] lockup latches removed"
+
 source flow/common/save.tcl

@@ -1,0 +1,43 @@
+# Harz-TSP routed timing at one corner
+
+set ::clock_tree_built 1
+source flow/common/open.tcl
+set_propagated_clock [all_clocks]
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+# Extract the routed wires and time with them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(REPORT)].spef
+write_spef $spef
+read_spef $spef
+
+# Write the paths
+set report $::env(REPORT)
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report.setup
+report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 3 > $report.hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical
+report_clock_latency -clock core_clk > $report.clock
+
+# Judge the forwarded DAC clock with this corner alone
+set dac_ports [get_ports {dac_i[*] dac_q[*]}]
+if {$mode eq "func"} {
+  report_checks -path_delay max -to $dac_ports -digits 3 > $report.dac
+  report_checks -path_delay min -to $dac_ports -digits 3 >> $report.dac
+}
+
+# Summarize
+set lines {}
+lappend lines [format "timing: %s %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $mode $corner \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+if {$mode eq "func"} {
+  set worst_setup [get_property [lindex [find_timing_paths -to $dac_ports -path_delay max] 0] slack]
+  set worst_hold [get_property [lindex [find_timing_paths -to $dac_ports -path_delay min] 0] slack]
+  lappend lines [format "timing: %s %s DAC outputs against dac_clk, setup %.3f, hold %.3f" $mode $corner \
+    $worst_setup $worst_hold]
+}
+set handle [open $report w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
