@@ -18,7 +18,7 @@ define gate_run
 	  missing=$$(grep -ciE "warning.*(not found|matches no|no .*match)" $$log); \
 	  if [ "$$missing" -ne 0 ]; then \
 	    grep -iE "warning.*(not found|matches no|no .*match)" $$log | head -5; \
-	    echo "gate: FAIL $(1):sdc:$$mode $$missing constraint objects match nothing"; failed=1; \
+	    echo "gate: FAIL gate_$(1)_sdc_$$mode $$missing constraint objects match nothing"; failed=1; \
 	  fi; \
 	  grep -q "^gate: $(1) $$mode $$corner: passed" $$log || failed=1; \
 	done; done; \

@@ -53,6 +53,8 @@ set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {$routed} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(REPORTS)/gate_$corner.spef
+    read_spef $::env(REPORTS)/gate_$corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
@@ -67,11 +69,39 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 set handle [open $setup_file]
 set setup_log [read $handle]
 close $handle
-set setup_lines [llength [regexp -all -inline -line {^Warning:.*} $setup_log]]
-verdict "$level:constrained:$mode" [expr {$setup_lines == 0}] "check_setup warnings: $setup_lines"
-if {$setup_lines} {
-    puts [join [lrange [split $setup_log "\n"] 0 30] "\n"]
+
+# Take out a forwarded clock's own output port, which carries a generated
+# clock and no data
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
 }
+set setup_lines 0
+set listing 0
+foreach line [split $setup_log "\n"] {
+    if {[regexp {^Warning: There (is|are) (\d+) unconstrained endpoint} $line -> verb count]} {
+        set listing 1
+        continue
+    }
+    if {[string match "Warning:*" $line]} {
+        set listing 0
+        incr setup_lines
+        puts "gate: $line"
+        continue
+    }
+    set name [string trim $line]
+    if {$listing && $name ne "" && ![string match {\[*} $name]} {
+        if {$name in $clock_ports} {
+            puts "gate: $name is a forwarded clock, not an unconstrained endpoint"
+        } else {
+            puts "gate: unconstrained endpoint $name"
+            incr setup_lines
+        }
+    }
+}
+verdict "gate_${level}_constrained_$mode" [expr {$setup_lines == 0}] "check_setup warnings and unconstrained endpoints: $setup_lines"
 
 # Check macros: placed, inside the die, on the manufacturing grid, apart
 set die [$block getDieArea]
@@ -103,7 +133,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
         }
     }
 }
-verdict "$level:macros" [expr {$bad_macros == 0}] "[llength $macros] macros, $bad_macros illegal"
+verdict "gate_${level}_macros" [expr {$bad_macros == 0}] "[llength $macros] macros, $bad_macros illegal"
 
 # Check that every supply pin is on a supply net
 set open_supplies 0
@@ -122,7 +152,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict "$level:grid" [expr {$open_supplies == 0}] "$open_supplies supply pins unconnected"
+verdict "gate_${level}_grid" [expr {$open_supplies == 0}] "$open_supplies supply pins unconnected"
 
 # Check routing: every signal net with two or more pins has wires
 if {$routed} {
@@ -139,14 +169,14 @@ if {$routed} {
             incr unrouted
         }
     }
-    verdict "$level:routing:unrouted" [expr {$unrouted == 0}] "$unrouted unrouted nets"
+    verdict "gate_${level}_unrouted" [expr {$unrouted == 0}] "$unrouted unrouted nets"
     set violations -1
     if {[info exists ::env(DRC_REPORT)] && [file exists $::env(DRC_REPORT)]} {
         set handle [open $::env(DRC_REPORT)]
         set violations [regexp -all -line {^\s*violation type:} [read $handle]]
         close $handle
     }
-    verdict "$level:routing:router_violations" [expr {$violations == 0}] "router violations: $violations"
+    verdict "gate_${level}_router_violations" [expr {$violations == 0}] "router violations: $violations"
 }
 
 # Check slack; hold only once the clock tree is built
