@@ -152,7 +152,7 @@ equiv: $(foreach level,$(LEVELS),equiv-$(level))
 each_level = failed=""; for level in $(LEVELS); do $(1) || failed="$$failed $$level"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: bench early signoff ci validate
+.PHONY: bench early signoff signoff-levels ci validate
 bench:
 	@$(call each_level,signoff run signoff/$$level.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(B)/signoff/$$level.bench)
 
@@ -163,10 +163,17 @@ early: $(modulator_PLACED) $(harz_tsp_PLACED)
 validate:
 	@$(call each_level,signoff validate signoff/$$level.toml)
 
-# The whole sign-off needs routed layouts and GDS. The partition's are built
-# first; the top fails until its own are.
-signoff: place gds-modulator
+# The whole sign-off of both levels, the partition first, then the project's
+# own checks on the signed-off layouts
+signoff-levels: place gds-modulator gds-harz_tsp
 	@$(call each_level,signoff run signoff/$$level.toml)
+
+signoff:
+	@failed=""; \
+	for check in signoff-levels checks check-floorplan-routed check-tm2; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Continuous integration runs every check, one after the other, and fails at
 # the end if any of them failed
@@ -190,3 +197,15 @@ include flow/common/gate.mk
 
 # Project checks beyond sign-off
 -include flow/checks/rules.mk
+
+# The README's layout pictures, scaled down from the routed layouts' pictures
+doc/images/harz_tsp_routed.png: $(B)/harz_tsp/harz_tsp_routed.png
+	@mkdir -p doc/images
+	convert $< -resize 800x800 -colors 64 $@
+
+doc/images/modulator_final.png: $(B)/modulator/modulator_final.png
+	@mkdir -p doc/images
+	convert $< -resize 800x800 -colors 64 $@
+
+.PHONY: doc-pictures
+doc-pictures: doc/images/harz_tsp_routed.png doc/images/modulator_final.png

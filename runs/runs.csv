@@ -9,3 +9,7 @@ modulator_outline_62,modulator,routed,0.233,0.00,0.082,4,0,415480
 modulator_metal2_cut,modulator,routed,0.291,0.00,0.083,0,0,416124
 modulator_signoff,modulator,signed off,0.206,0.00,0.068,0,0,416124
 modulator_signoff_new_rtl,modulator,signed off,0.184,0.00,0.078,2,0,414440
+harz_tsp_clock_tree,harz_tsp,clock tree,1.117,0.00,-0.346,-,-,-
+harz_tsp_route,harz_tsp,routed,0.871,0.00,0.134,0,0,347492
+harz_tsp_gds_fill,harz_tsp,gds,0.871,0.00,0.134,0,0,347492
+harz_tsp_signoff,harz_tsp,signoff (all but record),0.802,0.00,0.092,0,0,347492
