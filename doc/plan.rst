@@ -878,9 +878,13 @@ The partition is planned at about 24,000 cells with ``CARRIERS`` = 2 (about
 all, with 13 SRAMs. Each level's limits allow its synthesis up to 1.5 times
 twice its estimate, 72,000 cells for the partition and 60,000 for the top.
 
-**Synthesis count:** the first synthesis has not run yet, so the figures
-above are the plan's, and its logic cell counts for ``CARRIERS`` = 1 and 2
-replace them here.
+The first synthesis gave 16,973 logic cells for the partition with
+``CARRIERS`` = 2 and 8,620 with ``CARRIERS`` = 1, and 16,153 for the top. The
+chip then holds 4 x 16,973 + 16,153 = 84,045 logic cells and 13 SRAMs, 28%
+below the plan's estimate, because the lanes share one multiplier in the
+pulse shaper and one adder between I and Q in every CIC stage. ``CARRIERS``
+stays at 2, and the partition's outline is 937.44 x 740.88 um in place of
+the planned 1150 x 900 um (``runs/first_synthesis.rst``).
 
 The first synthesis counts logic cells, buffers and ties aside, for both
 values of ``CARRIERS``. Only ``CARRIERS`` = 2 gives 13 SRAMs, so it stands
