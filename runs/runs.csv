@@ -13,3 +13,5 @@ harz_tsp_clock_tree,harz_tsp,clock tree,1.117,0.00,-0.346,-,-,-
 harz_tsp_route,harz_tsp,routed,0.871,0.00,0.134,0,0,347492
 harz_tsp_gds_fill,harz_tsp,gds,0.871,0.00,0.134,0,0,347492
 harz_tsp_signoff,harz_tsp,signoff (all but record),0.802,0.00,0.092,0,0,347492
+modulator_signoff_c005637,modulator,signed off,0.184,0.00,0.078,0,0,414440
+harz_tsp_signoff_c005637,harz_tsp,signed off,0.802,0.00,0.092,0,0,347492
