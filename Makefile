@@ -209,3 +209,10 @@ doc/images/modulator_final.png: $(B)/modulator/modulator_final.png
 
 .PHONY: doc-pictures
 doc-pictures: doc/images/harz_tsp_routed.png doc/images/modulator_final.png
+
+# Ramp-table change: patched sources, the database change and its sign-off
+-include eco/rules.mk
+-include flow/eco/rules.mk
+
+# Hand-off views of every level
+-include flow/views/rules.mk
