@@ -68,7 +68,7 @@ $(B)/harz_tsp/$(5).odb: $(B)/harz_tsp/$(1).stamp
 endef
 
 HARZ_TSP_ECO := $(HARZ_TSP_FLOW)/eco.tcl $(HARZ_TSP_FLOW)/clock_balance.tcl
-$(eval $(call harz_tsp_late_stage,10_cts,$(harz_tsp_PLACED),$(HARZ_TSP_FLOW)/cts.tcl,flow/common/scan_cells.tcl $(HARZ_TSP_FLOW)/clock_balance.tcl,10_cts))
+$(eval $(call harz_tsp_late_stage,10_cts,$(harz_tsp_PLACED),$(HARZ_TSP_FLOW)/cts.tcl,flow/common/scan_cells.tcl $(HARZ_TSP_FLOW)/clock_balance.tcl $(HARZ_TSP_FLOW)/diodes.tcl,10_cts))
 $(eval $(call harz_tsp_late_stage,11_global_route,$(B)/harz_tsp/10_cts.odb,$(HARZ_TSP_FLOW)/global_route.tcl,,11_global_route))
 $(eval $(call harz_tsp_late_stage,12_route,$(B)/harz_tsp/11_global_route.odb,$(HARZ_TSP_FLOW)/route.tcl,,12_route))
 $(eval $(call harz_tsp_late_stage,13_repair_func,$(B)/harz_tsp/12_route.odb,$(HARZ_TSP_FLOW)/repair_func.tcl,$(HARZ_TSP_ECO),13_repair_func))
