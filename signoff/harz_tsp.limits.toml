@@ -88,3 +88,9 @@ against = "pin"
 [[goal]]
 figure = "bench_output_msps"
 min = 65.0
+
+# Outline at 63% utilization (top cells and top SRAMs over the core less the
+# partition outlines), with the pad ring, bond pads and seal ring outside it
+[[goal]]
+figure = "die_area_um2"
+max = 7300000

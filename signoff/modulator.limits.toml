@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.23]
+
+# Outline at 62% utilization (cells and SRAMs over the core)
+[[goal]]
+figure = "die_area_um2"
+max = 695000
