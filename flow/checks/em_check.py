@@ -25,14 +25,19 @@ class ReadError(Exception):
 
 
 def read_macro(tokens):
-    """Size and pin rectangles of one macro, from the tokens inside it."""
+    """Class, size and pin rectangles of one macro, from the tokens inside it."""
     size = (0.0, 0.0)
+    kind = "CORE"
     pins = collections.defaultdict(list)
+    polygons = set()
     at = 0
     while at < len(tokens):
         if tokens[at] == "SIZE":
             size = (float(tokens[at + 1]), float(tokens[at + 3]))
             at += 4
+        elif tokens[at] == "CLASS":
+            kind = tokens[at + 1]
+            at += 2
         elif tokens[at] in ("PIN", "OBS"):
             name = tokens[at + 1] if tokens[at] == "PIN" else None
             at += 2 if name else 1
@@ -50,15 +55,17 @@ def read_macro(tokens):
                                        max(numbers[0], numbers[2]), max(numbers[1], numbers[3])))
                     at += 5
                 else:
+                    if tokens[at] == "POLYGON" and name is not None:
+                        polygons.add(name)
                     at += 1
             at += 2 if name else 1
         else:
             at += 1
-    return {"size": size, "pins": dict(pins)}
+    return {"class": kind, "size": size, "pins": dict(pins), "polygons": polygons}
 
 
 def read_lef(paths):
-    """Layers in order with their limits and minimum widths, fixed vias and macros."""
+    """Layers in order with their types and limits, fixed vias and macros."""
     layers = collections.OrderedDict()
     vias = {}
     macros = {}
@@ -98,13 +105,11 @@ def read_lef(paths):
                 at += 1
             at += 2
             if keyword == "LAYER":
-                layer = layers.setdefault(name, {"type": None, "width": None, "limit": None})
+                layer = layers.setdefault(name, {"type": None, "limit": None})
                 for words in statements:
                     head = words[0].upper()
                     if head == "TYPE":
                         layer["type"] = words[1].upper()
-                    elif head == "WIDTH" and len(words) == 2:
-                        layer["width"] = float(words[1])
                     elif head == "DCCURRENTDENSITY" and len(words) == 3 and words[1].upper() == "AVERAGE":
                         layer["limit"] = float(words[2])
             elif keyword == "VIA":
@@ -164,13 +169,53 @@ def place(box, origin, orient, size):
             max(moved[0][0], moved[1][0]), max(moved[0][1], moved[1][1]))
 
 
+def read_pin(tokens, unit):
+    """Placed shapes of one DEF pin, from the tokens after its name."""
+    ports = [{"shapes": [], "place": None}]
+    polygon = False
+    at = 0
+    while at < len(tokens):
+        if tokens[at] != "+":
+            at += 1
+            continue
+        key = tokens[at + 1]
+        if key == "PORT":
+            if ports[-1]["shapes"] or ports[-1]["place"]:
+                ports.append({"shapes": [], "place": None})
+            at += 2
+        elif key == "LAYER":
+            close = tokens.index(")", tokens.index(")", at) + 1)
+            numbers = [float(value) / unit for value in tokens[at + 3:close] if re.match(r"^-?[\d.]+$", value)]
+            ports[-1]["shapes"].append((tokens[at + 2], tuple(numbers[-4:])))
+            at = close + 1
+        elif key == "POLYGON":
+            polygon = True
+            at += 2
+        elif key in ("PLACED", "FIXED", "COVER"):
+            origin = (float(tokens[at + 3]) / unit, float(tokens[at + 4]) / unit)
+            ports[-1]["place"] = (origin, tokens[at + 6])
+            at += 7
+        else:
+            at += 2
+
+    # Shapes of an unplaced port are left out, and no row can then match them
+    shapes = []
+    for port in ports:
+        if port["place"] is None:
+            continue
+        origin, orient = port["place"]
+        shapes += [(layer, place(box, origin, orient, (0.0, 0.0))) for layer, box in port["shapes"]]
+    return shapes, polygon
+
+
 def read_def(path, fixed_vias, layers):
     with open(path) as handle:
         tokens = def_tokens(handle.read())
     unit = None
     vias = dict(fixed_vias)
     nets = {}
-    components = []
+    components = {}
+    pins = {}
     at = 0
     section = None
     while at < len(tokens):
@@ -179,7 +224,7 @@ def read_def(path, fixed_vias, layers):
             unit = float(tokens[at + 3])
             at += 4
             continue
-        if token in ("VIAS", "SPECIALNETS", "COMPONENTS") and section is None:
+        if token in ("VIAS", "SPECIALNETS", "COMPONENTS", "PINS") and section is None:
             section = token
             at = tokens.index(";", at) + 1
             continue
@@ -222,17 +267,22 @@ def read_def(path, fixed_vias, layers):
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER"):
                     origin = (float(words[index + 2]) / unit, float(words[index + 3]) / unit)
-                    components.append((words[0], words[1], origin, words[index + 5]))
+                    components[words[0]] = (words[1], origin, words[index + 5])
+            at = end + 1
+            continue
+        if section == "PINS" and token == "-":
+            end = tokens.index(";", at)
+            pins[tokens[at + 1]] = read_pin(tokens[at + 2:end], unit)
             at = end + 1
             continue
         if section == "SPECIALNETS" and token == "-":
             end = tokens.index(";", at)
             name = tokens[at + 1]
-            wires, placed, pins = read_special_net(tokens[at + 2:end], unit, path, name)
-            net = nets.setdefault(name, {"wires": [], "vias": [], "pins": set()})
+            wires, placed, joins = read_special_net(tokens[at + 2:end], unit, path, name)
+            net = nets.setdefault(name, {"wires": [], "vias": [], "joins": []})
             net["wires"] += wires
             net["vias"] += placed
-            net["pins"] |= pins
+            net["joins"] += joins
             at = end + 1
             continue
         at += 1
@@ -248,31 +298,34 @@ def read_def(path, fixed_vias, layers):
         for via_name, _, _ in net["vias"]:
             if via_name not in vias:
                 raise ReadError("%s: net %s uses via %s, which neither the DEF nor the LEF defines" % (path, name, via_name))
-    return vias, nets, components
+    return vias, nets, components, pins
 
 
 def read_special_net(tokens, unit, path, net):
     wires = []
     placed = []
-    pins = set()
+    joins = []
     layer = None
     width = 0.0
+    shape = None
     point = None
     at = 0
     while at < len(tokens):
         token = tokens[at]
-        if token == "(" and layer is None and tokens[at + 1] == "*":
-            pins.add(tokens[at + 2])
         if token in ("ROUTED", "FIXED", "COVER", "NEW") or (token == "SHIELD" and at and tokens[at - 1] == "+"):
             if token == "SHIELD":
                 at += 1
             layer = tokens[at + 1]
             width = float(tokens[at + 2]) / unit
+            shape = None
             point = None
             at += 3
             continue
         if token == "(" and layer is None:
-            at = tokens.index(")", at) + 1
+            close = tokens.index(")", at)
+            if close - at == 3:
+                joins.append((tokens[at + 1], tokens[at + 2]))
+            at = close + 1
             continue
         if token == "(":
             close = tokens.index(")", at)
@@ -282,9 +335,9 @@ def read_special_net(tokens, unit, path, net):
             if point is not None and width > 0:
                 half = width / 2
                 if abs(y - point[1]) < 1e-9:
-                    wires.append((layer, min(x, point[0]), y - half, max(x, point[0]), y + half))
+                    wires.append((layer, min(x, point[0]), y - half, max(x, point[0]), y + half, shape))
                 elif abs(x - point[0]) < 1e-9:
-                    wires.append((layer, x - half, min(y, point[1]), x + half, max(y, point[1])))
+                    wires.append((layer, x - half, min(y, point[1]), x + half, max(y, point[1]), shape))
                 else:
                     raise ReadError("%s: net %s has a diagonal wire on %s" % (path, net, layer))
             point = (x, y)
@@ -295,11 +348,13 @@ def read_special_net(tokens, unit, path, net):
             if key == "RECT":
                 numbers = [float(value) / unit for value in tokens[at + 3:at + 11] if value not in "()"]
                 wires.append((tokens[at + 2], min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
-                              max(numbers[0], numbers[2]), max(numbers[1], numbers[3])))
+                              max(numbers[0], numbers[2]), max(numbers[1], numbers[3]), shape))
                 at += 11
                 continue
-            if key == "POLYGON":
-                raise ReadError("%s: net %s has a polygon, which is not read" % (path, net))
+            if key in ("POLYGON", "VIA"):
+                raise ReadError("%s: net %s has a %s statement, which is not read" % (path, net, key))
+            if key == "SHAPE":
+                shape = tokens[at + 2]
             at += 2 if key in ("SHAPE", "STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN") else 1
             continue
         if point is not None and layer is not None and token not in ("DO", "BY", "STEP") and not re.match(r"^-?\d", token):
@@ -307,7 +362,7 @@ def read_special_net(tokens, unit, path, net):
             if at + 1 < len(tokens) and tokens[at + 1] == "DO":
                 raise ReadError("%s: net %s has a via array (DO), which is not read" % (path, net))
         at += 1
-    return wires, placed, pins
+    return wires, placed, joins
 
 
 class Grid:
@@ -338,34 +393,57 @@ class Grid:
                         yield box, payload, distance
 
     def at(self, layer, x, y):
-        for index in self.buckets.get((layer, int(math.floor(x / BUCKET)), int(math.floor(y / BUCKET))), []):
-            _, box, payload = self.items[index]
-            if box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE:
-                yield box, payload
+        seen = set()
+        for i in {int(math.floor((x - TOLERANCE) / BUCKET)), int(math.floor((x + TOLERANCE) / BUCKET))}:
+            for j in {int(math.floor((y - TOLERANCE) / BUCKET)), int(math.floor((y + TOLERANCE) / BUCKET))}:
+                for index in self.buckets.get((layer, i, j), []):
+                    if index in seen:
+                        continue
+                    seen.add(index)
+                    _, box, payload = self.items[index]
+                    if box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE:
+                        yield index, box, payload
 
 
 def width_of(shapes, horizontal, vertical):
-    """Width of a conductor made of shapes that hold a whole segment.
+    """Width of a conductor made of shapes that hold a whole segment, and
+    the narrowest of those shapes.
 
     Only shapes that run along the segment join the width, since a finger
     across a rail holds a segment as long as the finger is wide.
     """
     if not horizontal and not vertical:
-        return max(min(box[2] - box[0], box[3] - box[1]) for box in shapes)
+        return max((min(box[2] - box[0], box[3] - box[1]), payload) for box, payload in shapes)
     along, across = ((0, 2), (1, 3)) if horizontal else ((1, 3), (0, 2))
-    running = [box for box in shapes if box[along[1]] - box[along[0]] >= box[across[1]] - box[across[0]]]
+    running = [(box, payload) for box, payload in shapes
+               if box[along[1]] - box[along[0]] >= box[across[1]] - box[across[0]]]
     if not running:
-        return min(box[across[1]] - box[across[0]] for box in shapes)
-    return max(box[across[1]] for box in running) - min(box[across[0]] for box in running)
+        return min((box[across[1]] - box[across[0]], payload) for box, payload in shapes)
+    narrowest = min((box[across[1]] - box[across[0]], payload) for box, payload in running)[1]
+    return (max(box[across[1]] for box, _ in running) - min(box[across[0]] for box, _ in running), narrowest)
 
 
-def check_net(current_path, net_name, layers, vias, macros, components, net, verdicts, key_prefix):
-    order = [name for name, layer in layers.items() if layer["type"] in ("ROUTING", "CUT")]
+def pin_label(macro, master):
+    kind = macro["class"]
+    if kind == "PAD":
+        return "pad pins"
+    if kind == "COVER":
+        return "bond pads"
+    if kind == "BLOCK":
+        return "%s pins" % master
+    return "cell pins"
 
-    # Index the net's wires, via pads and the supply pins of placed cells and macros
+
+WIRE_LABELS = {"RING": "ring", "PADRING": "ring", "BLOCKRING": "ring", "STRIPE": "straps",
+               "FOLLOWPIN": "rails", "DRCFILL": "fill", "COREWIRE": "wires", None: "wires"}
+
+
+def index_net(net_name, net, layers, vias, macros, components, pins):
+    """Every conductor of one net, by layer: its wires, via metal and the
+    pins that it joins, each with a label that names the connection."""
     shapes = Grid()
-    for layer, *box in net["wires"]:
-        shapes.add(layer, tuple(box), None)
+    for layer, x0, y0, x1, y1, shape in net["wires"]:
+        shapes.add(layer, (x0, y0, x1, y1), (WIRE_LABELS.get(shape, shape.lower()), ""))
     placed = Grid()
     for index, (via_name, x, y) in enumerate(net["vias"]):
         for layer, rects in vias[via_name]["layers"].items():
@@ -373,22 +451,77 @@ def check_net(current_path, net_name, layers, vias, macros, components, net, ver
                 box = (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
                 placed.add(layer, box, index)
                 if layers.get(layer, {}).get("type") == "ROUTING":
-                    shapes.add(layer, box, None)
-    pin_count = 0
-    for name, master, origin, orient in components:
-        macro = macros.get(master)
-        if macro is None:
+                    shapes.add(layer, box, ("via metal", via_name))
+
+    # Expand the net's joins to placed pin shapes. A join to one instance or
+    # to a port must find its geometry; a join to every instance's pin takes
+    # the instances whose master has that pin.
+    counts = collections.Counter()
+    by_master = collections.defaultdict(list)
+    for name, (master, origin, orient) in components.items():
+        by_master[master].append(name)
+    unknown = sorted(master for master in by_master if master not in macros)
+    for instance, pin in net["joins"]:
+        if instance == "PIN":
+            if pin not in pins:
+                raise ReadError("net %s joins port %s, which the DEF has no PINS entry for" % (net_name, pin))
+            port_shapes, polygon = pins[pin]
+            if polygon:
+                raise ReadError("port %s has a polygon, which is not read" % pin)
+            if not port_shapes:
+                raise ReadError("port %s of net %s has no placed shape" % (pin, net_name))
+            for layer, box in port_shapes:
+                shapes.add(layer, box, ("ports", pin))
+                counts["ports"] += 1
             continue
-        for pin in net["pins"] & macro["pins"].keys():
+        if instance == "*":
+            targets = [(name, master) for master in by_master if master in macros and pin in macros[master]["pins"]
+                       for name in by_master[master]]
+        elif instance not in components:
+            raise ReadError("net %s joins %s/%s, which the DEF does not place" % (net_name, instance, pin))
+        else:
+            master = components[instance][0]
+            if master not in macros:
+                raise ReadError("net %s joins %s/%s, and no LEF defines its master %s" % (net_name, instance, pin, master))
+            if pin not in macros[master]["pins"]:
+                raise ReadError("net %s joins %s/%s, and %s has no pin %s" % (net_name, instance, pin, master, pin))
+            targets = [(instance, master)]
+        for name, master in targets:
+            macro = macros[master]
+            if pin in macro["polygons"]:
+                raise ReadError("pin %s of %s has a polygon, which is not read" % (pin, master))
+            _, origin, orient = components[name]
+            label = pin_label(macro, master)
             for layer, *rect in macro["pins"][pin]:
-                shapes.add(layer, place(rect, origin, orient, macro["size"]), None)
-                pin_count += 1
-    print("em: %s: %d wires, %d vias, %d pin shapes" % (net_name, len(net["wires"]), len(net["vias"]), pin_count), flush=True)
+                shapes.add(layer, place(rect, origin, orient, macro["size"]), (label, "%s/%s" % (name, pin)))
+                counts[label] += 1
+    print("em: %s: %d wires, %d vias, pin shapes: %s" % (net_name, len(net["wires"]), len(net["vias"]),
+          ", ".join("%d %s" % (count, label) for label, count in sorted(counts.items())) or "none"), flush=True)
+    if unknown:
+        print("em: %s: no LEF defines %s; their pins are not read" % (net_name, " ".join(unknown)), flush=True)
+    return shapes, placed
+
+
+def via_label(shapes, x, y, cut, order):
+    """Name a via by the macro or pad pin that it lands on, if any."""
+    below = order[order.index(cut) - 1]
+    above = order[order.index(cut) + 1]
+    for layer in (below, above):
+        for _, _, (label, detail) in shapes.at(layer, x, y):
+            if label.endswith("pins") and label != "cell pins":
+                return "joins to %s" % label
+    return "vias"
+
+
+def check_net(current_path, net_name, layers, vias, net, shapes, placed, verdicts, key_prefix):
+    order = [name for name, layer in layers.items() if layer["type"] in ("ROUTING", "CUT")]
 
     # Read the solver's currents, one resistor a row
     segment_worst = {}
     via_current = collections.defaultdict(float)
-    fallback = collections.Counter()
+    unmatched = collections.defaultdict(list)
+    layer_rows = collections.Counter()
+    label_worst = {}
     rows = 0
     with open(current_path) as handle:
         lines = [line for line in handle if not line.startswith("#")]
@@ -409,36 +542,44 @@ def check_net(current_path, net_name, layers, vias, macros, components, net, ver
             if layer not in layers:
                 raise ReadError("%s line %d: layer %s is not in the technology LEF" % (current_path, number, layer))
         rows += 1
+        where = "line %d, %.3f mA from (%.3f, %.3f) to (%.3f, %.3f)" % (number, milliamperes, x0, y0, x1, y1)
 
         if first == second:
             # Take the width across the shapes that hold the whole segment,
-            # else that of the narrower end
-            horizontal = abs(y1 - y0) < TOLERANCE and abs(x1 - x0) >= TOLERANCE
-            vertical = abs(x1 - x0) < TOLERANCE and abs(y1 - y0) >= TOLERANCE
-            start_shapes = [box for box, _ in shapes.at(first, x0, y0)]
-            end_shapes = [box for box, _ in shapes.at(first, x1, y1)]
-            common = [box for box in start_shapes if box in end_shapes]
+            # else that of the narrower end. The solver also joins the nodes
+            # of one pin by slanted resistors, which are measured across
+            # their longer direction.
+            layer_rows[first] += 1
+            horizontal = abs(x1 - x0) >= TOLERANCE and abs(x1 - x0) >= abs(y1 - y0)
+            vertical = abs(y1 - y0) >= TOLERANCE and abs(y1 - y0) > abs(x1 - x0)
+            start = {index: (box, payload) for index, box, payload in shapes.at(first, x0, y0)}
+            end = {index: (box, payload) for index, box, payload in shapes.at(first, x1, y1)}
+            common = [start[index] for index in start if index in end]
             if common:
-                width = width_of(common, horizontal, vertical)
-            elif start_shapes and end_shapes:
-                width = min(width_of(start_shapes, horizontal, vertical), width_of(end_shapes, horizontal, vertical))
+                width, (label, detail) = width_of(common, horizontal, vertical)
+            elif start and end:
+                width, (label, detail) = min(width_of(list(start.values()), horizontal, vertical),
+                                             width_of(list(end.values()), horizontal, vertical))
             else:
-                # A node on no known shape is taken at the layer's minimum
-                # width, which can only overstate the density
-                width = layers[first]["width"]
-                fallback[first] += 1
-                if width is None:
-                    raise ReadError("technology LEF gives no width for %s" % first)
+                unmatched[first].append(where)
+                continue
             density = milliamperes / width
+            text = "%.3f mA over %.3f um of %s%s from (%.3f, %.3f) to (%.3f, %.3f)" % (
+                milliamperes, width, label, " " + detail if detail else "", x0, y0, x1, y1)
             if first not in segment_worst or density > segment_worst[first][0]:
-                segment_worst[first] = (density, "%.3f mA over %.3f um from (%.3f, %.3f) to (%.3f, %.3f)"
-                                        % (milliamperes, width, x0, y0, x1, y1))
+                segment_worst[first] = (density, text)
+            limit = layers[first]["limit"]
+            if limit:
+                share = density / limit
+                if label not in label_worst or share > label_worst[label][0]:
+                    label_worst[label] = (share, first, text)
         else:
             low, high = sorted((first, second), key=order.index)
             between = order[order.index(low) + 1:order.index(high)]
             if len(between) != 1 or layers[between[0]]["type"] != "CUT":
                 raise ReadError("%s line %d: %s and %s are not neighbouring metals" % (current_path, number, first, second))
             cut = between[0]
+            layer_rows[cut] += 1
 
             # The solver joins nodes near a via, not always on it: take the
             # via of this cut layer nearest to both nodes
@@ -448,49 +589,61 @@ def check_net(current_path, net_name, layers, vias, macros, components, net, ver
             for _, index, distance in placed.near(second, x1, y1, VIA_REACH):
                 if index in reach and (best is None or reach[index] + distance < best[0]):
                     best = (reach[index] + distance, index)
-            if best is not None:
-                via_current[(cut, best[1])] += milliamperes
-            else:
-                fallback[cut] += 1
-                via_current[(cut, "row %d at (%.3f, %.3f)" % (number, x0, y0))] += milliamperes
+            if best is None:
+                unmatched[cut].append(where)
+                continue
+            via_current[(cut, best[1])] += milliamperes
     if rows == 0:
         raise ReadError("%s holds no resistor" % current_path)
 
     # Share each via's current among its cuts. The kit's LEF gives a cut
     # layer's limit for one cut.
     via_worst = {}
-    for (cut, where), milliamperes in via_current.items():
-        if isinstance(where, int):
-            via_name, x, y = net["vias"][where]
-            cuts = vias[via_name]["cuts"]
-            if cuts == 0:
-                raise ReadError("via %s has no cut" % via_name)
-            text = "%.3f mA through %d cuts of %s at (%.3f, %.3f)" % (milliamperes, cuts, via_name, x, y)
-        else:
-            cuts = 1
-            text = "%.3f mA, taken as one cut, %s" % (milliamperes, where)
+    for (cut, index), milliamperes in via_current.items():
+        via_name, x, y = net["vias"][index]
+        cuts = vias[via_name]["cuts"]
+        if cuts == 0:
+            raise ReadError("via %s has no cut" % via_name)
+        label = via_label(shapes, x, y, cut, order)
         density = milliamperes / cuts
+        text = "%.3f mA through %d cuts of %s at (%.3f, %.3f), %s" % (milliamperes, cuts, via_name, x, y, label)
         if cut not in via_worst or density > via_worst[cut][0]:
             via_worst[cut] = (density, text)
+        limit = layers[cut]["limit"]
+        if limit:
+            share = density / limit
+            if label not in label_worst or share > label_worst[label][0]:
+                label_worst[label] = (share, cut, text)
 
-    # Judge each layer against its limit
+    # Judge each layer against its limit. A row that no shape of the net
+    # holds fails its layer, because its width or cut count is unknown.
     print("em: %s, %d resistors" % (current_path, rows), flush=True)
     for layer in order:
         found = segment_worst.get(layer) or via_worst.get(layer)
-        if found is None:
+        if found is None and not unmatched[layer]:
             continue
-        density, text = found
         limit = layers[layer]["limit"]
         routing = layers[layer]["type"] == "ROUTING"
         key = "%s_%s_%s" % (key_prefix, net_name, layer)
         if limit is None:
             verdicts.item(key, False, "the technology LEF gives %s no DCCURRENTDENSITY" % layer)
             continue
-        note = ""
-        if fallback[layer]:
-            note = ", %d %s" % (fallback[layer], "at the layer's minimum width" if routing else "taken as one cut")
-        verdicts.item(key, density <= limit, "%.4f %s of %.4f (%.0f%%), %s%s"
-                      % (density, "mA/um" if routing else "mA a cut", limit, 100 * density / limit, text, note))
+        parts = []
+        passed = True
+        if found is not None:
+            density, text = found
+            passed = density <= limit
+            parts.append("%.4f %s of %.4f (%.0f%%), %s" % (density, "mA/um" if routing else "mA a cut", limit,
+                                                          100 * density / limit, text))
+        if unmatched[layer]:
+            passed = False
+            parts.append("%d of %d rows match no %s of %s, such as %s" % (
+                len(unmatched[layer]), layer_rows[layer], "shape" if routing else "via", net_name, unmatched[layer][0]))
+        verdicts.item(key, passed, "; ".join(parts))
+
+    # Name the worst figure of each kind of connection
+    for label, (share, layer, text) in sorted(label_worst.items(), key=lambda item: -item[1][0]):
+        print("em: %s %s: %.0f%% of the %s limit, %s" % (net_name, label, 100 * share, layer, text), flush=True)
 
 
 def main():
@@ -524,7 +677,7 @@ def main():
             continue
         print("em: %s layout %s" % (level, layout), flush=True)
         try:
-            vias, nets, components = read_def(layout, fixed_vias, layers)
+            vias, nets, components, pins = read_def(layout, fixed_vias, layers)
         except (OSError, ReadError, ValueError, IndexError, KeyError) as error:
             verdicts.item(key_prefix, False, "cannot read %s: %s" % (layout, error))
             continue
@@ -534,7 +687,8 @@ def main():
                 verdicts.item("%s_%s" % (key_prefix, net_name), False, "%s has no special net %s" % (layout, net_name))
                 continue
             try:
-                check_net(path, net_name, layers, vias, macros, components, nets[net_name], verdicts, key_prefix)
+                shapes, placed = index_net(net_name, nets[net_name], layers, vias, macros, components, pins)
+                check_net(path, net_name, layers, vias, nets[net_name], shapes, placed, verdicts, key_prefix)
             except (OSError, ReadError, ValueError) as error:
                 verdicts.item("%s_%s" % (key_prefix, net_name), False, str(error))
     return verdicts.finish()
