@@ -2,87 +2,308 @@
 Integration notes
 =================
 
-This page tells you what the Harz-TSP implementation hands over, where each
-view comes from, and what you must keep when you place the chip in a package
-or a larger assembly. The design itself is specified in ``doc/plan.rst`` and
-its pins in ``doc/interface.rst``.
+Harz-TSP is handed over at two levels: the chip top ``harz_tsp`` with its
+80-pad ring, and the hardened partition ``modulator``, which the top places
+four times (``u_mod0`` to ``u_mod3``). The ramp-table change is a second
+database of the partition (the ECO database), and the chip built over it is
+the ECO chip. This page tells you what you receive for each of them, what
+the partition's ports may take from the top, where the pads are, and how far
+each database has been signed off. The design is specified in
+``doc/plan.rst`` and its pins and registers in ``doc/interface.rst``.
 
 
 Hand-off views
 ==============
 
-Every view is rebuilt from the repository with ``make``. None of them is kept
-in the repository, because each follows from the RTL, the constraints and the
+``make views`` writes every view into ``build/views/<level>/``, one folder
+for each of ``modulator``, ``harz_tsp``, ``modulator_eco`` and
+``harz_tsp_eco``. It builds whatever layout a view needs, copies the views
+that the flow already wrote, writes the rest from the routed databases, and
+lists every file with its size and SHA-256 checksum in
+``build/views/manifest.txt``. If any view of any level is missing, the
+manifest names it as missing and ``make views`` fails. The views are never
+committed, because each follows from the RTL, the constraints and the
 scripts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 16 30 54
 
    * - view
-     - file under ``build/``
-     - made by
-   * - chip GDS with seal ring and fill
-     - ``harz_tsp/final.gds``
-     - ``make gds-harz_tsp``, which merges the partition's GDS
-   * - partition GDS
-     - ``modulator/final.gds``
-     - ``make gds-modulator``
-   * - partition LEF
-     - ``modulator/views/modulator.lef``
-     - ``make views-modulator``
-   * - partition Liberty, slow, typical and fast
-     - ``modulator/views/modulator_{slow,typ,fast}.lib``
-     - ``make views-modulator``, one corner per session
-   * - routed netlists
-     - ``modulator/final.v``, ``harz_tsp/final.v``
-     - ``make route-modulator route-harz_tsp``
-   * - parasitics
-     - ``signoff/<level>/`` (extracted by sign-off at every corner)
-     - ``make signoff``
-   * - constraints
-     - ``constraints/<level>_{func,shift}.sdc`` in the repository
-     - written by hand
+     - file in ``build/views/<level>/``
+     - source
+   * - GDS
+     - ``<cell>.gds``
+     - the routed layout's GDS. The chip's carries the seal ring, the metal
+       and device fill and the partitions' own layouts.
+   * - LEF
+     - ``<cell>.lef``
+     - the partition's abstract from ``make views-modulator``. The chip's is
+       written from the routed top, with every layer in use blocked over
+       the die and the bond pads as pins.
+   * - Liberty, slow and fast
+     - ``<cell>_slow.lib``, ``<cell>_fast.lib``
+     - timing models written from the routed layout with its extracted
+       parasitics, one corner in each session, in the functional mode
+   * - netlist
+     - ``<cell>.v``
+     - the routed netlist, with the scan chains stitched and the fill and
+       antenna diode cells in place
+   * - SPEF, slow, typical and fast
+     - ``<cell>_slow.spef``, ``<cell>_typ.spef``, ``<cell>_fast.spef``
+     - the sign-off run's extraction (maximum RC at slow, minimum RC at fast)
+       when that run read this very layout, and otherwise one extraction
+       with the kit's nominal rules for all three corners. The manifest says
+       which.
+   * - SDC, ``func`` and ``shift``
+     - ``<cell>_func.sdc``, ``<cell>_shift.sdc``
+     - ``constraints/<level>_<mode>.sdc`` as read on the routed layout,
+       written back with every expression resolved and the port budgets'
+       reference register named, so that you need none of the project's
+       Tcl to read it
+   * - pad table (chip only)
+     - ``harz_tsp_pads.txt``
+     - the 80 bond pads in the order of the table below, with their centres
+       in the current layout. The file is written only when the layout's
+       pad order matches ``flow/harz_tsp/settings.tcl``.
 
-Each Liberty view of the partition is written with its port drivers taken
-out of the constraints, because a timing model counts the driving cell into
-every arc. Write a new view only in a session that holds one corner, since a
-session with several corners gives the fast view the slow corner's
-clock-to-output and hides hold misses at the top.
+The ECO chip's views are the chip's, apart from its GDS, which carries the
+ECO partition, and its Liberty, which is written with the ECO partition's
+timing models. The partition's Liberty is written from constraints without
+their port drivers, because a timing model counts the driving cell into
+every arc.
+
+The chip's timing model covers the functional mode only. The timer leaves
+out exceptions that name ``-through`` or ``-to`` points when it writes the
+model, so the model can be tighter than the chip's own constraints.
 
 
-Partition budgets
-=================
+Partition placements
+====================
 
-The partition ``modulator`` registers every input at its pin and drives every
-output from a flip-flop. Its constraints give each port 70% of the clock
-period outside the partition (5.38 ns of 7.692 ns) and keep 30% inside. Of
-the outside share, 3.08 ns is for the route between the partition pin and the
-top's register, and the rest for that register's own side. The budget holds
-for all four placements, because the placements mirror each other about the
-spine's centre, where the top registers that face the partition pins are
-placed.
+Every partition pin lies on one edge of the partition, within 110 um of the
+end where the clock pin sits, alternating on Metal2 and Metal4. The four
+orientations turn that edge toward the spine and bring the four clock pins
+to the spine's centre, where the vertical channels meet it. The top
+registers that face the partition pins sit there too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 12 12 14 26 16 20
 
-   * - ports
-     - direction
-     - budget outside the partition
-   * - ``bw_*``, ``ctx_*``
-     - in
-     - arrival at most 5.38 ns after the clock at the partition's registers
-   * - ``smp_valid``, ``smp_i``, ``smp_q``
-     - out
-     - required at most 5.38 ns before the next clock edge
-   * - ``scan_in``, ``scan_en``, ``test_mode``
-     - in
-     - as the data inputs, and at 50 ns in the ``shift`` mode
+   * - instance
+     - orientation
+     - core quadrant
+     - pin edge
+     - clock pin
+     - scan chain
+   * - ``u_mod0``
+     - R0
+     - lower left
+     - top edge, facing the spine's lower side
+     - right end
+     - first, from the ``scan_in`` pads
+   * - ``u_mod1``
+     - MY
+     - lower right
+     - top edge, facing the spine's lower side
+     - left end
+     - after ``u_mod0``
+   * - ``u_mod2``
+     - MX
+     - upper left
+     - bottom edge, facing the spine's upper side
+     - right end
+     - after ``u_mod1``
+   * - ``u_mod3``
+     - R180
+     - upper right
+     - bottom edge, facing the spine's upper side
+     - left end
+     - after ``u_mod2``, into the top's segment through a lockup latch
+
+In the table of port budgets, k is the placement's number, so ``u_mod2``
+takes ``ctx_load[2]``.
+
+
+Port budgets
+============
+
+The partition registers every input at its pin and drives every output from
+a flip-flop. Its constraints give each port 70% of the period outside the
+partition and keep 30% inside (2.308 ns of the 7.692 ns functional period,
+15 ns of the 50 ns shift period). Budgets count from the mean clock arrival
+at the partition's registers, and the minimum outside delay is 0 ns on
+every port. The same budgets hold in all four placements, because the
+placements mirror each other about the spine's centre. Of the 5.384 ns
+outside, the plan gives 3.08 ns to the route between the partition pin and
+the top's register and the rest to that register's own side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 11 9 11 13 28
+
+   * - port
+     - dir
+     - bits
+     - outside, func (ns)
+     - of the period
+     - outside, shift (ns)
+     - from the clock-pin end (um)
+     - top logic in placement k
    * - ``clk``
      - in
-     - the top balances its own registers to the partition's clock latency
-       (0.92 ns at the slow corner in the current view)
+     - 1
+     - clock
+     -
+     - clock
+     - 1.44
+     - partition branch of the ``core_clk`` tree
+   * - ``rst_n``
+     - in
+     - 1
+     - 5.384
+     - 70%
+     - 35
+     - 1.92
+     - core reset synchronizer in ``u_clock_reset``
+   * - ``ctx_load``
+     - in
+     - 1
+     - 5.384
+     - 70%
+     - 35
+     - 2.88
+     - ``u_ctx_broadcast``, ``ctx_load[k]``, one register for each placement
+   * - ``ctx_slot``
+     - in
+     - 4
+     - 5.384
+     - 70%
+     - 35
+     - 3.84 to 6.24
+     - ``u_ctx_broadcast``, shared by all four
+   * - ``ctx_valid``
+     - in
+     - 1
+     - 5.384
+     - 70%
+     - 35
+     - 7.20
+     - ``u_ctx_broadcast``, ``ctx_valid[k]``
+   * - ``ctx_carrier``
+     - in
+     - 1
+     - 5.384
+     - 70%
+     - 35
+     - 8.16
+     - ``u_ctx_broadcast``, shared
+   * - ``ctx_data``
+     - in
+     - 48
+     - 5.384
+     - 70%
+     - 35
+     - 8.64 to 48.00
+     - ``u_ctx_broadcast``, shared
+   * - ``bw_valid``
+     - in
+     - 1
+     - 5.384
+     - 70%
+     - 35
+     - 48.96
+     - ``u_burst_writer``, ``bw_valid[k]``
+   * - ``bw_carrier``
+     - in
+     - 1
+     - 5.384
+     - 70%
+     - 35
+     - 49.92
+     - ``u_burst_writer``, shared
+   * - ``bw_addr``
+     - in
+     - 9
+     - 5.384
+     - 70%
+     - 35
+     - 50.40 to 57.12
+     - ``u_burst_writer``, shared
+   * - ``bw_data``
+     - in
+     - 16
+     - 5.384
+     - 70%
+     - 35
+     - 58.08 to 70.56
+     - ``u_burst_writer``, shared
+   * - ``smp_valid``
+     - out
+     - 1
+     - 5.384
+     - 70%
+     - 35
+     - 71.52
+     - ``u_wideband_sum_i`` and ``u_wideband_sum_q``, input k
+   * - ``smp_i``
+     - out
+     - 18
+     - 5.384
+     - 70%
+     - 35
+     - 72.48 to 86.40
+     - ``u_wideband_sum_i``, input k
+   * - ``smp_q``
+     - out
+     - 18
+     - 5.384
+     - 70%
+     - 35
+     - 87.36 to 101.76
+     - ``u_wideband_sum_q``, input k
+   * - ``test_mode``
+     - in
+     - 1
+     - held at 0
+     -
+     - held at 1
+     - 102.72
+     - ``test_mode`` pad. No cell in the partition reads it.
+   * - ``scan_en``
+     - in
+     - 1
+     - held at 0
+     -
+     - 35
+     - 103.20
+     - ``scan_en`` pad through its buffer tree
+   * - ``scan_in``
+     - in
+     - 3
+     - 5.384
+     - 70%
+     - 35
+     - 104.16 to 106.08
+     - the ``scan_in`` pads for ``u_mod0``, ``scan_out`` of the placement
+       before it otherwise
+   * - ``scan_out``
+     - out
+     - 3
+     - 5.384
+     - 70%
+     - 35
+     - 106.56 to 108.48
+     - ``scan_in`` of the next placement, the top's lockup latch after
+       ``u_mod3``
+
+Distances run along the pin edge from the end that holds the clock pin.
+Where one partition's ``scan_out`` feeds the next one's ``scan_in``, both
+sides keep their own 30%, so the route between them must fit in the 40%
+that is left (3.08 ns, or 20 ns in shift). The partition's Liberty gives
+its clock-tree delay (``min_clock_tree_path`` and ``max_clock_tree_path``),
+and you balance the top's registers at the partition pins to it.
 
 The partition's supply pins are on TopMetal1. The top joins them from its
 TopMetal2 straps through TopVia2.
@@ -91,12 +312,99 @@ TopMetal2 straps through TopVia2.
 Pads and package
 ================
 
-The 80 pads, 20 a side, and their order are listed in ``doc/interface.rst``.
-The clock enters at the lower-left corner of the bottom side, the DAC's Q
-data and forwarded clock sit in the middle of the bottom side, the I data in
-the middle of the right side, the burst port on the left side and the SPI and
-test pins on the top side, as on the previous part. The chip takes six core
-supply pairs and five I/O supply pairs.
+The die has 80 pads, 20 a side. They are numbered counterclockwise, seen
+from above, starting from ``core_clk`` at the left end of the bottom side.
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Every
+signal pad switches at IOVDD (3.3 V) on the package side and at VDD (1.2 V)
+on the core side. There are six core supply pairs and five I/O supply
+pairs. The order and sides are fixed, but the positions follow the chip's
+floorplan. Take them from ``build/views/harz_tsp/harz_tsp_pads.txt``, which
+``make views`` writes from the layout.
+
+======  ======  ===============  ===========  =========  ==========
+number  side    name             kind         direction  supply
+======  ======  ===============  ===========  =========  ==========
+1       bottom  ``core_clk``     signal in    in         IOVDD, VDD
+2       bottom  ``dac_q[15]``    signal out   out        IOVDD, VDD
+3       bottom  ``dac_q[14]``    signal out   out        IOVDD, VDD
+4       bottom  ``dac_q[13]``    signal out   out        IOVDD, VDD
+5       bottom  ``dac_q[12]``    signal out   out        IOVDD, VDD
+6       bottom  ``dac_q[11]``    signal out   out        IOVDD, VDD
+7       bottom  ``dac_q[10]``    signal out   out        IOVDD, VDD
+8       bottom  ``dac_q[9]``     signal out   out        IOVDD, VDD
+9       bottom  ``dac_q[8]``     signal out   out        IOVDD, VDD
+10      bottom  ``iovdd``        I/O supply   power      IOVDD
+11      bottom  ``dac_clk``      signal out   out        IOVDD, VDD
+12      bottom  ``iovss``        I/O supply   ground     IOVSS
+13      bottom  ``dac_q[7]``     signal out   out        IOVDD, VDD
+14      bottom  ``dac_q[6]``     signal out   out        IOVDD, VDD
+15      bottom  ``dac_q[5]``     signal out   out        IOVDD, VDD
+16      bottom  ``dac_q[4]``     signal out   out        IOVDD, VDD
+17      bottom  ``dac_q[3]``     signal out   out        IOVDD, VDD
+18      bottom  ``dac_q[2]``     signal out   out        IOVDD, VDD
+19      bottom  ``dac_q[1]``     signal out   out        IOVDD, VDD
+20      bottom  ``dac_q[0]``     signal out   out        IOVDD, VDD
+21      right   ``dac_i[15]``    signal out   out        IOVDD, VDD
+22      right   ``dac_i[14]``    signal out   out        IOVDD, VDD
+23      right   ``dac_i[13]``    signal out   out        IOVDD, VDD
+24      right   ``dac_i[12]``    signal out   out        IOVDD, VDD
+25      right   ``dac_i[11]``    signal out   out        IOVDD, VDD
+26      right   ``dac_i[10]``    signal out   out        IOVDD, VDD
+27      right   ``dac_i[9]``     signal out   out        IOVDD, VDD
+28      right   ``dac_i[8]``     signal out   out        IOVDD, VDD
+29      right   ``vdd``          core supply  power      VDD
+30      right   ``vss``          core supply  ground     VSS
+31      right   ``iovdd``        I/O supply   power      IOVDD
+32      right   ``iovss``        I/O supply   ground     IOVSS
+33      right   ``dac_i[7]``     signal out   out        IOVDD, VDD
+34      right   ``dac_i[6]``     signal out   out        IOVDD, VDD
+35      right   ``dac_i[5]``     signal out   out        IOVDD, VDD
+36      right   ``dac_i[4]``     signal out   out        IOVDD, VDD
+37      right   ``dac_i[3]``     signal out   out        IOVDD, VDD
+38      right   ``dac_i[2]``     signal out   out        IOVDD, VDD
+39      right   ``dac_i[1]``     signal out   out        IOVDD, VDD
+40      right   ``dac_i[0]``     signal out   out        IOVDD, VDD
+41      top     ``iovss``        I/O supply   ground     IOVSS
+42      top     ``iovdd``        I/O supply   power      IOVDD
+43      top     ``vss``          core supply  ground     VSS
+44      top     ``vdd``          core supply  power      VDD
+45      top     ``scan_out[0]``  signal out   out        IOVDD, VDD
+46      top     ``scan_out[1]``  signal out   out        IOVDD, VDD
+47      top     ``scan_out[2]``  signal out   out        IOVDD, VDD
+48      top     ``scan_in[0]``   signal in    in         IOVDD, VDD
+49      top     ``scan_in[1]``   signal in    in         IOVDD, VDD
+50      top     ``scan_in[2]``   signal in    in         IOVDD, VDD
+51      top     ``scan_en``      signal in    in         IOVDD, VDD
+52      top     ``test_mode``    signal in    in         IOVDD, VDD
+53      top     ``spi_miso``     signal out   out        IOVDD, VDD
+54      top     ``spi_mosi``     signal in    in         IOVDD, VDD
+55      top     ``spi_cs_n``     signal in    in         IOVDD, VDD
+56      top     ``spi_sclk``     signal in    in         IOVDD, VDD
+57      top     ``iovss``        I/O supply   ground     IOVSS
+58      top     ``iovdd``        I/O supply   power      IOVDD
+59      top     ``vss``          core supply  ground     VSS
+60      top     ``vdd``          core supply  power      VDD
+61      left    ``vss``          core supply  ground     VSS
+62      left    ``vdd``          core supply  power      VDD
+63      left    ``vss``          core supply  ground     VSS
+64      left    ``vdd``          core supply  power      VDD
+65      left    ``bst_data[0]``  signal in    in         IOVDD, VDD
+66      left    ``bst_data[1]``  signal in    in         IOVDD, VDD
+67      left    ``bst_data[2]``  signal in    in         IOVDD, VDD
+68      left    ``bst_data[3]``  signal in    in         IOVDD, VDD
+69      left    ``bst_data[4]``  signal in    in         IOVDD, VDD
+70      left    ``bst_data[5]``  signal in    in         IOVDD, VDD
+71      left    ``bst_data[6]``  signal in    in         IOVDD, VDD
+72      left    ``bst_data[7]``  signal in    in         IOVDD, VDD
+73      left    ``bst_frame``    signal in    in         IOVDD, VDD
+74      left    ``bst_valid``    signal in    in         IOVDD, VDD
+75      left    ``bst_clk``      signal in    in         IOVDD, VDD
+76      left    ``rst_n``        signal in    in         IOVDD, VDD
+77      left    ``iovss``        I/O supply   ground     IOVSS
+78      left    ``iovdd``        I/O supply   power      IOVDD
+79      left    ``vss``          core supply  ground     VSS
+80      left    ``vdd``          core supply  power      VDD
+======  ======  ===============  ===========  =========  ==========
 
 The DAC outputs are specified into 10 pF, with data valid 3.0 ns before to
 1.5 ns after the rising edge of ``dac_clk`` at the pins. The data changes
@@ -110,5 +418,137 @@ Only ``core_clk`` (130 MHz) clocks the core. ``dac_clk`` is divided from it
 by two in a flip-flop and forwarded. ``bst_clk`` (26 MHz) and ``spi_sclk``
 (20 MHz) are asynchronous to it. In the ``shift`` mode (``test_mode`` and
 ``scan_en`` high) every register runs on ``core_clk`` at up to 20 MHz, and
-three scan chains run from ``scan_in[k]`` through a top segment and chain k
-of each partition to ``scan_out[k]``.
+each of the three scan chains runs from ``scan_in[k]`` through chain k of
+the four partitions and then the top's segment to ``scan_out[k]``.
+
+
+Sign-off results
+================
+
+Each level of each database is signed off on its own with the sign-off
+command. The figures below are that command's, from its own extraction with
+5% derates. Timing slack is the worst over both modes and
+the slow and fast corners.
+
+Signed-off database
+-------------------
+
+These runs were made on commit c005637 (``runs/signoff/modulator.txt``,
+``runs/signoff/harz_tsp.txt``). The chip is being floorplanned again
+(smaller die and pad pitch, same pad order), so the chip's figures will be
+replaced by those of its next run. The partition's rows in
+``runs/signoff.csv`` come from an earlier recorded run (commit 6c3baf6,
+setup slack 0.206 ns) and are not the ones below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``modulator``
+     - ``harz_tsp``
+   * - commit
+     - c005637
+     - c005637
+   * - verdict
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - setup slack (ns)
+     - 0.184
+     - 0.802
+   * - hold slack (ns)
+     - 0.078
+     - 0.092
+   * - timed endpoints
+     - 18,118
+     - 21,016
+   * - timing exceptions
+     - 3
+     - 18
+   * - synthesized cells
+     - 17,533
+     - 17,087
+   * - die (um)
+     - 937.44 x 740.88
+     - 3020 x 3020
+   * - cell area (um2)
+     - 323,820
+     - 347,490
+   * - wire length (um)
+     - 639,500
+     - 1,317,500
+   * - power (mW)
+     - 25.5
+     - 191.4
+   * - output rate in the testbench (MS/s)
+     - 65.003
+     - 65.003
+
+ECO database
+------------
+
+The ECO database is signed off with its own configuration, which holds the
+frozen design's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``modulator`` (ECO)
+     - ``harz_tsp`` over it
+   * - commit
+     - not run yet
+     - not run yet
+   * - verdict
+     -
+     -
+   * - setup slack (ns)
+     -
+     -
+   * - hold slack (ns)
+     -
+     -
+   * - timed endpoints
+     -
+     -
+   * - timing exceptions
+     -
+     -
+   * - instances touched
+     -
+     -
+   * - die (um)
+     -
+     -
+   * - power (mW)
+     -
+     -
+
+
+Ramp-table change
+=================
+
+
+Test
+====
+
+
+Open items
+==========
+
+* The chip top is being floorplanned again. Its views, pad positions and
+  sign-off figures on this page belong to the 3020 um die and must be
+  rebuilt from the new layout with ``make views``.
+* The ECO database does not exist yet, so ``make views`` names its views as
+  missing and fails. Its rules take the ECO partition from
+  ``build/eco/modulator/`` and the ECO chip's GDS from
+  ``build/eco/harz_tsp/final.gds``.
+* Where no sign-off run has read a level's current layout, its SPEF comes
+  from one extraction with nominal rules for every corner, which is less
+  pessimistic at the slow corner than sign-off's. Run sign-off on the final
+  layouts before you take their parasitics.
+* The chip's timing model covers the functional mode only, without the
+  exceptions that the timer cannot carry into a model.
+* The project's own checks that still miss, with their figures, are listed
+  in ``signoff/pending``.
