@@ -451,6 +451,33 @@ captures them on the next rising edge of ``dac_clk``.
 The bench aligns on the first DAC sample that differs from 0x8000, because
 the latency from the burst port to the DAC pins is fixed by the RTL.
 
+Ramp after a modulation change
+------------------------------
+
+The ramp-table change (section "Ramp-table change" of ``doc/plan.rst``)
+changes no pin, port or register. It changes the DAC output in one case
+only: a burst whose carrier sent a burst of the other modulation in the slot
+just before it. Such a burst ramps up with RAMP_CHANGE, so its carrier adds 0
+to the output for the first 120 samples of the slot and then rises over the
+next 360. Its ramp-down, and every ramp of other bursts, is the same as in
+the frozen design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - what you see
+     - samples that can differ, counted from the slot's first
+   * - the carrier's own contribution
+     - 0 to 479
+   * - the codes on ``dac_i`` and ``dac_q``, after the inverse-sinc filter
+     - 0 to 487
+
+The slot before counts whatever its power, as long as its context has
+EN = 1. A slot with EN = 0, or with CTRL.RUN at 0, ends the sequence, and so
+does ``rst_n``. A time base load or a ``bst_frame`` realignment between the
+two slots does not, because the slots still follow each other at the DAC.
+
 
 Partition ports
 ===============

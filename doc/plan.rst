@@ -599,6 +599,117 @@ carriers, then set RUN and load the time base. The output is specified from
 the slot that the load sets.
 
 
+Ramp-table change
+=================
+
+System test asked for one change to the partition after sign-off. When a
+carrier's modulation changes between two adjacent bursts, the second burst
+ramps up with a table of its own, RAMP_CHANGE, instead of the table of its
+modulation. The ending burst still ramps down with its own table, and every
+other ramp stays as given under `Ramp shaper`_. The change is made as an ECO
+on the signed-off partition database, in all four placements. The partition's
+outline, pins and ports, the registers and the top's netlist do not change.
+The frozen RTL, model and tests stay as they are, and the RTL, model and bench
+changes are kept as patches in ``eco/`` (see ``eco/README.rst``).
+
+Previous burst
+--------------
+
+Each lane keeps two facts about the carrier's previous slot in its ramp
+shaper: whether that slot carried a burst (prev_burst), and its modulation
+(prev_mod). A slot carries a burst when its active context has en = 1. A burst
+with power 0 counts as a burst. The previous slot is the one that the lane's
+preceding ``ctx_load`` started, whatever its time. At the start of each slot,
+where the ramp shaper copies the slot's modulation for its table, the lane
+works out::
+
+    change     = prev_burst and en and (mod != prev_mod)
+    prev_burst = en
+    prev_mod   = mod
+
+The slot then ramps up with RAMP_CHANGE if change is 1::
+
+    R[j] = RAMP_CHANGE[q]    q < 32 and change = 1
+
+All other positions follow `Ramp shaper`_ unchanged, including the ramp-down
+at 2368 <= q < 2400, which uses T, the table of the slot's own modulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - slot before the burst
+     - ramp-up of the burst
+   * - a burst of the other modulation, at any power
+     - RAMP_CHANGE
+   * - a burst of the same modulation
+     - own table
+   * - a slot with en = 0 (an idle or disabled carrier, or CTRL.RUN at 0)
+     - own table
+   * - none, because the burst is the first after ``rst_n``
+     - own table
+   * - the last slot before a time base load takes effect
+     - by the rule, as adjacent
+   * - the slot that a ``bst_frame`` realignment cuts short
+     - by the rule, as adjacent
+
+``rst_n`` clears prev_burst. The first slot after reset has the reset
+contexts with en = 0 in any case, so the first burst after reset always
+starts with its own table. A time base load and a realignment do not clear
+prev_burst, because the slots before and after them follow each other at the
+DAC.
+
+Change table
+------------
+
+RAMP_CHANGE has 32 entries of 9 bits unsigned, like the other ramp tables::
+
+    RAMP_CHANGE[i] = 0                                   i < 8
+                     round(256 sin^2(pi (i - 8) / 48))   8 <= i <= 31
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+i      +0   +1   +2   +3   +4   +5   +6   +7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+0      0    0    0    0    0    0    0    0
+8      0    1    4    10   17   26   37   50
+16     64   79   95   111  128  145  161  177
+24     192  206  219  230  239  246  252  255
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+The table holds the carrier at zero for the first 8 positions (120 samples,
+1.85 us). That gives the transmitter time to move its back-off between the
+constant-envelope GMSK operating point and the one that 8PSK needs, with no
+power on the carrier. The remaining 24 positions rise along the same
+sin^2 shape as RAMP_GMSK, compressed from 32 positions to 24. The whole ramp
+therefore still ends within the first 32 positions, inside the first quarter
+of the guard period, and reaches 255 at q = 31 before the hold level of 256
+at q = 32, as RAMP_GMSK does. ``model/gen_tables.py`` computes the table and
+writes it as its own ROM module, ``ramp_change_rom``, beside ``ramp_rom``.
+
+Output at the DAC
+-----------------
+
+Only the burst's first 32 ramp positions change, which are its first 480
+lane samples. After the 9-tap inverse-sinc filter, the DAC codes can differ
+from the frozen design in the first 488 samples of such a burst and nowhere
+else. Every other sample at the DAC pins is the same to the bit.
+
+Implementation
+--------------
+
+Each ramp shaper gets two registers, prev_burst and the change decision of
+the slot, and the 32 x 9 ROM ``ramp_change_rom``, which is addressed with the
+ramp position like ``ramp_rom``. prev_mod needs no register of its own,
+because the ramp shaper's copy of the modulation holds the previous slot's
+value until the new slot's copy is taken. A select in front of the existing
+ramp register picks the change table during the ramp-up. Latency, the hold
+and the ramp-down logic are unchanged. A trial synthesis of the patched
+partition gives 17,651 cells against 17,535 for the frozen one (2,566
+registers against 2,562), so about 58 cells a lane, of which the ROM takes
+about 38. That is more than the 26 spare gates and 4 spare flip-flops beside
+each ramp shaper, so the ECO places new cells next to them.
+
+
 Floorplan
 =========
 

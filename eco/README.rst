@@ -1,0 +1,81 @@
+=================
+Ramp-table change
+=================
+
+The ramp-table change makes a burst that follows an adjacent burst of the
+other modulation ramp up with the table RAMP_CHANGE. It is specified in
+``doc/plan.rst`` (section "Ramp-table change") and, as seen at the DAC pins,
+in ``doc/interface.rst``. The frozen sources stay as they are, so that make
+still rebuilds the signed-off databases. Every source change of the ECO is a
+patch in this folder, which make applies to a copy under ``build/eco/src``.
+
+Patches
+=======
+
+The patches are unified diffs against the repository root, applied with
+``patch -p1`` in name order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - patch
+     - change
+   * - ``01_tables_model.patch``
+     - ``model/gen_tables.py`` computes RAMP_CHANGE and writes it as the new
+       ROM ``rtl/modulator/ramp_change_rom.sv``, which the patch also
+       carries. ``model/harz_model.py`` decides for every slot and carrier
+       whether the ramp-up uses RAMP_CHANGE and records the decision in the
+       slot records (``changes``). ``model/test_model.py`` checks the table,
+       the lane against its sample-by-sample reference, and a chip run
+       against the frozen model.
+   * - ``02_rtl.patch``
+     - ``rtl/modulator/ramp_shaper.sv`` keeps prev_burst and the slot's
+       change decision in two new registers and selects RAMP_CHANGE for the
+       ramp-up. The partition's ports and latency do not change.
+   * - ``03_bench.patch``
+     - The bench cases for the change.
+
+Make targets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - what it does
+   * - ``eco-sources``
+     - Copies ``rtl/``, ``model/``, ``tb/``, ``tests/``, ``designs/`` and
+       ``signoff/bench.toml`` to ``build/eco/src`` and applies the patches.
+       It stops when a hunk needs an offset or fuzz, or fails. The copy is
+       made again only when the content of a frozen source or a patch
+       changes.
+   * - ``eco-model``
+     - Runs the patched ``model/test_model.py``, with ``FROZEN_MODEL``
+       naming the frozen model for the comparison.
+   * - ``eco-lint``
+     - Lints the patched partition RTL in Verilator with ``-Wall``. Any
+       warning outside the kit's SRAM models fails it.
+
+Other rules take the patched copy from ``ECO_SRC`` and the patched RTL file
+lists from ``ECO_modulator_RTL`` and ``ECO_harz_tsp_RTL``, which are in the
+order of ``modulator_RTL`` and ``harz_tsp_RTL``.
+
+Effect on the bench cases
+=========================
+
+Two cases contain adjacent bursts of the two modulations, so their expected
+files change when you regenerate them with the patched model. In
+``workload``, all eight carriers change at FN 2,715,647 TN 7 and at FN 1326
+TN 2, and carriers 0 and 5 at FN 0 TN 0 and at FN 5001 TN 3. In ``frame``,
+carrier 2 changes at FN 2 TN 1 and at FN 3 TN 0. The expected files of
+``hopping``, ``spi_access``, ``reset_traffic`` and ``reset_sweep`` stay the
+same.
+
+To write a patch, make the change in a second copy of the files and take a
+``diff -u`` with ``a/`` and ``b/`` labels against the frozen file, for
+example::
+
+    diff -u --label a/rtl/modulator/ramp_shaper.sv --label b/rtl/modulator/ramp_shaper.sv \
+        rtl/modulator/ramp_shaper.sv ../changed/rtl/modulator/ramp_shaper.sv > eco/02_rtl.patch
