@@ -30,7 +30,7 @@
     "instance": "dut.u_mod0",
     "plusargs": [
       "+test=workload",
-      "+test=hopping", "+test=frame",
+      "+test=hopping", "+test=frame", "+test=ramp_cut",
       "+test=spi_access",
       "+test=reset_traffic",
       "+test=reset_sweep"

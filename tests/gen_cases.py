@@ -101,6 +101,7 @@ class Case:
         self.phase = 0
         self.frames = []
         self.burst_data = {}
+        self.cut_margin = 32
         self.start_phase(0)
 
     def start_phase(self, busy):
@@ -219,7 +220,8 @@ class Case:
         first_rows = [0] + [reset["row"] for reset in result.resets]
         ends = first_rows[1:] + [count]
         # The slot in progress is cut near cycle pulse + 1032, known only to a few cycles.
-        cuts = [first_rows[phase] + (cycle + REALIGN - 32 - TIMING.core_start) // 2 for phase, cycle in self.frames]
+        cuts = [first_rows[phase] + (cycle + REALIGN - self.cut_margin - TIMING.core_start) // 2
+                for phase, cycle in self.frames]
 
         lines = []
         total = 0
@@ -600,6 +602,40 @@ def frame():
     return case
 
 
+def ramp_cut():
+    """A bst_frame realignment in the ramp-down of eight bursts, each followed by a burst of the other modulation.
+
+    The ramp shaper copies the modulation when the new slot's first sample
+    reaches it, so the samples of the cut slot that are still in flight at
+    the load ramp down with their own table. They are the last few before
+    the cut, so the check of that slot runs closer to the cut than in the
+    other cases.
+    """
+    case = Case("ramp_cut", "bst_frame realignment in the ramp-down of bursts of both modulations", 61)
+    write_lists(case)
+    write_slot(case, 0, mixed_entries(0))
+    write_slot(case, 1, mixed_entries(1, active=()))
+    case.write(REG_CTRL, RUN)
+    for parity in (0, 1):
+        write_slot_bursts(case, parity, 0, range(8))
+
+    # FN 1 TN 0, then its entries again with the other modulation
+    first = realign(case)
+    write_slot(case, 0, [entry ^ (1 << 23) for entry in mixed_entries(0)])
+
+    # cut FN 1 TN 0 near ramp position 2388, where the two tables differ most
+    # The check of the cut slot stops A cycles after the pulse, six samples
+    # before its end as the model times it. That leaves room for a faster
+    # bst_frame crossing and still covers three of the nine samples that
+    # pass the ramp shaper between the load and the new slot's first sample.
+    case.cut_margin = 0
+    pulse = first + 30 * 2388 - REALIGN - FRAME_SEEN
+    second = strobe_after_frame(case.frame(pulse, exact=True))
+    case.read(REG_TB_NOW, second + 2000)
+    case.end(second + 4000)
+    return case
+
+
 def spi_access():
     """Every register, the SRAMs at their first and last rows, unused addresses and aliases."""
     case = Case("spi_access", "SPI access to every register, the hop lists and the context entries", 37)
@@ -762,7 +798,7 @@ def reset_sweep():
     return case
 
 
-CASE_LIST = [workload, hopping, frame, spi_access, reset_traffic, reset_sweep]
+CASE_LIST = [workload, hopping, frame, ramp_cut, spi_access, reset_traffic, reset_sweep]
 
 
 def main(names):
