@@ -36,6 +36,8 @@ $(ECO_SRC)/.patched: $(B)/eco/src.stamp
 	    echo "eco: $$patch does not apply cleanly"; exit 1; \
 	  fi; \
 	done
+	@echo "eco: write the bench cases with the patched model"
+	@cd $(ECO_SRC).new && PYTHONDONTWRITEBYTECODE=1 python3 tests/gen_cases.py > /dev/null
 	@mv $(ECO_SRC).new $(ECO_SRC)
 	@touch $@
 
