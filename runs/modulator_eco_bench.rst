@@ -134,7 +134,3 @@ Not checked
 - The bench on the netlist of the change (gate simulation), which belongs
   to the change's own sign-off configuration.
 - Mutants of the chip-level configuration.
-- The copy that make builds runs the generator only if the rule that
-  patches it does so. Without that step the copy keeps the frozen
-  expected files of ``workload``, ``frame`` and ``ramp_cut`` and has no
-  ``ramp_change`` files, so its bench fails.
