@@ -721,9 +721,9 @@ a 2x2 array split by a horizontal spine of top logic::
             |  u_mod2 (MX)        |    |  u_mod3 (R180)      |
             |               pins  |    |  pins               |
             +---------------------+----+---------------------+
-     left   |  hop_ram x4, hop_engine, burst_rx, time_base,  |  right
-     pads   |  ctx_broadcast, wideband_sum, inv_sinc,        |  pads
-     bst_*  |  output_stage, ctx_ram                         |  dac_i
+     left   | hop_ram1             hop_engine,     hop_ram3  |  right
+     pads   |                      time_base,     hop_ram2   |  pads
+     bst_*  | hop_ram0     burst_rx, wideband_sum  ctx_ram   |  dac_i
             +---------------------+----+---------------------+
             |               pins  |    |  pins               |
             |  u_mod0 (R0)        |    |  u_mod1 (MY)        |
@@ -736,19 +736,42 @@ Each partition's pins lie on its top edge within 110 um of its right end,
 alternating on Metal2 and Metal4, with the clock pin nearest that end. The
 orientations R0, MY, MX and R180 turn every pin edge toward the spine and
 bring all four clock pins to the spine's centre, where the vertical channels
-meet it. The channels between neighbouring partitions are 50 um wide. A 30 um
-channel along the core's bottom edge carries the clock trunk from the pad to
-the lower vertical channel and up it to the spine's centre.
+meet it. The channels between neighbouring partitions are 49.92 um wide. A
+30 um channel along the core's bottom edge carries the clock trunk from the
+pad to the lower vertical channel and up it to the spine's centre.
 
-The five top SRAMs lie in the spine with their pins toward its centre line
-and at least 40 um apart. No SRAM or halo comes within 150 um of the spine's
-centre, because the pin zones reach 110 um plus half a channel (135 um) from
-it. The four ``hop_ram`` form a 2x2 group at the left end (about 870 um wide)
-with ``hop_engine`` between its rows. ``ctx_ram`` lies along the spine's
-lower edge at the right end, under ``output_stage``. The top registers that
-face the partition ports sit at the spine's centre. Inside a partition the two
-burst SRAMs sit at the end away from the pins, and each lane flows from its
-SRAM toward the pins, where ``carrier_sum`` sits.
+The core is two partition widths and one channel wide, so nothing of the top
+lies beside the partitions but the channels. The spine's height follows from
+the top's own area at 63%. The pin zones are the last 110 um of each
+partition's spine-facing edge at its inner end, on both edges of the spine,
+and 50 um into the spine. The five top SRAMs lie in the spine at least 40 um
+apart, with their halos clear of the pin zones and of the trunk's entry into
+the spine, where the lower vertical channel meets it. An SRAM's halo is 20 um
+on its pin edge and 5 um on its other edges, and an SRAM at the core's side
+edge sits flush with it. Placement density is held to 30% over the whole
+length of the vertical channels and to 50% in the pin zones, where the
+partitions' pins, their antenna diodes and the port registers meet.
+
+Two SRAM arrangements were placed and routed globally on the same netlist
+(``runs/harz_tsp_sram_arrangement.rst``):
+
+- centre: ``ctx_ram`` across the middle of the spine with its pins down, and
+  a ``hop_ram`` pair at each end, stacked with their pins facing each other.
+  ``ctx_ram`` then covers the spine's centre, so the clock's root moves to the
+  macro's lower halo edge and the upper partitions' branch crosses the macro
+  on a tap of its own.
+- end: the left pair as before; ``ctx_ram`` along the spine's lower edge at
+  the right end with its pins up, under the right end's upper ``hop_ram``;
+  the fourth ``hop_ram`` left of that one at mid height, pins up. The spine's
+  centre stays free for the clock's root.
+
+The end arrangement is used. It needs 9% less wire (1.67 against 1.84 m) and
+leaves no global-routing overflow, with the same SRAM read slack, and it
+keeps the clock's root and both partition pairs on one tap at the spine's
+centre. The flow still moves the root under an SRAM's halo if one covers the
+centre. Each SRAM wrapper registers its read data at the macro, so the
+distance between the two ends costs only wire between two registers, and the
+``ctx_load`` copies are one register a partition, placed by its pins.
 
 A partition has 129 signal pins (89 inputs and 40 outputs). Spread over
 110 um on two layers, that is 65 pins a layer at 1.7 um, or 3.5 tracks of
@@ -764,49 +787,68 @@ RM_IHPSG13_1P_256x32_c2_bm_bist     416.6 x 118.8     49,488  4
 RM_IHPSG13_1P_64x64_c2_bm_bist      784.5 x 64.4      50,489  1
 ==================================  ================  ======  =======
 
-The outlines come from the cell area. A synthesized cell with scan flip-flops
-averages about 20 um2 (sg13g2_sdfrbpq_1 alone is 63.5 um2), and the clock tree
-and repair add 15 to 20%, so a routed cell is planned at 23 um2. Utilization
-in a partition is cells and macros over the partition's core. In the top it
-is top cells and top SRAMs over the core less the four partition outlines,
-channels included.
+Utilization in a partition is cells and macros over the partition's core. In
+the top it is top cells and top SRAMs over the core less the four partition
+outlines, channels included. The outlines follow from the first synthesis
+and the first routed layouts:
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - quantity
      - derivation
-   * - partition area
-     - (24,000 x 23 + 2 x 45,309) / 0.62 = 1,036,000 um2, so 1150 x 900 um
+   * - partition outline
+     - 937.44 x 740.88 um, routed at 62% (``runs/modulator_outline_62.rst``)
    * - core width
-     - 2 x 1150 + 50 = 2350 um
-   * - top area
-     - (20,000 x 23 + 4 x 49,488 + 50,489) / 0.63 = 1,124,500 um2
-   * - core height
-     - (1,124,500 + 4 x 1,035,000) / 2350 = 2240 um
+     - 2 x 937.44 + 49.92 = 1924.80 um
+   * - top cells
+     - 309,147 um2 synthesized with scan flip-flops, times 1.124 for the
+       tree and repair (the first routed top grew from 309,147 to
+       347,492 um2), is 347,500 um2
+   * - top area at 63%
+     - (347,500 + 4 x 49,488 + 50,489) / 0.63 = 945,900 um2
+   * - channels
+     - 1924.80 x 30.24 + 2 x 740.88 x 49.92 = 132,200 um2
    * - spine
-     - 2240 - 2 x 900 - 30 = 410 um high, 2350 um long
-   * - spine check
-     - two ``hop_ram`` rows (2 x 118.8) with halos leave about 130 um for
-       ``hop_engine`` between them
+     - (945,900 - 132,200) / 1924.80 = 422.7, so 423.36 um (112 rows)
+   * - core height
+     - 30.24 + 2 x 740.88 + 423.36 = 1935.36 um
    * - pad ring depth
-     - core ring 30 um (two 10 um rings 5 um apart, 5 um from the core), 25 um
-       to the pads, 180 um pad cell, 140 um for the 70 um bond pads and the
-       seal ring, 375 um a side
+     - core ring 30 um (two 10 um rings 5 um apart, 5 um from the core),
+       25 um to the pads, 180 um pad cell, 140 um for the 70 um bond pads
+       and the seal ring, 375 um a side
    * - die
-     - 2350 + 2 x 375 = 3100 um square
+     - 1935.36 + 2 x 375 = 2685.4, so 2690 um square (7.24 mm2, goal at
+       most 7.30 mm2)
+   * - pad pitch
+     - the widest at which every side's group, centred on its channel or
+       the spine, fits between the 180 um corners: 98.4 um, set by the
+       bottom side, whose group of 19 pads is centred on ``dac_clk``
 
-The core height is less than the die allows, so the core is centred in the
-die and the extra height lies between the core ring and the top and bottom
-pads. The flow sizes the spine from the first synthesis in the same way. The
-pad order is given in ``doc/interface.rst``. The ``dac_q`` and ``dac_clk``
-pads sit in the middle of the bottom side under the lower vertical channel,
-the ``dac_i`` pads in the middle of the right side level with the spine, the
-burst pads in the middle of the left side level with the spine, and the SPI
-and test pads in the middle of the top side over the upper vertical channel.
-The core clock pad is the first pad of the bottom side at the lower-left
-corner.
+The spine height leaves room for the SRAM stacks. Each SRAM stands 5 um
+off the spine's edge. At the left end the two ``hop_ram`` rows
+(2 x 118.8 um) leave 175.8 um between them for the read registers and
+``hop_engine``'s wiring, and at the right end ``ctx_ram`` (64.4 um) and the
+upper ``hop_ram`` keep 230.2 um between their pins.
+
+The 63% counts the channels, so the spine itself is denser. The spine is
+814,900 um2, of which the SRAMs and their halos take 313,700 um2, so the
+top's 347,500 um2 of cells fill 69% of what is left if no cell goes into the
+channels. The vertical channels take about 22,000 um2 of cells at 30%
+density, which brings the spine to about 65%, close to the partition's own
+figure at which it routes clean.
+
+The pad order is given in ``doc/interface.rst``. The ``dac_q`` and
+``dac_clk`` pads sit in the middle of the bottom side under the lower
+vertical channel, the ``dac_i`` pads in the middle of the right side level
+with the spine, the burst pads in the middle of the left side level with the
+spine, and the SPI and test pads in the middle of the top side over the upper
+vertical channel. The core clock pad is the first pad of the bottom side at
+the lower-left corner. At a pitch of 98.4 um the 423 um spine spans about
+four pad slots a side, so most ``dac_i`` and burst pads lie beside the
+partitions, and their wires run in the 55 um between the core and the pads
+(25 um beyond the 30 um core ring), which is kept free of cells for them.
 
 
 Clocking

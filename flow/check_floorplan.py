@@ -15,7 +15,7 @@ TOP_UTILIZATION = 0.63
 # plus a margin for the clock tree and repair still to come.
 TREE_AND_REPAIR_MARGIN = 0.05
 ROUTED_TOLERANCE = 0.01
-SPINE_KEEPOUT = 150.0
+PIN_ZONE_DEPTH = 50.0
 SRAM_SPACING = 40.0
 CHANNEL_MAX = 50.0
 TRUNK_CHANNEL = 30.0
@@ -624,16 +624,22 @@ def check_top(args, lef):
     srams = {name: c for name, c in design.components.items()
              if c["master"] != master and lef.macros[c["master"]]["class"].startswith("BLOCK")}
     sram_boxes = {name: box_of(c, lef) for name, c in srams.items()}
-    nearest = math.inf
-    closest = None
-    for name, box in sram_boxes.items():
+    channel = (boxes["u_mod0"][2], boxes["u_mod1"][0])
+    zones = [(channel[0] - PIN_ZONE, spine[1], channel[1] + PIN_ZONE, spine[1] + PIN_ZONE_DEPTH),
+             (channel[0] - PIN_ZONE, spine[3] - PIN_ZONE_DEPTH, channel[1] + PIN_ZONE, spine[3])]
+    landing = (channel[0], spine[1], channel[1], spine[1] + PIN_ZONE_DEPTH)
+    blocking = []
+    for name, box in sorted(sram_boxes.items()):
         grown = grow(box, halo_of(srams[name], args.sram_halo))
-        distance = max(grown[0] - centre[0], centre[0] - grown[2], 0.0)
-        if distance < nearest:
-            nearest, closest = distance, name
-    report("SRAM keep-out", bool(srams) and nearest >= SPINE_KEEPOUT - 0.01,
-           f"{len(srams)} SRAMs, nearest with halo {closest} at {nearest:.1f} um from the spine's centre, "
-           f"at least {SPINE_KEEPOUT:.0f}")
+        for label, zone in (("lower pin zone", zones[0]), ("upper pin zone", zones[1]), ("trunk landing", landing)):
+            if min(grown[2], zone[2]) > max(grown[0], zone[0]) and min(grown[3], zone[3]) > max(grown[1], zone[1]):
+                blocking.append(f"{name} in the {label}")
+    report("SRAM keep-out", bool(srams) and not blocking,
+           f"{len(srams)} SRAMs with their halos clear of the pin zones ({PIN_ZONE:.0f} x {PIN_ZONE_DEPTH:.0f} um "
+           f"each side of the channels) and of the trunk's landing" if not blocking else "; ".join(blocking))
+    side_strips = (boxes["u_mod0"][0] - core[0]) + (core[2] - boxes["u_mod1"][2])
+    report("core width", bool(srams) and side_strips <= 0.5,
+           f"{side_strips:.2f} um of the core lies beside the partitions outside the channels")
     check_sram_spacing("top", sram_boxes)
     inside = [n for n, b in sram_boxes.items() if b[1] < spine[1] - 0.01 or b[3] > spine[3] + 0.01]
     report("SRAMs in the spine", bool(srams) and not inside,
@@ -641,10 +647,15 @@ def check_top(args, lef):
     missing_halo = [n for n, c in srams.items() if c["halo"] is None]
     report("SRAM halos", not missing_halo,
            "every top SRAM has a halo" if not missing_halo else f"no halo: {', '.join(missing_halo)}")
+    # pins lie on an SRAM's lower edge: FS turns them up, N keeps them down;
+    # one that straddles the centre line may face either way
     wrong = []
     for name, box in sram_boxes.items():
-        expected = "FS" if (box[1] + box[3]) / 2 < centre[1] else "N"
-        if srams[name]["orient"] != expected:
+        if box[1] < centre[1] < box[3]:
+            expected = ("N", "FS")
+        else:
+            expected = ("FS",) if (box[1] + box[3]) / 2 < centre[1] else ("N",)
+        if srams[name]["orient"] not in expected:
             wrong.append(f"{name} {srams[name]['orient']}")
     report("SRAM orientations", not wrong,
            "pins of every top SRAM face the spine's centre line" if not wrong else f"facing away: {', '.join(wrong)}")

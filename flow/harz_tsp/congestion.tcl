@@ -15,23 +15,28 @@ global_route -allow_congestion -congestion_report_file $report -verbose
 
 # Count the congested cells of the routing grid at the partitions' pin zones,
 # which lie within the keep-out of the spine's centre, and elsewhere
-set geometry [core_geometry]
-lassign [dict get $geometry centre] centre_x centre_y
-lassign [dict get $geometry spine] - spine_y0 - spine_y1
-set zone [list [expr {$centre_x - $spine_keepout}] $spine_y0 [expr {$centre_x + $spine_keepout}] $spine_y1]
-set inside 0
-set outside 0
-if {[file exists $report]} {
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-      if {$x1 > [lindex $zone 0] && $x0 < [lindex $zone 2] && $y1 > [lindex $zone 1] && $y0 < [lindex $zone 3]} {
-        incr inside
-      } else {
-        incr outside
-      }
-    }
+set counts [count_congestion $report]
+set inside [dict get $counts zones]
+set outside [expr {[dict get $counts srams] + [dict get $counts elsewhere]}]
+puts "congestion: $inside congested routing cells at the partitions' pin zones, [dict get $counts srams] beside the SRAMs, [dict get $counts elsewhere] elsewhere"
+
+# Report the SRAM read paths and the context loads on the global routes,
+# with the clocks still ideal
+estimate_parasitics -global_routing
+set clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne $partition_master} {
+    lappend clock_pins [get_pins [$inst getName]/A_CLK]
   }
-  close $handle
 }
-puts "congestion: $inside congested routing cells at the partitions' pin zones, $outside elsewhere"
+set groups [list "SRAM reads" [list -from $clock_pins] \
+                 "ctx_load" [list -to [get_pins u_mod*/ctx_load]] \
+                 "partition inputs" [list -to [get_pins {u_mod*/ctx_* u_mod*/bw_*}]] \
+                 "partition outputs" [list -from [get_pins {u_mod*/smp_*}]]]
+foreach {name options} $groups {
+  set path [lindex [find_timing_paths {*}$options -path_delay max -group_path_count 1] 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "congestion: %s setup slack %.3f ns (%s to %s)" $name [get_property $path slack] $start $end]
+}

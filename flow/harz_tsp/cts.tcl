@@ -49,12 +49,27 @@ if {[llength $partition_pins] != 4} {
   error "expected the clock pins of 4 partitions on the core clock, found [llength $partition_pins]"
 }
 
+# Find the clock's root: the spine's centre, or the lower halo edge of an
+# SRAM that covers the centre
+set root_y $centre_y
+set covering {}
+foreach box [sram_halo_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {$x0 < $centre_x && $centre_x < $x1 && $y0 < $centre_y && $centre_y < $y1} {
+    set root_y [expr {$y0 - 12.0}]
+    set covering $box
+  }
+}
+if {$covering ne ""} {
+  puts [format "clock: an SRAM covers the spine's centre, so the root sits at %.1f um under its halo" $root_y]
+}
+
 # Lay the trunk along the trunk channel and up the lower vertical channel,
-# with a buffer every trunk_spacing and the last one at the spine's centre
+# with a buffer every trunk_spacing and the last one at the root
 set trunk_y [expr {$core_y0 + $trunk_channel / 2.0}]
 set start_x [expr {$core_x0 + 2.0}]
 set run_x [expr {$centre_x - $start_x}]
-set length [expr {$run_x + $centre_y - $trunk_y}]
+set length [expr {$run_x + $root_y - $trunk_y}]
 set stages [expr {int(ceil($length / $trunk_spacing))}]
 set driver_net $pad_net
 set trunk {}
@@ -77,12 +92,12 @@ for {set k 0} {$k <= $stages} {incr k} {
 }
 puts [format "clock: trunk of %d buffers over %.0f um, %.0f um apart" [llength $trunk] $length [expr {$length / $stages}]]
 
-# Put two taps at the spine's centre, one for the partitions and one for the
-# top's own tree
+# Put two taps at the root, one for the partitions and one for the top's own
+# tree
 set spine_net $driver_net
 set taps {}
 foreach {name dx} {partitions -6.0 registers 6.0} {
-  set inst [new_cell clock_tap_$name $tap_buffer [expr {$centre_x + $dx}] [expr {$centre_y + 4.0}]]
+  set inst [new_cell clock_tap_$name $tap_buffer [expr {$centre_x + $dx}] [expr {$root_y + 4.0}]]
   set net [odb::dbNet_create $block clock_$name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $spine_net
@@ -92,11 +107,37 @@ foreach {name dx} {partitions -6.0 registers 6.0} {
 set partition_net [$block findNet clock_partitions]
 set register_net [$block findNet clock_registers]
 
+# Where an SRAM covers the centre, give the lower and the upper partition
+# pair a tap each, the upper one beyond the SRAM's upper halo edge, so that
+# both pairs stay one buffer deep and only the crossing wire differs
+set partition_nets [dict create]
+if {$covering eq ""} {
+  foreach iterm $partition_pins {
+    dict set partition_nets $iterm $partition_net
+  }
+} else {
+  set upper_y [expr {[lindex $covering 3] + 2.0}]
+  foreach {name y} [list lower [expr {$root_y - 12.0}] upper $upper_y] {
+    set inst [new_cell clock_tap_$name $tap_buffer [expr {$centre_x - 6.0}] $y]
+    set net [odb::dbNet_create $block clock_partitions_$name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $partition_net
+    [$inst findITerm X] connect $net
+    lappend taps $inst
+    set pair_net($name) $net
+  }
+  foreach iterm $partition_pins {
+    set box [$iterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict set partition_nets $iterm $pair_net([expr {$pin_y > $centre_y ? "upper" : "lower"}])
+  }
+}
+
 # Move the sinks to the taps. The SRAMs stay off the tree until it is built,
 # because the tree builder would give them a tree of their own.
 foreach iterm $partition_pins {
   $iterm disconnect
-  $iterm connect $partition_net
+  $iterm connect [dict get $partition_nets $iterm]
 }
 foreach iterm $sinks {
   $iterm disconnect
@@ -115,7 +156,9 @@ foreach inst [concat $trunk $taps] {
 foreach inst $trunk {
   [[$inst findITerm X] getNet] setDoNotTouch 1
 }
-$partition_net setDoNotTouch 1
+foreach net [lsort -unique [concat [list $partition_net] [dict values $partition_nets]]] {
+  $net setDoNotTouch 1
+}
 
 # Find the nets behind the test clock muxes, which need trees of their own
 set tree_nets [list [$register_net getName]]

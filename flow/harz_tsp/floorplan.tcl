@@ -29,49 +29,27 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d top cells of %.0f um2 with scan flops, top SRAMs %.0f um2" \
   $cell_count $cell_area $sram_area]
 
-# Size the core from the partitions, widened where the SRAMs at the spine's
-# ends would otherwise reach into the keep-out at its centre
+# Make the core two partition widths and one channel wide, so that nothing
+# of the top lies beside the partitions but the channels
 set partition [find_partition_master]
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
-set hop_ram [$db findMaster $hop_ram_master]
-set ctx_ram [$db findMaster $ctx_ram_master]
-set hop_reach [expr {4 * $sram_halo + 2 * [$hop_ram getWidth] / double($dbu) + $spine_keepout + $sram_snap}]
-set ctx_reach [expr {2 * $sram_halo + [$ctx_ram getWidth] / double($dbu) + $spine_keepout + $sram_snap}]
-set half_width [expr {max($partition_width + $channel_width / 2.0, $hop_reach, $ctx_reach)}]
-set core_width [expr {ceil(2 * $half_width / 0.96) * 0.96}]
-if {$half_width > $partition_width + $channel_width / 2.0} {
-  puts [format "floorplan: core widened by %.1f um to keep the SRAMs out of the spine's centre" \
-    [expr {$core_width - 2 * $partition_width - $channel_width}]]
-}
+set core_width [expr {ceil((2 * $partition_width + $channel_width) / 0.96 - 1e-6) * 0.96}]
 
-# Size the spine for the top's utilization after tree and repair
+# Size the spine for the top's utilization after tree and repair. The
+# channels and the trunk channel count as the top's area too.
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set needed [expr {($cell_area * $cell_growth + $sram_area) / $top_utilization}]
 set band [expr {$core_width * $trunk_channel + 2 * $partition_height * ($core_width - 2 * $partition_width)}]
 set spine_height [expr {($needed - $band) / $core_width}]
-
-# Keep room between the two hop_ram rows for hop_engine and the wiring of
-# the SRAMs' pins, which all face that gap
-set sram_stack [expr {2 * ([$hop_ram getHeight] / double($dbu) + $sram_edge_gap) + $hop_row_gap}]
-if {$spine_height < $sram_stack} {
-  puts [format "floorplan: spine held at %.1f um by the hop_ram rows, %.1f um from area" $sram_stack $spine_height]
-  set spine_height $sram_stack
-}
 set spine_height [expr {ceil($spine_height / $row_height) * $row_height}]
 set core_height [expr {$trunk_channel + 2 * $partition_height + $spine_height}]
 
-# Centre the core in a square die that holds the core and the pad ring
+# Centre the core in a square die that holds the core and the pad ring; the
+# pad pitch follows from the die
 set ring_depth [expr {$io_offset + $io_length + $core_to_pads}]
-set die [expr {max($core_width, $core_height) + 2 * $ring_depth}]
-set anchors [dict create bottom 0.0 top 0.0 left [expr {$trunk_channel / 2.0}] right [expr {$trunk_channel / 2.0}]]
-foreach side {bottom right left top} {
-  set pads [pad_offsets $side]
-  set reach [expr {max(-[lindex $pads 1], [lindex $pads end] + $pad_width) + abs([dict get $anchors $side])}]
-  set die [expr {max($die, 2 * ($io_offset + $io_length + $reach))}]
-}
-set die [expr {ceil($die / 10.0) * 10.0}]
+set die [expr {ceil((max($core_width, $core_height) + 2 * $ring_depth) / 10.0) * 10.0}]
 set core_x0 [expr {round(($die - $core_width) / 2.0 / 0.48) * 0.48}]
 set core_y0 [expr {round(($die - $core_height) / 2.0 / $row_height) * $row_height}]
 puts [format "floorplan: partition %.2f x %.2f, spine %.2f, core %.2f x %.2f, die %.0f um" \

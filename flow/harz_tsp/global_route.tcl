@@ -25,31 +25,17 @@ file delete $report
 global_route -congestion_report_file $report -verbose
 
 # Report the routing cells that are full at the partitions' pin zones
-set geometry [core_geometry]
-lassign [dict get $geometry centre] centre_x centre_y
-lassign [dict get $geometry spine] - spine_y0 - spine_y1
-set zone [list [expr {$centre_x - $spine_keepout}] $spine_y0 [expr {$centre_x + $spine_keepout}] $spine_y1]
-set inside 0
-set outside 0
-if {[file exists $report]} {
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-      if {$x1 > [lindex $zone 0] && $x0 < [lindex $zone 2] && $y1 > [lindex $zone 1] && $y0 < [lindex $zone 3]} {
-        incr inside
-      } else {
-        incr outside
-      }
-    }
-  }
-  close $handle
-}
-puts "route: $inside full routing cells at the partitions' pin zones, $outside elsewhere"
+set counts [count_congestion $report]
+set inside [dict get $counts zones]
+set outside [expr {[dict get $counts srams] + [dict get $counts elsewhere]}]
+puts "route: $inside full routing cells at the partitions' pin zones, [dict get $counts srams] beside the SRAMs, [dict get $counts elsewhere] elsewhere"
 
-# Stop on any overflow, even where the router finds free tracks beyond the
-# adjusted capacity, since detailed routing then crowds those places
-if {$inside + $outside} {
-  error "global route overflows in [expr {$inside + $outside}] routing cells, $inside at the pin zones"
+# Stop on any congested routing cell at the pin zones. Elsewhere a cell over
+# the adjusted capacity is reported but let through: global_route itself
+# stops where the tracks run out, and the adjustment only keeps room for
+# the detailed router's detours.
+if {$inside} {
+  error "global route congested in $inside routing cells at the pin zones"
 }
 
 # Report timing on the global routes

@@ -36,14 +36,27 @@ foreach {kind master} $supply_masters {
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site sg13g2_cornerSite -offset $io_offset
 
-# Place each side's pads at an even pitch, with its signal group centred on
-# the channel or the spine
+# Take the widest pad pitch at which every side's signal group, centred on
+# its channel or the spine, still fits between the corners
 set row_start [expr {$io_offset + $io_length}]
 set row_end [expr {$die - $io_offset - $io_length}]
+set sides [list bottom IO_SOUTH $centre_x right IO_EAST $centre_y left IO_WEST $centre_y top IO_NORTH $centre_x]
+set pitch inf
+foreach {side row anchor} $sides {
+  set unit [pad_offsets $side 1.0]
+  set below [expr {-[lindex $unit 1] - $pad_width / 2.0}]
+  set above [expr {[lindex $unit end] + $pad_width / 2.0}]
+  set pitch [expr {min($pitch, ($anchor - $row_start - $pad_width / 2.0) / $below, \
+                             ($row_end - $anchor - $pad_width / 2.0) / $above)}]
+}
+set pitch [expr {floor($pitch * 10.0) / 10.0}]
+puts [format "pads: pitch %.1f um on a %.0f um die" $pitch $die]
+
+# Place each side's pads at that pitch, with its signal group centred on
+# the channel or the spine
 set placed {}
-foreach {side row anchor} [list bottom IO_SOUTH $centre_x right IO_EAST $centre_y \
-                               left IO_WEST $centre_y top IO_NORTH $centre_x] {
-  set pads [pad_offsets $side]
+foreach {side row anchor} $sides {
+  set pads [pad_offsets $side $pitch]
   set first [expr {$anchor + [lindex $pads 1]}]
   set last [expr {$anchor + [lindex $pads end] + $pad_width}]
   if {$first < $row_start || $last > $row_end} {

@@ -32,6 +32,14 @@ set core_height [expr {$core_y1 - $core_y0}]
 set tm2_pair [expr {2 * $tm2_strap_width + $tm2_strap_spacing}]
 set tm2_sets [expr {int(($core_height - $tm2_pair) / $tm2_strap_pitch) + 1}]
 set tm2_offset [expr {($core_height - ($tm2_sets - 1) * $tm2_strap_pitch - $tm2_pair) / 2.0}]
+
+# Drop a pair where the outer ones come closer to the core's edge than the
+# track snap can move them, since a strap nearer than 5 um to the ring's
+# horizontal side breaks TM2.bR
+if {$tm2_offset < $tm2_edge_margin} {
+  incr tm2_sets -1
+  set tm2_offset [expr {$tm2_offset + $tm2_strap_pitch / 2.0}]
+}
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_strap_spacing \
   -pitch $tm2_strap_pitch -offset $tm2_offset -extend_to_core_ring
 

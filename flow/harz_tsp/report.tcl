@@ -37,6 +37,28 @@ if {$mode eq "func"} {
   lappend lines [format "timing: %s %s DAC outputs against dac_clk, setup %.3f, hold %.3f" $mode $corner \
     $worst_setup $worst_hold]
 }
+
+# Summarize the SRAM paths and the partition ports, which the floorplan
+# sets apart from the rest
+set sram_clocks {}
+set sram_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "modulator"} {
+    lappend sram_clocks [get_pins [$inst getName]/A_CLK]
+    lappend sram_inputs {*}[get_pins [$inst getName]/A_ADDR*] {*}[get_pins [$inst getName]/A_DIN*] \
+      {*}[get_pins [$inst getName]/A_MEN] {*}[get_pins [$inst getName]/A_WEN] {*}[get_pins [$inst getName]/A_REN]
+  }
+}
+foreach {name options} [list "SRAM reads" [list -from $sram_clocks] "SRAM inputs" [list -to $sram_inputs] \
+                            "ctx_load" [list -to [get_pins u_mod*/ctx_load]] \
+                            "partition inputs" [list -to [get_pins {u_mod*/ctx_* u_mod*/bw_* u_mod*/rst_n}]] \
+                            "partition outputs" [list -from [get_pins {u_mod*/smp_*}]]] {
+  set setup [lindex [find_timing_paths {*}$options -path_delay max] 0]
+  set hold [lindex [find_timing_paths {*}$options -path_delay min] 0]
+  lappend lines [format "timing: %s %s %s, setup %.3f, hold %.3f" $mode $corner $name \
+    [get_property $setup slack] [get_property $hold slack]]
+}
 set handle [open $report w]
 puts $handle [join $lines \n]
 close $handle

@@ -46,7 +46,7 @@ congestion-harz_tsp: $(harz_tsp_PLACED)
 	LEF_FILES="$(harz_tsp_LEFS)" LIB_FILES="$(call harz_tsp_LIBS,slow)" SDC_FILE=$(harz_tsp_SDC) \
 	REPORTS=$(B)/harz_tsp/reports RCX_RULES=$(RCX_RULES) \
 	$(call PNR_RUN,$(B)/harz_tsp/logs/congestion.log) $(HARZ_TSP_FLOW)/congestion.tcl
-	@grep -E "^congestion:|^Total |GRT-9011" $(B)/harz_tsp/logs/congestion.log | sort -u
+	@grep -E "^congestion:|^Total |GRT-9011|GRT-0018" $(B)/harz_tsp/logs/congestion.log | sort -u
 
 # Stages after placement, at the slow and fast corners:
 # $(call harz_tsp_late_stage,STAGE,INPUT,SCRIPT,MORE_INPUTS,OUTPUT)

@@ -10,7 +10,9 @@ set planned_partition_height 899.64
 
 # Core
 set top_utilization 0.63
-set cell_growth 1.18
+# Routed top cells over synthesized ones with scan flops, from the routed
+# top of the first floorplan (347,492 over 309,147 um2)
+set cell_growth 1.124
 set channel_width 49.92
 set trunk_channel 30.24
 set core_to_pads 55.0
@@ -22,7 +24,6 @@ set bondpad_master bondpad_70x70
 set bondpad_offset {5.0 -70.0}
 set corner_master sg13g2_Corner
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
-set pad_pitch 115.0
 set pad_width 80.0
 set supply_masters {vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss iovdd sg13g2_IOPadIOVdd iovss sg13g2_IOPadIOVss}
 
@@ -42,12 +43,25 @@ set pad_groups_top {spi_* test_mode scan_*}
 set hop_ram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set ctx_ram_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set sram_halo 20.0
+set sram_side_halo 5.0
 set sram_edge_gap 5.0
-set hop_row_gap 120.0
-set spine_keepout 150.0
+set sram_spacing 40.0
+
+# SRAM arrangement in the spine: centre puts ctx_ram across the spine's
+# middle and a hop_ram pair at each end; end puts ctx_ram under one hop_ram
+# at the right end and leaves the spine's centre free
+set sram_arrangement [expr {[info exists ::env(SRAM_ARRANGEMENT)] ? $::env(SRAM_ARRANGEMENT) : "end"}]
+
+# Partition pin zones: the last pin_zone_length of each partition's inner
+# edge, and pin_zone_depth into the spine
+set pin_zone_length 110.0
+set pin_zone_depth 50.0
 
 # Room for the SRAMs' move onto the routing grid
 set sram_snap 1.0
+
+# Row pieces narrower than this get no tap cells
+set row_min_width 14.0
 
 # Power grid
 set ring_width 10.0
@@ -56,6 +70,7 @@ set ring_core_offset 5.0
 set tm2_strap_width 4.0
 set tm2_strap_spacing 4.0
 set tm2_strap_pitch 60.0
+set tm2_edge_margin 4.0
 set tm1_strap_width 2.2
 set tm1_strap_spacing 2.0
 set tm1_strap_pitch 75.6
@@ -72,8 +87,8 @@ set max_routing_layer TopMetal1
 
 # Placement
 set place_density 0.70
-set channel_reach 150.0
 set channel_density 0.3
+set pin_zone_density 0.5
 
 # Clock trunk and tree
 set trunk_buffer sg13g2_buf_16
