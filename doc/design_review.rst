@@ -160,3 +160,73 @@ A second review of the revised plan raised three more cases.
        exceptions between the former domains.
      - sign-off timing in mode ``shift`` at both levels (setup and hold
        met at the slow and fast corners)
+
+The top floorplan was then revised for 63% utilization: the core is two
+partition widths and one channel wide, the spine height follows from the
+top's area, and the die and pad pitch follow from the core. A review of that
+revision raised rows 10 to 12, and one reviewer with only the requirements
+and the revised plan reviewed the chosen SRAM arrangement, which raised rows
+13 to 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - case
+     - failing case
+     - status
+     - covered by
+   * - 10
+     - With ``ctx_ram`` centred across the spine, the spine's centre lies
+       inside the macro, so no clock buffer can sit where the trunk lands and
+       the upper branch crosses 104 um of macro and halo unbuffered.
+     - Avoided. The chosen arrangement keeps the centre free of SRAMs. The
+       clock flow still moves the root to the lower halo edge, with a tap
+       for each partition pair, wherever an SRAM covers the centre.
+     - flat insertion and skew at both corners
+   * - 11
+     - All ``ctx_ram`` pins lie on one edge, so the upper partitions are
+       farther from ``ctx_broadcast`` than the lower ones.
+     - Handled in the RTL. Each partition has its own last ``ctx_load``
+       register, fed from one flip-flop, and placed by its pins.
+     - the bench's ``ctx_load`` assertion, and flat setup and hold on
+       ``ctx_load`` at all four partitions
+   * - 12
+     - At about 100 um pitch most ``dac_i`` and burst pads lie beside the
+       partitions, and their wires run in the gap between core and pads.
+     - Handled in the floorplan. The 55 um between core and pads is kept
+       free of cells for those wires.
+     - DAC and burst port budgets at sign-off with the new ring
+   * - 13
+     - Hold across the partition boundary had no budget, with a 0.7 ns skew
+       allowance between the levels and only a flip-flop and wire on each
+       port path.
+     - Stated in the plan. The partition holds its inputs with 0 ns from
+       outside, and the top repairs hold on its side against the
+       partitions' views at both corners.
+     - flat hold at both corners, sign-off hold at both levels
+   * - 14
+     - The SRAM address, control and write-data paths were not budgeted,
+       and the far ``hop_ram`` lies about 850 um from the spine's centre.
+     - Checked in the layout. The routed top reports these paths apart
+       (``SRAM inputs`` in the timing summary), with margin at the slow
+       corner; no RTL change.
+     - routed timing summary of the top, sign-off setup in func
+   * - 15
+     - The plan did not say how the top's grid reaches the SRAMs' Metal4
+       supply pins, including VDDARRAY!.
+     - Stated in the plan: a Metal5 grid at 10 um pitch over each SRAM,
+       joined to Metal4 and TopMetal1, VDDARRAY! on VDD.
+     - sign-off ``grid`` check and LVS at the top
+   * - 16
+     - The 63% counts the channels, so the spine itself is denser, and the
+       halo width was not stated.
+     - Stated in the plan: halos of 20 um on the pin edge and 5 um
+       elsewhere, and the spine's own density (about 65%). The target stays
+       63% by the plan's definition, which the die-area goal follows.
+     - routed floorplan check and the top's detailed route
+   * - 17
+     - Several figures were stale (gaps between SRAMs, trunk length, the
+       gap between core ring and pads).
+     - Corrected in the plan from the routed layout.
+     - this review

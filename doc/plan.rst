@@ -905,7 +905,7 @@ The core clock is the known risk. It enters at a corner, far from three
 partitions and most SRAMs, and late arrival there shows up as setup and hold
 on the sample buses and ``ctx_load``. The trunk therefore runs in its own
 30 um channel along the core's bottom edge to the lower vertical channel and
-up it to the spine's centre, about 2.5 mm in all, with no other cells on the
+up it to the spine's centre, about 1.9 mm in all, with no other cells on the
 way. At the spine's centre it splits into the four partition clock pins, which
 all lie there, and into the top's own tree. The top's tree is balanced to the
 partitions' insertion delay, so that the sample buses and ``ctx_load`` see the
@@ -923,10 +923,10 @@ same clock at both ends.
      - kit Liberty, 0.7 to 1.1 ns
    * - trunk to the spine's centre
      - 1.5
-     - about 2.5 mm of buffered wire
+     - about 1.9 mm of buffered wire
    * - partition tree below its clock pin
      - 2.0
-     - 1150 x 900 um, balanced to 0.3 ns
+     - 937 x 741 um, balanced to 0.3 ns
    * - reserve
      - 1.5
      -
@@ -990,10 +990,18 @@ period (5.38 ns) outside. Of that, 40% (3.08 ns) is the route between the
 partition pin and the top register, and 30% is the top register's own side.
 The budget holds for the worst of the four placements. From the spine's
 centre, where the top registers that face the ports sit, the farthest pin of
-any placement lies within 135 um along the spine and 205 um across it, so the
+any placement lies within 135 um along the spine and 212 um across it, so the
 longest route is about 340 um. The four placements mirror each other about
 that centre, so they differ only by the top's own placement. The flat timing
 across both levels, with extracted parasitics, is the final check.
+
+Hold across the partition boundary has no separate budget, because both ends
+of every port path are flip-flops with only wire between them. The
+partition's constraints give each port a minimum external delay of 0, so the
+partition holds its own inputs with nothing from outside. The top repairs
+hold on its side against the partitions' timing views at both corners, one
+corner a session, and places the hold buffers by the paths. Flat timing
+across both levels at both corners checks the result.
 
 
 Power
@@ -1007,9 +1015,13 @@ the top two.
 The partition routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
 horizontal Metal5 straps and vertical TopMetal1 straps, and its supply pins
 are on TopMetal1. The Metal5 straps cross the SRAMs' Metal4 supply pins. The
-top has a core ring and horizontal straps on TopMetal2, joined to the
-partitions' TopMetal1 pins by TopVia2, and top signals stay at or below
-TopMetal1.
+top has a core ring with horizontal sides on TopMetal2 and vertical sides on
+TopMetal1, horizontal 4 um straps on TopMetal2 at a 60 um pitch, vertical
+2.2 um TopMetal1 straps at a 75.6 um pitch down to the Metal1 rails, and a
+grid of 1.8 um Metal5 straps at a 10 um pitch over each top SRAM, joined to
+its Metal4 pins and to TopMetal1. Every SRAM's VDD! and VDDARRAY! pins are
+on VDD and its VSS! pins on VSS. The TopMetal2 straps reach the partitions'
+TopMetal1 pins by TopVia2, and top signals stay at or below TopMetal1.
 
 Rule TM2.bR of the SG13G2 layout rules asks for 5 um between TopMetal2
 lines that run side by side for more than 50 um where one is wider than
