@@ -33,7 +33,13 @@ set_false_path -to [get_ports spi_miso]
 
 # Reset
 # In test mode rst_n reaches the registers' resets directly, past the
-# synchronizers, so it is bounded rather than timed to the clock.
+# synchronizers, so it is bounded rather than timed to the clock, and its
+# removal is not checked. The input delay names the test clock that the
+# tester drives it from. Without a clock the partitions' rst_n pins, which
+# the partition's timing views check against clk, have no clocked arrival in
+# this mode and count as unconstrained. The delay is 0 because the bound is
+# counted from the tester's edge.
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -71,7 +71,7 @@ foreach partition $partitions {
 # Read the extracted wires of each level; each partition copy has its own
 # annotation under its instance path
 if {$stage eq "final"} {
-    foreach path [list $::env(TOP_SPEF) $::env(PARTITION_SPEF)] {
+    foreach path [list $::env(TOP_SPEF) $::env(PAD_SPEF) $::env(PARTITION_SPEF)] {
         if {![file exists $path]} {
             verdict flat_timing_parasitics_$suffix 0 "missing $path"
             exit 1
@@ -79,6 +79,14 @@ if {$stage eq "final"} {
     }
     puts "flat: parasitics of the top from $::env(TOP_SPEF)"
     read_spef $::env(TOP_SPEF)
+
+    # Read the port nets that abut their pads with no wire, as the layout
+    # check in pad_nets.tcl has written them
+    set handle [open $::env(PAD_SPEF)]
+    set pad_nets [regexp -all -line {^\*D_NET } [read $handle]]
+    close $handle
+    puts "flat: $pad_nets port nets without wires from $::env(PAD_SPEF)"
+    read_spef $::env(PAD_SPEF)
     foreach partition $partitions {
         puts "flat: parasitics of $partition from $::env(PARTITION_SPEF)"
         read_spef -path $partition $::env(PARTITION_SPEF)
@@ -110,7 +118,7 @@ if {$stage eq "final"} {
         }
     }
     verdict flat_timing_parasitics_$suffix [expr {[llength $missed] == 0}] \
-        [expr {[llength $missed] ? "[llength $missed] loaded nets without parasitics, such as the one driven by [lindex $missed 0]" : "every loaded net has parasitics"}]
+        [expr {[llength $missed] ? "[llength $missed] loaded nets without parasitics, such as the one driven by [lindex $missed 0]" : "every loaded net has parasitics, $pad_nets port nets by abutment"}]
 } else {
     puts "flat: parasitics are not read, so wires count as nothing, and clocks are ideal because no tree is built yet"
 }
@@ -144,8 +152,29 @@ set chip_setup [sta::worst_slack -max]
 set chip_hold [sta::worst_slack -min]
 puts [format "flat: whole chip, worst setup %.3f ns, worst hold %.3f ns" $chip_setup $chip_hold]
 
-# Give the leaf pins that lie beyond a partition pin: inside for an input,
-# outside for an output
+# Give the leaf pins beyond a partition pin: inside for an input, outside
+# for an output. A net between two partitions leads on into the other one's
+# input. Cells without timing arcs, such as antenna diodes, are passed over,
+# because they end no path.
+proc timed_leaves {net from} {
+    set leaves {}
+    foreach other [get_pins -quiet -of_objects $net] {
+        set name [get_full_name $other]
+        if {$name eq $from} {
+            continue
+        }
+        if {[get_property $other is_hierarchical]} {
+            set inner [get_nets -quiet $name]
+            if {[get_property $other direction] eq "input" && $inner ne ""} {
+                lappend leaves {*}[timed_leaves $inner $name]
+            }
+        } elseif {[llength [get_timing_edges -of_objects [get_cells -of_objects $other]]]} {
+            lappend leaves $other
+        }
+    }
+    return $leaves
+}
+
 proc beyond {pin} {
     set name [get_full_name $pin]
     if {[get_property $pin direction] eq "input"} {
@@ -156,13 +185,7 @@ proc beyond {pin} {
     if {$net eq ""} {
         return {}
     }
-    set leaves {}
-    foreach other [get_pins -quiet -of_objects $net] {
-        if {![get_property $other is_hierarchical]} {
-            lappend leaves $other
-        }
-    }
-    return $leaves
+    return [timed_leaves $net $name]
 }
 
 # Collect the worst slack through every partition pin, by port, in each placement
@@ -240,6 +263,43 @@ foreach partition $partitions {
     }
 }
 
+# Time the lockup latches of the scan chains in shift, on both sides. The
+# partitions' scan pins are judged above through the flops beyond them.
+if {$mode eq "shift"} {
+    note "\nLockup latches: worst setup and hold slack (ns) into the latch and from it\n"
+    note [format "%-20s %10s %10s %10s %10s" latch "in setup" "in hold" "out setup" "out hold"]
+    set latches 0
+    set partition_untimed [llength $untimed]
+    foreach data [all_registers -level_sensitive -data_pins] {
+        if {[get_property $data lib_pin_name] ne "D"} {
+            continue
+        }
+        set latch [get_cells -of_objects $data]
+        set output [get_pins [get_full_name $latch]/Q]
+        set figures [list [get_property $data slack_max] [get_property $data slack_min]]
+        foreach property {slack_max slack_min} {
+            set worst ""
+            foreach leaf [beyond $output] {
+                set value [get_property $leaf $property]
+                if {$value ne "" && ($worst eq "" || $value < $worst)} {
+                    set worst $value
+                }
+            }
+            lappend figures $worst
+        }
+        set shown [lmap value $figures {expr {$value eq "" || $value >= 1e29 ? "none" : [format %.3f $value]}}]
+        note [format "%-20s %10s %10s %10s %10s" [get_full_name $latch] {*}$shown]
+        foreach value $figures side {D D Q Q} {
+            set pin [get_full_name $latch]/$side
+            if {($value eq "" || $value >= 1e29) && $pin ni $untimed} {
+                lappend untimed $pin
+            }
+        }
+        incr latches
+    }
+    puts "flat: $latches lockup latches, [expr {[llength $untimed] - $partition_untimed}] of their pins without a timed path"
+}
+
 # Show the worst sample bus and context load paths in full
 foreach pattern {smp_* ctx_load} {
     set pins [get_pins [lmap partition $partitions {string cat $partition / $pattern}]]
@@ -254,7 +314,7 @@ set hold_text [format "whole chip %.3f ns; partition ports %.3f ns at %s" $chip_
 verdict flat_timing_setup_$suffix [expr {$chip_setup >= 0 && $worst_setup >= 0}] $setup_text
 verdict flat_timing_hold_$suffix [expr {$chip_hold >= 0 && $worst_hold >= 0}] $hold_text
 verdict flat_timing_untimed_$suffix [expr {[llength $untimed] == 0}] \
-    [expr {[llength $untimed] ? "[llength $untimed] partition pins without a timed path, such as [lindex $untimed 0]" : "every partition port of the mode has a timed path"}]
+    [expr {[llength $untimed] ? "[llength $untimed] partition or lockup latch pins without a timed path, such as [lindex $untimed 0]" : "every partition port of the mode[expr {$mode eq "shift" ? " and every lockup latch" : ""}] has a timed path"}]
 
 # Measure the core clock at every register of both levels. Derates are set
 # to 1 here, because the limits are for the tree itself and the derates
