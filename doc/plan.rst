@@ -803,23 +803,23 @@ and the first routed layouts:
    * - core width
      - 2 x 937.44 + 49.92 = 1924.80 um
    * - top cells
-     - 309,147 um2 synthesized with scan flip-flops, times 1.124 for the
-       tree and repair (the first routed top grew from 309,147 to
-       347,492 um2), is 347,500 um2
+     - 309,147 um2 synthesized with scan flip-flops, times 1.101 for the
+       tree and repair (the routed top of this floorplan grew from 309,147
+       to 340,429 um2), is 340,400 um2
    * - top area at 63%
-     - (347,500 + 4 x 49,488 + 50,489) / 0.63 = 945,900 um2
+     - (340,400 + 4 x 49,488 + 50,489) / 0.63 = 934,600 um2
    * - channels
      - 1924.80 x 30.24 + 2 x 740.88 x 49.92 = 132,200 um2
    * - spine
-     - (945,900 - 132,200) / 1924.80 = 422.7, so 423.36 um (112 rows)
+     - (934,600 - 132,200) / 1924.80 = 416.9, so 419.58 um (111 rows)
    * - core height
-     - 30.24 + 2 x 740.88 + 423.36 = 1935.36 um
+     - 30.24 + 2 x 740.88 + 419.58 = 1931.58 um
    * - pad ring depth
      - core ring 30 um (two 10 um rings 5 um apart, 5 um from the core),
        25 um to the pads, 180 um pad cell, 140 um for the 70 um bond pads
        and the seal ring, 375 um a side
    * - die
-     - 1935.36 + 2 x 375 = 2685.4, so 2690 um square (7.24 mm2, goal at
+     - 1931.58 + 2 x 375 = 2681.6, so 2690 um square (7.24 mm2, goal at
        most 7.30 mm2)
    * - pad pitch
      - the widest at which every side's group, centred on its channel or
@@ -828,15 +828,15 @@ and the first routed layouts:
 
 The spine height leaves room for the SRAM stacks. Each SRAM stands 5 um
 off the spine's edge. At the left end the two ``hop_ram`` rows
-(2 x 118.8 um) leave 175.8 um between them for the read registers and
+(2 x 118.8 um) leave 172.0 um between them for the read registers and
 ``hop_engine``'s wiring, and at the right end ``ctx_ram`` (64.4 um) and the
-upper ``hop_ram`` keep 230.2 um between their pins.
+upper ``hop_ram`` keep 226.4 um between their pins.
 
 The 63% counts the channels, so the spine itself is denser. The spine is
-814,900 um2, of which the SRAMs and their halos take 313,700 um2, so the
-top's 347,500 um2 of cells fill 69% of what is left if no cell goes into the
+807,600 um2, of which the SRAMs and their halos take 313,700 um2, so the
+top's 340,400 um2 of cells fill 69% of what is left if no cell goes into the
 channels. The vertical channels take about 22,000 um2 of cells at 30%
-density, which brings the spine to about 65%, close to the partition's own
+density, which brings the spine to about 64%, close to the partition's own
 figure at which it routes clean.
 
 The pad order is given in ``doc/interface.rst``. The ``dac_q`` and
@@ -845,7 +845,7 @@ vertical channel, the ``dac_i`` pads in the middle of the right side level
 with the spine, the burst pads in the middle of the left side level with the
 spine, and the SPI and test pads in the middle of the top side over the upper
 vertical channel. The core clock pad is the first pad of the bottom side at
-the lower-left corner. At a pitch of 98.4 um the 423 um spine spans about
+the lower-left corner. At a pitch of 98.4 um the 420 um spine spans about
 four pad slots a side, so most ``dac_i`` and burst pads lie beside the
 partitions, and their wires run in the 55 um between the core and the pads
 (25 um beyond the 30 um core ring), which is kept free of cells for them.

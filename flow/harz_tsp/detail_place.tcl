@@ -3,13 +3,20 @@
 source flow/common/open.tcl
 source flow/harz_tsp/geometry.tcl
 
+# Leave the DAC outputs out of placement's timing. Until the tree is built
+# their forwarded clock is ideal at the port, without the delay of its own
+# output pad, so they read about 1 ns short and the placer would buffer them
+# for a miss that the built tree does not have.
+set_false_path -to [get_ports {dac_i[*] dac_q[*]}]
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 
-# Repair slew, load and fanout, then setup, on placement wires
+# Repair slew, load and fanout on placement wires. Setup waits for the
+# built tree, because a repair here on ideal clocks put in about 3,000
+# buffers on paths that met with margin once the clocks were propagated.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.0
 
 # Legalize
 detailed_placement

@@ -162,13 +162,22 @@ device_cell = layout.create_cell("fill_device")
 device_cell.shapes(layer(1, 22)).insert(db.Box(*[um(value) for value in ACTIV]))
 device_cell.shapes(layer(5, 22)).insert(db.Box(*[um(value) for value in GATPOLY]))
 
-# Keep device fill out of every cell and metal fill out of the SRAMs
+# Keep device fill out of every cell but the bond pads, and metal fill out
+# of the SRAMs. A bond pad holds no device layer, and the kit's own filler
+# fills under it; without that room the chip stays under the kit's global
+# GatPoly density, because the pad cells carry almost none. Inside a
+# partition only its own cells count, so that the gaps round its SRAMs take
+# device fill too.
 cell_outlines = db.Region()
 sram_outlines = db.Region()
 for instance in top.each_inst():
-    if instance.cell.name == "sealring":
+    if instance.cell.name == "sealring" or instance.cell.name.startswith("bondpad"):
         continue
-    cell_outlines.insert(instance.bbox())
+    if instance.cell.name == "modulator" and partition:
+        for child in instance.cell.each_inst():
+            cell_outlines.insert(child.bbox().transformed(instance.cplx_trans))
+    else:
+        cell_outlines.insert(instance.bbox())
     if instance.cell.name.startswith("RM_IHPSG13"):
         sram_outlines.insert(instance.bbox())
 cell_outlines.merge()

@@ -11,8 +11,9 @@ set planned_partition_height 899.64
 # Core
 set top_utilization 0.63
 # Routed top cells over synthesized ones with scan flops, from the routed
-# top of the first floorplan (347,492 over 309,147 um2)
-set cell_growth 1.124
+# top of the 63% floorplan with setup repaired after the tree (340,429 over
+# 309,147 um2)
+set cell_growth 1.101
 set channel_width 49.92
 set trunk_channel 30.24
 set core_to_pads 55.0
@@ -105,8 +106,11 @@ set balance_tolerance 0.05
 set setup_margin 0.1
 set hold_margin 0.08
 
-# Fill cells, without decap cells, which break Metal1 spacing on this kit
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill cells. Decap cells go first: they bring Activ and GatPoly into the
+# empty rows, without which the chip stays under the kit's global densities
+# of 35% and 15%. They are placed before detailed routing, so the router sees
+# their Metal1 and keeps its spacing.
+set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Antenna diodes at the partitions' edges
 set antenna_diode sg13g2_antennanp
