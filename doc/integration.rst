@@ -533,6 +533,25 @@ Ramp-table change
 Test
 ====
 
+The chip has three scan chains, from ``scan_in[2:0]`` to ``scan_out[2:0]``,
+through the top and all four partitions. With ``test_mode`` at 1 every
+register runs on ``core_clk``. ``scan_en`` at 1 shifts and at 0 captures.
+The shift constraints time both at a ``core_clk`` period of 50 ns.
+
+Your test program must keep to two rules that the shift constraints rely
+on:
+
+- Mask ``spi_miso`` while ``scan_en`` is 1. The MISO register is a scan
+  flip-flop that launches on the falling edge, so during shift the pin shows
+  chain contents half a period before the tester's strobe, and its pad
+  (about 5 ns into 10 pF) does not meet that strobe. The shift constraints
+  leave this output untimed for that reason. Compare ``scan_out[2:0]``
+  only.
+- Change ``rst_n`` away from the rising edge of ``core_clk``. In test mode
+  ``rst_n`` reaches the registers' resets directly, past the reset
+  synchronizers, so its removal is not timed in shift. Its arrival is
+  bounded to 10 ns from the tester's edge.
+
 
 Open items
 ==========

@@ -15,3 +15,13 @@ harz_tsp_gds_fill,harz_tsp,gds,0.871,0.00,0.134,0,0,347492
 harz_tsp_signoff,harz_tsp,signoff (all but record),0.802,0.00,0.092,0,0,347492
 modulator_signoff_c005637,modulator,signed off,0.184,0.00,0.078,0,0,414440
 harz_tsp_signoff_c005637,harz_tsp,signed off,0.802,0.00,0.092,0,0,347492
+harz_tsp_arrangement_centre,harz_tsp,global route (placed),-,-,-,1,-,-
+harz_tsp_arrangement_end,harz_tsp,global route (placed),-,-,-,0,-,-
+harz_tsp_63_first_route,harz_tsp,routed,0.558,0.00,0.124,0,0,349065
+harz_tsp_63_repair_after_tree,harz_tsp,routed,0.844,0.00,0.106,0,0,339403
+harz_tsp_current_density,harz_tsp,signed off,-,-,-,-,-,-
+harz_tsp_mutants,harz_tsp,mutants (RTL),-,-,-,-,-,-
+modulator_mutants,modulator,RTL bench and mutants,-,-,-,-,-,-
+modulator_eco_bench,modulator,RTL bench of the change (8 runs pass),-,-,-,-,-,-
+modulator_eco_bench_frozen_rtl,modulator,RTL bench of the change on the frozen RTL (4 of 8 runs fail),-,-,-,-,-,-
+harz_tsp_flat_timing,harz_tsp+modulator (flat),routed (3020 um die),0.183,0.00,0.078,-,-,-
