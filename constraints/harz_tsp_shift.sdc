@@ -28,7 +28,8 @@ set_output_delay -clock core_clk -min 0.0 [all_outputs]
 # The MISO register is a scan flop of the SPI domain and launches on the
 # falling edge, so in shift it shows chain contents half a period before the
 # tester's strobe, which its pad alone (5 ns into 10 pF) does not meet. The
-# tester masks MISO during shift and compares only the scan outputs.
+# tester masks MISO during shift and compares only the scan outputs, as the
+# section Test of doc/integration.rst requires of the test program.
 set_false_path -to [get_ports spi_miso]
 
 # Reset
