@@ -25,3 +25,4 @@ modulator_mutants,modulator,RTL bench and mutants,-,-,-,-,-,-
 modulator_eco_bench,modulator,RTL bench of the change (8 runs pass),-,-,-,-,-,-
 modulator_eco_bench_frozen_rtl,modulator,RTL bench of the change on the frozen RTL (4 of 8 runs fail),-,-,-,-,-,-
 harz_tsp_flat_timing,harz_tsp+modulator (flat),routed (3020 um die),0.183,0.00,0.078,-,-,-
+harz_tsp_antenna_strict,harz_tsp,gds (strict antenna deck),-,-,-,-,0,-

@@ -43,6 +43,7 @@ check-xprop:
 
 include flow/checks/flat.mk
 include flow/checks/em.mk
+include flow/checks/antenna.mk
 
 # All of them, failing at the end if any failed
 checks:

@@ -1,0 +1,142 @@
+Chip top: antennas behind the partition pins
+============================================
+
+A top wire that lands on a partition pin charges the gates behind that pin,
+inside the partition, and a wire from a partition output charges the top
+gates that it drives. The partition's router saw only its own wires, and
+the kit's antenna deck counts a driver or diode on the net even where only
+a higher metal joins it, so a long lower-metal wire that reaches the pin
+first passes sign-off. The top therefore places an ``sg13g2_antennanp``
+beside each partition input pin and beside each top gate that a partition
+drives (``flow/harz_tsp/diodes.tcl``, at the clock tree stage).
+
+The strict deck
+---------------
+
+``make check-antenna-strict`` writes a strict copy of the kit's
+``antenna.drc`` into ``build/checks/antenna/strict.drc`` at run time and
+runs it in batch mode on the chip GDS (``ANTENNA_GDS``, by default
+``build/harz_tsp/final.gds``). The copy is made with three edits. No net
+gets the diode relief of Ant.e and Ant.f, and each layer's ratio counts
+until a diode or driver joins the gate's net on that layer or a lower one.
+A cumulative ratio up to 220 against the rule of 200 may stand, and the
+same margin of 1.1 is applied to the via rule (Ant.d, 20). The target
+fails on any gate over the margin, on any marker of the kit's other antenna
+rules, on a report that is missing or unreadable or lacks the deck's last
+rule, on a deck that stopped, and on a kit deck that no longer takes the
+three edits. The deck runs on one thread under a 16 GB memory cap.
+
+Each run took 28 to 29 minutes and 2.0 GB at its peak, on both dies.
+The runs below were made on copies of the GDS in ``build/antenna_work/``,
+for example::
+
+   make check-antenna-strict ANTENNA_GDS=build/antenna_work/lead1/final.gds ANTENNA_OUT=build/antenna_work/lead1/check
+
+The report gives the gate's two transistor gates (n and p) as two areas,
+so one input counts twice. The figures below count inputs.
+
+Results
+-------
+
+=================================  ==========  ============  =========  =========
+layout                             diodes      diode to pin  inputs     inputs
+                                               edge, median  over 200   over 220
+=================================  ==========  ============  =========  =========
+first floorplan, 3020 um die       504         9.5 um        0          0
+same GDS, diodes taken out         0                         11         9
+new floorplan, 2690 um die,        519         54.9 um       0          0
+previous diode script
+new floorplan, diodes held at      523         5.8 um        0          0
+the pins
+=================================  ==========  ============  =========  =========
+
+The last row is the routed top that the flow now builds. A later stream of
+the same layout, which ``build/harz_tsp/final.gds`` now holds, has the same
+shapes. Its check ended as follows::
+
+   antenna: deck ended with status 0 after 28 minutes, peak 1969 MB
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+   check-antenna-strict: PASS
+
+With the diodes taken out of the first GDS, the deck showed what they
+protect. Nine inputs went over 220, all on the cumulative Metal4 ratio:
+eight input buffers just inside the partitions' pin edges and one top
+buffer on a partition's scan output. The worst was the delay cell behind
+``u_mod0`` port ``ctx_load`` (546, of which 513 on Metal4)::
+
+   FAIL Ant.b_Metal4 ratio 546.2 (rule 200) gate in harz_tsp polygon: (1477.04,1320.025;1477.04,1320.445;...)
+   FAIL Ant.b_Metal4 ratio 411.9 (rule 200) gate in harz_tsp polygon: (1603.49,1726.02;1603.49,1726.86;...)
+   FAIL Ant.b_Metal4 ratio 372.9 (rule 200) gate in harz_tsp polygon: (1379.1,1722.37;1379.1,1722.92;...)
+   check-antenna-strict: 18 gates over 1.1 times their rule, 4 over the rule within it, 0 items of other rules
+
+The others were ``u_mod3`` ``bw_data[11]`` (412), ``u_mod2`` ``scan_in[2]``
+(373), ``u_mod3`` ``bw_data[8]`` (302), ``u_mod1`` ``bw_data[15]`` (262),
+``u_mod2`` ``bw_addr[1]`` (253), ``u_mod0`` ``ctx_data[17]`` (247),
+``u_mod0`` ``bw_data[14]`` (238) and the top buffer on ``u_mod3``
+``scan_out[1]`` (230). ``u_mod2`` ``bw_data[10]`` (217) and ``u_mod3``
+``bw_data[9]`` (207) stood within the margin.
+
+To see how close the nets at the partition edges come, the same strict
+deck was also run with its Ant.b rule lowered in a scratch copy (to 100 on
+the first floorplan, to 50 on the new one). These runs are not the check.
+Their gates were traced to instances through the layout's DEF, and inside
+a partition through the partition's own DEF. The GDS of the previous
+script came from an earlier build of the new floorplan whose DEF was no
+longer kept, so only the gates inside its partitions were traced, with the
+partitions where that GDS has them.
+
+=================================  =============  ========  ==============  ========
+layout                             inputs behind  worst     top gates on    worst
+                                   pins over 100            partition
+                                                            outputs over
+                                                            100
+=================================  =============  ========  ==============  ========
+first floorplan                    1              123.7     0               below
+                                                                            100
+new floorplan, previous diode      11             175.0     not traced
+script
+new floorplan, diodes held at      0              below 50  1               138.7
+the pins
+=================================  =============  ========  ==============  ========
+
+With the previous script, 56 inputs behind the pins were over 50. The
+worst were the delay cells behind port ``ctx_carrier`` of ``u_mod2`` (175,
+mostly on Metal3 and Metal2), ``u_mod0`` (168, on Metal2) and ``u_mod3``
+(156), and the one behind ``u_mod2`` ``ctx_data[8]`` (166, on Metal4).
+
+Cause and fix
+-------------
+
+In the new floorplan the diodes of the input pins landed 50 to 75 um from
+their pins, just beyond the pin zones. The pin zones are partial placement
+blockages (50% density), which the legalizer treats as hard ones, so it
+cleared every cell out of them, the diodes included, and the zones stayed
+empty in the routed top. Those diodes joined their nets at the far end of
+a 50 to 75 um top wire, and the wire between pin and diode counted against
+the gates behind the pin. The strict deck still passed that layout, with
+the worst input at 175 against 200.
+
+The diode script now makes the pin zones' blockages soft at the clock tree
+stage, after placement has thinned the zones, and puts each input's diode
+on a free site of the nearest rows outside the pin edge (up to six sites
+either side and four rows out), in the row's orientation, and holds it
+there (FIRM). All 356 input diodes found a site, at 4 to 12 um from their
+pins, and placement checks passed. The diodes beside the gates that the
+partitions drive are placed as before. The partition's layout is
+unchanged.
+
+Not checked
+-----------
+
+- The shift hold repair after the tree puts buffers between the diode and
+  the pin of ``u_mod0`` ``scan_in[0]`` to ``scan_in[2]``, so those three
+  pins have no diode at the pin. Their buffers stand within about 16 um and
+  the deck passed them in every run.
+- The change layout (ECO) was not run through the strict deck.
+- The deck reads the GDS only. The router's own antenna figures were not
+  compared with it.
+- Nets of the top that do not touch a partition come close to the rule
+  under the strict count (199.6 at most in the new floorplan, the hold
+  buffer ``hold3514``), but none is over 200.
+- The margin of 1.1 on the via rule (Ant.d, 20) is taken over from Ant.b
+  and has not been needed, since no gate went over the via rule in any run.
