@@ -2,20 +2,37 @@ name,figure,value
 harz_tsp,bench_checked_from_ns,260178
 harz_tsp,bench_checked_to_ns,3.17711e+06
 harz_tsp,bench_output_msps,65.0026
-harz_tsp,cell_area_um2,347492
-harz_tsp,core_area_um2,4.00824e+06
-harz_tsp,die_area_um2,9.1204e+06
-harz_tsp,excepted_endpoints,6190
+harz_tsp,cell_area_um2,339462
+harz_tsp,core_area_um2,3.71791e+06
+harz_tsp,die_area_um2,7.2361e+06
+harz_tsp,excepted_endpoints,6196
 harz_tsp,exceptions,18
-harz_tsp,hold_slack_ns,0.091561
+harz_tsp,hold_slack_ns,0.097657
 harz_tsp,max_delays_ns,17.692
 harz_tsp,multicycles,1
 harz_tsp,period_ns,7.692
-harz_tsp,power_mw,191.414
-harz_tsp,setup_slack_ns,0.802151
+harz_tsp,power_mw,188.474
+harz_tsp,setup_slack_ns,0.619316
 harz_tsp,synth_cells,17087
-harz_tsp,timed_endpoints,21016
-harz_tsp,wire_length_um,1.31748e+06
+harz_tsp,timed_endpoints,21019
+harz_tsp,wire_length_um,1.22499e+06
+harz_tsp_eco,bench_checked_from_ns,260178
+harz_tsp_eco,bench_checked_to_ns,3.17711e+06
+harz_tsp_eco,bench_output_msps,65.0026
+harz_tsp_eco,cell_area_um2,339462
+harz_tsp_eco,core_area_um2,3.71791e+06
+harz_tsp_eco,die_area_um2,7.2361e+06
+harz_tsp_eco,excepted_endpoints,6196
+harz_tsp_eco,exceptions,18
+harz_tsp_eco,hold_slack_ns,0.097657
+harz_tsp_eco,max_delays_ns,17.692
+harz_tsp_eco,multicycles,1
+harz_tsp_eco,period_ns,7.692
+harz_tsp_eco,power_mw,188.484
+harz_tsp_eco,setup_slack_ns,0.619316
+harz_tsp_eco,synth_cells,17087
+harz_tsp_eco,timed_endpoints,21019
+harz_tsp_eco,wire_length_um,1.22499e+06
 modulator,bench_checked_from_ns,260178
 modulator,bench_checked_to_ns,3.17711e+06
 modulator,bench_output_msps,65.0026
@@ -31,3 +48,18 @@ modulator,setup_slack_ns,0.205764
 modulator,synth_cells,17585
 modulator,timed_endpoints,18118
 modulator,wire_length_um,644081
+modulator_eco,bench_checked_from_ns,260178
+modulator_eco,bench_checked_to_ns,3.17711e+06
+modulator_eco,bench_output_msps,65.0026
+modulator_eco,cell_area_um2,324779
+modulator_eco,core_area_um2,673389
+modulator_eco,die_area_um2,694531
+modulator_eco,excepted_endpoints,0
+modulator_eco,exceptions,3
+modulator_eco,hold_slack_ns,0.077515
+modulator_eco,period_ns,7.692
+modulator_eco,power_mw,25.5445
+modulator_eco,setup_slack_ns,0.185236
+modulator_eco,synth_cells,17649
+modulator_eco,timed_endpoints,18134
+modulator_eco,wire_length_um,652547
