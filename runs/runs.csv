@@ -26,3 +26,8 @@ modulator_eco_bench,modulator,RTL bench of the change (8 runs pass),-,-,-,-,-,-
 modulator_eco_bench_frozen_rtl,modulator,RTL bench of the change on the frozen RTL (4 of 8 runs fail),-,-,-,-,-,-
 harz_tsp_flat_timing,harz_tsp+modulator (flat),routed (3020 um die),0.183,0.00,0.078,-,-,-
 harz_tsp_antenna_strict,harz_tsp,gds (strict antenna deck),-,-,-,-,0,-
+modulator_eco_cone_copy,modulator,signed off,0.185,0.00,0.077,-,0,416946
+modulator_eco_swept,modulator,signed off,0.185,0.00,0.078,-,0,415870
+modulator_eco,modulator,signed off,0.185,0.00,0.078,-,0,415398
+harz_tsp_eco,harz_tsp,signed off,0.619,0.00,0.098,-,0,339462
+harz_tsp_signoff_63,harz_tsp,signed off,0.619,0.00,0.098,0,0,339462
