@@ -163,14 +163,17 @@ early: $(modulator_PLACED) $(harz_tsp_PLACED)
 validate:
 	@$(call each_level,signoff validate signoff/$$level.toml)
 
-# The whole sign-off of both levels, the partition first, then the project's
-# own checks on the signed-off layouts
+# The whole sign-off of both levels, the partition first, then of the
+# ramp-table change over them, then the project's own checks on the
+# signed-off layouts. It runs with the release bars, under which nothing may
+# be open; SIGNOFF_FLAGS= runs it without them.
+SIGNOFF_FLAGS ?= --release
 signoff-levels: place gds-modulator gds-harz_tsp
-	@$(call each_level,signoff run signoff/$$level.toml)
+	@$(call each_level,signoff run signoff/$$level.toml $(SIGNOFF_FLAGS))
 
 signoff:
 	@failed=""; \
-	for check in signoff-levels checks check-floorplan-routed check-tm2; do \
+	for check in signoff-levels signoff-eco checks check-flat-eco check-floorplan-routed check-tm2; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
@@ -178,7 +181,7 @@ signoff:
 # Continuous integration runs every check, one after the other, and fails at
 # the end if any of them failed
 CI_CHECKS := validate bench place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed \
-             equiv pictures check-floorplan check-scan check-xprop
+             equiv pictures check-floorplan check-scan check-xprop eco-model bench-eco eco-modulator equiv-modulator-eco
 ci:
 	@failed=""; \
 	for check in $(CI_CHECKS); do \

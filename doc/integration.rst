@@ -529,6 +529,94 @@ frozen design's limits.
 Ramp-table change
 =================
 
+The ramp-table change is made on the signed-off partition database, so
+every placement of the partition (``u_mod0`` to ``u_mod3``) takes the same
+ECO database. The chip top is not laid out again: its netlist, placement,
+routing and seal ring stay, and only the partition's views and GDS change
+under it. The source changes are patches in ``eco/`` (see
+``eco/README.rst``), which make applies to a copy in ``build/eco/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - what it does
+   * - ``eco-modulator``
+     - Synthesizes the patched partition RTL with the frozen script and
+       settings, finds the registers whose inputs differ from the signed-off
+       netlist, patches a copy of ``build/modulator/final.odb`` (spares
+       first, then new cells beside each ramp shaper, every start cell held
+       in place), routes the touched nets, fills and streams the GDS. The
+       results are ``build/eco/modulator/final.{odb,def,v,gds}`` and the
+       report of instances touched, ``reports/eco_touched.txt``.
+   * - ``views-modulator-eco``
+     - The ECO partition's LEF and its Liberty at each corner, in
+       ``build/eco/modulator/views/``
+   * - ``equiv-modulator-eco``
+     - Proves the ECO netlist equal to the patched RTL.
+   * - ``gds-harz_tsp-eco``
+     - The chip GDS with the ECO partition under the signed-off top,
+       ``build/eco/harz_tsp/final.gds``
+   * - ``signoff-eco``
+     - Signs off ``signoff/modulator_eco.toml`` and then
+       ``signoff/harz_tsp_eco.toml``, into ``build/eco/signoff/``
+   * - ``check-flat-eco``
+     - Flat timing of both levels with the ECO partition in all four
+       places, on the ECO sign-off's netlists and parasitics
+
+In each lane, the inputs of ``ramp_q[8:0]`` change and ``table_change`` and
+``prev_burst`` are new registers. Each ``ramp_q`` input keeps its
+signed-off logic behind a multiplexer, whose other input is the
+RAMP_CHANGE table over ``position[4:0]``. The two new registers are spare
+flops of the lane's spare group, renamed. Nothing changes at the
+partition's pins, and the outline, pin shapes and pin order are the
+signed-off ones. The two new registers are not on a scan chain, because
+the chains of the signed-off partition are kept as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - instances and nets
+     - lane 0
+     - lane 1
+     - total
+   * - spares taken (of 30)
+     - 21
+     - 21
+     - 42
+   * - cells added by the patch
+     - 34
+     - 35
+     - 69
+   * - buffers added for fanout
+     - 6
+     - 24
+     - 30
+   * - cells removed, resized or moved
+     - 0
+     - 0
+     - 0
+   * - start cells reconnected
+     - 28
+     - 56
+     - 84
+   * - nets added
+     - 67
+     - 74
+     - 141
+   * - nets rerouted
+     - 65
+     - 73
+     - 138
+
+The sign-off's ``frozen`` check gives 103 cells added, 4 removed, 0 resized,
+0 moved and 279 nets rerouted. It counts each renamed spare flop as one cell
+removed and one added, and each new net as rerouted. The configuration
+holds these to its goals (at most 200 added, 8 removed and 500 rerouted,
+none resized or moved). The run record is ``runs/modulator_eco.rst``.
+
 
 Test
 ====

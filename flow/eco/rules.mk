@@ -159,11 +159,17 @@ eco-designs: $(ECO_DESIGNS)/modulator.json $(ECO_DESIGNS)/harz_tsp.json
 .PHONY: signoff-eco
 signoff-eco: eco-designs eco-modulator views-modulator-eco $(ECO_HARZ_TSP_GDS)
 	@failed=""; \
-	signoff run signoff/modulator_eco.toml --out $(ECO_SIGNOFF)/modulator || failed="$$failed modulator_eco"; \
-	signoff run signoff/harz_tsp_eco.toml --out $(ECO_SIGNOFF)/harz_tsp || failed="$$failed harz_tsp_eco"; \
+	signoff run signoff/modulator_eco.toml --out $(ECO_SIGNOFF)/modulator $(SIGNOFF_FLAGS) || failed="$$failed modulator_eco"; \
+	signoff run signoff/harz_tsp_eco.toml --out $(ECO_SIGNOFF)/harz_tsp $(SIGNOFF_FLAGS) || failed="$$failed harz_tsp_eco"; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi
 
 # Flat timing of both levels with the changed partition in all four places
 .PHONY: check-flat-eco
 check-flat-eco:
 	@$(MAKE) --no-print-directory check-flat SIGNOFF_OUT=$(ECO_SIGNOFF) CHECKS=$(B)/eco/checks
+
+# Bench, coverage and mutants of the patched sources, for continuous
+# integration
+.PHONY: bench-eco
+bench-eco: eco-designs
+	signoff run signoff/modulator_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF)/modulator.bench

@@ -46,7 +46,7 @@ views_modulator_eco_lef     := $(ECO_MODULATOR_VIEWS)/modulator.lef
 views_modulator_eco_lib      = $(ECO_MODULATOR_VIEWS)/modulator_$(1).lib
 views_modulator_eco_libs     = $(call modulator_LIBS,$(1))
 views_modulator_eco_sdc      = constraints/modulator_$(1).sdc
-views_modulator_eco_signoff := $(B)/signoff/modulator_eco
+views_modulator_eco_signoff := $(B)/eco/signoff/modulator
 
 # The chip over the ECO partition has views of its own only for its GDS and
 # its timing model
