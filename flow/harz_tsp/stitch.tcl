@@ -13,6 +13,19 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
 # the first global placement
 source flow/common/scan_stitch.tcl
 
+# Return whether a flop belongs to the output path or the time base, whose
+# values follow from reset, the host's register writes and the samples
+# alone. A flop that SRAM read data reaches, the hop engine's among them,
+# stays unknown in simulation until the SRAM words it reads are written.
+proc settled_flop {name} {
+  foreach prefix {u_output_stage_ u_inv_sinc_ u_wideband_sum_ u_time_base.} {
+    if {[string match ${prefix}* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Read back the chains in their stitched order
 set listing $::env(REPORTS)/scan_chains.txt
 set handle [open $listing]
@@ -118,6 +131,39 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
     $iterm disconnect
   }
   $iterm connect $top_output
+
+  # End the segment on a flop of the output path or the time base. The last
+  # flop drives the scan output in functional mode too, so the pin would
+  # otherwise show a hop-engine or SRAM read register, which is unknown after
+  # reset until the SRAM is written. The nearest such flop of the same clock
+  # branch is moved to the end.
+  set tail_index [expr {[llength $top_entries] - 1}]
+  if {![settled_flop [lindex $top_entries $tail_index 1]]} {
+    set index $tail_index
+    while {$index > 0 && [lindex $top_entries $index 0] eq "cell" && \
+             ![settled_flop [lindex $top_entries $index 1]]} {
+      incr index -1
+    }
+    if {$index <= 0 || [lindex $top_entries $index 0] ne "cell"} {
+      error "scan chain $k has no flop of the output path or the time base on its last clock branch"
+    }
+    set moved [$block findInst [lindex $top_entries $index 1]]
+    set before_moved [lindex $top_entries [expr {$index - 1}]]
+    set before_inst [$block findInst [lindex $before_moved 1]]
+    set follower [$block findInst [lindex $top_entries [expr {$index + 1}] 1]]
+    set tail [$block findInst [lindex $top_entries $tail_index 1]]
+    set iterm [$follower findITerm SCD]
+    $iterm disconnect
+    $iterm connect [pin_net $before_inst Q]
+    set iterm [$moved findITerm SCD]
+    $iterm disconnect
+    $iterm connect [pin_net $tail Q]
+    set iterm [$buffer findITerm A]
+    $iterm disconnect
+    $iterm connect [pin_net $moved Q]
+    set top_entries [concat [lreplace $top_entries $index $index] [list [lindex $top_entries $index]]]
+    puts "scan stitch: chain $k ended on [$tail getName]; [$moved getName] takes the end"
+  }
 
   # List the chain in its new order for the shift simulation
   puts $report "chain $k from scan_in\[$k\]"
