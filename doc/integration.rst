@@ -433,12 +433,9 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These runs were made on commit c005637 (``runs/signoff/modulator.txt``,
-``runs/signoff/harz_tsp.txt``). The chip is being floorplanned again
-(smaller die and pad pitch, same pad order), so the chip's figures will be
-replaced by those of its next run. The partition's rows in
-``runs/signoff.csv`` come from an earlier recorded run (commit 6c3baf6,
-setup slack 0.206 ns) and are not the ones below.
+These figures come from ``make signoff`` on commit 496f7f9, run from a clean
+checkout (``runs/signoff/``). Every configuration was signed off with the
+release bars.
 
 .. list-table::
    :header-rows: 1
@@ -447,39 +444,33 @@ setup slack 0.206 ns) and are not the ones below.
    * - figure
      - ``modulator``
      - ``harz_tsp``
-   * - commit
-     - c005637
-     - c005637
    * - verdict
-     - SIGNOFF PASS, 29 checks passed
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS
+     - SIGNOFF PASS
    * - setup slack (ns)
      - 0.184
-     - 0.802
+     - 0.619
    * - hold slack (ns)
      - 0.078
-     - 0.092
+     - 0.098
    * - timed endpoints
      - 18,118
-     - 21,016
+     - 21,019
    * - timing exceptions
      - 3
      - 18
-   * - synthesized cells
-     - 17,533
-     - 17,087
    * - die (um)
      - 937.44 x 740.88
-     - 3020 x 3020
+     - 2690 x 2690
    * - cell area (um2)
      - 323,820
-     - 347,490
-   * - wire length (um)
-     - 639,500
-     - 1,317,500
+     - 339,460
+   * - static IR drop
+     - 0.025%
+     - 0.67%
    * - power (mW)
      - 25.5
-     - 191.4
+     - 188.5
    * - output rate in the testbench (MS/s)
      - 65.003
      - 65.003
@@ -487,8 +478,8 @@ setup slack 0.206 ns) and are not the ones below.
 ECO database
 ------------
 
-The ECO database is signed off with its own configuration, which holds the
-frozen design's limits.
+The ECO database is signed off with its own configurations, which hold the
+frozen design's limits, a ``[frozen]`` table and the change's own goals.
 
 .. list-table::
    :header-rows: 1
@@ -497,34 +488,32 @@ frozen design's limits.
    * - figure
      - ``modulator`` (ECO)
      - ``harz_tsp`` over it
-   * - commit
-     - not run yet
-     - not run yet
    * - verdict
-     -
-     -
+     - SIGNOFF PASS
+     - SIGNOFF PASS
    * - setup slack (ns)
-     -
-     -
+     - 0.185
+     - 0.619
    * - hold slack (ns)
-     -
-     -
+     - 0.078
+     - 0.098
    * - timed endpoints
-     -
-     -
+     - 18,134
+     - 21,019
    * - timing exceptions
-     -
-     -
+     - 3
+     - 18
    * - instances touched
-     -
-     -
+     - 69 cells and 30 buffers added, 42 spares taken, none removed,
+       resized or moved; 279 nets rerouted (sign-off's ``frozen``)
+     - none; ports, netlist, placement, pins, pin order and outline
+       unchanged
    * - die (um)
-     -
-     -
+     - 937.44 x 740.88
+     - 2690 x 2690
    * - power (mW)
-     -
-     -
-
+     - 25.5
+     - 188.5
 
 Ramp-table change
 =================
@@ -644,18 +633,12 @@ on:
 Open items
 ==========
 
-* The chip top is being floorplanned again. Its views, pad positions and
-  sign-off figures on this page belong to the 3020 um die and must be
-  rebuilt from the new layout with ``make views``.
-* The ECO database does not exist yet, so ``make views`` names its views as
-  missing and fails. Its rules take the ECO partition from
-  ``build/eco/modulator/`` and the ECO chip's GDS from
-  ``build/eco/harz_tsp/final.gds``.
 * Where no sign-off run has read a level's current layout, its SPEF comes
   from one extraction with nominal rules for every corner, which is less
-  pessimistic at the slow corner than sign-off's. Run sign-off on the final
-  layouts before you take their parasitics.
+  pessimistic at the slow corner than sign-off's. ``make signoff`` before
+  ``make views`` gives you sign-off's own parasitics at every corner.
 * The chip's timing model covers the functional mode only, without the
   exceptions that the timer cannot carry into a model.
-* The project's own checks that still miss, with their figures, are listed
-  in ``signoff/pending``.
+* The ECO's two new registers in each lane are spare flip-flops without
+  scan, so eight registers a partition are not on a chain.
+* Your test program must keep to the two rules of section Test.

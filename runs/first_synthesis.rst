@@ -6,13 +6,13 @@ clock, and the partition was also synthesized once with ``CARRIERS`` = 1 from
 a copy of its top under ``build/``. Logic cells are counted without buffers,
 tie cells, SRAMs and pads, from each run's ``synth_stat.txt``.
 
-==========================  ============  ============  ============
-level                       all cells     buffers, ties logic cells
-==========================  ============  ============  ============
-``modulator``, 2 carriers   17,535        560           16,973
-``modulator``, 1 carrier    8,882         261           8,620
-``harz_tsp`` (top only)     17,118        876           16,153
-==========================  ============  ============  ============
+==========================  ============  ==============  ============
+level                       all cells     buffers, ties   logic cells
+==========================  ============  ==============  ============
+``modulator``, 2 carriers   17,535        560             16,973
+``modulator``, 1 carrier    8,882         261             8,620
+``harz_tsp`` (top only)     17,118        876             16,153
+==========================  ============  ==============  ============
 
 The chip then holds 4 x 17,535 + 17,118 = 87,258 cells with two carriers a
 partition, or 52,646 with one. The specification's size is about 116,000

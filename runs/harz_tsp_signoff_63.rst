@@ -62,14 +62,14 @@ LVS                             clean                clean
 Flat timing across both levels (``make check-flat``) on this run's
 netlists and extraction:
 
-====================  =========  =========  =========  =========
-figure                func slow  func fast  shift slow shift fast
-====================  =========  =========  =========  =========
-setup WNS (ns)        +0.183     +2.102     +3.224     +4.762
-hold WNS (ns)         +0.306     +0.078     +0.306     +0.078
-insertion (ns)        2.446      1.111      2.446      1.111
-skew, both levels     0.276      0.177      -          -
-====================  =========  =========  =========  =========
+====================  =========  =========  ==========  ==========
+figure                func slow  func fast  shift slow  shift fast
+====================  =========  =========  ==========  ==========
+setup WNS (ns)        +0.183     +2.102     +3.224      +4.762
+hold WNS (ns)         +0.306     +0.078     +0.306      +0.078
+insertion (ns)        2.446      1.111      2.446       1.111
+skew, both levels     0.276      0.177      -           -
+====================  =========  =========  ==========  ==========
 
 The worst setup path of the chip lies inside the partition (its own
 +0.184 ns at sign-off). The current-density check reads 63% of the limit

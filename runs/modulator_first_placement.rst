@@ -12,12 +12,12 @@ Synthesis
 Synthesis keeps every register of the RTL by name. It counted the partition
 at both sizes that the plan allows:
 
-==========  ======  =========  ===========  ====================
-CARRIERS    cells   registers  logic cells  area with SRAMs (um2)
-==========  ======  =========  ===========  ====================
-2           17,778  2,562      about 17,050 359,582
-1           8,882   1,349      about 8,620  182,484
-==========  ======  =========  ===========  ====================
+==========  ======  =========  ============  =====================
+CARRIERS    cells   registers  logic cells   area with SRAMs (um2)
+==========  ======  =========  ============  =====================
+2           17,778  2,562      about 17,050  359,582
+1           8,882   1,349      about 8,620   182,484
+==========  ======  =========  ============  =====================
 
 Logic cells leave out buffers and tie cells. With the first top (17,101
 cells) the chip comes to about 88,000 cells at ``CARRIERS`` = 2 and 53,000 at
