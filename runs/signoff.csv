@@ -7,12 +7,12 @@ harz_tsp,core_area_um2,3.71791e+06
 harz_tsp,die_area_um2,7.2361e+06
 harz_tsp,excepted_endpoints,6196
 harz_tsp,exceptions,18
-harz_tsp,hold_slack_ns,0.097657
+harz_tsp,hold_slack_ns,0.104762
 harz_tsp,max_delays_ns,17.692
 harz_tsp,multicycles,1
 harz_tsp,period_ns,7.692
 harz_tsp,power_mw,188.474
-harz_tsp,setup_slack_ns,0.619316
+harz_tsp,setup_slack_ns,0.42496
 harz_tsp,synth_cells,17087
 harz_tsp,timed_endpoints,21019
 harz_tsp,wire_length_um,1.22499e+06
@@ -24,12 +24,12 @@ harz_tsp_eco,core_area_um2,3.71791e+06
 harz_tsp_eco,die_area_um2,7.2361e+06
 harz_tsp_eco,excepted_endpoints,6196
 harz_tsp_eco,exceptions,18
-harz_tsp_eco,hold_slack_ns,0.097657
+harz_tsp_eco,hold_slack_ns,0.104762
 harz_tsp_eco,max_delays_ns,17.692
 harz_tsp_eco,multicycles,1
 harz_tsp_eco,period_ns,7.692
 harz_tsp_eco,power_mw,188.484
-harz_tsp_eco,setup_slack_ns,0.619316
+harz_tsp_eco,setup_slack_ns,0.42496
 harz_tsp_eco,synth_cells,17087
 harz_tsp_eco,timed_endpoints,21019
 harz_tsp_eco,wire_length_um,1.22499e+06
