@@ -83,3 +83,30 @@ Sign-off's ``clock_skew_ns`` figure (1.36 ns) is the timer's skew report,
 which pairs the earliest and latest clock pins of any timed path, SRAM
 clock pins included; it is not a limit of the specification, whose skew
 limit the flat check measures over the flip-flops of both levels.
+
+Chain ends and the final run
+----------------------------
+
+``make ci`` in a fresh clone then failed in the four-state run of the
+routed netlists::
+
+   xprop_tb: scan_out FAIL unknown at 23075 checks, first at 323.1 ns
+   FAIL xprop_netlist_scan_out  unknown at 23075 checks, first at 323.1 ns
+
+Chain 1 of the new placement ended on ``u_hop_ram2.rdata[8]``, the read
+register of a ``hop_ram``, which takes the SRAM's output on every cycle. The
+SRAM's model gives unknown data until a word is read, so ``scan_out[1]``,
+which shows the last flop in functional mode, stayed unknown after reset.
+The first fix moved the nearest flop that no SRAM feeds to the end, a hop
+engine register, which went unknown later in the run once the engine read
+unwritten hop-list words. The stitch now ends each chain on the nearest
+flop of the output path or the time base, whose values follow from reset,
+the host's writes and the samples. Chain 1 ends on
+``u_wideband_sum_q.input_sample[1][11]``; chains 0 and 2 already did.
+
+The placement after that change moved the worst setup path of the top to
+the output gain product (``u_reg_file.gain[6]`` to
+``u_output_stage_q.saved_sum[29]``), +0.425 ns against +0.619 ns before,
+which is outside the 2% of the period that ``record`` allows. The top's
+and the ECO chip's recorded slack were renewed with ``--only slack
+--record`` on that layout.
