@@ -433,7 +433,7 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit 496f7f9, run from a clean
+These figures come from ``make signoff`` on commit 0c5c282, run from a clean
 checkout (``runs/signoff/``). Every configuration was signed off with the
 release bars.
 
@@ -449,10 +449,10 @@ release bars.
      - SIGNOFF PASS
    * - setup slack (ns)
      - 0.184
-     - 0.619
+     - 0.425
    * - hold slack (ns)
      - 0.078
-     - 0.098
+     - 0.105
    * - timed endpoints
      - 18,118
      - 21,019
@@ -464,13 +464,13 @@ release bars.
      - 2690 x 2690
    * - cell area (um2)
      - 323,820
-     - 339,460
+     - 340,410
    * - static IR drop
      - 0.025%
-     - 0.67%
+     - 0.69%
    * - power (mW)
      - 25.5
-     - 188.5
+     - 189.3
    * - output rate in the testbench (MS/s)
      - 65.003
      - 65.003
@@ -493,10 +493,10 @@ frozen design's limits, a ``[frozen]`` table and the change's own goals.
      - SIGNOFF PASS
    * - setup slack (ns)
      - 0.185
-     - 0.619
+     - 0.425
    * - hold slack (ns)
      - 0.078
-     - 0.098
+     - 0.105
    * - timed endpoints
      - 18,134
      - 21,019
@@ -513,7 +513,7 @@ frozen design's limits, a ``[frozen]`` table and the change's own goals.
      - 2690 x 2690
    * - power (mW)
      - 25.5
-     - 188.5
+     - 189.4
 
 Ramp-table change
 =================
@@ -642,3 +642,7 @@ Open items
 * The ECO's two new registers in each lane are spare flip-flops without
   scan, so eight registers a partition are not on a chain.
 * Your test program must keep to the two rules of section Test.
+* Flat timing across both levels misses hold by 0.059 ns in shift at the
+  fast corner, at the scan enable pin of ``u_mod3`` (listed in
+  ``signoff/pending``). Sign-off passes at both levels, because the top's
+  hold check at that pin reads the partition's timing view.

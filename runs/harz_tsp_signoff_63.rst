@@ -110,3 +110,19 @@ the output gain product (``u_reg_file.gain[6]`` to
 which is outside the 2% of the period that ``record`` allows. The top's
 and the ECO chip's recorded slack were renewed with ``--only slack
 --record`` on that layout.
+
+``make signoff`` from a clean checkout of commit 0c5c282 then gave SIGNOFF
+PASS for ``modulator``, ``harz_tsp``, ``modulator_eco`` and
+``harz_tsp_eco`` with the release bars, and every project check passed but
+the flat hold in shift at the fast corner::
+
+   FAIL flat_timing_hold_shift_fast  whole chip -0.059 ns; partition ports -0.059 ns at u_mod3/scan_en
+   FAIL flat_timing_hold_shift_fast  whole chip -0.063 ns; partition ports -0.063 ns at u_mod3/scan_en   (over the changed partition)
+
+The path runs from the ``scan_en`` pad through the top's hold buffers to
+``u_mod3/scan_en`` (0.842 ns) and through 0.19 ns of the partition's own
+buffers to a scan flop's enable, whose clock arrives at 1.142 ns. The top's
+shift hold repair judged the pin against the partition's timing view, which
+holds the input looser than the flat path does. The earlier layout of this
+floorplan met it with +0.078 ns; the placement after the chain-end change
+did not. The miss stands in ``signoff/pending``.

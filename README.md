@@ -12,84 +12,108 @@ SRAM, and sends their sum to the top.
 ![Routed chip top](doc/images/harz_tsp_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the pads, ports and
-registers are in [doc/interface.rst](doc/interface.rst), and the review of
-the plan is in [doc/design_review.rst](doc/design_review.rst).
+registers are in [doc/interface.rst](doc/interface.rst), and the reviews of
+the plan are in [doc/design_review.rst](doc/design_review.rst).
 [doc/integration.rst](doc/integration.rst) tells chip integration what is
-handed over.
+handed over. The routed partition is pictured in
+[doc/images/modulator_final.png](doc/images/modulator_final.png).
 
-## Status
+## Status: release 1.0
 
-Both levels are routed and have a GDS, and the sign-off command passes at
-both: `signoff run` gives SIGNOFF PASS for `modulator` (29 checks passed, 5
-not applicable) and for `harz_tsp` (30 passed, 4 not applicable), each on
-commit c005637, excerpted in `runs/signoff/`. The chip is still not signed
-off as a whole, because some of the project's own checks that stand beside
-sign-off miss their targets. Those misses are listed below and in
-`signoff/pending` with their figures and causes. The RTL is frozen at commit
-1fbc968, its last change; a later RTL change needs a reason from a report, a
-review or a failing test.
+Release 1.0 holds the chip and one ECO, the ramp-table change, made on the
+signed-off partition database in all four placements. The figures below
+come from `make signoff` on commit 0c5c282, run from a clean checkout with
+an empty build folder; its sign-off excerpts are in `runs/signoff/`. That
+run gives SIGNOFF PASS for all four configurations with the release bars
+(`signoff run --release`), and every project check passes but one: flat
+timing across both levels misses hold by 0.059 ns in shift at the fast
+corner, at the scan enable pin of `u_mod3` (0.063 ns over the changed
+partition). So the chip is not yet signed off as a whole; the miss stands
+in `signoff/pending` with its cause. The RTL of the signed-off design is
+frozen at commit 1fbc968; the ECO's source changes are patches in `eco/`.
+
+| configuration | what it is | verdict |
+|---|---|---|
+| `signoff/modulator.toml` | the partition | SIGNOFF PASS |
+| `signoff/harz_tsp.toml` | the chip top over it | SIGNOFF PASS |
+| `signoff/modulator_eco.toml` | the partition after the ramp-table change | SIGNOFF PASS |
+| `signoff/harz_tsp_eco.toml` | the chip top, frozen, over the changed partition | SIGNOFF PASS |
 
 | target (specification) | measured | level | source |
 |---|---|---|---|
-| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.184 ns; top +0.802 ns | both | sign-off `slack` |
-| hold with 50 ps uncertainty, slow and fast | +0.078 ns (fast); top +0.092 ns | both | sign-off `slack` |
-| setup and hold flat across both levels, func and shift | setup +0.183 ns, hold +0.078 ns | chip | `make check-flat` |
-| clock insertion at most 6.0 ns from the pad | 2.55 ns (slow), 1.14 ns (fast) | chip | `make check-flat` |
-| skew at most 0.7 ns across both levels | 0.22 ns (slow), 0.15 ns (fast) | chip | `make check-flat` |
+| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.184 ns (partition), +0.425 ns (top) | both | sign-off `slack` |
+| hold with 50 ps uncertainty, slow and fast | +0.078 ns (partition), +0.105 ns (top) | both | sign-off `slack` |
+| setup and hold flat across both levels, func and shift, slow and fast | setup +0.183 ns; hold +0.078 ns in func, **-0.059 ns in shift at the fast corner (open)** | chip | `make check-flat` |
+| clock insertion at most 6.0 ns from the pad | 2.44 ns (slow), 1.11 ns (fast) | chip | `make check-flat` |
+| skew at most 0.7 ns across both levels | 0.27 ns (slow), 0.16 ns (fast) | chip | `make check-flat` |
 | DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins (slow and fast) | top | sign-off `slack`, `sdc` |
-| burst inputs, SPI MISO budgets | met | top | sign-off `slack`, `sdc` |
 | output rate at least 65.0 MS/s | 65.0026 MS/s, every sample checked | chip | bench `test=workload` |
-| utilization 62% (partition), 63% (top) | 61.5%; top 48.4% (open) | both | `make check-floorplan-routed` |
-| channels between partitions at most 50 um | 49.92 um; trunk channel 30.24 um | top | `make check-floorplan` |
-| IR drop 1.0% partition, 2.0% top | 0.025%; top 0.81% | both | sign-off `ir` |
-| DC current density within the technology LEF | partition within (13% worst); top open | both | `make check-em` |
+| utilization 62% (partition), 63% (top, plan's definition) | 61.5%, 62.7% | both | `make check-floorplan-routed` |
+| die area at most 695,000 um2 (partition), 7,300,000 um2 (top) | 694,531 um2; 7,236,100 um2 (2690 x 2690 um) | both | sign-off `goals` |
+| channels between partitions at most 50 um | 49.92 um; trunk channel 30.24 um | top | `make check-floorplan-routed` |
+| IR drop 1.0% partition, 2.0% top | 0.025%; 0.69% | both | sign-off `ir` |
+| DC current density within the technology LEF | 11% (partition), 63% (top) of the limit at worst | both | `make check-em` |
+| antenna ratio, strict deck across the partition edge | no gate over 200 | top | `make check-antenna-strict` |
 | TopMetal2 spacing (TM2.bR) | no violation | top | `make check-tm2` |
 | DRC and LVS, no waiver | 0 markers, LVS clean | both | sign-off `drc`, `lvs` |
 | coverage 90% of lines and branches | 100% / 100% (partition), 99.7% / 99.4% (chip) | both | sign-off `coverage` |
-| mutants caught (26 of 30 and 14 of 20 needed) | 29 of 30 and 19 of 20 (partition); 27 of 30 and 20 of 20 (chip) | both | sign-off `mutants` |
+| mutants caught (26 of 30 and 14 of 20 needed) | 29 of 30 and 20 of 20 (partition); 27 of 30 and 20 of 20 (chip) | both | sign-off `mutants` |
+| ECO: outline, pins and top netlist unchanged | unchanged; 0 start cells moved or resized, 103 cells added, 279 nets rerouted | both | sign-off `frozen` |
 
 Sizes: the partition is 937.44 x 740.88 um (core 927.84 x 725.76 um) with
-16,973 logic cells and two SRAMs; the die is 3020 x 3020 um (core 2129.28 x
-1882.44 um). The chip holds 84,045 logic cells over both levels and 13
-SRAMs, below the planned 116,000 (`runs/first_synthesis.rst`).
+two burst SRAMs; the die is 2690 x 2690 um (core 1924.80 x 1931.58 um,
+spine 419.58 um, pad pitch 98.4 um). The chip holds 84,045 logic cells over
+both levels and 13 SRAMs. The ECO adds 69 cells and 30 buffers to the
+partition and takes 42 of its 60 spares (`runs/modulator_eco.rst`).
 
-What is open:
+Closed in this release: the top's utilization and die area (new floorplan,
+`runs/harz_tsp_sram_arrangement.rst`, `runs/harz_tsp_area_and_density.rst`),
+the current density at the supply pads (`runs/harz_tsp_current_density.rst`),
+parasitics of every pad net and timing of every scan path across the
+partition edge (`runs/harz_tsp_flat_timing.rst`), the `rst_n` pins in shift,
+the strict antenna deck (`runs/harz_tsp_antenna_strict.rst`), and the
+ramp-table change (`runs/modulator_eco.rst`, `runs/modulator_eco_bench.rst`).
+What is open or rests on an assumption:
 
-- the top's utilization, 48.4% against 63%, which the SRAM group in the
-  spine and the pad ring set (`signoff/pending`);
-- the flat timing script finds 79 pad-side nets without parasitics and 9
-  partition scan pins without a timed path in shift, although every slack
-  it reads is met;
-- the current density check reads the supply pads' pins at the layer's
-  minimum width, so it overstates the top's density there;
-- the flow gate's `check_setup` names the partitions' `rst_n` pins in shift
-  as unconstrained, where sign-off's own check passes;
-- `spi_miso` is not timed in the shift mode, on the assumption that the
-  tester masks it while shifting (its register launches on the falling edge
-  and the pad alone takes 5.1 ns into 10 pF);
-- no ECO has been run yet.
+- Flat hold in shift at the fast corner misses by 0.059 ns at the scan
+  enable pin of `u_mod3`: the top's shift hold repair reads the partition's
+  timing view, whose hold check at `scan_en` is looser than the flat path
+  (`signoff/pending`).
+- Four mutants survive, each with a written reason why no stimulus under
+  the specification can show it at the pins (`tests/cases/README.rst`).
+- The test program must mask `spi_miso` during shift and change `rst_n`
+  away from the test clock's edge; the shift constraints rely on both
+  (`doc/integration.rst`, section Test).
+- The ECO's two new registers a lane are spare flip-flops without scan, so
+  eight registers a partition are not on a chain.
+- The SRAM timing rests on the kit's Liberty views, which are not
+  characterized by this project.
+- The strict antenna deck was run once, on the top's final GDS; it is not
+  part of `make signoff` (it takes about 30 minutes).
 
-Figures name the run that made them. Sign-off runs are excerpted in
-`runs/signoff/`, the flat timing and current density figures come from
-`make check-flat check-em` on those two runs, and every layout run is a row
-of `runs/runs.csv` with a record beside it.
+Figures name the run that made them. Every layout run is a row of
+`runs/runs.csv`, with a record beside it where the run decided something.
 
 ## Building
 
 You need the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' platform
-files in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with numpy, and
-the sign-off command `signoff`, which judges every result. The synthesis,
-place-and-route, simulation and equivalence tools that the flow calls, and
-their versions, are listed in [tools/README.rst](tools/README.rst).
+files in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, ImageMagick, Python 3
+with numpy, and the sign-off command `signoff`, which judges every result.
+The synthesis, place-and-route, simulation and equivalence tools that the
+flow calls, and their versions, are listed in
+[tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, and the ECO's model, bench, database and equivalence |
 | `make place` | synthesis and placement of both levels |
 | `make route-modulator route-harz_tsp` | clock trees, routing and fill |
-| `make gds-modulator gds-harz_tsp` | GDS, the top's with seal ring and metal fill |
-| `make signoff` | the whole sign-off of both levels and the project's own checks |
+| `make gds-modulator gds-harz_tsp` | GDS, the top's with seal ring and fill |
+| `make eco-modulator` | the ramp-table change on the signed-off partition database |
+| `make signoff` | the whole sign-off of both levels and of the ECO, with the release bars, and the project's own checks |
 | `make checks` | scan shift, four-state, flat timing and current density checks |
+| `make check-antenna-strict` | the strict antenna deck on the chip GDS |
+| `make views` | the hand-off views of every level into `build/views/` |
 | `python3 model/test_model.py` | checks of the reference model |
 | `python3 tests/gen_cases.py` | rewrites the bench's stimulus and expected files |
 
@@ -104,8 +128,9 @@ missing and runs `make ci`.
 | `rtl/` | SystemVerilog: `modulator/` the partition, `top/` the chip top, `common/` the wrappers of kit cells |
 | `model/` | the bit-exact reference model and the generator of the ROM tables |
 | `tb/`, `tests/` | the chip testbench, its cases and their generator |
+| `eco/` | the ramp-table change as patches to the frozen sources |
 | `constraints/` | SDC of both levels in the `func` and `shift` modes |
-| `flow/` | the layout scripts, one per stage, and the project's own checks (`flow/checks/`) |
+| `flow/` | the layout scripts, one per stage, the ECO (`flow/eco/`), the views (`flow/views/`) and the project's own checks (`flow/checks/`) |
 | `designs/`, `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and sign-off excerpts |
 | `tools/` | everything that names the tools |
