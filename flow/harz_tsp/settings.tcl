@@ -105,6 +105,7 @@ set balance_tolerance 0.05
 # Repair after the tree
 set setup_margin 0.1
 set hold_margin 0.08
+set scan_enable_delay_cell sg13g2_dlygate4sd3_1
 
 # Fill cells. Decap cells go first: they bring Activ and GatPoly into the
 # empty rows, without which the chip stays under the kit's global densities
