@@ -1001,7 +1001,10 @@ partition's constraints give each port a minimum external delay of 0, so the
 partition holds its own inputs with nothing from outside. The top repairs
 hold on its side against the partitions' timing views at both corners, one
 corner a session, and places the hold buffers by the paths. Flat timing
-across both levels at both corners checks the result.
+across both levels at both corners checks the result. The scan enable is the
+one input where the partition's view holds looser than the flat path, which
+runs through fast buffers inside the partition, so the top puts a delay cell
+in front of each partition's ``scan_en`` in its shift repair.
 
 
 Power
