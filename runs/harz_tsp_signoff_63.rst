@@ -126,3 +126,16 @@ shift hold repair judged the pin against the partition's timing view, which
 holds the input looser than the flat path does. The earlier layout of this
 floorplan met it with +0.078 ns; the placement after the chain-end change
 did not. The miss stands in ``signoff/pending``.
+
+The fix put one delay cell (``sg13g2_dlygate4sd3_1``) in front of each
+partition's ``scan_en`` in the top's shift repair. ``make signoff`` from a
+clean checkout of commit 1e83f97 then gave SIGNOFF PASS for all four
+configurations with the release bars, and every project check passed
+(58 minutes on this machine):
+
+====================================  ==========  ==========
+flat hold, shift, fast corner (ns)    0c5c282     1e83f97
+====================================  ==========  ==========
+over the signed-off partition         -0.059      +0.078
+over the changed partition            -0.063      +0.078
+====================================  ==========  ==========

@@ -32,3 +32,4 @@ modulator_eco,modulator,signed off,0.185,0.00,0.078,-,0,415398
 harz_tsp_eco,harz_tsp,signed off,0.619,0.00,0.098,-,0,339462
 harz_tsp_signoff_63,harz_tsp,signed off,0.619,0.00,0.098,0,0,339462
 release_make_signoff_0c5c282,all four configurations,signed off (release bars); flat shift hold -0.059 ns,0.425,0.00,0.105,0,0,340409
+release_make_signoff_1e83f97,all four configurations,signed off (release bars) with every project check,0.425,0.00,0.106,0,0,340474

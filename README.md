@@ -22,15 +22,13 @@ handed over. The routed partition is pictured in
 
 Release 1.0 holds the chip and one ECO, the ramp-table change, made on the
 signed-off partition database in all four placements. The figures below
-come from `make signoff` on commit 0c5c282, run from a clean checkout with
+come from `make signoff` on commit 1e83f97, run from a clean checkout with
 an empty build folder; its sign-off excerpts are in `runs/signoff/`. That
 run gives SIGNOFF PASS for all four configurations with the release bars
-(`signoff run --release`), and every project check passes but one: flat
-timing across both levels misses hold by 0.059 ns in shift at the fast
-corner, at the scan enable pin of `u_mod3` (0.063 ns over the changed
-partition). So the chip is not yet signed off as a whole; the miss stands
-in `signoff/pending` with its cause. The RTL of the signed-off design is
-frozen at commit 1fbc968; the ECO's source changes are patches in `eco/`.
+(`signoff run --release`), and every project check passes, so the chip and
+its ECO are signed off. `signoff/pending` is empty. The RTL of the
+signed-off design is frozen at commit 1fbc968; the ECO's source changes are
+patches in `eco/`.
 
 | configuration | what it is | verdict |
 |---|---|---|
@@ -42,8 +40,8 @@ frozen at commit 1fbc968; the ECO's source changes are patches in `eco/`.
 | target (specification) | measured | level | source |
 |---|---|---|---|
 | core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.184 ns (partition), +0.425 ns (top) | both | sign-off `slack` |
-| hold with 50 ps uncertainty, slow and fast | +0.078 ns (partition), +0.105 ns (top) | both | sign-off `slack` |
-| setup and hold flat across both levels, func and shift, slow and fast | setup +0.183 ns; hold +0.078 ns in func, **-0.059 ns in shift at the fast corner (open)** | chip | `make check-flat` |
+| hold with 50 ps uncertainty, slow and fast | +0.078 ns (partition), +0.106 ns (top) | both | sign-off `slack` |
+| setup and hold flat across both levels, func and shift, slow and fast | setup +0.183 ns, hold +0.078 ns | chip | `make check-flat` |
 | clock insertion at most 6.0 ns from the pad | 2.44 ns (slow), 1.11 ns (fast) | chip | `make check-flat` |
 | skew at most 0.7 ns across both levels | 0.27 ns (slow), 0.16 ns (fast) | chip | `make check-flat` |
 | DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins (slow and fast) | top | sign-off `slack`, `sdc` |
@@ -75,10 +73,6 @@ the strict antenna deck (`runs/harz_tsp_antenna_strict.rst`), and the
 ramp-table change (`runs/modulator_eco.rst`, `runs/modulator_eco_bench.rst`).
 What is open or rests on an assumption:
 
-- Flat hold in shift at the fast corner misses by 0.059 ns at the scan
-  enable pin of `u_mod3`: the top's shift hold repair reads the partition's
-  timing view, whose hold check at `scan_en` is looser than the flat path
-  (`signoff/pending`).
 - Four mutants survive, each with a written reason why no stimulus under
   the specification can show it at the pins (`tests/cases/README.rst`).
 - The test program must mask `spi_miso` during shift and change `rst_n`
