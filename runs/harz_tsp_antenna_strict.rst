@@ -140,3 +140,12 @@ Not checked
   buffer ``hold3514``), but none is over 200.
 - The margin of 1.1 on the via rule (Ant.d, 20) is taken over from Ant.b
   and has not been needed, since no gate went over the via rule in any run.
+
+A last run of ``make check-antenna-strict`` on the layout of commit 496f7f9
+(chains ending on the output path) took 26 minutes and found no gate over
+200::
+
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+
+The four delay cells that commit 1e83f97 put in front of the partitions'
+scan enables were not run through the strict deck.

@@ -82,8 +82,10 @@ What is open or rests on an assumption:
   eight registers a partition are not on a chain.
 - The SRAM timing rests on the kit's Liberty views, which are not
   characterized by this project.
-- The strict antenna deck was run once, on the top's final GDS; it is not
-  part of `make signoff` (it takes about 30 minutes).
+- The strict antenna deck is not part of `make signoff` (it takes about 30
+  minutes). Its last run, on the layout of commit 496f7f9, found no gate
+  over 200; the four scan-enable delay cells that 1e83f97 added at the top
+  were not run through it.
 
 Figures name the run that made them. Every layout run is a row of
 `runs/runs.csv`, with a record beside it where the run decided something.
