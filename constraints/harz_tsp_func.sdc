@@ -71,7 +71,9 @@ set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] [get_ports {sca
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 
 # In functional operation the scan outputs show the last register of each
-# chain, which nothing samples; the shift mode times them at the test clock.
+# chain, which nothing samples. The test program compares them only while
+# scan_en is 1 (section Test of doc/integration.rst), and the shift mode
+# times them at the test clock.
 set_output_delay -clock core_clk -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

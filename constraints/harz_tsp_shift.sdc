@@ -35,7 +35,9 @@ set_false_path -to [get_ports spi_miso]
 # Reset
 # In test mode rst_n reaches the registers' resets directly, past the
 # synchronizers, so it is bounded rather than timed to the clock, and its
-# removal is not checked. The input delay names the test clock that the
+# removal is not checked. The test program changes it at least 15 ns from a
+# rising edge (section Test of doc/integration.rst), which the scan shift
+# bench asserts. The input delay names the test clock that the
 # tester drives it from. Without a clock the partitions' rst_n pins, which
 # the partition's timing views check against clk, have no clocked arrival in
 # this mode and count as unconstrained. The delay is 0 because the bound is

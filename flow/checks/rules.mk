@@ -14,6 +14,7 @@ latest_netlist = $(firstword $(wildcard $(B)/$(1)/final.v) $(B)/$(1)/$(2).v)
 CHECK_TOP_NETLIST ?= $(call latest_netlist,harz_tsp,9_place)
 CHECK_PARTITION_NETLIST ?= $(call latest_netlist,modulator,7_place)
 CHECK_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/modulator/*.sv rtl/top/*.sv))
+CHECK_PARTITION_CHAINS ?= $(B)/modulator/reports/scan_chains.txt
 
 # The simulator's command for a bench and a file list comes from tools.mk
 sim_ready = test -n '$(value SIM_CHECK)' || { echo "FAIL $(1): tools/tools.mk defines no SIM_CHECK"; exit 1; }
@@ -25,7 +26,7 @@ check-scan:
 	@echo "== check: scan shift"
 	@$(call sim_ready,check-scan)
 	@python3 flow/checks/scan_shift.py --top-netlist $(CHECK_TOP_NETLIST) --partition-netlist $(CHECK_PARTITION_NETLIST) \
-	  --top-report $(B)/harz_tsp/reports/scan_chains.txt --partition-report $(B)/modulator/reports/scan_chains.txt \
+	  --top-report $(B)/harz_tsp/reports/scan_chains.txt --partition-report $(CHECK_PARTITION_CHAINS) \
 	  --models $(CHECK_MODELS) --bench flow/checks/scan_shift_tb.sv --work $(CHECKS)/scan \
 	  --sim "$(call SIM_CHECK,scan_shift_tb,$(CHECKS)/scan/files.f)"
 

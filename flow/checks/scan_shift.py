@@ -15,6 +15,9 @@ import pending
 BUFFERS = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf\w+$")
+PLAIN_FLOPS = re.compile(r"sg13g2_df\w+$")
+SPARE = re.compile(r"(^|/)spare_lane\d+_")
+SCAN_MUXES = re.compile(r"sg13g2_mux2_1$")
 LATCHES = re.compile(r"sg13g2_dl\w+$")
 CLOCK_MUXES = re.compile(r"sg13g2_mux2_\d+$")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\d+$")
@@ -122,11 +125,21 @@ class Index:
                     queue.append((self.net(position, PASS_PINS[cell][1]), parity))
                 elif SCAN_FLOPS.match(cell) and pin == "SCD":
                     found.append(("flop", position, parity))
+                elif SCAN_MUXES.match(cell) and pin == "A1" and self.muxed_flop(position) is not None:
+                    found.append(("flop", self.muxed_flop(position), parity))
                 elif LATCHES.match(cell) and pin == "D":
                     found.append(("latch", position, parity))
                 elif cell in self.modules and pin.startswith("scan_in["):
                     found.append(("block", (position, pin), parity))
         return found
+
+    def muxed_flop(self, position):
+        """The plain flop whose D pin is fed by this multiplexer alone, which
+        makes the pair a scan cell of a later change."""
+        loads = self.loads.get(self.net(position, "X"), [])
+        if len(loads) == 1 and PLAIN_FLOPS.match(self.cell(loads[0][0])) and loads[0][1] == "D":
+            return loads[0][0]
+        return None
 
     def clock_phase(self, net, reference):
         """Polarity of a clock net against the reference input port."""
@@ -299,6 +312,7 @@ def main():
     for level, path in (("harz_tsp", options.top_report), ("modulator", options.partition_report)):
         flow_reports[level] = report_chains(path) if os.path.exists(path) else None
     lengths = {}
+    traced_chains = []
     for chain in range(options.chains):
         key = "scan_shift_chain%d_trace" % chain
         try:
@@ -306,6 +320,7 @@ def main():
         except ChainError as error:
             verdicts.item(key, False, str(error))
             continue
+        traced_chains.append(elements)
         flops = sum(1 for kind, _, _ in flatten(elements) if kind == "flop")
         latches = sum(1 for kind, _, _ in flatten(elements) if kind == "latch")
         falling = sum(1 for kind, _, inverted in flatten(elements) if kind == "flop" and inverted)
@@ -334,6 +349,33 @@ def main():
             verdicts.item(key, False, "netlist has %d elements, reports %d; first difference at %d: %s against %s"
                           % (len(traced), len(expected), at, traced[at] if at < len(traced) else "end",
                              expected[at] if at < len(expected) else "end"))
+
+    # List the registers that no chain passes through; only spare flops may
+    # stay off the chains
+    if len(traced_chains) == options.chains:
+        off = []
+        for module_name, path in (("harz_tsp", ""), ("modulator", None)):
+            index = indexes[module_name]
+            registers = {plain(index.name(position)) for position in range(len(index.module.instances))
+                         if SCAN_FLOPS.match(index.cell(position)) or PLAIN_FLOPS.match(index.cell(position))}
+            if module_name == "harz_tsp":
+                seen = {element[1] for elements in traced_chains for element in elements if element[0] == "flop"}
+                off += sorted(registers - seen)
+                continue
+            blocks = sorted({element[1] for elements in traced_chains for element in elements if element[0] == "block"})
+            if not blocks:
+                verdicts.item("scan_shift_registers", False, "no chain passes through a partition")
+                break
+            for block in blocks:
+                seen = {element[1] for elements in traced_chains for top in elements
+                        if top[0] == "block" and top[1] == block for element in flatten(top[3]) if element[0] == "flop"}
+                off += ["%s/%s" % (block, name) for name in sorted(registers - seen)]
+        else:
+            spares = [name for name in off if SPARE.search(name)]
+            others = [name for name in off if not SPARE.search(name)]
+            verdicts.item("scan_shift_registers", not others,
+                          "%d registers off the chains, %d of them spares%s"
+                          % (len(off), len(spares), ": " + " ".join(others[:5]) if others else ""))
 
     # Take a broken chain's length from the reports, so that the simulation
     # still shows what the broken chain does
@@ -365,6 +407,7 @@ def main():
     print("scan: %s" % command, flush=True)
     log_path = os.path.join(options.work, "sim.log")
     results = {}
+    reset_faults = []
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
@@ -374,8 +417,12 @@ def main():
             match = re.match(r"scan_shift_tb: chain (\d+) (PASS|FAIL) (.*)", line)
             if match:
                 results[int(match.group(1))] = (match.group(2) == "PASS", match.group(3).strip())
+            if line.startswith("scan_shift_tb: reset FAIL"):
+                reset_faults.append(line.split("FAIL", 1)[1].strip())
         code = process.wait()
     verdicts.item("scan_shift_run", code == 0, "simulator exit %d, log %s" % (code, log_path))
+    verdicts.item("scan_shift_reset_rule", code == 0 and not reset_faults,
+                  reset_faults[0] if reset_faults else "rst_n changed only away from the rising edges of core_clk")
     for chain in range(options.chains):
         passed, text = results.get(chain, (False, "no result in %s" % log_path))
         verdicts.item("scan_shift_chain%d" % chain, passed, text)

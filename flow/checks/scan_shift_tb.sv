@@ -5,6 +5,7 @@
 module scan_shift_tb;
 
     localparam real PERIOD = 50.0;
+    localparam real RESET_GUARD = 15.0;
     localparam int MAX_CYCLES = 20000;
 
     logic        core_clk = 1'b0;
@@ -50,6 +51,23 @@ module scan_shift_tb;
 
     always #(PERIOD / 2) core_clk = ~core_clk;
 
+    // Check the tester rule that the shift constraints rely on: rst_n,
+    // whose removal is not timed in shift, changes at least RESET_GUARD
+    // away from every rising edge of core_clk
+    realtime last_rise = -PERIOD;
+    realtime release_time;
+
+    always @(posedge core_clk) last_rise = $realtime;
+
+    always @(rst_n) begin
+        realtime since;
+        since = $realtime - last_rise;
+        if (since < RESET_GUARD || PERIOD - since < RESET_GUARD) begin
+            $display("scan_shift_tb: reset FAIL rst_n changed %.1f ns after a rising edge of core_clk", since);
+            $error("rst_n changed within %.1f ns of a rising edge of core_clk", RESET_GUARD);
+        end
+    end
+
     // Read the chain lengths measured on the netlist
     initial begin
         if (!$value$plusargs("chains=%d", chains)) chains = 3;
@@ -75,9 +93,11 @@ module scan_shift_tb;
         end
     end
 
-    // Reset the chains once, then shift with reset high
+    // Reset the chains once, releasing at a falling edge, then shift with
+    // reset high
     initial begin
-        #(PERIOD * 2.25);
+        if (!$value$plusargs("release=%f", release_time)) release_time = PERIOD * 2.0;
+        #(release_time);
         rst_n = 1'b1;
         repeat (2) @(posedge core_clk);
 

@@ -8,7 +8,7 @@ module xprop_tb;
     localparam real BURST_PERIOD = 38.46;
     localparam real SPI_HALF = 25.0;
     localparam real SPI_GAP = 250.0;
-    localparam real RESET_LENGTH = 300.0;
+    localparam real RESET_LENGTH = 200.0;
 
     logic        core_clk = 1'b0;
     logic        bst_clk = 1'b0;
