@@ -165,15 +165,18 @@ validate:
 
 # The whole sign-off of both levels, the partition first, then of the
 # ramp-table change over them, then the project's own checks on the
-# signed-off layouts. It runs with the release bars, under which nothing may
-# be open; SIGNOFF_FLAGS= runs it without them.
+# signed-off layouts and on the changed ones, and last the hand-off views.
+# It runs with the release bars, under which nothing may be open;
+# SIGNOFF_FLAGS= runs it without them.
 SIGNOFF_FLAGS ?= --release
 signoff-levels: place gds-modulator gds-harz_tsp
 	@$(call each_level,signoff run signoff/$$level.toml $(SIGNOFF_FLAGS))
 
+SIGNOFF_STEPS := signoff-levels signoff-eco checks check-flat-eco check-scan-eco check-xprop-eco check-em-eco \
+                 check-floorplan-routed check-floorplan-routed-eco check-tm2 views
 signoff:
 	@failed=""; \
-	for check in signoff-levels signoff-eco checks check-flat-eco check-floorplan-routed check-tm2; do \
+	for check in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
@@ -181,7 +184,8 @@ signoff:
 # Continuous integration runs every check, one after the other, and fails at
 # the end if any of them failed
 CI_CHECKS := validate bench place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed \
-             equiv pictures check-floorplan check-scan check-xprop eco-model bench-eco eco-modulator equiv-modulator-eco
+             equiv pictures check-floorplan check-scan check-xprop eco-model bench-eco eco-modulator equiv-modulator-eco \
+             check-scan-eco check-xprop-eco
 ci:
 	@failed=""; \
 	for check in $(CI_CHECKS); do \

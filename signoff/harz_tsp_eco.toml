@@ -14,7 +14,9 @@ gds = "build/eco/harz_tsp/final.gds"
 # that run wrote it.
 [frozen]
 start = "build/signoff/harz_tsp/layout/final.odb"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Views of the kit's cells and pads. The pad ring is laid out on the kit's own
 # pad LEF, whose filler cells carry obstructions of their own width, where the

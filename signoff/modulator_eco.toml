@@ -8,12 +8,13 @@ def = "build/eco/modulator/final.def"
 gds = "build/eco/modulator/final.gds"
 
 # The change is made on the signed-off database. Every start cell keeps its
-# place and size. Cells are added beside the ramp shapers, and the pins, the
-# ports and the outline stay as they are.
+# place and size. The change's cells are added beside the ramp shapers and
+# its fanout buffers along the nets they drive, and the pins, the ports and
+# the outline stay as they are.
 [frozen]
 start = "build/modulator/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_lane*"]
+except = ["spare_lane*_dfrbpq_*"]
 reason = "the spare flops beside each ramp shaper become the change's new registers and take their names"
 
 # The change's own targets

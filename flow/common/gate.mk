@@ -41,8 +41,9 @@ gate-harz_tsp-routed: $(B)/harz_tsp/final.odb
 
 # Floorplan and scan targets on the routed layouts, utilization at its target
 .PHONY: check-floorplan-routed
+CHECK_PARTITION_DEF ?= $(B)/modulator/final.def
 check-floorplan-routed: $(B)/modulator/final.odb $(B)/harz_tsp/final.odb
 	python3 flow/check_floorplan.py --stage routed \
 	  --top-def $(B)/harz_tsp/final.def --top-settings flow/harz_tsp/settings.tcl \
-	  --partition-def $(B)/modulator/final.def --partition-settings flow/modulator/floorplan.tcl \
+	  --partition-def $(CHECK_PARTITION_DEF) --partition-settings flow/modulator/floorplan.tcl \
 	  $(addprefix --lef ,$(harz_tsp_LEFS) $(call sram_lef,$(modulator_SRAMS)))

@@ -114,6 +114,9 @@ foreach item $targets {
     $iterm connect $net
 }
 
+# Put the new registers on the scan chains
+source flow/eco/scan.tcl
+
 # Remove the gates that the change leaves without a load, round by round,
 # since each removal can free the gates ahead of it. Spares and their ties
 # are dont_touch and stay.

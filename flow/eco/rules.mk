@@ -9,16 +9,24 @@ ECO_HARZ_TSP_GDS    := $(ECO_HARZ_TSP)/final.gds
 ECO_SIGNOFF         := $(B)/eco/signoff
 ECO_DESIGNS         := $(B)/eco/designs
 ECO_START           := $(B)/modulator/final
+ECO_SCAN_CHAINS     := $(ECO_MODULATOR)/start_chains.txt
 
 # Copy of the signed-off database, taken again only when its content changes
 $(ECO_MODULATOR)/start.stamp: $(modulator_ROUTED) FORCE | $(ECO_MODULATOR)/logs $(ECO_MODULATOR)/reports
-	@$(STAMP) $@ $(ECO_START).odb $(ECO_START).def $(ECO_START).v
+	@$(STAMP) $@ $(ECO_START).odb $(ECO_START).def $(ECO_START).v $(B)/modulator/reports/scan_chains.txt
 
 $(ECO_MODULATOR)/start.odb: $(ECO_MODULATOR)/start.stamp
 	@echo "== eco: copy the signed-off partition database"
 	cp $(ECO_START).def $(ECO_MODULATOR)/start.def
 	cp $(ECO_START).v $(ECO_MODULATOR)/start.v
+	cp $(B)/modulator/reports/scan_chains.txt $(ECO_SCAN_CHAINS)
 	cp $(ECO_START).odb $@
+
+$(ECO_SCAN_CHAINS): $(ECO_MODULATOR)/start.odb
+	@test -s $@
+
+$(ECO_MODULATOR)/final.v $(ECO_MODULATOR)/final.def: $(ECO_MODULATOR)/final.odb
+	@test -s $@
 
 # Synthesis of the changed RTL with the frozen partition's script and settings
 $(ECO_MODULATOR)/synth.stamp: $(ECO_SRC)/.patched $(SYNTH_SCRIPT) $(modulator_SDC) $(TOOL_VERSIONS) FORCE \
@@ -80,11 +88,12 @@ $(ECO_MODULATOR)/$(1).odb: $(ECO_MODULATOR)/$(1).stamp
 endef
 
 # Edit, route and fill
-$(eval $(call eco_stage,1_edit,$(ECO_MODULATOR)/start.odb,flow/eco/edit.tcl,$(ECO_MODULATOR)/patch.tcl flow/modulator/layers.tcl flow/common/open_corners.tcl $(modulator_FAST_LIBS)))
+$(eval $(call eco_stage,1_edit,$(ECO_MODULATOR)/start.odb,flow/eco/edit.tcl,$(ECO_MODULATOR)/patch.tcl flow/eco/scan.tcl $(ECO_SCAN_CHAINS) flow/modulator/layers.tcl flow/common/open_corners.tcl $(modulator_FAST_LIBS)))
 $(eval $(call eco_stage,2_route,$(ECO_MODULATOR)/1_edit.odb,flow/modulator/detail_route.tcl,))
 $(eval $(call eco_stage,final,$(ECO_MODULATOR)/2_route.odb,flow/modulator/final.tcl,))
 $(ECO_MODULATOR)/1_edit.odb: export FAST_LIB_FILES = $(modulator_FAST_LIBS)
 $(ECO_MODULATOR)/1_edit.odb: export ECO_PATCH = $(ECO_MODULATOR)/patch.tcl
+$(ECO_MODULATOR)/1_edit.odb: export ECO_SCAN_CHAINS := $(ECO_SCAN_CHAINS)
 
 # GDS, streamed as the frozen partition's
 $(ECO_MODULATOR)/gds.stamp: $(ECO_MODULATOR)/final.odb $(STREAM) FORCE
@@ -167,6 +176,23 @@ signoff-eco: eco-designs eco-modulator views-modulator-eco $(ECO_HARZ_TSP_GDS)
 .PHONY: check-flat-eco
 check-flat-eco:
 	@$(MAKE) --no-print-directory check-flat SIGNOFF_OUT=$(ECO_SIGNOFF) CHECKS=$(B)/eco/checks
+
+# Scan shift, four-state run, current density and routed floorplan of the
+# chip over the changed partition
+.PHONY: check-scan-eco check-xprop-eco check-em-eco check-floorplan-routed-eco
+check-scan-eco: $(ECO_MODULATOR)/final.odb
+	@$(MAKE) --no-print-directory check-scan CHECK_PARTITION_NETLIST=$(ECO_MODULATOR)/final.v \
+	  CHECK_PARTITION_CHAINS=$(ECO_MODULATOR)/reports/scan_chains.txt CHECKS=$(B)/eco/checks
+
+check-xprop-eco: $(ECO_MODULATOR)/final.odb
+	@$(MAKE) --no-print-directory check-xprop CHECK_PARTITION_NETLIST=$(ECO_MODULATOR)/final.v \
+	  CHECK_RTL="$(sort $(ECO_harz_tsp_RTL) $(ECO_modulator_RTL))" CHECKS=$(B)/eco/checks
+
+check-em-eco:
+	@$(MAKE) --no-print-directory check-em EM_RUNS=$(ECO_SIGNOFF) MODULATOR_LEF=$(ECO_MODULATOR_LEF)
+
+check-floorplan-routed-eco: $(ECO_MODULATOR)/final.odb
+	@$(MAKE) --no-print-directory check-floorplan-routed CHECK_PARTITION_DEF=$(ECO_MODULATOR)/final.def
 
 # Bench, coverage and mutants of the patched sources, for continuous
 # integration
