@@ -35,9 +35,18 @@ run() returns a ModelResult:
                the first row after it
     cut        event indices of the SPI transfers that a C or X event cut;
                the bench checks no read data among them
+    pin_offsets
+               one entry for each entry of segments: the segment's first row
+               after its last reset, and the earliest and latest shift of the
+               chip's rows from the model's, in cycles (nonzero only after a
+               bst_frame realignment); pin_cycles(row) turns them into the
+               cycles in which the DAC can capture a row
+    raced      stimulus lines of the SPI writes and burst words that race
+               rst_n; run(..., flip=lines) models the other outcome of those
 
 write_exp() writes the samples of each segment from its first nonzero row,
-with a line S or R between segments, and leaves out the last tail_margin
+with a line S or R between segments and a line T with the cycles of its
+first sample, and leaves out the last tail_margin
 rows before the end of the run and before each reset, so that the chip's
 pipeline delay cannot carry a checked sample past either. It refuses a
 stimulus whose output is not zero next to an S boundary, because the bench
@@ -45,8 +54,9 @@ could not re-align there.
 
 The core side is cycle-exact. The datapath has no pipeline delay in the
 model: sample j of a slot whose strobe is in cycle S is row
-(S + 4 + 2j - core_start) / 2. The bench aligns on the first nonzero sample,
-so the constant latency of the chip does not matter.
+(S + 4 + 2j - core_start) / 2. The chip's DAC captures that sample
+dac_latency (45) cycles later, at the rising dac_clk edge of cycle
+S + 49 + 2j.
 
 Host-side timing is held in BenchTiming and follows tb/harz_tsp_tb.sv at
 7.692 ns. The bench drives every input 0.3 cycle after a rising core_clk
@@ -65,8 +75,16 @@ takes effect 6 cycles after CS rises. A burst word takes 20 cycles and
 reaches the burst SRAM 12 cycles after its last byte. The first byte after
 a reset is sent no earlier than cycle 20, once four bst_clk edges have
 passed. A bst_frame pulse is seen by the time base 8 cycles after its
-start, and ends a segment because its crossing latency is not fixed to the
-cycle.
+start, and ends a segment. For the pin timing alone, the cycle f in which the
+chip sees the pulse is worked out from the bench's bst_clk edges: the pulse
+is driven at the first falling edge after its start (once four rising edges
+have passed after rst_n), sampled at the next rising edge, toggled across at
+the one after, and seen frame_sync_edges core edges later. A synchronizer
+may take one cycle more, so the realigned slot starts at the strobe of f or
+of f + 1, which are 0 or 2 cycles apart.
+
+N arms burst bytes that the bench sends through the next reset, which the
+chip ignores, so the model skips the line.
 
 C and X start at their own cycle without waiting for the event before.
 C raises spi_cs_n in the middle of the transfer in progress, and a C
@@ -103,6 +121,7 @@ reported in the warnings, because the chip returns undefined data there.
 import bisect
 import dataclasses
 import heapq
+import math
 import os
 import sys
 
@@ -115,6 +134,7 @@ SLOT_CYCLES = 75000
 FN_MODULUS = 2715648
 CARRIER_COUNT = 8
 ENGINE_WORST_CYCLES = 900
+LOAD_CONVERSION_CYCLES = 23
 REALIGN_CYCLES = 1024
 SPI_BITS = 56
 
@@ -168,6 +188,12 @@ class BenchTiming:
     tail_margin: int = 256
     race_margin: int = 16
     pipeline_allowance: int = 256
+    first_zero_ps: int = 203838
+    bst_first_edge_ns: float = 11.1
+    bst_half_ns: float = 500.0 / 26.0
+    bst_reset_edges: int = 4
+    frame_sync_edges: int = 3
+    dac_latency: int = 45
 
 
 @dataclasses.dataclass
@@ -204,6 +230,15 @@ class ModelResult:
     segment_kinds: list = dataclasses.field(default_factory=list)
     resets: list = dataclasses.field(default_factory=list)
     cut: list = dataclasses.field(default_factory=list)
+    pin_offsets: list = dataclasses.field(default_factory=list)
+    raced: list = dataclasses.field(default_factory=list)
+
+    def pin_cycles(self, row):
+        """First and last bench cycle in which the DAC can capture row, counted from the row's last reset."""
+        segment = bisect.bisect_right(self.segments, row) - 1
+        epoch_row, early, late = self.pin_offsets[segment]
+        cycle = self.timing.core_start + 2 * (row - epoch_row) + self.timing.dac_latency
+        return cycle + early, cycle + late
 
 
 # Stimulus parser
@@ -237,6 +272,8 @@ def parse_stim(source):
         elif kind == "C":
             high_ns = int(fields[2]) if len(fields) > 2 else 0
             events.append(Event(kind, int(fields[1]), (high_ns,), number))
+        elif kind == "N":
+            continue
         elif kind == "E":
             end_cycle = int(fields[1])
         else:
@@ -447,6 +484,7 @@ class Chip:
         self.next = (0, 0)
         self.shadow = [Context() for _ in range(CARRIER_COUNT)]
         self.engine_start = None
+        self.engine_delay = 0
         self.engine_reads = set()
         self.last_strobe = None
         self.strobe_at = None
@@ -482,15 +520,20 @@ class Chip:
         margin = self.timing.race_margin
         if self.near_strobe(cycle):
             return True
-        if self.engine_start is not None and 0 <= cycle - self.engine_start <= margin:
+        if self.engine_start is not None and abs(cycle - self.engine_start - self.engine_delay) <= margin:
             return True
         frames = [entry[0] for entry in self.queue if entry[3] == "frame"]
         return any(0 <= when - cycle <= margin for when in frames)
 
     # hop engine
 
-    def run_engine(self, cycle):
+    def run_engine(self, cycle, delay=0):
+        # A strobe that takes a load starts the chip's run only after the
+        # frame number conversion, which is when RUN is sampled and the SRAMs
+        # are read. The model computes the run at the strobe and widens the
+        # race windows by the delay instead.
         self.engine_start = cycle
+        self.engine_delay = delay
         if not self.run_enabled:
             self.shadow = [Context() for _ in range(CARRIER_COUNT)]
             self.engine_reads = set()
@@ -518,13 +561,14 @@ class Chip:
         start = self.engine_start
         if start is None or key not in self.engine_reads:
             return
-        if start - self.timing.race_margin <= cycle <= start + ENGINE_WORST_CYCLES:
+        if start - self.timing.race_margin <= cycle <= start + self.engine_delay + ENGINE_WORST_CYCLES:
             self.warn(cycle, f"SRAM write {key} races the hop engine run started in cycle {start - self.bases[-1]}")
 
     # time base
 
     def strobe(self, cycle, realigned=False):
         self.current = self.next
+        delay = LOAD_CONVERSION_CYCLES if self.pending else 0
         if self.pending:
             if self.tb_fn >= FN_MODULUS:
                 self.warn(cycle, f"TB_FN {self.tb_fn} is out of range and is taken modulo {FN_MODULUS}")
@@ -536,9 +580,9 @@ class Chip:
         self.loading_region = (self.current[0] & 1, self.current[1])
         self.loading_contexts = list(self.shadow)
         if realigned:
-            self.realigned.append((self.epoch, cycle))
+            self.realigned.append((self.epoch, cycle, realigned))
         self.push(cycle + 4, ORDER_LOAD, "load", (self.epoch, cycle, self.current, list(self.shadow)))
-        self.run_engine(cycle)
+        self.run_engine(cycle, delay)
         self.schedule_strobe(cycle + SLOT_CYCLES)
 
     def ctx_load(self, cycle, strobe_cycle, slot, contexts):
@@ -557,11 +601,16 @@ class Chip:
         self.loads.append({"cycle": cycle, "strobe": strobe_cycle, "fn": fn, "tn": tn, "epoch": self.epoch,
                            "contexts": contexts, "words": words})
 
-    def realign(self, cycle):
+    def realign(self, cycle, seen):
         if self.near_strobe(cycle):
             self.warn(cycle, "bst_frame is seen next to a slot strobe")
         self.next = ((self.current[0] + 1) % FN_MODULUS, 0)
-        self.schedule_strobe(cycle + REALIGN_CYCLES + self.phase(cycle), realigned=True)
+        strobe = cycle + REALIGN_CYCLES + self.phase(cycle)
+
+        # The chip's strobe, from the cycle in which the synchronizer passes
+        # the pulse on or from the cycle after it
+        shifts = tuple(late + REALIGN_CYCLES + self.phase(late) - strobe for late in (seen, seen + 1))
+        self.schedule_strobe(strobe, realigned=shifts)
         self.run_engine(cycle)
 
     def reset(self, cycle, base):
@@ -632,7 +681,7 @@ class Chip:
         if address == REG_GAIN:
             return self.gain
         if address == REG_STATUS:
-            if self.engine_start is not None and cycle - self.engine_start <= ENGINE_WORST_CYCLES:
+            if self.engine_start is not None and cycle - self.engine_start <= self.engine_delay + ENGINE_WORST_CYCLES:
                 self.warn(cycle, "STATUS read while the hop engine may be busy, so bit 1 is undefined")
             return int(self.overflow)
         if 0x1000 <= address < 0x1400:
@@ -700,8 +749,10 @@ ACTION_NAMES = {"write": "SPI write", "burst": "burst word", "frame": "bst_frame
 class HostReplay:
     """Replays the stimulus as the bench drives it; times in ps from the first cycle 0."""
 
-    def __init__(self, timing):
+    def __init__(self, timing, flip=()):
         self.timing = timing
+        self.flip = set(flip)
+        self.raced = []
         self.period = timing.period_ps
         self.actions = []
         self.lost_reads = []
@@ -719,6 +770,8 @@ class HostReplay:
         self.reset_rise = timing.power_up_rise_ps
         self.burst_free = None
         self.transfer = None
+        self.bst_times = []
+        self.bst_ideal = timing.bst_first_edge_ns
 
     def warn(self, cycle, text):
         after = f" after reset {len(self.resets)}" if self.resets else ""
@@ -735,6 +788,31 @@ class HostReplay:
         if half - phase < guard:
             return time + half - phase + guard
         return time
+
+    # bst_clk runs free from the start of the simulation, each edge moved
+    # off the core clock's edges. Rising edges are the even ones.
+    def bst_edge(self, number):
+        timing = self.timing
+        while len(self.bst_times) <= number:
+            ideal = self.bst_ideal
+            absolute = math.floor(ideal * 1000.0 + 0.5)
+            self.bst_times.append(self.off_edge(absolute) - timing.first_zero_ps)
+            self.bst_ideal = ideal + timing.bst_half_ns
+        return self.bst_times[number]
+
+    def bst_rising_after(self, time):
+        number = 0
+        while self.bst_edge(number) <= time:
+            number += 2
+        return number
+
+    def frame_seen(self, time):
+        """First cycle in which the core can see a bst_frame pulse that the bench starts at time."""
+        number = self.bst_rising_after(self.reset_rise) + 2 * (self.timing.bst_reset_edges - 1)
+        while self.bst_edge(number + 1) <= time:
+            number += 2
+        toggled = self.bst_edge(number + 4)
+        return toggled // self.period + self.timing.frame_sync_edges
 
     def wait_cycle(self, after, cycle):
         edge = max(after // self.period + 1, self.base + cycle)
@@ -815,7 +893,8 @@ class HostReplay:
         edge, time = self.wait_cycle(max(self.now, self.worker_free), start)
         if edge < self.base + timing.burst_reset_cycles:
             self.warn(edge, "bst_frame pulse before four bst_clk edges have passed after reset")
-        self.add(edge + timing.frame_latency, ORDER_FRAME, "frame", None, index, event, time)
+        seen = self.frame_seen(time)
+        self.add(edge + timing.frame_latency, ORDER_FRAME, "frame", seen, index, event, time)
         self.next_free = start + timing.frame_cycles
         self.now = time
         self.worker_free = (edge + timing.frame_cycles) * self.period - 1
@@ -872,9 +951,14 @@ class HostReplay:
             if fall < action.lost_before:
                 self.drop(action)
                 continue
+            lost = action.cycle >= edge
             if action.kind != "read":
                 self.warn(edge, f"{ACTION_NAMES[action.kind]} at line {action.line} races rst_n")
-            if action.cycle >= edge:
+                self.raced.append(action.line)
+                if action.line in self.flip:
+                    lost = not lost
+                    action.cycle = min(action.cycle, edge - 1)
+            if lost:
                 self.drop(action)
 
         # Restart the count at the first rising edge after rst_n rises
@@ -892,8 +976,8 @@ class HostReplay:
         self.worker_free = transfer["end"] if kept else fall
 
 
-def run_control(events, end_cycle, timing):
-    host = HostReplay(timing)
+def run_control(events, end_cycle, timing, flip=()):
+    host = HostReplay(timing, flip)
     host.replay(events)
     end_cycle += host.base
     chip = Chip(timing)
@@ -921,7 +1005,7 @@ def run_control(events, end_cycle, timing):
         elif kind == "burst":
             chip.burst_write(cycle, *payload)
         elif kind == "frame":
-            chip.realign(cycle)
+            chip.realign(cycle, payload)
         elif kind == "reset":
             chip.reset(cycle, payload)
 
@@ -934,9 +1018,10 @@ def run_control(events, end_cycle, timing):
 
 # Whole chip
 
-def run(events, end_cycle, timing=None):
+def run(events, end_cycle, timing=None, flip=()):
+    """Model the stimulus. A host action that races rst_n and whose line is in flip takes the other outcome."""
     timing = timing or BenchTiming()
-    chip = run_control(events, end_cycle, timing)
+    chip = run_control(events, end_cycle, timing, flip)
     host = chip.host
     end = host.base + end_cycle
 
@@ -999,20 +1084,22 @@ def run(events, end_cycle, timing=None):
     output = np.stack((out_i, out_q), axis=1)
 
     # Mark realignments and resets for the bench
+    # with the chip's own timing of each segment's rows at the DAC pins
     boundaries = []
-    for epoch, strobe_cycle in chip.realigned:
+    for epoch, strobe_cycle, shifts in chip.realigned:
         row = firsts[epoch] + (strobe_cycle + 4 - host.row_starts[epoch]) // 2
         if row < firsts[epoch] + counts[epoch]:
-            boundaries.append((row, "S"))
-    boundaries += [(first, "R") for first in firsts[1:]]
+            boundaries.append((row, "S", (firsts[epoch],) + shifts))
+    boundaries += [(first, "R", (first, 0, 0)) for first in firsts[1:]]
     boundaries.sort(key=lambda boundary: boundary[0])
-    segments = [0] + [row for row, _kind in boundaries]
-    kinds = [""] + [kind for _row, kind in boundaries]
+    segments = [0] + [row for row, _kind, _offsets in boundaries]
+    kinds = [""] + [kind for _row, kind, _offsets in boundaries]
+    offsets = [(0, 0, 0)] + [offsets for _row, _kind, offsets in boundaries]
 
     resets = [dict(record, row=first) for record, first in zip(host.resets, firsts[1:])]
     warnings = host.warnings + chip.warnings
     return ModelResult(dac_code(output), output, partitions, segments, chip.reads, warnings, slots, end_cycle, timing,
-                       kinds, resets, sorted(host.cut))
+                       kinds, resets, sorted(host.cut), offsets, host.raced)
 
 
 def write_exp(path, result):
@@ -1056,6 +1143,7 @@ def write_exp(path, result):
         first = start + busy[0]
         if open_has_data:
             lines.append("S")
+        lines.append("T {} {}".format(*result.pin_cycles(first)))
         for code_i, code_q in samples[first:stop]:
             lines.append(f"{code_i:04x} {code_q:04x}")
         total += stop - first

@@ -305,6 +305,9 @@ def check_time_base():
         check(f"bst_frame seen in cycle {seen} moves the strobe by {delay}", strobes == expected, f"{strobes}")
         check("realigned strobe stays on phase 0", (seen + delay - 1) % 2 == 0)
         check("realignment starts a segment", result.segments == [0, (seen + delay + 4 - 1) // 2], f"{result.segments}")
+        _row, early, late = result.pin_offsets[1]
+        check("the chip's realigned strobe is known to one sample", early % 2 == 0 and late - early in (0, 2),
+              f"{result.pin_offsets}")
 
     pending = stim_writes([(model.REG_TB_FN, 900), (model.REG_TB_TN, 2), (model.REG_CTRL, 1)], cycle=80000)
     result = model.run(pending + [model.Event("F", 100000)], 260000)
@@ -407,7 +410,10 @@ def check_expected_file():
     count = model.write_exp(path, result)
     with open(path) as handle:
         lines = handle.read().splitlines()
+    timing = [line for line in lines if line.startswith("T ")]
+    lines = [line for line in lines if not line.startswith("T ")]
     check("segments split at the realignment", lines.count("S") == len(result.segments) - 1 == 1, f"{result.segments}")
+    check("every segment has its pin cycles", len(timing) == 2, f"{timing}")
     check("first line is the first nonzero sample", lines[0] != "8000 8000")
     check("sample count matches", count == len(lines) - lines.count("S"))
 
@@ -481,6 +487,14 @@ def check_run():
         on = [(slot["fn"], slot["tn"]) for slot in result.slots if all(context.en for context in slot["contexts"])]
         check(f"RUN cleared in cycle {cycle} is sampled at the next engine start", on == expected, f"{on}")
 
+    # Clear RUN 15 cycles after a strobe that takes a load, whose run starts
+    # after the 23-cycle conversion and samples RUN there
+    events = workload(run=True) + [model.Event("W", 223800, (model.REG_CTRL, model.CTRL_RUN | model.CTRL_TB_LOAD)),
+                                   model.Event("W", 224652, (model.REG_CTRL, 0))]
+    result = model.run(events, 375000)
+    check("RUN cleared within the conversion after a loading strobe is a race",
+          any("RUN changes next to the start" in text for text in result.warnings), f"{result.warnings[:3]}")
+
 
 def check_reset():
     section("reset")
@@ -530,12 +544,19 @@ def check_reset():
           np.array_equal(result.samples[first_after:first_after + length], result.samples[first_before:restart]))
     check("output is zero from the reset to the reloaded slot",
           not result.output[restart:first_after].any() and result.output[first_after:first_after + 1000].any())
+    pins = after["strobe"] + 4 + model.BenchTiming().dac_latency
+    check("sample 0 after the reset reaches the pins dac_latency cycles after the model's row",
+          result.pin_cycles(first_after) == (pins, pins), f"{result.pin_cycles(first_after)} {pins}")
+
+    events = [model.Event("B", 0, (0, 1, 0, 0, 0x1234), 3), model.Event("X", 45, (200, 0), 4)]
+    raced = model.run(events, 1000).raced
+    check("a burst word written as rst_n falls is listed as raced", raced == [3], f"{raced}")
 
     path = os.path.join(ROOT, "build", "model", "reset.exp")
     os.makedirs(os.path.dirname(path), exist_ok=True)
     count = model.write_exp(path, result)
     with open(path) as handle:
-        lines = handle.read().splitlines()
+        lines = [line for line in handle.read().splitlines() if not line.startswith("T ")]
     split = lines.index("R") if "R" in lines else -1
     first_nonzero = np.nonzero(result.output[:, 0] | result.output[:, 1])[0][0]
     check("expected file has one R line and no S line", lines.count("R") == 1 and "S" not in lines, f"{lines.count('R')}")

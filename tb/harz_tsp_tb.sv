@@ -87,6 +87,9 @@ module harz_tsp_tb;
   int segment_start[$];
   int segment_length[$];
   byte segment_kind[$];
+  int segment_first_cycle[$];
+  int segment_last_cycle[$];
+  int segment_other[$];
 
   // Bench state
   int cycle = -1;
@@ -110,8 +113,13 @@ module harz_tsp_tb;
   logic [31:0] burst_packet = 32'h0;
   bit burst_last_byte = 1'b0;
   int frame_request = 0;
+  bit noise_armed = 1'b0;
+  bit noise_on = 1'b0;
+  logic [31:0] noise_packet = 32'h0;
+  int noise_count = 0;
   bit burst_first = 1'b0;
   bit known_armed = 1'b0;
+  bit reset_armed = 1'b0;
   bit window_armed = 1'b0;
 
   typedef enum {ZEROS, CHECK, GAP, WAIT_RESET, DONE} check_state_t;
@@ -119,6 +127,8 @@ module harz_tsp_tb;
   int segment = 0;
   int position = 0;
   int zero_run = 0;
+  bit first_fits = 1'b0;
+  bit other_fits = 1'b0;
   int matched = 0;
   int mismatched = 0;
   realtime first_checked = 0.0;
@@ -304,10 +314,30 @@ module harz_tsp_tb;
   endtask
 
   // Burst port bytes, driven on the falling edge of bst_clk
+  // A packet armed by an N event is sent over and over from the first falling
+  // edge with rst_n low until the fourth rising edge after its release. The
+  // bytes are placed so that edges 1 to 4 after the release would carry one
+  // whole packet. bst_valid is then low for one edge at least.
   task automatic burst_driver();
     forever begin
       @(negedge bst_clk);
-      if (burst_byte != 0) begin
+      if (noise_armed && !rst_n) begin
+        noise_armed = 1'b0;
+        noise_on = 1'b1;
+        noise_count = 0;
+        $display("[%0d] burst bytes sent while rst_n is low", cycle);
+      end
+      if (noise_on && rst_n && bst_edges >= BURST_RESET_EDGES) begin
+        $display("[%0d] burst bytes stopped after %0d bytes, on bst_clk edge %0d after rst_n", cycle, noise_count,
+                 bst_edges);
+        noise_on = 1'b0;
+        bst_valid = 1'b0;
+        bst_data = 8'h00;
+      end else if (noise_on) begin
+        bst_valid = 1'b1;
+        bst_data = noise_packet[31 - 8 * (rst_n ? bst_edges % 4 : noise_count % 4) -: 8];
+        noise_count++;
+      end else if (burst_byte != 0) begin
         bst_data = burst_packet[31 - 8 * burst_byte -: 8];
         burst_byte = (burst_byte + 1) % 4;
         if (burst_byte == 0)
@@ -332,7 +362,7 @@ module harz_tsp_tb;
         bst_data = 8'h00;
       end
 
-      if (frame_request == 1 && rst_n && bst_edges >= BURST_RESET_EDGES) begin
+      if (frame_request == 1 && rst_n && bst_edges >= BURST_RESET_EDGES && !noise_on) begin
         bst_frame = 1'b1;
         frame_request = 2;
       end else if (frame_request == 2) begin
@@ -449,6 +479,11 @@ module harz_tsp_tb;
             fail($sformatf("line %0d: no SPI transfer to cut off in cycle %0d", item.line, item.cycle));
           end
         end
+        "N": begin
+          noise_packet = {item.value[0][2:0], item.value[1][0], 1'b0, item.value[2][2:0],
+                          3'b000, item.value[3][4:0], item.data[15:0]};
+          noise_armed = 1'b1;
+        end
         "X": begin
           wait_cycle(item.cycle);
           if (item.value[1] != 0)
@@ -515,7 +550,7 @@ module harz_tsp_tb;
             item.has_other = 1'b1;
           end
         end
-        "B": begin
+        "B", "N": begin
           fields = $sscanf(line, "%d %d %d %d %d %h", a, b, c, d, e, x);
           item.cycle = a;
           item.value[0] = b;
@@ -559,24 +594,67 @@ module harz_tsp_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    segment_start.push_back(0);
-    segment_kind.push_back("0");
+    open_segment("0");
     while ($fgets(line, fd) != 0) begin
       logic [15:0] i_code, q_code;
+      int first, last;
       if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n")
         continue;
       if (line.getc(0) == "S" || line.getc(0) == "R") begin
-        segment_length.push_back(expected.size() - segment_start[segment_start.size() - 1]);
-        segment_start.push_back(expected.size());
-        segment_kind.push_back(line.getc(0));
+        close_segment();
+        open_segment(line.getc(0));
+        continue;
+      end
+      if (line.getc(0) == "T") begin
+        line = line.substr(1, line.len() - 1);
+        if ($sscanf(line, "%d %d", first, last) == 2) begin
+          segment_first_cycle[segment_first_cycle.size() - 1] = first;
+          segment_last_cycle[segment_last_cycle.size() - 1] = last;
+        end
+        continue;
+      end
+      if (line.getc(0) == "O") begin
+        close_segment();
+        segment_other[segment_other.size() - 1] = expected.size();
         continue;
       end
       if ($sscanf(line, "%h %h", i_code, q_code) == 2)
         expected.push_back({i_code, q_code});
     end
-    segment_length.push_back(expected.size() - segment_start[segment_start.size() - 1]);
+    close_segment();
     $fclose(fd);
+
+    // Every segment with samples needs the cycle of its first one
+    foreach (segment_length[n])
+      if (segment_length[n] != 0 && segment_first_cycle[n] < 0) begin
+        $display("error: %s: segment %0d has no T line", exp_path, n);
+        $display("BENCH FAIL");
+        $finish;
+      end
   endtask
+
+  function automatic void open_segment(byte kind);
+    segment_start.push_back(expected.size());
+    segment_kind.push_back(kind);
+    segment_first_cycle.push_back(-1);
+    segment_last_cycle.push_back(-1);
+    segment_other.push_back(-1);
+  endfunction
+
+  // A segment may list a second set of samples after an O line, which the
+  // output may follow in place of the first.
+  function automatic void close_segment();
+    int last;
+    last = segment_start.size() - 1;
+    if (segment_other[last] < 0)
+      segment_length.push_back(expected.size() - segment_start[last]);
+    else if (expected.size() - segment_other[last] != segment_length[last]) begin
+      $display("error: %s: segment %0d has %0d samples after its O line, not %0d", exp_path, last,
+               expected.size() - segment_other[last], segment_length[last]);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
 
   // DAC sample check
 
@@ -586,13 +664,20 @@ module harz_tsp_tb;
 
   task automatic compare(logic [31:0] sample);
     logic [31:0] want;
+    logic [31:0] other;
     want = expected[segment_start[segment] + position];
-    if (sample === want) begin
+    other = segment_other[segment] < 0 ? want : expected[segment_other[segment] + position];
+    first_fits = first_fits && sample === want;
+    other_fits = other_fits && sample === other;
+    if (first_fits || other_fits) begin
       matched++;
     end else begin
       mismatched++;
-      fail($sformatf("segment %0d sample %0d: dac_i %04h dac_q %04h, expected %04h %04h", segment, position,
-                     sample[31:16], sample[15:0], want[31:16], want[15:0]));
+      fail($sformatf("segment %0d sample %0d: dac_i %04h dac_q %04h, expected %04h %04h%s", segment, position,
+                     sample[31:16], sample[15:0], want[31:16], want[15:0],
+                     other === want ? "" : $sformatf(" or %04h %04h", other[31:16], other[15:0])));
+      first_fits = 1'b1;
+      other_fits = 1'b1;
     end
     if (matched + mismatched == 1)
       first_checked = $realtime;
@@ -605,7 +690,11 @@ module harz_tsp_tb;
   endtask
 
   task automatic end_segment();
-    $display("[%0d] segment %0d done, %0d samples", cycle, segment, position);
+    if (segment_other[segment] >= 0)
+      $display("[%0d] segment %0d done, %0d samples, which follow its %s samples", cycle, segment, position,
+               string'(first_fits ? "first" : "second"));
+    else
+      $display("[%0d] segment %0d done, %0d samples", cycle, segment, position);
     if (segment + 1 >= segment_start.size())
       state = DONE;
     else if (segment_kind[segment + 1] == "R")
@@ -617,10 +706,17 @@ module harz_tsp_tb;
     end
   endtask
 
+  // The first nonzero sample must reach the pins in the cycle that the model
+  // gives, or within the crossing's one cycle of doubt after a bst_frame.
   task automatic align(logic [31:0] sample);
     $display("[%0d] segment %0d: aligned on the first nonzero sample %04h %04h", cycle, segment, sample[31:16],
              sample[15:0]);
+    if (cycle < segment_first_cycle[segment] || cycle > segment_last_cycle[segment])
+      fail($sformatf("segment %0d starts at the DAC pins in cycle %0d, expected %0d to %0d", segment, cycle,
+                     segment_first_cycle[segment], segment_last_cycle[segment]));
     position = 0;
+    first_fits = 1'b1;
+    other_fits = 1'b1;
     state = CHECK;
     compare(sample);
   endtask
@@ -722,6 +818,19 @@ module harz_tsp_tb;
       fail($sformatf("DAC data changed %0.3f ns after dac_clk rose", $realtime - dac_rise_time));
     dac_change_time = $realtime;
     dac_changed = 1'b1;
+  end
+
+  // Outputs during reset
+  // The checks start after the first core_clk edge in the first reset. A
+  // register whose reset is already low at time 0 sees no falling edge in
+  // simulation, and takes its reset value only at that clock edge.
+  always @(core_clk) begin
+    if (reset_armed && !rst_n && (dac_i !== 16'h8000 || dac_q !== 16'h8000 || dac_clk !== 1'b0))
+      fail($sformatf("rst_n is low, but dac_clk is %b, dac_i %h and dac_q %h", dac_clk, dac_i, dac_q));
+    if (reset_armed && spi_cs_n && spi_miso !== 1'b0)
+      fail($sformatf("spi_cs_n is high, but spi_miso is %b", spi_miso));
+    if (!rst_n)
+      reset_armed = 1'b1;
   end
 
   // No control output is unknown once the first reset has ended

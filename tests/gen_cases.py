@@ -161,6 +161,10 @@ class Case:
         self.cursor = start + FRAME
         return start
 
+    def noise(self, carrier, parity, tn, word, data):
+        """Send this burst word's bytes through the next rst_n pulse and the four bst_clk edges after it."""
+        self.lines.append(f"N {self.cursor} {carrier} {parity} {tn} {word} {data & 0xFFFF:04x}")
+
     def cut_transfer(self, cycle, high_ns=200):
         """Raise spi_cs_n in the middle of the transfer in progress, which then writes nothing."""
         start = self.last_transfer
@@ -213,7 +217,8 @@ class Case:
         lines.append(f"E {self.end_cycle}")
         return lines
 
-    def expected(self, result):
+    def blocks(self, result):
+        """Rows of the checked blocks, one list a phase, each block from its first nonzero row."""
         samples = result.samples
         count = len(samples)
         idle = (samples[:, 0] == 0x8000) & (samples[:, 1] == 0x8000)
@@ -223,11 +228,8 @@ class Case:
         cuts = [first_rows[phase] + (cycle + REALIGN - self.cut_margin - TIMING.core_start) // 2
                 for phase, cycle in self.frames]
 
-        lines = []
-        total = 0
-        for phase, (low, high) in enumerate(zip(first_rows, ends)):
-            if phase:
-                lines.append("R")
+        phases = []
+        for low, high in zip(first_rows, ends):
             edges = [row for row in result.segments if low < row < high] + [high]
             blocks = []
             start = low
@@ -240,10 +242,28 @@ class Case:
                 start = edge
             for (_, stop), (begin, _) in zip(blocks, blocks[1:]):
                 self.check_gap(idle, stop, begin)
+            phases.append(blocks)
+        return phases
+
+    def expected(self, result, other=None):
+        """Lines of NAME.exp. Where other, the model with the other outcome of every raced burst word, gives
+        other samples, they follow an O line."""
+        phases = self.blocks(result)
+        if other is not None and self.blocks(other) != phases:
+            raise ValueError(f"{self.name}: the outcomes of the raced burst words start different segments")
+        lines = []
+        total = 0
+        for phase, blocks in enumerate(phases):
+            if phase:
+                lines.append("R")
             for number, (begin, stop) in enumerate(blocks):
                 if number:
                     lines.append("S")
-                lines.extend(f"{i:04x} {q:04x}" for i, q in samples[begin:stop])
+                lines.append("T {} {}".format(*result.pin_cycles(begin)))
+                lines.extend(f"{i:04x} {q:04x}" for i, q in result.samples[begin:stop])
+                if other is not None and not np.array_equal(other.samples[begin:stop], result.samples[begin:stop]):
+                    lines.append("O")
+                    lines.extend(f"{i:04x} {q:04x}" for i, q in other.samples[begin:stop])
                 total += stop - begin
         return lines, total
 
@@ -279,7 +299,14 @@ class Case:
             raise ValueError(f"{self.name}: " + "; ".join(problems[:6]))
         values = {events[index].line: value for index, _address, value in result.reads}
         stim = self.stimulus(values)
-        exp, total = self.expected(result)
+
+        # model the other outcome of every burst word that races rst_n
+        other = None
+        bursts = {event.line for event in events if event.kind == "B"}
+        raced = [line for line in result.raced if line in bursts]
+        if raced:
+            other = model.run(events, end, TIMING, flip=raced)
+        exp, total = self.expected(result, other)
         os.makedirs(CASES, exist_ok=True)
         with open(os.path.join(CASES, self.name + ".stim"), "w") as handle:
             handle.write("\n".join(stim) + "\n")
@@ -746,12 +773,40 @@ def reset_traffic():
     return case
 
 
+# Cycles of the reset sweep across a burst word, and the cycles of the slot
+# after it that are sent before the next realignment
+SWEEP_BURST_CYCLES = 72
+SWEEP_WATCH = 4800
+
+
+def send_swept_word(case, last=False):
+    """Send FN 1 TN 0 with the swept burst word, then realign to FN 2 TN 0 or reset."""
+    case.write(REG_CTRL, RUN, SPI_FIRST)
+    strobe = strobe_after_frame(case.frame())
+    if last:
+        case.reset(strobe + SWEEP_WATCH + REALIGN + 2 * TAIL)
+    else:
+        second = strobe_after_frame(case.frame(strobe + SWEEP_WATCH, exact=True))
+        case.until(second + 2 * TIMING.race_margin)
+
+
 def reset_sweep():
     """rst_n started in every cycle of a burst word, an SPI write and an SPI read, each reset followed by
-    accesses in the first allowed cycles."""
+    accesses in the first allowed cycles.
+
+    The swept burst word is word 0 of carrier 0 in FN 1 TN 0, the slot that
+    a realignment after reset starts. Each phase writes it with old data and
+    then with new data, and rst_n cuts the second write. Bytes of a third
+    value run through every such reset. The next phase sends the word, and
+    then realigns to FN 2 TN 0, whose burst lies in the other parity, before
+    it writes the word again. The new data differs from the old in bits 4
+    to 11 of the burst, which reach the DAC before the second realignment
+    cuts the slot.
+    """
     case = Case("reset_sweep", "rst_n swept across a burst word and across SPI transfers", 53,
                 allowed=("races rst_n",))
     traffic_slot(case, carriers=(0,))
+    write_slot_bursts(case, 0, 0, (0,))
     spare = 0x1000 + 64 * 12
     lost = range(0, SPI_LAST_EDGE + 1)
     swept = range(1, SPI_CS_RISE + SPI_WRITE_BOUND + 16)
@@ -760,13 +815,20 @@ def reset_sweep():
     for address in sorted(set(target.values())):
         old[address] = case.random.getrandbits(32)
         case.write(address, old[address])
-    fixed = 0x9E37
     case.reset(case.cursor + 50)
 
     # across one burst word, from before its first byte until after it is written
-    for offset in range(BURST_FIRST - 8, BURST_FIRST + 44):
-        case.burst(0, 1, 0, 31, fixed, 0)
-        case.reset(offset)
+    word = (0, 1, 0, 0)
+    for offset in range(1, SWEEP_BURST_CYCLES):
+        if offset > 1:
+            send_swept_word(case)
+        old_data = case.random.getrandbits(16)
+        new_data = old_data ^ case.random.randrange(1, 256) << 4
+        case.burst(*word, old_data)
+        start = case.burst(*word, new_data, case.cursor + 40)
+        case.noise(*word, ~new_data)
+        case.reset(start + offset)
+    send_swept_word(case, last=True)
 
     # across one SPI write; a write cut after its last rising SCLK edge may land, and lands once done
     new = {}
