@@ -197,10 +197,21 @@ word 0 is the first bit of the burst.
      - in the burst SRAM before the slot's ``ctx_load``, unchanged until the
        next ``ctx_load``
 
-The FIFO to the core holds 8 words. The core drains one word a cycle, and a
-word takes at least four ``bst_clk`` periods (20 core cycles) on the port, so
-the FIFO does not fill at the port's rate. A word that finds it full is
-dropped and sets STATUS.OVERFLOW.
+The FIFO to the core holds 8 words. A word is written into it at the
+``bst_clk`` edge after the one that samples B3. The core takes each word at
+most four core cycles (30.8 ns) after it is written, one word a cycle, and
+the write side sees it gone at most three ``bst_clk`` edges (115.4 ns) after
+the write. The next word needs four ``bst_clk`` periods (153.8 ns, 20 core
+cycles) on the port, so within the port timing the FIFO never holds more than
+one word.
+
+A word that finds the FIFO full is dropped and sets STATUS.OVERFLOW. The bit
+is a protection that no host within the port timing can set, and the
+testbench cannot reach it. The FIFO fills only if the write side still counts
+a word when eight more have arrived, 32 ``bst_clk`` periods after it. With
+``core_clk`` at 130 MHz that takes ``bst_clk`` above about 940 MHz, and with
+``bst_clk`` at 26 MHz it takes ``core_clk`` below about 3.6 MHz while bytes
+arrive.
 
 
 SPI
@@ -341,18 +352,52 @@ ignore writes.
      - [0] OVERFLOW
      - W1C
      - 0
-     - a burst word was dropped at a full FIFO, sticky, cleared by writing 1
+     - a burst word was dropped at a full FIFO, sticky, cleared by writing 1.
+       Only a host outside the burst port timing can set it (see
+       `Burst port`_).
    * -
      -
      - [1] BUSY
      - RO
      - 0
-     - the hop engine is computing the next slot's contexts
+     - the time base is converting a loaded frame number, or the hop engine
+       is computing the next slot's contexts (cycles below)
 
 A load is taken by the first strobe at which TB_LOAD is pending, with TB_FN
 and TB_TN as they are in that strobe's cycle, and sets the time of the slot
 that starts at the strobe after it. The rule and its reasons are given in
-``doc/plan.rst`` under "Time base load".
+``doc/plan.rst`` under "Time base load". The cycles in which a CTRL, TB_FN or
+TB_TN write takes effect are given under `Requests that meet`_.
+
+STATUS.BUSY covers two steps. A strobe that takes a load first converts the
+loaded frame number in 23 cycles, and the hop engine then computes the
+contexts of next. A run of the engine starts in cycle E, which is the strobe
+cycle S for a strobe that takes no load, S + 23 for a strobe that takes a
+load, and f for a realignment. Counted in the cycle in which a read reaches
+the register file, BUSY reads 1 in these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - event
+     - BUSY is 1 in cycles
+   * - strobe in S that takes no load
+     - S + 2 to the end of the run
+   * - strobe in S that takes a load
+     - S + 1 to S + 23 during the conversion, and S + 25 to the end of the
+       run. BUSY reads 0 in cycle S + 24.
+   * - realignment in f
+     - f + 2 to the end of the run. A run in progress restarts without a
+       break in BUSY. A conversion in progress is dropped at f, and BUSY
+       then reads 0 in cycle f + 1.
+
+A run ends with the shadow write of carrier 7, and BUSY reads 0 from the
+cycle before that write's ``ctx_valid`` pulse reaches the partition ports.
+With RUN at 0 a run takes 8 cycles, so BUSY reads 1 in cycles E + 2 to E + 9.
+With RUN at 1 the run ends within K cycles of the strobe or realignment that
+starts it, as bounded in ``doc/plan.rst``. Note that a 0 read in cycle
+S + 24 does not mean that the run for a loaded time is over.
 
 
 Hop lists
@@ -448,8 +493,28 @@ captures them on the next rising edge of ``dac_clk``.
    * - output during reset
      - 0x8000 on both buses
 
-The bench aligns on the first DAC sample that differs from 0x8000, because
-the latency from the burst port to the DAC pins is fixed by the RTL.
+Slot timing at the DAC pins
+---------------------------
+
+The delay from a slot strobe to the DAC pins is fixed. If the strobe of a
+slot falls in core cycle S, sample 0 of that slot appears on ``dac_i`` and
+``dac_q`` at the falling ``dac_clk`` edge that starts cycle S + 48, and the
+DAC captures it at the rising edge that starts cycle S + 49. Sample j
+follows 2j cycles later. After reset, the first rising ``core_clk`` edge
+after ``rst_n`` rises starts cycle 0 and the first strobe falls in cycle 1,
+so sample 0 of the first slot is captured at the start of cycle 50. If
+``rst_n`` rises close to a ``core_clk`` edge, the reset synchronizer can
+take one cycle more.
+
+A ``bst_frame`` pulse is sampled on a rising ``bst_clk`` edge, and the burst
+receiver passes it on at the next rising ``bst_clk`` edge. The core sees it
+in cycle f, which starts at the third rising ``core_clk`` edge after that
+second ``bst_clk`` edge, or at the fourth if the synchronizer's first
+register misses the change. The realigned slot's strobe falls in cycle
+f + A, so its sample 0 is captured at the start of cycle f + A + 49. Because
+A keeps every strobe on phase 0, the one cycle of doubt in f moves the slot
+by 0 or 2 core cycles, which is at most one DAC sample. The testbench
+checks the first sample of every slot at these cycles.
 
 Ramp after a modulation change
 ------------------------------
@@ -593,6 +658,20 @@ or F are unknown.
 Requests that meet
 ==================
 
+Host accesses reach the core through the SPI crossing. A read reaches the
+register file in the core cycle H that begins at the third or fourth rising
+``core_clk`` edge after rising SCLK edge 15, and a write in the cycle H that
+begins at the third or fourth such edge after SCLK edge 55. A read returns a
+register as it is in cycle H, and a written register holds the new value from
+cycle H + 1. The rows below count core cycles from H, from the strobe cycle
+S, from the cycle f in which a ``bst_frame`` pulse is visible and from the
+cycle E in which a hop engine run starts (see STATUS.BUSY under
+`Registers`_). Where a row gives a boundary cycle for H, the outcome inside
+the chip is fixed, but the pins place H only to within one cycle. For an
+access that reaches the core next to the boundary the order is therefore
+free, and either outcome can occur. Keep an access 16 cycles or more away from
+the boundary to be sure of one outcome.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 32 46
@@ -652,17 +731,62 @@ Requests that meet
    * - time base, slot counter
      - a ``bst_frame`` pulse visible in the cycle of a strobe
      - The realignment wins and that strobe does not happen.
+   * - time base, next slot
+     - a ``bst_frame`` pulse between the strobe that takes a load and the
+       strobe after it
+     - The realignment sets next to FN + 1 of the current slot, TN 0, so the
+       loaded time is never sent, and the load does not become pending
+       again. A conversion still in progress at f is dropped.
+   * - CTRL.RUN
+     - a CTRL write next to the start of a hop engine run
+     - The engine samples RUN in cycle E + 1. A write with H by cycle E sets
+       RUN for that run, and a later write from the next run. From the pins
+       the order is free for H next to E, and the run computes all eight
+       carriers with either the old or the new RUN, never a mix. Note that E
+       is S + 23 after a strobe that takes a load, so a write that reaches
+       the core up to 23 cycles after that strobe still sets RUN for the
+       loaded time's first slot.
    * - CTRL.TB_LOAD
-     - a write of 1 while a load is pending
+     - a write of 1 next to a strobe
+     - The load is pending from cycle H + 2, so the strobe in S takes it if
+       H is S - 2 or earlier, and the strobe after S takes it otherwise. If
+       another load is pending already, the strobe in S takes that one, and
+       a write with H in S - 1 or later requests a second load, which the
+       next strobe takes with TB_FN and TB_TN as they are then. From the
+       pins the order is free for H next to S - 2. The loaded time then
+       starts at the strobe after S or one slot later, and with a load
+       already pending there are one or two loads.
+   * - CTRL.TB_LOAD
+     - a write of 1 while a load is pending, with H by cycle S - 2 of the
+       strobe that takes it
      - One load, with TB_FN and TB_TN as they are at the strobe that takes
        it.
+   * - TB_FN, TB_TN
+     - a write next to the strobe that takes a pending load
+     - The strobe reads both registers in its own cycle S. A write with H by
+       cycle S - 1 is part of the load, and one with H in S or later is not
+       and stays in the register for a later load. From the pins the order
+       is free for H next to S - 1, and the load uses the old or the new
+       value of the register written. Writing TB_FN and TB_TN before the
+       CTRL write that requests the load avoids this meeting.
+   * - CTRL
+     - a host read next to the strobe that takes a load
+     - The strobe clears TB_LOAD at the end of cycle S, so a read with H by
+       cycle S returns TB_LOAD = 1 and one with H in S + 1 or later returns
+       0, unless a second load is pending. RUN does not change at a strobe.
+       From the pins the order is free for H next to S, and TB_LOAD reads 1
+       or 0.
    * - STATUS.OVERFLOW
      - an overflow and a write of 1 in the same cycle
-     - The bit stays set.
+     - The bit stays set. Only a host outside the burst port timing can cause
+       the overflow.
    * - TB_NOW, STATUS.BUSY
-     - a host read and a strobe in the same cycle
-     - The order is free. The read returns the value from before or after the
-       strobe.
+     - a host read next to a strobe
+     - TB_NOW takes the new slot at the end of cycle S, so a read with H by
+       cycle S returns the old slot and one with H in S + 1 or later the new
+       one. STATUS.BUSY changes in the cycles given under `Registers`_. From
+       the pins the order is free, and the read returns the value from
+       before or after the change.
    * - GAIN
      - a write while samples flow
      - The new gain applies from a sample boundary within the write's

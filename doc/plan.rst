@@ -483,7 +483,7 @@ clock domain other than the SPI logic can be reset alone.
      - while asserted and after release
    * - ``rst_n`` low
      - Every register of the ``core_clk`` and ``bst_clk`` domains, the SPI
-       logic and both partitions. Registers take their reset values, every
+       logic and all four partitions. Registers take their reset values, every
        lane is disabled, the DAC outputs show 0x8000 and ``dac_clk`` is low.
        SRAM contents are kept.
      - 200 ns
@@ -528,8 +528,10 @@ every carrier and timeslot that does not send, and the hop-list words that
 entries with EN = 1 name. A hop-list word that only disabled entries name
 need not be written, because the engine does not read it. Then set RUN (for
 example, CTRL = 3 sets RUN and requests a time base load). RUN is sampled
-when a run starts, after a strobe or a realignment, so the first slot with
-RUN in effect is the one after the next strobe. ``rst_n`` clears RUN, and the
+when a run starts, which is the cycle after a strobe or a realignment, or
+the cycle after the 23-cycle frame number conversion where the strobe takes
+a time base load. The first slot with RUN in effect is the one after the
+next strobe. ``rst_n`` clears RUN, and the
 SRAM contents survive the reset.
 
 Time base load
@@ -543,8 +545,10 @@ usual and next takes the loaded time. The loaded time therefore starts at the
 following strobe, B2, and the hop engine computes its contexts during the slot
 between. ``ctx_load`` is never held back, and no slot is sent with contexts of
 two different times. A load never restarts the engine. A second write of
-TB_LOAD while one is pending has no further effect, and writing 0 does not
-cancel a load.
+TB_LOAD while one is pending has no further effect where it reaches the
+core two or more cycles before the strobe that takes the load, and writing
+0 does not cancel a load. A second write that reaches the core later
+requests a second load (``doc/interface.rst``, section Requests that meet).
 
 TB_FN must be below 2,715,648. A larger value is not a frame number, and the
 time that it gives is not specified.
@@ -947,9 +951,12 @@ the delays from the core clock's pad to the data and clock pins, the data is
 valid 3.0 ns before the rising edge when t_data - t_clock <= 7.692 - 3.0 =
 4.69 ns and held 1.5 ns after it when t_data - t_clock >= -(7.692 - 1.5) =
 -6.19 ns. Data and clock leave through the same pad type into the same 10 pF,
-so the pad delay cancels to first order. Paths into the DAC data registers,
-which load on every other edge, are a two-cycle multicycle exception in the
-constraints, backed by an RTL assertion.
+so the pad delay cancels to first order. The DAC data registers load only
+on the core clock edge at which ``dac_clk`` falls, which an RTL assertion
+in the output stage checks. The output constraints therefore move the hold
+check's launch edge from ``core_clk`` to the DAC ports one core period
+later (a hold-only multicycle), and paths into the DAC registers stay
+single-cycle.
 
 
 Timing budget
