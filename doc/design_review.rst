@@ -78,9 +78,12 @@ Each row gives the failing case that they showed, its severity, the fix now in
        that block Metal1 to Metal4 faced the sample and context pins.
      - medium
      - Partition pins within 110 um of the inner end, on Metal2 and Metal4.
-       No top SRAM or halo within 150 um of the spine's centre.
-     - ``make check-floorplan``, and the top's global route with no overflow
-       at the pin zones (``runs/harz_tsp_route.rst``)
+       No top SRAM or halo within 150 um of the spine's centre. The revised
+       floorplan dropped the 150 um rule and keeps the SRAMs clear of the
+       pin zones instead (rows 10 to 16).
+     - ``make check-floorplan``, and the 63% top's global and detailed
+       route with no overflow at the pin zones
+       (``runs/harz_tsp_sram_arrangement.rst``)
      - closed
    * - 6
      - No cell area met both utilization targets. At 17 um2 a cell the top
@@ -93,7 +96,8 @@ Each row gives the failing case that they showed, its severity, the fix now in
        62% and 63% after routing.
      - ``make check-floorplan`` (utilization by the plan's definition) on the
        routed layouts; ``runs/modulator_outline_62.rst``
-     - partition closed at 61.5%; top open (see ``signoff/pending``)
+     - closed: partition 61.5%, top 62.7% (``make check-floorplan-routed``
+       in the release run)
    * - 7
      - The sizing rule could pick one carrier for no reason. At 33,000 cells
        with two carriers and 17,200 with one, one carrier comes nearer
@@ -131,22 +135,25 @@ A second review of the revised plan raised three more cases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 40 20
+   :widths: 5 33 8 36 18
 
    * - case
      - failing case
+     - severity
      - status
      - covered by
    * - a
      - A time base load that arrives after the shadows for the next boundary
        are written would either send mixed contexts or have to hold back
        ``ctx_load``.
+     - medium
      - Handled by design. A load sets the slot after the next strobe, and
        the hop engine is never restarted by a register load.
      - ``test=workload`` (a load 50 cycles before a boundary)
    * - b
      - A slot restart off the 30-cycle grid, after a ``bst_frame``
        realignment, would leave the CIC corrupted until reset.
+     - medium
      - Handled by design. Every ``ctx_load`` clears the combs, integrators,
        pulse-shaper history and sample phase, and the new slot starts at ramp
        gain 0.
@@ -154,6 +161,7 @@ A second review of the revised plan raised three more cases.
        later slots checked sample by sample)
    * - c
      - Scan capture between the former clock domains is timed in no mode.
+     - medium
      - Handled in the constraints. The shift constraints set
        ``test_mode`` to 1 and leave ``scan_en`` free, so shift and capture
        paths are both timed under ``core_clk`` with no asynchronous
@@ -170,63 +178,81 @@ and the revised plan reviewed the chosen SRAM arrangement, which raised rows
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 40 20
+   :widths: 5 33 8 30 24
 
    * - case
      - failing case
+     - severity
      - status
      - covered by
    * - 10
      - With ``ctx_ram`` centred across the spine, the spine's centre lies
        inside the macro, so no clock buffer can sit where the trunk lands and
        the upper branch crosses 104 um of macro and halo unbuffered.
+     - medium
      - Avoided. The chosen arrangement keeps the centre free of SRAMs. The
        clock flow still moves the root to the lower halo edge, with a tap
        for each partition pair, wherever an SRAM covers the centre.
-     - flat insertion and skew at both corners
+     - ``make check-flat`` in the release run: insertion 2.439 ns (slow)
+       and 1.107 ns (fast), skew 0.268 ns and 0.157 ns
    * - 11
      - All ``ctx_ram`` pins lie on one edge, so the upper partitions are
        farther from ``ctx_broadcast`` than the lower ones.
+     - low
      - Handled in the RTL. Each partition has its own last ``ctx_load``
        register, fed from one flip-flop, and placed by its pins.
-     - the bench's ``ctx_load`` assertion, and flat setup and hold on
-       ``ctx_load`` at all four partitions
+     - the bench's ``ctx_load`` assertion, and ``make check-flat`` in the
+       release run: ``ctx_load`` setup at least 5.708 ns and hold at least
+       0.161 ns over the four placements (port table in
+       ``doc/integration.rst``)
    * - 12
      - At about 100 um pitch most ``dac_i`` and burst pads lie beside the
        partitions, and their wires run in the gap between core and pads.
+     - low
      - Handled in the floorplan. The 55 um between core and pads is kept
        free of cells for those wires.
-     - DAC and burst port budgets at sign-off with the new ring
+     - sign-off's ``slack`` and ``sdc`` checks of ``harz_tsp`` in the
+       release run (DAC and burst port budgets met at both corners)
    * - 13
      - Hold across the partition boundary had no budget, with a 0.7 ns skew
        allowance between the levels and only a flip-flop and wire on each
        port path.
+     - medium
      - Stated in the plan. The partition holds its inputs with 0 ns from
        outside, and the top repairs hold on its side against the
        partitions' views at both corners.
-     - flat hold at both corners, sign-off hold at both levels
+     - ``make check-flat`` in the release run: partition port hold at
+       least 0.156 ns (fast, func and shift); sign-off hold at both levels
    * - 14
      - The SRAM address, control and write-data paths were not budgeted,
        and the far ``hop_ram`` lies about 850 um from the spine's centre.
+     - low
      - Checked in the layout. The routed top reports these paths apart
        (``SRAM inputs`` in the timing summary), with margin at the slow
-       corner; no RTL change.
-     - routed timing summary of the top, sign-off setup in func
+       corner. No RTL change.
+     - sign-off's ``slack`` check of ``harz_tsp`` in the release run
+       (setup +0.425 ns over every path at the slow corner)
    * - 15
      - The plan did not say how the top's grid reaches the SRAMs' Metal4
        supply pins, including VDDARRAY!.
+     - medium
      - Stated in the plan: a Metal5 grid at 10 um pitch over each SRAM,
        joined to Metal4 and TopMetal1, VDDARRAY! on VDD.
-     - sign-off ``grid`` check and LVS at the top
+     - sign-off's ``grid``, ``ir`` and ``lvs`` checks of ``harz_tsp`` in
+       the release run
    * - 16
      - The 63% counts the channels, so the spine itself is denser, and the
        halo width was not stated.
+     - low
      - Stated in the plan: halos of 20 um on the pin edge and 5 um
        elsewhere, and the spine's own density (about 65%). The target stays
        63% by the plan's definition, which the die-area goal follows.
-     - routed floorplan check and the top's detailed route
+     - ``make check-floorplan-routed`` (62.7%) and sign-off's ``routing``
+       check of ``harz_tsp`` in the release run
    * - 17
      - Several figures were stale (gaps between SRAMs, trunk length, the
        gap between core ring and pads).
+     - low
      - Corrected in the plan from the routed layout.
-     - this review
+     - ``make check-floorplan-routed`` in the release run (channels
+       49.92 um, trunk channel 30.24 um)

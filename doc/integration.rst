@@ -246,7 +246,9 @@ the top's register and the rest to that register's own side.
      - 70%
      - 35
      - 71.52
-     - ``u_wideband_sum_i`` and ``u_wideband_sum_q``, input k
+     - ``u_wideband_sum_i`` and ``u_wideband_sum_q`` in placement 0 only.
+       The four partitions run in step, so the top reads ``smp_valid`` of
+       ``u_mod0`` and leaves the other three pins unloaded.
    * - ``smp_i``
      - out
      - 18
@@ -307,6 +309,110 @@ and you balance the top's registers at the partition pins to it.
 
 The partition's supply pins are on TopMetal1. The top joins them from its
 TopMetal2 straps through TopVia2.
+
+The budgets are the same in every placement, but the routes at the top
+are not. The table gives the worst slack of each port group in each
+placement, from the flat timing of both levels (``make check-flat``) in
+the release run, functional mode. ``ctx_load`` holds the whole ``ctx_*``
+input group, and ``smp_valid`` has no path in placements 1 to 3 because
+its pin is unloaded there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - placement
+     - port group
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - setup, fast (ns)
+     - hold, fast (ns)
+   * - ``u_mod0``
+     - ``ctx_load``
+     - 5.708
+     - 1.209
+     - 6.843
+     - 0.376
+   * - ``u_mod0``
+     - ``smp_i``
+     - 5.898
+     - 0.821
+     - 6.838
+     - 0.305
+   * - ``u_mod0``
+     - ``smp_q``
+     - 5.901
+     - 0.772
+     - 6.841
+     - 0.302
+   * - ``u_mod0``
+     - ``smp_valid``
+     - 5.822
+     - 1.090
+     - 6.822
+     - 0.397
+   * - ``u_mod1``
+     - ``ctx_load``
+     - 5.967
+     - 0.989
+     - 6.918
+     - 0.313
+   * - ``u_mod1``
+     - ``smp_i``
+     - 5.752
+     - 0.770
+     - 6.811
+     - 0.293
+   * - ``u_mod1``
+     - ``smp_q``
+     - 5.834
+     - 0.831
+     - 6.833
+     - 0.309
+   * - ``u_mod2``
+     - ``ctx_load``
+     - 6.407
+     - 0.589
+     - 7.084
+     - 0.161
+   * - ``u_mod2``
+     - ``smp_i``
+     - 6.068
+     - 0.818
+     - 6.890
+     - 0.322
+   * - ``u_mod2``
+     - ``smp_q``
+     - 6.117
+     - 0.780
+     - 6.904
+     - 0.310
+   * - ``u_mod3``
+     - ``ctx_load``
+     - 6.359
+     - 0.635
+     - 7.057
+     - 0.188
+   * - ``u_mod3``
+     - ``smp_i``
+     - 6.078
+     - 0.747
+     - 6.901
+     - 0.284
+   * - ``u_mod3``
+     - ``smp_q``
+     - 6.090
+     - 0.760
+     - 6.905
+     - 0.296
+
+The partition's timing views, which the top's layout flow and sign-off
+read, come from the routed partition with one extraction at nominal rules
+in every corner. Sign-off scales that extraction by 1.12 at the slow
+corner and 0.88 at the fast one, so the views are slightly optimistic for
+setup at the slow corner and for hold at the fast one. The flat timing
+above reads sign-off's own parasitics of both levels and is the check that
+covers the difference.
 
 
 Pads and package
@@ -553,15 +659,20 @@ under it. The source changes are patches in ``eco/`` (see
    * - ``check-flat-eco``
      - Flat timing of both levels with the ECO partition in all four
        places, on the ECO sign-off's netlists and parasitics
+   * - ``check-scan-eco``, ``check-xprop-eco``
+     - Scan shift through every chain and the four-state run of the chip
+       with the ECO partition in all four places
 
 In each lane, the inputs of ``ramp_q[8:0]`` change and ``table_change`` and
 ``prev_burst`` are new registers. Each ``ramp_q`` input keeps its
 signed-off logic behind a multiplexer, whose other input is the
 RAMP_CHANGE table over ``position[4:0]``. The two new registers are spare
-flops of the lane's spare group, renamed. Nothing changes at the
+flops of the lane's spare group, renamed. A new multiplexer in front of
+each one's D pin, selected by ``scan_en``, makes it a scan cell, and both
+are put on the chain just ahead of the nearest ramp-shaper scan flop of
+their lane (lane 0 on chain 0, lane 1 on chain 1). Nothing changes at the
 partition's pins, and the outline, pin shapes and pin order are the
-signed-off ones. The two new registers are not on a scan chain, because
-the chains of the signed-off partition are kept as they are.
+signed-off ones.
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +726,7 @@ through the top and all four partitions. With ``test_mode`` at 1 every
 register runs on ``core_clk``. ``scan_en`` at 1 shifts and at 0 captures.
 The shift constraints time both at a ``core_clk`` period of 50 ns.
 
-Your test program must keep to two rules that the shift constraints rely
-on:
+Your test program must keep to three rules that the constraints rely on:
 
 - Mask ``spi_miso`` while ``scan_en`` is 1. The MISO register is a scan
   flip-flop that launches on the falling edge, so during shift the pin shows
@@ -624,10 +734,16 @@ on:
   (about 5 ns into 10 pF) does not meet that strobe. The shift constraints
   leave this output untimed for that reason. Compare ``scan_out[2:0]``
   only.
-- Change ``rst_n`` away from the rising edge of ``core_clk``. In test mode
-  ``rst_n`` reaches the registers' resets directly, past the reset
+- Compare ``scan_out[2:0]`` only while ``scan_en`` is 1. In functional
+  operation the pins show the last register of each chain, and the
+  functional constraints leave them untimed.
+- Change ``rst_n`` at least 15 ns away from every rising edge of
+  ``core_clk`` (near the falling edge at the 50 ns shift period). In test
+  mode ``rst_n`` reaches the registers' resets directly, past the reset
   synchronizers, so its removal is not timed in shift. Its arrival is
-  bounded to 10 ns from the tester's edge.
+  bounded to 10 ns from the tester's edge, which leaves 5 ns for recovery
+  and removal. The scan shift bench (``make check-scan``) asserts this
+  rule on its own stimulus.
 
 
 Open items
@@ -639,6 +755,4 @@ Open items
   ``make views`` gives you sign-off's own parasitics at every corner.
 * The chip's timing model covers the functional mode only, without the
   exceptions that the timer cannot carry into a model.
-* The ECO's two new registers in each lane are spare flip-flops without
-  scan, so eight registers a partition are not on a chain.
-* Your test program must keep to the two rules of section Test.
+* Your test program must keep to the three rules of section Test.

@@ -14,6 +14,11 @@ level                       all cells     buffers, ties   logic cells
 ``harz_tsp`` (top only)     17,118        876             16,153
 ==========================  ============  ==============  ============
 
+Synthesis reports 358,111 um2 for the partition and 1,668,721 um2 for
+the top, SRAMs and pads included, and a worst slack of -1.18 ns and
+-0.43 ns with ideal clocks and fan-out wire estimates, before any repair.
+Those are the figures in ``runs/runs.csv``.
+
 The chip then holds 4 x 17,535 + 17,118 = 87,258 cells with two carriers a
 partition, or 52,646 with one. The specification's size is about 116,000
 cells and 13 SRAMs. Two carriers come nearer in cells, give the 13 SRAMs

@@ -110,4 +110,31 @@ Not checked
   partition's current from those pins, and its figures (3% to 4% of the
   TopMetal1 limit) rest on how it spreads that current.
 - A cut layer's limit is read as the current of one cut, as before.
-- The re-floorplanned top (about 2690 um die) has not been measured yet.
+- The figures above are those of the 3020 um die. The re-floorplanned top
+  is measured below.
+
+
+The 63% top
+-----------
+
+``make check-em`` on the release layout (``make signoff`` on commit
+1e83f97, 2690 um die) passed at both levels. The worst supply connection
+of each class at the top:
+
+==========================  ============  ============  ===============
+class                       VDD           VSS           layer limit
+==========================  ============  ============  ===============
+cell pins                   65%           75%           Metal1
+rails                       38%           43%           Metal1
+pad pins                    13%           8%            Metal4
+via metal at the pads       8%            8%            TopMetal1
+straps                      7%            7%            TopMetal2
+ring                        5%            4%            TopMetal1
+partition pins              4%            4%            TopMetal1
+bond pads                   2%            2%            TopMetal2
+==========================  ============  ============  ===============
+
+The worst is the VSS pin of a buffer (``max_cap798``) in the spine, 0.188 mA
+over 0.25 um of its Metal1 pin, which is the cell's own current and not a
+grid connection. The partition's worst is 11% (VSS cell pins). No supply
+connection needed a change in the power grid script.

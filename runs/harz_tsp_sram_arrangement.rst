@@ -51,7 +51,7 @@ figure                                 centre       end
 =====================================  ===========  ===========
 global route wire (um)                 1,841,184    1,670,400
 overflow of the first routes (tracks)  7,292        5,488
-congested routing cells at the end     1            0
+final overflow (tracks)                1            0
 tightest routing cell                  107%         99%
 SRAM read setup slack (ns)             1.270        1.238
 ``ctx_load`` setup slack (ns)          6.460        6.238
@@ -106,4 +106,5 @@ Not checked here
 ----------------
 
 These runs judged placement and global routing only; the final figures of
-the routed top are in ``runs/harz_tsp_signoff.rst``.
+the routed top are in ``runs/harz_tsp_signoff_63.rst`` and in the release
+excerpts in ``runs/signoff/``.

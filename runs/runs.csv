@@ -1,4 +1,6 @@
 run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+first_synthesis_modulator,modulator,synthesized (ideal clocks),-1.18,-302.49,-,-,-,358111
+first_synthesis_harz_tsp,harz_tsp,synthesized (ideal clocks),-0.43,-13.72,-,-,-,1668721
 harz_tsp_spine_from_area,harz_tsp,placed,-0.55,-17.06,-0.39,6289,-,388104
 harz_tsp_spine_from_srams,harz_tsp,placed,-0.57,-16.88,-0.35,1,-,372997
 harz_tsp_scan_constraints,harz_tsp,placed,-0.57,-16.79,-0.45,-,-,367777

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# Sign-off excerpts from a make signoff log
+
+import argparse
+import os
+import re
+import sys
+
+COMMANDS = {
+    "modulator": "signoff run signoff/modulator.toml",
+    "harz_tsp": "signoff run signoff/harz_tsp.toml",
+    "modulator_eco": "signoff run signoff/modulator_eco.toml --out build/eco/signoff/modulator",
+    "harz_tsp_eco": "signoff run signoff/harz_tsp_eco.toml --out build/eco/signoff/harz_tsp",
+}
+VERDICT = re.compile(r"^(PASS|FAIL|N/A|ERROR|OPEN)\s")
+CHECK_LINE = re.compile(r"^(== check|== eco|PASS |FAIL |check-[a-z-]+: |checks: |scan shift: |four-state |flat: |"
+                        r"floorplan|check_tm2: |em: |antenna: |signoff: |views: )")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("log", help="output of make signoff")
+parser.add_argument("--commit", required=True)
+parser.add_argument("--flags", default="--release")
+parser.add_argument("--out", default="runs/signoff")
+args = parser.parse_args()
+
+with open(args.log) as handle:
+    lines = [line.rstrip("\n") for line in handle]
+
+# Split the sign-off runs at their verdict lines
+head = f"from make signoff on commit {args.commit} in a clean checkout, written by flow/excerpt.py"
+segment = []
+written = set()
+last = 0
+for number, line in enumerate(lines):
+    if VERDICT.match(line) or line.startswith("figures:"):
+        segment.append(line)
+    match = re.match(r"^SIGNOFF (PASS|FAIL) (\S+?)(:|$| )", line)
+    if match:
+        name = match.group(2)
+        if name in COMMANDS and len(segment) > 5:
+            with open(os.path.join(args.out, f"{name}.txt"), "w") as out:
+                out.write(f"# {COMMANDS[name]} {args.flags}, {head}\n")
+                out.write("\n".join(segment + [line]) + "\n")
+            written.add(name)
+            print(f"excerpt: {name}, {len(segment)} lines")
+            last = number
+        segment = []
+
+missing = sorted(set(COMMANDS) - written)
+if missing:
+    sys.exit(f"excerpt: FAIL, no sign-off verdict in {args.log} for {', '.join(missing)}")
+
+# Keep the project's own checks that follow the sign-off runs
+checks = [line for line in lines[last + 1:] if CHECK_LINE.match(line)]
+if not checks:
+    sys.exit(f"excerpt: FAIL, no project check after the sign-off runs in {args.log}")
+with open(os.path.join(args.out, "checks.txt"), "w") as out:
+    out.write(f"# project checks of make signoff, {head}\n")
+    out.write("\n".join(checks) + "\n")
+print(f"excerpt: project checks, {len(checks)} lines")
