@@ -449,6 +449,7 @@ def check_scan(level, design, lef, in_prefix, out_prefix, partitions):
         return
     lengths = []
     faults = []
+    muxed = set()
     for chain in range(SCAN_CHAINS):
         net = port_net.get(f"{in_prefix}[{chain}]")
         end = f"{out_prefix}[{chain}]"
@@ -465,16 +466,17 @@ def check_scan(level, design, lef, in_prefix, out_prefix, partitions):
             if port_net.get(end) == net:
                 lengths.append(length)
                 break
-            step = next_scan_net(design, net, sinks, pin_net, port_net.get(end), chain, partitions)
+            step = next_scan_net(design, net, sinks, pin_net, port_net.get(end), chain, partitions, muxed)
             if step is None:
                 faults.append(f"chain {chain} stops at net {net} after {length} flip-flops")
                 break
             net, flops = step
             length += flops
-    stitched = sum(lengths)
+    stitched = sum(lengths) - len(muxed)
     report(f"{level} scan chains", not faults and len(lengths) == SCAN_CHAINS,
            (f"{len(lengths)} chains of {', '.join(map(str, lengths)) or 'no'} flip-flops, "
             f"{stitched} of {len(scan_flops)} scan flip-flops")
+           + (f" and {len(muxed)} flip-flops behind scan multiplexers" if muxed else "")
            + (f"; {'; '.join(faults)}" if faults else ""))
     if not faults:
         report(f"{level} scan coverage", stitched == len(scan_flops),
@@ -508,13 +510,19 @@ def reachable_loads(design, net, sinks, pin_net):
     return loads, seen
 
 
-def next_scan_net(design, net, sinks, pin_net, end_net, chain, partitions):
+def next_scan_net(design, net, sinks, pin_net, end_net, chain, partitions, muxed):
     """Follow a scan net to the next flip-flop, latch, partition or scan output."""
     loads, nets = reachable_loads(design, net, sinks, pin_net)
     choices = [(3, end_net, 0)] if end_net in nets else []
     for inst, pin, master in loads:
         if pin == "SCD" and fnmatch.fnmatch(master, "sg13g2_sdf*"):
             choices.append((0, pin_net.get((inst, "Q")), 1))
+        elif pin == "A1" and fnmatch.fnmatch(master, "sg13g2_mux2_1"):
+            # a plain flop behind a scan multiplexer, as a later change adds
+            behind = sinks.get(pin_net.get((inst, "X")), [])
+            if len(behind) == 1 and behind[0][1] == "D" and \
+                    fnmatch.fnmatch(design.components.get(behind[0][0], {}).get("master", ""), "sg13g2_df*"):
+                choices.append((0, pin_net.get((behind[0][0], "Q")), 1, behind[0][0]))
         elif inst in partitions and pin == f"scan_in[{chain}]":
             choices.append((1, pin_net.get((inst, f"scan_out[{chain}]")), 0))
         elif pin == "D" and any(fnmatch.fnmatch(master, pattern) for pattern in LATCHES):
@@ -530,8 +538,10 @@ def next_scan_net(design, net, sinks, pin_net, end_net, chain, partitions):
     choices = [choice for choice in choices if choice[1] is not None]
     if not choices:
         return None
-    rank, out, flops = min(choices, key=lambda choice: choice[0])
-    return out, flops
+    chosen = min(choices, key=lambda choice: choice[0])
+    if len(chosen) == 4:
+        muxed.add(chosen[3])
+    return chosen[1], chosen[2]
 
 
 def check_tm2_spacing(design):
