@@ -539,9 +539,10 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit 1e83f97, run from a clean
-checkout (``runs/signoff/``). Every configuration was signed off with the
-release bars.
+These figures come from ``make signoff`` on commit c8a7214, run from a
+clean checkout (``runs/signoff/``). Every configuration was signed off with
+the release bars. The partition and top layouts are those of commit
+1e83f97, which the later commits do not change.
 
 .. list-table::
    :header-rows: 1
@@ -586,6 +587,8 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
+These figures come from the same ``make signoff`` on commit c8a7214
+(``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -610,10 +613,11 @@ frozen design's limits, a ``[frozen]`` table and the change's own goals.
      - 3
      - 18
    * - instances touched
-     - 69 cells and 30 buffers added, 42 spares taken, none removed,
-       resized or moved; 279 nets rerouted (sign-off's ``frozen``)
-     - none; ports, netlist, placement, pins, pin order and outline
-       unchanged
+     - 69 cells, 4 scan multiplexers and 31 buffers added, 42 spares
+       taken, none removed, resized or moved; 291 nets rerouted (sign-off's
+       ``frozen``)
+     - none; ports, netlist, clock tree, placement, pins, pin order,
+       outline and the wires of every layer unchanged
    * - die (um)
      - 937.44 x 740.88
      - 2690 x 2690
@@ -641,7 +645,8 @@ under it. The source changes are patches in ``eco/`` (see
      - Synthesizes the patched partition RTL with the frozen script and
        settings, finds the registers whose inputs differ from the signed-off
        netlist, patches a copy of ``build/modulator/final.odb`` (spares
-       first, then new cells beside each ramp shaper, every start cell held
+       first, then new cells beside each ramp shaper and fanout buffers
+       along the nets that they drive, every start cell held
        in place), routes the touched nets, fills and streams the GDS. The
        results are ``build/eco/modulator/final.{odb,def,v,gds}`` and the
        report of instances touched, ``reports/eco_touched.txt``.
@@ -690,29 +695,33 @@ signed-off ones.
      - 34
      - 35
      - 69
+   * - scan multiplexers added
+     - 2
+     - 2
+     - 4
    * - buffers added for fanout
      - 6
-     - 24
-     - 30
+     - 25
+     - 31
    * - cells removed, resized or moved
      - 0
      - 0
      - 0
    * - start cells reconnected
-     - 28
-     - 56
-     - 84
+     - 29
+     - 63
+     - 92
    * - nets added
-     - 67
-     - 74
-     - 141
+     - 69
+     - 77
+     - 146
    * - nets rerouted
-     - 65
-     - 73
-     - 138
+     - 68
+     - 77
+     - 145
 
-The sign-off's ``frozen`` check gives 103 cells added, 4 removed, 0 resized,
-0 moved and 279 nets rerouted. It counts each renamed spare flop as one cell
+The sign-off's ``frozen`` check gives 108 cells added, 4 removed, 0 resized,
+0 moved and 291 nets rerouted. It counts each renamed spare flop as one cell
 removed and one added, and each new net as rerouted. The configuration
 holds these to its goals (at most 200 added, 8 removed and 500 rerouted,
 none resized or moved). The run record is ``runs/modulator_eco.rst``.
@@ -722,9 +731,22 @@ Test
 ====
 
 The chip has three scan chains, from ``scan_in[2:0]`` to ``scan_out[2:0]``,
-through the top and all four partitions. With ``test_mode`` at 1 every
-register runs on ``core_clk``. ``scan_en`` at 1 shifts and at 0 captures.
-The shift constraints time both at a ``core_clk`` period of 50 ns.
+through the top and all four partitions. Each chain holds lockup latches
+where it crosses between clock tree branches, and shifts by one register a
+test clock cycle. The ECO database puts the change's two new registers of
+each lane on chains 0 and 1.
+
+=======  ===================================  ===============================
+chain    shift cycles, signed-off database    shift cycles, ECO database
+=======  ===================================  ===============================
+0        4,357                                4,365
+1        4,349                                4,357
+2        4,351                                4,351
+=======  ===================================  ===============================
+
+With ``test_mode`` at 1 every register runs on ``core_clk``. ``scan_en`` at
+1 shifts and at 0 captures. The shift constraints time both at a
+``core_clk`` period of 50 ns.
 
 Your test program must keep to three rules that the constraints rely on:
 
@@ -756,3 +778,10 @@ Open items
 * The chip's timing model covers the functional mode only, without the
   exceptions that the timer cannot carry into a model.
 * Your test program must keep to the three rules of section Test.
+* Sign-off's DRC ran without the kit's extra rules at every level, as it
+  does for a release of over 10,000 cells, and no other run covered them.
+* At the chip, sign-off does not count 1,026 markers of the kit's Pad.fR
+  rules (Metal2 to TopMetal2) where each bond pad meets its I/O cell, which
+  it reads as black boxes. The project has not checked them further.
+* The partition's timing views rest on one extraction at nominal rules (see
+  section Port budgets), and the flat timing check covers the difference.

@@ -711,7 +711,12 @@ and the ramp-down logic are unchanged. A trial synthesis of the patched
 partition gives 17,651 cells against 17,535 for the frozen one (2,566
 registers against 2,562), so about 58 cells a lane, of which the ROM takes
 about 38. That is more than the 26 spare gates and 4 spare flip-flops beside
-each ramp shaper, so the ECO places new cells next to them.
+each ramp shaper, so the ECO places new cells next to them. The two new
+registers are spare flip-flops, which have no scan input, so each gets a
+multiplexer on its D pin, selected by ``scan_en``, and both join the scan
+chain just ahead of a ramp-shaper scan flop of their lane. Every functional
+register of the partition then stays on a chain, and the partition's
+chains 0 and 1 grow by two registers each.
 
 
 Floorplan

@@ -132,7 +132,6 @@ Not checked
   the pin of ``u_mod0`` ``scan_in[0]`` to ``scan_in[2]``, so those three
   pins have no diode at the pin. Their buffers stand within about 16 um and
   the deck passed them in every run.
-- The change layout (ECO) was not run through the strict deck.
 - The deck reads the GDS only. The router's own antenna figures were not
   compared with it.
 - Nets of the top that do not touch a partition come close to the rule
@@ -147,5 +146,25 @@ A last run of ``make check-antenna-strict`` on the layout of commit 496f7f9
 
    check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
 
-The four delay cells that commit 1e83f97 put in front of the partitions'
-scan enables were not run through the strict deck.
+Release layouts
+---------------
+
+The deck then ran on the released layouts, one thread each, 24 minutes a
+run. The chip GDS of commit 1e83f97, with the four delay cells in front of
+the partitions' scan enables, and the chip GDS over the ECO partition with
+its new registers on the scan chains (commit 2f6be67) both passed::
+
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+
+=====================================  =========  ==============  ==============
+layout                                 commit     gates over 200  gates over 220
+=====================================  =========  ==============  ==============
+chip top                               1e83f97    0               0
+chip over the third ECO database       1e83f97    0               0
+chip over the fourth ECO database      2f6be67    0               0
+=====================================  =========  ==============  ==============
+
+The release run's chip GDS and chip-over-ECO GDS have the same geometry as
+the two files that the deck read (KLayout's ``strmcmp`` finds no
+difference; only the files' time stamps differ), so the first and last rows
+hold for the release.

@@ -181,3 +181,27 @@ the slow corner on the old layout, and ``rst_n`` then has an input delay, is
 still timed as ``bounded`` and leaves no unconstrained endpoint. Removal of
 ``rst_n`` in shift stays cut, as it was before, so the test program must
 change ``rst_n`` away from the capturing edge of the test clock.
+
+Release
+-------
+
+``make check-flat`` in the release run (``make signoff`` on commit
+c8a7214, layout of commit 1e83f97) read sign-off's own netlists and
+parasitics of both levels and passed every row at both corners in both
+modes (``runs/signoff/checks.txt``):
+
+==============  ===========  ==========  ==================  ================
+mode, corner    setup (ns)   hold (ns)   insertion (ns)      skew (ns)
+==============  ===========  ==========  ==================  ================
+func, slow      0.183        0.306       2.439               0.268
+func, fast      2.017        0.078       1.107               0.157
+shift, slow     3.403        0.306       2.439
+shift, fast     4.660        0.078       1.107
+==============  ===========  ==========  ==================  ================
+
+Skew is judged in the functional mode only. Every partition port of each
+mode, and in shift every lockup latch, has a timed path, and 58 port nets
+are annotated by abutment. The shift constraints of this run hold the
+removal of ``rst_n`` cut, and the scan shift bench asserts the test rule
+that this relies on (``rst_n`` changes at least 15 ns from a rising edge).
+

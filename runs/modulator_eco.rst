@@ -4,9 +4,10 @@ Ramp-table change on the signed-off partition
 The ramp-table change was made on the signed-off partition database
 (``build/modulator/final.odb``) by ``make eco-modulator``, proved with
 ``make equiv-modulator-eco`` and signed off with
-``signoff run signoff/modulator_eco.toml``. Three databases were built. All
-three signed off, and the third, which adds 69 cells where the first added
-222, is the one that stands.
+``signoff run signoff/modulator_eco.toml``. Four databases were built and
+all four signed off. The third added 69 cells where the first added 222.
+The fourth, which stands, is the third with the two new registers of each
+lane put on the scan chains (section Scan below).
 
 Patch
 -----
@@ -44,8 +45,8 @@ to the patched RTL.
 Instances touched
 -----------------
 
-From ``build/eco/modulator/reports/eco_touched.txt``, which compares the
-routed database with the signed-off one.
+From ``build/eco/modulator/reports/eco_touched.txt`` of the fourth
+database, which compares the routed database with the signed-off one.
 
 ====================================  ========  ========  ========
 item                                  lane 0    lane 1    total
@@ -54,12 +55,13 @@ spares taken (of 30)                  21        21        42
   of which flops (of 4)               2         2         4
   of which multiplexers (of 4)        4         4         8
 cells added by the patch              34        35        69
-buffers added by repair               6         24        30
+scan multiplexers added               2         2         4
+buffers added by repair               6         25        31
 cells removed                         0         0         0
 cells resized or moved                0         0         0
-start cells reconnected               28        56        84
-nets added                            67        74        141
-nets rerouted                         65        73        138
+start cells reconnected               29        63        92
+nets added                            69        77        146
+nets rerouted                         68        77        145
 ====================================  ========  ========  ========
 
 Sign-off's ``frozen`` check gives the figures below. It counts each taken
@@ -70,11 +72,11 @@ every other start cell are unchanged.
 =================  =========  ==========
 figure             value      goal
 =================  =========  ==========
-cells_added        103        200 at most
+cells_added        108        200 at most
 cells_removed      4          8 at most
 cells_resized      0          0
 cells_moved        0          0
-nets_rerouted      279        500 at most
+nets_rerouted      291        500 at most
 =================  =========  ==========
 
 Results
@@ -87,21 +89,57 @@ corner. The changed paths have room: in the flow's extraction at the slow
 corner the worst setup slack into ``ramp_q`` is 3.74 ns and the worst hold
 slack into the new registers 0.386 ns.
 
-================================  ===========  ===========  ===========  ===========
-figure                            signed off   first ECO    second ECO   third ECO
-================================  ===========  ===========  ===========  ===========
-verdict                           PASS         PASS         PASS         PASS
-setup WNS, func, slow (ns)        +0.184       +0.185       +0.185       +0.185
-hold WNS, func, fast (ns)         +0.078       +0.077       +0.078       +0.078
-placed cells                      19,481       19,761       19,655       19,580
-cell area (um2)                   323,821      326,227      325,251      324,779
-wire length (um)                  639,503      663,998      661,904      652,547
-power, workload (mW)              25.53        25.55        25.55        25.54
-static IR drop                    0.025%       0.025%       0.025%       0.025%
-router violations                 0            0            0            0
-cells added / removed             \-           284 / 4      274 / 100    103 / 4
-nets rerouted                     \-           579          674          279
-================================  ===========  ===========  ===========  ===========
+================================  ==========  ==========  ==========  ==========  ==========
+figure                            signed off  first ECO   second ECO  third ECO   fourth ECO
+================================  ==========  ==========  ==========  ==========  ==========
+verdict                           PASS        PASS        PASS        PASS        PASS
+setup WNS, func, slow (ns)        +0.184      +0.185      +0.185      +0.185      +0.185
+hold WNS, func, fast (ns)         +0.078      +0.077      +0.078      +0.078      +0.078
+placed cells                      19,481      19,761      19,655      19,580      19,585
+cell area (um2)                   323,821     326,227     325,251     324,779     324,861
+wire length (um)                  639,503     663,998     661,904     652,547     652,633
+power, workload (mW)              25.53       25.55       25.55       25.54       25.54
+static IR drop                    0.025%      0.025%      0.025%      0.025%      0.025%
+router violations                 0           0           0           0           0
+cells added / removed             \-          284 / 4     274 / 100   103 / 4     108 / 4
+nets rerouted                     \-          579         674         279         291
+================================  ==========  ==========  ==========  ==========  ==========
+
+Scan
+----
+
+The third database left the two new registers of each lane off the scan
+chains, because the spares hold plain flops only. That is 4 registers a
+partition and 16 on the chip, and with them the change's table and its
+select could not be tested. The scan check counted only scan flops, so it
+passed. It now counts every register that no chain passes through and
+fails on any but a spare, and on the third database it gives::
+
+    FAIL scan_shift_registers  32 registers off the chains, 16 of them spares: u_mod0/g_lane[0].u_lane.u_ramp.prev_burst$_DFFE_PN0P_ ...
+
+The fourth database keeps the spare flops as the new registers and adds a
+``sg13g2_mux2_1`` in front of each one's D pin, selected by ``scan_en``.
+``flow/eco/scan.tcl`` splices the pair into the chain just ahead of the
+nearest ramp-shaper scan flop of its lane and writes the chain list that
+the scan check compares::
+
+    eco: lane 0, 2 registers put on the chain ahead of g_lane\[0\].u_lane.u_ramp.gain\[12\]$_DFF_PN0_
+    eco: lane 1, 2 registers put on the chain ahead of g_lane\[1\].u_lane.u_ramp.gain_high\[5\]$_DFF_PN0_
+    eco: 73 cells added, 42 spares taken, 20 cells reconnected, 0 gates without a load removed
+
+The check follows a multiplexer whose output feeds only a plain flop's D
+pin. Its shift simulation is what shows the pair to be a scan cell: with
+the multiplexer's inputs swapped in a copy of the netlist, the trace stops
+at the multiplexer and 195 of 400 bits come out wrong::
+
+    FAIL scan_shift_chain0_trace  modulator chain 0: net g_lane[0].u_lane.u_ramp.gain_high[9] after 465 elements reaches no scan pin
+    FAIL scan_shift_chain0  195 of 400 bits wrong and 0 unknown, first at cycle 4366 (length 4365)
+
+On the fourth database (``make check-scan-eco``) the chip's chains are
+4,365, 4,357 and 4,351 cycles long against 4,357, 4,349 and 4,351 for the
+signed-off one, and only the 16 unused spare flops stay off the chains.
+The equivalence check proves the routed netlist equal to the patched RTL
+with ``scan_en`` at 0.
 
 Problems on the way
 -------------------
@@ -130,38 +168,42 @@ The chip over it
 ----------------
 
 The chip top was not laid out again. ``make gds-harz_tsp-eco`` merged the
-ECO partition's GDS under the current top (2690 um die), and
-``signoff run signoff/harz_tsp_eco.toml --record`` gave ``SIGNOFF PASS
+ECO partition's GDS under the signed-off top (2690 um die), and
+``signoff run signoff/harz_tsp_eco.toml`` gave ``SIGNOFF PASS
 harz_tsp_eco``. Its ``frozen`` check compares the top with the database
 that the top's own sign-off read and finds no change in ports, netlist,
-placement, pins, pin order or outline. Its ``levels`` check takes the ECO
-partition's run above.
+clock tree, placement, pins, pin order, outline or the wires of any layer.
+Its ``levels`` check takes the ECO partition's run above.
 
 ``make check-flat-eco`` timed both levels flat, with the ECO partition's
 netlist and parasitics in all four places, and passed in every mode and
-corner.
+corner. The figures are those of the release run (``make signoff`` on
+commit c8a7214), with the fourth database under the top of commit 1e83f97,
+whose layout the later commits do not change.
 
 ====================================  ===========  ===========
 flat timing, both levels              slow         fast
 ====================================  ===========  ===========
-setup WNS, func (ns)                  +0.184       +2.102
+setup WNS, func (ns)                  +0.184       +2.017
 hold WNS, func (ns)                   +0.306       +0.078
-setup WNS, shift (ns)                 +3.224       +4.762
-worst partition port hold, func (ns)  +0.602       +0.163
-clock insertion, func (ns)            2.449        1.112
-skew over both levels, func (ns)      0.279        0.179
+setup WNS, shift (ns)                 +3.403       +4.660
+worst partition port hold, func (ns)  +0.540       +0.156
+clock insertion, func (ns)            2.442        1.108
+skew over both levels, func (ns)      0.270        0.158
 ====================================  ===========  ===========
 
 The chip sign-off's slack equals that of the same top over the frozen
-partition (setup +0.619 ns, hold +0.098 ns), and its power is 188.48 mW
-against 188.47 mW.
+partition (setup +0.425 ns, hold +0.106 ns), and its power is 189.35 mW,
+as over the frozen partition.
+
+``make check-scan-eco``, ``check-xprop-eco``, ``check-em-eco`` and
+``check-floorplan-routed-eco`` run the scan shift, four-state, current
+density and routed floorplan checks on the chip over the ECO partition,
+and ``make signoff`` runs them after the flat check.
 
 Not checked here
 ----------------
 
-The chip over the ECO partition was signed off with ``--record`` only, so
-its ``record`` check has not yet been compared against a later run. The
-top's own run on this layout ended in ``SIGNOFF FAIL`` on its pending list
-and its record, which the new floorplan moved, not on a layout check. If the
-top changes before it signs off, ``make signoff-eco check-flat-eco`` must
-run again on it.
+The strict antenna deck of ``make check-antenna-strict`` is not part of
+``make signoff``. Its runs on the chip over the ECO partition are recorded
+in ``runs/harz_tsp_antenna_strict.rst``.

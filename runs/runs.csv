@@ -33,5 +33,11 @@ modulator_eco_swept,modulator,signed off,0.185,0.00,0.078,-,0,415870
 modulator_eco,modulator,signed off,0.185,0.00,0.078,-,0,415398
 harz_tsp_eco,harz_tsp,signed off,0.619,0.00,0.098,-,0,339462
 harz_tsp_signoff_63,harz_tsp,signed off,0.619,0.00,0.098,0,0,339462
-release_make_signoff_0c5c282,all four configurations,signed off (release bars); flat shift hold -0.059 ns,0.425,0.00,0.105,0,0,340409
-release_make_signoff_1e83f97,all four configurations,signed off (release bars) with every project check,0.425,0.00,0.106,0,0,340474
+release_make_signoff_0c5c282,all four configurations,signed off (release bars); flat shift hold -0.059 ns,0.184,0.00,0.078,0,0,340409
+release_make_signoff_1e83f97,all four configurations,signed off (release bars) with every project check,0.184,0.00,0.078,0,0,340474
+harz_tsp_antenna_strict_1e83f97,harz_tsp,gds (strict antenna deck),-,-,-,-,0,-
+harz_tsp_eco_antenna_strict_2f6be67,harz_tsp,gds over the fourth change database (strict antenna deck),-,-,-,-,0,-
+modulator_eco_scan,modulator,signed off (fourth change database),0.185,0.00,0.078,-,0,324861
+harz_tsp_eco_scan,harz_tsp,signed off over the fourth change database,0.425,0.00,0.106,0,0,340474
+harz_tsp_bench_checks,harz_tsp,bench (RTL and netlists),-,-,-,-,-,-
+release_make_signoff_c8a7214,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340474

@@ -22,11 +22,15 @@ handed over. The routed partition is pictured in
 
 Release 1.0 holds the chip and one ECO, the ramp-table change, made on the
 signed-off partition database in all four placements. The figures below
-come from `make signoff` on commit 1e83f97, run from a clean checkout with
-an empty build folder; its sign-off excerpts are in `runs/signoff/`. That
-run gives SIGNOFF PASS for all four configurations with the release bars
-(`signoff run --release`), and every project check passes, so the chip and
-its ECO are signed off. `signoff/pending` is empty. The RTL of the
+come from `make signoff` on commit c8a7214, run from a clean checkout with
+an empty build folder, in which sign-off's `lock` check also passed; its
+sign-off excerpts are in `runs/signoff/`, with the project checks in
+`runs/signoff/checks.txt`. That run gives SIGNOFF PASS for all four
+configurations with the release bars (`signoff run --release`), every
+project check passes on the signed-off and on the changed databases, and
+it writes the hand-off views, so the chip and its ECO are signed off. The
+partition and top layouts are those of commit 1e83f97, which the later
+commits do not change. `signoff/pending` is empty. The RTL of the
 signed-off design is frozen at commit 1fbc968; the ECO's source changes are
 patches in `eco/`.
 
@@ -50,42 +54,51 @@ patches in `eco/`.
 | die area at most 695,000 um2 (partition), 7,300,000 um2 (top) | 694,531 um2; 7,236,100 um2 (2690 x 2690 um) | both | sign-off `goals` |
 | channels between partitions at most 50 um | 49.92 um; trunk channel 30.24 um | top | `make check-floorplan-routed` |
 | IR drop 1.0% partition, 2.0% top | 0.025%; 0.69% | both | sign-off `ir` |
-| DC current density within the technology LEF | 11% (partition), 63% (top) of the limit at worst | both | `make check-em` |
-| antenna ratio, strict deck across the partition edge | no gate over 200 | top | `make check-antenna-strict` |
+| DC current density within the technology LEF | 11% (partition), 75% (top) of the limit at worst | both | `make check-em` |
+| antenna ratio, strict deck across the partition edge | no gate over 200, chip and chip over the ECO | top | `make check-antenna-strict` (separate runs, see below) |
 | TopMetal2 spacing (TM2.bR) | no violation | top | `make check-tm2` |
 | DRC and LVS, no waiver | 0 markers, LVS clean | both | sign-off `drc`, `lvs` |
 | coverage 90% of lines and branches | 100% / 100% (partition), 99.7% / 99.4% (chip) | both | sign-off `coverage` |
 | mutants caught (26 of 30 and 14 of 20 needed) | 29 of 30 and 20 of 20 (partition); 27 of 30 and 20 of 20 (chip) | both | sign-off `mutants` |
-| ECO: outline, pins and top netlist unchanged | unchanged; 0 start cells moved or resized, 103 cells added, 279 nets rerouted | both | sign-off `frozen` |
+| ECO: outline, pins and top netlist unchanged | unchanged; 0 start cells moved or resized, 108 cells added, 291 nets rerouted | both | sign-off `frozen` |
 
 Sizes: the partition is 937.44 x 740.88 um (core 927.84 x 725.76 um) with
 two burst SRAMs; the die is 2690 x 2690 um (core 1924.80 x 1931.58 um,
 spine 419.58 um, pad pitch 98.4 um). The chip holds 84,045 logic cells over
-both levels and 13 SRAMs. The ECO adds 69 cells and 30 buffers to the
-partition and takes 42 of its 60 spares (`runs/modulator_eco.rst`).
+both levels and 13 SRAMs. The ECO adds 69 cells, 4 scan multiplexers and
+31 buffers to the partition and takes 42 of its 60 spares, and its new
+registers are on the scan chains (`runs/modulator_eco.rst`).
 
 Closed in this release: the top's utilization and die area (new floorplan,
 `runs/harz_tsp_sram_arrangement.rst`, `runs/harz_tsp_area_and_density.rst`),
 the current density at the supply pads (`runs/harz_tsp_current_density.rst`),
 parasitics of every pad net and timing of every scan path across the
 partition edge (`runs/harz_tsp_flat_timing.rst`), the `rst_n` pins in shift,
-the strict antenna deck (`runs/harz_tsp_antenna_strict.rst`), and the
-ramp-table change (`runs/modulator_eco.rst`, `runs/modulator_eco_bench.rst`).
-What is open or rests on an assumption:
+the strict antenna deck (`runs/harz_tsp_antenna_strict.rst`), the
+ramp-table change (`runs/modulator_eco.rst`, `runs/modulator_eco_bench.rst`),
+and the bench checks at the DAC pins and around resets
+(`runs/harz_tsp_bench_checks.rst`). What is open or rests on an
+assumption:
 
 - Four mutants survive, each with a written reason why no stimulus under
   the specification can show it at the pins (`tests/cases/README.rst`).
-- The test program must mask `spi_miso` during shift and change `rst_n`
-  away from the test clock's edge; the shift constraints rely on both
-  (`doc/integration.rst`, section Test).
-- The ECO's two new registers a lane are spare flip-flops without scan, so
-  eight registers a partition are not on a chain.
+- The test program must mask `spi_miso` during shift, compare `scan_out`
+  only in shift and change `rst_n` at least 15 ns from a rising test clock
+  edge; the constraints rely on all three (`doc/integration.rst`, section
+  Test), and the scan shift bench asserts the last one.
 - The SRAM timing rests on the kit's Liberty views, which are not
   characterized by this project.
-- The strict antenna deck is not part of `make signoff` (it takes about 30
-  minutes). Its last run, on the layout of commit 496f7f9, found no gate
-  over 200; the four scan-enable delay cells that 1e83f97 added at the top
-  were not run through it.
+- The strict antenna deck is not part of `make signoff` (about 25 minutes a
+  layout). It ran on the chip GDS of commit 1e83f97, whose layout the
+  release keeps, and on the chip over the ECO database of commit 2f6be67,
+  and found no gate over 200 in either.
+- Sign-off's DRC ran without the kit's extra rules, as it does for a
+  release of over 10,000 cells, and it does not count 1,026 markers of the
+  kit's Pad.fR rules where each bond pad meets its I/O cell. Neither was
+  checked further.
+- The bench does not yet read STATUS.BUSY at 1, sweep a reset across a
+  `bst_frame` crossing or compare the output in the 128 samples before a
+  mid-traffic reset (`runs/harz_tsp_bench_checks.rst`).
 
 Figures name the run that made them. Every layout run is a row of
 `runs/runs.csv`, with a record beside it where the run decided something.
@@ -101,17 +114,18 @@ flow calls, and their versions, are listed in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, and the ECO's model, bench, database and equivalence |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, and the ECO's model, bench, database, equivalence, scan and four-state checks |
 | `make place` | synthesis and placement of both levels |
 | `make route-modulator route-harz_tsp` | clock trees, routing and fill |
 | `make gds-modulator gds-harz_tsp` | GDS, the top's with seal ring and fill |
 | `make eco-modulator` | the ramp-table change on the signed-off partition database |
-| `make signoff` | the whole sign-off of both levels and of the ECO, with the release bars, and the project's own checks |
+| `make signoff` | the whole sign-off of both levels and of the ECO, with the release bars, the project's own checks on both databases, and the hand-off views |
 | `make checks` | scan shift, four-state, flat timing and current density checks |
-| `make check-antenna-strict` | the strict antenna deck on the chip GDS |
+| `make check-antenna-strict` | the strict antenna deck on the chip GDS (`ANTENNA_GDS=build/eco/harz_tsp/final.gds` for the chip over the ECO) |
 | `make views` | the hand-off views of every level into `build/views/` |
 | `python3 model/test_model.py` | checks of the reference model |
 | `python3 tests/gen_cases.py` | rewrites the bench's stimulus and expected files |
+| `python3 flow/excerpt.py LOG --commit C` | writes the excerpts in `runs/signoff/` from a `make signoff` log |
 
 `build/` holds every result and is not kept in the repository. A stage is
 rebuilt when the content of its inputs changes. `.ci/run` installs what is
