@@ -59,8 +59,8 @@
  =====
 @@ -50,6 +52,9 @@
     * - ``reset_sweep``
-      - ``rst_n`` started in every cycle of a burst word, of an SPI write and of the crossings of an SPI read, each reset at its minimum of 200 ns, then the outcome of every swept write and a slot of traffic. The swept burst word is word 0 of carrier 0 in FN 1 TN 0, which the next phase sends after a realignment, and every sweep step writes it with new data. Burst bytes of a third value run through each of these resets and the four ``bst_clk`` edges after it, and must write nothing.
-      - 685,000
+      - ``rst_n`` started in every cycle of a burst word, of an SPI write, of the crossings of an SPI read and of the ``bst_frame`` crossing, each reset at its minimum of 200 ns, then the outcome of every swept write and a slot of traffic. The swept burst word is word 0 of carrier 0 in FN 1 TN 0, which the next phase sends after a realignment, and every sweep step writes it with new data. Burst bytes of a third value run through each of these resets and the four ``bst_clk`` edges after it, and must write nothing. The ``bst_frame`` pulse is placed so that the core sees it in cycle f, 12 cycles after the pulse starts, with the sampling ``bst_clk`` edge in cycle 4, and ``rst_n`` starts in cycles 1 to f + 6. Each next phase reads TB_NOW after 1,124 cycles and then sends FN 1 TN 0, so a realignment that survived the reset shows as FN 1 in the read and as FN 2 TN 0 at the DAC.
+      - 817,000
 +   * - ``ramp_change``
 +     - The ramp tables at modulation changes, on all eight carriers. A short slot sends power-0 bursts in the other modulation on carriers 0, 3, 4 and 7, so that the first full slot after its realignment ramps up with the change table on those four and with the own table on the rest. In the seven full slots that follow, every carrier sends GMSK after GMSK, 8PSK after 8PSK and each modulation after the other, changes modulation across a time base load from FN 2 TN 3 to FN 40,001 TN 5, and sends a burst after an idle slot in the modulation other than that of the burst before it. ``rst_n`` in the last slot is followed by a burst that ramps up with its own table, although every carrier changes modulation. Every ramp-down before a change is compared as well. The generator writes the two files in the patched copy, and neither is stored.
 +     - 495,000
@@ -69,7 +69,7 @@
  SRAMs (a fetch of the burst reader, a read of the hop engine). The generator
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -860,7 +860,92 @@
+@@ -917,7 +917,92 @@
      return case
  
  

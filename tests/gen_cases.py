@@ -246,11 +246,11 @@ class Case:
         return phases
 
     def expected(self, result, other=None):
-        """Lines of NAME.exp. Where other, the model with the other outcome of every raced burst word, gives
-        other samples, they follow an O line."""
+        """Lines of NAME.exp. Where other, the model with the other outcome of every raced burst word and
+        bst_frame pulse, gives other samples, they follow an O line."""
         phases = self.blocks(result)
         if other is not None and self.blocks(other) != phases:
-            raise ValueError(f"{self.name}: the outcomes of the raced burst words start different segments")
+            raise ValueError(f"{self.name}: the outcomes of the raced host actions start different segments")
         lines = []
         total = 0
         for phase, blocks in enumerate(phases):
@@ -300,10 +300,10 @@ class Case:
         values = {events[index].line: value for index, _address, value in result.reads}
         stim = self.stimulus(values)
 
-        # model the other outcome of every burst word that races rst_n
+        # model the other outcome of every burst word and bst_frame pulse that races rst_n
         other = None
-        bursts = {event.line for event in events if event.kind == "B"}
-        raced = [line for line in result.raced if line in bursts]
+        flips = {event.line for event in events if event.kind in ("B", "F")}
+        raced = [line for line in result.raced if line in flips]
         if raced:
             other = model.run(events, end, TIMING, flip=raced)
         exp, total = self.expected(result, other)
@@ -790,9 +790,55 @@ def send_swept_word(case, last=False):
         case.until(second + 2 * TIMING.race_margin)
 
 
+# Cycles from a swept bst_frame pulse to the core cycle f that sees it. At
+# 12 the bst_clk edge that samples the pulse falls in cycle 4 after it. The
+# resets start from cycle 1 after the pulse to cycle f + 6.
+SWEEP_FRAME_SEEN = 12
+SWEEP_FRAME_FIRST = 1
+SWEEP_FRAME_LAST = SWEEP_FRAME_SEEN + 6
+
+
+class FrameClock:
+    """The bench's host replayed along with a case, for the cycle f in which the core sees a bst_frame pulse."""
+
+    def __init__(self, case):
+        self.case = case
+        self.host = model.HostReplay(TIMING)
+        self.taken = 0
+
+    def seen(self, pulse):
+        """Cycle f, counted from the last reset, for a pulse started in cycle pulse after the events so far."""
+        lines = [line.text(0) if isinstance(line, Read) else line for line in self.case.lines[self.taken:]]
+        self.taken = len(self.case.lines)
+        events, _ = model.parse_stim(lines + ["E 0"])
+        host = self.host
+        host.replay(events)
+        _edge, time = host.wait_cycle(max(host.now, host.worker_free), pulse)
+        return host.frame_seen(time) - host.base
+
+
+def sweep_frame(case, clock, offset):
+    """Send FN 1 TN 0 after a check of the time base, then a bst_frame pulse that rst_n cuts offset cycles on."""
+    # Read TB_NOW and send the first pulse only after a realignment from a
+    # pulse that outlived the reset would have taken effect. Such a pulse
+    # then reads FN 1 and moves the slot at the DAC to FN 2 TN 0.
+    case.write(REG_CTRL, RUN, SPI_FIRST)
+    case.read(REG_TB_NOW, REALIGN + 100)
+    strobe = strobe_after_frame(case.frame())
+
+    # place the pulse so that the core sees it SWEEP_FRAME_SEEN cycles later
+    pulse = strobe + SWEEP_WATCH
+    while clock.seen(pulse) - pulse != SWEEP_FRAME_SEEN:
+        pulse += 1
+        if pulse > strobe + SWEEP_WATCH + 10:
+            raise ValueError(f"{case.name}: no bst_clk phase puts cycle f {SWEEP_FRAME_SEEN} cycles after the pulse")
+    case.frame(pulse, exact=True)
+    case.reset(pulse + offset)
+
+
 def reset_sweep():
-    """rst_n started in every cycle of a burst word, an SPI write and an SPI read, each reset followed by
-    accesses in the first allowed cycles.
+    """rst_n started in every cycle of a burst word, an SPI write, an SPI read and the bst_frame crossing, each
+    reset followed by accesses in the first allowed cycles.
 
     The swept burst word is word 0 of carrier 0 in FN 1 TN 0, the slot that
     a realignment after reset starts. Each phase writes it with old data and
@@ -802,8 +848,14 @@ def reset_sweep():
     it writes the word again. The new data differs from the old in bits 4
     to 11 of the burst, which reach the DAC before the second realignment
     cuts the slot.
+
+    The bst_frame sweep starts rst_n in every cycle from just before the
+    bst_clk edge that samples the pulse until six cycles after the core has
+    seen it, with the pulse placed so that these cycles are the same in every
+    phase. The realignment never takes place, and the next phase must start
+    from reset.
     """
-    case = Case("reset_sweep", "rst_n swept across a burst word and across SPI transfers", 53,
+    case = Case("reset_sweep", "rst_n swept across a burst word, SPI transfers and the bst_frame crossing", 53,
                 allowed=("races rst_n",))
     traffic_slot(case, carriers=(0,))
     write_slot_bursts(case, 0, 0, (0,))
@@ -841,6 +893,11 @@ def reset_sweep():
     for offset in range(80, 180):
         case.read(REG_TB_TN, SPI_FIRST)
         case.reset(SPI_FIRST + offset)
+
+    # across the bst_frame crossing, from before the sampling bst_clk edge until after the core has seen it
+    clock = FrameClock(case)
+    for offset in range(SWEEP_FRAME_FIRST, SWEEP_FRAME_LAST + 1):
+        sweep_frame(case, clock, offset)
 
     # the ports and the SRAMs after the sweep
     case.read(REG_ID, SPI_FIRST)
