@@ -74,6 +74,34 @@ on the patched sources. ``model/test_model.py`` passed all checks.
 stimulus and samples and only gains its ``T`` lines. ``reset_sweep`` grew
 to 684,496 cycles and 184,213 samples.
 
+Reset across the frame crossing
+-------------------------------
+
+A later read found that no reset was swept across the ``bst_frame``
+crossing, although every transfer between clocks must see a reset in each
+of its cycles. ``reset_sweep`` now adds 18 phases. Each one sends a
+realignment to FN 1 TN 0, watches 4,800 cycles of that slot, and then sends
+a second ``bst_frame`` pulse, placed so that the core takes it in cycle
+f = pulse + 12, with a 200 ns ``rst_n`` falling at pulse + 1 to
+pulse + 18 (f - 11 to f + 6). The next phase writes RUN and reads TB_NOW
+only after a realignment that outlived the reset would have moved the time
+base, so such a pulse reads FN 1 where 0 is due and moves the slot at the
+DAC. The model reports all 18 pulses as racing ``rst_n`` and gives both
+outcomes the same output, because the reset always comes first.
+``reset_sweep`` grew from 684,496 to 817,025 cycles.
+
+====================================  ===================  ===================
+change in ``burst_rx.sv``             old ``reset_sweep``  new ``reset_sweep``
+====================================  ===================  ===================
+``frame_align`` out of the reset      passes               fails (TB_NOW)
+``frame_seen`` out of the reset       passes               fails (TB_NOW)
+``frame_toggle`` reset to 1           fails                fails
+synchronizer reset tied high          passes               passes
+====================================  ===================  ===================
+
+The bench, the chip's gate-level runs and the change's bench passed on the
+new case.
+
 Not checked
 -----------
 
@@ -82,8 +110,11 @@ Not checked
   ``spi_cs_n`` fails to clear would still pass.
 - Each segment still ends 128 samples before a reset, so the output's
   response in the cycles before a mid-traffic reset is not compared.
-- No reset is swept across a ``bst_frame`` crossing, and ``spi_cs_n`` alone
-  cuts a transfer only once.
+- ``spi_cs_n`` alone cuts a transfer only once.
+- A reset left out of the two flops of the ``bst_frame`` synchronizer
+  escapes every case, since the core clock reloads them with the held
+  toggle within two cycles of the 200 ns reset, so nothing at the pins
+  shows it.
 - The bench relies on the RTL's latency of 45 cycles from the model's row
   to the pins (``BenchTiming.dac_latency``), so a change of pipeline depth
   needs that one number changed.

@@ -41,3 +41,4 @@ modulator_eco_scan,modulator,signed off (fourth change database),0.185,0.00,0.07
 harz_tsp_eco_scan,harz_tsp,signed off over the fourth change database,0.425,0.00,0.106,0,0,340474
 harz_tsp_bench_checks,harz_tsp,bench (RTL and netlists),-,-,-,-,-,-
 release_make_signoff_c8a7214,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340474
+release_make_signoff_489167a,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340474

@@ -22,7 +22,7 @@ handed over. The routed partition is pictured in
 
 Release 1.0 holds the chip and one ECO, the ramp-table change, made on the
 signed-off partition database in all four placements. The figures below
-come from `make signoff` on commit c8a7214, run from a clean checkout with
+come from `make signoff` on commit 489167a, run from a clean checkout with
 an empty build folder, in which sign-off's `lock` check also passed; its
 sign-off excerpts are in `runs/signoff/`, with the project checks in
 `runs/signoff/checks.txt`. That run gives SIGNOFF PASS for all four
@@ -96,9 +96,10 @@ assumption:
   release of over 10,000 cells, and it does not count 1,026 markers of the
   kit's Pad.fR rules where each bond pad meets its I/O cell. Neither was
   checked further.
-- The bench does not yet read STATUS.BUSY at 1, sweep a reset across a
-  `bst_frame` crossing or compare the output in the 128 samples before a
-  mid-traffic reset (`runs/harz_tsp_bench_checks.rst`).
+- The bench does not yet read STATUS.BUSY at 1 or compare the output in
+  the 128 samples before a mid-traffic reset, and a reset left out of the
+  `bst_frame` synchronizer's two flops would pass every case
+  (`runs/harz_tsp_bench_checks.rst`).
 
 Figures name the run that made them. Every layout run is a row of
 `runs/runs.csv`, with a record beside it where the run decided something.
