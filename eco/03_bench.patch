@@ -46,7 +46,7 @@
      $display("harz_tsp_tb: test %s, core_clk period %0.3f ns", test_name, period());
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -17,7 +17,9 @@
+@@ -18,7 +18,9 @@
  
  You select a case with ``+test=NAME``. The sign-off appends
  ``+period_ns``. ``+stim=PATH`` and ``+exp=PATH`` replay other files, for
@@ -57,7 +57,7 @@
  
  Cases
  =====
-@@ -50,6 +52,9 @@
+@@ -51,6 +53,9 @@
     * - ``reset_sweep``
       - ``rst_n`` started in every cycle of a burst word, of an SPI write, of the crossings of an SPI read and of the ``bst_frame`` crossing, each reset at its minimum of 200 ns, then the outcome of every swept write and a slot of traffic. The swept burst word is word 0 of carrier 0 in FN 1 TN 0, which the next phase sends after a realignment, and every sweep step writes it with new data. Burst bytes of a third value run through each of these resets and the four ``bst_clk`` edges after it, and must write nothing. The ``bst_frame`` pulse is placed so that the core sees it in cycle f, 12 cycles after the pulse starts, with the sampling ``bst_clk`` edge in cycle 4, and ``rst_n`` starts in cycles 1 to f + 6. Each next phase reads TB_NOW after 1,124 cycles and then sends FN 1 TN 0, so a realignment that survived the reset shows as FN 1 in the read and as FN 2 TN 0 at the DAC.
       - 817,000
@@ -69,7 +69,7 @@
  SRAMs (a fetch of the burst reader, a read of the hop engine). The generator
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -917,7 +917,92 @@
+@@ -1002,7 +1002,92 @@
      return case
  
  

@@ -114,6 +114,13 @@ disabled context for every carrier. It samples RUN when it starts after a
 strobe or a realignment. Note that CTRL is a whole word, so a time base
 load that keeps the carriers on writes 3.
 
+STATUS.BUSY is modelled in the chip's own cycles. The register file takes
+a read register_read_lead cycles before the model's read cycle, a strobe
+lies where the last realignment's shift puts it, and a run lasts as many
+cycles as the RTL's engine steps through its carriers. A read within
+busy_margin cycles of a change of BUSY is reported, and a host access to
+either SRAM during a run widens the end of that run by one cycle.
+
 SRAM contents are 0 in the model; reading a word that was never written is
 reported in the warnings, because the chip returns undefined data there.
 """
@@ -187,6 +194,8 @@ class BenchTiming:
     reset_min_ps: int = 200000
     tail_margin: int = 256
     race_margin: int = 16
+    register_read_lead: int = 3
+    busy_margin: int = 3
     pipeline_allowance: int = 256
     first_zero_ps: int = 203838
     bst_first_edge_ns: float = 11.1
@@ -448,6 +457,46 @@ def decode_ctx_entry(value):
     }
 
 
+# Hop engine steps for one carrier, as the RTL takes them: three to read
+# the context entry, and for an enabled carrier four to form M, the steps of
+# its division by N and three to read the frequency word. With RUN at 0 a
+# run writes the eight disabled contexts in eight cycles.
+ENGINE_ENTRY_STEPS = 3
+ENGINE_FORM_STEPS = 4
+ENGINE_WORD_STEPS = 3
+ENGINE_SMALL_DIVIDE_STEPS = 7
+ENGINE_FN_DIVIDE_STEPS = 22
+ENGINE_S_DIVIDE_STEPS = 16
+ENGINE_DISABLED_STEPS = 8
+
+
+def engine_steps(fields, fn):
+    """Cycles that the hop engine spends on one carrier without host stalls."""
+    if not fields["en"]:
+        return ENGINE_ENTRY_STEPS
+    divide = ENGINE_SMALL_DIVIDE_STEPS
+    if fields["hop"] and fields["hsn"] == 0:
+        divide = ENGINE_FN_DIVIDE_STEPS
+    elif fields["hop"]:
+        t1, t2, t3 = frame_counters(fn)
+        m = t2 + RNTABLE[(fields["hsn"] ^ (t1 % 64)) + t3]
+        if m % (1 << fields["count"].bit_length()) >= fields["count"]:
+            divide = ENGINE_S_DIVIDE_STEPS
+    return ENGINE_ENTRY_STEPS + ENGINE_FORM_STEPS + divide + ENGINE_WORD_STEPS
+
+
+@dataclasses.dataclass
+class BusySpan:
+    """Cycles in which STATUS.BUSY reads 1, counted as the register file takes a read: surely from rise_late to
+    fall_early, and never before rise_early or after fall_late."""
+    rise_early: int
+    rise_late: int
+    fall_early: int
+    fall_late: int
+    run: bool
+    stalls: bool = False
+
+
 # Core-domain control
 
 class Chip:
@@ -492,6 +541,9 @@ class Chip:
         self.active_contexts = None
         self.loading_region = None
         self.loading_contexts = None
+        self.busy_spans = []
+        self.run_span = None
+        self.strobe_shift = (0, 0)
 
     def warn(self, cycle, text):
         epoch = bisect.bisect_right(self.reset_cycles, cycle)
@@ -527,27 +579,31 @@ class Chip:
 
     # hop engine
 
-    def run_engine(self, cycle, delay=0):
+    def run_engine(self, cycle, start, delay=0):
         # A strobe that takes a load starts the chip's run only after the
         # frame number conversion, which is when RUN is sampled and the SRAMs
         # are read. The model computes the run at the strobe and widens the
-        # race windows by the delay instead.
+        # race windows by the delay instead. start gives the chip's first
+        # and last possible cycle E of the run, for STATUS.BUSY.
         self.engine_start = cycle
         self.engine_delay = delay
         if not self.run_enabled:
             self.shadow = [Context() for _ in range(CARRIER_COUNT)]
             self.engine_reads = set()
+            self.add_run_span(start, ENGINE_DISABLED_STEPS, stalls=False)
             return
 
         fn, tn = self.next
         reads = set()
         contexts = []
+        steps = 0
         for carrier in range(CARRIER_COUNT):
             entry = 8 * tn + carrier
             reads.add(("ctx", entry))
             if not all(self.ctx_written[entry]):
                 self.warn(cycle, f"hop engine reads context entry {entry}, which was never written")
             fields = decode_ctx_entry(self.ctx_ram[entry])
+            steps += engine_steps(fields, fn)
             mai = mobile_allocation_index(fields["hsn"], fields["maio"], fields["count"], fn, fields["hop"])
             reads.add(("hop", fields["list"], mai))
             if fields["en"] and not self.hop_written[fields["list"]][mai]:
@@ -556,6 +612,54 @@ class Chip:
             contexts.append(Context(freq, fields["power"], fields["mod"], fields["en"], mai))
         self.shadow = contexts
         self.engine_reads = reads
+        self.add_run_span(start, steps, stalls=True)
+
+    # STATUS.BUSY
+
+    def add_run_span(self, start, steps, stalls):
+        """BUSY of a run that starts in cycle E: from E + 2 until its last step, E + 1 + steps."""
+        early, late = start
+        self.run_span = BusySpan(early + 2, late + 2, early + 1 + steps, late + 1 + steps, run=True, stalls=stalls)
+        self.busy_spans.append(self.run_span)
+
+    def cut_busy(self, seen):
+        """A realignment in cycle f drops a conversion after f and restarts a run from f + 2 without a gap."""
+        kept = []
+        for span in self.busy_spans:
+            if span.rise_early > seen:
+                continue
+            extra = 1 if span.run else 0
+            span.fall_early = min(span.fall_early, seen + extra)
+            span.fall_late = min(span.fall_late, seen + 1 + extra)
+            kept.append(span)
+        self.busy_spans = kept
+
+    def note_sram_access(self, cycle):
+        """A host access to a hop list or context entry can stall the engine's read by one cycle."""
+        span = self.run_span
+        margin = self.timing.race_margin
+        if span is not None and span.stalls and span.rise_early - margin <= cycle <= span.fall_late + margin:
+            span.fall_late += 1
+
+    def busy_bit(self, cycle):
+        # The register file takes a read register_read_lead cycles before
+        # the model's read cycle. Within busy_margin of a change of BUSY the
+        # value depends on where the pins place the read, so it is a race.
+        taken = cycle - self.timing.register_read_lead
+        margin = self.timing.busy_margin
+        busy = 0
+        near = False
+        for span in self.busy_spans:
+            if span.rise_late + margin <= taken <= span.fall_early - margin:
+                busy = 1
+            elif span.rise_early - margin <= taken <= span.fall_late + margin:
+                near = True
+        frames = [entry[4] for entry in self.queue if entry[3] == "frame"]
+        if any(-margin <= seen + 2 - taken <= margin + 1 for seen in frames):
+            near = True
+        if near:
+            self.warn(cycle, "STATUS read next to a change of BUSY")
+        return busy
 
     def check_engine_race(self, cycle, key):
         start = self.engine_start
@@ -581,8 +685,15 @@ class Chip:
         self.loading_contexts = list(self.shadow)
         if realigned:
             self.realigned.append((self.epoch, cycle, realigned))
+            self.strobe_shift = realigned
         self.push(cycle + 4, ORDER_LOAD, "load", (self.epoch, cycle, self.current, list(self.shadow)))
-        self.run_engine(cycle, delay)
+
+        # BUSY in the chip's cycles, which follow the model's strobe by the
+        # shift of the last realignment
+        early, late = (cycle + shift for shift in self.strobe_shift)
+        if delay:
+            self.busy_spans.append(BusySpan(early + 1, late + 1, early + delay, late + delay, run=False))
+        self.run_engine(cycle, (early + delay, late + delay), delay)
         self.schedule_strobe(cycle + SLOT_CYCLES)
 
     def ctx_load(self, cycle, strobe_cycle, slot, contexts):
@@ -611,7 +722,8 @@ class Chip:
         # the pulse on or from the cycle after it
         shifts = tuple(late + REALIGN_CYCLES + self.phase(late) - strobe for late in (seen, seen + 1))
         self.schedule_strobe(strobe, realigned=shifts)
-        self.run_engine(cycle)
+        self.cut_busy(seen)
+        self.run_engine(cycle, (seen, seen + 1))
 
     def reset(self, cycle, base):
         self.epoch += 1
@@ -654,6 +766,7 @@ class Chip:
             self.hop_ram[index // 64][index % 64] = data
             self.hop_written[index // 64][index % 64] = True
             self.check_engine_race(cycle, ("hop", index // 64, index % 64))
+            self.note_sram_access(cycle)
         elif 0x2000 <= address < 0x2080:
             entry = (address - 0x2000) // 2
             if address & 1:
@@ -662,6 +775,7 @@ class Chip:
                 self.ctx_ram[entry] = (self.ctx_ram[entry] & ~0xFFFFFFFF) | data
             self.ctx_written[entry][address & 1] = True
             self.check_engine_race(cycle, ("ctx", entry))
+            self.note_sram_access(cycle)
 
     def read(self, cycle, address):
         if address == REG_ID:
@@ -681,14 +795,14 @@ class Chip:
         if address == REG_GAIN:
             return self.gain
         if address == REG_STATUS:
-            if self.engine_start is not None and cycle - self.engine_start <= self.engine_delay + ENGINE_WORST_CYCLES:
-                self.warn(cycle, "STATUS read while the hop engine may be busy, so bit 1 is undefined")
-            return int(self.overflow)
+            return int(self.overflow) | self.busy_bit(cycle) << 1
         if 0x1000 <= address < 0x1400:
             index = address - 0x1000
+            self.note_sram_access(cycle)
             return self.hop_ram[index // 64][index % 64]
         if 0x2000 <= address < 0x2080:
             entry = (address - 0x2000) // 2
+            self.note_sram_access(cycle)
             return (self.ctx_ram[entry] >> (32 * (address & 1))) & 0xFFFFFFFF
         return 0
 

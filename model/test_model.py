@@ -448,6 +448,37 @@ def check_bench_timing():
           f"{host.resets}")
 
 
+def check_busy():
+    section("STATUS.BUSY")
+    timing = model.BenchTiming()
+    strobe = model.SLOT_CYCLES + timing.core_start
+
+    def busy(writes, offset):
+        """BUSY of a STATUS read that the register file takes offset cycles after the second strobe."""
+        start = strobe + offset + timing.register_read_lead - 101 - timing.spi_read_latency
+        result = model.run(stim_writes(writes) + [model.Event("R", start, (model.REG_STATUS, 0))], 80000)
+        raced = any("change of BUSY" in text for text in result.warnings)
+        return None if raced else result.reads[-1][2] >> 1
+
+    loaded = [(model.REG_CTRL, model.CTRL_TB_LOAD)]
+    found = [busy(loaded, offset) for offset in (12, 24, 28, 36)]
+    check("a loading strobe reads 1 in the conversion and in the run after it, 0 after the run",
+          found == [1, None, 1, 0], f"{found}")
+    found = [busy([], offset) for offset in (0, 5, 9, 20)]
+    check("with RUN at 0 a run reads 1 in cycles E + 2 to E + 9, and a race next to either edge",
+          found == [None, 1, None, 0], f"{found}")
+
+    # One hopping carrier takes 32 steps and seven disabled ones 3 each,
+    # so the run for TN 2 reads 1 up to cycle E + 54
+    entries = [context_entry(hop=1, count=1, en=1, power=9)] + [context_entry()] * 7
+    writes = [(0x1000, 0x01234567)]
+    for carrier, value in enumerate(entries):
+        writes += [(0x2000 + 2 * (16 + carrier), value), (0x2001 + 2 * (16 + carrier), 0)]
+    writes.append((model.REG_CTRL, model.CTRL_RUN))
+    found = [busy(writes, offset) for offset in (40, 54, 60)]
+    check("a run with RUN at 1 lasts as many cycles as its carriers' steps", found == [1, None, 0], f"{found}")
+
+
 def check_run():
     section("RUN bit")
     result = model.run(workload(run=False), 375000)
@@ -622,7 +653,7 @@ def check_cut():
 
 def main():
     for step in (check_tables, check_cic, check_mapper, check_lane, check_output_stage,
-                 check_hopping, check_time_base, check_registers, check_bench_timing, check_run,
+                 check_hopping, check_time_base, check_registers, check_bench_timing, check_busy, check_run,
                  check_workload, check_expected_file, check_reset, check_cut):
         step()
     if failures:

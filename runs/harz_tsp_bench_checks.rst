@@ -102,20 +102,110 @@ synchronizer reset tied high          passes               passes
 The bench, the chip's gate-level runs and the change's bench passed on the
 new case.
 
+STATUS.BUSY, cut transfers and the output before a reset
+--------------------------------------------------------
+
+Four of the gaps listed under "Not checked" are closed. Each new check
+failed on a bad input in a scratch copy of the RTL, never in ``rtl/``,
+and passes on the RTL.
+
+The model now predicts STATUS.BUSY from the cycles that
+``doc/interface.rst`` gives under "STATUS.BUSY covers two steps". It
+counts a read in the cycle in which the register file takes it, three
+cycles before the model's own read cycle, places each strobe where the
+last realignment's shift puts it, and takes the length of a run from the
+engine's steps for each carrier. A read within three cycles of a change
+of BUSY is reported as a race, and the generator refuses it. On the RTL
+the predicted edges matched the simulated ones to the cycle: the
+conversion from S + 1 to S + 23, and runs of 8, 24, 81 and 184 cycles.
+``reset_traffic`` reads STATUS 13 cycles after a strobe that takes no
+load, in a run of 24 cycles, 12 cycles after a strobe that takes a load,
+in its conversion, and 60 cycles after another, in the run after the
+conversion. A second read after each run must give 0.
+``model/test_model.py`` checks a loading strobe, a run with RUN at 0 and a
+run of one hopping carrier, with the races at their edges.
+
+A segment before a reset now ends with the last sample that the DAC takes
+in the cycle in which ``rst_n`` falls, at the segment's latest timing
+(``Case.shown_before_reset`` in ``tests/gen_cases.py``), in place of 256
+samples before the reset. The rule is exact: with one sample more in each
+segment before a reset, ``reset_traffic`` fails at its first reset
+(``rst_n asserted in segment 0 after 2843 of 2844 samples``).
+
+``spi_access`` cuts transfers with ``spi_cs_n`` alone in write address
+bit 9, write data bits 30 and 55, GAIN data bit 55, read address bit 7,
+read turnaround bit 20 and read data bits 24, 40 and 55, and reads a word
+after each cut. The cut reads are of words of all ones, so ``spi_miso`` is
+high when ``spi_cs_n`` rises. A probe in a scratch bench found the bit
+counter at the planned bit in all nine cuts. The generator now starts the
+transfer after a cut one slot after the cut transfer, as the bench does.
+Before, a stimulus with several cuts named cycles that the bench could not
+keep, so a later cut landed at bit 0 of the next transfer.
+
+=========================  ==============================================  ===============  ==========================================
+check                      bad input                                       old cases        new cases
+=========================  ==============================================  ===============  ==========================================
+BUSY read at 1             BUSY stuck at 0                                 pass             ``reset_traffic`` fails at all three reads
+BUSY in a conversion       BUSY without the time base's conversion         pass             ``reset_traffic`` fails (line 161)
+BUSY in a run              BUSY without the engine's busy flag             pass             ``reset_traffic`` fails (lines 151, 174)
+BUSY read at 0             BUSY stuck at 1                                 ``spi_access``   ``reset_traffic`` fails as well (lines
+                                                                           fails            152, 162, 175)
+output up to a reset       DAC I bit 0 inverted in nonzero samples at      pass             ``reset_traffic`` fails (segment 0,
+                           slot cycles 5,700 to 5,899                                       sample 2697)
+``spi_miso`` at a cut      ``spi_miso`` reset by ``rst_n`` only            pass             ``spi_access`` fails (``spi_miso`` 1 with
+                                                                                            ``spi_cs_n`` high)
+cut write                  write taken when ``spi_cs_n`` rises in its      pass             ``spi_access`` fails (0x1201, 0x1202 and
+                           data bits, with the bits received                                GAIN keep the partial word)
+cut transfer               bit counter not cleared by ``spi_cs_n``         fails            fails
+=========================  ==============================================  ===============  ==========================================
+
+=================  =============  ============  ==============  =============
+case               cycles before  cycles after  samples before  samples after
+=================  =============  ============  ==============  =============
+``spi_access``     44,981         53,255        0               0
+``reset_traffic``  48,422         48,638        7,737           8,538
+``reset_sweep``    817,025        817,025       184,213         236,451
+=================  =============  ============  ==============  =============
+
+On the RTL, sign-off's ``bench`` check passed at both levels (12 of 12
+and 10 of 10 items), its ``gatesim`` check at the chip (56 runs on the
+synthesized and the final netlist from three random starts and all ones),
+``coverage`` (6 of 6) and ``mutants`` with 27 of 30 caught, one proved
+equivalent, and 20 of 20 in control logic. The three survivors are the
+ones listed in ``tests/cases/README.rst`` (``hop_engine.sv`` line 145, ``burst_reader.sv``
+line 67, ``burst_rx.sv`` line 92). ``model/test_model.py`` passed, and so
+did the change's model checks and its bench at both levels (13 of 13 and
+11 of 11) on the patched sources, after ``eco/01_tables_model.patch`` and
+``eco/03_bench.patch`` were written again for the new line numbers.
+
 Not checked
 -----------
 
-- The MISO check fires on a pin-level fault only. No case raises
-  ``spi_cs_n`` during a read's data bits, so a MISO register that
-  ``spi_cs_n`` fails to clear would still pass.
-- Each segment still ends 128 samples before a reset, so the output's
-  response in the cycles before a mid-traffic reset is not compared.
-- ``spi_cs_n`` alone cuts a transfer only once.
+- BUSY is not read in the one cycle at 0 between a conversion and its
+  run, within three cycles of any edge, after a realignment, or where a
+  realignment drops a conversion. The first read after a ``bst_frame``
+  pulse reaches the register file about 97 cycles after f, after the end
+  of every realignment run in these cases.
+- The model takes the length of a run from the engine's steps in the RTL
+  (``ENGINE_*_STEPS``), so a change of the engine's timing needs those
+  numbers changed, like ``BenchTiming.dac_latency``.
+- No bad input fails the write cut in address bit 9 or the read cuts in
+  bits 7 and 20. A write taken on a cut before bit 16 can only repeat the
+  previous request, which passed. The MISO shift register and the read
+  flag are loaded again in every transfer (at bits 23 and 15), and the
+  cases passed with either of them left out of the ``spi_cs_n`` reset.
+- Before 10 of the 587 resets in the cases (one in ``reset_traffic``, nine
+  in ``reset_sweep``) one nonzero sample is not compared. It follows a
+  ``bst_frame`` realignment whose crossing can take one cycle more, and it
+  reaches the pins before ``rst_n`` falls only at the shorter crossing,
+  which the model cannot tell from the longer one.
+- The last 256 samples before the end of a run are still not compared.
 - A reset left out of the two flops of the ``bst_frame`` synchronizer
-  escapes every case, since the core clock reloads them with the held
-  toggle within two cycles of the 200 ns reset, so nothing at the pins
-  shows it.
+  still escapes every case, since the core clock reloads them with the
+  held toggle within two cycles of the 200 ns reset, so nothing at the
+  pins shows it.
 - The bench relies on the RTL's latency of 45 cycles from the model's row
-  to the pins (``BenchTiming.dac_latency``), so a change of pipeline depth
-  needs that one number changed.
-- STATUS.BUSY is never read at 1 by a case.
+  to the pins (``BenchTiming.dac_latency``).
+- The MISO check at the pins covers ``spi_miso`` while ``spi_cs_n`` is
+  high. A MISO register that ``spi_cs_n`` fails to clear is loaded again
+  before its next read data bit, so it shows at no checked pin.

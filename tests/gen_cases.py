@@ -165,13 +165,24 @@ class Case:
         """Send this burst word's bytes through the next rst_n pulse and the four bst_clk edges after it."""
         self.lines.append(f"N {self.cursor} {carrier} {parity} {tn} {word} {data & 0xFFFF:04x}")
 
+    def cut_at_bit(self, bit, high_ns=200):
+        """Raise spi_cs_n in bit `bit` of the transfer in progress, after the falling SCLK edge that starts the
+        bit and before the rising edge that samples it."""
+        # Falling SCLK edge k comes 6.8 + 6.5 k cycles after the start and
+        # rising edge k 3.25 cycles earlier, and spi_cs_n rises 0.3 of a
+        # cycle into the cycle of the C event.
+        self.cut_transfer(self.last_transfer + math.floor(6.5 * bit) + 1, high_ns)
+
     def cut_transfer(self, cycle, high_ns=200):
         """Raise spi_cs_n in the middle of the transfer in progress, which then writes nothing."""
         start = self.last_transfer
         if start is None or not start < cycle < start + SPI_LAST_EDGE:
             raise ValueError(f"{self.name}: no transfer to cut in cycle {cycle}")
         self.lines.append(f"C {cycle} {high_ns}")
-        self.cursor = cycle + math.ceil(high_ns / PERIOD_NS) + 1
+
+        # The bench starts the next transfer no earlier than a whole slot
+        # after the cut one, as if it had run to its end.
+        self.cursor = max(cycle + math.ceil(high_ns / PERIOD_NS) + 1, start + SPI_SLOT)
         self.spi_ready = self.cursor
         self.last_transfer = None
 
@@ -229,12 +240,13 @@ class Case:
                 for phase, cycle in self.frames]
 
         phases = []
-        for low, high in zip(first_rows, ends):
+        for phase, (low, high) in enumerate(zip(first_rows, ends)):
+            last = self.shown_before_reset(result, phase, low, high) if phase < len(result.resets) else high - TAIL
             edges = [row for row in result.segments if low < row < high] + [high]
             blocks = []
             start = low
             for edge in edges:
-                stop = min([edge, high - TAIL] + [row for row in cuts if start < row])
+                stop = min([edge, last] + [row for row in cuts if start < row])
                 begin = start if start == low else self.after_zeros(idle, start, stop)
                 busy = np.nonzero(~idle[begin:max(begin, stop)])[0]
                 if len(busy):
@@ -242,8 +254,34 @@ class Case:
                 start = edge
             for (_, stop), (begin, _) in zip(blocks, blocks[1:]):
                 self.check_gap(idle, stop, begin)
+            if phase < len(result.resets):
+                self.check_doubtful(result, idle, phase, blocks, last, high)
             phases.append(blocks)
         return phases
+
+    @staticmethod
+    def shown_before_reset(result, phase, low, high):
+        """End of the rows that reach the DAC pins before reset number phase + 1 clears the output.
+
+        A row is checked when the DAC takes it in the cycle in which rst_n
+        falls or earlier, at the latest timing of its segment. rst_n falls
+        0.3 of a cycle after that cycle's edge, so the row is on the pins
+        when the bench samples it, and no later row is.
+        """
+        fall = result.resets[phase]["cycle"]
+        stop = high
+        while stop > low and result.pin_cycles(stop - 1)[1] > fall:
+            stop -= 1
+        return stop
+
+    def check_doubtful(self, result, idle, phase, blocks, last, high):
+        """A row that reaches the pins before the reset only at the earlier bst_frame timing must extend the
+        last checked block, since the bench ignores samples after it but not a new segment."""
+        fall = result.resets[phase]["cycle"]
+        doubtful = [row for row in range(last, high) if result.pin_cycles(row)[0] <= fall and not idle[row]]
+        if doubtful and (not blocks or blocks[-1][1] != last):
+            raise ValueError(f"{self.name}: sample {doubtful[0]} may reach the pins before reset {phase + 1}, "
+                             "outside a checked segment")
 
     def expected(self, result, other=None):
         """Lines of NAME.exp. Where other, the model with the other outcome of every raced burst word and
@@ -697,6 +735,25 @@ def spi_access():
     for address in (0x0105, 0x1400, 0x2080, 0x3000, 0x4005, 0x7FFF, REG_GAIN, 0x1000, 0x2000, REG_ID):
         case.read(address)
 
+    # spi_cs_n alone in address, data and read data bits, each followed by a read
+    # The cut writes must leave the old word. The read words have ones in
+    # the cut data bits, so spi_miso is high when spi_cs_n rises, and the
+    # next read shows that the cut left no state behind.
+    for number, bit in enumerate((9, 30, 55)):
+        address = 0x1200 + number
+        case.write(address, 0x0F1E2D3C + number)
+        case.write(address, 0xF0E1D2C3 - number)
+        case.cut_at_bit(bit)
+        case.read(address)
+    case.write(REG_GAIN, 0x0FF)
+    case.cut_at_bit(55)
+    case.read(REG_GAIN)
+    for bit, address, following in ((7, 0x1040, 0x103F), (20, 0x1040, 0x11BF), (24, 0x1040, 0x103F),
+                                    (40, 0x2001, 0x11C0), (55, 0x1040, 0x103F)):
+        case.read(address)
+        case.cut_at_bit(bit)
+        case.read(following)
+
     # TB_LOAD reads 1 until the realignment strobe takes it
     case.write(REG_CTRL, LOAD)
     case.read(REG_CTRL)
@@ -729,15 +786,43 @@ def traffic_slot(case, carriers=(0, 3, 6)):
     write_slot_bursts(case, 1, 0, carriers)
 
 
+# Cycles from the start of an SPI read to the cycle in which the register
+# file takes it
+STATUS_TAKEN = SPI_READ_TAKEN - TIMING.register_read_lead
+
+
+def realign_busy(case, clock, offset):
+    """Send bst_frame, then read STATUS so that the register file takes it offset cycles after the chip's strobe
+    at the end of the realignment, and once more when the engine is done. Returns the model's strobe."""
+    pulse = max(case.cursor, case.burst_tail)
+    seen = clock.seen(pulse)
+    chip_strobe = seen + REALIGN + (seen - TIMING.core_start) % 2
+    strobe = strobe_after_frame(case.frame(pulse, exact=True))
+    start = chip_strobe + offset - STATUS_TAKEN
+    if case.read(REG_STATUS, start) != start:
+        raise ValueError(f"{case.name}: the STATUS read cannot start in cycle {start}")
+    case.read(REG_STATUS)
+    case.until(strobe + ENGINE_BOUND + 100)
+    return strobe
+
+
 def reset_traffic():
-    """rst_n in mid-traffic, alone and with spi_cs_n, spi_cs_n alone, and a host that clocks on through rst_n."""
+    """rst_n in mid-traffic, alone and with spi_cs_n, spi_cs_n alone, and a host that clocks on through rst_n.
+
+    STATUS is read while BUSY is 1 after three strobes and once more after
+    each run has ended. The first strobe takes no load and starts a run of
+    24 cycles for TN 1. The other two take a load of FN 0 TN 0, whose
+    conversion the second read meets, and whose run for carriers 0, 3 and 6
+    the third read meets.
+    """
     case = Case("reset_traffic", "resets in mid-traffic and accesses in the first allowed cycle after them", 41,
                 allowed=("runs on through the reset",))
+    clock = FrameClock(case)
     case.write(REG_GAIN, 200, SPI_FIRST)
     traffic_slot(case)
     case.write(0x1000 + 64 * 2 + 3, 0x600DF00D)
     case.write(REG_CTRL, RUN)
-    strobe = realign(case)
+    strobe = realign_busy(case, clock, 13)
 
     # rst_n alone for 200 ns while three carriers send
     case.reset(strobe + 6000)
@@ -746,8 +831,8 @@ def reset_traffic():
     case.read(REG_GAIN)
     case.read(REG_CTRL)
     case.write(REG_GAIN, 200)
-    case.write(REG_CTRL, RUN)
-    strobe = realign(case)
+    case.write(REG_CTRL, RUN | LOAD)
+    strobe = realign_busy(case, clock, 12)
 
     # rst_n and spi_cs_n together in the middle of a TB_FN write
     start = case.write(REG_TB_FN, 0x1234, strobe + 5800)
@@ -760,9 +845,9 @@ def reset_traffic():
     case.cut_transfer(start + 150)
     case.read(REG_GAIN)
     case.write(REG_GAIN, 4000)
-    case.write(REG_CTRL, RUN)
+    case.write(REG_CTRL, RUN | LOAD)
     case.read(REG_GAIN)
-    strobe = realign(case)
+    strobe = realign_busy(case, clock, 60)
 
     # rst_n while the host clocks a hop-list write on to its end
     start = case.write(0x1000 + 64 * 2 + 3, 0xDEADBEEF, strobe + 5800)
