@@ -65,11 +65,13 @@ order of ``modulator_RTL`` and ``harz_tsp_RTL``.
 Effect on the bench cases
 =========================
 
-Two cases contain adjacent bursts of the two modulations, so their expected
-files change when you regenerate them with the patched model. In
+Three cases contain adjacent bursts of the two modulations, so their
+expected files change when you regenerate them with the patched model. In
 ``workload``, all eight carriers change at FN 2,715,647 TN 7 and at FN 1326
 TN 2, and carriers 0 and 5 at FN 0 TN 0 and at FN 5001 TN 3. In ``frame``,
-carrier 2 changes at FN 2 TN 1 and at FN 3 TN 0. The expected files of
+carrier 2 changes at FN 2 TN 1 and at FN 3 TN 0. In ``ramp_cut``, every
+carrier sends the other modulation in the slot after the ``bst_frame``
+realignment, which counts the cut slot as adjacent. The expected files of
 ``hopping``, ``spi_access``, ``reset_traffic`` and ``reset_sweep`` stay the
 same.
 
