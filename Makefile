@@ -173,7 +173,8 @@ signoff-levels: place gds-modulator gds-harz_tsp
 	@$(call each_level,signoff run signoff/$$level.toml $(SIGNOFF_FLAGS))
 
 SIGNOFF_STEPS := signoff-levels signoff-eco checks check-flat-eco check-scan-eco check-xprop-eco check-em-eco \
-                 check-floorplan-routed check-floorplan-routed-eco check-tm2 views
+                 check-floorplan-routed check-floorplan-routed-eco check-tm2 check-gds-partition \
+                 check-gds-partition-eco views
 signoff:
 	@failed=""; \
 	for check in $(SIGNOFF_STEPS); do \

@@ -42,6 +42,17 @@ check-xprop:
 	$(call xprop_run,netlist,$(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)) || failed="$$failed netlist"; \
 	if [ -n "$$failed" ]; then echo "check-xprop: FAIL in$$failed"; exit 1; fi; echo "check-xprop: PASS"
 
+# The partition cell in the chip GDS against the partition's own GDS
+CHECK_CHIP_GDS ?= $(B)/harz_tsp/final.gds
+CHECK_PARTITION_GDS ?= $(B)/modulator/final.gds
+
+.PHONY: check-gds-partition
+check-gds-partition: $(CHECK_CHIP_GDS) $(CHECK_PARTITION_GDS)
+	@echo "== check: partition in the chip GDS"
+	@mkdir -p $(CHECKS)
+	@python3 flow/checks/gds_partition.py --chip $(CHECK_CHIP_GDS) --partition $(CHECK_PARTITION_GDS) \
+	  --cell $(modulator_TOP) --report $(CHECKS)/gds_partition.txt
+
 include flow/checks/flat.mk
 include flow/checks/em.mk
 include flow/checks/antenna.mk

@@ -194,6 +194,11 @@ check-em-eco:
 check-floorplan-routed-eco: $(ECO_MODULATOR)/final.odb
 	@$(MAKE) --no-print-directory check-floorplan-routed CHECK_PARTITION_DEF=$(ECO_MODULATOR)/final.def
 
+.PHONY: check-gds-partition-eco
+check-gds-partition-eco: $(ECO_HARZ_TSP_GDS) $(ECO_MODULATOR)/final.gds
+	@$(MAKE) --no-print-directory check-gds-partition CHECK_CHIP_GDS=$(ECO_HARZ_TSP_GDS) \
+	  CHECK_PARTITION_GDS=$(ECO_MODULATOR)/final.gds CHECKS=$(B)/eco/checks
+
 # Bench, coverage and mutants of the patched sources, for continuous
 # integration
 .PHONY: bench-eco
