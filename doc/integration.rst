@@ -778,10 +778,15 @@ Open items
 * The chip's timing model covers the functional mode only, without the
   exceptions that the timer cannot carry into a model.
 * Your test program must keep to the three rules of section Test.
-* Sign-off's DRC ran without the kit's extra rules at every level, as it
-  does for a release of over 10,000 cells, and no other run covered them.
-* At the chip, sign-off does not count 1,026 markers of the kit's Pad.fR
-  rules (Metal2 to TopMetal2) where each bond pad meets its I/O cell, which
-  it reads as black boxes. The project has not checked them further.
+* ``make signoff`` runs sign-off's DRC without the kit's extra rules, as
+  sign-off does for a release of over 10,000 cells. Sign-off's ``drc``
+  check, run alone with them, passed at all four configurations
+  (``runs/drc_extra_rules.rst``). They are not rerun by ``make signoff``.
+* At the chip, sign-off does not count 1,026 markers of the kit's
+  recommended rule Pad.fR (Metal2 to TopMetal2) where each of the kit's
+  bond pads meets its I/O cell, nor markers inside the partitions, which it
+  reads as black boxes. The partitions' own runs have no marker, and
+  ``make check-gds-partition`` shows that the chip GDS holds the
+  partition's signed-off layout unchanged.
 * The partition's timing views rest on one extraction at nominal rules (see
   section Port budgets), and the flat timing check covers the difference.

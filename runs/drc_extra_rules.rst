@@ -1,0 +1,68 @@
+DRC with the kit's extra rules
+==============================
+
+A release of over 10,000 cells makes sign-off's ``drc`` check leave out the
+kit's extra rules, so ``make signoff`` ran 590 rules at the partition and
+591 with density at the chip. To cover the rest, sign-off's ``drc`` check
+was run on its own, without the release bars, on the layouts of the
+release build (commit 489167a, whose layouts are those of 1e83f97 and, for
+the change, 2f6be67)::
+
+    signoff run signoff/LEVEL.toml --only drc --out DIR
+
+Results
+-------
+
+=====================  =========  ===========  ======================  ========
+configuration          rules run  time         markers counted         ``drc``
+=====================  =========  ===========  ======================  ========
+``modulator``          862        288 s        0                       PASS
+``modulator_eco``      862        307 s        0                       PASS
+``harz_tsp``           863,       1,244 s      0                       PASS
+                       density
+``harz_tsp_eco``       863,       1,181 s      0                       PASS
+                       density
+=====================  =========  ===========  ======================  ========
+
+The partition's marker files are empty at both databases. At the chip,
+sign-off counts no marker and notes two groups that it does not count:
+
+- 1,026 markers of Pad.fR (Metal2 to TopMetal2), where each of the 80
+  bond pads (``bondpad_70x70``) meets its I/O cell. Pad.fR is one of the
+  kit's recommended rules (minimum metal exit length of 7 um from a pad),
+  and both cells are the kit's.
+- Markers inside the four partitions, which the chip reads as black
+  boxes: 34 of M2.a and M2.b among the main rules, and 1,028 of M2.d, M3.d
+  and M4.d among the extra rules (854, 157 and 17; 865, 167 and 17 over
+  the change), between 9 and 370 um inside the partition outlines, in all
+  four placements. No marker lies outside the partitions. The partition's
+  own runs with the same rules give no marker, and
+  ``make check-gds-partition`` compares the partition cell in the chip GDS
+  with the partition's own GDS: every layer and label is the same in both
+  (33 layers, four placements), so these markers do not come from a
+  difference in the partition's layout.
+
+Partition in the chip GDS
+-------------------------
+
+Sign-off holds the chip GDS to the chip database and reads each partition
+as a black box, so no sign-off check compares the merged partition cell
+with the partition's own layout. ``flow/checks/gds_partition.py`` does
+that, flat, layer by layer (XOR of the shapes) and label by label, and
+``make signoff`` runs it for the chip and for the chip over the change.
+
+=========================================  ========================================
+run                                        result
+=========================================  ========================================
+chip GDS against the partition GDS         PASS, 33 layers, 0 um2 XOR
+chip over the change against the changed   PASS, 33 layers, 0 um2 XOR
+partition GDS
+chip GDS against the changed partition     FAIL, 14 layers differ (Activ 492 um2
+GDS (bad input)                            XOR, and 1,281 Metal1 labels)
+=========================================  ========================================
+
+Not run
+-------
+
+The extra rules are not part of ``make signoff``, and the density rules
+are not run at the partition, whose configuration does not ask for them.

@@ -58,6 +58,8 @@ patches in `eco/`.
 | antenna ratio, strict deck across the partition edge | no gate over 200, chip and chip over the ECO | top | `make check-antenna-strict` (separate runs, see below) |
 | TopMetal2 spacing (TM2.bR) | no violation | top | `make check-tm2` |
 | DRC and LVS, no waiver | 0 markers, LVS clean | both | sign-off `drc`, `lvs` |
+| DRC with the kit's extra rules | 0 markers at all four configurations | both | sign-off `drc` run alone (separate runs, see below) |
+| partition layout in the chip GDS | the same as the signed-off partition GDS, chip and chip over the ECO | chip | `make check-gds-partition` |
 | coverage 90% of lines and branches | 100% / 100% (partition), 99.7% / 99.4% (chip) | both | sign-off `coverage` |
 | mutants caught (26 of 30 and 14 of 20 needed) | 29 of 30 and 20 of 20 (partition); 27 of 30 and 20 of 20 (chip) | both | sign-off `mutants` |
 | ECO: outline, pins and top netlist unchanged | unchanged; 0 start cells moved or resized, 108 cells added, 291 nets rerouted | both | sign-off `frozen` |
@@ -76,9 +78,10 @@ parasitics of every pad net and timing of every scan path across the
 partition edge (`runs/harz_tsp_flat_timing.rst`), the `rst_n` pins in shift,
 the strict antenna deck (`runs/harz_tsp_antenna_strict.rst`), the
 ramp-table change (`runs/modulator_eco.rst`, `runs/modulator_eco_bench.rst`),
-and the bench checks at the DAC pins and around resets
-(`runs/harz_tsp_bench_checks.rst`). What is open or rests on an
-assumption:
+the bench checks at the DAC pins, around resets, of STATUS.BUSY and of
+transfers cut by `spi_cs_n` (`runs/harz_tsp_bench_checks.rst`), and the
+kit's extra DRC rules (`runs/drc_extra_rules.rst`). What is open or rests
+on an assumption:
 
 - Four mutants survive, each with a written reason why no stimulus under
   the specification can show it at the pins (`tests/cases/README.rst`).
@@ -92,14 +95,17 @@ assumption:
   layout). It ran on the chip GDS of commit 1e83f97, whose layout the
   release keeps, and on the chip over the ECO database of commit 2f6be67,
   and found no gate over 200 in either.
-- Sign-off's DRC ran without the kit's extra rules, as it does for a
-  release of over 10,000 cells, and it does not count 1,026 markers of the
-  kit's Pad.fR rules where each bond pad meets its I/O cell. Neither was
-  checked further.
-- The bench does not yet read STATUS.BUSY at 1 or compare the output in
-  the 128 samples before a mid-traffic reset, and a reset left out of the
-  `bst_frame` synchronizer's two flops would pass every case
-  (`runs/harz_tsp_bench_checks.rst`).
+- `make signoff` runs sign-off's DRC without the kit's extra rules, as
+  sign-off does for a release of over 10,000 cells. Run alone with them,
+  sign-off's `drc` check passed at all four configurations
+  (`runs/drc_extra_rules.rst`). At the chip it does not count 1,026
+  markers of the kit's recommended rule Pad.fR, where each of the kit's
+  bond pads meets its I/O cell, nor markers inside the partitions, whose
+  own runs have none.
+- The bench does not read STATUS.BUSY within three cycles of a change or
+  after a realignment, and does not compare the last 256 samples of a run.
+  A reset left out of the `bst_frame` synchronizer's two flops would pass
+  every case (`runs/harz_tsp_bench_checks.rst`).
 
 Figures name the run that made them. Every layout run is a row of
 `runs/runs.csv`, with a record beside it where the run decided something.
