@@ -50,6 +50,9 @@ as a black box, so no sign-off check compares the merged partition cell
 with the partition's own layout. ``flow/checks/gds_partition.py`` does
 that, flat, layer by layer (XOR of the shapes) and label by label, and
 ``make signoff`` runs it for the chip and for the chip over the change.
+The table gives the runs on the release build of commit 489167a. In
+``make signoff`` on commit d4ff77d, whose four GDS files are the same by
+``strmcmp``, both passed again (``runs/signoff/checks.txt``).
 
 =========================================  ========================================
 run                                        result

@@ -22,7 +22,7 @@ handed over. The routed partition is pictured in
 
 Release 1.0 holds the chip and one ECO, the ramp-table change, made on the
 signed-off partition database in all four placements. The figures below
-come from `make signoff` on commit 489167a, run from a clean checkout with
+come from `make signoff` on commit d4ff77d, run from a clean checkout with
 an empty build folder, in which sign-off's `lock` check also passed; its
 sign-off excerpts are in `runs/signoff/`, with the project checks in
 `runs/signoff/checks.txt`. That run gives SIGNOFF PASS for all four
@@ -30,7 +30,8 @@ configurations with the release bars (`signoff run --release`), every
 project check passes on the signed-off and on the changed databases, and
 it writes the hand-off views, so the chip and its ECO are signed off. The
 partition and top layouts are those of commit 1e83f97, which the later
-commits do not change. `signoff/pending` is empty. The RTL of the
+commits do not change (the four GDS files of this run and of the run on
+489167a are the same by `strmcmp`). `signoff/pending` is empty. The RTL of the
 signed-off design is frozen at commit 1fbc968; the ECO's source changes are
 patches in `eco/`.
 
@@ -128,6 +129,8 @@ flow calls, and their versions, are listed in
 | `make eco-modulator` | the ramp-table change on the signed-off partition database |
 | `make signoff` | the whole sign-off of both levels and of the ECO, with the release bars, the project's own checks on both databases, and the hand-off views |
 | `make checks` | scan shift, four-state, flat timing and current density checks |
+| `make check-gds-partition` | compares the partition cell in the chip GDS with the partition's own GDS (`check-gds-partition-eco` for the chip over the ECO) |
+| `signoff run signoff/LEVEL.toml --only drc --out DIR` | sign-off's DRC alone, with the kit's extra rules, after `make signoff` |
 | `make check-antenna-strict` | the strict antenna deck on the chip GDS (`ANTENNA_GDS=build/eco/harz_tsp/final.gds` for the chip over the ECO) |
 | `make views` | the hand-off views of every level into `build/views/` |
 | `python3 model/test_model.py` | checks of the reference model |
