@@ -23,7 +23,7 @@ views_modulator_routed  := $(B)/modulator/final.odb
 views_modulator_ready   := $(B)/modulator/final.odb
 views_modulator_gds     := $(B)/modulator/final.gds
 views_modulator_lef     := $(MODULATOR_LEF)
-views_modulator_lib      = $(MODULATOR_VIEWS)/modulator_$(1).lib
+views_modulator_lib      = $(VIEWS)/modulator/modulator_$(1).lib
 views_modulator_libs     = $(call modulator_LIBS,$(1))
 views_modulator_sdc      = constraints/modulator_$(1).sdc
 views_modulator_signoff := $(B)/signoff/modulator
@@ -43,7 +43,7 @@ views_modulator_eco_routed  := $(ECO_MODULATOR)/final.odb
 views_modulator_eco_ready    = $(call views_eco_input,$(ECO_MODULATOR)/final.odb)
 views_modulator_eco_gds     := $(ECO_MODULATOR)/final.gds
 views_modulator_eco_lef     := $(ECO_MODULATOR_VIEWS)/modulator.lef
-views_modulator_eco_lib      = $(ECO_MODULATOR_VIEWS)/modulator_$(1).lib
+views_modulator_eco_lib      = $(VIEWS)/modulator_eco/modulator_$(1).lib
 views_modulator_eco_libs     = $(call modulator_LIBS,$(1))
 views_modulator_eco_sdc      = constraints/modulator_$(1).sdc
 views_modulator_eco_signoff := $(B)/eco/signoff/modulator
@@ -87,6 +87,21 @@ $(foreach corner,$(views_spef_names),$(VIEWS)/$(1)/$$(views_$(1)_top)_$(corner).
 endef
 $(foreach level,$(VIEWS_ROUTED),$(eval $(call views_level_rules,$(level))))
 
+# Partition timing model of each corner, from the parasitics delivered with
+# it, in a session of its own. The constraints are read without their port
+# drivers, which the model would otherwise count into every arc.
+define views_partition_lib
+$(VIEWS)/$(1)/modulator_$(2).lib: $$(views_$(1)_ready) $(VIEWS)/$(1)/modulator_$(2).spef $(modulator_SDC) \
+    $(VIEWS_FLOW)/timing_model.tcl $(STAGE_TCL) | $(VIEWS)/logs
+	@$$(call views_have,$$(views_$(1)_routed)); \
+	mkdir -p $(VIEWS)/work; \
+	grep -v "^ *set_driving_cell" $(modulator_SDC) > $(VIEWS)/work/$(1)_views.sdc; \
+	echo "== views: $(1) timing model, $(2) corner"; \
+	CORNER=$(2) SPEF_FILE=$(VIEWS)/$(1)/modulator_$(2).spef VIEW_FILE=$$@ \
+	$$(call views_run,$(1),$$(views_$(1)_routed),$$(call modulator_LIBS,$(2)),$(VIEWS)/work/$(1)_views.sdc,$(VIEWS_FLOW)/timing_model.tcl,$(1)_lib_$(2))
+endef
+$(foreach level,modulator modulator_eco,$(foreach corner,$(VIEWS_LIB_CORNERS),$(eval $(call views_partition_lib,$(level),$(corner)))))
+
 # Chip abstract
 $(VIEWS)/harz_tsp/harz_tsp.lef: $(B)/harz_tsp/final.odb $(VIEWS_FLOW)/abstract.tcl | $(VIEWS)/logs
 	@mkdir -p $(@D)
@@ -103,20 +118,20 @@ $(VIEWS)/harz_tsp/harz_tsp_pads.txt: $(B)/harz_tsp/final.odb $(HARZ_TSP_FLOW)/se
 # its own. The top over the ECO partition differs only by that partition's
 # timing view.
 define views_timing_model
-$(VIEWS)/harz_tsp/harz_tsp_$(1).lib: $(B)/harz_tsp/final.odb $(VIEWS)/harz_tsp/harz_tsp_$(1).spef $(MODULATOR_VIEWS)/modulator_$(1).lib \
+$(VIEWS)/harz_tsp/harz_tsp_$(1).lib: $(B)/harz_tsp/final.odb $(VIEWS)/harz_tsp/harz_tsp_$(1).spef $(VIEWS)/modulator/modulator_$(1).lib \
     constraints/harz_tsp_func.sdc $(VIEWS_FLOW)/timing_model.tcl $(STAGE_TCL) | $(VIEWS)/logs
 	@echo "== views: harz_tsp timing model, $(1) corner"
 	@CORNER=$(1) SPEF_FILE=$(VIEWS)/harz_tsp/harz_tsp_$(1).spef VIEW_FILE=$$@ \
-	$$(call views_run,harz_tsp,$$<,$$(call harz_tsp_LIBS,$(1)),constraints/harz_tsp_func.sdc,$(VIEWS_FLOW)/timing_model.tcl,harz_tsp_lib_$(1))
+	$$(call views_run,harz_tsp,$$<,$$(filter-out $(MODULATOR_VIEWS)/%,$$(call harz_tsp_LIBS,$(1))) $(VIEWS)/modulator/modulator_$(1).lib,constraints/harz_tsp_func.sdc,$(VIEWS_FLOW)/timing_model.tcl,harz_tsp_lib_$(1))
 
 $(VIEWS)/harz_tsp_eco/harz_tsp_$(1).lib: $(B)/harz_tsp/final.odb $(VIEWS)/harz_tsp/harz_tsp_$(1).spef \
-    $$(call views_eco_input,$(ECO_MODULATOR_VIEWS)/modulator_$(1).lib) \
+    $(VIEWS)/modulator_eco/modulator_$(1).lib \
     constraints/harz_tsp_func.sdc $(VIEWS_FLOW)/timing_model.tcl $(STAGE_TCL) | $(VIEWS)/logs
-	@$$(call views_have,$(ECO_MODULATOR_VIEWS)/modulator_$(1).lib); \
+	@$$(call views_have,$(VIEWS)/modulator_eco/modulator_$(1).lib); \
 	mkdir -p $$(@D); \
 	echo "== views: harz_tsp_eco timing model, $(1) corner"; \
 	CORNER=$(1) SPEF_FILE=$(VIEWS)/harz_tsp/harz_tsp_$(1).spef VIEW_FILE=$$@ \
-	$$(call views_run,harz_tsp,$$<,$$(filter-out $(MODULATOR_VIEWS)/%,$$(call harz_tsp_LIBS,$(1))) $(ECO_MODULATOR_VIEWS)/modulator_$(1).lib,constraints/harz_tsp_func.sdc,$(VIEWS_FLOW)/timing_model.tcl,harz_tsp_eco_lib_$(1))
+	$$(call views_run,harz_tsp,$$<,$$(filter-out $(MODULATOR_VIEWS)/%,$$(call harz_tsp_LIBS,$(1))) $(VIEWS)/modulator_eco/modulator_$(1).lib,constraints/harz_tsp_func.sdc,$(VIEWS_FLOW)/timing_model.tcl,harz_tsp_eco_lib_$(1))
 endef
 $(foreach corner,$(VIEWS_LIB_CORNERS),$(eval $(call views_timing_model,$(corner))))
 
@@ -147,6 +162,7 @@ VIEWS_PRODUCTS := \
 	$(foreach level,$(VIEWS_ROUTED),\
 	  $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(level)/$(views_$(level)_top)_$(mode).sdc) \
 	  $(foreach corner,$(views_spef_names),$(VIEWS)/$(level)/$(views_$(level)_top)_$(corner).spef)) \
+	$(foreach level,modulator modulator_eco,$(foreach corner,$(VIEWS_LIB_CORNERS),$(VIEWS)/$(level)/modulator_$(corner).lib)) \
 	$(VIEWS)/harz_tsp/harz_tsp.lef $(VIEWS)/harz_tsp/harz_tsp_pads.txt \
 	$(foreach corner,$(VIEWS_LIB_CORNERS),$(VIEWS)/harz_tsp/harz_tsp_$(corner).lib $(VIEWS)/harz_tsp_eco/harz_tsp_$(corner).lib)
 

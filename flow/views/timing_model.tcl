@@ -1,4 +1,4 @@
-# Chip timing model at one corner
+# Timing model at one corner
 
 set ::clock_tree_built 1
 source flow/common/open.tcl
