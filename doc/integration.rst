@@ -43,8 +43,9 @@ scripts.
        the die and the bond pads as pins.
    * - Liberty, slow and fast
      - ``<cell>_slow.lib``, ``<cell>_fast.lib``
-     - timing models written from the routed layout with its extracted
-       parasitics, one corner in each session, in the functional mode
+     - timing models written from the routed layout with the SPEF of the
+       same corner in this table, one corner in each session, in the
+       functional mode
    * - netlist
      - ``<cell>.v``
      - the routed netlist, with the scan chains stitched and the fill and
@@ -413,6 +414,19 @@ corner and 0.88 at the fast one, so the views are slightly optimistic for
 setup at the slow corner and for hold at the fast one. The flat timing
 above reads sign-off's own parasitics of both levels and is the check that
 covers the difference.
+
+The partition's Liberty that ``make views`` hands over is written from
+sign-off's parasitics of each corner instead. Timed with it and the top's
+sign-off parasitics, the routed top's worst hold at the partition inputs
+is the flat figure within 10 ps (``runs/modulator_views_parasitics.rst``):
+
+======================  ===========  ===========
+partition input hold    slow corner  fast corner
+======================  ===========  ===========
+flow's views            0.581 ns     0.174 ns
+hand-off Liberty        0.531 ns     0.156 ns
+flat timing             0.540 ns     0.156 ns
+======================  ===========  ===========
 
 
 Pads and package
@@ -788,5 +802,7 @@ Open items
   reads as black boxes. The partitions' own runs have no marker, and
   ``make check-gds-partition`` shows that the chip GDS holds the
   partition's signed-off layout unchanged.
-* The partition's timing views rest on one extraction at nominal rules (see
-  section Port budgets), and the flat timing check covers the difference.
+* The partition's timing views that the top's layout and sign-off read
+  rest on one extraction at nominal rules, and give up to 50 ps more hold
+  slack at the partition inputs than the hand-off Liberty (see section
+  Port budgets). The flat timing check covers the difference.
