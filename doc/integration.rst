@@ -553,7 +553,7 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit d4ff77d, run from a
+These figures come from ``make signoff`` on commit a0fb343, run from a
 clean checkout (``runs/signoff/``). Every configuration was signed off with
 the release bars. The partition and top layouts are those of commit
 1e83f97, which the later commits do not change.
@@ -601,7 +601,7 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit d4ff77d
+These figures come from the same ``make signoff`` on commit a0fb343
 (``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``).
 
 .. list-table::

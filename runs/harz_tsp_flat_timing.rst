@@ -186,7 +186,7 @@ Release
 -------
 
 ``make check-flat`` in the release run (``make signoff`` on commit
-d4ff77d, layout of commit 1e83f97) read sign-off's own netlists and
+a0fb343, layout of commit 1e83f97) read sign-off's own netlists and
 parasitics of both levels and passed every row at both corners in both
 modes (``runs/signoff/checks.txt``):
 

@@ -178,7 +178,7 @@ Its ``levels`` check takes the ECO partition's run above.
 ``make check-flat-eco`` timed both levels flat, with the ECO partition's
 netlist and parasitics in all four places, and passed in every mode and
 corner. The figures are those of the release run (``make signoff`` on
-commit d4ff77d), with the fourth database under the top of commit 1e83f97,
+commit a0fb343), with the fourth database under the top of commit 1e83f97,
 whose layout the later commits do not change.
 
 ====================================  ===========  ===========

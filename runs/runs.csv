@@ -45,3 +45,4 @@ release_make_signoff_489167a,all four configurations,signed off (release bars) w
 drc_extra_rules,all four configurations,sign-off drc with the kit's extra rules (layouts of the 489167a release build),-,-,-,-,0,-
 release_make_signoff_d4ff77d,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340474
 modulator_views_parasitics,modulator,hand-off Liberty from sign-off parasitics (views of the d4ff77d release build),-,-,0.156,-,-,-
+release_make_signoff_a0fb343,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340474

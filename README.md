@@ -22,7 +22,7 @@ handed over. The routed partition is pictured in
 
 Release 1.0 holds the chip and one ECO, the ramp-table change, made on the
 signed-off partition database in all four placements. The figures below
-come from `make signoff` on commit d4ff77d, run from a clean checkout with
+come from `make signoff` on commit a0fb343, run from a clean checkout with
 an empty build folder, in which sign-off's `lock` check also passed; its
 sign-off excerpts are in `runs/signoff/`, with the project checks in
 `runs/signoff/checks.txt`. That run gives SIGNOFF PASS for all four
@@ -30,10 +30,10 @@ configurations with the release bars (`signoff run --release`), every
 project check passes on the signed-off and on the changed databases, and
 it writes the hand-off views, so the chip and its ECO are signed off. The
 partition and top layouts are those of commit 1e83f97, which the later
-commits do not change (the four GDS files of this run and of the run on
-489167a are the same by `strmcmp`). `signoff/pending` is empty. The RTL of the
-signed-off design is frozen at commit 1fbc968; the ECO's source changes are
-patches in `eco/`.
+commits do not change (the four GDS files of this run and of the runs on
+489167a and d4ff77d are the same by `strmcmp`). `signoff/pending` is
+empty. The RTL of the signed-off design is frozen at commit 1fbc968; the
+ECO's source changes are patches in `eco/`.
 
 | configuration | what it is | verdict |
 |---|---|---|
