@@ -166,11 +166,17 @@ validate:
 # The whole sign-off of both levels, the partition first, then of the
 # ramp-table change over them, then the project's own checks on the
 # signed-off layouts and on the changed ones, and last the hand-off views.
+# The chip's run times each partition with the timing models written from
+# that partition's own sign-off parasitics.
 # It runs with the release bars, under which nothing may be open;
 # SIGNOFF_FLAGS= runs it without them.
 SIGNOFF_FLAGS ?= --release
 signoff-levels: place gds-modulator gds-harz_tsp
-	@$(call each_level,signoff run signoff/$$level.toml $(SIGNOFF_FLAGS))
+	@failed=""; \
+	signoff run signoff/modulator.toml $(SIGNOFF_FLAGS) || failed=" modulator"; \
+	$(MAKE) --no-print-directory views-partition-lib && signoff run signoff/harz_tsp.toml $(SIGNOFF_FLAGS) \
+	  || failed="$$failed harz_tsp"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 SIGNOFF_STEPS := signoff-levels signoff-eco checks check-flat-eco check-scan-eco check-xprop-eco check-em-eco \
                  check-floorplan-routed check-floorplan-routed-eco check-tm2 check-gds-partition \

@@ -41,11 +41,11 @@ scripts.
      - the partition's abstract from ``make views-modulator``. The chip's is
        written from the routed top, with every layer in use blocked over
        the die and the bond pads as pins.
-   * - Liberty, slow and fast
-     - ``<cell>_slow.lib``, ``<cell>_fast.lib``
+   * - Liberty, slow and fast (the partition's also typical)
+     - ``<cell>_slow.lib``, ``<cell>_fast.lib``, ``modulator_typ.lib``
      - timing models written from the routed layout with the SPEF of the
        same corner in this table, one corner in each session, in the
-       functional mode
+       functional mode. The chip's sign-off reads the partition's.
    * - netlist
      - ``<cell>.v``
      - the routed netlist, with the scan chains stitched and the fill and
@@ -407,18 +407,17 @@ its pin is unloaded there.
      - 6.905
      - 0.296
 
-The partition's timing views, which the top's layout flow and sign-off
-read, come from the routed partition with one extraction at nominal rules
-in every corner. Sign-off scales that extraction by 1.12 at the slow
-corner and 0.88 at the fast one, so the views are slightly optimistic for
-setup at the slow corner and for hold at the fast one. The flat timing
-above reads sign-off's own parasitics of both levels and is the check that
-covers the difference.
+The partition's timing views that the top's layout flow reads come from
+the routed partition with one extraction at nominal rules in every
+corner. Sign-off scales that extraction by 1.12 at the slow corner and
+0.88 at the fast one, so these views are slightly optimistic for setup at
+the slow corner and for hold at the fast one.
 
-The partition's Liberty that ``make views`` hands over is written from
-sign-off's parasitics of each corner instead. Timed with it and the top's
-sign-off parasitics, the routed top's worst hold at the partition inputs
-is the flat figure within 10 ps (``runs/modulator_views_parasitics.rst``):
+The partition's Liberty that ``make views`` hands over, and that the
+chip's sign-off reads, is written from the partition's sign-off
+parasitics of each corner instead. Timed with it and the top's sign-off
+parasitics, the routed top's worst hold at the partition inputs is the
+flat figure within 10 ps (``runs/modulator_views_parasitics.rst``):
 
 ======================  ===========  ===========
 partition input hold    slow corner  fast corner
@@ -802,7 +801,8 @@ Open items
   reads as black boxes. The partitions' own runs have no marker, and
   ``make check-gds-partition`` shows that the chip GDS holds the
   partition's signed-off layout unchanged.
-* The partition's timing views that the top's layout and sign-off read
-  rest on one extraction at nominal rules, and give up to 50 ps more hold
-  slack at the partition inputs than the hand-off Liberty (see section
-  Port budgets). The flat timing check covers the difference.
+* The partition's timing views that the top's layout flow reads rest on
+  one extraction at nominal rules, and give up to 50 ps more hold slack at
+  the partition inputs than the hand-off Liberty (see section Port
+  budgets). The chip's sign-off and the flat timing check read sign-off's
+  parasitics, and both pass.

@@ -52,9 +52,30 @@ the partition inputs than the flat run, so the top's sign-off was
 optimistic there by that much. It is still met, and the flat timing check
 in ``make signoff`` covers it.
 
-Not changed
------------
+Chip sign-off with these models
+-------------------------------
 
-The top's layout and sign-off still read the flow's views, because writing
-those from sign-off's parasitics would change the top's inputs and its
-layout after the partition's sign-off.
+The top's sign-off (``signoff/harz_tsp.toml``) and that of the chip over
+the changed partition (``signoff/harz_tsp_eco.toml``) now read these
+models, so the chip is signed off with the partition's own sign-off
+parasitics. ``make signoff`` writes them, at the slow, typical and fast
+corners, after the partition's sign-off run and before the chip's
+(``make views-partition-lib`` and ``views-partition-lib-eco``). The top's
+layout flow still reads its own views, because writing those from
+sign-off's parasitics would change the top's inputs and its layout after
+the partition's sign-off.
+
+Sign-off's ``parasitics``, ``slack`` and ``clocks`` checks, run alone on
+the release build of commit a0fb343 with the new models, passed at both
+chip configurations with the same figures as with the flow's views:
+
+===================  ==================  ==================
+chip sign-off        flow's views        hand-off Liberty
+===================  ==================  ==================
+``harz_tsp``         +0.425 / +0.106 ns  +0.425 / +0.106 ns
+``harz_tsp_eco``     +0.425 / +0.106 ns  +0.425 / +0.106 ns
+===================  ==================  ==================
+
+The figures are worst setup and hold slack. Sign-off notes that it times
+the partition by these models as given, not flat, which the flat timing
+check in ``make signoff`` does.

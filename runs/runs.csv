@@ -46,3 +46,4 @@ drc_extra_rules,all four configurations,sign-off drc with the kit's extra rules 
 release_make_signoff_d4ff77d,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340474
 modulator_views_parasitics,modulator,hand-off Liberty from sign-off parasitics (views of the d4ff77d release build),-,-,0.156,-,-,-
 release_make_signoff_a0fb343,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340474
+chip_signoff_partition_liberty,harz_tsp and harz_tsp_eco,sign-off parasitics slack and clocks with the partition Liberty from sign-off parasitics (a0fb343 release build),0.425,0.00,0.106,-,-,-

@@ -48,11 +48,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The partition, timed with the models written from its own sign-off
+# parasitics (make views-partition-lib)
 [[macro]]
 name = "modulator"
 lef = "build/modulator/views/modulator.lef"
 gds = "build/modulator/final.gds"
-lib = { slow = "build/modulator/views/modulator_slow.lib", typical = "build/modulator/views/modulator_typ.lib", fast = "build/modulator/views/modulator_fast.lib" }
+lib = { slow = "build/views/modulator/modulator_slow.lib", typical = "build/views/modulator/modulator_typ.lib", fast = "build/views/modulator/modulator_fast.lib" }
 
 # The divided clock on the gate ahead of the dac_clk pad, whose forwarded copy
 # at the port is the specification's dac_clk

@@ -58,12 +58,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# The changed partition, with its own sign-off run
+# The changed partition, with its own sign-off run, timed with the models
+# written from that run's parasitics (make views-partition-lib-eco)
 [[macro]]
 name = "modulator"
 lef = "build/eco/modulator/views/modulator.lef"
 gds = "build/eco/modulator/final.gds"
-lib = { slow = "build/eco/modulator/views/modulator_slow.lib", typical = "build/eco/modulator/views/modulator_typ.lib", fast = "build/eco/modulator/views/modulator_fast.lib" }
+lib = { slow = "build/views/modulator_eco/modulator_slow.lib", typical = "build/views/modulator_eco/modulator_typ.lib", fast = "build/views/modulator_eco/modulator_fast.lib" }
 report = "build/eco/signoff/modulator/report.json"
 
 # The divided clock on the gate ahead of the dac_clk pad, whose forwarded copy

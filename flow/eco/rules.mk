@@ -169,7 +169,8 @@ eco-designs: $(ECO_DESIGNS)/modulator.json $(ECO_DESIGNS)/harz_tsp.json
 signoff-eco: eco-designs eco-modulator views-modulator-eco $(ECO_HARZ_TSP_GDS)
 	@failed=""; \
 	signoff run signoff/modulator_eco.toml --out $(ECO_SIGNOFF)/modulator $(SIGNOFF_FLAGS) || failed="$$failed modulator_eco"; \
-	signoff run signoff/harz_tsp_eco.toml --out $(ECO_SIGNOFF)/harz_tsp $(SIGNOFF_FLAGS) || failed="$$failed harz_tsp_eco"; \
+	$(MAKE) --no-print-directory views-partition-lib-eco \
+	  && signoff run signoff/harz_tsp_eco.toml --out $(ECO_SIGNOFF)/harz_tsp $(SIGNOFF_FLAGS) || failed="$$failed harz_tsp_eco"; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi
 
 # Flat timing of both levels with the changed partition in all four places

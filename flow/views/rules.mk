@@ -6,6 +6,7 @@ VIEWS_SCRIPT := $(VIEWS_FLOW)/views.py
 VIEWS_ROUTED := modulator harz_tsp modulator_eco
 VIEWS_MODES  := func shift
 VIEWS_LIB_CORNERS  := slow fast
+VIEWS_PARTITION_LIB_CORNERS := slow typ fast
 VIEWS_SPEF_CORNERS := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 views_spef_names   := $(foreach pair,$(VIEWS_SPEF_CORNERS),$(firstword $(subst =, ,$(pair))))
 
@@ -27,6 +28,7 @@ views_modulator_lib      = $(VIEWS)/modulator/modulator_$(1).lib
 views_modulator_libs     = $(call modulator_LIBS,$(1))
 views_modulator_sdc      = constraints/modulator_$(1).sdc
 views_modulator_signoff := $(B)/signoff/modulator
+views_modulator_lib_corners = $(VIEWS_PARTITION_LIB_CORNERS)
 
 views_harz_tsp_top     := harz_tsp
 views_harz_tsp_routed  := $(B)/harz_tsp/final.odb
@@ -47,6 +49,7 @@ views_modulator_eco_lib      = $(VIEWS)/modulator_eco/modulator_$(1).lib
 views_modulator_eco_libs     = $(call modulator_LIBS,$(1))
 views_modulator_eco_sdc      = constraints/modulator_$(1).sdc
 views_modulator_eco_signoff := $(B)/eco/signoff/modulator
+views_modulator_eco_lib_corners = $(VIEWS_PARTITION_LIB_CORNERS)
 
 # The chip over the ECO partition has views of its own only for its GDS and
 # its timing model
@@ -100,7 +103,13 @@ $(VIEWS)/$(1)/modulator_$(2).lib: $$(views_$(1)_ready) $(VIEWS)/$(1)/modulator_$
 	CORNER=$(2) SPEF_FILE=$(VIEWS)/$(1)/modulator_$(2).spef VIEW_FILE=$$@ \
 	$$(call views_run,$(1),$$(views_$(1)_routed),$$(call modulator_LIBS,$(2)),$(VIEWS)/work/$(1)_views.sdc,$(VIEWS_FLOW)/timing_model.tcl,$(1)_lib_$(2))
 endef
-$(foreach level,modulator modulator_eco,$(foreach corner,$(VIEWS_LIB_CORNERS),$(eval $(call views_partition_lib,$(level),$(corner)))))
+$(foreach level,modulator modulator_eco,$(foreach corner,$(VIEWS_PARTITION_LIB_CORNERS),$(eval $(call views_partition_lib,$(level),$(corner)))))
+
+# The chip's sign-off times the partitions with these models, so each is
+# written after its partition's sign-off run and before the chip's
+.PHONY: views-partition-lib views-partition-lib-eco
+views-partition-lib: $(foreach corner,$(VIEWS_PARTITION_LIB_CORNERS),$(VIEWS)/modulator/modulator_$(corner).lib)
+views-partition-lib-eco: $(foreach corner,$(VIEWS_PARTITION_LIB_CORNERS),$(VIEWS)/modulator_eco/modulator_$(corner).lib)
 
 # Chip abstract
 $(VIEWS)/harz_tsp/harz_tsp.lef: $(B)/harz_tsp/final.odb $(VIEWS_FLOW)/abstract.tcl | $(VIEWS)/logs
@@ -139,7 +148,7 @@ $(foreach corner,$(VIEWS_LIB_CORNERS),$(eval $(call views_timing_model,$(corner)
 # where LIB, SPEF and SDC are functions of the corner or mode
 views_list = --view $(1) gds $(2) $(views_$(1)_top).gds \
 	--view $(1) lef $(3) $(views_$(1)_top).lef \
-	$(foreach corner,$(VIEWS_LIB_CORNERS),--view $(1) liberty $(call $(4),$(corner)) $(views_$(1)_top)_$(corner).lib) \
+	$(foreach corner,$(or $(views_$(1)_lib_corners),$(VIEWS_LIB_CORNERS)),--view $(1) liberty $(call $(4),$(corner)) $(views_$(1)_top)_$(corner).lib) \
 	--view $(1) netlist $(5) $(views_$(1)_top).v \
 	$(foreach corner,$(views_spef_names),--view $(1) spef $(call $(6),$(corner)) $(views_$(1)_top)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),--view $(1) sdc $(call $(7),$(mode)) $(views_$(1)_top)_$(mode).sdc)
@@ -162,7 +171,7 @@ VIEWS_PRODUCTS := \
 	$(foreach level,$(VIEWS_ROUTED),\
 	  $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(level)/$(views_$(level)_top)_$(mode).sdc) \
 	  $(foreach corner,$(views_spef_names),$(VIEWS)/$(level)/$(views_$(level)_top)_$(corner).spef)) \
-	$(foreach level,modulator modulator_eco,$(foreach corner,$(VIEWS_LIB_CORNERS),$(VIEWS)/$(level)/modulator_$(corner).lib)) \
+	$(foreach level,modulator modulator_eco,$(foreach corner,$(VIEWS_PARTITION_LIB_CORNERS),$(VIEWS)/$(level)/modulator_$(corner).lib)) \
 	$(VIEWS)/harz_tsp/harz_tsp.lef $(VIEWS)/harz_tsp/harz_tsp_pads.txt \
 	$(foreach corner,$(VIEWS_LIB_CORNERS),$(VIEWS)/harz_tsp/harz_tsp_$(corner).lib $(VIEWS)/harz_tsp_eco/harz_tsp_$(corner).lib)
 
