@@ -798,8 +798,10 @@ Open items
 * At the chip, sign-off does not count 1,026 markers of the kit's
   recommended rule Pad.fR (Metal2 to TopMetal2) where each of the kit's
   bond pads meets its I/O cell, nor markers inside the partitions, which it
-  reads as black boxes. The partitions' own runs have no marker, and
-  ``make check-gds-partition`` shows that the chip GDS holds the
+  reads as black boxes. The GDS that it checks there keeps the partitions'
+  wires but leaves out their cells and vias, and the markers sit at wire
+  ends without their via pads. The partitions' own runs have no marker,
+  and ``make check-gds-partition`` shows that the chip GDS holds the
   partition's signed-off layout unchanged.
 * The partition's timing views that the top's layout flow reads rest on
   one extraction at nominal rules, and give up to 50 ps more hold slack at

@@ -42,6 +42,15 @@ sign-off counts no marker and notes two groups that it does not count:
   (33 layers, four placements), so these markers do not come from a
   difference in the partition's layout.
 
+The GDS that sign-off checks at the chip (``checked.gds`` in its ``drc``
+folder) holds the partitions' own wires but none of their cells or via
+cells. In a 100 x 100 um window of ``u_mod0`` (600 to 700 um, 500 to
+600 um) it has no Via1, Via2 or Via3 cut, against 142, 96 and 55 um2 in
+the chip GDS, and 664 um2 less Metal1. The M2.a and M2.b markers sit at
+wire ends whose via pad is missing there, for example at (1635.26,
+1854.93) in ``u_mod3``, where the chip GDS has a Via2 with its Metal2 pad
+and the checked GDS has only the wire and its 5 nm patch.
+
 Partition in the chip GDS
 -------------------------
 
