@@ -102,7 +102,8 @@ on an assumption:
   (`runs/drc_extra_rules.rst`). At the chip it does not count 1,026
   markers of the kit's recommended rule Pad.fR, where each of the kit's
   bond pads meets its I/O cell, nor markers inside the partitions, whose
-  own runs have none.
+  own runs have none. Those lie at partition wire ends whose vias the GDS
+  that sign-off checks at the chip leaves out.
 - The bench does not read STATUS.BUSY within three cycles of a change or
   after a realignment, and does not compare the last 256 samples of a run.
   A reset left out of the `bst_frame` synchronizer's two flops would pass
