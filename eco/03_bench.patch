@@ -32,7 +32,7 @@
    string stim_path;
    string exp_path;
    real period_ns = 7.692;
-@@ -862,8 +863,9 @@
+@@ -876,8 +877,9 @@
      end
      if ($value$plusargs("period_ns=%f", period_ns))
        half_ps = longint'(period_ns * 500.0);
@@ -69,7 +69,7 @@
  SRAMs (a fetch of the burst reader, a read of the hop engine). The generator
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -1002,7 +1002,92 @@
+@@ -1050,7 +1050,92 @@
      return case
  
  

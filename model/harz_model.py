@@ -43,14 +43,17 @@ run() returns a ModelResult:
                cycles in which the DAC can capture a row
     raced      stimulus lines of the SPI writes and burst words that race
                rst_n; run(..., flip=lines) models the other outcome of those
+    sampled_end
+               the last cycle, counted from the last reset, whose rising
+               dac_clk edge the bench samples before it ends the run
 
 write_exp() writes the samples of each segment from its first nonzero row,
 with a line S or R between segments and a line T with the cycles of its
-first sample, and leaves out the last tail_margin
-rows before the end of the run and before each reset, so that the chip's
-pipeline delay cannot carry a checked sample past either. It refuses a
-stimulus whose output is not zero next to an S boundary, because the bench
-could not re-align there.
+first sample. A segment before a reset or the end of the run stops after
+the last row that the DAC takes, at the segment's latest timing, in the
+cycle in which rst_n falls or the last cycle that the bench samples. It
+refuses a stimulus whose output is not zero next to an S boundary, because
+the bench could not re-align there.
 
 The core side is cycle-exact. The datapath has no pipeline delay in the
 model: sample j of a slot whose strobe is in cycle S is row
@@ -182,6 +185,7 @@ class BenchTiming:
     spi_transfer_cycles: int = 368
     spi_gap_cycles: int = 26
     spi_cs_high_ps: int = 200000
+    spi_half_ps: int = 25000
     spi_reset_wait_ps: int = 250000
     spi_write_latency: int = 6
     spi_read_latency: int = 6
@@ -192,7 +196,6 @@ class BenchTiming:
     frame_cycles: int = 5
     frame_latency: int = 8
     reset_min_ps: int = 200000
-    tail_margin: int = 256
     race_margin: int = 16
     register_read_lead: int = 3
     busy_margin: int = 3
@@ -241,6 +244,7 @@ class ModelResult:
     cut: list = dataclasses.field(default_factory=list)
     pin_offsets: list = dataclasses.field(default_factory=list)
     raced: list = dataclasses.field(default_factory=list)
+    sampled_end: int = 0
 
     def pin_cycles(self, row):
         """First and last bench cycle in which the DAC can capture row, counted from the row's last reset."""
@@ -879,6 +883,7 @@ class HostReplay:
         self.now = 0
         self.next_free = 0
         self.worker_free = 0
+        self.worker_end = 0
         self.spi_free = 0
         self.cs_rise = None
         self.reset_rise = timing.power_up_rise_ps
@@ -920,13 +925,28 @@ class HostReplay:
             number += 2
         return number
 
-    def frame_seen(self, time):
-        """First cycle in which the core can see a bst_frame pulse that the bench starts at time."""
+    def port_edge(self, time):
+        """Number of the first falling bst_clk edge after time at which the bench drives the burst port."""
         number = self.bst_rising_after(self.reset_rise) + 2 * (self.timing.bst_reset_edges - 1)
         while self.bst_edge(number + 1) <= time:
             number += 2
-        toggled = self.bst_edge(number + 4)
+        return number + 1
+
+    def frame_seen(self, time):
+        """First cycle in which the core can see a bst_frame pulse that the bench starts at time."""
+        toggled = self.bst_edge(self.port_edge(time) + 3)
         return toggled // self.period + self.timing.frame_sync_edges
+
+    def sampled_end(self, end_cycle):
+        """Last cycle, counted from the last reset, whose rising dac_clk edge the bench samples.
+
+        The bench steps 0.3 of a cycle into cycle end_cycle, or into the next
+        cycle if the last event has passed it, and then waits for its SPI
+        transfer, burst word or bst_frame pulse in progress to end.
+        """
+        _edge, time = self.wait_cycle(self.now, end_cycle)
+        finish = max(time, self.worker_end)
+        return (finish - 1) // self.period - self.base
 
     def wait_cycle(self, after, cycle):
         edge = max(after // self.period + 1, self.base + cycle)
@@ -969,6 +989,9 @@ class HostReplay:
 
         cs_rise = after_origin(timing.spi_transfer_cycles)
         address, data = event.args
+
+        # take the bench's own CS rise, 56 bits and half a bit after CS falls
+        done = self.off_edge(cs_fall + (2 * SPI_BITS + 1) * timing.spi_half_ps)
         if event.kind == "W":
             last = after_origin(timing.spi_lead_cycles + (SPI_BITS - 1) * timing.spi_sclk_cycles)
             action = self.add(cs_rise // self.period + timing.spi_write_latency, ORDER_WRITE, "write",
@@ -979,10 +1002,11 @@ class HostReplay:
                               index, event, last)
 
         self.transfer = {"index": index, "line": event.line, "start": time, "end": cs_rise, "action": action,
-                         "cut": False}
+                         "cut": False, "done": done}
         self.next_free = start + timing.spi_transfer_cycles + timing.spi_gap_cycles
         self.now = time
         self.worker_free = cs_rise
+        self.worker_end = done
         self.spi_free = cs_rise + timing.spi_cs_high_ps
         self.cs_rise = cs_rise
 
@@ -1001,6 +1025,10 @@ class HostReplay:
         self.now = time
         self.worker_free = done * self.period - 1
 
+        # The bench drives the four bytes on falling bst_clk edges and is
+        # free at the rising edge after the last.
+        self.worker_end = self.bst_edge(self.port_edge(time) + 7)
+
     def frame(self, index, event):
         timing = self.timing
         start = max(event.cycle, self.next_free)
@@ -1012,6 +1040,7 @@ class HostReplay:
         self.next_free = start + timing.frame_cycles
         self.now = time
         self.worker_free = (edge + timing.frame_cycles) * self.period - 1
+        self.worker_end = self.bst_edge(self.port_edge(time) + 2)
 
     def active_transfer(self, time):
         transfer = self.transfer
@@ -1037,6 +1066,7 @@ class HostReplay:
             raise ValueError(f"line {event.line}: no SPI transfer to cut in cycle {edge - self.base}")
         self.cut_transfer(transfer, time)
         self.worker_free = time
+        self.worker_end = time
         high_ns = event.args[0] if event.args else 0
         self.spi_free = time + high_ns * 1000
 
@@ -1088,12 +1118,18 @@ class HostReplay:
         self.reset_rise = rise
         self.burst_free = None
         self.worker_free = transfer["end"] if kept else fall
+        self.worker_end = transfer["done"] if kept else fall
 
 
 def run_control(events, end_cycle, timing, flip=()):
     host = HostReplay(timing, flip)
     host.replay(events)
-    end_cycle += host.base
+
+    # Model the chip up to the last cycle that the bench samples if the
+    # bench waits past cycle E for its last transfer.
+    host.sampled = host.sampled_end(end_cycle)
+    host.stop = host.base + max(end_cycle, host.sampled)
+    end_cycle = host.stop
     chip = Chip(timing)
     chip.host = host
     for action in host.actions:
@@ -1137,7 +1173,7 @@ def run(events, end_cycle, timing=None, flip=()):
     timing = timing or BenchTiming()
     chip = run_control(events, end_cycle, timing, flip)
     host = chip.host
-    end = host.base + end_cycle
+    end = host.stop
 
     # Lay out one row grid for each stretch between resets
     stops = host.reset_cycles + [end]
@@ -1213,7 +1249,7 @@ def run(events, end_cycle, timing=None, flip=()):
     resets = [dict(record, row=first) for record, first in zip(host.resets, firsts[1:])]
     warnings = host.warnings + chip.warnings
     return ModelResult(dac_code(output), output, partitions, segments, chip.reads, warnings, slots, end_cycle, timing,
-                       kinds, resets, sorted(host.cut), offsets, host.raced)
+                       kinds, resets, sorted(host.cut), offsets, host.raced, host.sampled)
 
 
 def write_exp(path, result):
@@ -1221,7 +1257,6 @@ def write_exp(path, result):
     samples = result.samples
     count = len(samples)
     margin = result.timing.race_margin
-    tail = result.timing.tail_margin
     idle = (samples[:, 0] == 0x8000) & (samples[:, 1] == 0x8000)
     segments = result.segments
     kinds = result.segment_kinds or [""] + ["S"] * (len(segments) - 1)
@@ -1232,24 +1267,32 @@ def write_exp(path, result):
         if kind == "S" and not np.all(idle[low:high]):
             raise ValueError(f"output is not zero around the segment boundary at sample {boundary}")
 
+    # Last cycle at the pins for each stretch between resets: the cycle in
+    # which rst_n falls, or the last cycle that the bench samples
+    limits = [reset["cycle"] for reset in result.resets] + [result.sampled_end]
+
     lines = []
     total = 0
     open_has_data = False
+    epoch = 0
     edges = segments + [count]
     for index, start in enumerate(segments):
         if index > 0 and kinds[index] == "R":
             lines.append("R")
             open_has_data = False
+            epoch += 1
 
-        # Stop short of the end of the run and of a reset, since the chip's
-        # output lags the model's rows.
-        stop = min(edges[index + 1], count - tail)
-        if index + 1 < len(segments) and kinds[index + 1] == "R":
-            stop = min(stop, edges[index + 1] - tail)
-            if not open_has_data and not np.all(idle[start:edges[index + 1]]) and np.all(idle[start:max(start, stop)]):
-                raise ValueError(f"output starts too close to the reset at sample {edges[index + 1]} to be checked")
-        if stop <= start:
-            continue
+        # Stop at the last row that reaches the pins by the limit at the
+        # segment's latest timing, since the chip's output lags the model's
+        # rows.
+        end = edges[index + 1]
+        stop = end
+        while stop > start and result.pin_cycles(stop - 1)[1] > limits[epoch]:
+            stop -= 1
+        shown = [row for row in range(stop, end) if not idle[row] and result.pin_cycles(row)[0] <= limits[epoch]]
+        if shown and not open_has_data and np.all(idle[start:stop]):
+            raise ValueError(f"sample {shown[0]} may reach the pins before the end of its stretch, outside a checked "
+                             "segment")
         busy = np.nonzero(~idle[start:stop])[0]
         if len(busy) == 0:
             continue

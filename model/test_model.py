@@ -417,6 +417,23 @@ def check_expected_file():
     check("first line is the first nonzero sample", lines[0] != "8000 8000")
     check("sample count matches", count == len(lines) - lines.count("S"))
 
+    # End the run in the realigned slot's burst, with a pulse that the core
+    # sees in a cycle with phase 0, so that the chip's rows reach the pins 6
+    # or 8 cycles after the model's. The last row listed must be on the pins
+    # by the end at the later timing, and the row after it only at the earlier.
+    events = workload(((0, 3), (0, 4), (1, 0))) + [model.Event("F", 373003)]
+    result = model.run(events, 440000)
+    model.write_exp(path, result)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    offsets = result.pin_offsets[-1][1:]
+    last = (440000 - 1 - 45 - offsets[1]) // 2
+    expected = "{:04x} {:04x}".format(*result.samples[last])
+    check("pulse seen with phase 0 leaves the realigned rows 6 or 8 cycles late", offsets == (6, 8), f"{offsets}")
+    after = result.pin_cycles(last + 1)[0] <= 440000 and any(result.samples[last + 1] != 0x8000)
+    check("realigned segment ends with the last row on the pins at its later timing",
+          lines[-1] == expected and after, f"{lines[-1]} {expected}")
+
 
 def read_value(result, index):
     return next(value for number, _address, value in result.reads if number == index)
@@ -446,6 +463,14 @@ def check_bench_timing():
     host = replay([model.Event("X", 1000, (1000, 0))])
     check("1000 ns reset restarts the count 131 cycles after the X cycle", host.resets[0]["release"] == 1131,
           f"{host.resets}")
+
+    # CS rises 2825 ns after it falls, 0.3 of a cycle into cycle 1000
+    host = replay([model.Event("W", 1000, (model.REG_GAIN, 1))])
+    check("bench samples up to cycle E once the host is idle", host.sampled_end(2000) == 2000,
+          f"{host.sampled_end(2000)}")
+    last = 1000 + (2308 + 2825000) // 7692
+    check("bench samples on until CS rises when E comes in a transfer", host.sampled_end(1100) == last,
+          f"{host.sampled_end(1100)} {last}")
 
 
 def check_busy():
@@ -589,11 +614,22 @@ def check_reset():
     with open(path) as handle:
         lines = [line for line in handle.read().splitlines() if not line.startswith("T ")]
     split = lines.index("R") if "R" in lines else -1
-    first_nonzero = np.nonzero(result.output[:, 0] | result.output[:, 1])[0][0]
+    nonzero = np.nonzero(result.output[:, 0] | result.output[:, 1])[0]
+    first_nonzero = nonzero[0]
     check("expected file has one R line and no S line", lines.count("R") == 1 and "S" not in lines, f"{lines.count('R')}")
-    check("segment before the reset stops tail_margin rows short of it",
-          split == restart - model.BenchTiming().tail_margin - first_nonzero, f"{split}")
+
+    # Row r of a stretch reaches the pins in cycle 1 + 2r + 45 of that
+    # stretch's count. The reset falls in cycle 260000, and the run ends in
+    # cycle 260000 of the count after it.
+    latency = model.BenchTiming().core_start + model.BenchTiming().dac_latency
+    shown = (260000 - latency) // 2 + 1
+    check("segment before the reset ends with the last row on the pins in the cycle rst_n falls",
+          split == shown - first_nonzero and restart > shown, f"{split} {shown - first_nonzero}")
     check("segment after the reset starts like the first", split > 0 and lines[split + 1] == lines[0])
+    first_after = nonzero[nonzero >= restart][0]
+    check("last segment ends with the last row on the pins in the last sampled cycle",
+          result.sampled_end == 260000 and len(lines) - split - 1 == restart + shown - first_after
+          and len(result.samples) > restart + shown, f"{len(lines) - split - 1} {restart + shown - first_after}")
     print(f"        {count} samples in {len(result.segments)} segments")
 
     result = model.run([model.Event("X", 0, (200, 0)), model.Event("X", 0, (200, 0))], 1000)

@@ -178,6 +178,87 @@ did the change's model checks and its bench at both levels (13 of 13 and
 11 of 11) on the patched sources, after ``eco/01_tables_model.patch`` and
 ``eco/03_bench.patch`` were written again for the new line numbers.
 
+Output up to the end of a run
+-----------------------------
+
+The expected files stopped 256 model rows short of the end of each run, so
+the last 256 samples that the pins show before the bench stops were never
+compared. The end of a run now follows the rule that already holds before a
+reset. A row is compared when the DAC takes it, at the latest timing of its
+segment, in or before the last cycle that the bench samples
+(``Case.shown_before_end`` in ``tests/gen_cases.py``). The bench steps 0.3
+of a cycle into the cycle of the ``E`` line, waits for its SPI transfer,
+burst word or ``bst_frame`` pulse in progress, and then ends the run. The
+model replays that wait from the bench's own edges (``sampled_end``), so the
+last sampled cycle is the ``E`` cycle unless the host is still busy there.
+``tail_margin`` is gone from the model and the generator.
+
+After a ``bst_frame`` crossing the chip's rows may reach the pins 0 or 2
+cycles late, and one row before a reset or the end can then be on the pins
+at the earlier timing only. Such rows used to be left out (13 in the cases,
+10 of them before resets). They now follow a new ``D`` line in the expected
+file, and the bench compares them when the segment started in the first of
+its ``T`` cycles and drops them otherwise. On the RTL all 13 segments start
+at the earlier timing, so every sample that the pins show before a reset or
+the end of a run is compared. The later timing was run on a scratch copy of
+the RTL whose frame synchronizer takes one cycle more.
+
+``model/test_model.py`` checks the rule with its own arithmetic: before a
+reset, at the end of a run, at the later timing of a realigned segment, and
+for an ``E`` line that comes in the middle of an SPI transfer (last sampled
+cycle 1367 for a write started in cycle 1000). Scratch copies of the model
+with a wrong rule fail those checks: one row more, one row fewer, the
+earlier timing, the old 256-row margin, and no wait for the host.
+
+==========================  ==========================================  ==============  ====================================
+check                       bad input                                   old cases       new cases
+==========================  ==========================================  ==============  ====================================
+output up to the end        DAC I bit 0 inverted in nonzero samples     ``workload``    ``workload`` fails (segment 0,
+                            from core cycle 413,200 of ``workload``,    passes          sample 189703, cycle 413204)
+                            the last 138 samples before the end
+end of the run is exact     one sample more at the end of each run      not run         ``workload``, ``hopping``, ``frame``,
+                                                                                        ``ramp_cut`` and ``reset_sweep`` fail
+                                                                                        (``run ended in segment 12 after 1848
+                                                                                        of 1849 samples`` in ``hopping``)
+samples after ``D`` at the  frame synchronizer one cycle slower         not run         all seven pass, 13 segments drop their
+later timing                                                                            ``D`` sample, and one sample more at
+                                                                                        the end fails the same five cases
+reset rule with ``D``       one sample more before each reset, on the   not run         ``reset_traffic`` and ``reset_sweep``
+                            RTL and on the slower synchronizer                          fail at the first reset after output
+end rule in the model       five wrong rules in ``write_exp`` and       not run         ``test_model.py`` fails each
+                            ``sampled_end``
+==========================  ==========================================  ==============  ====================================
+
+``spi_access`` and ``reset_traffic`` end in a phase without output and
+pass with one sample more, because there is none to add.
+
+=================  =======  ==============  =============
+case               cycles   samples before  samples after
+=================  =======  ==============  =============
+``workload``       413,479  189,609         189,841
+``hopping``        72,979   11,741          11,972
+``frame``          137,227  40,509          40,740
+``ramp_cut``       116,897  37,305          37,537
+``spi_access``     53,255   0               0
+``reset_traffic``  48,638   8,538           8,539
+``reset_sweep``    817,025  236,451         236,691
+=================  =======  ==============  =============
+
+The stimulus files are unchanged. ``FIGURE output_msps`` of ``workload``
+is 65.0026 before and after, since the samples at both ends of the range
+grow together. On the RTL, sign-off's ``bench`` check passed at the chip
+(12 of 12 items), its ``gatesim`` check at the chip (14 of 14 items, 56
+runs on the synthesized and the final netlist from three random starts and
+all ones), ``coverage`` (6 of 6) and ``mutants`` at the chip, with 27 of
+30 caught, one proved equivalent, 20 of 20 in control logic and the same
+three survivors as before (``hop_engine.sv`` line 145, ``burst_reader.sv``
+line 67, ``burst_rx.sv`` line 92). ``model/test_model.py`` passed all 121
+checks. ``eco/01_tables_model.patch``
+and ``eco/03_bench.patch`` were written again for the new line numbers,
+with the same change. The change's model checks passed (145 checks), and
+its bench passed at both levels on the patched sources (11 of 11 and 13 of
+13 items).
+
 Not checked
 -----------
 
@@ -194,12 +275,6 @@ Not checked
   previous request, which passed. The MISO shift register and the read
   flag are loaded again in every transfer (at bits 23 and 15), and the
   cases passed with either of them left out of the ``spi_cs_n`` reset.
-- Before 10 of the 587 resets in the cases (one in ``reset_traffic``, nine
-  in ``reset_sweep``) one nonzero sample is not compared. It follows a
-  ``bst_frame`` realignment whose crossing can take one cycle more, and it
-  reaches the pins before ``rst_n`` falls only at the shorter crossing,
-  which the model cannot tell from the longer one.
-- The last 256 samples before the end of a run are still not compared.
 - A reset left out of the two flops of the ``bst_frame`` synchronizer
   still escapes every case, since the core clock reloads them with the
   held toggle within two cycles of the 200 ns reset, so nothing at the
@@ -209,3 +284,9 @@ Not checked
 - The MISO check at the pins covers ``spi_miso`` while ``spi_cs_n`` is
   high. A MISO register that ``spi_cs_n`` fails to clear is loaded again
   before its next read data bit, so it shows at no checked pin.
+- Every case ends with the host idle, so the bench's wait for a transfer
+  in progress at the ``E`` line is checked only in the model, for an SPI
+  transfer. The waits for a burst word and a ``bst_frame`` pulse are
+  modelled from the bench's ``bst_clk`` edges and have not been run.
+- The model's own ``write_exp`` writes no ``D`` lines and stops at the
+  later timing. Only ``tests/gen_cases.py`` writes the cases.

@@ -90,6 +90,7 @@ module harz_tsp_tb;
   int segment_first_cycle[$];
   int segment_last_cycle[$];
   int segment_other[$];
+  int segment_doubt[$];
 
   // Bench state
   int cycle = -1;
@@ -618,6 +619,11 @@ module harz_tsp_tb;
         segment_other[segment_other.size() - 1] = expected.size();
         continue;
       end
+      if (line.getc(0) == "D") begin
+        if (segment_other[segment_other.size() - 1] < 0)
+          segment_doubt[segment_doubt.size() - 1] = expected.size() - segment_start[segment_start.size() - 1];
+        continue;
+      end
       if ($sscanf(line, "%h %h", i_code, q_code) == 2)
         expected.push_back({i_code, q_code});
     end
@@ -639,6 +645,7 @@ module harz_tsp_tb;
     segment_first_cycle.push_back(-1);
     segment_last_cycle.push_back(-1);
     segment_other.push_back(-1);
+    segment_doubt.push_back(-1);
   endfunction
 
   // A segment may list a second set of samples after an O line, which the
@@ -708,12 +715,19 @@ module harz_tsp_tb;
 
   // The first nonzero sample must reach the pins in the cycle that the model
   // gives, or within the crossing's one cycle of doubt after a bst_frame.
+  // Samples after a D line reach the pins before the segment ends only if
+  // the segment starts in its first cycle, so only then are they compared.
   task automatic align(logic [31:0] sample);
     $display("[%0d] segment %0d: aligned on the first nonzero sample %04h %04h", cycle, segment, sample[31:16],
              sample[15:0]);
     if (cycle < segment_first_cycle[segment] || cycle > segment_last_cycle[segment])
       fail($sformatf("segment %0d starts at the DAC pins in cycle %0d, expected %0d to %0d", segment, cycle,
                      segment_first_cycle[segment], segment_last_cycle[segment]));
+    if (segment_doubt[segment] >= 0 && cycle != segment_first_cycle[segment]) begin
+      $display("[%0d] segment %0d: starts late, its last %0d samples are left out", cycle, segment,
+               segment_length[segment] - segment_doubt[segment]);
+      segment_length[segment] = segment_doubt[segment];
+    end
     position = 0;
     first_fits = 1'b1;
     other_fits = 1'b1;

@@ -44,7 +44,6 @@ SLOT = model.SLOT_CYCLES
 SYMBOL = 480
 REALIGN = model.REALIGN_CYCLES
 ENGINE_BOUND = model.ENGINE_WORST_CYCLES
-TAIL = TIMING.tail_margin
 
 REG_ID, REG_CTRL, REG_TB_FN, REG_TB_TN, REG_TB_NOW, REG_GAIN, REG_STATUS = range(7)
 LOAD = 0x1
@@ -102,6 +101,7 @@ class Case:
         self.frames = []
         self.burst_data = {}
         self.cut_margin = 32
+        self.doubtful = 0
         self.start_phase(0)
 
     def start_phase(self, busy):
@@ -229,9 +229,11 @@ class Case:
         return lines
 
     def blocks(self, result):
-        """Rows of the checked blocks, one list a phase, each block from its first nonzero row."""
+        """Rows of the checked blocks, one list a phase, each block from its first nonzero row. The last block of
+        a phase may add rows that reach the pins only at the earlier timing of a bst_frame crossing."""
         samples = result.samples
         count = len(samples)
+        self.doubtful = 0
         idle = (samples[:, 0] == 0x8000) & (samples[:, 1] == 0x8000)
         first_rows = [0] + [reset["row"] for reset in result.resets]
         ends = first_rows[1:] + [count]
@@ -241,7 +243,12 @@ class Case:
 
         phases = []
         for phase, (low, high) in enumerate(zip(first_rows, ends)):
-            last = self.shown_before_reset(result, phase, low, high) if phase < len(result.resets) else high - TAIL
+            if phase < len(result.resets):
+                limit = result.resets[phase]["cycle"]
+                last = self.shown_before_reset(result, phase, low, high)
+            else:
+                limit = result.sampled_end
+                last = self.shown_before_end(result, low, high)
             edges = [row for row in result.segments if low < row < high] + [high]
             blocks = []
             start = low
@@ -250,12 +257,13 @@ class Case:
                 begin = start if start == low else self.after_zeros(idle, start, stop)
                 busy = np.nonzero(~idle[begin:max(begin, stop)])[0]
                 if len(busy):
-                    blocks.append((begin + int(busy[0]), stop))
+                    blocks.append((begin + int(busy[0]), stop, 0))
                 start = edge
-            for (_, stop), (begin, _) in zip(blocks, blocks[1:]):
+            for (_, stop, _), (begin, _, _) in zip(blocks, blocks[1:]):
                 self.check_gap(idle, stop, begin)
-            if phase < len(result.resets):
-                self.check_doubtful(result, idle, phase, blocks, last, high)
+            doubtful = self.check_doubtful(result, idle, limit, blocks, last, high)
+            if doubtful:
+                blocks[-1] = blocks[-1][:2] + (doubtful,)
             phases.append(blocks)
         return phases
 
@@ -268,20 +276,48 @@ class Case:
         0.3 of a cycle after that cycle's edge, so the row is on the pins
         when the bench samples it, and no later row is.
         """
-        fall = result.resets[phase]["cycle"]
+        return Case.shown_by(result, result.resets[phase]["cycle"], low, high)
+
+    @staticmethod
+    def shown_before_end(result, low, high):
+        """End of the rows that reach the DAC pins before the bench ends the run.
+
+        A row is checked when the DAC takes it in the last cycle that the
+        bench samples or earlier, at the latest timing of its segment. The
+        bench steps 0.3 of a cycle into the cycle of the E line and then
+        waits for its SPI transfer, burst word or bst_frame pulse in
+        progress, and it samples the rising dac_clk edges up to that point.
+        The model gives the last sampled cycle (sampled_end).
+        """
+        return Case.shown_by(result, result.sampled_end, low, high)
+
+    @staticmethod
+    def shown_by(result, cycle, low, high):
         stop = high
-        while stop > low and result.pin_cycles(stop - 1)[1] > fall:
+        while stop > low and result.pin_cycles(stop - 1)[1] > cycle:
             stop -= 1
         return stop
 
-    def check_doubtful(self, result, idle, phase, blocks, last, high):
-        """A row that reaches the pins before the reset only at the earlier bst_frame timing must extend the
-        last checked block, since the bench ignores samples after it but not a new segment."""
-        fall = result.resets[phase]["cycle"]
-        doubtful = [row for row in range(last, high) if result.pin_cycles(row)[0] <= fall and not idle[row]]
-        if doubtful and (not blocks or blocks[-1][1] != last):
-            raise ValueError(f"{self.name}: sample {doubtful[0]} may reach the pins before reset {phase + 1}, "
+    def check_doubtful(self, result, idle, limit, blocks, last, high):
+        """Number of rows after the last checked block that reach the pins by cycle limit only at the earlier
+        timing of a bst_frame crossing.
+
+        The bench compares them only where the segment starts at that
+        timing. Where they do not follow the last block in its own segment
+        they must be zero, since the bench ignores samples after the last
+        block but not a new segment.
+        """
+        doubtful = [row for row in range(last, high) if result.pin_cycles(row)[0] <= limit]
+        segment = bisect.bisect_right(result.segments, last - 1)
+        if doubtful and blocks and blocks[-1][1] == last and segment == bisect.bisect_right(result.segments,
+                                                                                              doubtful[-1]):
+            self.doubtful += len(doubtful)
+            return len(doubtful)
+        busy = [row for row in doubtful if not idle[row]]
+        if busy:
+            raise ValueError(f"{self.name}: sample {busy[0]} may reach the pins by cycle {limit}, "
                              "outside a checked segment")
+        return 0
 
     def expected(self, result, other=None):
         """Lines of NAME.exp. Where other, the model with the other outcome of every raced burst word and
@@ -294,16 +330,25 @@ class Case:
         for phase, blocks in enumerate(phases):
             if phase:
                 lines.append("R")
-            for number, (begin, stop) in enumerate(blocks):
+            for number, (begin, stop, doubtful) in enumerate(blocks):
                 if number:
                     lines.append("S")
                 lines.append("T {} {}".format(*result.pin_cycles(begin)))
-                lines.extend(f"{i:04x} {q:04x}" for i, q in result.samples[begin:stop])
-                if other is not None and not np.array_equal(other.samples[begin:stop], result.samples[begin:stop]):
+                lines.extend(self.rows(result, begin, stop, doubtful))
+                end = stop + doubtful
+                if other is not None and not np.array_equal(other.samples[begin:end], result.samples[begin:end]):
                     lines.append("O")
-                    lines.extend(f"{i:04x} {q:04x}" for i, q in other.samples[begin:stop])
+                    lines.extend(self.rows(other, begin, stop, doubtful))
                 total += stop - begin
         return lines, total
+
+    @staticmethod
+    def rows(result, begin, stop, doubtful):
+        lines = [f"{i:04x} {q:04x}" for i, q in result.samples[begin:stop]]
+        if doubtful:
+            lines.append("D")
+            lines.extend(f"{i:04x} {q:04x}" for i, q in result.samples[stop:stop + doubtful])
+        return lines
 
     @staticmethod
     def after_zeros(idle, start, stop):
@@ -352,7 +397,7 @@ class Case:
             handle.write("\n".join([HEADER, f"# {self.title}"] + exp) + "\n")
         cycles = sum(reset["cycle"] for reset in result.resets) + end
         print(f"{self.name}: {len(result.resets) + 1} phases, {cycles} cycles, {total} expected samples, "
-              f"{len(result.reads)} reads")
+              f"{self.doubtful} more after a D line, {len(result.reads)} reads")
 
 
 # Carrier settings
@@ -859,9 +904,12 @@ def reset_traffic():
 
 
 # Cycles of the reset sweep across a burst word, and the cycles of the slot
-# after it that are sent before the next realignment
+# after it that are sent before the next realignment. The last phase resets
+# in place of that realignment, about 500 cycles after its strobe would have
+# come.
 SWEEP_BURST_CYCLES = 72
 SWEEP_WATCH = 4800
+SWEEP_LAST_HOLD = 512
 
 
 def send_swept_word(case, last=False):
@@ -869,7 +917,7 @@ def send_swept_word(case, last=False):
     case.write(REG_CTRL, RUN, SPI_FIRST)
     strobe = strobe_after_frame(case.frame())
     if last:
-        case.reset(strobe + SWEEP_WATCH + REALIGN + 2 * TAIL)
+        case.reset(strobe + SWEEP_WATCH + REALIGN + SWEEP_LAST_HOLD)
     else:
         second = strobe_after_frame(case.frame(strobe + SWEEP_WATCH, exact=True))
         case.until(second + 2 * TIMING.race_margin)

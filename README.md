@@ -79,8 +79,8 @@ parasitics of every pad net and timing of every scan path across the
 partition edge (`runs/harz_tsp_flat_timing.rst`), the `rst_n` pins in shift,
 the strict antenna deck (`runs/harz_tsp_antenna_strict.rst`), the
 ramp-table change (`runs/modulator_eco.rst`, `runs/modulator_eco_bench.rst`),
-the bench checks at the DAC pins, around resets, of STATUS.BUSY and of
-transfers cut by `spi_cs_n` (`runs/harz_tsp_bench_checks.rst`), and the
+the bench checks at the DAC pins up to every reset and to the end of
+every run, of STATUS.BUSY and of transfers cut by `spi_cs_n` (`runs/harz_tsp_bench_checks.rst`), and the
 kit's extra DRC rules (`runs/drc_extra_rules.rst`). What is open or rests
 on an assumption:
 
@@ -105,9 +105,9 @@ on an assumption:
   own runs have none. Those lie at partition wire ends whose vias the GDS
   that sign-off checks at the chip leaves out.
 - The bench does not read STATUS.BUSY within three cycles of a change or
-  after a realignment, and does not compare the last 256 samples of a run.
-  A reset left out of the `bst_frame` synchronizer's two flops would pass
-  every case (`runs/harz_tsp_bench_checks.rst`).
+  after a realignment. A reset left out of the `bst_frame` synchronizer's
+  two flops would pass every case, and no case ends the run while the host
+  is still busy (`runs/harz_tsp_bench_checks.rst`).
 
 Figures name the run that made them. Every layout run is a row of
 `runs/runs.csv`, with a record beside it where the run decided something.
