@@ -106,10 +106,18 @@ endef
 $(foreach level,modulator modulator_eco,$(foreach corner,$(VIEWS_PARTITION_LIB_CORNERS),$(eval $(call views_partition_lib,$(level),$(corner)))))
 
 # The chip's sign-off times the partitions with these models, so each is
-# written after its partition's sign-off run and before the chip's
+# written after its partition's sign-off run and before the chip's. Stop
+# where a corner's parasitics are not that run's.
+views_from_signoff = found=$$(grep -c "(sign-off run " $(VIEWS)/work/$(1).parasitics 2>/dev/null); \
+	if [ "$$found" != "$(words $(VIEWS_SPEF_CORNERS))" ]; then \
+	  echo "views: FAIL, the $(1) timing models rest on sign-off's parasitics at $${found:-0} of $(words $(VIEWS_SPEF_CORNERS)) corners"; \
+	  exit 1; \
+	fi
 .PHONY: views-partition-lib views-partition-lib-eco
 views-partition-lib: $(foreach corner,$(VIEWS_PARTITION_LIB_CORNERS),$(VIEWS)/modulator/modulator_$(corner).lib)
+	@$(call views_from_signoff,modulator)
 views-partition-lib-eco: $(foreach corner,$(VIEWS_PARTITION_LIB_CORNERS),$(VIEWS)/modulator_eco/modulator_$(corner).lib)
+	@$(call views_from_signoff,modulator_eco)
 
 # Chip abstract
 $(VIEWS)/harz_tsp/harz_tsp.lef: $(B)/harz_tsp/final.odb $(VIEWS_FLOW)/abstract.tcl | $(VIEWS)/logs
