@@ -10,9 +10,10 @@ gds = "build/eco/modulator/final.gds"
 # The change is made on the signed-off database. Every start cell keeps its
 # place and size. The change's cells are added beside the ramp shapers and
 # its fanout buffers along the nets they drive, and the pins, the ports and
-# the outline stay as they are.
+# the outline stay as they are. The start is the database that the
+# partition's own sign-off read, as that run wrote it.
 [frozen]
-start = "build/modulator/final.def"
+start = "build/signoff/modulator/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["spare_lane*_dfrbpq_*"]
 reason = "the spare flops beside each ramp shaper become the change's new registers and take their names"
