@@ -16,6 +16,9 @@ VERDICT = re.compile(r"^(PASS|FAIL|N/A|ERROR|OPEN)\s")
 CHECK_LINE = re.compile(r"^(== check|== eco|PASS |FAIL |check-[a-z-]+: |checks: |scan shift: |four-state |flat: |"
                         r"floorplan|check_tm2: |em: |antenna: |signoff: |views: )")
 
+# Slack of each partition port, which the port budget table carries
+PORT_LINE = re.compile(r"^flat: u_mod\d \S+\s+setup ")
+
 parser = argparse.ArgumentParser()
 parser.add_argument("log", help="output of make signoff")
 parser.add_argument("--commit", required=True)
@@ -51,7 +54,7 @@ if missing:
     sys.exit(f"excerpt: FAIL, no sign-off verdict in {args.log} for {', '.join(missing)}")
 
 # Keep the project's own checks that follow the sign-off runs
-checks = [line for line in lines[last + 1:] if CHECK_LINE.match(line)]
+checks = [line for line in lines[last + 1:] if CHECK_LINE.match(line) and not PORT_LINE.match(line)]
 if not checks:
     sys.exit(f"excerpt: FAIL, no project check after the sign-off runs in {args.log}")
 with open(os.path.join(args.out, "checks.txt"), "w") as out:

@@ -188,6 +188,14 @@ proc beyond {pin} {
     return [timed_leaves $net $name]
 }
 
+# Print a slack with three decimals, or none where no path was timed
+proc shown_slack {value} {
+    if {$value eq "" || $value >= 1e29} {
+        return none
+    }
+    return [format %.3f $value]
+}
+
 # Collect the worst slack through every partition pin, by port, in each placement
 set required [dict create func {bw_ ctx_ smp_ rst_n} shift {bw_ ctx_ smp_ rst_n scan_}]
 set worst_setup 1e30
@@ -196,14 +204,16 @@ set setup_where ""
 set hold_where ""
 set untimed {}
 note "\nPartition ports: worst setup and hold slack (ns) through each port, in each placement. Untimed bits have\nlogic beyond the pin but no timed path; open bits have nothing connected on the far side.\n"
-note [format "%-8s %-12s %5s %10s %10s %8s %8s" instance port bits setup hold untimed open]
+note [format "%-8s %-12s %-6s %5s %10s %10s %8s %8s" instance port dir bits setup hold untimed open]
 foreach partition $partitions {
     set ports [dict create]
+    set directions [dict create]
     foreach pin [get_pins $partition/*] {
         set port [regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $partition/] end] ""]
         if {$port in {clk test_mode}} {
             continue
         }
+        dict set directions $port [get_property $pin direction]
         set setup 1e30
         set hold 1e30
         set leaves [beyond $pin]
@@ -255,11 +265,11 @@ foreach partition $partitions {
                 set hold_where $name
             }
         }
-        set shown [lmap value [list $port_setup $port_hold] {expr {$value >= 1e29 ? "none" : [format %.3f $value]}}]
-        note [format "%-8s %-12s %5d %10s %10s %8d %8d" $partition $port [llength [dict get $ports $port]] {*}$shown $port_untimed $port_open]
-        if {$port eq "ctx_load" || [string match smp_* $port]} {
-            puts [format "flat: %s %-9s setup %8s ns, hold %8s ns" $partition $port {*}$shown]
-        }
+        set shown [lmap value [list $port_setup $port_hold] {shown_slack $value}]
+        set direction [dict get $directions $port]
+        note [format "%-8s %-12s %-6s %5d %10s %10s %8d %8d" $partition $port $direction \
+            [llength [dict get $ports $port]] {*}$shown $port_untimed $port_open]
+        puts [format "flat: %s %-11s setup %8s ns, hold %8s ns, %s" $partition $port {*}$shown $direction]
     }
 }
 
@@ -287,7 +297,7 @@ if {$mode eq "shift"} {
             }
             lappend figures $worst
         }
-        set shown [lmap value $figures {expr {$value eq "" || $value >= 1e29 ? "none" : [format %.3f $value]}}]
+        set shown [lmap value $figures {shown_slack $value}]
         note [format "%-20s %10s %10s %10s %10s" [get_full_name $latch] {*}$shown]
         foreach value $figures side {D D Q Q} {
             set pin [get_full_name $latch]/$side
@@ -316,9 +326,9 @@ verdict flat_timing_hold_$suffix [expr {$chip_hold >= 0 && $worst_hold >= 0}] $h
 verdict flat_timing_untimed_$suffix [expr {[llength $untimed] == 0}] \
     [expr {[llength $untimed] ? "[llength $untimed] partition or lockup latch pins without a timed path, such as [lindex $untimed 0]" : "every partition port of the mode[expr {$mode eq "shift" ? " and every lockup latch" : ""}] has a timed path"}]
 
-# Measure the core clock at every register of both levels. Derates are set
-# to 1 here, because the limits are for the tree itself and the derates
-# would add a tenth of the insertion to the skew.
+# Measure the core clock at every register and SRAM of both levels. Derates
+# are set to 1 here, because the limits are for the tree itself and the
+# derates would add a tenth of the insertion to the skew.
 if {$stage ne "final"} {
     set_propagated_clock [all_clocks]
 }
@@ -326,74 +336,84 @@ set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -late 1.0 -net_delay
-set latest -1e30
-set earliest 1e30
-set latest_pin ""
 
-# Take at each pin the transition that the rising edge at the pad causes,
-# which is the earlier of the two where the tree inverts the clock. The skew
-# is judged over the flip-flops; the lockup latches sit between branches of
-# the tree to absorb skew in shift and count for the insertion only. SRAM
-# clock pins are not registers. Registers are kept by the clocks that reach
-# them, since all_registers -clock also returns other clocks' registers.
+# Sort the clock pins on core_clk into flip-flops, SRAMs and latches.
+# Registers are kept by the clocks that reach them, since all_registers
+# -clock also returns other clocks' registers.
 proc core_clock_pins {pins} {
     set kept {}
     foreach pin $pins {
         set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-        if {"core_clk" ni $clocks} {
-            continue
+        if {"core_clk" in $clocks} {
+            lappend kept $pin
         }
-        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-            continue
-        }
-        lappend kept $pin
     }
     return $kept
 }
-set flops [core_clock_pins [all_registers -edge_triggered -clock core_clk -clock_pins]]
-set pins [core_clock_pins [all_registers -clock core_clk -clock_pins]]
+set flops {}
+set srams {}
+set latches {}
+foreach pin [core_clock_pins [all_registers -edge_triggered -clock core_clk -clock_pins]] {
+    set edge_triggered([get_full_name $pin]) 1
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend srams $pin
+    } else {
+        lappend flops $pin
+    }
+}
+foreach pin [core_clock_pins [all_registers -clock core_clk -clock_pins]] {
+    if {![info exists edge_triggered([get_full_name $pin])]} {
+        lappend latches $pin
+    }
+}
 if {![llength $flops]} {
     verdict flat_timing_insertion_$suffix 0 "no flip-flop on core_clk"
     exit 1
 }
-foreach pin $flops {
-    set is_flop([get_full_name $pin]) 1
+
+# Give the earliest and latest clock arrival over a set of pins. Each pin
+# counts with the transition that the rising edge at the pad causes, which
+# is the earlier of the two where the tree inverts the clock.
+proc clock_spread {pins} {
+    global suffix
+    set earliest 1e30
+    set latest -1e30
+    set earliest_pin ""
+    set latest_pin ""
+    foreach pin $pins {
+        set arrivals {}
+        foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+            set value [get_property $pin $property]
+            if {$value eq ""} {
+                verdict flat_timing_insertion_$suffix 0 "no clock arrival at [get_full_name $pin]"
+                exit 1
+            }
+            lappend arrivals $value
+        }
+        lassign $arrivals late_rise late_fall early_rise early_fall
+        set late [expr {min($late_rise, $late_fall)}]
+        set early [expr {min($early_rise, $early_fall)}]
+        if {$late > $latest} {
+            set latest $late
+            set latest_pin [get_full_name $pin]
+        }
+        if {$early < $earliest} {
+            set earliest $early
+            set earliest_pin [get_full_name $pin]
+        }
+    }
+    return [list $earliest $earliest_pin $latest $latest_pin]
 }
-set flop_latest -1e30
-set flop_earliest 1e30
-foreach pin $pins {
-    set arrivals {}
-    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-        set value [get_property $pin $property]
-        if {$value eq ""} {
-            verdict flat_timing_insertion_$suffix 0 "no clock arrival at [get_full_name $pin]"
-            exit 1
-        }
-        lappend arrivals $value
-    }
-    lassign $arrivals late_rise late_fall early_rise early_fall
-    set late [expr {min($late_rise, $late_fall)}]
-    set early [expr {min($early_rise, $early_fall)}]
-    if {$late > $latest} {
-        set latest $late
-        set latest_pin [get_full_name $pin]
-    }
-    if {$early < $earliest} {
-        set earliest $early
-    }
-    if {[info exists is_flop([get_full_name $pin])]} {
-        if {$late > $flop_latest} {
-            set flop_latest $late
-            set flop_latest_pin [get_full_name $pin]
-        }
-        if {$early < $flop_earliest} {
-            set flop_earliest $early
-            set flop_earliest_pin [get_full_name $pin]
-        }
-    }
-}
+
+# Judge the insertion over the registers and the skew over the flip-flops.
+# The lockup latches sit between branches of the tree to absorb skew in
+# shift and count for the insertion only. The SRAM clock pins are left out
+# of both, since their branches are built early on purpose.
+set registers [concat $flops $latches]
+lassign [clock_spread $registers] earliest earliest_pin latest latest_pin
 puts [format "flat: %d register clock pins on core_clk (%d of flip-flops), clock arrival %.3f to %.3f ns" \
-    [llength $pins] [llength $flops] $earliest $latest]
+    [llength $registers] [llength $flops] $earliest $latest]
+lassign [clock_spread $flops] flop_earliest flop_earliest_pin flop_latest flop_latest_pin
 set skew [expr {$flop_latest - $flop_earliest}]
 note [format "\nCore clock: insertion %.3f ns at %s; flip-flops from %.3f ns at %s to %.3f ns at %s, skew %.3f ns" \
     $latest $latest_pin $flop_earliest $flop_earliest_pin $flop_latest $flop_latest_pin $skew]
@@ -411,6 +431,31 @@ if {$mode eq "func"} {
 } else {
     puts "flat: skew $skew_text, judged in func mode only"
 }
+
+# Report the skew with the SRAM clock pins, and with the lockup latches as
+# well, for the record only. Each SRAM's clock is built ahead of its
+# read-data flops so that the read fits the period.
+set spreads [list "the flip-flops and [llength $srams] SRAM clock pins" [concat $flops $srams]]
+if {[llength $latches]} {
+    lappend spreads "the flip-flops, [llength $srams] SRAM clock pins and [llength $latches] lockup latches" \
+        [concat $flops $srams $latches]
+}
+foreach {text pins} $spreads {
+    lassign [clock_spread $pins] first first_pin last last_pin
+    set line [format "%.3f ns over %s, %.3f ns at %s to %.3f ns at %s" \
+        [expr {$last - $first}] $text $first $first_pin $last $last_pin]
+    puts "flat: skew $line, not judged"
+    note "Core clock: skew $line"
+}
+
+# List the arrival at each SRAM and lockup latch
+note "\nClock arrival (ns) at the SRAM and lockup latch clock pins\n"
+note [format "%-48s %8s" pin arrival]
+foreach pin [concat $srams $latches] {
+    lassign [clock_spread [list $pin]] arrival
+    note [format "%-48s %8.3f" [get_full_name $pin] $arrival]
+}
+
 puts "flat: report $report"
 
 if {[llength $failed]} {

@@ -54,13 +54,21 @@ check-gds-partition: $(CHECK_CHIP_GDS) $(CHECK_PARTITION_GDS)
 	  --cell $(modulator_TOP) --report $(CHECKS)/gds_partition.txt
 
 include flow/checks/flat.mk
+
+# Port slack of every partition copy from the flat timing reports
+.PHONY: port-budgets
+port-budgets:
+	@echo "== port budgets from flat timing"
+	@python3 flow/checks/port_budgets.py --reports $(CHECKS)/flat --stage $(FLAT_STAGE) --lef $(MODULATOR_LEF) \
+	  --output $(CHECKS)/flat/port_budgets.rst
+
 include flow/checks/em.mk
 include flow/checks/antenna.mk
 
 # All of them, failing at the end if any failed
 checks:
 	@failed=""; \
-	for check in check-em-case check-scan check-xprop check-flat check-em; do \
+	for check in check-em-case check-scan check-xprop check-flat port-budgets check-em; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; echo "checks: PASS"

@@ -177,6 +177,7 @@ signoff-eco: eco-designs eco-modulator views-modulator-eco $(ECO_HARZ_TSP_GDS)
 .PHONY: check-flat-eco
 check-flat-eco:
 	@$(MAKE) --no-print-directory check-flat SIGNOFF_OUT=$(ECO_SIGNOFF) CHECKS=$(B)/eco/checks
+	@$(MAKE) --no-print-directory port-budgets CHECKS=$(B)/eco/checks MODULATOR_LEF=$(ECO_MODULATOR_LEF)
 
 # Scan shift, four-state run, current density and routed floorplan of the
 # chip over the changed partition
