@@ -182,6 +182,7 @@ SIGNOFF_STEPS := signoff-levels signoff-eco checks check-flat-eco check-scan-eco
                  check-floorplan-routed check-floorplan-routed-eco check-tm2 check-gds-partition \
                  check-gds-partition-eco views
 signoff:
+	@echo "signoff: commit $$(git rev-parse --short=12 HEAD)$$([ -z "$$(git status --porcelain)" ] || echo -dirty)"
 	@failed=""; \
 	for check in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

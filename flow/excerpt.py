@@ -29,6 +29,15 @@ args = parser.parse_args()
 with open(args.log) as handle:
     lines = [line.rstrip("\n") for line in handle]
 
+# Take excerpts only of a run on this commit with nothing uncommitted
+described = [line.split()[2] for line in lines if line.startswith("signoff: commit ")]
+if len(described) != 1:
+    sys.exit(f"excerpt: FAIL, {len(described)} commit lines in {args.log}, expected 1")
+if described[0].endswith("-dirty"):
+    sys.exit(f"excerpt: FAIL, {args.log} comes from a checkout with uncommitted changes ({described[0]})")
+if not described[0].startswith(args.commit) and not args.commit.startswith(described[0]):
+    sys.exit(f"excerpt: FAIL, {args.log} comes from commit {described[0]}, not {args.commit}")
+
 # Split the sign-off runs at their verdict lines
 head = f"from make signoff on commit {args.commit} in a clean checkout, written by flow/excerpt.py"
 segment = []
