@@ -58,13 +58,18 @@ $(B)/modulator/11_detail_route.odb: private THREADS = 8
 modulator_ROUTED := $(B)/modulator/final.odb
 modulator_GDS_CELLS = $(CELL_GDS) $(call sram_gds,$(modulator_SRAMS))
 
-$(B)/modulator/gds.stamp: $(modulator_ROUTED) $(STREAM) FORCE
-	@$(STAMP) $@ $(basename $(modulator_ROUTED)).def $(STREAM) $(LAYOUT_TECH) $(LAYER_MAP) $(modulator_LEFS) $(modulator_GDS_CELLS)
+$(B)/modulator/gds.stamp: $(modulator_ROUTED) $(STREAM) $(FILL) $(FILL_BLOCK) FORCE
+	@$(STAMP) $@ $(basename $(modulator_ROUTED)).def $(STREAM) $(FILL) $(FILL_BLOCK) $(LAYOUT_TECH) $(LAYER_MAP) \
+	  $(modulator_LEFS) $(modulator_GDS_CELLS)
 
 $(B)/modulator/final.gds: $(B)/modulator/gds.stamp
 	@echo "== modulator: GDS"
-	$(call stream_run,$(basename $(modulator_ROUTED)).def,$@,$(modulator_TOP),$(modulator_LEFS),$(modulator_GDS_CELLS)) \
+	$(call stream_run,$(basename $(modulator_ROUTED)).def,$(B)/modulator/streamed.gds,$(modulator_TOP),$(modulator_LEFS),$(modulator_GDS_CELLS)) \
 	  > $(B)/modulator/logs/gds.log 2>&1 || { tail -5 $(B)/modulator/logs/gds.log; exit 1; }
+	@echo "== modulator: fill"
+	@$(call fill_block_run,$(B)/modulator/streamed.gds,$(modulator_TOP),$@) > $(B)/modulator/logs/fill.log 2>&1 \
+	  || { tail -5 $(B)/modulator/logs/fill.log; exit 1; }
+	@grep "^fill" $(B)/modulator/logs/fill.log
 
 .PHONY: route-modulator gds-modulator
 route-modulator: $(modulator_ROUTED)

@@ -34,8 +34,10 @@ scripts.
      - source
    * - GDS
      - ``<cell>.gds``
-     - the routed layout's GDS. The chip's carries the seal ring, the metal
-       and device fill and the partitions' own layouts.
+     - the routed layout's GDS. The partition's carries its own Metal1 to
+       TopMetal1 and device fill. The chip's carries the seal ring, its own
+       fill (only TopMetal2 over the partitions) and the partitions' own
+       layouts.
    * - LEF
      - ``<cell>.lef``
      - the partition's abstract from ``make views-modulator``. The chip's is
@@ -125,6 +127,16 @@ registers that face the partition pins sit there too.
 
 In the table of port budgets, k is the placement's number, so ``u_mod2``
 takes ``ctx_load[2]``.
+
+The partition's GDS carries its own Metal1 to TopMetal1 and device fill, as
+shapes of the ``modulator`` cell, with the metal fill at least 4 um inside
+the outline. The abstract blocks Metal1 to TopMetal1 over the whole
+partition, apart from a 2 um band along the pin zone on Metal2 and Metal4,
+so that no wire of yours runs over it where neither extraction would see
+the other's metal. Keep your own fill on those layers out of the outline,
+and bring no wire more than 2.5 um into it, except onto a pin. Only your
+TopMetal2, with its TopVia2 down to the partition's TopMetal1 supply pins,
+lies over the partition. The chip keeps to all of this.
 
 
 Port budgets
@@ -416,15 +428,16 @@ the slow corner and for hold at the fast one.
 The partition's Liberty that ``make views`` hands over, and that the
 chip's sign-off reads, is written from the partition's sign-off
 parasitics of each corner instead. Timed with it and the top's sign-off
-parasitics, the routed top's worst hold at the partition inputs is the
-flat figure within 10 ps (``runs/modulator_views_parasitics.rst``):
+parasitics, the routed top's worst hold at the partition inputs is within
+10 ps of the flat figure, in the release build of commit d4ff77d, whose
+layouts the release keeps (``runs/modulator_views_parasitics.rst``):
 
 ======================  ===========  ===========
 partition input hold    slow corner  fast corner
 ======================  ===========  ===========
 flow's views            0.581 ns     0.174 ns
 hand-off Liberty        0.531 ns     0.156 ns
-flat timing             0.540 ns     0.156 ns
+flat timing             0.541 ns     0.156 ns
 ======================  ===========  ===========
 
 
@@ -583,8 +596,8 @@ the release bars. The partition and top layouts are those of commit
      - 937.44 x 740.88
      - 2690 x 2690
    * - cell area (um2)
-     - 323,820
-     - 340,470
+     - 323,821
+     - 340,474
    * - static IR drop
      - 0.025%
      - 0.69%

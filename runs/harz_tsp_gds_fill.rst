@@ -90,6 +90,71 @@ fill may not lie over a cell. The project's TopMetal2 check
 with a 6 um line 3 um from the core ring over 100 um and on one with a 4 um
 line 3 um from it over 51 um, and passes one over 49 um.
 
+Fill and top wires inside the partitions
+----------------------------------------
+
+A hand-off audit of the release (commit a0fb343) found the chip's Metal1 to
+Metal5 fill and its device fill inside the four partition outlines, in the
+chip's top cell: about 35,000 to 65,000 fill squares a metal layer in each
+partition, 19% of a partition's area on Metal2. The partition's own GDS had
+none, so its sign-off never saw that fill. The chip's sign-off reads the
+partitions as black boxes and counts no marker inside them, and the GDS
+that it checks keeps the partitions' wires but none of their cells or vias
+(``runs/drc_extra_rules.rst``). The fill was placed clear of every shape of
+the merged layout, but no counted check held it to the partition's cells
+and vias. Sign-off also asks for fill in the design's own top cell and for
+no device layer over a cell, and the device fill lay over the partition
+cell. The partition's abstract left TopMetal1 open between its supply
+straps, and the top had run 81 signal nets and its own TopMetal1 straps
+across the partitions there, which neither level's extraction sees
+(``runs/harz_tsp_overblock.rst``).
+
+The fill now lives in ``flow/common/fill.py``, moved unchanged from the
+chip's GDS script. ``flow/common/fill_block.py`` fills the partition's
+streamed GDS with Metal1 to TopMetal1 and device fill, as shapes of the
+partition's own cell, for the signed-off database and for the changed one.
+Its metal fill stays 4 um inside the outline, because the chip's wires reach
+up to 2.5 um into the partition to its pins. The partition's abstract
+(``flow/modulator/views.tcl``) now blocks TopMetal1 between its straps as
+well, so the top routes nothing over a partition, and the top was laid out
+again on it. The chip fills only TopMetal2 over the partitions, where its
+own straps run. The chip's GDS script stops when a top wire inside a
+partition comes within the fill spacing of the partition's fill. With the
+partition's band cut to 0.5 um it stopped::
+
+   gds: 1 top Metal2 shapes inside a partition come within 0.45 um of its fill, first near (1317.80, 1146.97)
+
+==========================  ========================  =========================
+inside a partition outline  release build (a0fb343)   now
+==========================  ========================  =========================
+Metal1 to Metal5 fill       chip's top cell           partition's cell, 4 um
+                                                      inside its outline
+TopMetal1 fill              chip's top cell           partition's cell
+device fill                 chip, over the partition  partition, outside its
+                            cell                      cells
+top TopMetal1 wires         81 signal nets, 98,440    none
+                            um2, and the top's
+                            supply straps
+TopMetal2                   top straps and fill       top straps and fill
+==========================  ========================  =========================
+
+The partition's fill, per layer: 34,573 Metal1, 53,165 Metal2, 50,036
+Metal3, 54,851 Metal4, 44,276 Metal5 and 3,456 TopMetal1 squares, in 42 s
+on 8 workers. Over the partition alone that gives Activ 34.8%, GatPoly
+21.9%, Metal1 36.7%, Metal2 29.9%, Metal3 31.0%, Metal4 38.0%, Metal5 43.4%
+and TopMetal1 44.6%, about what the chip's fill gave there. The kit's
+density rules are judged at the chip, whose global figures a partition
+alone does not have to meet. The chip's fill gives Activ 37.6%, GatPoly
+15.8%, Metal1 47.6%, Metal2 42.6%, Metal3 50.0%, Metal4 50.9%, Metal5
+52.6%, TopMetal1 50.2% and TopMetal2 46.4% over the die, counting the
+partitions' fill, and at least 27.4% (Metal2) in any 800 um window.
+
+Before the top was laid out again, sign-off's ``drc`` and ``lvs`` checks,
+run alone (``--only drc,lvs``, so with the kit's extra rules) on the
+layouts of the a0fb343 release build with the partition's Metal1 to Metal5
+fill, passed on the partition (862 rules, 0 markers, 325 s). The results
+of the new layouts are those of the release run in the README.
+
 Not checked
 -----------
 

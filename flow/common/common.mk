@@ -35,6 +35,14 @@ STREAM      := flow/common/stream.py
 stream_run   = klayout -zz -r $(STREAM) -rd def_file=$(1) -rd gds_file=$(2) -rd top=$(3) \
                -rd lyt=$(LAYOUT_TECH) -rd layer_map=$(LAYER_MAP) -rd lefs="$(4)" -rd cells="$(5)"
 
+# Metal and device fill. A partition fills Metal1 to TopMetal1 and its device
+# layers itself, in its own cell, and keeps its metal fill 4 um inside its
+# outline, where the chip's wires reach in to its pins (up to 2.5 um).
+FILL        := flow/common/fill.py
+FILL_BLOCK  := flow/common/fill_block.py
+FILL_EDGE   := 4.0
+fill_block_run = python3 $(FILL_BLOCK) --gds $(1) --top $(2) --edge $(FILL_EDGE) --jobs 8 -o $(3)
+
 # Pads
 IO_LEF := $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef
 IO_GDS := $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds

@@ -96,13 +96,18 @@ $(ECO_MODULATOR)/1_edit.odb: export ECO_PATCH = $(ECO_MODULATOR)/patch.tcl
 $(ECO_MODULATOR)/1_edit.odb: export ECO_SCAN_CHAINS := $(ECO_SCAN_CHAINS)
 
 # GDS, streamed as the frozen partition's
-$(ECO_MODULATOR)/gds.stamp: $(ECO_MODULATOR)/final.odb $(STREAM) FORCE
-	@$(STAMP) $@ $(ECO_MODULATOR)/final.def $(STREAM) $(LAYOUT_TECH) $(LAYER_MAP) $(modulator_LEFS) $(modulator_GDS_CELLS)
+$(ECO_MODULATOR)/gds.stamp: $(ECO_MODULATOR)/final.odb $(STREAM) $(FILL) $(FILL_BLOCK) FORCE
+	@$(STAMP) $@ $(ECO_MODULATOR)/final.def $(STREAM) $(FILL) $(FILL_BLOCK) $(LAYOUT_TECH) $(LAYER_MAP) \
+	  $(modulator_LEFS) $(modulator_GDS_CELLS)
 
 $(ECO_MODULATOR)/final.gds: $(ECO_MODULATOR)/gds.stamp
 	@echo "== eco: GDS"
-	$(call stream_run,$(ECO_MODULATOR)/final.def,$@,$(modulator_TOP),$(modulator_LEFS),$(modulator_GDS_CELLS)) \
+	$(call stream_run,$(ECO_MODULATOR)/final.def,$(ECO_MODULATOR)/streamed.gds,$(modulator_TOP),$(modulator_LEFS),$(modulator_GDS_CELLS)) \
 	  > $(ECO_MODULATOR)/logs/gds.log 2>&1 || { tail -5 $(ECO_MODULATOR)/logs/gds.log; exit 1; }
+	@echo "== eco: fill"
+	@$(call fill_block_run,$(ECO_MODULATOR)/streamed.gds,$(modulator_TOP),$@) > $(ECO_MODULATOR)/logs/fill.log 2>&1 \
+	  || { tail -5 $(ECO_MODULATOR)/logs/fill.log; exit 1; }
+	@grep "^fill" $(ECO_MODULATOR)/logs/fill.log
 
 # Views for the top, each corner in a session of its own
 $(ECO_MODULATOR)/views.stamp: $(ECO_MODULATOR)/final.odb flow/modulator/views.tcl $(STAGE_TCL) FORCE
@@ -138,7 +143,7 @@ equiv-modulator-eco: $(ECO_MODULATOR)/final.odb
 # Chip GDS over the changed partition. The top keeps its netlist, placement,
 # routing and seal ring, and only the partition's layout under it changes.
 $(ECO_HARZ_TSP)/gds.stamp: $(B)/harz_tsp/final.gds $(ECO_MODULATOR)/final.gds $(ECO_MODULATOR_LEF) FORCE | $(ECO_HARZ_TSP)/logs
-	@$(STAMP) $@ $(B)/harz_tsp/final.def $(B)/harz_tsp/sealring.gds $(HARZ_TSP_FLOW)/gds.py $(LAYOUT_TECH) $(LAYER_MAP) \
+	@$(STAMP) $@ $(B)/harz_tsp/final.def $(B)/harz_tsp/sealring.gds $(HARZ_TSP_FLOW)/gds.py $(FILL) $(LAYOUT_TECH) $(LAYER_MAP) \
 	  $(harz_tsp_LEFS) $(HARZ_TSP_GDS_CELLS) $(ECO_MODULATOR)/final.gds $(ECO_MODULATOR_LEF)
 
 $(ECO_HARZ_TSP_GDS): $(ECO_HARZ_TSP)/gds.stamp
@@ -148,7 +153,7 @@ $(ECO_HARZ_TSP_GDS): $(ECO_HARZ_TSP)/gds.stamp
 	  $(addprefix --cells ,$(HARZ_TSP_GDS_CELLS)) --partition $(ECO_MODULATOR)/final.gds \
 	  --seal $(B)/harz_tsp/sealring.gds --jobs $(THREADS) \
 	  -o $@ > $(ECO_HARZ_TSP)/logs/gds.log 2>&1 || { tail -5 $(ECO_HARZ_TSP)/logs/gds.log; exit 1; }
-	@grep "^gds:" $(ECO_HARZ_TSP)/logs/gds.log
+	@grep -E "^(gds|fill):" $(ECO_HARZ_TSP)/logs/gds.log
 
 .PHONY: gds-harz_tsp-eco
 gds-harz_tsp-eco: $(ECO_HARZ_TSP_GDS)

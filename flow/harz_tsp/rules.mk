@@ -100,15 +100,15 @@ route-harz_tsp: $(B)/harz_tsp/final.odb
 timing-harz_tsp: $(HARZ_TSP_TIMING)
 
 # Chip GDS: the routed top with its cells, pads, SRAMs and partitions, a seal
-# ring round the die and metal fill. The partition's GDS joins once it exists;
+# ring round the die and fill outside the partitions' own layers. The partition's GDS joins once it exists;
 # until then the stamp names it as missing and the partitions stay abstracts.
 HARZ_TSP_GDS_CELLS = $(CELL_GDS) $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
                      $(call sram_gds,$(harz_tsp_SRAMS))
 HARZ_TSP_PARTITION_GDS := $(B)/modulator/final.gds
 HARZ_TSP_SEAL_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 
-$(B)/harz_tsp/gds.stamp: $(B)/harz_tsp/final.odb $(HARZ_TSP_FLOW)/gds.py FORCE
-	@$(STAMP) $@ $(B)/harz_tsp/final.def $(HARZ_TSP_FLOW)/gds.py $(HARZ_TSP_SEAL_SCRIPT) $(LAYOUT_TECH) $(LAYER_MAP) \
+$(B)/harz_tsp/gds.stamp: $(B)/harz_tsp/final.odb $(HARZ_TSP_FLOW)/gds.py $(FILL) FORCE
+	@$(STAMP) $@ $(B)/harz_tsp/final.def $(HARZ_TSP_FLOW)/gds.py $(FILL) $(HARZ_TSP_SEAL_SCRIPT) $(LAYOUT_TECH) $(LAYER_MAP) \
 	  $(harz_tsp_LEFS) $(HARZ_TSP_GDS_CELLS) $(HARZ_TSP_PARTITION_GDS)
 
 $(B)/harz_tsp/final.gds: $(B)/harz_tsp/gds.stamp
@@ -123,7 +123,7 @@ $(B)/harz_tsp/final.gds: $(B)/harz_tsp/gds.stamp
 	  --layer-map $(LAYER_MAP) $(addprefix --lef ,$(harz_tsp_LEFS)) $(addprefix --cells ,$(HARZ_TSP_GDS_CELLS)) \
 	  --partition $(HARZ_TSP_PARTITION_GDS) --seal $(B)/harz_tsp/sealring.gds --jobs 8 \
 	  -o $@ > $(B)/harz_tsp/logs/gds.log 2>&1 || { tail -5 $(B)/harz_tsp/logs/gds.log; exit 1; }
-	@grep "^gds:" $(B)/harz_tsp/logs/gds.log
+	@grep -E "^(gds|fill):" $(B)/harz_tsp/logs/gds.log
 
 
 .PHONY: gds-harz_tsp

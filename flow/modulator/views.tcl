@@ -39,4 +39,32 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
         odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
 }
+# Block TopMetal1 between the partition's own supply straps too, which run
+# the full height of the die, so that the top routes no wire over the
+# partition where neither level's extraction would see the other's metal
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set straps {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $tm1 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set left [$die xMin]
+foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap strap_x0 strap_x1
+    if {$strap_x0 > $left} {
+        odb::dbObstruction_create $block $tm1 $left [$die yMin] $strap_x0 [$die yMax]
+    }
+    set left [expr {max($left, $strap_x1)}]
+}
+if {$left < [$die xMax]} {
+    odb::dbObstruction_create $block $tm1 $left [$die yMin] [$die xMax] [$die yMax]
+}
 write_abstract_lef -bloat_factor 1 $::env(STAGE_OUT).lef
