@@ -245,7 +245,7 @@ and the revised plan reviewed the chosen SRAM arrangement, which raised rows
        halo width was not stated.
      - low
      - Stated in the plan: halos of 20 um on the pin edge and 5 um
-       elsewhere, and the spine's own density (about 65%). The target stays
+       elsewhere, and the spine's own density (about 64%). The target stays
        63% by the plan's definition, which the die-area goal follows.
      - ``make check-floorplan-routed`` (62.7%) and sign-off's ``routing``
        check of ``harz_tsp`` in the release run

@@ -799,7 +799,12 @@ RM_IHPSG13_1P_64x64_c2_bm_bist      784.5 x 64.4      50,489  1
 Utilization in a partition is cells and macros over the partition's core. In
 the top it is top cells and top SRAMs over the core less the four partition
 outlines, channels included. The outlines follow from the first synthesis
-and the first routed layouts:
+and the first routed layouts. Because the outline is fixed before the clock
+tree and repair, which move the cell area by up to half a point from one
+run to the next, a routed layout meets its target when it lies within one
+point of it (61% to 63% in the partition, 62% to 64% in the top), and
+``make check-floorplan-routed`` holds it to that band. The release layouts
+are at 61.5% and 62.7%.
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +813,8 @@ and the first routed layouts:
    * - quantity
      - derivation
    * - partition outline
-     - 937.44 x 740.88 um, routed at 62% (``runs/modulator_outline_62.rst``)
+     - 937.44 x 740.88 um, routed at 61.7% in its first run
+       (``runs/modulator_outline_62.rst``) and at 61.5% in the release
    * - core width
      - 2 x 937.44 + 49.92 = 1924.80 um
    * - top cells
@@ -948,6 +954,22 @@ is built to 0.3 ns (the local skew of the stage budget), the top's tree ends
 are matched to the partitions' insertion within 0.2 ns, and 0.2 ns remains
 for variation between the two levels' branches.
 
+Skew is measured by the flat timing of both levels (``make check-flat``) on
+the routed netlists with the sign-off parasitics of both levels, in
+functional and shift mode at the slow and the fast corner, with the
+derates at 1.0, since the limit is for the tree itself. Each clock pin
+counts with the arrival that a rising edge of ``core_clk`` at its pad
+causes. The judged skew is the spread of these arrivals over every
+flip-flop on ``core_clk`` in both levels, in functional mode. The SRAM clock
+pins are left out of it, because every SRAM is clocked ahead of its read
+data flip-flops on purpose (about 0.25 ns in the partitions), and so are
+the lockup latches, which bridge branches of the tree in shift. The check
+also reports, without judging them, the spread over the flip-flops and the
+13 SRAM clock pins, and over those and the lockup latches. In the release
+layout the judged skew is 0.27 ns (slow) and 0.16 ns (fast), and 0.40 ns
+and 0.21 ns with the SRAM clock pins, set by ``u_hop_ram2``, whose clock
+arrives 0.13 ns before the earliest flip-flop at the slow corner.
+
 ``dac_clk`` is a generated clock at the ``phase`` register divided by 2 from
 ``core_clk``, with a second generated clock at the pad for the output
 constraints. The DAC data registers load one core period before ``dac_clk``
@@ -1037,6 +1059,10 @@ grid of 1.8 um Metal5 straps at a 10 um pitch over each top SRAM, joined to
 its Metal4 pins and to TopMetal1. Every SRAM's VDD! and VDDARRAY! pins are
 on VDD and its VSS! pins on VSS. The TopMetal2 straps reach the partitions'
 TopMetal1 pins by TopVia2, and top signals stay at or below TopMetal1.
+Nothing of the top but its TopMetal2 and those vias lies over a partition:
+the partition's abstract blocks Metal1 to TopMetal1, so the top's
+TopMetal1 straps stop at the partitions and no top wire crosses them, since
+each level is extracted without the other's metal.
 
 Rule TM2.bR of the SG13G2 layout rules asks for 5 um between TopMetal2
 lines that run side by side for more than 50 um where one is wider than

@@ -15,7 +15,8 @@ partition, from the SPEF of the same corner in ``build/views``, one corner
 in a session of its own, from constraints without their port drivers
 (``flow/views/rules.mk``, ``flow/views/timing_model.tcl``). The chip's
 timing models read these views. The flow's own views, which the top's
-layout and sign-off read, are unchanged, so no layout changes.
+layout and, at that commit, its sign-off read, were left as they were, so
+no layout changed.
 
 Arcs that moved most, new view against the flow's view:
 
@@ -42,7 +43,7 @@ partition input hold    slow corner  fast corner
 ======================  ===========  ===========
 flow's view             0.581 ns     0.174 ns
 new view                0.531 ns     0.156 ns
-flat timing             0.540 ns     0.156 ns
+flat timing             0.541 ns     0.156 ns
 ======================  ===========  ===========
 
 Both ends are at ``u_mod3/ctx_valid``. The worst hold and setup of the
