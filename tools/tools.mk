@@ -24,6 +24,10 @@ EQUIV_SCRIPT := tools/equiv.sh
 # Layout pictures
 VIEWER := openroad -no_init -no_splash -exit
 
+# Extraction as sign-off runs it, for studies held to its parasitics. The
+# router's own extraction leaves out a net without a pin.
+SIGNOFF_EXTRACTOR := openroad -no_init -no_splash -exit -threads 1
+
 # Versions, rewritten only when one changes
 TOOL_VERSIONS := build/tool_versions.txt
 
