@@ -80,6 +80,10 @@ The chip's timing model covers the functional mode only. The timer leaves
 out exceptions that name ``-through`` or ``-to`` points when it writes the
 model, so the model can be tighter than the chip's own constraints.
 
+The ``area`` of each timing model is the area of its cells (655,045 um2
+for the partition), not its outline. Take the outline from the LEF
+(937.44 x 740.88 um for the partition, 2690 x 2690 um for the chip).
+
 
 Partition placements
 ====================
@@ -452,6 +456,14 @@ on the core side. There are six core supply pairs and five I/O supply
 pairs. The order and sides are fixed, but the positions follow the chip's
 floorplan. Take them from ``build/views/harz_tsp/harz_tsp_pads.txt``, which
 ``make views`` writes from the layout.
+
+Every output pad drives the board's 10 pF, about 4.8 times the 2.1 pF that
+the kit's Liberty gives ``sg13g2_IOPadOut16mA`` as its maximum load. The
+pad's delay tables reach 10 pF, and the chip's timing, including the DAC
+window at the pins, uses them there. Sign-off's electrical check excepts
+the pads' output pins with that reason (``signoff/harz_tsp.toml``). The
+pads' timing at 10 pF therefore rests on the kit's tables beyond their
+stated limit, which this project has not characterized.
 
 ======  ======  ===============  ===========  =========  ==========
 number  side    name             kind         direction  supply

@@ -62,6 +62,14 @@ port-budgets:
 	@python3 flow/checks/port_budgets.py --reports $(CHECKS)/flat --stage $(FLAT_STAGE) --lef $(MODULATOR_LEF) \
 	  --output $(CHECKS)/flat/port_budgets.rst
 
+# Study of the top's wires over the partitions, outside make signoff: the
+# extraction probe, with the extraction that sign-off runs
+OVERBLOCK_OUT ?= $(CHECKS)/overblock
+.PHONY: overblock-probe
+overblock-probe:
+	@python3 flow/checks/overblock.py probe --rules $(RCX_RULES) --tech-lef $(TECH_LEF) --out $(OVERBLOCK_OUT)/probe \
+	  --extractor "$(SIGNOFF_EXTRACTOR)"
+
 include flow/checks/em.mk
 include flow/checks/antenna.mk
 
