@@ -51,6 +51,31 @@ wire ends whose via pad is missing there, for example at (1635.26,
 1854.93) in ``u_mod3``, where the chip GDS has a Via2 with its Metal2 pad
 and the checked GDS has only the wire and its 5 nm patch.
 
+Layouts with nothing over the partitions
+---------------------------------------
+
+The partitions now carry their own fill and the top was laid out again with
+nothing over them but TopMetal2 (``runs/harz_tsp_gds_fill.rst``). The same
+runs on the build of commit 650fa5e, whose layouts the release keeps, all
+passed:
+
+=====================  ===========  ================  ========
+configuration          time         markers counted   ``drc``
+=====================  ===========  ================  ========
+``modulator``          412 s        0                 PASS
+``modulator_eco``      333 s        0                 PASS
+``harz_tsp``           983 s        0                 PASS
+``harz_tsp_eco``       902 s        0                 PASS
+=====================  ===========  ================  ========
+
+The partitions' marker files are empty, and the chip's hold only the 1,026
+Pad.fR markers at the bond pads. No marker lies inside a partition any
+more: the GDS that sign-off checks at the chip now holds nothing inside the
+partition outlines (no wire, cell or via in the window of ``u_mod0`` named
+above), since the partition's abstract blocks every layer up to TopMetal1,
+and ``make signoff``'s own ``drc`` run shows the same 1,026 markers and no
+other.
+
 Partition in the chip GDS
 -------------------------
 

@@ -168,3 +168,24 @@ The release run's chip GDS and chip-over-ECO GDS have the same geometry as
 the two files that the deck read (KLayout's ``strmcmp`` finds no
 difference; only the files' time stamps differ), so the first and last rows
 hold for the release.
+
+Top laid out again
+------------------
+
+With nothing of the top over the partitions the top was laid out again
+(commit 650fa5e), and the deck ran on its chip GDS and on the chip GDS over
+the ECO partition, both with the partitions' own fill, from the build of
+that commit, one thread each, 28 minutes a run::
+
+   antenna: deck ended with status 0 after 28 minutes, peak 1934 MB
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+
+=====================================  =========  ==============  ==============
+layout                                 commit     gates over 200  gates over 220
+=====================================  =========  ==============  ==============
+chip top                               650fa5e    0               0
+chip over the ECO database             650fa5e    0               0
+=====================================  =========  ==============  ==============
+
+The release run on commit b3cb5e8 wrote both GDS files again, and
+``strmcmp`` finds them the same as the two that the deck read.
