@@ -231,7 +231,7 @@ and the revised plan reviewed the chosen SRAM arrangement, which raised rows
        (``SRAM inputs`` in the timing summary), with margin at the slow
        corner. No RTL change.
      - sign-off's ``slack`` check of ``harz_tsp`` in the release run
-       (setup +0.425 ns over every path at the slow corner)
+       (setup +0.731 ns over every path at the slow corner)
    * - 15
      - The plan did not say how the top's grid reaches the SRAMs' Metal4
        supply pins, including VDDARRAY!.

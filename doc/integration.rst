@@ -328,100 +328,738 @@ The partition's supply pins are on TopMetal1. The top joins them from its
 TopMetal2 straps through TopVia2.
 
 The budgets are the same in every placement, but the routes at the top
-are not. The table gives the worst slack of each port group in each
-placement, from the flat timing of both levels (``make check-flat``) in
-the release run, functional mode. ``ctx_load`` holds the whole ``ctx_*``
-input group, and ``smp_valid`` has no path in placements 1 to 3 because
-its pin is unloaded there.
+are not. The table gives the worst slack of every partition port in each
+placement, in functional and shift mode at both corners, from the flat
+timing of both levels (``make check-flat``) in the release run.
+``make port-budgets`` writes it (``flow/checks/port_budgets.py``) from
+that run's reports. A port marked open has nothing connected on the top
+side (``smp_valid`` in placements 1 to 3), and a figure given as none has
+no timed path: ``scan_en`` is a constant in functional mode, and the
+removal of ``rst_n`` is not timed in shift, as the shift constraints
+explain. In functional mode the smallest setup margins are at the scan
+links, at ``rst_n`` and at the ``bw_*`` inputs, and the smallest hold
+margin is at ``u_mod3/ctx_valid``.
 
-.. list-table::
+.. list-table:: Worst slack (ns) at the partition ports, flat timing of both levels
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 10 12 6 9 9 9 9 9 9 9 9
 
    * - placement
-     - port group
-     - setup, slow (ns)
-     - hold, slow (ns)
-     - setup, fast (ns)
-     - hold, fast (ns)
+     - port
+     - dir
+     - func setup, slow
+     - func hold, slow
+     - func setup, fast
+     - func hold, fast
+     - shift setup, slow
+     - shift hold, slow
+     - shift setup, fast
+     - shift hold, fast
+   * - ``u_mod0``
+     - ``bw_addr``
+     - in
+     - 4.003
+     - 1.599
+     - 6.302
+     - 0.489
+     - 46.311
+     - 1.599
+     - 48.610
+     - 0.489
+   * - ``u_mod0``
+     - ``bw_carrier``
+     - in
+     - 4.465
+     - 2.120
+     - 6.452
+     - 0.651
+     - 46.773
+     - 2.120
+     - 48.760
+     - 0.651
+   * - ``u_mod0``
+     - ``bw_data``
+     - in
+     - 3.543
+     - 1.762
+     - 6.167
+     - 0.524
+     - 45.851
+     - 1.762
+     - 48.475
+     - 0.524
+   * - ``u_mod0``
+     - ``bw_valid``
+     - in
+     - 4.640
+     - 1.980
+     - 6.528
+     - 0.597
+     - 46.947
+     - 1.980
+     - 48.836
+     - 0.597
+   * - ``u_mod0``
+     - ``ctx_carrier``
+     - in
+     - 5.130
+     - 1.674
+     - 6.654
+     - 0.526
+     - 47.437
+     - 1.674
+     - 48.962
+     - 0.526
+   * - ``u_mod0``
+     - ``ctx_data``
+     - in
+     - 4.801
+     - 1.371
+     - 6.562
+     - 0.439
+     - 47.109
+     - 1.371
+     - 48.870
+     - 0.439
    * - ``u_mod0``
      - ``ctx_load``
-     - 5.708
-     - 1.209
+     - in
+     - 5.709
+     - 1.219
      - 6.843
-     - 0.376
+     - 0.379
+     - 48.017
+     - 1.219
+     - 49.151
+     - 0.379
+   * - ``u_mod0``
+     - ``ctx_slot``
+     - in
+     - 4.593
+     - 1.435
+     - 6.503
+     - 0.417
+     - 46.901
+     - 1.435
+     - 48.811
+     - 0.417
+   * - ``u_mod0``
+     - ``ctx_valid``
+     - in
+     - 5.978
+     - 0.979
+     - 6.940
+     - 0.294
+     - 48.286
+     - 0.979
+     - 49.248
+     - 0.294
+   * - ``u_mod0``
+     - ``rst_n``
+     - in
+     - 3.741
+     - 2.122
+     - 5.994
+     - 0.759
+     - 5.742
+     - none
+     - 8.240
+     - none
+   * - ``u_mod0``
+     - ``scan_en``
+     - in
+     - none
+     - none
+     - none
+     - none
+     - 22.690
+     - 3.840
+     - 26.701
+     - 1.296
+   * - ``u_mod0``
+     - ``scan_in``
+     - in
+     - 0.811
+     - 1.239
+     - 2.731
+     - 0.219
+     - 26.196
+     - 1.239
+     - 28.115
+     - 0.219
+   * - ``u_mod0``
+     - ``scan_out``
+     - out
+     - 3.797
+     - 1.860
+     - 6.178
+     - 0.581
+     - 46.105
+     - 1.860
+     - 48.486
+     - 0.581
    * - ``u_mod0``
      - ``smp_i``
-     - 5.898
-     - 0.821
-     - 6.838
-     - 0.305
+     - out
+     - 5.717
+     - 1.017
+     - 6.798
+     - 0.368
+     - 48.025
+     - 1.017
+     - 49.106
+     - 0.368
    * - ``u_mod0``
      - ``smp_q``
-     - 5.901
-     - 0.772
-     - 6.841
-     - 0.302
+     - out
+     - 5.820
+     - 0.704
+     - 6.834
+     - 0.276
+     - 48.128
+     - 0.704
+     - 49.142
+     - 0.276
    * - ``u_mod0``
      - ``smp_valid``
-     - 5.822
-     - 1.090
-     - 6.822
-     - 0.397
+     - out
+     - 5.865
+     - 1.063
+     - 6.842
+     - 0.384
+     - 48.173
+     - 1.063
+     - 49.150
+     - 0.384
+   * - ``u_mod1``
+     - ``bw_addr``
+     - in
+     - 4.001
+     - 1.602
+     - 6.300
+     - 0.491
+     - 46.309
+     - 1.602
+     - 48.608
+     - 0.491
+   * - ``u_mod1``
+     - ``bw_carrier``
+     - in
+     - 4.461
+     - 2.124
+     - 6.449
+     - 0.653
+     - 46.769
+     - 2.124
+     - 48.757
+     - 0.653
+   * - ``u_mod1``
+     - ``bw_data``
+     - in
+     - 3.541
+     - 1.766
+     - 6.165
+     - 0.528
+     - 45.849
+     - 1.766
+     - 48.473
+     - 0.528
+   * - ``u_mod1``
+     - ``bw_valid``
+     - in
+     - 4.582
+     - 2.025
+     - 6.505
+     - 0.612
+     - 46.890
+     - 2.025
+     - 48.813
+     - 0.612
+   * - ``u_mod1``
+     - ``ctx_carrier``
+     - in
+     - 5.132
+     - 1.672
+     - 6.656
+     - 0.524
+     - 47.440
+     - 1.672
+     - 48.964
+     - 0.524
+   * - ``u_mod1``
+     - ``ctx_data``
+     - in
+     - 4.805
+     - 1.368
+     - 6.568
+     - 0.437
+     - 47.113
+     - 1.368
+     - 48.876
+     - 0.437
    * - ``u_mod1``
      - ``ctx_load``
+     - in
+     - 5.684
+     - 1.237
+     - 6.836
+     - 0.384
+     - 47.992
+     - 1.237
+     - 49.144
+     - 0.384
+   * - ``u_mod1``
+     - ``ctx_slot``
+     - in
+     - 4.595
+     - 1.434
+     - 6.504
+     - 0.416
+     - 46.903
+     - 1.434
+     - 48.812
+     - 0.416
+   * - ``u_mod1``
+     - ``ctx_valid``
+     - in
      - 5.967
      - 0.989
-     - 6.918
-     - 0.313
-   * - ``u_mod1``
-     - ``smp_i``
-     - 5.752
-     - 0.770
-     - 6.811
-     - 0.293
-   * - ``u_mod1``
-     - ``smp_q``
-     - 5.834
-     - 0.831
-     - 6.833
-     - 0.309
-   * - ``u_mod2``
-     - ``ctx_load``
-     - 6.407
-     - 0.589
-     - 7.084
-     - 0.161
-   * - ``u_mod2``
-     - ``smp_i``
-     - 6.068
-     - 0.818
-     - 6.890
-     - 0.322
-   * - ``u_mod2``
-     - ``smp_q``
-     - 6.117
-     - 0.780
-     - 6.904
-     - 0.310
-   * - ``u_mod3``
-     - ``ctx_load``
-     - 6.359
-     - 0.635
-     - 7.057
-     - 0.188
-   * - ``u_mod3``
-     - ``smp_i``
-     - 6.078
-     - 0.747
-     - 6.901
-     - 0.284
-   * - ``u_mod3``
-     - ``smp_q``
-     - 6.090
-     - 0.760
-     - 6.905
+     - 6.938
      - 0.296
+     - 48.275
+     - 0.989
+     - 49.246
+     - 0.296
+   * - ``u_mod1``
+     - ``rst_n``
+     - in
+     - 2.521
+     - 3.226
+     - 5.521
+     - 1.187
+     - 4.522
+     - none
+     - 7.766
+     - none
+   * - ``u_mod1``
+     - ``scan_en``
+     - in
+     - none
+     - none
+     - none
+     - none
+     - 23.562
+     - 3.050
+     - 27.014
+     - 1.011
+   * - ``u_mod1``
+     - ``scan_in``
+     - in
+     - 3.797
+     - 1.860
+     - 6.178
+     - 0.581
+     - 46.105
+     - 1.860
+     - 48.486
+     - 0.581
+   * - ``u_mod1``
+     - ``scan_out``
+     - out
+     - 3.424
+     - 2.036
+     - 6.056
+     - 0.640
+     - 45.732
+     - 2.036
+     - 48.364
+     - 0.640
+   * - ``u_mod1``
+     - ``smp_i``
+     - out
+     - 5.758
+     - 0.825
+     - 6.814
+     - 0.309
+     - 48.066
+     - 0.825
+     - 49.122
+     - 0.309
+   * - ``u_mod1``
+     - ``smp_q``
+     - out
+     - 5.920
+     - 0.724
+     - 6.860
+     - 0.280
+     - 48.228
+     - 0.724
+     - 49.168
+     - 0.280
+   * - ``u_mod1``
+     - ``smp_valid``
+     - out
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - ``u_mod2``
+     - ``bw_addr``
+     - in
+     - 3.975
+     - 1.652
+     - 6.295
+     - 0.506
+     - 46.283
+     - 1.652
+     - 48.603
+     - 0.506
+   * - ``u_mod2``
+     - ``bw_carrier``
+     - in
+     - 4.469
+     - 2.116
+     - 6.455
+     - 0.648
+     - 46.777
+     - 2.116
+     - 48.763
+     - 0.648
+   * - ``u_mod2``
+     - ``bw_data``
+     - in
+     - 3.144
+     - 1.770
+     - 6.023
+     - 0.542
+     - 45.452
+     - 1.770
+     - 48.331
+     - 0.542
+   * - ``u_mod2``
+     - ``bw_valid``
+     - in
+     - 5.922
+     - 0.951
+     - 6.940
+     - 0.265
+     - 48.230
+     - 0.951
+     - 49.248
+     - 0.265
+   * - ``u_mod2``
+     - ``ctx_carrier``
+     - in
+     - 5.977
+     - 0.980
+     - 6.928
+     - 0.305
+     - 48.285
+     - 0.980
+     - 49.236
+     - 0.305
+   * - ``u_mod2``
+     - ``ctx_data``
+     - in
+     - 5.582
+     - 0.845
+     - 6.821
+     - 0.260
+     - 47.890
+     - 0.845
+     - 49.128
+     - 0.260
+   * - ``u_mod2``
+     - ``ctx_load``
+     - in
+     - 6.344
+     - 0.646
+     - 7.052
+     - 0.190
+     - 48.652
+     - 0.646
+     - 49.360
+     - 0.190
+   * - ``u_mod2``
+     - ``ctx_slot``
+     - in
+     - 4.527
+     - 1.175
+     - 6.483
+     - 0.335
+     - 46.835
+     - 1.174
+     - 48.791
+     - 0.335
+   * - ``u_mod2``
+     - ``ctx_valid``
+     - in
+     - 6.358
+     - 0.632
+     - 7.057
+     - 0.185
+     - 48.666
+     - 0.632
+     - 49.365
+     - 0.185
+   * - ``u_mod2``
+     - ``rst_n``
+     - in
+     - 3.029
+     - 2.766
+     - 5.722
+     - 1.005
+     - 5.029
+     - none
+     - 7.967
+     - none
+   * - ``u_mod2``
+     - ``scan_en``
+     - in
+     - none
+     - none
+     - none
+     - none
+     - 21.006
+     - 5.495
+     - 25.956
+     - 2.021
+   * - ``u_mod2``
+     - ``scan_in``
+     - in
+     - 3.424
+     - 2.036
+     - 6.056
+     - 0.640
+     - 45.732
+     - 2.036
+     - 48.364
+     - 0.640
+   * - ``u_mod2``
+     - ``scan_out``
+     - out
+     - 3.838
+     - 1.787
+     - 6.192
+     - 0.557
+     - 46.146
+     - 1.787
+     - 48.500
+     - 0.557
+   * - ``u_mod2``
+     - ``smp_i``
+     - out
+     - 6.081
+     - 0.782
+     - 6.909
+     - 0.298
+     - 48.389
+     - 0.782
+     - 49.217
+     - 0.298
+   * - ``u_mod2``
+     - ``smp_q``
+     - out
+     - 6.154
+     - 0.723
+     - 6.922
+     - 0.281
+     - 48.462
+     - 0.723
+     - 49.230
+     - 0.281
+   * - ``u_mod2``
+     - ``smp_valid``
+     - out
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - ``u_mod3``
+     - ``bw_addr``
+     - in
+     - 3.971
+     - 1.654
+     - 6.291
+     - 0.508
+     - 46.279
+     - 1.654
+     - 48.599
+     - 0.508
+   * - ``u_mod3``
+     - ``bw_carrier``
+     - in
+     - 4.463
+     - 2.122
+     - 6.451
+     - 0.652
+     - 46.771
+     - 2.122
+     - 48.759
+     - 0.652
+   * - ``u_mod3``
+     - ``bw_data``
+     - in
+     - 3.138
+     - 1.776
+     - 6.018
+     - 0.546
+     - 45.446
+     - 1.776
+     - 48.326
+     - 0.546
+   * - ``u_mod3``
+     - ``bw_valid``
+     - in
+     - 5.613
+     - 1.190
+     - 6.839
+     - 0.343
+     - 47.921
+     - 1.190
+     - 49.147
+     - 0.342
+   * - ``u_mod3``
+     - ``ctx_carrier``
+     - in
+     - 5.978
+     - 0.979
+     - 6.930
+     - 0.303
+     - 48.286
+     - 0.979
+     - 49.238
+     - 0.303
+   * - ``u_mod3``
+     - ``ctx_data``
+     - in
+     - 5.585
+     - 0.843
+     - 6.823
+     - 0.259
+     - 47.893
+     - 0.843
+     - 49.131
+     - 0.259
+   * - ``u_mod3``
+     - ``ctx_load``
+     - in
+     - 6.365
+     - 0.626
+     - 7.059
+     - 0.183
+     - 48.673
+     - 0.626
+     - 49.367
+     - 0.183
+   * - ``u_mod3``
+     - ``ctx_slot``
+     - in
+     - 4.529
+     - 1.173
+     - 6.485
+     - 0.333
+     - 46.837
+     - 1.173
+     - 48.793
+     - 0.333
+   * - ``u_mod3``
+     - ``ctx_valid``
+     - in
+     - 6.393
+     - 0.600
+     - 7.069
+     - 0.174
+     - 48.701
+     - 0.600
+     - 49.377
+     - 0.174
+   * - ``u_mod3``
+     - ``rst_n``
+     - in
+     - 2.097
+     - 3.609
+     - 5.352
+     - 1.340
+     - 4.098
+     - none
+     - 7.596
+     - none
+   * - ``u_mod3``
+     - ``scan_en``
+     - in
+     - none
+     - none
+     - none
+     - none
+     - 22.067
+     - 4.508
+     - 26.356
+     - 1.635
+   * - ``u_mod3``
+     - ``scan_in``
+     - in
+     - 3.838
+     - 1.787
+     - 6.192
+     - 0.557
+     - 46.146
+     - 1.787
+     - 48.500
+     - 0.557
+   * - ``u_mod3``
+     - ``scan_out``
+     - out
+     - 2.094
+     - 1.394
+     - 3.456
+     - 0.508
+     - 23.248
+     - 1.394
+     - 24.610
+     - 0.508
+   * - ``u_mod3``
+     - ``smp_i``
+     - out
+     - 6.145
+     - 0.691
+     - 6.925
+     - 0.271
+     - 48.453
+     - 0.691
+     - 49.233
+     - 0.271
+   * - ``u_mod3``
+     - ``smp_q``
+     - out
+     - 6.113
+     - 0.691
+     - 6.919
+     - 0.271
+     - 48.421
+     - 0.691
+     - 49.227
+     - 0.271
+   * - ``u_mod3``
+     - ``smp_valid``
+     - out
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+
 
 The partition's timing views that the top's layout flow reads come from
 the routed partition with one extraction at nominal rules in every
@@ -433,8 +1071,9 @@ The partition's Liberty that ``make views`` hands over, and that the
 chip's sign-off reads, is written from the partition's sign-off
 parasitics of each corner instead. Timed with it and the top's sign-off
 parasitics, the routed top's worst hold at the partition inputs is within
-10 ps of the flat figure, in the release build of commit d4ff77d, whose
-layouts the release keeps (``runs/modulator_views_parasitics.rst``):
+10 ps of the flat figure, in the release build of commit d4ff77d, on the
+top's earlier layout (``runs/modulator_views_parasitics.rst``). In the
+release run the flat figure is 0.600 ns slow and 0.174 ns fast.
 
 ======================  ===========  ===========
 partition input hold    slow corner  fast corner
@@ -577,10 +1216,10 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit a0fb343, run from a
+These figures come from ``make signoff`` on commit b3cb5e8, run from a
 clean checkout (``runs/signoff/``). Every configuration was signed off with
-the release bars. The partition and top layouts are those of commit
-1e83f97, which the later commits do not change.
+the release bars. The partition's routed database is that of commit
+1e83f97, and the top's that of commit 650fa5e.
 
 .. list-table::
    :header-rows: 1
@@ -594,13 +1233,13 @@ the release bars. The partition and top layouts are those of commit
      - SIGNOFF PASS
    * - setup slack (ns)
      - 0.184
-     - 0.425
+     - 0.731
    * - hold slack (ns)
      - 0.078
-     - 0.106
+     - 0.100
    * - timed endpoints
      - 18,118
-     - 21,019
+     - 21,016
    * - timing exceptions
      - 3
      - 18
@@ -609,10 +1248,10 @@ the release bars. The partition and top layouts are those of commit
      - 2690 x 2690
    * - cell area (um2)
      - 323,821
-     - 340,474
+     - 340,427
    * - static IR drop
      - 0.025%
-     - 0.69%
+     - 0.72%
    * - power (mW)
      - 25.5
      - 189.3
@@ -625,7 +1264,7 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit a0fb343
+These figures come from the same ``make signoff`` on commit b3cb5e8
 (``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``).
 
 .. list-table::
@@ -640,13 +1279,13 @@ These figures come from the same ``make signoff`` on commit a0fb343
      - SIGNOFF PASS
    * - setup slack (ns)
      - 0.185
-     - 0.425
+     - 0.731
    * - hold slack (ns)
      - 0.078
-     - 0.106
+     - 0.100
    * - timed endpoints
      - 18,134
-     - 21,019
+     - 21,016
    * - timing exceptions
      - 3
      - 18
@@ -661,7 +1300,7 @@ These figures come from the same ``make signoff`` on commit a0fb343
      - 2690 x 2690
    * - power (mW)
      - 25.5
-     - 189.4
+     - 189.3
 
 Ramp-table change
 =================
@@ -822,10 +1461,7 @@ Open items
   (``runs/drc_extra_rules.rst``). They are not rerun by ``make signoff``.
 * At the chip, sign-off does not count 1,026 markers of the kit's
   recommended rule Pad.fR (Metal2 to TopMetal2) where each of the kit's
-  bond pads meets its I/O cell, nor markers inside the partitions, which it
-  reads as black boxes. The GDS that it checks there keeps the partitions'
-  wires but leaves out their cells and vias, and the markers sit at wire
-  ends without their via pads. The partitions' own runs have no marker,
+  bond pads meets its I/O cell. No other marker is left at either level,
   and ``make check-gds-partition`` shows that the chip GDS holds the
   partition's signed-off layout unchanged.
 * The partition's timing views that the top's layout flow reads rest on
@@ -833,3 +1469,6 @@ Open items
   the partition inputs than the hand-off Liberty (see section Port
   budgets). The chip's sign-off and the flat timing check read sign-off's
   parasitics, and both pass.
+* Neither level's extraction counts the floating metal fill, and the
+  output pads' timing at the board's 10 pF rests on the kit's tables
+  beyond their stated limit (section Pads and package).

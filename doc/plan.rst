@@ -966,9 +966,11 @@ data flip-flops on purpose (about 0.25 ns in the partitions), and so are
 the lockup latches, which bridge branches of the tree in shift. The check
 also reports, without judging them, the spread over the flip-flops and the
 13 SRAM clock pins, and over those and the lockup latches. In the release
-layout the judged skew is 0.27 ns (slow) and 0.16 ns (fast), and 0.40 ns
-and 0.21 ns with the SRAM clock pins, set by ``u_hop_ram2``, whose clock
-arrives 0.13 ns before the earliest flip-flop at the slow corner.
+layout the judged skew is 0.27 ns (slow) and 0.14 ns (fast), and 0.41 ns
+and 0.20 ns with the SRAM clock pins, set by ``u_hop_ram2``, whose clock
+arrives 0.14 ns before the earliest flip-flop at the slow corner. In shift
+the flip-flops alone spread 0.45 ns and 0.22 ns, because the test muxes
+move the SPI registers onto ``core_clk``.
 
 ``dac_clk`` is a generated clock at the ``phase`` register divided by 2 from
 ``core_clk``, with a second generated clock at the pad for the output

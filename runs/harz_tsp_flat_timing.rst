@@ -205,3 +205,20 @@ are annotated by abutment. The shift constraints of this run hold the
 removal of ``rst_n`` cut, and the scan shift bench asserts the test rule
 that this relies on (``rst_n`` changes at least 15 ns from a rising edge).
 
+The top was then laid out again with nothing over the partitions
+(``runs/harz_tsp_overblock.rst``). In the release run on commit b3cb5e8
+the check passed again, with the same setup and hold at the whole chip and
+these figures:
+
+==============  ===========  ==========  ==================  ================
+mode, corner    setup (ns)   hold (ns)   insertion (ns)      skew (ns)
+==============  ===========  ==========  ==================  ================
+func, slow      0.183        0.306       2.500               0.273
+func, fast      2.056        0.078       1.122               0.142
+shift, slow     3.380        0.306       2.500
+shift, fast     4.381        0.078       1.122
+==============  ===========  ==========  ==================  ================
+
+The partition ports give 0.811 ns setup at ``u_mod0/scan_in[2]`` (func,
+slow) and 0.174 ns hold at ``u_mod3/ctx_valid`` (fast).
+

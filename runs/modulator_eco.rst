@@ -196,6 +196,14 @@ The chip sign-off's slack equals that of the same top over the frozen
 partition (setup +0.425 ns, hold +0.106 ns), and its power is 189.35 mW,
 as over the frozen partition.
 
+After the top was laid out again with nothing over the partitions, the
+release run on commit b3cb5e8 gave, with the ECO partition in all four
+places: setup +0.184 ns and hold +0.078 ns flat, partition ports 0.813 ns
+setup and 0.173 ns hold, insertion 2.500 ns and 1.123 ns and skew 0.273 ns
+and 0.143 ns (slow and fast), and the chip's sign-off over it +0.731 ns
+setup and +0.100 ns hold, 189.3 mW. The change itself and sign-off's
+``frozen`` figures are as above.
+
 ``make check-scan-eco``, ``check-xprop-eco``, ``check-em-eco`` and
 ``check-floorplan-routed-eco`` run the scan shift, four-state, current
 density and routed floorplan checks on the chip over the ECO partition,

@@ -47,3 +47,10 @@ release_make_signoff_d4ff77d,all four configurations,signed off (release bars) w
 modulator_views_parasitics,modulator,hand-off Liberty from sign-off parasitics (views of the d4ff77d release build),-,-,0.156,-,-,-
 release_make_signoff_a0fb343,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340474
 chip_signoff_partition_liberty,harz_tsp and harz_tsp_eco,sign-off parasitics slack and clocks with the partition Liberty from sign-off parasitics (a0fb343 release build),0.425,0.00,0.106,-,-,-
+harz_tsp_overblock,harz_tsp,study of the top's TopMetal1 wires over the partitions (a0fb343 layouts; flat setup at the grounded bound),-0.222,-,0.078,-,-,-
+partition_fill_drc,modulator,sign-off drc and lvs alone on the partition GDS with its own fill (a0fb343 layouts),-,-,-,-,0,-
+harz_tsp_nothing_over_partitions,harz_tsp,routed again with TopMetal1 blocked over the partitions (flow figures; u_hop_ram1 clock slew 0.630 ns in sign-off),0.821,0.00,0.117,0,0,340427
+release_make_signoff_650fa5e,all four configurations,record check failed at both chip configurations (figures recorded on the old top); every other check and the views passed,0.184,0.00,0.078,0,0,340427
+drc_extra_rules_650fa5e,all four configurations,sign-off drc with the kit's extra rules (layouts of the 650fa5e build),-,-,-,-,0,-
+harz_tsp_antenna_strict_650fa5e,harz_tsp and harz_tsp_eco,strict antenna deck on the chip GDS and the chip over the ECO (650fa5e build),-,-,-,-,0,-
+release_make_signoff_b3cb5e8,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340427
