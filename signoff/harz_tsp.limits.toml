@@ -94,3 +94,9 @@ min = 65.0
 [[goal]]
 figure = "die_area_um2"
 max = 7300000
+
+# Power of the chip on the sign-off workload, partitions and pads included,
+# after power recovery (189.3 mW in release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 175.0

@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 0.23]
 [[goal]]
 figure = "die_area_um2"
 max = 695000
+
+# Power on the sign-off workload, after power recovery (25.53 mW in release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 22.0
