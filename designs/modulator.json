@@ -1,6 +1,7 @@
 {
   "top": "modulator",
   "files": [
+    "rtl/common/clock_gate.sv",
     "rtl/modulator/*.sv"
   ],
   "inc": [],
@@ -30,7 +31,9 @@
     "instance": "dut.u_mod0",
     "plusargs": [
       "+test=workload",
-      "+test=hopping", "+test=frame", "+test=ramp_cut",
+      "+test=hopping",
+      "+test=frame",
+      "+test=ramp_cut",
       "+test=spi_access",
       "+test=reset_traffic",
       "+test=reset_sweep"
