@@ -8,6 +8,7 @@ module burst_ram (
   input  logic        wr_valid,
   input  logic [8:0]  wr_addr,
   input  logic [15:0] wr_data,
+  input  logic        scan_en,
   output logic [15:0] rd_data
 );
 
@@ -20,6 +21,8 @@ module burst_ram (
   logic        held_valid;
   logic [8:0]  held_addr;
   logic [15:0] held_data;
+  logic        held_load;
+  logic        clk_held;
 
   // Drive the macro from flip-flops
   // A read takes the port first. A write that meets it waits one cycle in
@@ -32,34 +35,45 @@ module burst_ram (
       read_enable <= 1'b0;
       mem_addr <= '0;
       mem_din <= '0;
-      held_valid <= 1'b0;
-      held_addr <= '0;
-      held_data <= '0;
     end else if (rd_req) begin
       mem_enable <= 1'b1;
       write_enable <= 1'b0;
       read_enable <= 1'b1;
       mem_addr <= rd_addr;
-      if (wr_valid) begin
-        held_valid <= 1'b1;
-        held_addr <= wr_addr;
-        held_data <= wr_data;
-      end
     end else if (held_valid) begin
       mem_enable <= 1'b1;
       write_enable <= 1'b1;
       read_enable <= 1'b0;
       mem_addr <= held_addr;
       mem_din <= held_data;
-      held_valid <= wr_valid;
-      held_addr <= wr_addr;
-      held_data <= wr_data;
     end else begin
       mem_enable <= wr_valid;
       write_enable <= wr_valid;
       read_enable <= 1'b0;
       mem_addr <= wr_addr;
       mem_din <= wr_data;
+    end
+  end
+
+  // Held write
+  assign held_load = rd_req ? wr_valid : held_valid;
+
+  clock_gate u_gate_held (
+    .clk     (clk),
+    .en      (held_load),
+    .test_en (scan_en),
+    .gclk    (clk_held)
+  );
+
+  always_ff @(posedge clk_held or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_addr <= '0;
+      held_data <= '0;
+    end else if (held_load) begin
+      held_valid <= wr_valid;
+      held_addr <= wr_addr;
+      held_data <= wr_data;
     end
   end
 

@@ -11,6 +11,7 @@ module carrier_lane (
   input  logic [15:0] bw_data,
   input  logic        ctx_valid,
   input  logic [41:0] ctx_data,
+  input  logic        scan_en,
   output logic [15:0] sample
 );
 
@@ -20,6 +21,8 @@ module carrier_lane (
   logic               en;
   logic [4:0]         slot_cycle;
   logic [11:0]        sample_index;
+  logic               sample_load;
+  logic               clk_sample_index;
   logic               rd_req;
   logic [8:0]         rd_addr;
   logic [15:0]        rd_data;
@@ -47,6 +50,7 @@ module carrier_lane (
     .ctx_valid (ctx_valid),
     .ctx_data  (ctx_data),
     .restart   (restart),
+    .scan_en   (scan_en),
     .freq      (freq),
     .power     (power),
     .mod       (mod),
@@ -57,15 +61,33 @@ module carrier_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= '0;
-      sample_index <= '0;
     end else if (restart) begin
       slot_cycle <= '0;
-      sample_index <= '0;
     end else if (slot_cycle == 5'd29) begin
       slot_cycle <= '0;
-      sample_index <= sample_index + 12'd1;
     end else begin
       slot_cycle <= slot_cycle + 5'd1;
+    end
+  end
+
+  assign sample_load = restart | (slot_cycle == 5'd29);
+
+  clock_gate u_gate_sample_index (
+    .clk     (clk),
+    .en      (sample_load),
+    .test_en (scan_en),
+    .gclk    (clk_sample_index)
+  );
+
+  always_ff @(posedge clk_sample_index or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_index <= '0;
+    end else if (sample_load) begin
+      if (restart) begin
+        sample_index <= '0;
+      end else begin
+        sample_index <= sample_index + 12'd1;
+      end
     end
   end
 
@@ -77,6 +99,7 @@ module carrier_lane (
     .wr_valid (bw_valid),
     .wr_addr  (bw_addr),
     .wr_data  (bw_data),
+    .scan_en  (scan_en),
     .rd_data  (rd_data)
   );
 
@@ -117,6 +140,7 @@ module carrier_lane (
     .sample_index (sample_index),
     .symbol_valid (symbol_valid),
     .symbol       (symbol),
+    .scan_en      (scan_en),
     .x_valid      (x_valid),
     .x_lead       (x_lead),
     .x_first      (x_first),
@@ -130,6 +154,7 @@ module carrier_lane (
     .x_lead     (x_lead),
     .x_first    (x_first),
     .x          (x),
+    .scan_en    (scan_en),
     .mark       (mark),
     .mark_first (mark_first),
     .y_first    (y_first),
@@ -145,18 +170,20 @@ module carrier_lane (
     .mark       (mark),
     .mark_first (mark_first),
     .y          (y),
+    .scan_en    (scan_en),
     .b          (b)
   );
 
   nco_mixer u_nco (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .phase (phase),
-    .freq  (freq),
-    .en    (en),
-    .first (y_first),
-    .b     (b),
-    .o     (o)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .phase   (phase),
+    .freq    (freq),
+    .en      (en),
+    .first   (y_first),
+    .b       (b),
+    .scan_en (scan_en),
+    .o       (o)
   );
 
   assign sample = o;

@@ -7,6 +7,7 @@ module carrier_sum #(
   input  logic                             rst_n,
   input  logic                             phase,
   input  logic [CARRIERS-1:0][15:0]        sample,
+  input  logic                             scan_en,
   output logic                             smp_valid,
   output logic signed [17:0]               smp_i,
   output logic signed [17:0]               smp_q
@@ -14,6 +15,9 @@ module carrier_sum #(
 
   logic signed [17:0] total;
   logic signed [17:0] total_i;
+  logic               phase_zero;
+  logic               clk_total_i;
+  logic               clk_sample;
 
   // Add the lanes
   always_comb begin
@@ -26,18 +30,43 @@ module carrier_sum #(
   // Hold I until Q arrives, then present both on phase 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      total_i <= '0;
-      smp_i <= '0;
-      smp_q <= '0;
       smp_valid <= 1'b0;
     end else begin
       smp_valid <= phase;
-      if (!phase) begin
-        total_i <= total;
-      end else begin
-        smp_i <= total_i;
-        smp_q <= total;
-      end
+    end
+  end
+
+  assign phase_zero = ~phase;
+
+  clock_gate u_gate_total_i (
+    .clk     (clk),
+    .en      (phase_zero),
+    .test_en (scan_en),
+    .gclk    (clk_total_i)
+  );
+
+  always_ff @(posedge clk_total_i or negedge rst_n) begin
+    if (!rst_n) begin
+      total_i <= '0;
+    end else if (phase_zero) begin
+      total_i <= total;
+    end
+  end
+
+  clock_gate u_gate_sample (
+    .clk     (clk),
+    .en      (phase),
+    .test_en (scan_en),
+    .gclk    (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_i <= '0;
+      smp_q <= '0;
+    end else if (phase) begin
+      smp_i <= total_i;
+      smp_q <= total;
     end
   end
 

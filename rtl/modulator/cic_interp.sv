@@ -7,6 +7,7 @@ module cic_interp (
   input  logic               x_lead,
   input  logic               x_first,
   input  logic signed [14:0] x,
+  input  logic               scan_en,
   output logic               mark,
   output logic               mark_first,
   output logic               y_first,
@@ -30,6 +31,9 @@ module cic_interp (
   logic               u_lead;
   logic               u_first;
   logic signed [17:0] u;
+  logic               clk_x_delay;
+  logic               clk_c1_delay;
+  logic               clk_c2_delay;
 
   logic signed [23:0] i1_newest;
   logic signed [23:0] i1_older;
@@ -44,19 +48,30 @@ module cic_interp (
   // Combs at the input rate
   // I and Q pass in consecutive cycles, so each delay is a pair of
   // registers that shifts only with valid data.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_x_delay (
+    .clk     (clk),
+    .en      (x_valid),
+    .test_en (scan_en),
+    .gclk    (clk_x_delay)
+  );
+
+  always_ff @(posedge clk_x_delay or negedge rst_n) begin
     if (!rst_n) begin
       x_newest <= '0;
       x_older <= '0;
+    end else if (x_valid) begin
+      x_newest <= x;
+      x_older <= x_newest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       c1_valid <= 1'b0;
       c1_lead <= 1'b0;
       c1_first <= 1'b0;
       c1 <= '0;
     end else begin
-      if (x_valid) begin
-        x_newest <= x;
-        x_older <= x_newest;
-      end
       c1_valid <= x_valid;
       c1_lead <= x_lead;
       c1_first <= x_first;
@@ -64,19 +79,30 @@ module cic_interp (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_c1_delay (
+    .clk     (clk),
+    .en      (c1_valid),
+    .test_en (scan_en),
+    .gclk    (clk_c1_delay)
+  );
+
+  always_ff @(posedge clk_c1_delay or negedge rst_n) begin
     if (!rst_n) begin
       c1_newest <= '0;
       c1_older <= '0;
+    end else if (c1_valid) begin
+      c1_newest <= c1;
+      c1_older <= c1_newest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       c2_valid <= 1'b0;
       c2_lead <= 1'b0;
       c2_first <= 1'b0;
       c2 <= '0;
     end else begin
-      if (c1_valid) begin
-        c1_newest <= c1;
-        c1_older <= c1_newest;
-      end
       c2_valid <= c1_valid;
       c2_lead <= c1_lead;
       c2_first <= c1_first;
@@ -85,18 +111,29 @@ module cic_interp (
   end
 
   // Third comb, zero-stuffed to the output rate
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_c2_delay (
+    .clk     (clk),
+    .en      (c2_valid),
+    .test_en (scan_en),
+    .gclk    (clk_c2_delay)
+  );
+
+  always_ff @(posedge clk_c2_delay or negedge rst_n) begin
     if (!rst_n) begin
       c2_newest <= '0;
       c2_older <= '0;
+    end else if (c2_valid) begin
+      c2_newest <= c2;
+      c2_older <= c2_newest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       u_lead <= 1'b0;
       u_first <= 1'b0;
       u <= '0;
     end else begin
-      if (c2_valid) begin
-        c2_newest <= c2;
-        c2_older <= c2_newest;
-      end
       u_lead <= c2_valid & c2_lead;
       u_first <= c2_valid & c2_first;
       if (c2_valid) begin

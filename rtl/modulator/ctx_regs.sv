@@ -6,6 +6,7 @@ module ctx_regs (
   input  logic        ctx_valid,
   input  logic [41:0] ctx_data,
   input  logic        restart,
+  input  logic        scan_en,
   output logic [31:0] freq,
   output logic [7:0]  power,
   output logic        mod,
@@ -16,9 +17,18 @@ module ctx_regs (
   logic [7:0]  shadow_power;
   logic        shadow_mod;
   logic        shadow_en;
+  logic        clk_shadow;
+  logic        clk_active;
 
   // Shadow context, written during the slot before
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_shadow (
+    .clk     (clk),
+    .en      (ctx_valid),
+    .test_en (scan_en),
+    .gclk    (clk_shadow)
+  );
+
+  always_ff @(posedge clk_shadow or negedge rst_n) begin
     if (!rst_n) begin
       shadow_freq <= '0;
       shadow_power <= '0;
@@ -33,7 +43,14 @@ module ctx_regs (
   end
 
   // Active context
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_active (
+    .clk     (clk),
+    .en      (restart),
+    .test_en (scan_en),
+    .gclk    (clk_active)
+  );
+
+  always_ff @(posedge clk_active or negedge rst_n) begin
     if (!rst_n) begin
       freq <= '0;
       power <= '0;

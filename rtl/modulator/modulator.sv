@@ -21,7 +21,9 @@ module modulator #(
   output logic signed [17:0] smp_q,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic               test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]         scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0]         scan_out
@@ -99,6 +101,7 @@ module modulator #(
       .bw_data    (bw_data_q),
       .ctx_valid  (lane_context[lane]),
       .ctx_data   (ctx_data_q),
+      .scan_en    (scan_en),
       .sample     (lane_sample[lane])
     );
   end
@@ -110,6 +113,7 @@ module modulator #(
     .rst_n     (rst_n),
     .phase     (phase),
     .sample    (lane_sample),
+    .scan_en   (scan_en),
     .smp_valid (smp_valid),
     .smp_i     (smp_i),
     .smp_q     (smp_q)

@@ -8,6 +8,7 @@ module nco_mixer (
   input  logic               en,
   input  logic               first,
   input  logic signed [15:0] b,
+  input  logic               scan_en,
   output logic signed [15:0] o
 );
 
@@ -29,6 +30,13 @@ module nco_mixer (
   logic signed [15:0] b_i;
   logic signed [15:0] b_i_pair;
   logic signed [15:0] b_q_pair;
+  logic               phase_zero;
+  logic               freq_load;
+  logic               clk_slot_freq;
+  logic               clk_phase_low;
+  logic               clk_phase_high;
+  logic               clk_even;
+  logic               clk_pair;
 
   logic signed [23:0] part_a_low;
   logic signed [23:0] part_a_high;
@@ -55,23 +63,60 @@ module nco_mixer (
   // A disabled lane takes 0, so that an unknown word cannot turn its zero
   // samples unknown through the sine table in four-state simulation.
   assign low_sum = {1'b0, phase_low} + {1'b0, slot_freq[15:0]};
+  assign phase_zero = ~phase;
+  assign freq_load = phase_zero & first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Frequency word of the slot
+  clock_gate u_gate_slot_freq (
+    .clk     (clk),
+    .en      (freq_load),
+    .test_en (scan_en),
+    .gclk    (clk_slot_freq)
+  );
+
+  always_ff @(posedge clk_slot_freq or negedge rst_n) begin
     if (!rst_n) begin
       slot_freq <= '0;
+    end else if (freq_load) begin
+      slot_freq <= en ? freq : '0;
+    end
+  end
+
+  // Low half on phase 0
+  clock_gate u_gate_phase_low (
+    .clk     (clk),
+    .en      (phase_zero),
+    .test_en (scan_en),
+    .gclk    (clk_phase_low)
+  );
+
+  always_ff @(posedge clk_phase_low or negedge rst_n) begin
+    if (!rst_n) begin
       phase_low <= '0;
       phase_carry <= 1'b0;
-      phase_high <= '0;
-    end else if (!phase) begin
+    end else if (phase_zero) begin
       if (first) begin
-        slot_freq <= en ? freq : '0;
         phase_low <= '0;
         phase_carry <= 1'b0;
       end else begin
         phase_low <= low_sum[15:0];
         phase_carry <= low_sum[16];
       end
-    end else begin
+    end
+  end
+
+  // High half on phase 1
+  clock_gate u_gate_phase_high (
+    .clk     (clk),
+    .en      (phase),
+    .test_en (scan_en),
+    .gclk    (clk_phase_high)
+  );
+
+  always_ff @(posedge clk_phase_high or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_high <= '0;
+    end else if (phase) begin
       if (first) begin
         phase_high <= '0;
       end else begin
@@ -96,28 +141,56 @@ module nco_mixer (
   // are applied in the sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_mag <= '0;
-      cos_neg <= 1'b0;
       mag_a <= '0;
       mag_b <= '0;
       neg_a <= 1'b0;
       neg_b <= 1'b0;
-      b_i <= '0;
-      b_i_pair <= '0;
-      b_q_pair <= '0;
     end else if (!phase) begin
-      cos_mag <= magnitude;
-      cos_neg <= quadrant[1];
       mag_a <= mag_b;
       mag_b <= mag_a;
       neg_a <= ~neg_b;
       neg_b <= neg_a;
-      b_i <= b;
     end else begin
       mag_a <= cos_mag;
       mag_b <= magnitude;
       neg_a <= cos_neg;
       neg_b <= ~quadrant[1];
+    end
+  end
+
+  // Keep the cosine and b_i of phase 0
+  clock_gate u_gate_even (
+    .clk     (clk),
+    .en      (phase_zero),
+    .test_en (scan_en),
+    .gclk    (clk_even)
+  );
+
+  always_ff @(posedge clk_even or negedge rst_n) begin
+    if (!rst_n) begin
+      cos_mag <= '0;
+      cos_neg <= 1'b0;
+      b_i <= '0;
+    end else if (phase_zero) begin
+      cos_mag <= magnitude;
+      cos_neg <= quadrant[1];
+      b_i <= b;
+    end
+  end
+
+  // Take both halves of the sample on phase 1
+  clock_gate u_gate_pair (
+    .clk     (clk),
+    .en      (phase),
+    .test_en (scan_en),
+    .gclk    (clk_pair)
+  );
+
+  always_ff @(posedge clk_pair or negedge rst_n) begin
+    if (!rst_n) begin
+      b_i_pair <= '0;
+      b_q_pair <= '0;
+    end else if (phase) begin
       b_i_pair <= b_i;
       b_q_pair <= b;
     end

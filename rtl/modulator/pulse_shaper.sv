@@ -8,6 +8,7 @@ module pulse_shaper (
   input  logic [11:0]         sample_index,
   input  logic                symbol_valid,
   input  logic [3:0]          symbol,
+  input  logic                scan_en,
   output logic                x_valid,
   output logic                x_lead,
   output logic                x_first,
@@ -17,6 +18,7 @@ module pulse_shaper (
   logic             symbol_in_valid;
   logic [3:0]       symbol_in;
   logic [4:0][3:0]  history;
+  logic             clk_history;
 
   logic             start;
   logic             first_issue;
@@ -25,6 +27,7 @@ module pulse_shaper (
   logic [3:0]       branch;
   logic [2:0]       depth;
   logic             enable;
+  logic             clk_setup;
 
   logic             issue;
   logic             issue_item_first;
@@ -67,6 +70,7 @@ module pulse_shaper (
   logic             acc_item_first;
   logic signed [21:0] acc_newest;
   logic signed [21:0] acc_older;
+  logic             clk_acc;
 
   // Take each new symbol into the history
   // The shift lands on the ninth cycle of the symbol's first sample, after
@@ -75,13 +79,24 @@ module pulse_shaper (
     if (!rst_n) begin
       symbol_in_valid <= 1'b0;
       symbol_in <= '0;
-      history <= '0;
     end else begin
       symbol_in_valid <= symbol_valid;
       symbol_in <= symbol;
-      if (symbol_in_valid) begin
-        history <= {history[3:0], symbol_in};
-      end
+    end
+  end
+
+  clock_gate u_gate_history (
+    .clk     (clk),
+    .en      (symbol_in_valid),
+    .test_en (scan_en),
+    .gclk    (clk_history)
+  );
+
+  always_ff @(posedge clk_history or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+    end else if (symbol_in_valid) begin
+      history <= {history[3:0], symbol_in};
     end
   end
 
@@ -97,18 +112,32 @@ module pulse_shaper (
     if (!rst_n) begin
       busy <= 1'b0;
       step <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      step <= 4'd1;
+    end else if (busy) begin
+      busy <= (step != 4'd9);
+      step <= step + 4'd1;
+    end
+  end
+
+  // Keep the sample's branch, depth and enable for its sequence
+  clock_gate u_gate_setup (
+    .clk     (clk),
+    .en      (start),
+    .test_en (scan_en),
+    .gclk    (clk_setup)
+  );
+
+  always_ff @(posedge clk_setup or negedge rst_n) begin
+    if (!rst_n) begin
       branch <= '0;
       depth <= '0;
       enable <= 1'b0;
     end else if (start) begin
-      busy <= 1'b1;
-      step <= 4'd1;
       branch <= issue_branch;
       depth <= issue_depth;
       enable <= issue_enable;
-    end else if (busy) begin
-      busy <= (step != 4'd9);
-      step <= step + 4'd1;
     end
   end
 
@@ -249,16 +278,27 @@ module pulse_shaper (
       acc_done <= 1'b0;
       acc_lead <= 1'b0;
       acc_item_first <= 1'b0;
-      acc_newest <= '0;
-      acc_older <= '0;
     end else begin
       acc_done <= prod_valid & prod_last;
       acc_lead <= prod_lead;
       acc_item_first <= prod_item_first;
-      if (prod_valid) begin
-        acc_newest <= (prod_first ? 22'sd0 : acc_older) + 22'(product);
-        acc_older <= acc_newest;
-      end
+    end
+  end
+
+  clock_gate u_gate_acc (
+    .clk     (clk),
+    .en      (prod_valid),
+    .test_en (scan_en),
+    .gclk    (clk_acc)
+  );
+
+  always_ff @(posedge clk_acc or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_newest <= '0;
+      acc_older <= '0;
+    end else if (prod_valid) begin
+      acc_newest <= (prod_first ? 22'sd0 : acc_older) + 22'(product);
+      acc_older <= acc_newest;
     end
   end
 

@@ -9,6 +9,7 @@ module ramp_shaper (
   input  logic               mark,
   input  logic               mark_first,
   input  logic signed [15:0] y,
+  input  logic               scan_en,
   output logic signed [15:0] b
 );
 
@@ -27,29 +28,53 @@ module ramp_shaper (
   logic signed [23:0] prod_low;
   logic signed [23:0] prod_high;
   logic signed [23:0] scaled;
+  logic               clk_position;
+  logic               clk_slot_power;
 
   // Ramp position, one step a shaper sample
   // The position runs four cycles ahead of the samples at the multiplier,
   // which covers the table and gain pipeline below. Modulation and power are
   // copied when sample 0 of a slot reaches the stage that uses them, because
   // the last samples of a slot that a load cuts short are still in flight.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_position (
+    .clk     (clk),
+    .en      (mark),
+    .test_en (scan_en),
+    .gclk    (clk_position)
+  );
+
+  always_ff @(posedge clk_position or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
+    end else if (mark) begin
+      position <= mark_first ? 12'd0 : position + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       table_mod <= 1'b0;
       power_load <= 1'b0;
-      slot_power <= '0;
     end else begin
-      if (mark) begin
-        position <= mark_first ? 12'd0 : position + 12'd1;
-      end
       if (mark_first) begin
         table_mod <= mod;
       end
       power_load <= mark_first;
-      if (power_load) begin
-        slot_power <= en ? power : 8'd0;
-      end
+    end
+  end
+
+  clock_gate u_gate_slot_power (
+    .clk     (clk),
+    .en      (power_load),
+    .test_en (scan_en),
+    .gclk    (clk_slot_power)
+  );
+
+  always_ff @(posedge clk_slot_power or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_power <= '0;
+    end else if (power_load) begin
+      slot_power <= en ? power : 8'd0;
     end
   end
 

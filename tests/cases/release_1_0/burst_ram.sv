@@ -1,0 +1,96 @@
+// Burst SRAM wrapper, release 1.0
+// Release 1.0 source of burst_ram, the reference for the gate proofs
+
+module burst_ram (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rd_req,
+  input  logic [8:0]  rd_addr,
+  input  logic        wr_valid,
+  input  logic [8:0]  wr_addr,
+  input  logic [15:0] wr_data,
+  output logic [15:0] rd_data
+);
+
+  logic        mem_enable;
+  logic        write_enable;
+  logic        read_enable;
+  logic [8:0]  mem_addr;
+  logic [15:0] mem_din;
+  logic [15:0] mem_dout;
+  logic        held_valid;
+  logic [8:0]  held_addr;
+  logic [15:0] held_data;
+
+  // Drive the macro from flip-flops
+  // A read takes the port first. A write that meets it waits one cycle in
+  // the held entry, which is enough because reads are at least two cycles
+  // apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_enable <= 1'b0;
+      write_enable <= 1'b0;
+      read_enable <= 1'b0;
+      mem_addr <= '0;
+      mem_din <= '0;
+      held_valid <= 1'b0;
+      held_addr <= '0;
+      held_data <= '0;
+    end else if (rd_req) begin
+      mem_enable <= 1'b1;
+      write_enable <= 1'b0;
+      read_enable <= 1'b1;
+      mem_addr <= rd_addr;
+      if (wr_valid) begin
+        held_valid <= 1'b1;
+        held_addr <= wr_addr;
+        held_data <= wr_data;
+      end
+    end else if (held_valid) begin
+      mem_enable <= 1'b1;
+      write_enable <= 1'b1;
+      read_enable <= 1'b0;
+      mem_addr <= held_addr;
+      mem_din <= held_data;
+      held_valid <= wr_valid;
+      held_addr <= wr_addr;
+      held_data <= wr_data;
+    end else begin
+      mem_enable <= wr_valid;
+      write_enable <= wr_valid;
+      read_enable <= 1'b0;
+      mem_addr <= wr_addr;
+      mem_din <= wr_data;
+    end
+  end
+
+  RM_IHPSG13_1P_512x16_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (mem_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (mem_addr),
+    .A_DIN       (mem_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (mem_dout),
+    .A_BM        (16'hFFFF),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0)
+  );
+
+  // Register read data at the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= mem_dout;
+    end
+  end
+
+endmodule
