@@ -218,6 +218,10 @@ include flow/common/gate.mk
 # Project checks beyond sign-off
 -include flow/checks/rules.mk
 
+# Clock gates: proofs against release 1.0 and enable rates on the workload
+include flow/checks/gate_equiv.mk
+include flow/checks/gate_rates.mk
+
 # The README's layout pictures, scaled down from the routed layouts' pictures
 doc/images/harz_tsp_routed.png: $(B)/harz_tsp/harz_tsp_routed.png
 	@mkdir -p doc/images
