@@ -1,34 +1,35 @@
-// Clock gate for a bank of flip-flops that share one load enable
-//
-// The only place where a clock gate enters the design: synthesis infers none.
-// It holds the kit's latch-based integrated clock gate with a test enable.
-// The latch opens while clk is low, so gclk passes the rising edge of clk in
-// the cycles where en was high at that edge, and stays low otherwise. test_en
-// takes scan_en, so that every gated flip-flop is clocked in shift mode,
-// while capture runs on the functional enable.
-//
-// A gated bank keeps en as the load enable of its own registers, so its
-// next-state logic and its timing are those of release 1.0, and the gate only
-// removes the clock edges in which the registers would hold. With
-// HARZ_GATE_AS_ENABLE defined (the proofs against release 1.0), gclk is clk
-// and the bank's load enable alone decides, as in release 1.0.
+// Clock gate
 
 module clock_gate (
     input  logic clk,
+    input  logic rst_n,
     input  logic en,
     input  logic test_en,
     output logic gclk
 );
 
 `ifdef HARZ_GATE_AS_ENABLE
+    // Pass the clock for the proofs against release 1.0
+    // Every gated bank keeps en as its own load enable, so with the clock
+    // passed the bank's load enable alone decides.
     assign gclk = clk;
     logic unused_ok;
-    assign unused_ok = en ^ test_en;
+    assign unused_ok = en ^ test_en ^ rst_n;
 `else
+    logic open;
+
+    // Open the gate in shift and in reset
+    // The registers' reset is asynchronous, but a simulator acts on its
+    // falling edge. A gated register whose reset is already low when a run
+    // starts would keep its start value until its first load, so the gate
+    // passes the clock in reset, as the free clock did in release 1.0.
+    assign open = test_en | ~rst_n;
+
+    // Kit gate, latch open while clk is low
     sg13g2_slgcp_1 u_cg (
         .CLK  (clk),
         .GATE (en),
-        .SCE  (test_en),
+        .SCE  (open),
         .GCLK (gclk)
     );
 `endif

@@ -60,6 +60,7 @@ module burst_ram (
 
   clock_gate u_gate_held (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (held_load),
     .test_en (scan_en),
     .gclk    (clk_held)

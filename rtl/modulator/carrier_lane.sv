@@ -74,6 +74,7 @@ module carrier_lane (
 
   clock_gate u_gate_sample_index (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (sample_load),
     .test_en (scan_en),
     .gclk    (clk_sample_index)

@@ -40,6 +40,7 @@ module carrier_sum #(
 
   clock_gate u_gate_total_i (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (phase_zero),
     .test_en (scan_en),
     .gclk    (clk_total_i)
@@ -55,6 +56,7 @@ module carrier_sum #(
 
   clock_gate u_gate_sample (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (phase),
     .test_en (scan_en),
     .gclk    (clk_sample)

@@ -50,6 +50,7 @@ module cic_interp (
   // registers that shifts only with valid data.
   clock_gate u_gate_x_delay (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (x_valid),
     .test_en (scan_en),
     .gclk    (clk_x_delay)
@@ -81,6 +82,7 @@ module cic_interp (
 
   clock_gate u_gate_c1_delay (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (c1_valid),
     .test_en (scan_en),
     .gclk    (clk_c1_delay)
@@ -113,6 +115,7 @@ module cic_interp (
   // Third comb, zero-stuffed to the output rate
   clock_gate u_gate_c2_delay (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (c2_valid),
     .test_en (scan_en),
     .gclk    (clk_c2_delay)

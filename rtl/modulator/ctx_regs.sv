@@ -23,6 +23,7 @@ module ctx_regs (
   // Shadow context, written during the slot before
   clock_gate u_gate_shadow (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (ctx_valid),
     .test_en (scan_en),
     .gclk    (clk_shadow)
@@ -45,6 +46,7 @@ module ctx_regs (
   // Active context
   clock_gate u_gate_active (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (restart),
     .test_en (scan_en),
     .gclk    (clk_active)

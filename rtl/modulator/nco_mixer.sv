@@ -69,6 +69,7 @@ module nco_mixer (
   // Frequency word of the slot
   clock_gate u_gate_slot_freq (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (freq_load),
     .test_en (scan_en),
     .gclk    (clk_slot_freq)
@@ -85,6 +86,7 @@ module nco_mixer (
   // Low half on phase 0
   clock_gate u_gate_phase_low (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (phase_zero),
     .test_en (scan_en),
     .gclk    (clk_phase_low)
@@ -108,6 +110,7 @@ module nco_mixer (
   // High half on phase 1
   clock_gate u_gate_phase_high (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (phase),
     .test_en (scan_en),
     .gclk    (clk_phase_high)
@@ -161,6 +164,7 @@ module nco_mixer (
   // Keep the cosine and b_i of phase 0
   clock_gate u_gate_even (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (phase_zero),
     .test_en (scan_en),
     .gclk    (clk_even)
@@ -181,6 +185,7 @@ module nco_mixer (
   // Take both halves of the sample on phase 1
   clock_gate u_gate_pair (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (phase),
     .test_en (scan_en),
     .gclk    (clk_pair)

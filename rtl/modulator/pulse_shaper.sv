@@ -87,6 +87,7 @@ module pulse_shaper (
 
   clock_gate u_gate_history (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (symbol_in_valid),
     .test_en (scan_en),
     .gclk    (clk_history)
@@ -124,6 +125,7 @@ module pulse_shaper (
   // Keep the sample's branch, depth and enable for its sequence
   clock_gate u_gate_setup (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (start),
     .test_en (scan_en),
     .gclk    (clk_setup)
@@ -287,6 +289,7 @@ module pulse_shaper (
 
   clock_gate u_gate_acc (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (prod_valid),
     .test_en (scan_en),
     .gclk    (clk_acc)

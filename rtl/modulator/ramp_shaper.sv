@@ -38,6 +38,7 @@ module ramp_shaper (
   // the last samples of a slot that a load cuts short are still in flight.
   clock_gate u_gate_position (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (mark),
     .test_en (scan_en),
     .gclk    (clk_position)
@@ -65,6 +66,7 @@ module ramp_shaper (
 
   clock_gate u_gate_slot_power (
     .clk     (clk),
+    .rst_n   (rst_n),
     .en      (power_load),
     .test_en (scan_en),
     .gclk    (clk_slot_power)
