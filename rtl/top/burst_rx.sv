@@ -4,6 +4,7 @@ module burst_rx (
     // burst port domain
     input  logic        bst_clk,
     input  logic        bst_rst_n,
+    input  logic        scan_en,
     input  logic        bst_valid,
     input  logic [7:0]  bst_data,
     input  logic        bst_frame,
@@ -47,13 +48,16 @@ module burst_rx (
     logic [7:0]  data_high;
     logic        word_done;
     logic [27:0] new_word;
+    logic        data_high_load;
+    logic        clk_data_high;
+
+    assign data_high_load = valid_q && byte_count == 2'd2;
 
     always_ff @(posedge bst_clk or negedge bst_rst_n) begin
         if (!bst_rst_n) begin
             byte_count  <= '0;
             header      <= '0;
             word_index  <= '0;
-            data_high   <= '0;
         end else begin
             if (valid_q) begin
                 byte_count <= byte_count + 2'd1;
@@ -66,9 +70,22 @@ module burst_rx (
             if (valid_q && byte_count == 2'd1) begin
                 word_index <= data_q[4:0];
             end
-            if (valid_q && byte_count == 2'd2) begin
-                data_high <= data_q;
-            end
+        end
+    end
+
+    clock_gate u_gate_data_high (
+        .clk     (bst_clk),
+        .rst_n       (bst_rst_n),
+        .en      (data_high_load),
+        .test_en (scan_en),
+        .gclk    (clk_data_high)
+    );
+
+    always_ff @(posedge clk_data_high or negedge bst_rst_n) begin
+        if (!bst_rst_n) begin
+            data_high <= '0;
+        end else if (data_high_load) begin
+            data_high <= data_q;
         end
     end
 
@@ -87,6 +104,8 @@ module burst_rx (
     logic        push;
     logic        overflow_toggle;
     logic        frame_toggle;
+    logic        clk_write_pointer;
+    logic [DEPTH-1:0] entry_write;
 
     assign full = write_gray == {~read_gray_in_bst[3:2], read_gray_in_bst[1:0]};
     assign push = word_done && !full;
@@ -94,19 +113,9 @@ module burst_rx (
 
     always_ff @(posedge bst_clk or negedge bst_rst_n) begin
         if (!bst_rst_n) begin
-            write_binary    <= '0;
-            write_gray      <= '0;
             overflow_toggle <= 1'b0;
             frame_toggle    <= 1'b0;
-            for (int index = 0; index < DEPTH; index++) begin
-                memory[index] <= '0;
-            end
         end else begin
-            if (push) begin
-                memory[write_binary[2:0]] <= new_word;
-                write_binary              <= write_binary_next;
-                write_gray                <= write_binary_next ^ (write_binary_next >> 1);
-            end
             if (word_done && full) begin
                 overflow_toggle <= ~overflow_toggle;
             end
@@ -116,11 +125,55 @@ module burst_rx (
         end
     end
 
+    // Gate the write pointer
+    clock_gate u_gate_write_pointer (
+        .clk     (bst_clk),
+        .rst_n       (bst_rst_n),
+        .en      (push),
+        .test_en (scan_en),
+        .gclk    (clk_write_pointer)
+    );
+
+    always_ff @(posedge clk_write_pointer or negedge bst_rst_n) begin
+        if (!bst_rst_n) begin
+            write_binary <= '0;
+            write_gray   <= '0;
+        end else if (push) begin
+            write_binary <= write_binary_next;
+            write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+        end
+    end
+
+    // Gate each FIFO entry
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic clk_memory;
+
+        assign entry_write[entry] = push && write_binary[2:0] == entry;
+
+        clock_gate u_gate_memory (
+            .clk     (bst_clk),
+            .rst_n       (bst_rst_n),
+            .en      (entry_write[entry]),
+            .test_en (scan_en),
+            .gclk    (clk_memory)
+        );
+
+        always_ff @(posedge clk_memory or negedge bst_rst_n) begin
+            if (!bst_rst_n) begin
+                memory[entry] <= '0;
+            end else if (entry_write[entry]) begin
+                memory[entry] <= new_word;
+            end
+        end
+    end
+
     // Pointer crossings
     logic [3:0] read_binary;
     logic [3:0] read_binary_next;
     logic [3:0] read_gray;
     logic [3:0] write_gray_in_core;
+    logic       read_advance;
+    logic       clk_read_pointer;
 
     sync_2ff #(.WIDTH(4)) u_write_pointer_sync (
         .clk   (clk),
@@ -142,12 +195,21 @@ module burst_rx (
     assign word_valid = read_gray != write_gray_in_core;
     assign word_data = memory[read_binary[2:0]];
     assign read_binary_next = read_binary + 4'd1;
+    assign read_advance = word_pop && word_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_read_pointer (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (read_advance),
+        .test_en (scan_en),
+        .gclk    (clk_read_pointer)
+    );
+
+    always_ff @(posedge clk_read_pointer or negedge rst_n) begin
         if (!rst_n) begin
             read_binary <= '0;
             read_gray   <= '0;
-        end else if (word_pop && word_valid) begin
+        end else if (read_advance) begin
             read_binary <= read_binary_next;
             read_gray   <= read_binary_next ^ (read_binary_next >> 1);
         end

@@ -3,6 +3,7 @@
 module burst_writer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        word_valid,
     input  logic [27:0] word_data,
     output logic        word_pop,
@@ -18,19 +19,33 @@ module burst_writer (
     assign partition = word_data[27:26];
 
     // Address the owning partition and lane
+    logic clk_word;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bw_valid   <= '0;
+            bw_valid <= '0;
+        end else begin
+            bw_valid <= word_valid ? (4'b0001 << partition) : 4'b0000;
+        end
+    end
+
+    clock_gate u_gate_word (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (word_valid),
+        .test_en (scan_en),
+        .gclk    (clk_word)
+    );
+
+    always_ff @(posedge clk_word or negedge rst_n) begin
+        if (!rst_n) begin
             bw_carrier <= 1'b0;
             bw_addr    <= '0;
             bw_data    <= '0;
-        end else begin
-            bw_valid <= word_valid ? (4'b0001 << partition) : 4'b0000;
-            if (word_valid) begin
-                bw_carrier <= word_data[25];
-                bw_addr    <= word_data[24:16];
-                bw_data    <= word_data[15:0];
-            end
+        end else if (word_valid) begin
+            bw_carrier <= word_data[25];
+            bw_addr    <= word_data[24:16];
+            bw_data    <= word_data[15:0];
         end
     end
 

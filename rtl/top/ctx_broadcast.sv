@@ -3,6 +3,7 @@
 module ctx_broadcast (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        slot_strobe,
     input  logic [3:0]  slot_id,
     input  logic        engine_busy,
@@ -41,17 +42,31 @@ module ctx_broadcast (
     end
 
     // Shadow writes to the owning partition
+    logic clk_context;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ctx_valid   <= '0;
-            ctx_carrier <= 1'b0;
-            ctx_data    <= '0;
+            ctx_valid <= '0;
         end else begin
             ctx_valid <= shadow_valid ? (4'b0001 << shadow_carrier[2:1]) : 4'b0000;
-            if (shadow_valid) begin
-                ctx_carrier <= shadow_carrier[0];
-                ctx_data    <= shadow_data;
-            end
+        end
+    end
+
+    clock_gate u_gate_context (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (shadow_valid),
+        .test_en (scan_en),
+        .gclk    (clk_context)
+    );
+
+    always_ff @(posedge clk_context or negedge rst_n) begin
+        if (!rst_n) begin
+            ctx_carrier <= 1'b0;
+            ctx_data    <= '0;
+        end else if (shadow_valid) begin
+            ctx_carrier <= shadow_carrier[0];
+            ctx_data    <= shadow_data;
         end
     end
 

@@ -170,6 +170,7 @@ module harz_tsp (
     burst_rx u_burst_rx (
         .bst_clk     (bst_domain_clk),
         .bst_rst_n   (bst_rst_n),
+        .scan_en     (scan_en_in),
         .bst_valid   (bst_valid_in),
         .bst_data    (bst_data_in),
         .bst_frame   (bst_frame_in),
@@ -185,6 +186,7 @@ module harz_tsp (
     burst_writer u_burst_writer (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en_in),
         .word_valid (word_valid),
         .word_data  (word_data),
         .word_pop   (word_pop),
@@ -206,6 +208,7 @@ module harz_tsp (
         .spi_clk         (spi_domain_clk),
         .spi_rst_n       (spi_rst_n),
         .spi_frame_rst_n (spi_frame_rst_n),
+        .scan_en         (scan_en_in),
         .spi_mosi        (spi_mosi_in),
         .spi_miso        (spi_miso_out),
         .clk             (clk),
@@ -242,6 +245,7 @@ module harz_tsp (
     reg_file u_reg_file (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en_in),
         .host_req        (host_req),
         .host_write      (host_write),
         .host_addr       (host_addr),
@@ -284,6 +288,7 @@ module harz_tsp (
     time_base u_time_base (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en_in),
         .phase           (phase),
         .frame_align     (frame_align),
         .load_request    (tb_load_request),
@@ -320,6 +325,7 @@ module harz_tsp (
     hop_engine u_hop_engine (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en_in),
         .start            (engine_start),
         .run              (run),
         .busy             (engine_busy),
@@ -413,6 +419,7 @@ module harz_tsp (
     ctx_broadcast u_ctx_broadcast (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en_in),
         .slot_strobe    (slot_strobe),
         .slot_id        (slot_id),
         .engine_busy    (engine_busy),
@@ -528,6 +535,7 @@ module harz_tsp (
     wideband_sum u_wideband_sum_i (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en_in),
         .partition_valid  (smp_valid),
         .partition_sample (smp_i),
         .sum_valid        (sum_i_valid),
@@ -537,6 +545,7 @@ module harz_tsp (
     wideband_sum u_wideband_sum_q (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en_in),
         .partition_valid  (smp_valid),
         .partition_sample (smp_q),
         .sum_valid        (sum_q_valid),
@@ -546,6 +555,7 @@ module harz_tsp (
     inv_sinc u_inv_sinc_i (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en_in),
         .sample_valid (sum_i_valid),
         .sample       (sum_i),
         .out_valid    (filtered_i_valid),
@@ -555,6 +565,7 @@ module harz_tsp (
     inv_sinc u_inv_sinc_q (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en_in),
         .sample_valid (sum_q_valid),
         .sample       (sum_q),
         .out_valid    (filtered_q_valid),
@@ -564,6 +575,7 @@ module harz_tsp (
     output_stage u_output_stage_i (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en_in),
         .phase        (phase),
         .sample_valid (filtered_i_valid),
         .sample       (filtered_i),
@@ -574,6 +586,7 @@ module harz_tsp (
     output_stage u_output_stage_q (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en_in),
         .phase        (phase),
         .sample_valid (filtered_q_valid),
         .sample       (filtered_q),

@@ -3,6 +3,7 @@
 module hop_engine (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic        run,
     output logic        busy,
@@ -152,37 +153,31 @@ module hop_engine (
         end
     end
 
+    // Load enables of the gated banks
+    logic context_take;
+    logic lookup_take;
+    logic form_take;
+    logic compare_take;
+    logic divide_step;
+    logic shadow_write;
+
+    assign context_take = !start_delayed && state == STATE_CTX_TAKE;
+    assign lookup_take = !start_delayed && state == STATE_RN_LOOKUP;
+    assign form_take = !start_delayed && state == STATE_M_FORM;
+    assign compare_take = !start_delayed && state == STATE_M_COMPARE;
+    assign divide_step = !start_delayed && (state == STATE_SELECT || state == STATE_MOD_S || state == STATE_S_PLUS_MAIO || state == STATE_MOD_MAI);
+    assign shadow_write = !start_delayed && (state == STATE_DISABLE || state == STATE_HOP_TAKE || (state == STATE_CTX_TAKE && !ctx_ram_rdata[24]));
+
     // Carrier sequence
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= STATE_IDLE;
-            busy           <= 1'b0;
-            carrier        <= '0;
-            start_delayed  <= 1'b0;
-            maio           <= '0;
-            hsn            <= '0;
-            count_n        <= 7'd1;
-            list           <= '0;
-            hopping        <= 1'b0;
-            modulation     <= 1'b0;
-            power          <= '0;
-            rn_addr        <= '0;
-            rn_value       <= '0;
-            nbin_mask      <= '0;
-            m_prime        <= '0;
-            t3_masked      <= '0;
-            m_below_n      <= 1'b0;
-            m_plus_maio    <= '0;
-            m_plus_t3      <= '0;
-            operand        <= '0;
-            operand_count  <= '0;
-            remainder      <= '0;
-            mai            <= '0;
-            fn_low_sum     <= '0;
-            fn_plus_maio   <= '0;
-            shadow_valid   <= 1'b0;
-            shadow_carrier <= '0;
-            shadow_data    <= '0;
+            state         <= STATE_IDLE;
+            busy          <= 1'b0;
+            carrier       <= '0;
+            start_delayed <= 1'b0;
+            count_n       <= 7'd1;
+            mai           <= '0;
+            shadow_valid  <= 1'b0;
         end else begin
             // Take the start one cycle late, off the strobe's wide fan-out
             start_delayed <= start;
@@ -197,10 +192,8 @@ module hop_engine (
             end else begin
                 case (state)
                     STATE_DISABLE: begin
-                        shadow_valid   <= 1'b1;
-                        shadow_carrier <= carrier;
-                        shadow_data    <= '0;
-                        carrier        <= carrier + 3'd1;
+                        shadow_valid <= 1'b1;
+                        carrier      <= carrier + 3'd1;
                         if (carrier == 3'd7) begin
                             busy  <= 1'b0;
                             state <= STATE_IDLE;
@@ -215,15 +208,7 @@ module hop_engine (
                         state <= STATE_CTX_TAKE;
                     end
                     STATE_CTX_TAKE: begin
-                        maio       <= ctx_ram_rdata[5:0];
-                        hsn        <= ctx_ram_rdata[11:6];
-                        count_n    <= {1'b0, ctx_ram_rdata[17:12]} + 7'd1;
-                        list       <= ctx_ram_rdata[21:18];
-                        hopping    <= ctx_ram_rdata[22];
-                        modulation <= ctx_ram_rdata[23];
-                        power      <= ctx_ram_rdata[32:25];
-                        rn_addr    <= {1'b0, ctx_ram_rdata[11:6] ^ next_t1r} + {1'b0, next_t3};
-                        fn_low_sum <= {1'b0, next_fn[10:0]} + {6'h00, ctx_ram_rdata[5:0]};
+                        count_n <= {1'b0, ctx_ram_rdata[17:12]} + 7'd1;
 
                         // Give a carrier with EN at 0 an all-zero context at
                         // once, without reading its hop-list word, which the
@@ -231,10 +216,8 @@ module hop_engine (
                         if (ctx_ram_rdata[24]) begin
                             state <= STATE_RN_LOOKUP;
                         end else begin
-                            shadow_valid   <= 1'b1;
-                            shadow_carrier <= carrier;
-                            shadow_data    <= '0;
-                            carrier        <= carrier + 3'd1;
+                            shadow_valid <= 1'b1;
+                            carrier      <= carrier + 3'd1;
                             if (carrier == 3'd7) begin
                                 busy  <= 1'b0;
                                 state <= STATE_IDLE;
@@ -244,61 +227,30 @@ module hop_engine (
                         end
                     end
                     STATE_RN_LOOKUP: begin
-                        rn_value     <= rn_data;
-                        nbin_mask    <= nbin_mask_next;
-                        fn_plus_maio <= {next_fn[21:11] + {10'h000, fn_low_sum[11]}, fn_low_sum[10:0]};
-                        state        <= STATE_M_FORM;
+                        state <= STATE_M_FORM;
                     end
                     STATE_M_FORM: begin
-                        m_prime   <= m_sum & nbin_mask;
-                        t3_masked <= next_t3 & nbin_mask[5:0];
-                        state     <= STATE_M_COMPARE;
+                        state <= STATE_M_COMPARE;
                     end
                     STATE_M_COMPARE: begin
-                        m_below_n   <= m_prime < count_n;
-                        m_plus_maio <= m_prime + {1'b0, maio};
-                        m_plus_t3   <= {1'b0, m_prime} + {2'b00, t3_masked};
-                        state       <= STATE_SELECT;
+                        state <= STATE_SELECT;
                     end
                     STATE_SELECT: begin
-                        remainder <= '0;
-                        if (!hopping) begin
-                            operand       <= {1'b0, maio, 15'h0};
-                            operand_count <= SMALL_OPERAND_BITS;
-                            state         <= STATE_MOD_MAI;
-                        end else if (hsn == 6'd0) begin
-                            operand       <= fn_plus_maio;
-                            operand_count <= FN_OPERAND_BITS;
-                            state         <= STATE_MOD_MAI;
-                        end else if (m_below_n) begin
-                            operand       <= {m_plus_maio, 15'h0};
-                            operand_count <= SMALL_OPERAND_BITS;
-                            state         <= STATE_MOD_MAI;
+                        if (!hopping || hsn == 6'd0 || m_below_n) begin
+                            state <= STATE_MOD_MAI;
                         end else begin
-                            operand       <= {m_plus_t3, 14'h0};
-                            operand_count <= S_OPERAND_BITS;
-                            state         <= STATE_MOD_S;
+                            state <= STATE_MOD_S;
                         end
                     end
                     STATE_MOD_S: begin
-                        operand       <= {operand[20:0], 1'b0};
-                        operand_count <= operand_count - 5'd1;
-                        remainder     <= remainder_next;
                         if (operand_count == 5'd1) begin
                             state <= STATE_S_PLUS_MAIO;
                         end
                     end
                     STATE_S_PLUS_MAIO: begin
-                        // S is known: go on with (S + MAIO) mod N
-                        operand       <= {s_plus_maio, 15'h0};
-                        operand_count <= SMALL_OPERAND_BITS;
-                        remainder     <= '0;
-                        state         <= STATE_MOD_MAI;
+                        state <= STATE_MOD_MAI;
                     end
                     STATE_MOD_MAI: begin
-                        operand       <= {operand[20:0], 1'b0};
-                        operand_count <= operand_count - 5'd1;
-                        remainder     <= remainder_next;
                         if (operand_count == 5'd1) begin
                             mai   <= remainder_next;
                             state <= STATE_HOP_READ;
@@ -313,10 +265,8 @@ module hop_engine (
                         state <= STATE_HOP_TAKE;
                     end
                     STATE_HOP_TAKE: begin
-                        shadow_valid   <= 1'b1;
-                        shadow_carrier <= carrier;
-                        shadow_data    <= {6'h0, 1'b1, modulation, power, hop_ram_rdata[list[3:2]]};
-                        carrier        <= carrier + 3'd1;
+                        shadow_valid <= 1'b1;
+                        carrier      <= carrier + 3'd1;
                         if (carrier == 3'd7) begin
                             busy  <= 1'b0;
                             state <= STATE_IDLE;
@@ -328,6 +278,182 @@ module hop_engine (
                         state <= STATE_IDLE;
                     end
                 endcase
+            end
+        end
+    end
+
+    // Context fields
+    // N stays on the ungated clock for its reset value of 1. The simulator
+    // starts registers at zero and sees no reset edge at power-up.
+    logic clk_context;
+
+    clock_gate u_gate_context (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (context_take),
+        .test_en (scan_en),
+        .gclk    (clk_context)
+    );
+
+    always_ff @(posedge clk_context or negedge rst_n) begin
+        if (!rst_n) begin
+            maio       <= '0;
+            hsn        <= '0;
+            list       <= '0;
+            hopping    <= 1'b0;
+            modulation <= 1'b0;
+            power      <= '0;
+            rn_addr    <= '0;
+            fn_low_sum <= '0;
+        end else if (context_take) begin
+            maio       <= ctx_ram_rdata[5:0];
+            hsn        <= ctx_ram_rdata[11:6];
+            list       <= ctx_ram_rdata[21:18];
+            hopping    <= ctx_ram_rdata[22];
+            modulation <= ctx_ram_rdata[23];
+            power      <= ctx_ram_rdata[32:25];
+            rn_addr    <= {1'b0, ctx_ram_rdata[11:6] ^ next_t1r} + {1'b0, next_t3};
+            fn_low_sum <= {1'b0, next_fn[10:0]} + {6'h00, ctx_ram_rdata[5:0]};
+        end
+    end
+
+    // RNTABLE value, NBIN mask and FN + MAIO
+    logic clk_lookup;
+
+    clock_gate u_gate_lookup (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (lookup_take),
+        .test_en (scan_en),
+        .gclk    (clk_lookup)
+    );
+
+    always_ff @(posedge clk_lookup or negedge rst_n) begin
+        if (!rst_n) begin
+            rn_value     <= '0;
+            nbin_mask    <= '0;
+            fn_plus_maio <= '0;
+        end else if (lookup_take) begin
+            rn_value     <= rn_data;
+            nbin_mask    <= nbin_mask_next;
+            fn_plus_maio <= {next_fn[21:11] + {10'h000, fn_low_sum[11]}, fn_low_sum[10:0]};
+        end
+    end
+
+    // M and T3 masked to NBIN bits
+    logic clk_form;
+
+    clock_gate u_gate_form (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (form_take),
+        .test_en (scan_en),
+        .gclk    (clk_form)
+    );
+
+    always_ff @(posedge clk_form or negedge rst_n) begin
+        if (!rst_n) begin
+            m_prime   <= '0;
+            t3_masked <= '0;
+        end else if (form_take) begin
+            m_prime   <= m_sum & nbin_mask;
+            t3_masked <= next_t3 & nbin_mask[5:0];
+        end
+    end
+
+    // Compare and add
+    logic clk_compare;
+
+    clock_gate u_gate_compare (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (compare_take),
+        .test_en (scan_en),
+        .gclk    (clk_compare)
+    );
+
+    always_ff @(posedge clk_compare or negedge rst_n) begin
+        if (!rst_n) begin
+            m_below_n   <= 1'b0;
+            m_plus_maio <= '0;
+            m_plus_t3   <= '0;
+        end else if (compare_take) begin
+            m_below_n   <= m_prime < count_n;
+            m_plus_maio <= m_prime + {1'b0, maio};
+            m_plus_t3   <= {1'b0, m_prime} + {2'b00, t3_masked};
+        end
+    end
+
+    // Division registers
+    logic clk_divide;
+
+    clock_gate u_gate_divide (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (divide_step),
+        .test_en (scan_en),
+        .gclk    (clk_divide)
+    );
+
+    always_ff @(posedge clk_divide or negedge rst_n) begin
+        if (!rst_n) begin
+            operand       <= '0;
+            operand_count <= '0;
+            remainder     <= '0;
+        end else if (divide_step) begin
+            case (state)
+                STATE_SELECT: begin
+                    remainder <= '0;
+                    if (!hopping) begin
+                        operand       <= {1'b0, maio, 15'h0};
+                        operand_count <= SMALL_OPERAND_BITS;
+                    end else if (hsn == 6'd0) begin
+                        operand       <= fn_plus_maio;
+                        operand_count <= FN_OPERAND_BITS;
+                    end else if (m_below_n) begin
+                        operand       <= {m_plus_maio, 15'h0};
+                        operand_count <= SMALL_OPERAND_BITS;
+                    end else begin
+                        operand       <= {m_plus_t3, 14'h0};
+                        operand_count <= S_OPERAND_BITS;
+                    end
+                end
+                STATE_S_PLUS_MAIO: begin
+                    // S is known: go on with (S + MAIO) mod N
+                    operand       <= {s_plus_maio, 15'h0};
+                    operand_count <= SMALL_OPERAND_BITS;
+                    remainder     <= '0;
+                end
+                default: begin
+                    operand       <= {operand[20:0], 1'b0};
+                    operand_count <= operand_count - 5'd1;
+                    remainder     <= remainder_next;
+                end
+            endcase
+        end
+    end
+
+    // Shadow context write
+    logic clk_shadow;
+
+    clock_gate u_gate_shadow (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (shadow_write),
+        .test_en (scan_en),
+        .gclk    (clk_shadow)
+    );
+
+    always_ff @(posedge clk_shadow or negedge rst_n) begin
+        if (!rst_n) begin
+            shadow_carrier <= '0;
+            shadow_data    <= '0;
+        end else if (shadow_write) begin
+            shadow_carrier <= carrier;
+            if (state == STATE_HOP_TAKE) begin
+                shadow_data <= {6'h0, 1'b1, modulation, power, hop_ram_rdata[list[3:2]]};
+            end else begin
+                shadow_data <= '0;
             end
         end
     end

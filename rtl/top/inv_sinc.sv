@@ -3,6 +3,7 @@
 module inv_sinc (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               sample_valid,
     input  logic signed [19:0] sample,
     output logic               out_valid,
@@ -23,7 +24,17 @@ module inv_sinc (
     logic [2:0]         valid_stage;
 
     // Delay line
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_taps;
+
+    clock_gate u_gate_taps (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (sample_valid),
+        .test_en (scan_en),
+        .gclk    (clk_taps)
+    );
+
+    always_ff @(posedge clk_taps or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < 9; index++) begin
                 taps[index] <= '0;
@@ -79,7 +90,18 @@ module inv_sinc (
         .carry (tree_carry)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Gate the saved rows
+    logic clk_saved;
+
+    clock_gate u_gate_saved (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (valid_stage[0]),
+        .test_en (scan_en),
+        .gclk    (clk_saved)
+    );
+
+    always_ff @(posedge clk_saved or negedge rst_n) begin
         if (!rst_n) begin
             saved_sum   <= '0;
             saved_carry <= '0;
@@ -94,8 +116,17 @@ module inv_sinc (
     logic [WIDTH-LOW_BITS-1:0] high_sum;
     logic [WIDTH-LOW_BITS-1:0] high_a;
     logic [WIDTH-LOW_BITS-1:0] high_b;
+    logic                      clk_halves;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_halves (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (valid_stage[1]),
+        .test_en (scan_en),
+        .gclk    (clk_halves)
+    );
+
+    always_ff @(posedge clk_halves or negedge rst_n) begin
         if (!rst_n) begin
             low_sum <= '0;
             high_a  <= '0;
@@ -110,7 +141,17 @@ module inv_sinc (
     assign high_sum = high_a + high_b + {{(WIDTH-LOW_BITS-1){1'b0}}, low_sum[LOW_BITS]};
 
     // Scale by 1/256
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_out;
+
+    clock_gate u_gate_out (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (valid_stage[2]),
+        .test_en (scan_en),
+        .gclk    (clk_out)
+    );
+
+    always_ff @(posedge clk_out or negedge rst_n) begin
         if (!rst_n) begin
             out <= '0;
         end else if (valid_stage[2]) begin

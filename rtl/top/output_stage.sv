@@ -3,6 +3,7 @@
 module output_stage (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               phase,
     input  logic               sample_valid,
     input  logic signed [21:0] sample,
@@ -47,15 +48,30 @@ module output_stage (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tree_valid  <= 1'b0;
-            saved_sum   <= '0;
-            saved_carry <= '0;
+            tree_valid <= 1'b0;
         end else begin
             tree_valid <= sample_valid;
-            if (sample_valid) begin
-                saved_sum   <= tree_sum;
-                saved_carry <= tree_carry;
-            end
+        end
+    end
+
+    // Gate the saved rows
+    logic clk_saved;
+
+    clock_gate u_gate_saved (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (sample_valid),
+        .test_en (scan_en),
+        .gclk    (clk_saved)
+    );
+
+    always_ff @(posedge clk_saved or negedge rst_n) begin
+        if (!rst_n) begin
+            saved_sum   <= '0;
+            saved_carry <= '0;
+        end else if (sample_valid) begin
+            saved_sum   <= tree_sum;
+            saved_carry <= tree_carry;
         end
     end
 
@@ -67,25 +83,38 @@ module output_stage (
     logic [10:0]               middle_b;
     logic [10:0]               high_a;
     logic [10:0]               high_b;
+    logic                      clk_segments;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             low_valid <= 1'b0;
-            low_sum   <= '0;
-            middle_a  <= '0;
-            middle_b  <= '0;
-            high_a    <= '0;
-            high_b    <= '0;
         end else begin
             low_valid <= tree_valid;
-            if (tree_valid) begin
-                // Keep bits 11 and 10 and the carry out of bit 11
-                low_sum  <= 3'(({1'b0, saved_sum[11:0]} + {1'b0, saved_carry[11:0]}) >> 10);
-                middle_a <= saved_sum[22:12];
-                middle_b <= saved_carry[22:12];
-                high_a   <= saved_sum[33:23];
-                high_b   <= saved_carry[33:23];
-            end
+        end
+    end
+
+    clock_gate u_gate_segments (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (tree_valid),
+        .test_en (scan_en),
+        .gclk    (clk_segments)
+    );
+
+    always_ff @(posedge clk_segments or negedge rst_n) begin
+        if (!rst_n) begin
+            low_sum  <= '0;
+            middle_a <= '0;
+            middle_b <= '0;
+            high_a   <= '0;
+            high_b   <= '0;
+        end else if (tree_valid) begin
+            // Keep bits 11 and 10 and the carry out of bit 11
+            low_sum  <= 3'(({1'b0, saved_sum[11:0]} + {1'b0, saved_carry[11:0]}) >> 10);
+            middle_a <= saved_sum[22:12];
+            middle_b <= saved_carry[22:12];
+            high_a   <= saved_sum[33:23];
+            high_b   <= saved_carry[33:23];
         end
     end
 
@@ -95,22 +124,35 @@ module output_stage (
     logic [10:0] high_a_delayed;
     logic [10:0] high_b_delayed;
     logic [10:0] high_sum;
+    logic        clk_middle;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            middle_valid   <= 1'b0;
+            middle_valid <= 1'b0;
+        end else begin
+            middle_valid <= low_valid;
+        end
+    end
+
+    clock_gate u_gate_middle (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (low_valid),
+        .test_en (scan_en),
+        .gclk    (clk_middle)
+    );
+
+    always_ff @(posedge clk_middle or negedge rst_n) begin
+        if (!rst_n) begin
             middle_sum     <= '0;
             low_kept       <= '0;
             high_a_delayed <= '0;
             high_b_delayed <= '0;
-        end else begin
-            middle_valid <= low_valid;
-            if (low_valid) begin
-                middle_sum     <= {1'b0, middle_a} + {1'b0, middle_b} + {11'h000, low_sum[2]};
-                low_kept       <= low_sum[1:0];
-                high_a_delayed <= high_a;
-                high_b_delayed <= high_b;
-            end
+        end else if (low_valid) begin
+            middle_sum     <= {1'b0, middle_a} + {1'b0, middle_b} + {11'h000, low_sum[2]};
+            low_kept       <= low_sum[1:0];
+            high_a_delayed <= high_a;
+            high_b_delayed <= high_b;
         end
     end
 
@@ -119,16 +161,29 @@ module output_stage (
     // Keep (product + 512) >> 10
     logic               scaled_valid;
     logic signed [23:0] scaled;
+    logic               clk_scaled;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scaled_valid <= 1'b0;
-            scaled       <= '0;
         end else begin
             scaled_valid <= middle_valid;
-            if (middle_valid) begin
-                scaled <= {high_sum, middle_sum[10:0], low_kept};
-            end
+        end
+    end
+
+    clock_gate u_gate_scaled (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (middle_valid),
+        .test_en (scan_en),
+        .gclk    (clk_scaled)
+    );
+
+    always_ff @(posedge clk_scaled or negedge rst_n) begin
+        if (!rst_n) begin
+            scaled <= '0;
+        end else if (middle_valid) begin
+            scaled <= {high_sum, middle_sum[10:0], low_kept};
         end
     end
 
@@ -136,11 +191,20 @@ module output_stage (
     logic             too_high;
     logic             too_low;
     logic signed [15:0] saturated;
+    logic             clk_saturated;
 
     assign too_high = !scaled[23] && scaled[22:15] != 8'h00;
     assign too_low = scaled[23] && scaled[22:15] != 8'hFF;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_saturated (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (scaled_valid),
+        .test_en (scan_en),
+        .gclk    (clk_saturated)
+    );
+
+    always_ff @(posedge clk_saturated or negedge rst_n) begin
         if (!rst_n) begin
             saturated <= '0;
         end else if (scaled_valid) begin

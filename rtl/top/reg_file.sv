@@ -3,6 +3,7 @@
 module reg_file (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // host requests
     input  logic        host_req,
@@ -66,10 +67,13 @@ module reg_file (
 
     // Registers
     logic overflow_sticky;
+    logic tb_fn_write;
+    logic clk_tb_fn;
+
+    assign tb_fn_write = register_write && register_index == ADDR_TB_FN;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tb_fn           <= '0;
             tb_tn           <= '0;
             gain            <= GAIN_RESET;
             run             <= 1'b0;
@@ -80,9 +84,6 @@ module reg_file (
             tb_load_request <= register_write && register_index == ADDR_CTRL && host_wdata[0];
             if (register_write && register_index == ADDR_CTRL) begin
                 run <= host_wdata[1];
-            end
-            if (register_write && register_index == ADDR_TB_FN) begin
-                tb_fn <= host_wdata[21:0];
             end
             if (register_write && register_index == ADDR_TB_TN) begin
                 tb_tn <= host_wdata[2:0];
@@ -96,6 +97,26 @@ module reg_file (
             end else if (register_write && register_index == ADDR_STATUS && host_wdata[0]) begin
                 overflow_sticky <= 1'b0;
             end
+        end
+    end
+
+    // Gate TB_FN
+    // GAIN stays on the ungated clock, as does every register with a non-zero
+    // reset value. The simulator starts registers at zero and sees no reset
+    // edge at power-up, so a gated one would hold zero until its first load.
+    clock_gate u_gate_tb_fn (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (tb_fn_write),
+        .test_en (scan_en),
+        .gclk    (clk_tb_fn)
+    );
+
+    always_ff @(posedge clk_tb_fn or negedge rst_n) begin
+        if (!rst_n) begin
+            tb_fn <= '0;
+        end else if (tb_fn_write) begin
+            tb_fn <= host_wdata[21:0];
         end
     end
 
@@ -123,54 +144,82 @@ module reg_file (
     logic        access_hop;
     logic        access_ctx;
     logic [31:0] access_register_value;
+    logic        clk_access;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mem_hop_request       <= 1'b0;
-            mem_ctx_request       <= 1'b0;
+            mem_hop_request <= 1'b0;
+            mem_ctx_request <= 1'b0;
+            access_stage    <= '0;
+        end else begin
+            mem_hop_request <= host_req && in_hop_lists;
+            mem_ctx_request <= host_req && in_contexts;
+            access_stage    <= {access_stage[1:0], host_req};
+        end
+    end
+
+    // Gate the request fields
+    clock_gate u_gate_access (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (host_req),
+        .test_en (scan_en),
+        .gclk    (clk_access)
+    );
+
+    always_ff @(posedge clk_access or negedge rst_n) begin
+        if (!rst_n) begin
             mem_write             <= 1'b0;
             mem_hop_macro         <= '0;
             mem_hop_addr          <= '0;
             mem_ctx_addr          <= '0;
             mem_ctx_upper         <= 1'b0;
             mem_wdata             <= '0;
-            access_stage          <= '0;
             access_hop            <= 1'b0;
             access_ctx            <= 1'b0;
             access_register_value <= '0;
-        end else begin
-            mem_hop_request <= host_req && in_hop_lists;
-            mem_ctx_request <= host_req && in_contexts;
-            access_stage    <= {access_stage[1:0], host_req};
-            if (host_req) begin
-                mem_write             <= host_write;
-                mem_hop_macro         <= host_addr[9:8];
-                mem_hop_addr          <= host_addr[7:0];
-                mem_ctx_addr          <= host_addr[6:1];
-                mem_ctx_upper         <= host_addr[0];
-                mem_wdata             <= host_wdata;
-                access_hop            <= in_hop_lists;
-                access_ctx            <= in_contexts;
-                access_register_value <= in_registers ? register_value : 32'h0;
-            end
+        end else if (host_req) begin
+            mem_write             <= host_write;
+            mem_hop_macro         <= host_addr[9:8];
+            mem_hop_addr          <= host_addr[7:0];
+            mem_ctx_addr          <= host_addr[6:1];
+            mem_ctx_upper         <= host_addr[0];
+            mem_wdata             <= host_wdata;
+            access_hop            <= in_hop_lists;
+            access_ctx            <= in_contexts;
+            access_register_value <= in_registers ? register_value : 32'h0;
         end
     end
 
     // Answer
+    logic clk_answer;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            host_done  <= 1'b0;
-            host_rdata <= '0;
+            host_done <= 1'b0;
         end else begin
             host_done <= access_stage[2];
-            if (access_stage[2]) begin
-                if (access_hop) begin
-                    host_rdata <= hop_rdata[mem_hop_macro];
-                end else if (access_ctx) begin
-                    host_rdata <= mem_ctx_upper ? ctx_rdata[63:32] : ctx_rdata[31:0];
-                end else begin
-                    host_rdata <= access_register_value;
-                end
+        end
+    end
+
+    clock_gate u_gate_answer (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (access_stage[2]),
+        .test_en (scan_en),
+        .gclk    (clk_answer)
+    );
+
+    always_ff @(posedge clk_answer or negedge rst_n) begin
+        if (!rst_n) begin
+            host_rdata <= '0;
+        end else if (access_stage[2]) begin
+            if (access_hop) begin
+                host_rdata <= hop_rdata[mem_hop_macro];
+            end else if (access_ctx) begin
+                host_rdata <= mem_ctx_upper ? ctx_rdata[63:32] : ctx_rdata[31:0];
+            end else begin
+                host_rdata <= access_register_value;
             end
         end
     end

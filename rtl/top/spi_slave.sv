@@ -5,6 +5,7 @@ module spi_slave (
     input  logic        spi_clk,
     input  logic        spi_rst_n,
     input  logic        spi_frame_rst_n,
+    input  logic        scan_en,
     input  logic        spi_mosi,
     output logic        spi_miso,
 
@@ -39,10 +40,12 @@ module spi_slave (
     logic        read_ready;
     logic        read_request;
     logic        write_request;
+    logic        address_end;
 
     assign read_ready = answer_toggle_in_spi == request_toggle;
     assign read_request = bit_count == LAST_ADDRESS_BIT && shift_in[14];
     assign write_request = bit_count == LAST_DATA_BIT && !reading;
+    assign address_end = bit_count == LAST_ADDRESS_BIT;
 
     // Shift in the frame
     always_ff @(posedge spi_clk or negedge spi_frame_rst_n) begin
@@ -68,23 +71,48 @@ module spi_slave (
     end
 
     // Hold the request for the core
+    logic clk_address;
+    logic clk_write_data;
+
     always_ff @(posedge spi_clk or negedge spi_rst_n) begin
         if (!spi_rst_n) begin
             request_toggle <= 1'b0;
-            request_write  <= 1'b0;
-            request_addr   <= '0;
-            request_wdata  <= '0;
-        end else begin
-            if (bit_count == LAST_ADDRESS_BIT) begin
-                request_write <= ~shift_in[14];
-                request_addr  <= {shift_in[13:0], spi_mosi};
-            end
-            if (write_request) begin
-                request_wdata <= {shift_in, spi_mosi};
-            end
-            if (read_request || write_request) begin
-                request_toggle <= ~request_toggle;
-            end
+        end else if (read_request || write_request) begin
+            request_toggle <= ~request_toggle;
+        end
+    end
+
+    clock_gate u_gate_address (
+        .clk     (spi_clk),
+        .rst_n       (spi_rst_n),
+        .en      (address_end),
+        .test_en (scan_en),
+        .gclk    (clk_address)
+    );
+
+    always_ff @(posedge clk_address or negedge spi_rst_n) begin
+        if (!spi_rst_n) begin
+            request_write <= 1'b0;
+            request_addr  <= '0;
+        end else if (address_end) begin
+            request_write <= ~shift_in[14];
+            request_addr  <= {shift_in[13:0], spi_mosi};
+        end
+    end
+
+    clock_gate u_gate_write_data (
+        .clk     (spi_clk),
+        .rst_n       (spi_rst_n),
+        .en      (write_request),
+        .test_en (scan_en),
+        .gclk    (clk_write_data)
+    );
+
+    always_ff @(posedge clk_write_data or negedge spi_rst_n) begin
+        if (!spi_rst_n) begin
+            request_wdata <= '0;
+        end else if (write_request) begin
+            request_wdata <= {shift_in, spi_mosi};
         end
     end
 
@@ -118,28 +146,51 @@ module spi_slave (
 
     assign request_new = request_toggle_in_core != request_seen;
 
-    // The held request has been stable since the toggle, which the
-    // synchronizer has only now passed on.
+    logic clk_request;
+    logic clk_answer;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_seen <= 1'b0;
             host_req     <= 1'b0;
-            host_write   <= 1'b0;
-            host_addr    <= '0;
-            host_wdata   <= '0;
         end else begin
             request_seen <= request_toggle_in_core;
             host_req     <= request_new;
-            if (request_new) begin
-                host_write <= request_write;
-                host_addr  <= request_addr;
-                host_wdata <= request_wdata;
-            end
+        end
+    end
+
+    // The held request has been stable since the toggle, which the
+    // synchronizer has only now passed on.
+    clock_gate u_gate_request (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (request_new),
+        .test_en (scan_en),
+        .gclk    (clk_request)
+    );
+
+    always_ff @(posedge clk_request or negedge rst_n) begin
+        if (!rst_n) begin
+            host_write <= 1'b0;
+            host_addr  <= '0;
+            host_wdata <= '0;
+        end else if (request_new) begin
+            host_write <= request_write;
+            host_addr  <= request_addr;
+            host_wdata <= request_wdata;
         end
     end
 
     // Answer with held read data
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_answer (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (host_done),
+        .test_en (scan_en),
+        .gclk    (clk_answer)
+    );
+
+    always_ff @(posedge clk_answer or negedge rst_n) begin
         if (!rst_n) begin
             read_data_held <= '0;
             answer_toggle  <= 1'b0;

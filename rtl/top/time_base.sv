@@ -3,6 +3,7 @@
 module time_base (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        phase,
     input  logic        frame_align,
 
@@ -92,50 +93,71 @@ module time_base (
     logic [5:0]  trial_26;
     logic [6:0]  trial_51;
     logic        convert_done;
+    logic        convert_step;
     logic [21:0] loaded_fn;
+    logic        clk_convert;
 
     assign trial_1326 = {remainder_1326, convert_shift[21]};
     assign trial_26 = {remainder_26, convert_shift[21]};
     assign trial_51 = {remainder_51, convert_shift[21]};
     assign convert_done = converting && convert_count == 5'd0 && !frame_align;
+    assign convert_step = !frame_align && (take_load || convert_count != 5'd0);
 
     // The hyperframe, 0x297000, has twelve low zero bits
     assign loaded_fn = quotient[11] ? {convert_shift[21:12] - HYPERFRAME[21:12], convert_shift[11:0]} : convert_shift;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            converting     <= 1'b0;
-            convert_count  <= '0;
+            converting    <= 1'b0;
+            convert_count <= '0;
+        end else if (frame_align) begin
+            converting    <= 1'b0;
+            convert_count <= '0;
+        end else if (take_load) begin
+            converting    <= 1'b1;
+            convert_count <= FN_BITS;
+        end else if (convert_count != 5'd0) begin
+            convert_count <= convert_count - 5'd1;
+        end else if (convert_done) begin
+            converting <= 1'b0;
+        end
+    end
+
+    // Gate the division registers
+    clock_gate u_gate_convert (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (convert_step),
+        .test_en (scan_en),
+        .gclk    (clk_convert)
+    );
+
+    always_ff @(posedge clk_convert or negedge rst_n) begin
+        if (!rst_n) begin
             convert_shift  <= '0;
             remainder_1326 <= '0;
             quotient       <= '0;
             remainder_26   <= '0;
             remainder_51   <= '0;
-        end else if (frame_align) begin
-            converting    <= 1'b0;
-            convert_count <= '0;
-        end else if (take_load) begin
-            converting     <= 1'b1;
-            convert_count  <= FN_BITS;
-            convert_shift  <= load_fn;
-            remainder_1326 <= '0;
-            quotient       <= '0;
-            remainder_26   <= '0;
-            remainder_51   <= '0;
-        end else if (convert_count != 5'd0) begin
-            convert_count <= convert_count - 5'd1;
-            convert_shift <= {convert_shift[20:0], convert_shift[21]};
-            if (trial_1326 >= T1_DIVISOR) begin
-                remainder_1326 <= 11'(trial_1326 - T1_DIVISOR);
-                quotient       <= {quotient[10:0], 1'b1};
+        end else if (convert_step) begin
+            if (take_load) begin
+                convert_shift  <= load_fn;
+                remainder_1326 <= '0;
+                quotient       <= '0;
+                remainder_26   <= '0;
+                remainder_51   <= '0;
             end else begin
-                remainder_1326 <= trial_1326[10:0];
-                quotient       <= {quotient[10:0], 1'b0};
+                convert_shift <= {convert_shift[20:0], convert_shift[21]};
+                if (trial_1326 >= T1_DIVISOR) begin
+                    remainder_1326 <= 11'(trial_1326 - T1_DIVISOR);
+                    quotient       <= {quotient[10:0], 1'b1};
+                end else begin
+                    remainder_1326 <= trial_1326[10:0];
+                    quotient       <= {quotient[10:0], 1'b0};
+                end
+                remainder_26 <= trial_26 >= T2_DIVISOR ? 5'(trial_26 - T2_DIVISOR) : trial_26[4:0];
+                remainder_51 <= trial_51 >= T3_DIVISOR ? 6'(trial_51 - T3_DIVISOR) : trial_51[5:0];
             end
-            remainder_26 <= trial_26 >= T2_DIVISOR ? 5'(trial_26 - T2_DIVISOR) : trial_26[4:0];
-            remainder_51 <= trial_51 >= T3_DIVISOR ? 6'(trial_51 - T3_DIVISOR) : trial_51[5:0];
-        end else if (convert_done) begin
-            converting <= 1'b0;
         end
     end
 
@@ -169,6 +191,7 @@ module time_base (
     logic [10:0] frame_t1;
     logic [4:0]  frame_t2;
     logic [5:0]  frame_t3;
+    logic        clk_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -184,7 +207,6 @@ module time_base (
             next_step_t2         <= 5'd1;
             next_step_t3         <= 6'd1;
             now_step_fn          <= 22'd1;
-            now_step_t1          <= '0;
             now_step_t2          <= 5'd1;
             now_step_t3          <= 6'd1;
         end else begin
@@ -209,10 +231,33 @@ module time_base (
             next_step_t3 <= next_t3_plus_one;
             if (slot_strobe) begin
                 now_step_fn <= next_step_fn;
-                now_step_t1 <= next_step_t1;
                 now_step_t2 <= next_step_t2;
                 now_step_t3 <= next_step_t3;
             end
+        end
+    end
+
+    // Gate the current slot
+    // The copies of the frame step with a non-zero reset value stay on the
+    // ungated clock above. The simulator starts registers at zero and sees no
+    // reset edge at power-up, so a gated one would hold zero until its load.
+    clock_gate u_gate_slot (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (slot_strobe),
+        .test_en (scan_en),
+        .gclk    (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot or negedge rst_n) begin
+        if (!rst_n) begin
+            now_fn      <= '0;
+            now_tn      <= '0;
+            now_step_t1 <= '0;
+        end else if (slot_strobe) begin
+            now_fn      <= next_fn;
+            now_tn      <= next_tn;
+            now_step_t1 <= next_step_t1;
         end
     end
 
@@ -223,36 +268,52 @@ module time_base (
     assign frame_t2 = step_from_now ? now_step_t2 : next_step_t2;
     assign frame_t3 = step_from_now ? now_step_t3 : next_step_t3;
 
-    // Current and next slot
+    // Next slot
+    logic frame_step;
+    logic next_frame_load;
+    logic clk_next;
+
+    assign frame_step = frame_align || (slot_strobe && !take_load && next_tn == 3'd7);
+    assign next_frame_load = frame_step || (!take_load && convert_done);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            now_fn  <= '0;
-            now_tn  <= '0;
-            next_fn <= '0;
             next_tn <= '0;
+        end else if (frame_step) begin
+            next_tn <= 3'd0;
+        end else if (take_load) begin
+            next_tn <= load_tn;
+        end else if (slot_strobe && !convert_done) begin
+            next_tn <= next_tn + 3'd1;
+        end
+    end
+
+    // Gate the next frame numbers
+    clock_gate u_gate_next (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (next_frame_load),
+        .test_en (scan_en),
+        .gclk    (clk_next)
+    );
+
+    always_ff @(posedge clk_next or negedge rst_n) begin
+        if (!rst_n) begin
+            next_fn <= '0;
             next_t1 <= '0;
             next_t2 <= '0;
             next_t3 <= '0;
-        end else begin
-            if (slot_strobe) begin
-                now_fn <= next_fn;
-                now_tn <= next_tn;
-            end
-            if (frame_align || (slot_strobe && !take_load && next_tn == 3'd7)) begin
+        end else if (next_frame_load) begin
+            if (frame_step) begin
                 next_fn <= frame_fn;
-                next_tn <= 3'd0;
                 next_t1 <= frame_t1;
                 next_t2 <= frame_t2;
                 next_t3 <= frame_t3;
-            end else if (take_load) begin
-                next_tn <= load_tn;
-            end else if (convert_done) begin
+            end else begin
                 next_fn <= loaded_fn;
                 next_t1 <= quotient[10:0];
                 next_t2 <= remainder_26;
                 next_t3 <= remainder_51;
-            end else if (slot_strobe) begin
-                next_tn <= next_tn + 3'd1;
             end
         end
     end

@@ -3,6 +3,7 @@
 module wideband_sum (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic [3:0]         partition_valid,
     input  logic signed [17:0] partition_sample [4],
     output logic               sum_valid,
@@ -57,15 +58,30 @@ module wideband_sum (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tree_valid  <= 1'b0;
-            saved_sum   <= '0;
-            saved_carry <= '0;
+            tree_valid <= 1'b0;
         end else begin
             tree_valid <= input_valid;
-            if (input_valid) begin
-                saved_sum   <= tree_sum;
-                saved_carry <= tree_carry;
-            end
+        end
+    end
+
+    // Gate the saved rows
+    logic clk_saved;
+
+    clock_gate u_gate_saved (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (input_valid),
+        .test_en (scan_en),
+        .gclk    (clk_saved)
+    );
+
+    always_ff @(posedge clk_saved or negedge rst_n) begin
+        if (!rst_n) begin
+            saved_sum   <= '0;
+            saved_carry <= '0;
+        end else if (input_valid) begin
+            saved_sum   <= tree_sum;
+            saved_carry <= tree_carry;
         end
     end
 
@@ -78,22 +94,52 @@ module wideband_sum (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             low_valid <= 1'b0;
-            low_sum   <= '0;
-            high_a    <= '0;
-            high_b    <= '0;
             sum_valid <= 1'b0;
-            sum       <= '0;
         end else begin
             low_valid <= tree_valid;
             sum_valid <= low_valid;
-            if (tree_valid) begin
-                low_sum <= {1'b0, saved_sum[LOW_BITS-1:0]} + {1'b0, saved_carry[LOW_BITS-1:0]};
-                high_a  <= saved_sum[WIDTH-1:LOW_BITS];
-                high_b  <= saved_carry[WIDTH-1:LOW_BITS];
-            end
-            if (low_valid) begin
-                sum <= {high_a + high_b + {{(WIDTH-LOW_BITS-1){1'b0}}, low_sum[LOW_BITS]}, low_sum[LOW_BITS-1:0]};
-            end
+        end
+    end
+
+    // Gate the halves
+    logic clk_halves;
+
+    clock_gate u_gate_halves (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (tree_valid),
+        .test_en (scan_en),
+        .gclk    (clk_halves)
+    );
+
+    always_ff @(posedge clk_halves or negedge rst_n) begin
+        if (!rst_n) begin
+            low_sum <= '0;
+            high_a  <= '0;
+            high_b  <= '0;
+        end else if (tree_valid) begin
+            low_sum <= {1'b0, saved_sum[LOW_BITS-1:0]} + {1'b0, saved_carry[LOW_BITS-1:0]};
+            high_a  <= saved_sum[WIDTH-1:LOW_BITS];
+            high_b  <= saved_carry[WIDTH-1:LOW_BITS];
+        end
+    end
+
+    // Gate the sum
+    logic clk_sum;
+
+    clock_gate u_gate_sum (
+        .clk     (clk),
+        .rst_n       (rst_n),
+        .en      (low_valid),
+        .test_en (scan_en),
+        .gclk    (clk_sum)
+    );
+
+    always_ff @(posedge clk_sum or negedge rst_n) begin
+        if (!rst_n) begin
+            sum <= '0;
+        end else if (low_valid) begin
+            sum <= {high_a + high_b + {{(WIDTH-LOW_BITS-1){1'b0}}, low_sum[LOW_BITS]}, low_sum[LOW_BITS-1:0]};
         end
     end
 

@@ -1,0 +1,336 @@
+// Hopping engine, release 1.0
+// Release 1.0 source of hop_engine, the reference for the gate proofs
+
+module hop_engine (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        start,
+    input  logic        run,
+    output logic        busy,
+
+    // next slot
+    input  logic [21:0] next_fn,
+    input  logic [2:0]  next_tn,
+    input  logic [5:0]  next_t1r,
+    input  logic [4:0]  next_t2,
+    input  logic [5:0]  next_t3,
+
+    // host access, which has priority
+    input  logic        host_hop_request,
+    input  logic        host_ctx_request,
+    input  logic        host_write,
+    input  logic [1:0]  host_hop_macro,
+    input  logic [7:0]  host_hop_addr,
+    input  logic [5:0]  host_ctx_addr,
+    input  logic        host_ctx_upper,
+    input  logic [31:0] host_wdata,
+
+    // SRAM ports
+    output logic [3:0]  hop_ram_read,
+    output logic [3:0]  hop_ram_write,
+    output logic [7:0]  hop_ram_addr,
+    output logic [31:0] hop_ram_wdata,
+    input  logic [31:0] hop_ram_rdata [4],
+    output logic        ctx_ram_read,
+    output logic        ctx_ram_write,
+    output logic [5:0]  ctx_ram_addr,
+    output logic [63:0] ctx_ram_wdata,
+    output logic [63:0] ctx_ram_mask,
+    input  logic [32:0] ctx_ram_rdata,
+
+    // shadow context writes
+    output logic        shadow_valid,
+    output logic [2:0]  shadow_carrier,
+    output logic [47:0] shadow_data
+);
+
+    typedef enum logic [3:0] {
+        STATE_IDLE,
+        STATE_DISABLE,
+        STATE_CTX_READ,
+        STATE_CTX_WAIT,
+        STATE_CTX_TAKE,
+        STATE_RN_LOOKUP,
+        STATE_M_FORM,
+        STATE_M_COMPARE,
+        STATE_SELECT,
+        STATE_MOD_S,
+        STATE_S_PLUS_MAIO,
+        STATE_MOD_MAI,
+        STATE_HOP_READ,
+        STATE_HOP_WAIT,
+        STATE_HOP_TAKE
+    } state_t;
+
+    localparam logic [4:0] SMALL_OPERAND_BITS = 5'd7;
+    localparam logic [4:0] S_OPERAND_BITS = 5'd8;
+    localparam logic [4:0] FN_OPERAND_BITS = 5'd22;
+
+    state_t      state;
+    logic [2:0]  carrier;
+    logic        start_delayed;
+
+    // Context fields
+    logic [5:0]  maio;
+    logic [5:0]  hsn;
+    logic [6:0]  count_n;
+    logic [3:0]  list;
+    logic        hopping;
+    logic        modulation;
+    logic [7:0]  power;
+
+    // MAI terms
+    logic [6:0]  rn_addr;
+    logic [6:0]  rn_data;
+    logic [6:0]  rn_value;
+    logic [6:0]  nbin_mask;
+    logic [6:0]  m_prime;
+    logic [5:0]  t3_masked;
+    logic        m_below_n;
+    logic [6:0]  m_plus_maio;
+    logic [7:0]  m_plus_t3;
+    logic [6:0]  m_sum;
+    logic [5:0]  mai;
+
+    // FN + MAIO for cyclic hopping, added in two short steps
+    logic [11:0] fn_low_sum;
+    logic [21:0] fn_plus_maio;
+
+    // Remainder by N, one operand bit a cycle from the MSB
+    logic [21:0] operand;
+    logic [4:0]  operand_count;
+    logic [5:0]  remainder;
+    logic [6:0]  trial;
+    logic [5:0]  remainder_next;
+    logic [6:0]  s_plus_maio;
+
+    assign trial = {remainder, operand[21]};
+    assign remainder_next = trial >= count_n ? 6'(trial - count_n) : trial[5:0];
+    assign s_plus_maio = {1'b0, remainder} + {1'b0, maio};
+
+    // Look up RNTABLE and form M
+    // M mod 2^NBIN needs only the low seven bits of M, since NBIN <= 7.
+    rn_rom u_rn_rom (
+        .addr (rn_addr),
+        .data (rn_data)
+    );
+
+    assign m_sum = {2'b00, next_t2} + rn_value;
+
+    // 2^NBIN - 1 with NBIN = floor(log2 N) + 1: N with every bit below its top bit set
+    logic [6:0] nbin_mask_next;
+
+    assign nbin_mask_next = count_n | (count_n >> 1) | (count_n >> 2) | (count_n >> 3) | (count_n >> 4) | (count_n >> 5) | (count_n >> 6);
+
+    // Host first; the engine retries in the next cycle
+    logic engine_ctx_grant;
+    logic engine_hop_grant;
+
+    assign engine_ctx_grant = state == STATE_CTX_READ && !host_ctx_request;
+    assign engine_hop_grant = state == STATE_HOP_READ && !host_hop_request;
+
+    always_comb begin
+        ctx_ram_wdata = {host_wdata, host_wdata};
+        ctx_ram_mask  = host_ctx_upper ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
+        hop_ram_wdata = host_wdata;
+        if (host_ctx_request) begin
+            ctx_ram_read  = !host_write;
+            ctx_ram_write = host_write;
+            ctx_ram_addr  = host_ctx_addr;
+        end else begin
+            ctx_ram_read  = engine_ctx_grant;
+            ctx_ram_write = 1'b0;
+            ctx_ram_addr  = {next_tn, carrier};
+        end
+        if (host_hop_request) begin
+            hop_ram_read  = host_write ? 4'b0000 : (4'b0001 << host_hop_macro);
+            hop_ram_write = host_write ? (4'b0001 << host_hop_macro) : 4'b0000;
+            hop_ram_addr  = host_hop_addr;
+        end else begin
+            hop_ram_read  = engine_hop_grant ? (4'b0001 << list[3:2]) : 4'b0000;
+            hop_ram_write = 4'b0000;
+            hop_ram_addr  = {list[1:0], mai};
+        end
+    end
+
+    // Carrier sequence
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state          <= STATE_IDLE;
+            busy           <= 1'b0;
+            carrier        <= '0;
+            start_delayed  <= 1'b0;
+            maio           <= '0;
+            hsn            <= '0;
+            count_n        <= 7'd1;
+            list           <= '0;
+            hopping        <= 1'b0;
+            modulation     <= 1'b0;
+            power          <= '0;
+            rn_addr        <= '0;
+            rn_value       <= '0;
+            nbin_mask      <= '0;
+            m_prime        <= '0;
+            t3_masked      <= '0;
+            m_below_n      <= 1'b0;
+            m_plus_maio    <= '0;
+            m_plus_t3      <= '0;
+            operand        <= '0;
+            operand_count  <= '0;
+            remainder      <= '0;
+            mai            <= '0;
+            fn_low_sum     <= '0;
+            fn_plus_maio   <= '0;
+            shadow_valid   <= 1'b0;
+            shadow_carrier <= '0;
+            shadow_data    <= '0;
+        end else begin
+            // Take the start one cycle late, off the strobe's wide fan-out
+            start_delayed <= start;
+            shadow_valid  <= 1'b0;
+            if (start_delayed) begin
+                // Restart the sequence for the new next slot. With RUN at 0
+                // every carrier gets a disabled context and no SRAM is read,
+                // so contents that were never written reach no carrier.
+                state   <= run ? STATE_CTX_READ : STATE_DISABLE;
+                busy    <= 1'b1;
+                carrier <= '0;
+            end else begin
+                case (state)
+                    STATE_DISABLE: begin
+                        shadow_valid   <= 1'b1;
+                        shadow_carrier <= carrier;
+                        shadow_data    <= '0;
+                        carrier        <= carrier + 3'd1;
+                        if (carrier == 3'd7) begin
+                            busy  <= 1'b0;
+                            state <= STATE_IDLE;
+                        end
+                    end
+                    STATE_CTX_READ: begin
+                        if (engine_ctx_grant) begin
+                            state <= STATE_CTX_WAIT;
+                        end
+                    end
+                    STATE_CTX_WAIT: begin
+                        state <= STATE_CTX_TAKE;
+                    end
+                    STATE_CTX_TAKE: begin
+                        maio       <= ctx_ram_rdata[5:0];
+                        hsn        <= ctx_ram_rdata[11:6];
+                        count_n    <= {1'b0, ctx_ram_rdata[17:12]} + 7'd1;
+                        list       <= ctx_ram_rdata[21:18];
+                        hopping    <= ctx_ram_rdata[22];
+                        modulation <= ctx_ram_rdata[23];
+                        power      <= ctx_ram_rdata[32:25];
+                        rn_addr    <= {1'b0, ctx_ram_rdata[11:6] ^ next_t1r} + {1'b0, next_t3};
+                        fn_low_sum <= {1'b0, next_fn[10:0]} + {6'h00, ctx_ram_rdata[5:0]};
+
+                        // Give a carrier with EN at 0 an all-zero context at
+                        // once, without reading its hop-list word, which the
+                        // host need not have written.
+                        if (ctx_ram_rdata[24]) begin
+                            state <= STATE_RN_LOOKUP;
+                        end else begin
+                            shadow_valid   <= 1'b1;
+                            shadow_carrier <= carrier;
+                            shadow_data    <= '0;
+                            carrier        <= carrier + 3'd1;
+                            if (carrier == 3'd7) begin
+                                busy  <= 1'b0;
+                                state <= STATE_IDLE;
+                            end else begin
+                                state <= STATE_CTX_READ;
+                            end
+                        end
+                    end
+                    STATE_RN_LOOKUP: begin
+                        rn_value     <= rn_data;
+                        nbin_mask    <= nbin_mask_next;
+                        fn_plus_maio <= {next_fn[21:11] + {10'h000, fn_low_sum[11]}, fn_low_sum[10:0]};
+                        state        <= STATE_M_FORM;
+                    end
+                    STATE_M_FORM: begin
+                        m_prime   <= m_sum & nbin_mask;
+                        t3_masked <= next_t3 & nbin_mask[5:0];
+                        state     <= STATE_M_COMPARE;
+                    end
+                    STATE_M_COMPARE: begin
+                        m_below_n   <= m_prime < count_n;
+                        m_plus_maio <= m_prime + {1'b0, maio};
+                        m_plus_t3   <= {1'b0, m_prime} + {2'b00, t3_masked};
+                        state       <= STATE_SELECT;
+                    end
+                    STATE_SELECT: begin
+                        remainder <= '0;
+                        if (!hopping) begin
+                            operand       <= {1'b0, maio, 15'h0};
+                            operand_count <= SMALL_OPERAND_BITS;
+                            state         <= STATE_MOD_MAI;
+                        end else if (hsn == 6'd0) begin
+                            operand       <= fn_plus_maio;
+                            operand_count <= FN_OPERAND_BITS;
+                            state         <= STATE_MOD_MAI;
+                        end else if (m_below_n) begin
+                            operand       <= {m_plus_maio, 15'h0};
+                            operand_count <= SMALL_OPERAND_BITS;
+                            state         <= STATE_MOD_MAI;
+                        end else begin
+                            operand       <= {m_plus_t3, 14'h0};
+                            operand_count <= S_OPERAND_BITS;
+                            state         <= STATE_MOD_S;
+                        end
+                    end
+                    STATE_MOD_S: begin
+                        operand       <= {operand[20:0], 1'b0};
+                        operand_count <= operand_count - 5'd1;
+                        remainder     <= remainder_next;
+                        if (operand_count == 5'd1) begin
+                            state <= STATE_S_PLUS_MAIO;
+                        end
+                    end
+                    STATE_S_PLUS_MAIO: begin
+                        // S is known: go on with (S + MAIO) mod N
+                        operand       <= {s_plus_maio, 15'h0};
+                        operand_count <= SMALL_OPERAND_BITS;
+                        remainder     <= '0;
+                        state         <= STATE_MOD_MAI;
+                    end
+                    STATE_MOD_MAI: begin
+                        operand       <= {operand[20:0], 1'b0};
+                        operand_count <= operand_count - 5'd1;
+                        remainder     <= remainder_next;
+                        if (operand_count == 5'd1) begin
+                            mai   <= remainder_next;
+                            state <= STATE_HOP_READ;
+                        end
+                    end
+                    STATE_HOP_READ: begin
+                        if (engine_hop_grant) begin
+                            state <= STATE_HOP_WAIT;
+                        end
+                    end
+                    STATE_HOP_WAIT: begin
+                        state <= STATE_HOP_TAKE;
+                    end
+                    STATE_HOP_TAKE: begin
+                        shadow_valid   <= 1'b1;
+                        shadow_carrier <= carrier;
+                        shadow_data    <= {6'h0, 1'b1, modulation, power, hop_ram_rdata[list[3:2]]};
+                        carrier        <= carrier + 3'd1;
+                        if (carrier == 3'd7) begin
+                            busy  <= 1'b0;
+                            state <= STATE_IDLE;
+                        end else begin
+                            state <= STATE_CTX_READ;
+                        end
+                    end
+                    default: begin
+                        state <= STATE_IDLE;
+                    end
+                endcase
+            end
+        end
+    end
+
+endmodule
