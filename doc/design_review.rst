@@ -256,3 +256,132 @@ and the revised plan reviewed the chosen SRAM arrangement, which raised rows
      - Corrected in the plan from the routed layout.
      - ``make check-floorplan-routed`` in the release run (channels
        49.92 um, trunk channel 30.24 um)
+
+Power recovery (release 1.1)
+============================
+
+Release 1.1 adds clock gates to a finished design. Before that change, its
+plan was reviewed for the budgets (rows 18 to 20): the flip-flops were
+counted by load rate and the gate cell's Liberty was read. Load cycles,
+reset, scan shift and capture, time base loads, gate setup and hold,
+insertion, skew and the DAC held there. The revised plan's section `Dynamic
+power` was then reviewed again, by one reviewer with only the requirements
+and the plan, who worked cases through each gated bank, the gate timing, the
+tree, scan, the power arithmetic and the other sections (rows 21 to 28). The
+status of each row is that of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 18
+     - Gating alone cannot reach 19.0 mW a partition. I and Q share the CIC
+       integrators and the mixer on alternate cycles, so about 1,660 of
+       about 2,640 flip-flops load in every cycle, and gating the rest
+       removes about 794 clock edges a cycle, at most about 4.0 mW.
+     - high
+     - The goals are 22.0 mW a partition and 175.0 mW for the chip. The
+       plan counts every bank's flip-flops and rate, and the recovery also
+       takes in the tree's leaf buffers and cell sizes.
+     - sign-off's ``power`` check on the workload at both levels, and the
+       plan's gate tables from ``make gate-rates``
+     - open
+   * - 19
+     - Gating ``position`` and ``slot_power`` in ``ramp_shaper`` changes the
+       lines that the ramp-table patch uses as context. The patches apply
+       with no fuzz, so the scripted change stops before its netlist.
+     - medium
+     - The patches are rebased on the 1.1 sources, and the change is made
+       again on the 1.1 partition database.
+     - ``make eco-modulator`` and sign-off of ``modulator_eco`` and
+       ``harz_tsp_eco`` in the release run
+     - open
+   * - 20
+     - ``mem_din`` of the burst SRAM wrapper (16 flip-flops) loads in 479
+       cycles of 480. A gate costs about 3.6 uW and would save 0.1 uW, and
+       would add lockup latches to its chain.
+     - low
+     - A bank is gated only where its enable's rate on the workload is at
+       most one half. ``mem_din`` stays ungated.
+     - the plan's gate tables with rates (``make gate-rates``), and the
+       power figures of 1.0 and 1.1 (``runs/power_release_1_1.rst``)
+     - open
+   * - 21
+     - Release 1.1 resynthesizes both levels, so the ramp-table change
+       would rest on a database that nothing rebuilds.
+     - high
+     - The frozen design is that of the current release. The patches apply
+       to the 1.1 sources and the change is made on the 1.1 partition
+       database, with its own report of touched instances.
+     - ``make signoff`` from a clean checkout (the change's ``frozen``
+       check on the 1.1 database)
+     - open
+   * - 22
+     - The gate table named one event for banks that the slot's load or a
+       time base load also changes, so a ``bst_frame`` realignment off the
+       30-cycle grid could leave a bank holding the old slot's values.
+     - medium
+     - Each gate's enable is the bank's complete load condition. Proved
+       for every changed unit against its 1.0 source, both with the gate
+       passing the clock and with the gate as a load enable, which covers
+       realignments at every offset.
+     - ``make gate-equiv`` (20 units), and ``test=frame`` and
+       ``test=hopping``
+     - open
+   * - 23
+     - The leaf buffer result quoted 0.33 ns of slew against its own rule
+       of 0.30 ns, and the gate's output slew was not bounded.
+     - medium
+     - The leaf target is 0.25 ns with the placement's estimate, below the
+       kit's limit with sign-off's extraction, and the gates' outputs are
+       checked like any tree cell.
+     - sign-off's ``electrical`` check at both levels
+     - open
+   * - 24
+     - No area account was kept against the utilization band, with
+       0.5 point of margin in the partition.
+     - medium
+     - The plan's area account: gates add about 0.2 point, smaller leaf
+       buffers take about 0.3 point off, the multiplexers stay.
+     - ``make check-floorplan-routed`` on both 1.1 layouts
+     - open
+   * - 25
+     - The skew rule was unclear about the gates' own clock pins, which
+       arrive early on purpose, and about shift mode.
+     - medium
+     - The skew is judged over the flip-flops, gated or not, in both modes.
+       The gates' clock pins are reported apart, like the SRAMs'.
+     - ``make check-flat`` at both corners and in both modes
+     - open
+   * - 26
+     - The reset term of the test enable adds paths from ``rst_n`` and the
+       SPI reset to the gates.
+     - low
+     - Stated in the plan. In the partition the term comes from the
+       ``rst_n`` port within its budget. At the ``spi_sclk`` gates it is
+       the SPI reset, which the top's bound on ``spi_cs_n`` covers with its
+       written reason.
+     - sign-off's ``slack`` and ``constrained`` checks at both levels
+     - open
+   * - 27
+     - The top's saving counted the ``bst_clk`` and ``spi_sclk`` banks as
+       core clock edges, and the top had no budget of its own.
+     - low
+     - Corrected: about 1,130 core clock edges a cycle, about 7.5 mW, and a
+       bound of 23.3 mW on the top's own cells with every partition at its
+       goal.
+     - sign-off's ``power`` check of ``harz_tsp``
+     - open
+   * - 28
+     - Two statements did not match the tables (the gates that ``phase``
+       reaches, and the source of a lane's ``ctx_valid``).
+     - low
+     - Corrected in the plan.
+     - reading of the plan
+     - closed

@@ -614,7 +614,11 @@ other ramp stays as given under `Ramp shaper`_. The change is made as an ECO
 on the signed-off partition database, in all four placements. The partition's
 outline, pins and ports, the registers and the top's netlist do not change.
 The frozen RTL, model and tests stay as they are, and the RTL, model and bench
-changes are kept as patches in ``eco/`` (see ``eco/README.rst``).
+changes are kept as patches in ``eco/`` (see ``eco/README.rst``). The frozen
+design is that of the current release. Since release 1.1 the patches apply to
+its sources, with the clock gates, and the scripted change is made on its
+signed-off partition database. The power goals are judged on the frozen
+design and on the change alike.
 
 Previous burst
 --------------
@@ -1076,6 +1080,226 @@ measured on the final layout.
 Static IR drop is at most 3% of the supply on each rail. Because the drops of
 the two levels add, the top takes 2.0% (24 mV at 1.2 V) and the partition 1.0%
 (12 mV). DC current density is held to the limits of the technology LEF.
+
+
+Dynamic power
+=============
+
+Release 1.0 has no clock gate. On the sign-off workload (``test=workload``,
+typical corner, activity from the gate-level run) the chip takes 189.3 mW:
+63.7 mW in the pads, which drive the DAC buses into 10 pF, 23.5 mW in the
+top's own cells and 25.53 mW in each partition. In a partition 15.79 mW goes
+to the 2,570 flip-flops, 4.58 mW to the clock tree and 5.16 mW to logic
+(``runs/power_release_1_0.rst``). A flip-flop takes about 4.6 uW at its clock
+pin in every cycle, whether it loads or holds, and its share of the tree
+about 1.8 uW, so most of the power is the clock's.
+
+Release 1.1 must take at most 22.0 mW a partition and 175.0 mW for the chip
+on the same workload, with the function, the floorplans and every other
+target unchanged. The pads give nothing, because their power is the DAC data
+into the specified load. The recovery comes from clock gates, from a tree
+that spends less in its leaf buffers, and from smaller cells where the
+timing allows.
+
+Clock gates
+-----------
+
+A gate is the kit's latch-based integrated clock gate with a test enable
+(``sg13g2_slgcp_1``), placed only through ``rtl/common/clock_gate.sv``.
+Synthesis infers none. The gate passes a rising edge of the clock when its
+enable was high at that edge, so the bank behind it is clocked only in the
+cycles in which it loads.
+
+A bank is gated when it has at least 8 flip-flops that share one load enable
+and that enable is high in at most half the cycles of the workload. Any
+other bank keeps its enable multiplexer alone, because the gate's own clock
+pin, which switches in every cycle, would cost about as much as it saves.
+``mem_din`` of the burst SRAM wrapper, for example, loads in 479 cycles of
+480. Synchronizers, the time base's cycle counter, ``phase``, the DAC output
+registers and the SRAM read-data registers stay on the free clock, and the
+SRAMs keep their chip selects.
+
+The enable of a gate is the bank's existing load enable, a flip-flop or a few
+gates behind one, and it covers every cycle in which release 1.0 loaded any
+register of the bank, the clears at a slot's load included. Where release 1.0
+had an expression or a chain of branches, it is now a named signal that
+drives both the gate and the bank. The bank
+keeps its ``if`` on that enable, so its next-state logic, reset and timing
+are those of release 1.0, and the gate only removes the edges in which the
+bank holds. No register changes its cycle and no multicycle path arises.
+Keeping the multiplexers also keeps the cell area of the fixed outlines
+within the utilization band. Removing them from the 3,000 or so gated
+flip-flops would take out roughly 9 um2 each, more than a point at both
+levels.
+
+The gate's test enable is ``scan_en`` or the bank's own reset (``rst_n`` in
+the core, the ``bst_clk`` domain's reset in the burst receiver and the SPI
+reset on the ``spi_sclk`` side). With ``scan_en``
+high every gated flip-flop is clocked, so it shifts, and capture runs on the
+functional enable. While the reset is asserted the gate is open, so every
+gated register sees the same clock edges in reset as in release 1.0. The
+registers' reset is asynchronous, but a simulator acts on its falling edge,
+and from random start states the gated registers otherwise kept their start
+values until their first load, which the bench showed at the DAC pins.
+
+Each changed unit is proved equal to its release 1.0 source
+(``tests/cases/release_1_0/``) by ``make gate-equiv``, twice: with the gate
+passing the clock, so that the bank's own enable decides, and with each kit
+gate turned into a load enable on the flip-flops that it clocks. The first
+proof shows that every bank loads exactly when it did in release 1.0, in
+every case (time base loads and ``bst_frame`` realignments at any offset
+included), and the second that no gate shuts in a cycle in which its bank
+loads.
+
+Gated banks
+~~~~~~~~~~~
+
+The rates are those of ``make gate-rates`` on the workload, the share of the
+clock's rising edges in which the gate's enable is high. Bits are per lane in
+the partition, except for ``carrier_sum``. The enables are the named signals
+of the RTL. ``ctx_valid`` and ``restart`` of a lane come from the partition's
+registered copies of its ports (``ctx_valid_q`` with the lane's carrier, and
+``ctx_load_q``).
+
+=====================  =================================  ====  ===================  ===========
+gate                   registers                          bits  enable               rate
+=====================  =================================  ====  ===================  ===========
+``sample_index``       ``sample_index``                   12    ``sample_load``      1/30
+``u_ctx`` shadow       shadow context                     42    ``ctx_valid``        once a slot
+``u_ctx`` active       active context                     42    ``restart``          once a slot
+``u_ram`` held         held write                         26    ``held_load``        under 1/480
+``u_shaper`` history   ``history``                        20    ``symbol_in_valid``  1/480
+``u_shaper`` setup     ``branch``, ``depth``, ``enable``  8     ``start``            1/30
+``u_shaper`` acc       ``acc_newest``, ``acc_older``      44    ``prod_valid``       1/3
+``u_cic`` x_delay      ``x_newest``, ``x_older``          30    ``x_valid``          1/15
+``u_cic`` c1_delay     ``c1_newest``, ``c1_older``        32    ``c1_valid``         1/15
+``u_cic`` c2_delay     ``c2_newest``, ``c2_older``        34    ``c2_valid``         1/15
+``u_ramp`` position    ``position``                       12    ``mark``             1/30
+``u_ramp`` slot_power  ``slot_power``                     8     ``power_load``       once a slot
+``u_nco`` slot_freq    ``slot_freq``                      32    ``freq_load``        once a slot
+``u_nco`` phase_low    ``phase_low``, ``phase_carry``     17    ``phase_zero``       1/2
+``u_nco`` phase_high   ``phase_high``                     16    ``phase``            1/2
+``u_nco`` even         ``cos_mag``, ``cos_neg``, ``b_i``  32    ``phase_zero``       1/2
+``u_nco`` pair         ``b_i_pair``, ``b_q_pair``         32    ``phase``            1/2
+``u_sum`` total_i      ``total_i``                        18    ``phase_zero``       1/2
+``u_sum`` sample       ``smp_i``, ``smp_q``               36    ``phase``            1/2
+=====================  =================================  ====  ===================  ===========
+
+That is 36 gates in front of 932 of the partition's 2,562 flip-flops. The
+phase accumulator halves, the mixer's operand banks and the carrier sum load
+on one value of ``phase`` only, at a rate of exactly one half. The CIC
+integrators and the mixer's multiplier pipeline load in every cycle, I and Q
+in turn, and their values change in 53% to 92% of the cycles, so no enable
+can reach one half there. The partition's port registers (``ctx_data_q``,
+``bw_data_q``, ``bw_addr_q``) load in every cycle with no enable, and an
+enable from the ``ctx_valid`` and ``bw_valid`` ports would arrive late in the
+cycle, not from a flip-flop of the partition.
+
+The top's 53 gates sit in front of 2,094 of its 2,810 flip-flops:
+
+============================  ======  =======  ========================================  =============
+unit                          gates   bits     enables                                   rate
+============================  ======  =======  ========================================  =============
+``u_wideband_sum_i``, ``_q``  3 each  2 x 91   valid of the stage before                 1/2
+``u_inv_sinc_i``, ``_q``      4 each  2 x 305  valid of the stage before                 1/2
+``u_output_stage_i``, ``_q``  5 each  2 x 191  valid of the stage before                 1/2
+``u_time_base``               3       136      conversion step, slot strobe, frame load  under 1/4,000
+``u_hop_engine``              6       194      one engine state each                     under 1/700
+``u_ctx_broadcast``           1       49       ``shadow_valid``                          under 1/6,000
+``u_reg_file``                3       138      register write, host request              under 1/2,000
+``u_burst_writer``            1       26       ``word_valid``                            1/300
+``u_spi_slave``               4       129      request, answer, address, write data      under 1/50
+``u_burst_rx``                11      248      pointers, FIFO entries, high byte         under 1/50
+============================  ======  =======  ========================================  =============
+
+The top's summers, filters and output stages are separate for I and Q, and
+each loads on the valid of the partitions' samples, every second cycle. The
+rates of the ``u_burst_rx`` banks on ``bst_clk`` and of the address and data
+banks of ``u_spi_slave`` on ``spi_sclk`` are of their own clocks' edges. The
+registers that reset to a value other than zero (``gain``,
+``now_step_fn``, ``now_step_t2``, ``now_step_t3``, ``count_n``, 45 flip-flops)
+stay on the free clock. The frame step of the time base and the summers'
+input registers load in every cycle.
+
+Gate timing
+~~~~~~~~~~~
+
+A gate sits one or two levels above its bank in the tree, so its clock
+arrives earlier than the bank's by the delay of the branch below it, 0.2 to
+0.5 ns at the slow corner, and the kit's setup at the enable pin is about
+0.1 ns. An enable launched by a flip-flop and passed through a few gates
+arrives within about 2 ns of the clock, so the setup holds with several
+nanoseconds in hand. The enables that pass through most logic are ``start``
+and ``held_load`` in a lane, and ``phase`` and ``phase_zero``, which reach
+four gates a lane and two in the carrier sum from one flip-flop. The reset
+term of the test enable comes from the partition's ``rst_n`` port, which
+already reaches every flip-flop's reset pin within the port budget, and at
+the top from the reset synchronizers; at the ``spi_sclk`` gates it is the SPI
+reset, which the top's bound on ``spi_cs_n`` already covers. Hold at the gate gains by the same
+offset, because the enable is launched by a flip-flop clocked at a leaf,
+after the gate's clock. The timer checks the gate's setup and hold arcs on
+the enable and the test enable at both corners and in both modes, with no
+exception.
+
+Clock tree
+----------
+
+The gates are nodes of the tree. The tree builder builds a branch below each
+gate and balances it against the free branches. The kit's Liberty limits
+every pin to a fanout of 8, clock pins too, so each gate drives a small tree
+of its own. A gate whose bank spreads over more than 300 um is copied, and
+each copy is placed in the middle of its part of the bank.
+
+The leaf buffers drive clusters of at most 8 clock pins. Release 1.0 drove
+them with the same ``sg13g2_buf_4`` as the levels above, which spends about
+a third of a cluster's clock power in the buffer itself. After the tree is
+built, each leaf buffer is set to the smallest size whose clock pins still
+see at most 0.25 ns of slew at the slow corner with the placement's wire
+estimate, which leaves room for the extracted wires within the kit's limit.
+On the release 1.0 partition, all 321 leaf buffers at ``sg13g2_buf_1`` save
+1.38 mW at the typical corner, with the worst leaf slew at 0.33 ns in
+sign-off's extraction and the skew 0.06 ns higher, so the smaller target
+keeps some at ``sg13g2_buf_2``. A clock gate drives at most 8 pins, like any
+buffer of the tree, and its output slew is checked with the rest.
+
+Insertion stays at most 6.0 ns and skew at most 0.7 ns across both levels,
+with every gated flip-flop counted, at both corners and in both modes
+(``make check-flat``). The skew is judged over the flip-flops, gated or not,
+in functional and in shift mode. The gates' own clock pins arrive early on
+purpose, like the SRAMs', and are reported apart. Release 1.0's insertion
+was 2.50 ns at the slow corner, so the gate's stage and the slower leaves
+fit in the reserve of the insertion budget.
+
+Scan
+----
+
+A gated branch belongs to the balanced tree of the clock that feeds its
+gate, so a chain may pass between gated and free flip-flops without a lockup
+latch, and hold in shift is repaired like any other path. Every gated
+flip-flop stays on its chain, which is ordered by location as before.
+
+Expected saving
+---------------
+
+A gated flip-flop saves about 6.4 uW times the share of cycles in which its
+gate is shut, and a gate costs about 3.6 uW. The partition's gates remove
+about 764 clock edges a cycle, about 4.8 mW, and the smaller leaf buffers
+about 1 mW more, which puts a partition near 20 mW. The top's gates remove
+about 1,130 edges of ``core_clk`` a cycle and some 250 of the slower clocks,
+about 7.5 mW. With the pads unchanged the chip comes to about 160 mW. With
+every partition at its goal of 22.0 mW the top's own cells would have to
+stay at or below 23.3 mW, so the chip's goal rests on the partitions' gates
+more than on the top's.
+
+Area
+----
+
+The outlines are fixed, so each level's utilization follows its cells. The
+gates add about 31 um2 each (0.2 point in the partition), the multiplexers
+stay, and the smaller leaf buffers take about 7 um2 each off (0.3 point). A
+cell is made smaller only where the level stays within its band (61% to 63%
+in the partition, 62% to 64% in the top), which ``make
+check-floorplan-routed`` holds.
 
 
 Size
