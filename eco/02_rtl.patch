@@ -1,6 +1,6 @@
 --- a/rtl/modulator/ramp_shaper.sv
 +++ b/rtl/modulator/ramp_shaper.sv
-@@ -14,11 +14,14 @@
+@@ -15,11 +15,14 @@
  
    logic [11:0]        position;
    logic               table_mod;
@@ -15,31 +15,27 @@
    logic [8:0]         ramp;
    logic [8:0]         ramp_q;
    logic [12:0]        gain_low;
-@@ -33,10 +36,14 @@
-   // which covers the table and gain pipeline below. Modulation and power are
-   // copied when sample 0 of a slot reaches the stage that uses them, because
-   // the last samples of a slot that a load cuts short are still in flight.
-+  // Up to that copy table_mod holds the modulation of the slot before, and the
-+  // change test uses it as the previous burst's modulation.
+@@ -52,13 +55,19 @@
+     end
+   end
+ 
++  // Until mark_first copies the new slot's modulation, table_mod holds that of
++  // the slot before, and the change test uses it as the previous burst's.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       position <= '0;
        table_mod <= 1'b0;
 +      table_change <= 1'b0;
 +      prev_burst <= 1'b0;
        power_load <= 1'b0;
-       slot_power <= '0;
      end else begin
-@@ -45,6 +52,8 @@
-       end
        if (mark_first) begin
          table_mod <= mod;
 +        table_change <= prev_burst & en & (mod != table_mod);
 +        prev_burst <= en;
        end
        power_load <= mark_first;
-       if (power_load) begin
-@@ -63,8 +72,16 @@
+     end
+@@ -90,8 +99,16 @@
      .data (rom_data)
    );
  

@@ -12,8 +12,8 @@
    "spec": "doc/plan.rst",
 --- a/designs/modulator.json
 +++ b/designs/modulator.json
-@@ -33,7 +33,8 @@
-       "+test=hopping", "+test=frame", "+test=ramp_cut",
+@@ -36,7 +36,8 @@
+       "+test=ramp_cut",
        "+test=spi_access",
        "+test=reset_traffic",
 -      "+test=reset_sweep"

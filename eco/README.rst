@@ -32,7 +32,10 @@ The patches are unified diffs against the repository root, applied with
    * - ``02_rtl.patch``
      - ``rtl/modulator/ramp_shaper.sv`` keeps prev_burst and the slot's
        change decision in two new registers and selects RAMP_CHANGE for the
-       ramp-up. The partition's ports and latency do not change.
+       ramp-up. Both registers load on ``mark_first``, as ``table_mod``
+       does, and sit in its block on the free clock, apart from the gated
+       banks ``position`` and ``slot_power``. The partition's ports and
+       latency do not change.
    * - ``03_bench.patch``
      - The bench cases for the change.
 
@@ -55,12 +58,22 @@ Make targets
      - Runs the patched ``model/test_model.py``, with ``FROZEN_MODEL``
        naming the frozen model for the comparison.
    * - ``eco-lint``
-     - Lints the patched partition RTL in Verilator with ``-Wall``. Any
-       warning outside the kit's SRAM models fails it.
+     - Lints the patched partition RTL in Verilator with ``-Wall``, with
+       the kit's SRAM and cell models as libraries, since the clock gate
+       wrapper instantiates the kit's gate. Any warning outside the kit's
+       models fails it.
+   * - ``bench-eco``
+     - Runs sign-off's lock, design, bench, coverage and mutants checks of
+       both ECO configurations on the patched copy.
 
 Other rules take the patched copy from ``ECO_SRC`` and the patched RTL file
 lists from ``ECO_modulator_RTL`` and ``ECO_harz_tsp_RTL``, which are in the
-order of ``modulator_RTL`` and ``harz_tsp_RTL``.
+order of ``modulator_RTL`` and ``harz_tsp_RTL``. Both lists hold
+``rtl/common/clock_gate.sv``, which the partition's list names first.
+
+The ECO configurations in ``signoff/`` read the design descriptions from
+``build/eco/designs``. If you build in another folder (``B=...``), run
+sign-off from a checkout whose ``build`` links to that folder.
 
 Effect on the bench cases
 =========================

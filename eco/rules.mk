@@ -12,8 +12,9 @@ eco_deleted := $(shell awk '/^--- a\// {name = $$2} /^\+\+\+ \/dev\/null/ {sub("
 ECO_FILES := $(filter-out $(eco_deleted),$(sort $(ECO_FROZEN) $(eco_created)))
 eco_list = $(addprefix $(ECO_SRC)/,$(sort $(filter $(1),$(ECO_FILES))))
 
-# Patched RTL, in the order of modulator_RTL and harz_tsp_RTL
-ECO_modulator_RTL := $(call eco_list,rtl/modulator/%.sv)
+# Patched RTL, in the order of modulator_RTL and harz_tsp_RTL. The partition
+# takes the shared files that modulator_RTL names ahead of its own.
+ECO_modulator_RTL := $(call eco_list,$(filter-out rtl/modulator/%,$(modulator_RTL))) $(call eco_list,rtl/modulator/%.sv)
 ECO_harz_tsp_RTL := $(call eco_list,rtl/top/%.sv) $(call eco_list,rtl/common/%.sv) $(ECO_SRC)/rtl/modulator/modulator.sv
 
 # Copy and patch again only when a frozen source or a patch changes. Every
@@ -50,16 +51,20 @@ eco-model: $(ECO_SRC)/.patched
 	@echo "== eco: model checks"
 	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 FROZEN_MODEL=$(CURDIR)/model python3 model/test_model.py
 
-# Lint of the patched partition. The kit's SRAM models raise warnings of
-# their own, which are left out.
+# Lint of the patched partition. The clock gate wrapper instantiates the
+# kit's gate cell, so the kit's cell models are read as a library too. The
+# cell models carry a timescale, which every design file then needs, so a
+# default one is given. The kit's SRAM and cell models raise warnings of their
+# own, which are left out.
 ECO_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM_BURST).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+ECO_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 eco-lint: $(ECO_SRC)/.patched
 	@echo "== eco: lint of the patched partition"
-	@verilator --lint-only -Wall -Wno-fatal --top-module modulator $(ECO_modulator_RTL) \
-	  $(addprefix -v ,$(ECO_SRAM_MODELS)) > $(B)/eco/lint.log 2>&1; \
+	@verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps --top-module modulator $(ECO_modulator_RTL) \
+	  $(addprefix -v ,$(ECO_SRAM_MODELS) $(ECO_CELL_MODELS)) > $(B)/eco/lint.log 2>&1; \
 	status=$$?; \
-	grep "^%" $(B)/eco/lint.log | grep -v "$(KIT)/sg13g2_sram/" > $(B)/eco/lint_design.txt; \
+	grep "^%" $(B)/eco/lint.log | grep -v -e "$(KIT)/sg13g2_sram/" -e "$(KIT)/sg13g2_stdcell/" > $(B)/eco/lint_design.txt; \
 	if [ $$status -ne 0 ] || [ -s $(B)/eco/lint_design.txt ]; then \
 	  cat $(B)/eco/lint_design.txt; echo "eco: lint failed, see $(B)/eco/lint.log"; exit 1; \
 	fi; \

@@ -20,6 +20,8 @@ FUNCTIONAL_HOLD = {"scan_en": 0, "test_mode": 0}
 IGNORED_OUTPUTS = re.compile(r"^scan_out")
 LANE = re.compile(r"^g_lane\[(\d+)\]\.")
 SPARE = re.compile(r"^spare_lane(\d+)_")
+LOCKUP = re.compile(r"^scan_lockup_")
+COMPARED_PINS = ("D", "RESET_B", "SET_B", "GATE")
 
 
 def note(text):
@@ -93,7 +95,8 @@ class Library:
         for index, match in enumerate(starts):
             end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
             body = text[match.end():end]
-            cell = {"inputs": [], "outputs": {}, "sequential": bool(re.search(r"^\s*(ff|latch|statetable)\s*\(", body, re.M))}
+            cell = {"inputs": [], "outputs": {}, "sequential": bool(re.search(r"^\s*(ff|latch|statetable)\s*\(", body, re.M)),
+                    "clock_gate": "clock_gating_integrated_cell" in body}
             for pin in re.finditer(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)^ {4}\}", body, re.M | re.S):
                 name, block = pin.group(1), pin.group(2)
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", block)
@@ -269,6 +272,23 @@ BOX_OUTPUT = re.compile(r"^A_DOUT")
 
 def register_key(name):
     return name.split("$")[0]
+
+
+def clock_root(netlist, net):
+    """The port or clock gate behind a clock net, past the tree's buffers and
+    inverters."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return ("port", net)
+        cell = netlist.cells[driver[0]]
+        inputs = [input_net for pin, input_net in cell["pins"].items() if not netlist.is_output(cell["master"], pin)]
+        if netlist.kind(driver[0]) != "logic" or len(inputs) != 1:
+            return ("cell", driver[0])
+        net = inputs[0]
+    return ("loop", net)
 
 
 # Bit-parallel simulation with sources shared between both netlists
@@ -513,7 +533,22 @@ def main():
     # Pair the registers by name and compare their inputs
     old_registers = {register_key(name): name for name in old.cells if old.kind(name) == "register"}
     new_registers = {register_key(name): name for name in new.cells if new.kind(name) == "register"}
-    missing = sorted(set(old_registers) - set(new_registers) - {key for key in old_registers if SPARE.match(key)})
+
+    # Leave out what the layout put in: spares, lockup latches between clock
+    # branches, and copies of clock gates that the tree builder made. A gate
+    # counts as a copy only where a gate of the new netlist has its enable.
+    def is_gate(netlist, name):
+        return netlist.kind(name) == "register" and library.cells[netlist.cells[name]["master"]]["clock_gate"]
+
+    new_enables = {new_sim.value(new.cells[name]["pins"]["GATE"]) for name in new.cells if is_gate(new, name)}
+    layout_only = {key for key, name in old_registers.items()
+                   if key not in new_registers and (SPARE.match(key) or LOCKUP.match(key) or (
+                       is_gate(old, name) and old_sim.value(old.cells[name]["pins"]["GATE"]) in new_enables))}
+    if layout_only:
+        note(f"{len(layout_only)} registers of the layout alone left out, "
+             f"{sum(1 for key in layout_only if LOCKUP.match(key))} of them lockup latches and "
+             f"{sum(1 for key in layout_only if not SPARE.match(key) and not LOCKUP.match(key))} clock gate copies")
+    missing = sorted(set(old_registers) - set(new_registers) - layout_only)
     if missing:
         sys.exit(f"patch: {len(missing)} registers of the signed-off netlist are gone, such as {missing[:5]}; "
                  "a removed register is not supported")
@@ -524,7 +559,7 @@ def main():
             targets.append((key, name, "added"))
             continue
         old_pins = old.cells[old_registers[key]]["pins"]
-        if any(differs(old_pins[pin], pins[pin]) for pin in ("D", "RESET_B", "SET_B") if pin in pins and pin in old_pins):
+        if any(differs(old_pins[pin], pins[pin]) for pin in COMPARED_PINS if pin in pins and pin in old_pins):
             targets.append((key, name, "changed"))
     for port in new.outputs:
         if IGNORED_OUTPUTS.match(port):
@@ -546,7 +581,7 @@ def main():
     # and so are nets with no driver cell.
     by_value = defaultdict(list)
     for net, driver in old.driver.items():
-        if driver[0] == "port" or SPARE.match(driver[0]):
+        if driver[0] == "port" or SPARE.match(driver[0]) or LOCKUP.match(driver[0]):
             continue
         if old.kind(driver[0]) not in ("logic", "register", "box"):
             continue
@@ -646,6 +681,8 @@ def main():
 
     def reference(old_net):
         driver = old.driver[old_net]
+        if driver[0] == "port":
+            return ("net", def_name(driver[1]))
         return ("pin", def_name(driver[0]), driver[1])
 
     def build(side, net, lane):
@@ -791,7 +828,7 @@ def main():
         else:
             instance = def_name(old_registers[key])
             old_pins = old.cells[old_registers[key]]["pins"]
-            for pin in ("D", "RESET_B", "SET_B"):
+            for pin in COMPARED_PINS:
                 if pin not in pins or pin not in old_pins or not differs(old_pins[pin], pins[pin]):
                     continue
                 plan = decompose(key, pin, pins[pin], old_pins[pin], lane)
@@ -826,25 +863,38 @@ def main():
             return ("register", tuple(sorted(cell["inputs"])), tuple(sorted(cell["outputs"])))
         return tuple(library.table(master, output) for output in sorted(cell["outputs"]))
 
+    # The spare flops hang on the partition's clock port, past the tree, so a
+    # new register behind a clock gate takes no spare
+    gated = set()
+    for item in registers:
+        root = clock_root(new, new.cells[new_registers[item["key"]]]["pins"]["CLK"])
+        if root[0] != "port":
+            gated.add(item["name"])
+            note(f"{item['key']}: clocked behind {root[1]}, so no spare flop serves it")
     for item in registers + cells:
+        if item["name"] in gated:
+            continue
         wanted = function_of(item["master"])
         for spare in spares.get(item["lane"], []):
             if spare not in taken.values() and function_of(old.cells[spare]["master"]) == wanted:
                 taken[item["name"]] = spare
                 break
 
-    # Clock a new register without a spare from the leaf of its nearest
-    # register in the same module
+    # Clock a new register without a spare from the leaf of a register in the
+    # same module that sits on the same clock, port or gate, in the new netlist
     for item in registers:
         if item["name"] in taken:
             continue
         module = item["key"].rsplit(".", 1)[0] + "."
-        neighbours = [name for key, name in old_registers.items() if key.startswith(module)]
+        root = clock_root(new, new.cells[new_registers[item["key"]]]["pins"]["CLK"])
+        neighbours = [name for key, name in sorted(old_registers.items())
+                      if key.startswith(module) and key in new_registers and "CLK" in old.cells[name]["pins"]
+                      and not is_gate(old, name)
+                      and clock_root(new, new.cells[new_registers[key]]["pins"]["CLK"]) == root]
         if not neighbours:
-            sys.exit(f"patch: no register beside {item['key']} to take a clock from")
+            sys.exit(f"patch: no register beside {item['key']} on its clock ({root[1]}) to take a clock from")
         clock = old.cells[neighbours[0]]["pins"]["CLK"]
-        driver = old.driver[clock]
-        connections.append((item["lane"], item["name"], "CLK", ("pin", def_name(driver[0]), driver[1])))
+        connections.append((item["lane"], item["name"], "CLK", reference(clock)))
 
     # Place each new cell at the mean place of the cells it connects to,
     # taking the new cells' own places from the round before

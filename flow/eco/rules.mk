@@ -206,8 +206,13 @@ check-gds-partition-eco: $(ECO_HARZ_TSP_GDS) $(ECO_MODULATOR)/final.gds
 	@$(MAKE) --no-print-directory check-gds-partition CHECK_CHIP_GDS=$(ECO_HARZ_TSP_GDS) \
 	  CHECK_PARTITION_GDS=$(ECO_MODULATOR)/final.gds CHECKS=$(B)/eco/checks
 
-# Bench, coverage and mutants of the patched sources, for continuous
-# integration
+# Bench, coverage and mutants of the patched sources at both levels, for
+# continuous integration; fails at the end if either failed
 .PHONY: bench-eco
 bench-eco: eco-designs
-	signoff run signoff/modulator_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF)/modulator.bench
+	@failed=""; \
+	for level in modulator harz_tsp; do \
+	  signoff run signoff/$${level}_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(ECO_SIGNOFF)/$$level.bench || failed="$$failed $${level}_eco"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-eco: failed:$$failed"; exit 1; fi

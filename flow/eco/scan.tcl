@@ -2,8 +2,11 @@
 
 # Each new register is a spare plain flop. A multiplexer in front of its D
 # pin, selected by the scan enable, makes it a scan cell, and it is spliced
-# into the chain just ahead of the nearest ramp-shaper scan flop of its lane,
-# so that every register of the partition stays on a chain.
+# into the chain just ahead of the nearest ramp-shaper scan flop of its lane
+# on the same clock, so that every register of the partition stays on a
+# chain. A flop behind a clock gate is no anchor for a register on the free
+# clock, because the chain would then pass between clock branches with no
+# lockup latch.
 set chain_lines {}
 set handle [open $::env(ECO_SCAN_CHAINS)]
 while {[gets $handle line] >= 0} {
@@ -15,6 +18,36 @@ foreach line $chain_lines {
     if {[string match "  *" $line] && ![string match "  to *" $line] && ![string match "  lockup *" $line]} {
         dict set on_chain [string trim $line] 1
     }
+}
+
+# Find the port or clock gate behind a clock pin, past the tree's buffers
+# and inverters
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            return "net [$net getName]"
+        }
+        set inst [$driver getInst]
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] != 1 || [[$inst getMaster] isSequential]} {
+            return "cell [$inst getName]"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return "open"
 }
 
 # Collect the new registers of each lane
@@ -31,13 +64,21 @@ dict for {lane registers} $lane_registers {
     set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
 
     # Find the nearest ramp-shaper scan flop of the lane that is on a chain
+    # and on the new registers' clock
+    set root [clock_root [[lindex $registers 0] findITerm CLK]]
+    foreach register $registers {
+        if {[clock_root [$register findITerm CLK]] ne $root} {
+            error "eco: the new registers of lane $lane are not on one clock"
+        }
+    }
     lassign [[lindex $registers 0] getLocation] reference_x reference_y
     set anchor NULL
     set best 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^g_lane\\\[(\d+)\\\]\.u_lane\.u_ramp\.} $name -> owner] || $owner != $lane
-            || ![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![dict exists $on_chain $name]} {
+            || ![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![dict exists $on_chain $name]
+            || [clock_root [$inst findITerm CLK]] ne $root} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -48,7 +89,7 @@ dict for {lane registers} $lane_registers {
         }
     }
     if {$anchor eq "NULL"} {
-        error "eco: no ramp-shaper scan flop of lane $lane is on a chain"
+        error "eco: no ramp-shaper scan flop of lane $lane is on a chain and on $root"
     }
     set enable [[$anchor findITerm SCE] getNet]
     set previous [[$anchor findITerm SCD] getNet]
@@ -80,7 +121,7 @@ dict for {lane registers} $lane_registers {
     [$anchor findITerm SCD] connect $previous
     dict set reconnected [$anchor getName] $lane
     lappend scan_inserted [list [$anchor getName] [lmap register $registers {$register getName}]]
-    puts "eco: lane $lane, [llength $registers] registers put on the chain ahead of [$anchor getName]"
+    puts "eco: lane $lane, [llength $registers] registers on $root put on the chain ahead of [$anchor getName]"
 }
 
 # Write the chains with the new registers in their places
