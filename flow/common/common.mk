@@ -86,7 +86,7 @@ harz_tsp_BLACKBOX := modulator
 # A stage runs again when the content of its inputs changes, not their dates:
 # the stamp is rewritten only when the hashes it holds differ.
 STAMP := flow/common/stamp.sh
-STAGE_TCL := flow/common/open.tcl flow/common/save.tcl $(PNR_SETUP)
+STAGE_TCL := flow/common/open.tcl flow/common/save.tcl flow/common/scan_cells.tcl $(PNR_SETUP)
 
 # Layout stage: $(call layout_stage,LEVEL,STAGE,INPUT,SCRIPT,MORE_INPUTS)
 # It reads INPUT (the synthesized netlist or the database of the stage

@@ -25,6 +25,25 @@ proc location {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
 }
 
+# Return the clock net at the root of a net's branch. A gated clock belongs to
+# the balanced tree of the clock at its gate's CLK pin, so the trace passes back
+# through clock gates. Clock muxes and buffers start branches of their own.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set gate NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "NULL"} {
+            break
+        }
+        set net [pin_net $gate CLK]
+    }
+    return $net
+}
+
 proc inverted {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
@@ -47,7 +66,7 @@ foreach inst [$block getInsts] {
 }
 
 # Link a flop to the next one where its output feeds that flop's D pin and
-# nothing else, on the same clock. A synchronizer's first stage is then always
+# nothing else, on the same clock branch. A synchronizer's first stage is then always
 # followed by its second, so no chain ends on it or reads it sideways.
 foreach flop $flops {
     set q [pin_net $flop Q]
@@ -66,7 +85,7 @@ foreach flop $flops {
     set load [lindex $loads 0]
     set other [$load getInst]
     if {$other ne $flop && [[$load getMTerm] getName] eq "D" && [lsearch -exact $flops $other] >= 0
-        && [pin_net $other CLK] eq [pin_net $flop CLK]} {
+        && [clock_root [pin_net $other CLK]] eq [clock_root [pin_net $flop CLK]]} {
         set next($flop) $other
         set previous($other) $flop
     }
@@ -103,13 +122,17 @@ foreach flop $flops {
 # describe the segment as one chain element
 set band 15.12
 set elements {}
+set gated_segments 0
 foreach segment $segments {
     foreach flop [lrange $segment 0 end-1] follower [lrange $segment 1 end] {
         [$follower findITerm SCD] connect [pin_net $flop Q]
     }
     set first [lindex $segment 0]
     set last [lindex $segment end]
-    set clock [pin_net $first CLK]
+    set clock [clock_root [pin_net $first CLK]]
+    if {$clock ne [pin_net $first CLK] || $clock ne [pin_net $last CLK]} {
+        incr gated_segments
+    }
     lassign [location $first] x y
     set row [expr {int($y / $band)}]
     set key [expr {$row % 2 ? -$x : $x}]
@@ -258,7 +281,7 @@ for {set k 0} {$k < $chains} {incr k} {
     puts "scan stitch: chain $k holds $length flops"
 }
 close $report
-puts "scan stitch: [llength $flops] flops in [llength $segments] segments, $lockups lockup latches"
+puts "scan stitch: [llength $flops] flops in [llength $segments] segments, $gated_segments of them on gated clocks, $lockups lockup latches"
 
 # Join the new buffers and latches to the supplies
 global_connect

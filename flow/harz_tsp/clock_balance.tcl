@@ -1,7 +1,7 @@
 # Clock branch balance
 
 # Return the clock pins of the flops that a net of the tree reaches through
-# the tree's buffers and inverters.
+# the tree's buffers and inverters and the clock gates.
 proc tree_flop_pins {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -12,6 +12,8 @@ proc tree_flop_pins {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       lappend found {*}[tree_flop_pins [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      lappend found {*}[tree_flop_pins [[$inst findITerm GCLK] getNet]]
     } elseif {[regexp {^sg13g2_s?df} $master]} {
       lappend found [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     }

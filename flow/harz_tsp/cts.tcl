@@ -25,6 +25,10 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Copy the clock gates of spread banks and put each gate in the middle of
+# its bank, ahead of the sorting, so that the copies' clock pins are sorted too
+split_clock_gates 300.0 8 0
+
 # Sort the core clock's loads behind its pad
 set pad_net [core_side_net $block core_clk]
 set partition_pins {}
@@ -147,8 +151,9 @@ foreach iterm $sram_pins {
   $iterm disconnect
 }
 
-# Legalize the trunk and hold it
+# Legalize the trunk and the gates, and hold the trunk
 detailed_placement
+report_clock_gates
 foreach inst [concat $trunk $taps] {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
@@ -170,9 +175,30 @@ foreach iterm $sinks {
 }
 puts "clock: trees on [join $tree_nets {, }]"
 
-# Build the trees
+# Build the trees behind the clock gates first, since only listed nets get a
+# tree and a gate drives more sinks than the fanout limit allows. The trees
+# above are built after them, so that they count the time behind each gate
+# and balance its branch against the others. The gated trees are held while
+# that runs, because the tree builder otherwise makes their buffers
+# sg13g2_buf_16 to speed them up, which cost 1.7 points of utilization.
+set gated_nets [lmap inst [clock_gates] {[[$inst findITerm GCLK] getNet] getName}]
+set gated_buffers {}
+if {[llength $gated_nets]} {
+  puts "clock: gated trees on [join $gated_nets {, }]"
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $gate_tree_buffers -root_buf $gate_root_buffer \
+    -sink_clustering_size $tree_cluster_size -sink_clustering_buffer $gate_leaf_buffer -max_slew $gate_tree_slew
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend gated_buffers $inst
+    }
+  }
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tap_buffer \
   -sink_clustering_size $tree_cluster_size
+foreach inst $gated_buffers {
+  $inst setDoNotTouch 0
+}
 set_propagated_clock [all_clocks]
 
 # Return the flops that an instance's outputs reach, through buffers.
@@ -206,6 +232,9 @@ proc net_above {net} {
       set inst [$iterm getInst]
       if {[string match clock_* [$inst getName]]} {
         return ""
+      }
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        return [[$inst findITerm CLK] getNet]
       }
       return [[$inst findITerm A] getNet]
     }
@@ -274,6 +303,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+check_test_enables $block
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

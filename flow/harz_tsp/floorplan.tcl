@@ -7,6 +7,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Check the clock gates of the netlist
+check_clock_gates $block
+
 # Sum the top's own area, counting each flop at the size of its scan twin
 set cell_area 0.0
 set sram_area 0.0

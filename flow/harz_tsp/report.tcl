@@ -59,6 +59,52 @@ foreach {name options} [list "SRAM reads" [list -from $sram_clocks] "SRAM inputs
   lappend lines [format "timing: %s %s %s, setup %.3f, hold %.3f" $mode $corner $name \
     [get_property $setup slack] [get_property $hold slack]]
 }
+
+# Report each clock gate's enable and test enable checks, and the paths
+# into the flops behind the gates
+set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+set gated_flops {}
+set nets [lmap gate $gates {[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet}]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    } else {
+      lappend gated_flops [get_cells [$inst getName]]
+    }
+  }
+}
+close [open $report.gates w]
+foreach gate $gates {
+  report_checks -to [get_pins [get_full_name $gate]/GATE] -path_delay min_max -digits 3 >> $report.gates
+  report_checks -to [get_pins [get_full_name $gate]/SCE] -path_delay min_max -digits 3 >> $report.gates
+}
+if {[llength $gated_flops]} {
+  report_checks -to [get_pins [lmap flop $gated_flops {string cat [get_full_name $flop] /D}]] -path_delay min_max \
+    -format full_clock_expanded -digits 3 >> $report.gates
+}
+foreach pin {GATE SCE} {
+  set figures {}
+  foreach side {max min} {
+    set worst ""
+    foreach gate $gates {
+      set slack [get_property [get_pins [get_full_name $gate]/$pin] slack_$side]
+      if {$slack ne "" && $slack < 1e29 && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    lappend figures [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+  }
+  lappend lines [format "timing: %s %s clock gates' %s of %d gates, setup %s, hold %s" $mode $corner $pin \
+    [llength $gates] {*}$figures]
+}
+
 set handle [open $report w]
 puts $handle [join $lines \n]
 close $handle

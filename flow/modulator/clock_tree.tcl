@@ -2,6 +2,7 @@
 
 source flow/common/open.tcl
 source flow/modulator/sram_clock.tcl
+source flow/common/scan_cells.tcl
 set block [ord::get_db_block]
 
 # Add the spare cells before the tree, which then clocks the spare flops
@@ -19,13 +20,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Copy the clock gates of spread banks and put each gate in the middle of
+# its bank. A bank wider than 300 um gets a gate for each part rather than a
+# long branch. Below that a copy costs more than it saves, since its clock
+# pin switches every cycle: copies from 150 um on added 0.16 mW to the
+# partition on the workload and took nothing off the skew.
+split_clock_gates 300.0 8 1
+detailed_placement
+report_clock_gates
+
 # Build the tree
 # The kit's Liberty sets a fanout limit of 8 on every pin, clock pins too,
 # so leaf clusters hold 8 sinks at most. The skew is bounded, because the
-# tree builder otherwise spends skew on timing.
-set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_cells \
-    -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.12
+# tree builder otherwise spends skew on timing. The leaves are buf_2 and the
+# slew aim is 0.15 ns at the slow corner, about 0.11 ns at typical, which
+# takes a fifth off the tree's power against buf_4 leaves at 0.12 ns.
+set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list $clock_cells -sink_clustering_buffer sg13g2_buf_2 \
+    -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.15
 set_propagated_clock [all_clocks]
 
 # Hang each SRAM clock pin on the register tree through a buffer of its own,
@@ -40,6 +52,17 @@ proc driver_of {net} {
     }
     return NULL
 }
+
+# Return the net that drives the cell in front of a net of the tree. Above a
+# clock gate that is the net at its clock pin, so an SRAM is never gated.
+proc net_above {net} {
+    set inst [[driver_of $net] getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        return [[$inst findITerm CLK] getNet]
+    }
+    return [[$inst findITerm A] getNet]
+}
+
 proc load_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -61,8 +84,7 @@ foreach sram $srams {
     }
     set parents {}
     foreach leaf $leaves {
-        set parent [[[[driver_of $leaf] getInst] findITerm A] getNet]
-        set parent [[[[driver_of $parent] getInst] findITerm A] getNet]
+        set parent [net_above [net_above $leaf]]
         if {[lsearch -exact $parents $parent] < 0} {
             lappend parents $parent
         }

@@ -6,6 +6,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
+# Check the clock gates of the netlist
+check_clock_gates $block
+
 # Sum cell and SRAM area, counting each flop at the size of its scan twin
 set cell_area 0.0
 set sram_area 0.0
@@ -26,19 +29,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core for 62% utilization once routed. The clock tree, port
-# buffers and timing repair added 6.7% to the cell area of the scan netlist
-# in the first routed layout.
-set utilization 0.62
+# Keep the core of release 1.0, which was sized for 62% utilization once
+# routed, because the top's floorplan and the partition's pins are fixed to
+# it. The clock tree, port buffers and timing repair add about 7% to the cell
+# area of the scan netlist.
 set growth 1.07
-set aspect 1.28
-set core_area [expr {($cell_area * $growth + $sram_area) / $utilization}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2 (with scan flops), SRAMs %.0f um2, core %.2f x %.2f um" \
-    $cell_area $sram_area $core_width $core_height]
+set core_width 927.84
+set core_height 725.76
+set utilization [expr {($cell_area * $growth + $sram_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 (with scan flops), SRAMs %.0f um2, core %.2f x %.2f um, %.1f%% expected once routed" \
+    $cell_area $sram_area $core_width $core_height [expr {100.0 * $utilization}]]
 
 # Keep the core 10 site widths and 2 rows inside the die, so that rows and
 # tracks stay on the cells' grid

@@ -27,6 +27,10 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
+# Check the scan enable's tree, which reaches every clock gate
+source flow/common/scan_cells.tcl
+check_test_enables [ord::get_db_block]
+
 # Report both corners
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
