@@ -56,8 +56,14 @@ def keep(match):
     return ""
 text = re.sub(r"^\s*([\w$]+)\s+\S+\s*\([^;]*\);\s*$", keep, text, flags=re.M | re.S)
 # Hold the scan flops' enable low: at the chip it comes through an input pad,
-# which the checker takes as a box, so the job's constant does not reach it
-text, held = re.subn(r"\.SCE\s*\([^()]*\)", ".SCE(1'b0)", text)
+# which the checker takes as a box, so the job's constant does not reach it.
+# The clock gates' test enable keeps its logic, which the reference has too.
+held = 0
+def hold_scan_enable(match):
+    global held
+    held += 1
+    return re.sub(r"\.SCE\s*\([^()]*\)", ".SCE(1'b0)", match.group(0))
+text = re.sub(r"^\s*sg13g2_sdf\w*\s+\S+\s*\([^;]*\);", hold_scan_enable, text, flags=re.M | re.S)
 print(f"equiv: scan enable held low at {held} flops")
 for cell, count in sorted(dropped.items()):
     print(f"equiv: {count} {cell} left out")
