@@ -338,17 +338,18 @@ status of each row is that of the release run.
      - The leaf buffer result quoted 0.33 ns of slew against its own rule
        of 0.30 ns, and the gate's output slew was not bounded.
      - medium
-     - The leaf target is 0.25 ns with the placement's estimate, below the
-       kit's limit with sign-off's extraction, and the gates' outputs are
-       checked like any tree cell.
-     - sign-off's ``electrical`` check at both levels
+     - The leaves are ``sg13g2_buf_2`` under a slew aim of 0.15 ns at the
+       slow corner, within sign-off's 150 ps at typical, where
+       ``sg13g2_buf_1`` would not be. The gates' outputs are checked like
+       any tree cell.
+     - sign-off's ``clocks`` and ``electrical`` checks at both levels
      - open
    * - 24
      - No area account was kept against the utilization band, with
        0.5 point of margin in the partition.
      - medium
-     - The plan's area account: gates add about 0.2 point, smaller leaf
-       buffers take about 0.3 point off, the multiplexers stay.
+     - The plan's area account: gates add about 0.2 point, the
+       multiplexers stay, and the partition's core keeps its release size.
      - ``make check-floorplan-routed`` on both 1.1 layouts
      - open
    * - 25

@@ -1251,16 +1251,21 @@ of its own. A gate whose bank spreads over more than 300 um is copied, and
 each copy is placed in the middle of its part of the bank.
 
 The leaf buffers drive clusters of at most 8 clock pins. Release 1.0 drove
-them with the same ``sg13g2_buf_4`` as the levels above, which spends about
-a third of a cluster's clock power in the buffer itself. After the tree is
-built, each leaf buffer is set to the smallest size whose clock pins still
-see at most 0.25 ns of slew at the slow corner with the placement's wire
-estimate, which leaves room for the extracted wires within the kit's limit.
-On the release 1.0 partition, all 321 leaf buffers at ``sg13g2_buf_1`` save
-1.38 mW at the typical corner, with the worst leaf slew at 0.33 ns in
-sign-off's extraction and the skew 0.06 ns higher, so the smaller target
-keeps some at ``sg13g2_buf_2``. A clock gate drives at most 8 pins, like any
-buffer of the tree, and its output slew is checked with the rest.
+them with the same ``sg13g2_buf_4`` as the levels above, which spends a
+large share of a cluster's clock power in the buffer itself. Sign-off
+allows 150 ps of slew at a clock pin at the typical corner. With
+``sg13g2_buf_1`` at every leaf the release 1.0 partition would have saved
+1.38 mW, but its leaf slew reached 0.33 ns at the slow corner, about twice
+that limit. The partition's tree is therefore built with ``sg13g2_buf_2``
+at the leaves and ``sg13g2_buf_4`` and ``sg13g2_buf_8`` above them, to a
+slew aim of 0.15 ns at the slow corner, which gives about 90 ps at the
+typical corner. A gate drives at most 8 pins, like any buffer of the tree,
+and its output slew is checked with the rest.
+
+At the top the gated branches are built first and held while the main tree
+is built. Built together, the tree builder sized about 360 buffers of the
+gated branches up to ``sg13g2_buf_16`` to balance them, which cost power and
+took the top's utilization to 65.3%.
 
 Insertion stays at most 6.0 ns and skew at most 0.7 ns across both levels,
 with every gated flip-flop counted, at both corners and in both modes
@@ -1284,7 +1289,7 @@ Expected saving
 A gated flip-flop saves about 6.4 uW times the share of cycles in which its
 gate is shut, and a gate costs about 3.6 uW. The partition's gates remove
 about 764 clock edges a cycle, about 4.8 mW, and the smaller leaf buffers
-about 1 mW more, which puts a partition near 20 mW. The top's gates remove
+about 0.8 mW more, which puts a partition near 21 mW. The top's gates remove
 about 1,130 edges of ``core_clk`` a cycle and some 250 of the slower clocks,
 about 7.5 mW. With the pads unchanged the chip comes to about 160 mW. With
 every partition at its goal of 22.0 mW the top's own cells would have to
@@ -1296,7 +1301,7 @@ Area
 
 The outlines are fixed, so each level's utilization follows its cells. The
 gates add about 31 um2 each (0.2 point in the partition), the multiplexers
-stay, and the smaller leaf buffers take about 7 um2 each off (0.3 point). A
+stay, and the smaller leaf buffers take about 4 um2 each off. A
 cell is made smaller only where the level stays within its band (61% to 63%
 in the partition, 62% to 64% in the top), which ``make
 check-floorplan-routed`` holds.
