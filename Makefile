@@ -198,7 +198,7 @@ signoff:
 # the end if any of them failed
 CI_CHECKS := validate bench place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed \
              equiv pictures check-floorplan check-scan check-xprop eco-model bench-eco eco-modulator equiv-modulator-eco \
-             check-scan-eco check-xprop-eco
+             check-scan-eco check-xprop-eco gate-equiv gate-rates mutant-equiv
 ci:
 	@failed=""; \
 	for check in $(CI_CHECKS); do \
@@ -221,6 +221,7 @@ include flow/common/gate.mk
 # Clock gates: proofs against release 1.0 and enable rates on the workload
 include flow/checks/gate_equiv.mk
 include flow/checks/gate_rates.mk
+include flow/checks/mutant_equiv.mk
 
 # The README's layout pictures, scaled down from the routed layouts' pictures
 doc/images/harz_tsp_routed.png: $(B)/harz_tsp/harz_tsp_routed.png
