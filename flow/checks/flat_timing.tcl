@@ -423,13 +423,24 @@ verdict flat_timing_insertion_$suffix [expr {$stage eq "final" && $latest <= 6.0
 set skew_text [format "%.3f ns over the flip-flops of both levels, %.3f ns at %s to %.3f ns at %s" \
     $skew $flop_earliest $flop_earliest_pin $flop_latest $flop_latest_pin]
 
-# Judge the skew in functional mode only. In shift the test clock muxes put
-# the burst and SPI registers on core_clk as well, behind branches of their
-# own that lockup latches bridge, and the limit is for the core clock's tree.
-if {$mode eq "func"} {
-    verdict flat_timing_skew_$suffix [expr {$stage eq "final" && $skew <= 0.7}] "$skew_text, limit 0.7 ns$tree_note"
-} else {
-    puts "flat: skew $skew_text, judged in func mode only"
+# Judge the skew in both modes. In shift the test clock muxes put the burst
+# and SPI registers on core_clk as well, and they count too.
+verdict flat_timing_skew_$suffix [expr {$stage eq "final" && $skew <= 0.7}] "$skew_text, limit 0.7 ns$tree_note"
+
+# Report the clock gates' own clock pins, which sit above their banks in the
+# tree and so arrive early on purpose
+set gate_pins {}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+        lappend gate_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+}
+if {[llength $gate_pins]} {
+    lassign [clock_spread $gate_pins] first first_pin last last_pin
+    set line [format "%d clock gates, clock pins from %.3f ns at %s to %.3f ns at %s" \
+        [llength $gate_pins] $first $first_pin $last $last_pin]
+    puts "flat: $line, not judged"
+    note "Core clock: $line"
 }
 
 # Report the skew with the SRAM clock pins, and with the lockup latches as
