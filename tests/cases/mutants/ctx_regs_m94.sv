@@ -1,5 +1,5 @@
 // Slot context registers, sign-off mutant 94
-// Sign-off mutant 94 (draw control) as RTL: ctx_valid stuck at 1 as the load condition of the shadow bank, written as if (1'b1)
+// Sign-off mutant 94 of the chip's draw (control) as RTL: ctx_valid stuck at 1 as the load condition of the shadow bank, written as if (1'b1)
 
 module ctx_regs_m94 (
   input  logic        clk,

@@ -1,5 +1,5 @@
 // Ramp shaper, sign-off mutant 14
-// Sign-off mutant 14 (draw all) as RTL: bit 0 of the hold arm of slot_power stuck at 0, written as an else arm that clears slot_power[0]
+// Sign-off mutant 14 of the chip's draw (all) as RTL: bit 0 of the hold arm of slot_power stuck at 0, written as an else arm that clears slot_power[0]
 
 module ramp_shaper_m14 (
   input  logic               clk,
