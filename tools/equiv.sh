@@ -65,6 +65,57 @@ def hold_scan_enable(match):
     return re.sub(r"\.SCE\s*\([^()]*\)", ".SCE(1'b0)", match.group(0))
 text = re.sub(r"^\s*sg13g2_sdf\w*\s+\S+\s*\([^;]*\);", hold_scan_enable, text, flags=re.M | re.S)
 print(f"equiv: scan enable held low at {held} flops")
+
+# Fold each copy of a clock gate that the tree builder made back into its
+# gate, which the checker cannot pair. A copy is folded only where its clock,
+# enable and test enable reach back through buffers to the original's nets,
+# or to cells of the same type whose inputs do; any other copy stops the job.
+instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+outputs = ("X", "Y", "Q", "Q_N", "GCLK")
+cells, driver, spans = {}, {}, {}
+for match in instance.finditer(text):
+    kind, name = match.group(1), match.group(2).strip()
+    if kind in ("module", "wire", "input", "output", "inout", "assign"):
+        continue
+    pins = {key: value.strip() for key, value in pin.findall(match.group(3))}
+    cells[name] = (kind, pins)
+    spans[name] = match.group(0)
+    for key, value in pins.items():
+        if key in outputs:
+            driver[value] = (name, key)
+def root(net):
+    for _ in range(100):
+        if net not in driver or not cells[driver[net][0]][0].startswith("sg13g2_buf_"):
+            return net
+        net = cells[driver[net][0]][1]["A"]
+    return net
+def alike(first, second, depth=0):
+    first, second = root(first), root(second)
+    if first == second:
+        return True
+    if depth > 3 or first not in driver or second not in driver or driver[first][1] != driver[second][1]:
+        return False
+    (kind_a, pins_a), (kind_b, pins_b) = cells[driver[first][0]], cells[driver[second][0]]
+    inputs = [key for key in pins_a if key not in outputs]
+    return kind_a == kind_b and all(alike(pins_a[key], pins_b[key], depth + 1) for key in inputs)
+folded = {}
+for name, (kind, pins) in cells.items():
+    copy = re.match(r"(.*)_copy_\d+$", name)
+    if kind != "sg13g2_slgcp_1" or not copy:
+        continue
+    original = cells.get(copy.group(1))
+    if original is None or not all(alike(pins[key], original[1][key]) for key in ("CLK", "GATE", "SCE")):
+        sys.exit(f"equiv: clock gate copy {name} does not match {copy.group(1)}")
+    folded[pins["GCLK"]] = original[1]["GCLK"]
+    text = text.replace(spans[name], "\n", 1)
+def refold(match):
+    net = match.group(1).strip()
+    if net not in folded:
+        return match.group(0)
+    return "(" + folded[net] + (" )" if folded[net].startswith("\\") else ")")
+text = re.sub(r"\(\s*(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)", refold, text)
+print(f"equiv: {len(folded)} clock gate copies folded into their gates")
 for cell, count in sorted(dropped.items()):
     print(f"equiv: {count} {cell} left out")
 open(target, "w").write(text)
