@@ -78,6 +78,27 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+# Return the path delay bound on the worst path into a pin, or nothing. The
+# clock gates' test enables on the SPI clock are reached only from spi_cs_n
+# and rst_n, which the constraints bound with set_max_delay rather than a
+# clock, and check_setup lists such pins as unconstrained.
+proc bounding_delay {name} {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        return ""
+    }
+    set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    if {$slack eq "" || $slack eq "INF" || ![string is double $slack] || $slack > 1e20} {
+        return ""
+    }
+    return [format "required %.3f ns, slack %.3f ns" [get_property $path required] $slack]
+}
+
 set setup_lines 0
 set listing 0
 foreach line [split $setup_log "\n"] {
@@ -93,8 +114,11 @@ foreach line [split $setup_log "\n"] {
     }
     set name [string trim $line]
     if {$listing && $name ne "" && ![string match {\[*} $name]} {
+        set bound [bounding_delay $name]
         if {$name in $clock_ports} {
             puts "gate: $name is a forwarded clock, not an unconstrained endpoint"
+        } elseif {$bound ne ""} {
+            puts "gate: $name is bounded by set_max_delay from an asynchronous input ($bound), not an unconstrained endpoint"
         } else {
             puts "gate: unconstrained endpoint $name"
             incr setup_lines
