@@ -64,7 +64,8 @@ Make targets
        models fails it.
    * - ``bench-eco``
      - Runs sign-off's lock, design, bench, coverage and mutants checks of
-       both ECO configurations on the patched copy.
+       the changed partition's configuration on the patched copy. The chip
+       over it is run in full by ``make signoff``.
 
 Other rules take the patched copy from ``ECO_SRC`` and the patched RTL file
 lists from ``ECO_modulator_RTL`` and ``ECO_harz_tsp_RTL``, which are in the

@@ -206,13 +206,10 @@ check-gds-partition-eco: $(ECO_HARZ_TSP_GDS) $(ECO_MODULATOR)/final.gds
 	@$(MAKE) --no-print-directory check-gds-partition CHECK_CHIP_GDS=$(ECO_HARZ_TSP_GDS) \
 	  CHECK_PARTITION_GDS=$(ECO_MODULATOR)/final.gds CHECKS=$(B)/eco/checks
 
-# Bench, coverage and mutants of the patched sources at both levels, for
-# continuous integration; fails at the end if either failed
+# Bench, coverage and mutants of the patched partition, for continuous
+# integration. The chip over it shares the chip's draw, which make signoff
+# runs.
 .PHONY: bench-eco
 bench-eco: eco-designs
-	@failed=""; \
-	for level in modulator harz_tsp; do \
-	  signoff run signoff/$${level}_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(ECO_SIGNOFF)/$$level.bench || failed="$$failed $${level}_eco"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "bench-eco: failed:$$failed"; exit 1; fi
+	signoff run signoff/modulator_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(ECO_SIGNOFF)/modulator.bench
