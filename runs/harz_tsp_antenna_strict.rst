@@ -189,3 +189,22 @@ chip over the ECO database             650fa5e    0               0
 
 The release run on commit b3cb5e8 wrote both GDS files again, and
 ``strmcmp`` finds them the same as the two that the deck read.
+
+Release 1.1
+-----------
+
+Both levels were laid out again with the clock gates. The deck ran once on
+the chip GDS of the 1.1 layouts, built from the sources of commit d3f26ca
+before its release run, one thread, 28 minutes::
+
+   antenna: deck ended with status 0 after 28 minutes, peak 1989 MB
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+
+=====================================  =========  ==============  ==============
+layout                                 commit     gates over 200  gates over 220
+=====================================  =========  ==============  ==============
+chip top                               d3f26ca    0               0
+=====================================  =========  ==============  ==============
+
+The release run on commit d3f26ca wrote the chip GDS again, and ``strmcmp``
+finds it the same as the one that the deck read.

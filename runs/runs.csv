@@ -54,3 +54,7 @@ release_make_signoff_650fa5e,all four configurations,record check failed at both
 drc_extra_rules_650fa5e,all four configurations,sign-off drc with the kit's extra rules (layouts of the 650fa5e build),-,-,-,-,0,-
 harz_tsp_antenna_strict_650fa5e,harz_tsp and harz_tsp_eco,strict antenna deck on the chip GDS and the chip over the ECO (650fa5e build),-,-,-,-,0,-
 release_make_signoff_b3cb5e8,all four configurations,signed off (release bars) with every project check on both databases and the views,0.184,0.00,0.078,0,0,340427
+modulator_clock_gates,modulator,routed with 36 clock gates and sg13g2_buf_2 leaves (flow figures); sign-off setup +0.204 ns and 21.07 mW,0.265,0.00,0.102,4,0,329750
+harz_tsp_clock_gates,harz_tsp,routed with 53 clock gates and 15 copies (flow figures); sign-off setup +0.429 ns and 166.3 mW,0.466,0.00,0.131,4,0,349423
+modulator_recover_power,modulator,repair with power recovery on the 1.1 partition (not kept: 21.07 mW before and after),0.205,0.00,0.075,-,0,-
+harz_tsp_antenna_strict_d3f26ca,harz_tsp,strict antenna deck on the 1.1 chip GDS,-,-,-,-,0,-
