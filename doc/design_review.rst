@@ -268,7 +268,7 @@ insertion, skew and the DAC held there. The revised plan's section `Dynamic
 power` was then reviewed again, by one reviewer with only the requirements
 and the plan, who worked cases through each gated bank, the gate timing, the
 tree, scan, the power arithmetic and the other sections (rows 21 to 28). The
-status of each row is that of the release run.
+status of each row is that of the release run on commit d3f26ca.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ status of each row is that of the release run.
        takes in the tree's leaf buffers and cell sizes.
      - sign-off's ``power`` check on the workload at both levels, and the
        plan's gate tables from ``make gate-rates``
-     - open
+     - closed
    * - 19
      - Gating ``position`` and ``slot_power`` in ``ramp_shaper`` changes the
        lines that the ramp-table patch uses as context. The patches apply
@@ -301,7 +301,7 @@ status of each row is that of the release run.
        again on the 1.1 partition database.
      - ``make eco-modulator`` and sign-off of ``modulator_eco`` and
        ``harz_tsp_eco`` in the release run
-     - open
+     - closed
    * - 20
      - ``mem_din`` of the burst SRAM wrapper (16 flip-flops) loads in 479
        cycles of 480. A gate costs about 3.6 uW and would save 0.1 uW, and
@@ -311,7 +311,7 @@ status of each row is that of the release run.
        most one half. ``mem_din`` stays ungated.
      - the plan's gate tables with rates (``make gate-rates``), and the
        power figures of 1.0 and 1.1 (``runs/power_release_1_1.rst``)
-     - open
+     - closed
    * - 21
      - Release 1.1 resynthesizes both levels, so the ramp-table change
        would rest on a database that nothing rebuilds.
@@ -321,7 +321,7 @@ status of each row is that of the release run.
        database, with its own report of touched instances.
      - ``make signoff`` from a clean checkout (the change's ``frozen``
        check on the 1.1 database)
-     - open
+     - closed
    * - 22
      - The gate table named one event for banks that the slot's load or a
        time base load also changes, so a ``bst_frame`` realignment off the
@@ -333,7 +333,7 @@ status of each row is that of the release run.
        realignments at every offset.
      - ``make gate-equiv`` (20 units), and ``test=frame`` and
        ``test=hopping``
-     - open
+     - closed
    * - 23
      - The leaf buffer result quoted 0.33 ns of slew against its own rule
        of 0.30 ns, and the gate's output slew was not bounded.
@@ -343,7 +343,7 @@ status of each row is that of the release run.
        ``sg13g2_buf_1`` would not be. The gates' outputs are checked like
        any tree cell.
      - sign-off's ``clocks`` and ``electrical`` checks at both levels
-     - open
+     - closed
    * - 24
      - No area account was kept against the utilization band, with
        0.5 point of margin in the partition.
@@ -351,7 +351,7 @@ status of each row is that of the release run.
      - The plan's area account: gates add about 0.2 point, the
        multiplexers stay, and the partition's core keeps its release size.
      - ``make check-floorplan-routed`` on both 1.1 layouts
-     - open
+     - closed
    * - 25
      - The skew rule was unclear about the gates' own clock pins, which
        arrive early on purpose, and about shift mode.
@@ -359,7 +359,7 @@ status of each row is that of the release run.
      - The skew is judged over the flip-flops, gated or not, in both modes.
        The gates' clock pins are reported apart, like the SRAMs'.
      - ``make check-flat`` at both corners and in both modes
-     - open
+     - closed
    * - 26
      - The reset term of the test enable adds paths from ``rst_n`` and the
        SPI reset to the gates.
@@ -369,7 +369,7 @@ status of each row is that of the release run.
        the SPI reset, which the top's bound on ``spi_cs_n`` covers with its
        written reason.
      - sign-off's ``slack`` and ``constrained`` checks at both levels
-     - open
+     - closed
    * - 27
      - The top's saving counted the ``bst_clk`` and ``spi_sclk`` banks as
        core clock edges, and the top had no budget of its own.
@@ -378,7 +378,7 @@ status of each row is that of the release run.
        bound of 23.3 mW on the top's own cells with every partition at its
        goal.
      - sign-off's ``power`` check of ``harz_tsp``
-     - open
+     - closed
    * - 28
      - Two statements did not match the tables (the gates that ``phase``
        reaches, and the source of a lane's ``ctx_valid``).

@@ -336,9 +336,9 @@ that run's reports. A port marked open has nothing connected on the top
 side (``smp_valid`` in placements 1 to 3), and a figure given as none has
 no timed path: ``scan_en`` is a constant in functional mode, and the
 removal of ``rst_n`` is not timed in shift, as the shift constraints
-explain. In functional mode the smallest setup margins are at the scan
-links, at ``rst_n`` and at the ``bw_*`` inputs, and the smallest hold
-margin is at ``u_mod3/ctx_valid``.
+explain. In functional mode the smallest setup margin is at the scan links
+(``u_mod0/scan_in[0]``, 0.441 ns at the slow corner), and the smallest hold
+margin is at ``u_mod2/smp_q[14]`` (0.210 ns at the fast corner).
 
 .. list-table:: Worst slack (ns) at the partition ports, flat timing of both levels
    :header-rows: 1
@@ -358,112 +358,112 @@ margin is at ``u_mod3/ctx_valid``.
    * - ``u_mod0``
      - ``bw_addr``
      - in
-     - 4.003
-     - 1.599
-     - 6.302
-     - 0.489
-     - 46.311
-     - 1.599
-     - 48.610
-     - 0.489
+     - 3.785
+     - 1.816
+     - 6.208
+     - 0.565
+     - 46.093
+     - 1.816
+     - 48.516
+     - 0.565
    * - ``u_mod0``
      - ``bw_carrier``
      - in
-     - 4.465
-     - 2.120
-     - 6.452
-     - 0.651
-     - 46.773
-     - 2.120
-     - 48.760
-     - 0.651
+     - 4.618
+     - 1.847
+     - 6.489
+     - 0.563
+     - 46.926
+     - 1.847
+     - 48.797
+     - 0.563
    * - ``u_mod0``
      - ``bw_data``
      - in
-     - 3.543
-     - 1.762
-     - 6.167
-     - 0.524
-     - 45.851
-     - 1.762
-     - 48.475
-     - 0.524
+     - 3.546
+     - 1.515
+     - 6.143
+     - 0.469
+     - 45.854
+     - 1.515
+     - 48.451
+     - 0.469
    * - ``u_mod0``
      - ``bw_valid``
      - in
-     - 4.640
-     - 1.980
-     - 6.528
-     - 0.597
-     - 46.947
-     - 1.980
-     - 48.836
-     - 0.597
+     - 3.715
+     - 2.565
+     - 6.223
+     - 0.771
+     - 46.023
+     - 2.565
+     - 48.531
+     - 0.771
    * - ``u_mod0``
      - ``ctx_carrier``
      - in
-     - 5.130
-     - 1.674
-     - 6.654
-     - 0.526
-     - 47.437
-     - 1.674
-     - 48.962
-     - 0.526
+     - 5.271
+     - 1.407
+     - 6.640
+     - 0.483
+     - 47.579
+     - 1.407
+     - 48.948
+     - 0.483
    * - ``u_mod0``
      - ``ctx_data``
      - in
-     - 4.801
-     - 1.371
-     - 6.562
-     - 0.439
-     - 47.109
-     - 1.371
-     - 48.870
-     - 0.439
+     - 4.611
+     - 1.498
+     - 6.446
+     - 0.511
+     - 46.919
+     - 1.498
+     - 48.754
+     - 0.511
    * - ``u_mod0``
      - ``ctx_load``
      - in
-     - 5.709
-     - 1.219
-     - 6.843
-     - 0.379
-     - 48.017
-     - 1.219
-     - 49.151
-     - 0.379
+     - 5.236
+     - 1.453
+     - 6.690
+     - 0.446
+     - 47.544
+     - 1.453
+     - 48.998
+     - 0.446
    * - ``u_mod0``
      - ``ctx_slot``
      - in
-     - 4.593
-     - 1.435
-     - 6.503
-     - 0.417
-     - 46.901
-     - 1.435
-     - 48.811
-     - 0.417
+     - 4.758
+     - 1.060
+     - 6.529
+     - 0.360
+     - 47.066
+     - 1.060
+     - 48.837
+     - 0.360
    * - ``u_mod0``
      - ``ctx_valid``
      - in
-     - 5.978
-     - 0.979
-     - 6.940
-     - 0.294
-     - 48.286
-     - 0.979
-     - 49.248
-     - 0.294
+     - 5.808
+     - 0.973
+     - 6.823
+     - 0.337
+     - 48.116
+     - 0.973
+     - 49.131
+     - 0.337
    * - ``u_mod0``
      - ``rst_n``
      - in
-     - 3.741
-     - 2.122
-     - 5.994
-     - 0.759
-     - 5.742
+     - 2.169
+     - 3.454
+     - 5.356
+     - 1.300
+     - 3.660
      - none
-     - 8.240
+     - 7.018
      - none
    * - ``u_mod0``
      - ``scan_en``
@@ -472,174 +472,174 @@ margin is at ``u_mod3/ctx_valid``.
      - none
      - none
      - none
-     - 22.690
-     - 3.840
-     - 26.701
-     - 1.296
+     - 21.431
+     - 4.810
+     - 25.991
+     - 1.900
    * - ``u_mod0``
      - ``scan_in``
      - in
-     - 0.811
-     - 1.239
-     - 2.731
-     - 0.219
-     - 26.196
-     - 1.239
-     - 28.115
-     - 0.219
+     - 0.441
+     - 1.654
+     - 2.573
+     - 0.461
+     - 25.826
+     - 1.654
+     - 27.957
+     - 0.461
    * - ``u_mod0``
      - ``scan_out``
      - out
-     - 3.797
-     - 1.860
-     - 6.178
-     - 0.581
-     - 46.105
-     - 1.860
-     - 48.486
-     - 0.581
+     - 3.884
+     - 1.916
+     - 6.194
+     - 0.625
+     - 46.192
+     - 1.916
+     - 48.502
+     - 0.625
    * - ``u_mod0``
      - ``smp_i``
      - out
-     - 5.717
-     - 1.017
-     - 6.798
-     - 0.368
-     - 48.025
-     - 1.017
-     - 49.106
-     - 0.368
+     - 4.929
+     - 0.631
+     - 6.495
+     - 0.229
+     - 47.237
+     - 0.631
+     - 48.803
+     - 0.229
    * - ``u_mod0``
      - ``smp_q``
      - out
-     - 5.820
-     - 0.704
-     - 6.834
-     - 0.276
-     - 48.128
-     - 0.704
-     - 49.142
-     - 0.276
+     - 5.903
+     - 0.611
+     - 6.858
+     - 0.235
+     - 48.211
+     - 0.611
+     - 49.166
+     - 0.235
    * - ``u_mod0``
      - ``smp_valid``
      - out
-     - 5.865
-     - 1.063
-     - 6.842
-     - 0.384
-     - 48.173
-     - 1.063
-     - 49.150
-     - 0.384
+     - 5.819
+     - 0.916
+     - 6.862
+     - 0.287
+     - 48.127
+     - 0.916
+     - 49.170
+     - 0.287
    * - ``u_mod1``
      - ``bw_addr``
      - in
-     - 4.001
-     - 1.602
-     - 6.300
-     - 0.491
-     - 46.309
-     - 1.602
-     - 48.608
-     - 0.491
+     - 3.782
+     - 1.818
+     - 6.205
+     - 0.566
+     - 46.089
+     - 1.818
+     - 48.513
+     - 0.566
    * - ``u_mod1``
      - ``bw_carrier``
      - in
-     - 4.461
-     - 2.124
+     - 4.616
+     - 1.849
+     - 6.487
+     - 0.565
+     - 46.924
+     - 1.849
+     - 48.795
+     - 0.565
+   * - ``u_mod1``
+     - ``bw_data``
+     - in
+     - 3.540
+     - 1.523
+     - 6.138
+     - 0.476
+     - 45.848
+     - 1.523
+     - 48.446
+     - 0.476
+   * - ``u_mod1``
+     - ``bw_valid``
+     - in
+     - 5.255
+     - 1.344
+     - 6.705
+     - 0.393
+     - 47.563
+     - 1.344
+     - 49.013
+     - 0.393
+   * - ``u_mod1``
+     - ``ctx_carrier``
+     - in
+     - 5.272
+     - 1.405
+     - 6.642
+     - 0.481
+     - 47.580
+     - 1.405
+     - 48.950
+     - 0.481
+   * - ``u_mod1``
+     - ``ctx_data``
+     - in
+     - 4.615
+     - 1.496
      - 6.449
-     - 0.653
-     - 46.769
-     - 2.124
+     - 0.510
+     - 46.923
+     - 1.496
      - 48.757
-     - 0.653
-   * - ``u_mod1``
-     - ``bw_data``
-     - in
-     - 3.541
-     - 1.766
-     - 6.165
-     - 0.528
-     - 45.849
-     - 1.766
-     - 48.473
-     - 0.528
-   * - ``u_mod1``
-     - ``bw_valid``
-     - in
-     - 4.582
-     - 2.025
-     - 6.505
-     - 0.612
-     - 46.890
-     - 2.025
-     - 48.813
-     - 0.612
-   * - ``u_mod1``
-     - ``ctx_carrier``
-     - in
-     - 5.132
-     - 1.672
-     - 6.656
-     - 0.524
-     - 47.440
-     - 1.672
-     - 48.964
-     - 0.524
-   * - ``u_mod1``
-     - ``ctx_data``
-     - in
-     - 4.805
-     - 1.368
-     - 6.568
-     - 0.437
-     - 47.113
-     - 1.368
-     - 48.876
-     - 0.437
+     - 0.510
    * - ``u_mod1``
      - ``ctx_load``
      - in
-     - 5.684
-     - 1.237
-     - 6.836
-     - 0.384
-     - 47.992
-     - 1.237
-     - 49.144
-     - 0.384
+     - 5.715
+     - 1.055
+     - 6.847
+     - 0.316
+     - 48.023
+     - 1.055
+     - 49.155
+     - 0.316
    * - ``u_mod1``
      - ``ctx_slot``
      - in
-     - 4.595
-     - 1.434
-     - 6.504
-     - 0.416
-     - 46.903
-     - 1.434
-     - 48.812
-     - 0.416
+     - 4.761
+     - 1.058
+     - 6.531
+     - 0.358
+     - 47.069
+     - 1.058
+     - 48.839
+     - 0.358
    * - ``u_mod1``
      - ``ctx_valid``
      - in
-     - 5.967
-     - 0.989
-     - 6.938
-     - 0.296
-     - 48.275
-     - 0.989
-     - 49.246
-     - 0.296
+     - 5.876
+     - 0.911
+     - 6.847
+     - 0.316
+     - 48.184
+     - 0.911
+     - 49.155
+     - 0.316
    * - ``u_mod1``
      - ``rst_n``
      - in
-     - 2.521
-     - 3.226
-     - 5.521
-     - 1.187
-     - 4.522
+     - 2.166
+     - 3.457
+     - 5.353
+     - 1.303
+     - 3.656
      - none
-     - 7.766
+     - 7.014
      - none
    * - ``u_mod1``
      - ``scan_en``
@@ -648,54 +648,54 @@ margin is at ``u_mod3/ctx_valid``.
      - none
      - none
      - none
-     - 23.562
-     - 3.050
-     - 27.014
-     - 1.011
+     - 20.927
+     - 5.312
+     - 25.823
+     - 2.062
    * - ``u_mod1``
      - ``scan_in``
      - in
-     - 3.797
-     - 1.860
-     - 6.178
-     - 0.581
-     - 46.105
-     - 1.860
-     - 48.486
-     - 0.581
+     - 3.884
+     - 1.916
+     - 6.194
+     - 0.625
+     - 46.192
+     - 1.916
+     - 48.502
+     - 0.625
    * - ``u_mod1``
      - ``scan_out``
      - out
-     - 3.424
-     - 2.036
-     - 6.056
-     - 0.640
-     - 45.732
-     - 2.036
-     - 48.364
-     - 0.640
+     - 3.656
+     - 2.199
+     - 6.110
+     - 0.723
+     - 45.964
+     - 2.199
+     - 48.418
+     - 0.723
    * - ``u_mod1``
      - ``smp_i``
      - out
-     - 5.758
-     - 0.825
-     - 6.814
-     - 0.309
-     - 48.066
-     - 0.825
-     - 49.122
-     - 0.309
+     - 5.724
+     - 0.735
+     - 6.818
+     - 0.249
+     - 48.032
+     - 0.735
+     - 49.126
+     - 0.249
    * - ``u_mod1``
      - ``smp_q``
      - out
-     - 5.920
-     - 0.724
-     - 6.860
-     - 0.280
-     - 48.228
-     - 0.724
-     - 49.168
-     - 0.280
+     - 5.795
+     - 0.661
+     - 6.835
+     - 0.223
+     - 48.103
+     - 0.661
+     - 49.143
+     - 0.223
    * - ``u_mod1``
      - ``smp_valid``
      - out
@@ -710,112 +710,112 @@ margin is at ``u_mod3/ctx_valid``.
    * - ``u_mod2``
      - ``bw_addr``
      - in
-     - 3.975
-     - 1.652
-     - 6.295
-     - 0.506
-     - 46.283
-     - 1.652
-     - 48.603
-     - 0.506
+     - 4.165
+     - 1.693
+     - 6.332
+     - 0.531
+     - 46.473
+     - 1.693
+     - 48.640
+     - 0.531
    * - ``u_mod2``
      - ``bw_carrier``
-     - in
-     - 4.469
-     - 2.116
-     - 6.455
-     - 0.648
-     - 46.777
-     - 2.116
-     - 48.763
-     - 0.648
-   * - ``u_mod2``
-     - ``bw_data``
-     - in
-     - 3.144
-     - 1.770
-     - 6.023
-     - 0.542
-     - 45.452
-     - 1.770
-     - 48.331
-     - 0.542
-   * - ``u_mod2``
-     - ``bw_valid``
-     - in
-     - 5.922
-     - 0.951
-     - 6.940
-     - 0.265
-     - 48.230
-     - 0.951
-     - 49.248
-     - 0.265
-   * - ``u_mod2``
-     - ``ctx_carrier``
-     - in
-     - 5.977
-     - 0.980
-     - 6.928
-     - 0.305
-     - 48.285
-     - 0.980
-     - 49.236
-     - 0.305
-   * - ``u_mod2``
-     - ``ctx_data``
-     - in
-     - 5.582
-     - 0.845
-     - 6.821
-     - 0.260
-     - 47.890
-     - 0.845
-     - 49.128
-     - 0.260
-   * - ``u_mod2``
-     - ``ctx_load``
-     - in
-     - 6.344
-     - 0.646
-     - 7.052
-     - 0.190
-     - 48.652
-     - 0.646
-     - 49.360
-     - 0.190
-   * - ``u_mod2``
-     - ``ctx_slot``
      - in
      - 4.527
-     - 1.175
-     - 6.483
-     - 0.335
+     - 1.918
+     - 6.459
+     - 0.589
      - 46.835
-     - 1.174
-     - 48.791
-     - 0.335
+     - 1.918
+     - 48.767
+     - 0.589
+   * - ``u_mod2``
+     - ``bw_data``
+     - in
+     - 3.678
+     - 1.513
+     - 6.187
+     - 0.468
+     - 45.986
+     - 1.513
+     - 48.495
+     - 0.468
+   * - ``u_mod2``
+     - ``bw_valid``
+     - in
+     - 5.345
+     - 1.278
+     - 6.727
+     - 0.378
+     - 47.653
+     - 1.278
+     - 49.035
+     - 0.378
+   * - ``u_mod2``
+     - ``ctx_carrier``
+     - in
+     - 5.873
+     - 0.916
+     - 6.840
+     - 0.323
+     - 48.181
+     - 0.916
+     - 49.148
+     - 0.323
+   * - ``u_mod2``
+     - ``ctx_data``
+     - in
+     - 5.599
+     - 0.865
+     - 6.762
+     - 0.307
+     - 47.907
+     - 0.865
+     - 49.070
+     - 0.307
+   * - ``u_mod2``
+     - ``ctx_load``
+     - in
+     - 6.186
+     - 0.629
+     - 6.939
+     - 0.229
+     - 48.494
+     - 0.629
+     - 49.247
+     - 0.229
+   * - ``u_mod2``
+     - ``ctx_slot``
+     - in
+     - 5.149
+     - 1.060
+     - 6.608
+     - 0.361
+     - 47.457
+     - 1.060
+     - 48.916
+     - 0.361
    * - ``u_mod2``
      - ``ctx_valid``
      - in
-     - 6.358
-     - 0.632
-     - 7.057
-     - 0.185
-     - 48.666
-     - 0.632
-     - 49.365
-     - 0.185
+     - 6.160
+     - 0.654
+     - 6.930
+     - 0.239
+     - 48.468
+     - 0.654
+     - 49.238
+     - 0.239
    * - ``u_mod2``
      - ``rst_n``
      - in
-     - 3.029
-     - 2.766
-     - 5.722
-     - 1.005
-     - 5.029
+     - 1.681
+     - 3.897
+     - 5.174
+     - 1.465
+     - 3.189
      - none
-     - 7.967
+     - 6.841
      - none
    * - ``u_mod2``
      - ``scan_en``
@@ -824,54 +824,54 @@ margin is at ``u_mod3/ctx_valid``.
      - none
      - none
      - none
-     - 21.006
-     - 5.495
-     - 25.956
-     - 2.021
+     - 21.836
+     - 4.602
+     - 26.187
+     - 1.761
    * - ``u_mod2``
      - ``scan_in``
      - in
-     - 3.424
-     - 2.036
-     - 6.056
-     - 0.640
-     - 45.732
-     - 2.036
-     - 48.364
-     - 0.640
+     - 3.656
+     - 2.199
+     - 6.110
+     - 0.723
+     - 45.964
+     - 2.199
+     - 48.418
+     - 0.723
    * - ``u_mod2``
      - ``scan_out``
      - out
-     - 3.838
-     - 1.787
-     - 6.192
-     - 0.557
-     - 46.146
-     - 1.787
-     - 48.500
-     - 0.557
+     - 3.995
+     - 1.841
+     - 6.234
+     - 0.603
+     - 46.303
+     - 1.841
+     - 48.542
+     - 0.603
    * - ``u_mod2``
      - ``smp_i``
      - out
-     - 6.081
-     - 0.782
-     - 6.909
-     - 0.298
-     - 48.389
-     - 0.782
-     - 49.217
-     - 0.298
+     - 6.018
+     - 0.632
+     - 6.908
+     - 0.213
+     - 48.326
+     - 0.632
+     - 49.216
+     - 0.213
    * - ``u_mod2``
      - ``smp_q``
      - out
-     - 6.154
-     - 0.723
-     - 6.922
-     - 0.281
-     - 48.462
-     - 0.723
-     - 49.230
-     - 0.281
+     - 6.050
+     - 0.626
+     - 6.917
+     - 0.210
+     - 48.358
+     - 0.626
+     - 49.225
+     - 0.210
    * - ``u_mod2``
      - ``smp_valid``
      - out
@@ -886,112 +886,112 @@ margin is at ``u_mod3/ctx_valid``.
    * - ``u_mod3``
      - ``bw_addr``
      - in
-     - 3.971
-     - 1.654
-     - 6.291
-     - 0.508
-     - 46.279
-     - 1.654
-     - 48.599
-     - 0.508
+     - 4.161
+     - 1.697
+     - 6.329
+     - 0.534
+     - 46.469
+     - 1.697
+     - 48.637
+     - 0.534
    * - ``u_mod3``
      - ``bw_carrier``
      - in
-     - 4.463
-     - 2.122
-     - 6.451
-     - 0.652
-     - 46.771
-     - 2.122
-     - 48.759
-     - 0.652
+     - 4.526
+     - 1.919
+     - 6.458
+     - 0.590
+     - 46.834
+     - 1.919
+     - 48.766
+     - 0.590
    * - ``u_mod3``
      - ``bw_data``
      - in
-     - 3.138
-     - 1.776
-     - 6.018
-     - 0.546
-     - 45.446
-     - 1.776
-     - 48.326
-     - 0.546
+     - 3.671
+     - 1.517
+     - 6.181
+     - 0.470
+     - 45.979
+     - 1.516
+     - 48.489
+     - 0.470
    * - ``u_mod3``
      - ``bw_valid``
      - in
-     - 5.613
-     - 1.190
-     - 6.839
-     - 0.343
-     - 47.921
-     - 1.190
-     - 49.147
-     - 0.342
+     - 4.815
+     - 1.698
+     - 6.554
+     - 0.517
+     - 47.123
+     - 1.698
+     - 48.862
+     - 0.517
    * - ``u_mod3``
      - ``ctx_carrier``
      - in
-     - 5.978
-     - 0.979
-     - 6.930
-     - 0.303
-     - 48.286
-     - 0.979
-     - 49.238
-     - 0.303
+     - 5.875
+     - 0.913
+     - 6.841
+     - 0.321
+     - 48.183
+     - 0.913
+     - 49.149
+     - 0.321
    * - ``u_mod3``
      - ``ctx_data``
      - in
-     - 5.585
-     - 0.843
-     - 6.823
-     - 0.259
-     - 47.893
-     - 0.843
-     - 49.131
-     - 0.259
+     - 5.605
+     - 0.863
+     - 6.766
+     - 0.305
+     - 47.913
+     - 0.863
+     - 49.074
+     - 0.305
    * - ``u_mod3``
      - ``ctx_load``
      - in
-     - 6.365
-     - 0.626
-     - 7.059
-     - 0.183
-     - 48.673
-     - 0.626
-     - 49.367
-     - 0.183
+     - 6.238
+     - 0.580
+     - 6.957
+     - 0.212
+     - 48.546
+     - 0.580
+     - 49.265
+     - 0.212
    * - ``u_mod3``
      - ``ctx_slot``
      - in
-     - 4.529
-     - 1.173
-     - 6.485
-     - 0.333
-     - 46.837
-     - 1.173
-     - 48.793
-     - 0.333
+     - 5.152
+     - 1.059
+     - 6.610
+     - 0.360
+     - 47.460
+     - 1.059
+     - 48.918
+     - 0.360
    * - ``u_mod3``
      - ``ctx_valid``
      - in
-     - 6.393
-     - 0.600
-     - 7.069
-     - 0.174
-     - 48.701
-     - 0.600
-     - 49.377
-     - 0.174
+     - 6.141
+     - 0.673
+     - 6.924
+     - 0.245
+     - 48.449
+     - 0.673
+     - 49.232
+     - 0.245
    * - ``u_mod3``
      - ``rst_n``
      - in
-     - 2.097
-     - 3.609
-     - 5.352
-     - 1.340
-     - 4.098
+     - 1.684
+     - 3.893
+     - 5.177
+     - 1.462
+     - 3.192
      - none
-     - 7.596
+     - 6.844
      - none
    * - ``u_mod3``
      - ``scan_en``
@@ -1000,54 +1000,54 @@ margin is at ``u_mod3/ctx_valid``.
      - none
      - none
      - none
-     - 22.067
-     - 4.508
-     - 26.356
-     - 1.635
+     - 21.816
+     - 4.655
+     - 26.201
+     - 1.757
    * - ``u_mod3``
      - ``scan_in``
      - in
-     - 3.838
-     - 1.787
-     - 6.192
-     - 0.557
-     - 46.146
-     - 1.787
-     - 48.500
-     - 0.557
+     - 3.995
+     - 1.841
+     - 6.234
+     - 0.603
+     - 46.303
+     - 1.841
+     - 48.542
+     - 0.603
    * - ``u_mod3``
      - ``scan_out``
      - out
-     - 2.094
-     - 1.394
-     - 3.456
-     - 0.508
-     - 23.248
-     - 1.394
-     - 24.610
-     - 0.508
+     - 1.264
+     - 1.573
+     - 3.228
+     - 0.529
+     - 22.418
+     - 1.573
+     - 24.381
+     - 0.529
    * - ``u_mod3``
      - ``smp_i``
      - out
-     - 6.145
-     - 0.691
-     - 6.925
-     - 0.271
-     - 48.453
-     - 0.691
-     - 49.233
-     - 0.271
+     - 6.060
+     - 0.619
+     - 6.914
+     - 0.211
+     - 48.368
+     - 0.619
+     - 49.222
+     - 0.211
    * - ``u_mod3``
      - ``smp_q``
      - out
-     - 6.113
-     - 0.691
-     - 6.919
-     - 0.271
-     - 48.421
-     - 0.691
-     - 49.227
-     - 0.271
+     - 6.088
+     - 0.621
+     - 6.925
+     - 0.213
+     - 48.396
+     - 0.621
+     - 49.233
+     - 0.213
    * - ``u_mod3``
      - ``smp_valid``
      - out
@@ -1059,29 +1059,6 @@ margin is at ``u_mod3/ctx_valid``.
      - open
      - open
      - open
-
-
-The partition's timing views that the top's layout flow reads come from
-the routed partition with one extraction at nominal rules in every
-corner. Sign-off scales that extraction by 1.12 at the slow corner and
-0.88 at the fast one, so these views are slightly optimistic for setup at
-the slow corner and for hold at the fast one.
-
-The partition's Liberty that ``make views`` hands over, and that the
-chip's sign-off reads, is written from the partition's sign-off
-parasitics of each corner instead. Timed with it and the top's sign-off
-parasitics, the routed top's worst hold at the partition inputs is within
-10 ps of the flat figure, in the release build of commit d4ff77d, on the
-top's earlier layout (``runs/modulator_views_parasitics.rst``). In the
-release run the flat figure is 0.600 ns slow and 0.174 ns fast.
-
-======================  ===========  ===========
-partition input hold    slow corner  fast corner
-======================  ===========  ===========
-flow's views            0.581 ns     0.174 ns
-hand-off Liberty        0.531 ns     0.156 ns
-flat timing             0.541 ns     0.156 ns
-======================  ===========  ===========
 
 
 Pads and package
@@ -1216,10 +1193,14 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit b3cb5e8, run from a
-clean checkout (``runs/signoff/``). Every configuration was signed off with
-the release bars. The partition's routed database is that of commit
-1e83f97, and the top's that of commit 650fa5e.
+These figures come from ``make signoff`` on commit d3f26ca, run from a
+clean checkout (``runs/signoff/``), for release 1.1, in which both levels
+were synthesized and laid out again with the clock gates. Every
+configuration was run with the release bars. The partition passes them.
+The chip fails only ``mutants`` (25 of 30 caught, 26 needed), which
+``signoff/pending`` lists as a tool row: the survivor that decides it
+changes nothing while ``scan_en`` is 0, which ``make mutant-equiv`` proves,
+but sign-off's analysis of it did not finish at the chip's size.
 
 .. list-table::
    :header-rows: 1
@@ -1230,16 +1211,16 @@ the release bars. The partition's routed database is that of commit
      - ``harz_tsp``
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF FAIL, ``mutants`` only (tool row)
    * - setup slack (ns)
-     - 0.184
-     - 0.731
+     - 0.204
+     - 0.429
    * - hold slack (ns)
-     - 0.078
-     - 0.100
+     - 0.086
+     - 0.117
    * - timed endpoints
-     - 18,118
-     - 21,016
+     - 18,262
+     - 21,288
    * - timing exceptions
      - 3
      - 18
@@ -1247,14 +1228,17 @@ the release bars. The partition's routed database is that of commit
      - 937.44 x 740.88
      - 2690 x 2690
    * - cell area (um2)
-     - 323,821
-     - 340,427
+     - 329,750
+     - 349,423
    * - static IR drop
-     - 0.025%
-     - 0.72%
-   * - power (mW)
-     - 25.5
-     - 189.3
+     - 0.024%
+     - 0.57%
+   * - power on the workload (mW), goal
+     - 21.07, at most 22.0
+     - 166.3, at most 175.0
+   * - clock gates
+     - 36
+     - 53 and 15 copies, with 4 x 36 in the partitions
    * - output rate in the testbench (MS/s)
      - 65.003
      - 65.003
@@ -1264,8 +1248,9 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit b3cb5e8
-(``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``).
+These figures come from the same ``make signoff`` on commit d3f26ca
+(``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``). The change
+was made again on the 1.1 partition database.
 
 .. list-table::
    :header-rows: 1
@@ -1276,36 +1261,37 @@ These figures come from the same ``make signoff`` on commit b3cb5e8
      - ``harz_tsp`` over it
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF FAIL, ``mutants`` only (tool row)
    * - setup slack (ns)
-     - 0.185
-     - 0.731
-   * - hold slack (ns)
      - 0.078
-     - 0.100
+     - 0.429
+   * - hold slack (ns)
+     - 0.086
+     - 0.117
    * - timed endpoints
-     - 18,134
-     - 21,016
+     - 18,278
+     - 21,288
    * - timing exceptions
      - 3
      - 18
    * - instances touched
-     - 69 cells, 4 scan multiplexers and 31 buffers added, 42 spares
-       taken, none removed, resized or moved; 291 nets rerouted (sign-off's
-       ``frozen``)
+     - 54 cells, 4 scan multiplexers and 25 buffers added, 44 spares
+       taken, none removed, resized or moved; sign-off's ``frozen`` counts
+       87 added, 4 removed and 257 nets rerouted
      - none; ports, netlist, clock tree, placement, pins, pin order,
        outline and the wires of every layer unchanged
    * - die (um)
      - 937.44 x 740.88
      - 2690 x 2690
-   * - power (mW)
-     - 25.5
-     - 189.3
+   * - power on the workload (mW), goal
+     - 21.08, at most 22.0
+     - 166.3, at most 175.0
 
 Ramp-table change
 =================
 
-The ramp-table change is made on the signed-off partition database, so
+The ramp-table change is made on the signed-off partition database of the
+current release (1.1), so
 every placement of the partition (``u_mod0`` to ``u_mod3``) takes the same
 ECO database. The chip top is not laid out again: its netlist, placement,
 routing and seal ring stay, and only the partition's views and GDS change
@@ -1348,11 +1334,13 @@ under it. The source changes are patches in ``eco/`` (see
 In each lane, the inputs of ``ramp_q[8:0]`` change and ``table_change`` and
 ``prev_burst`` are new registers. Each ``ramp_q`` input keeps its
 signed-off logic behind a multiplexer, whose other input is the
-RAMP_CHANGE table over ``position[4:0]``. The two new registers are spare
-flops of the lane's spare group, renamed. A new multiplexer in front of
+RAMP_CHANGE table over ``position[4:0]``. The two new registers load on
+``mark_first``, as ``table_mod`` does, and stay on the free clock like it.
+They are spare flops of the lane's spare group, renamed. A new multiplexer in front of
 each one's D pin, selected by ``scan_en``, makes it a scan cell, and both
 are put on the chain just ahead of the nearest ramp-shaper scan flop of
-their lane (lane 0 on chain 0, lane 1 on chain 1). Nothing changes at the
+their lane that is on the same clock, outside the gated banks (lane 0 on
+chain 1, lane 1 on chain 2). Nothing changes at the
 partition's pins, and the outline, pin shapes and pin order are the
 signed-off ones.
 
@@ -1365,40 +1353,40 @@ signed-off ones.
      - lane 1
      - total
    * - spares taken (of 30)
-     - 21
-     - 21
-     - 42
-   * - cells added by the patch
-     - 34
-     - 35
-     - 69
-   * - scan multiplexers added
+     - 22
+     - 22
+     - 44
+   * - cells added by the patch, scan multiplexers included
+     - 30
+     - 28
+     - 58
+   * - scan multiplexers among them
      - 2
      - 2
      - 4
    * - buffers added for fanout
-     - 6
+     - 14
+     - 11
      - 25
-     - 31
    * - cells removed, resized or moved
      - 0
      - 0
      - 0
    * - start cells reconnected
-     - 29
-     - 63
-     - 92
+     - 35
+     - 44
+     - 79
    * - nets added
-     - 69
-     - 77
-     - 146
+     - 64
+     - 63
+     - 127
    * - nets rerouted
-     - 68
-     - 77
-     - 145
+     - 61
+     - 69
+     - 130
 
-The sign-off's ``frozen`` check gives 108 cells added, 4 removed, 0 resized,
-0 moved and 291 nets rerouted. It counts each renamed spare flop as one cell
+The sign-off's ``frozen`` check gives 87 cells added, 4 removed, 0 resized,
+0 moved and 257 nets rerouted. It counts each renamed spare flop as one cell
 removed and one added, and each new net as rerouted. The configuration
 holds these to its goals (at most 200 added, 8 removed and 500 rerouted,
 none resized or moved). The run record is ``runs/modulator_eco.rst``.
@@ -1410,15 +1398,17 @@ Test
 The chip has three scan chains, from ``scan_in[2:0]`` to ``scan_out[2:0]``,
 through the top and all four partitions. Each chain holds lockup latches
 where it crosses between clock tree branches, and shifts by one register a
-test clock cycle. The ECO database puts the change's two new registers of
-each lane on chains 0 and 1.
+test clock cycle. The clock gates add no lockup latch, because every gated
+branch belongs to the tree of the clock that feeds its gate, and in shift
+``scan_en`` opens every gate. The ECO database puts the change's two new
+registers of each lane on chains 1 and 2.
 
 =======  ===================================  ===============================
 chain    shift cycles, signed-off database    shift cycles, ECO database
 =======  ===================================  ===============================
-0        4,357                                4,365
-1        4,349                                4,357
-2        4,351                                4,351
+0        4,353                                4,353
+1        4,353                                4,361
+2        4,351                                4,359
 =======  ===================================  ===============================
 
 With ``test_mode`` at 1 every register runs on ``core_clk``. ``scan_en`` at

@@ -807,8 +807,8 @@ and the first routed layouts. Because the outline is fixed before the clock
 tree and repair, which move the cell area by up to half a point from one
 run to the next, a routed layout meets its target when it lies within one
 point of it (61% to 63% in the partition, 62% to 64% in the top), and
-``make check-floorplan-routed`` holds it to that band. The release layouts
-are at 61.5% and 62.7%.
+``make check-floorplan-routed`` holds it to that band. The release 1.1
+layouts are at 62.4% and 63.6% (61.5% and 62.7% in release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -964,17 +964,17 @@ functional and shift mode at the slow and the fast corner, with the
 derates at 1.0, since the limit is for the tree itself. Each clock pin
 counts with the arrival that a rising edge of ``core_clk`` at its pad
 causes. The judged skew is the spread of these arrivals over every
-flip-flop on ``core_clk`` in both levels, in functional mode. The SRAM clock
-pins are left out of it, because every SRAM is clocked ahead of its read
-data flip-flops on purpose (about 0.25 ns in the partitions), and so are
-the lockup latches, which bridge branches of the tree in shift. The check
-also reports, without judging them, the spread over the flip-flops and the
-13 SRAM clock pins, and over those and the lockup latches. In the release
-layout the judged skew is 0.27 ns (slow) and 0.14 ns (fast), and 0.41 ns
-and 0.20 ns with the SRAM clock pins, set by ``u_hop_ram2``, whose clock
-arrives 0.14 ns before the earliest flip-flop at the slow corner. In shift
-the flip-flops alone spread 0.45 ns and 0.22 ns, because the test muxes
-move the SPI registers onto ``core_clk``.
+flip-flop on ``core_clk`` in both levels, gated or not, in functional and in
+shift mode. In shift the test muxes move the SPI and burst registers onto
+``core_clk``, and they count too. The SRAM clock pins are left out of it,
+because every SRAM is clocked ahead of its read data flip-flops on purpose
+(about 0.2 ns in the partitions), and so are the lockup latches, which
+bridge branches of the tree in shift, and the clock gates' own clock pins,
+which sit above their banks. The check also reports, without judging them,
+the spread over the flip-flops and the 13 SRAM clock pins, over those and
+the lockup latches, and the clock gates' arrivals. In the release 1.1 layout
+the judged skew is 0.45 ns (slow) and 0.25 ns (fast) in functional mode and
+0.63 ns and 0.29 ns in shift, and the insertion is 3.31 ns and 1.45 ns.
 
 ``dac_clk`` is a generated clock at the ``phase`` register divided by 2 from
 ``core_clk``, with a second generated clock at the pad for the output

@@ -18,79 +18,79 @@ the plan are in [doc/design_review.rst](doc/design_review.rst).
 handed over. The routed partition is pictured in
 [doc/images/modulator_final.png](doc/images/modulator_final.png).
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 holds the chip and one ECO, the ramp-table change, made on the
-signed-off partition database in all four placements. The figures below
-come from `make signoff` on commit b3cb5e8, run from a clean checkout with
-an empty build folder, in which sign-off's `lock` check also passed; its
-sign-off excerpts are in `runs/signoff/`, with the project checks in
-`runs/signoff/checks.txt`. That run gives SIGNOFF PASS for all four
-configurations with the release bars (`signoff run --release`), every
-project check passes on the signed-off and on the changed databases, and
-it writes the hand-off views, so the chip and its ECO are signed off. The
-partition's routed database is that of commit 1e83f97; its GDS now carries
-its own fill. The top was laid out again at commit 650fa5e with nothing
-over the partitions but TopMetal2 (`runs/harz_tsp_overblock.rst`,
-`runs/harz_tsp_gds_fill.rst`). `signoff/pending` is empty. The RTL of the
-signed-off design is frozen at commit 1fbc968; the ECO's source changes
-are patches in `eco/`.
+Release 1.1 recovers power with clock gates and a cheaper clock tree, with
+the function, the floorplans and every target of release 1.0 kept. It holds
+the chip and the ramp-table change, made again on the 1.1 partition
+database in all four placements. The previous release, 1.0, is commit
+0b9ee11 (figures from b3cb5e8). The figures below come from `make signoff`
+on commit d3f26ca, run from a clean checkout with an empty build folder,
+in which sign-off's `lock` check also passed; its excerpts are in
+`runs/signoff/`, with the project checks in `runs/signoff/checks.txt`. Both
+levels were synthesized and laid out again from the 1.1 RTL.
 
 | configuration | what it is | verdict |
 |---|---|---|
 | `signoff/modulator.toml` | the partition | SIGNOFF PASS |
-| `signoff/harz_tsp.toml` | the chip top over it, timed with the partition's Liberty from its sign-off parasitics | SIGNOFF PASS |
+| `signoff/harz_tsp.toml` | the chip top over it, timed with the partition's Liberty from its sign-off parasitics | SIGNOFF FAIL, `mutants` only (tool row) |
 | `signoff/modulator_eco.toml` | the partition after the ramp-table change | SIGNOFF PASS |
-| `signoff/harz_tsp_eco.toml` | the chip top, frozen, over the changed partition | SIGNOFF PASS |
+| `signoff/harz_tsp_eco.toml` | the chip top, frozen, over the changed partition | SIGNOFF FAIL, `mutants` only (tool row) |
+
+The two chip configurations fail one check, `mutants`, which is listed in
+`signoff/pending` as a tool row: 25 of 30 mutants are caught against 26
+needed. One survivor changes only the hold arm of a gated bank, which its
+clock gate never clocks unless the gate's test pin rises. Sign-off's own
+rule sets such a mutant aside, but its analysis did not finish at the
+chip's size. `make mutant-equiv` proves that mutant equal to its unit with
+`scan_en` at 0, and stands in for it. Every other check passes at all four
+configurations, and every project check passes on both databases, but
+`make signoff` ends with status 2 because of these two verdicts (72
+minutes; 44 of 44 views written).
 
 | target (specification) | measured | level | source |
 |---|---|---|---|
-| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.184 ns (partition), +0.731 ns (top) | both | sign-off `slack` |
-| hold with 50 ps uncertainty, slow and fast | +0.078 ns (partition), +0.100 ns (top) | both | sign-off `slack` |
-| setup and hold flat across both levels, func and shift, slow and fast | setup +0.183 ns, hold +0.078 ns; partition ports +0.811 ns setup, +0.174 ns hold | chip | `make check-flat` |
-| clock insertion at most 6.0 ns from the pad | 2.50 ns (slow), 1.12 ns (fast) | chip | `make check-flat` |
-| skew at most 0.7 ns across both levels | 0.27 ns (slow), 0.14 ns (fast) over the flip-flops in func; 0.41 and 0.20 ns with the SRAM clock pins; 0.45 and 0.22 ns in shift | chip | `make check-flat` |
+| power on the workload at most 22.0 mW a partition, 175.0 mW the chip | 21.07 mW (change: 21.08 mW); 166.3 mW (1.0: 25.53 and 189.3 mW) | both | sign-off `power`, `goals` |
+| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.204 ns (partition), +0.429 ns (top), +0.078 ns (changed partition) | both | sign-off `slack` |
+| hold with 50 ps uncertainty, slow and fast | +0.086 ns (partition), +0.117 ns (top) | both | sign-off `slack` |
+| setup and hold flat across both levels, func and shift, slow and fast | setup +0.288 ns, hold +0.086 ns; partition ports +0.441 ns setup, +0.210 ns hold | chip | `make check-flat` |
+| clock insertion at most 6.0 ns from the pad, every gated sink counted | 3.31 ns (slow), 1.45 ns (fast) | chip | `make check-flat` |
+| skew at most 0.7 ns across both levels, both modes | func 0.453 ns (slow), 0.246 ns (fast); shift 0.633 and 0.288 ns, over every flip-flop, gated or not | chip | `make check-flat` |
+| clock pin slew at typical at most 150 ps | 89 ps (partition), 112 ps (top) | both | sign-off `clocks` |
 | DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins (slow and fast) | top | sign-off `slack`, `sdc` |
 | output rate at least 65.0 MS/s | 65.0026 MS/s, every sample checked | chip | bench `test=workload` |
-| utilization 62% (partition), 63% (top, plan's definition) | 61.5%, 62.7%, within the plan's one point | both | `make check-floorplan-routed` |
+| utilization 62% (partition), 63% (top, plan's definition) | 62.4%, 63.6%, within the plan's one point | both | `make check-floorplan-routed` |
 | die area at most 695,000 um2 (partition), 7,300,000 um2 (top) | 694,531 um2; 7,236,100 um2 (2690 x 2690 um) | both | sign-off `goals` |
 | channels between partitions at most 50 um | 49.92 um; trunk channel 30.24 um | top | `make check-floorplan-routed` |
-| IR drop 1.0% partition, 2.0% top | 0.025%; 0.72% | both | sign-off `ir` |
-| DC current density within the technology LEF | 11% (partition), 64% (top) of the limit at worst | both | `make check-em` |
-| antenna ratio, strict deck across the partition edge | no gate over 200, chip and chip over the ECO | top | `make check-antenna-strict` (separate runs, see below) |
+| IR drop 1.0% partition, 2.0% top | 0.024%; 0.57% | both | sign-off `ir` |
+| DC current density within the technology LEF | 8% (partition), 46% (top) of the limit at worst | both | `make check-em` |
+| antenna ratio, strict deck across the partition edge | no gate over 200 on the chip GDS | top | `make check-antenna-strict` (separate run) |
 | TopMetal2 spacing (TM2.bR) | no violation | top | `make check-tm2` |
-| DRC and LVS, no waiver | 0 counted markers, LVS clean (1,026 uncounted Pad.fR markers at the chip's bond pads) | both | sign-off `drc`, `lvs` |
-| DRC with the kit's extra rules | 0 counted markers at all four configurations | both | sign-off `drc` run alone (separate runs, see below) |
+| DRC and LVS, no waiver | 0 counted markers, LVS clean | both | sign-off `drc`, `lvs` |
 | partition layout in the chip GDS | the same as the signed-off partition GDS, chip and chip over the ECO | chip | `make check-gds-partition` |
-| coverage 90% of lines and branches | 100% / 100% (partition), 99.7% / 99.4% (chip) | both | sign-off `coverage` |
-| mutants caught (26 of 30 and 14 of 20 needed) | 29 of 30 and 20 of 20 (partition); 27 of 30 and 20 of 20 (chip) | both | sign-off `mutants` |
-| ECO: outline, pins and top netlist unchanged | unchanged; 0 start cells moved or resized, 108 cells added, 291 nets rerouted | both | sign-off `frozen` |
+| coverage 90% of lines and branches | 100% / 96.9% (partition), 99.7% / 94.4% (chip); the hold arms of the gated banks are reached only in scan shift | both | sign-off `coverage` |
+| mutants caught (26 of 30 and 14 of 20 needed) | 26 of 30 and 19 of 20 (partition); 25 of 30 and 19 of 20 (chip, open as a tool row) | both | sign-off `mutants`, `make mutant-equiv` |
+| each gated unit equal to its 1.0 source | 20 units proved, with the gate passing the clock and as a load enable | both | `make gate-equiv` |
+| ECO: outline, pins and top netlist unchanged | unchanged; 0 start cells moved or resized, 58 cells and 25 buffers added, 44 spares taken, 130 nets rerouted | both | sign-off `frozen` |
 
 Sizes: the partition is 937.44 x 740.88 um (core 927.84 x 725.76 um) with
 two burst SRAMs; the die is 2690 x 2690 um (core 1924.80 x 1931.58 um,
-spine 419.58 um, pad pitch 98.4 um). The chip holds 84,045 logic cells over
-both levels and 13 SRAMs. The ECO adds 69 cells, 4 scan multiplexers and
-31 buffers to the partition and takes 42 of its 60 spares, and its new
-registers are on the scan chains (`runs/modulator_eco.rst`).
+spine 419.58 um, pad pitch 98.4 um). The partition holds 36 clock gates in
+front of 932 of its 2,562 flip-flops, and the top 53 gates, with 15 copies,
+in front of 2,094 of its 2,810. The gates, their banks and enable rates are
+in the plan's section Dynamic power, and the power of both releases by
+level, unit and group in `runs/power_release_1_1.rst`.
 
-Closed in this release: the top's utilization and die area (new floorplan,
-`runs/harz_tsp_sram_arrangement.rst`, `runs/harz_tsp_area_and_density.rst`),
-the current density at the supply pads (`runs/harz_tsp_current_density.rst`),
-parasitics of every pad net and timing of every scan path across the
-partition edge (`runs/harz_tsp_flat_timing.rst`), the `rst_n` pins in shift,
-the strict antenna deck (`runs/harz_tsp_antenna_strict.rst`), the
-ramp-table change (`runs/modulator_eco.rst`, `runs/modulator_eco_bench.rst`),
-the bench checks at the DAC pins up to every reset and to the end of every
-run, of STATUS.BUSY and of transfers cut by `spi_cs_n`
-(`runs/harz_tsp_bench_checks.rst`), the kit's extra DRC rules
-(`runs/drc_extra_rules.rst`), the chip's sign-off with the partition's
-Liberty from its own sign-off parasitics (`runs/modulator_views_parasitics.rst`),
-fill of each partition in its own GDS, and the top's wires over the
-partitions, which no extraction saw (`runs/harz_tsp_gds_fill.rst`,
-`runs/harz_tsp_overblock.rst`). What is open or rests on an assumption:
+Closed in this release: the power goals at both levels, with the gates
+proved against the 1.0 sources (`make gate-equiv`), their rates measured on
+the workload (`make gate-rates`), the partition's tree built with smaller
+leaf buffers, and the ramp-table change made again on the new database.
+What is open or rests on an assumption:
 
-- Four mutants survive, each with a written reason why no stimulus under
-  the specification can show it at the pins (`tests/cases/README.rst`).
+- The chip configurations miss the mutant bar by one (tool row above). The
+  survivors and why no case can show them are in `tests/cases/README.rst`;
+  the five that a clock gate hides are proved equal to their units by
+  `make mutant-equiv`.
 - The test program must mask `spi_miso` during shift, compare `scan_out`
   only in shift and change `rst_n` at least 15 ns from a rising test clock
   edge; the constraints rely on all three (`doc/integration.rst`, section
@@ -100,22 +100,23 @@ partitions, which no extraction saw (`runs/harz_tsp_gds_fill.rst`,
   10 pF, beyond the 2.1 pF up to which the kit's Liberty characterizes
   them (`doc/integration.rst`, section Pads and package).
 - The top was laid out and repaired against the flow's own partition
-  views, from one nominal extraction, which give the partition's clock to
-  output up to 0.175 ns short at slow and its input hold up to 0.073 ns
-  loose at fast. The chip's sign-off and the flat timing read sign-off's
-  parasitics of both levels and pass.
+  views, from one nominal extraction. The chip's sign-off and the flat
+  timing read sign-off's parasitics of both levels and pass.
 - Neither level's extraction counts the floating metal fill.
 - The strict antenna deck is not part of `make signoff` (about 30 minutes a
-  layout). It ran on the chip GDS and on the chip over the ECO of commit
-  650fa5e, whose layouts the release keeps, and found no gate over 200 in
-  either (`runs/harz_tsp_antenna_strict.rst`).
+  layout). It ran once on the chip GDS of the 1.1 layout, which the release
+  run rebuilt bit for bit, and found no gate over 200
+  (`runs/harz_tsp_antenna_strict.rst`).
 - `make signoff` runs sign-off's DRC without the kit's extra rules, as
-  sign-off does for a release of over 10,000 cells. Run alone with
-  them on the layouts of commit 650fa5e, which the release keeps, sign-off's
-  `drc` check passed at all four configurations (`runs/drc_extra_rules.rst`).
-  At the chip it does not count 1,026 markers of the kit's recommended rule
-  Pad.fR, where each of the kit's bond pads meets its I/O cell, and no
-  other marker is left.
+  sign-off does for a release of over 10,000 cells; they were not rerun on
+  the 1.1 layouts. On 1.0's layouts they passed at all four configurations,
+  apart from 1,026 uncounted Pad.fR markers at the bond pads
+  (`runs/drc_extra_rules.rst`).
+- Registers of the top that reset to a value other than zero (45
+  flip-flops) stay ungated, and pipelines that hold valid data in only some
+  cycles have no enable from their valid bit, about 0.2 mW and 0.7 mW a
+  partition left (`runs/power_release_1_1.rst`). Power was computed at the
+  typical corner only.
 - The bench does not read STATUS.BUSY within three cycles of a change or
   after a realignment. A reset left out of the `bst_frame` synchronizer's
   two flops would pass every case, and no case ends the run while the host
@@ -135,13 +136,17 @@ flow calls, and their versions, are listed in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, and the ECO's model, bench, database, equivalence, scan and four-state checks |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, the ECO's model, bench, database, equivalence, scan and four-state checks, and the clock gate proofs and rates |
 | `make place` | synthesis and placement of both levels |
 | `make route-modulator route-harz_tsp` | clock trees, routing and fill |
 | `make gds-modulator gds-harz_tsp` | GDS, the top's with seal ring and fill |
 | `make eco-modulator` | the ramp-table change on the signed-off partition database |
 | `make signoff` | the whole sign-off of both levels and of the ECO, with the release bars, the project's own checks on both databases, and the hand-off views |
-| `make checks` | scan shift, four-state, flat timing and current density checks |
+| `make checks` | scan shift, four-state, flat timing, port budget and current density checks, and the three clock gate checks below |
+| `make gate-equiv` | proves every unit that the clock gates changed equal to its release 1.0 source in `tests/cases/release_1_0/` |
+| `make gate-rates` | runs the workload with a monitor on every clock gate and writes each gate's enable rate |
+| `make mutant-equiv` | proves the sign-off mutants that a clock gate hides (`tests/cases/mutants/`) equal to their units with `scan_en` at 0 |
+| `python3 flow/checks/power_breakdown.py DIR` | breaks a sign-off run's power down by unit and group |
 | `make check-gds-partition` | compares the partition cell in the chip GDS with the partition's own GDS (`check-gds-partition-eco` for the chip over the ECO) |
 | `signoff run signoff/LEVEL.toml --only drc --out DIR` | sign-off's DRC alone, with the kit's extra rules, after `make signoff` |
 | `make check-antenna-strict` | the strict antenna deck on the chip GDS (`ANTENNA_GDS=build/eco/harz_tsp/final.gds` for the chip over the ECO) |
