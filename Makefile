@@ -107,7 +107,8 @@ harz_tsp_PLACED ?= $(B)/harz_tsp/9_place.odb
 
 # Partition views for the top, from the routed partition. Each corner is
 # written in a session of its own, since a session with several corners gives
-# every view the slow clock-to-output. The constraints are read without their
+# every view the slow clock-to-output; every delay of the models must then
+# grow from the fast corner to the slow. The constraints are read without their
 # port drivers, which the timing model would otherwise count into every arc.
 MODULATOR_LIBS := $(foreach corner,$(CORNERS),$(MODULATOR_VIEWS)/modulator_$(corner).lib)
 MODULATOR_VIEWS_SDC := $(MODULATOR_VIEWS)/modulator_views.sdc
@@ -125,6 +126,7 @@ $(MODULATOR_LEF) $(MODULATOR_LIBS) &: $(B)/modulator/views.stamp
 	@mkdir -p $(MODULATOR_VIEWS)
 	@grep -v "^ *set_driving_cell" $(modulator_SDC) > $(MODULATOR_VIEWS_SDC)
 	@$(foreach corner,$(CORNERS),$(call view_run,$(corner)) && ) true
+	@python3 flow/views/views.py corners $(foreach corner,fast typ slow,--view $(corner)=$(MODULATOR_VIEWS)/modulator_$(corner).lib)
 
 .PHONY: views-modulator place-modulator place-harz_tsp place
 views-modulator: $(MODULATOR_LEF) $(MODULATOR_LIBS)

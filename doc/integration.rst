@@ -76,6 +76,16 @@ timing models. The partition's Liberty is written from constraints without
 their port drivers, because a timing model counts the driving cell into
 every arc.
 
+Each model is written in a session that reads one corner's libraries
+alone, since a session with several corners can give the fast model the
+slow corner's clock-to-output and hide hold misses at the chip. The flow
+checks every written set (``views.py corners``): each delay table (clock to
+output, combinational, clock tree path), read at the same transition and
+load, grows from the fast corner to the slow one. On the 1.1 layouts the
+partition's 164 tables, 160 of them clock to output, run from 0.62 ns
+(fast) through 0.95 ns (typical) to 1.53 ns (slow) at ``smp_valid``; a slow
+model given the fast model's name fails the check at all 164 tables.
+
 The chip's timing model covers the functional mode only. The timer leaves
 out exceptions that name ``-through`` or ``-to`` points when it writes the
 model, so the model can be tighter than the chip's own constraints.

@@ -124,6 +124,7 @@ $(ECO_MODULATOR_LEF) $(ECO_MODULATOR_LIBS) &: $(ECO_MODULATOR)/views.stamp
 	@mkdir -p $(ECO_MODULATOR_VIEWS)
 	@grep -v "^ *set_driving_cell" $(modulator_SDC) > $(ECO_MODULATOR_VIEWS)/modulator_views.sdc
 	@$(foreach corner,$(CORNERS),$(call eco_view_run,$(corner)) && ) true
+	@python3 flow/views/views.py corners $(foreach corner,fast typ slow,--view $(corner)=$(ECO_MODULATOR_VIEWS)/modulator_$(corner).lib)
 
 # Instances touched in each lane, against the signed-off database
 $(ECO_MODULATOR)/reports/eco_touched.txt: $(ECO_MODULATOR)/final.odb $(ECO_MODULATOR)/start.odb flow/eco/touched.py

@@ -107,8 +107,10 @@ $(foreach level,modulator modulator_eco,$(foreach corner,$(VIEWS_PARTITION_LIB_C
 
 # The chip's sign-off times the partitions with these models, so each is
 # written after its partition's sign-off run and before the chip's. Stop
-# where a corner's parasitics are not that run's.
-views_from_signoff = found=$$(grep -c "(sign-off run " $(VIEWS)/work/$(1).parasitics 2>/dev/null); \
+# where a corner's parasitics are not that run's, or where a model's delays
+# do not grow from the fast corner to the slow.
+views_corner_order = python3 $(VIEWS_SCRIPT) corners $(foreach corner,$(2),--view $(corner)=$(VIEWS)/$(1)/$(views_$(1)_top)_$(corner).lib)
+views_from_signoff = $(call views_corner_order,$(1),fast typ slow) && found=$$(grep -c "(sign-off run " $(VIEWS)/work/$(1).parasitics 2>/dev/null); \
 	if [ "$$found" != "$(words $(VIEWS_SPEF_CORNERS))" ]; then \
 	  echo "views: FAIL, the $(1) timing models rest on sign-off's parasitics at $${found:-0} of $(words $(VIEWS_SPEF_CORNERS)) corners"; \
 	  exit 1; \
@@ -187,7 +189,10 @@ VIEWS_SOURCES = $(B)/modulator/final.gds $(B)/harz_tsp/final.gds $(MODULATOR_LEF
 	$(call views_eco_input,$(ECO_MODULATOR)/final.gds $(ECO_MODULATOR)/final.v $(ECO_MODULATOR_VIEWS)/modulator.lef \
 	  $(foreach corner,$(VIEWS_LIB_CORNERS),$(ECO_MODULATOR_VIEWS)/modulator_$(corner).lib) $(ECO_HARZ_TSP_GDS))
 
-# Copy the views, write the manifest and fail on any view that is missing
+# Check the chip models' corner order, copy the views, write the manifest
+# and fail on any view that is missing
 .PHONY: views
 views: $(VIEWS_SOURCES) $(VIEWS_PRODUCTS)
+	@$(call views_corner_order,harz_tsp,fast slow)
+	@$(call views_corner_order,harz_tsp_eco,fast slow)
 	@python3 $(VIEWS_SCRIPT) collect --root $(VIEWS) --manifest $(VIEWS)/manifest.txt $(VIEWS_LIST)

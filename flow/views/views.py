@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views: parasitics, pad table and manifest"""
+"""Hand-off views: parasitics, pad table, corner order of timing models and manifest"""
 
 import argparse
 import hashlib
@@ -199,6 +199,150 @@ def collect(args):
     return 1 if missing else 0
 
 
+# Arcs whose tables are delays, which grow from the fast corner to the slow
+DELAY_ARCS = {"rising_edge", "falling_edge", "combinational",
+              "max_clock_tree_path", "min_clock_tree_path"}
+
+
+def liberty_numbers(text):
+    return [float(value) for value in re.findall(r"-?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?", text)]
+
+
+def liberty_arcs(path):
+    """Delay tables of a timing model.
+
+    Returns {(pin, related pin, type, sense, early, table): (axes, values)},
+    where axes are the index lists of the table's template (or its own)."""
+    templates = {}
+    arcs = {}
+    template = pin = timing = table = None
+    depth = 0
+    pin_depth = timing_depth = table_depth = template_depth = None
+    pending = ""
+    for line in Path(path).read_text().splitlines():
+        text = line.strip()
+        if pending:
+            pending += text
+            if ");" not in text:
+                continue
+            text, pending = pending, ""
+        elif re.match(r"(values|index_[12])\s*\(", text) and ");" not in text:
+            pending = text
+            continue
+        found = re.match(r'(lu_table_template|pin)\s*\(\s*"?([^"\)]+)"?\s*\)\s*\{', text)
+        if found and found.group(1) == "lu_table_template":
+            template, template_depth = {"axes": {}}, depth
+            templates[found.group(2)] = template
+        elif found:
+            pin, pin_depth = found.group(2), depth
+        elif template is not None and re.match(r"index_[12]\s*\(", text):
+            template["axes"][text[6]] = liberty_numbers(text.split("(", 1)[1])
+        elif re.match(r"timing\s*\(\s*\)\s*\{", text) and pin is not None:
+            timing = {"related": None, "type": "combinational", "sense": None, "early": False}
+            timing_depth = depth
+        elif timing is not None and table is None and re.match(r"(cell_rise|cell_fall)\s*\(", text):
+            name, _, rest = text.partition("(")
+            table = {"name": name.strip(), "template": rest.split(")")[0].strip(), "axes": {}}
+            table_depth = depth
+        elif timing is not None and table is None and ":" in text:
+            attribute, value = (part.strip(' ";') for part in text.split(":", 1))
+            if attribute == "related_pin":
+                timing["related"] = value
+            elif attribute == "timing_type":
+                timing["type"] = value
+            elif attribute == "timing_sense":
+                timing["sense"] = value
+            elif attribute == "sdf_cond":
+                timing["early"] = True
+        elif table is not None and re.match(r"index_[12]\s*\(", text):
+            table["axes"][text[6]] = liberty_numbers(text.split("(", 1)[1])
+        elif table is not None and text.startswith("values"):
+            table["values"] = liberty_numbers(text.split("(", 1)[1])
+        depth += text.count("{") - text.count("}")
+        if template is not None and depth <= template_depth:
+            template = None
+        if table is not None and depth <= table_depth:
+            if timing["type"] in DELAY_ARCS:
+                own = templates.get(table["template"], {"axes": {}})["axes"]
+                axes = [table["axes"].get(axis, own.get(axis)) for axis in "12"]
+                axes = [axis for axis in axes if axis]
+                size = 1
+                for axis in axes:
+                    size *= len(axis)
+                if "values" not in table or len(table["values"]) != size:
+                    raise ValueError(f"{path}: pin {pin}, table {table['name']} does not fit its template")
+                key = (pin, timing["related"], timing["type"], timing["sense"], timing["early"], table["name"])
+                if key in arcs:
+                    raise ValueError(f"{path}: arc {key} given twice")
+                arcs[key] = (axes, table["values"])
+            table = None
+        if timing is not None and depth <= timing_depth:
+            timing = None
+        if pin is not None and depth <= pin_depth:
+            pin = None
+    if pending:
+        raise ValueError(f"{path}: unterminated table")
+    return arcs
+
+
+def interpolate(axes, values, point):
+    """The table's value at the point, linear along each axis."""
+    def along(axis, x):
+        if len(axis) == 1:
+            return [(0, 1.0)]
+        upper = next((i for i in range(1, len(axis)) if axis[i] >= x), len(axis) - 1)
+        low, high = axis[upper - 1], axis[upper]
+        share = (x - low) / (high - low) if high != low else 0.0
+        return [(upper - 1, 1.0 - share), (upper, share)]
+    if len(axes) == 1:
+        return sum(weight * values[i] for i, weight in along(axes[0], point[0]))
+    columns = len(axes[1])
+    return sum(wi * wj * values[i * columns + j]
+               for i, wi in along(axes[0], point[0]) for j, wj in along(axes[1], point[1]))
+
+
+def corners(args):
+    """Every delay of the models grows from one corner to the next slower one,
+    each table read at the same transition and load in every corner: the
+    largest of the corners' first index values."""
+    order = [item.split("=", 1) for item in args.view]
+    models = {}
+    for name, path in order:
+        try:
+            models[name] = liberty_arcs(path)
+        except (OSError, ValueError) as error:
+            print(f"views: FAIL, {error}")
+            return 1
+    failures = []
+    first = order[0][0]
+    for name, _ in order[1:]:
+        if set(models[name]) != set(models[first]):
+            failures.append(f"{name} and {first} have different arcs "
+                            f"({len(set(models[name]) ^ set(models[first]))} differ)")
+    keys = sorted(set.intersection(*(set(models[name]) for name, _ in order)), key=str)
+    clock_to_output = [key for key in keys if key[2] in {"rising_edge", "falling_edge"}]
+    if not clock_to_output:
+        failures.append(f"no clock-to-output arc in every model")
+    for key in keys:
+        tables = [models[name][key] for name, _ in order]
+        if len({len(axes) for axes, _ in tables}) != 1:
+            failures.append(f"{key}: tables of different dimensions")
+            continue
+        point = [max(axes[dimension][0] for axes, _ in tables) for dimension in range(len(tables[0][0]))]
+        delays = [interpolate(axes, values, point) for axes, values in tables]
+        for (faster, _), (slower, _), low, high in zip(order, order[1:], delays, delays[1:]):
+            if low >= high:
+                failures.append(f"{key[0]} from {key[1]} {key[2]}{' early' if key[4] else ''} {key[5]}: "
+                                f"{faster} {low:.4f} ns not below {slower} {high:.4f} ns")
+    names = " < ".join(name for name, _ in order)
+    for failure in failures[:20]:
+        print(f"views: {failure}")
+    if failures:
+        print(f"views: FAIL, {len(failures)} faults among {len(keys)} delay tables ({names})")
+        return 1
+    print(f"views: {len(keys)} delay tables ({len(clock_to_output)} clock to output) in corner order, {names}")
+    return 0
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -223,7 +367,13 @@ def main():
     manifest.add_argument("--view", nargs=4, action="append", required=True,
                           metavar=("LEVEL", "VIEW", "SOURCE", "NAME"))
 
+    order = commands.add_parser("corners", help="check that every delay of a timing model grows toward the slow corner")
+    order.add_argument("--view", action="append", required=True, metavar="CORNER=LIB",
+                       help="the models from the fastest corner to the slowest")
+
     args = parser.parse_args()
+    if args.command == "corners":
+        return corners(args)
     if args.command == "parasitics":
         return parasitics(args)
     if args.command == "pads":
