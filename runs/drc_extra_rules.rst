@@ -76,6 +76,27 @@ above), since the partition's abstract blocks every layer up to TopMetal1,
 and ``make signoff``'s own ``drc`` run shows the same 1,026 markers and no
 other.
 
+Release 1.1 layouts
+-------------------
+
+The same runs on the layouts of release 1.1 (the build of commit bd67579,
+whose four GDS files ``strmcmp`` finds equal to those of the release run on
+commit d3f26ca) all passed, with 862 rules at the partition and 863 with
+density at the chip:
+
+=====================  ===========  ================  ========
+configuration          time         markers counted   ``drc``
+=====================  ===========  ================  ========
+``modulator``          358 s        0                 PASS
+``modulator_eco``      360 s        0                 PASS
+``harz_tsp``           1,031 s      0                 PASS
+``harz_tsp_eco``       1,022 s      0                 PASS
+=====================  ===========  ================  ========
+
+As on 1.0, sign-off counts no marker and leaves out only the 1,026 Pad.fR
+markers where each bond pad meets its I/O cell; the partitions' own runs
+give none.
+
 Partition in the chip GDS
 -------------------------
 

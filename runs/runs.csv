@@ -58,3 +58,8 @@ modulator_clock_gates,modulator,routed with 36 clock gates and sg13g2_buf_2 leav
 harz_tsp_clock_gates,harz_tsp,routed with 53 clock gates and 15 copies (flow figures); sign-off setup +0.429 ns and 166.3 mW,0.466,0.00,0.131,4,0,349423
 modulator_recover_power,modulator,repair with power recovery on the 1.1 partition (not kept: 21.07 mW before and after),0.205,0.00,0.075,-,0,-
 harz_tsp_antenna_strict_d3f26ca,harz_tsp,strict antenna deck on the 1.1 chip GDS,-,-,-,-,0,-
+drc_extra_rules_modulator_bd67579,modulator,sign-off drc alone with the kit's extra rules on the 1.1 layout (862 rules),-,-,-,-,0,-
+drc_extra_rules_modulator_eco_bd67579,modulator_eco,sign-off drc alone with the kit's extra rules on the 1.1 change (862 rules),-,-,-,-,0,-
+drc_extra_rules_harz_tsp_bd67579,harz_tsp,sign-off drc alone with the kit's extra rules and density on the 1.1 chip (863 rules; 1026 Pad.fR markers not counted),-,-,-,-,0,-
+drc_extra_rules_harz_tsp_eco_bd67579,harz_tsp_eco,sign-off drc alone with the kit's extra rules and density on the 1.1 chip over the change (863 rules; 1026 Pad.fR markers not counted),-,-,-,-,0,-
+mutants_retry_harz_tsp_bd67579,harz_tsp,sign-off mutants alone on the 1.1 sources: 25 of 30 and survivor 14 undecided again (open tool row),-,-,-,-,-,-

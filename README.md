@@ -108,10 +108,11 @@ What is open or rests on an assumption:
   run rebuilt bit for bit, and found no gate over 200
   (`runs/harz_tsp_antenna_strict.rst`).
 - `make signoff` runs sign-off's DRC without the kit's extra rules, as
-  sign-off does for a release of over 10,000 cells; they were not rerun on
-  the 1.1 layouts. On 1.0's layouts they passed at all four configurations,
-  apart from 1,026 uncounted Pad.fR markers at the bond pads
-  (`runs/drc_extra_rules.rst`).
+  sign-off does for a release of over 10,000 cells. Run on their own on
+  the 1.1 layouts (862 rules at the partition, 863 with density at the
+  chip), they passed at all four configurations with no counted marker;
+  sign-off leaves out 1,026 Pad.fR markers where the bond pads meet their
+  I/O cells (`runs/drc_extra_rules.rst`).
 - Registers of the top that reset to a value other than zero (45
   flip-flops) stay ungated, and pipelines that hold valid data in only some
   cycles have no enable from their valid bit, about 0.2 mW and 0.7 mW a
