@@ -268,7 +268,8 @@ insertion, skew and the DAC held there. The revised plan's section `Dynamic
 power` was then reviewed again, by one reviewer with only the requirements
 and the plan, who worked cases through each gated bank, the gate timing, the
 tree, scan, the power arithmetic and the other sections (rows 21 to 28). The
-status of each row is that of the release run on commit d3f26ca.
+status of each row is that of the release run on commit d3f26ca, which the
+run on commit 2371938 repeated with the same verdicts and figures.
 
 .. list-table::
    :header-rows: 1

@@ -1203,8 +1203,9 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit d3f26ca, run from a
-clean checkout (``runs/signoff/``), for release 1.1, in which both levels
+These figures come from ``make signoff`` on commit 2371938, run from a
+clean checkout (``runs/signoff/``), for release 1.1 (the run on commit
+d3f26ca gave the same figures and GDS), in which both levels
 were synthesized and laid out again with the clock gates. Every
 configuration was run with the release bars. The partition passes them.
 The chip fails only ``mutants`` (25 of 30 caught, 26 needed), which
@@ -1258,7 +1259,7 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit d3f26ca
+These figures come from the same ``make signoff`` on commit 2371938
 (``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``). The change
 was made again on the 1.1 partition database.
 

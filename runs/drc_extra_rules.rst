@@ -80,8 +80,8 @@ Release 1.1 layouts
 -------------------
 
 The same runs on the layouts of release 1.1 (the build of commit bd67579,
-whose four GDS files ``strmcmp`` finds equal to those of the release run on
-commit d3f26ca) all passed, with 862 rules at the partition and 863 with
+whose four GDS files ``strmcmp`` finds equal to those of the release runs
+on commits d3f26ca and 2371938) all passed, with 862 rules at the partition and 863 with
 density at the chip:
 
 =====================  ===========  ================  ========

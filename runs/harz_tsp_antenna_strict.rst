@@ -206,5 +206,5 @@ layout                                 commit     gates over 200  gates over 220
 chip top                               d3f26ca    0               0
 =====================================  =========  ==============  ==============
 
-The release run on commit d3f26ca wrote the chip GDS again, and ``strmcmp``
-finds it the same as the one that the deck read.
+The release runs on commits d3f26ca and 2371938 wrote the chip GDS again,
+and ``strmcmp`` finds each the same as the one that the deck read.

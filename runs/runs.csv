@@ -63,3 +63,5 @@ drc_extra_rules_modulator_eco_bd67579,modulator_eco,sign-off drc alone with the 
 drc_extra_rules_harz_tsp_bd67579,harz_tsp,sign-off drc alone with the kit's extra rules and density on the 1.1 chip (863 rules; 1026 Pad.fR markers not counted),-,-,-,-,0,-
 drc_extra_rules_harz_tsp_eco_bd67579,harz_tsp_eco,sign-off drc alone with the kit's extra rules and density on the 1.1 chip over the change (863 rules; 1026 Pad.fR markers not counted),-,-,-,-,0,-
 mutants_retry_harz_tsp_bd67579,harz_tsp,sign-off mutants alone on the 1.1 sources: 25 of 30 and survivor 14 undecided again (open tool row),-,-,-,-,-,-
+release_make_signoff_d3f26ca,all four configurations,release 1.1: partition and change signed off (release bars); both chip configurations fail mutants alone (25 of 30; tool row); every project check and 44 views,0.204,0.00,0.086,0,0,329751
+release_make_signoff_2371938,all four configurations,release 1.1 again with the views' corner-order check: same verdicts and figures; GDS equal by strmcmp,0.204,0.00,0.086,0,0,329751

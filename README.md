@@ -25,10 +25,12 @@ the function, the floorplans and every target of release 1.0 kept. It holds
 the chip and the ramp-table change, made again on the 1.1 partition
 database in all four placements. The previous release, 1.0, is commit
 0b9ee11 (figures from b3cb5e8). The figures below come from `make signoff`
-on commit d3f26ca, run from a clean checkout with an empty build folder,
+on commit 2371938, run from a clean checkout with an empty build folder,
 in which sign-off's `lock` check also passed; its excerpts are in
 `runs/signoff/`, with the project checks in `runs/signoff/checks.txt`. Both
-levels were synthesized and laid out again from the 1.1 RTL.
+levels were synthesized and laid out again from the 1.1 RTL. The same
+run on commit d3f26ca gave the same verdicts and figures, and the four GDS
+files of both runs are equal by `strmcmp`.
 
 | configuration | what it is | verdict |
 |---|---|---|
@@ -45,8 +47,9 @@ rule sets such a mutant aside, but its analysis did not finish at the
 chip's size. `make mutant-equiv` proves that mutant equal to its unit with
 `scan_en` at 0, and stands in for it. Every other check passes at all four
 configurations, and every project check passes on both databases, but
-`make signoff` ends with status 2 because of these two verdicts (72
-minutes; 44 of 44 views written).
+`make signoff` ends with status 2 because of these two verdicts (68
+minutes; 44 of 44 views written). A second run of the mutants on the 1.1
+sources gave the same 25 of 30.
 
 | target (specification) | measured | level | source |
 |---|---|---|---|
@@ -85,6 +88,11 @@ Closed in this release: the power goals at both levels, with the gates
 proved against the 1.0 sources (`make gate-equiv`), their rates measured on
 the workload (`make gate-rates`), the partition's tree built with smaller
 leaf buffers, and the ramp-table change made again on the new database.
+Each timing model is written in a session of one corner, and the flow
+checks that every delay of each set grows from the fast corner to the slow
+one (`views.py corners`, in `make views` and after each partition's
+views), since a session with several corners can give the fast model the
+slow corner's delays and hide hold misses at the chip.
 What is open or rests on an assumption:
 
 - The chip configurations miss the mutant bar by one (tool row above). The
