@@ -205,13 +205,59 @@ the write. The next word needs four ``bst_clk`` periods (153.8 ns, 20 core
 cycles) on the port, so within the port timing the FIFO never holds more than
 one word.
 
-A word that finds the FIFO full is dropped and sets STATUS.OVERFLOW. The bit
-is a protection that no host within the port timing can set, and the
-testbench cannot reach it. The FIFO fills only if the write side still counts
-a word when eight more have arrived, 32 ``bst_clk`` periods after it. With
-``core_clk`` at 130 MHz that takes ``bst_clk`` above about 940 MHz, and with
-``bst_clk`` at 26 MHz it takes ``core_clk`` below about 3.6 MHz while bytes
-arrive.
+A word that finds the FIFO full is dropped and sets STATUS.OVERFLOW. No host
+within the port timing can set the bit. The FIFO fills only if the write side
+still counts a word when eight more have arrived, 32 ``bst_clk`` periods after
+it. With ``core_clk`` at 130 MHz that takes ``bst_clk`` above about 940 MHz,
+and with ``bst_clk`` at 26 MHz it takes ``core_clk`` below about 3.6 MHz, or
+stopped, while bytes arrive.
+
+Overflow
+--------
+
+``core_clk`` may stop, low, while the host keeps sending burst words. The
+write side counts a word from its write into the FIFO until it sees the core
+take it, and a word that finds eight counted words is dropped. With the FIFO
+empty when the clock stops, the first eight words written during the stop are
+kept and every later one is dropped, in any number. The FIFO stays full until
+the clock runs again, so a word is dropped even if others were dropped before
+it. With ``core_clk`` running below the rate above, the same rule decides:
+the core takes a word at most four of its cycles after the word's write, and
+the write side stops counting it at most three ``bst_clk`` edges after the
+take, so a word is dropped whenever eight words arrive within that time.
+
+Cycles below count from the rising ``core_clk`` edge that ends the stop,
+which starts cycle R. The core sees the kept words in cycle R + 1 and takes
+them one a cycle from there, in the order of arrival. Kept word k (k = 0 to
+7) is in its burst SRAM from cycle R + 5 + k, so all eight are there by cycle
+R + 12. A slot that reads their addresses after that sends the new data. The
+address of a dropped word keeps what was written there before. A word that
+arrives once the write side has seen words taken is kept again. The write
+side sees a take at most three ``bst_clk`` edges after it.
+
+Each dropped word reports the overflow to the core, which sets STATUS.OVERFLOW
+(see `Registers`_). The report crosses on a toggle, and the core's copy comes
+back as its acknowledge. A word dropped while an earlier report has not come
+back is part of that report, so that the bit sets for any number of drops.
+After a stop the bit reads 1 from cycle R + 3, counted in the cycle in which a
+read reaches the register file. With ``core_clk`` running, a drop sets the
+bit at the fourth rising ``core_clk`` edge after the ``bst_clk`` edge that
+drops the word, or at the fifth if the synchronizer's first register misses
+the change. The bit stays 1 until the host writes 1 to it, and an overflow in
+the cycle of that write keeps it 1 (see `Requests that meet`_).
+
+An SPI transfer and a ``bst_frame`` pulse need a running ``core_clk``. Start
+no transfer while the clock is stopped, and send no ``bst_frame`` pulse
+during the stop or in the 8 ``bst_clk`` periods before it. A write may end
+while the clock is stopped, with its last SCLK edge at least 100 ns before
+the restart. It then reaches the register file in cycle R + 2 (H under
+`Requests that meet`_), the cycle in which the report of words dropped
+during the stop arrives. A write of 1 to STATUS.OVERFLOW there meets the
+overflow, and the bit stays 1. A read must end before the stop. ``rst_n`` may fall
+and rise while ``core_clk`` is stopped. Every register takes its reset value
+when ``rst_n`` falls. The first rising ``core_clk`` edge after the stop then
+starts cycle 0, and the chip leaves reset as described under `Slot timing at
+the DAC pins`_.
 
 
 SPI
@@ -353,8 +399,8 @@ ignore writes.
      - W1C
      - 0
      - a burst word was dropped at a full FIFO, sticky, cleared by writing 1.
-       Only a host outside the burst port timing can set it (see
-       `Burst port`_).
+       Only a host outside the burst port timing, or a stopped
+       ``core_clk``, can set it (see `Overflow`_).
    * -
      -
      - [1] BUSY
@@ -778,8 +824,8 @@ the boundary to be sure of one outcome.
        or 0.
    * - STATUS.OVERFLOW
      - an overflow and a write of 1 in the same cycle
-     - The bit stays set. Only a host outside the burst port timing can cause
-       the overflow.
+     - The bit stays set. Only a host outside the burst port timing, or a
+       stopped ``core_clk``, can cause the overflow.
    * - TB_NOW, STATUS.BUSY
      - a host read next to a strobe
      - TB_NOW takes the new slot at the end of cycle S, so a read with H by

@@ -123,6 +123,16 @@ module harz_tsp_tb;
   bit reset_armed = 1'b0;
   bit window_armed = 1'b0;
 
+  // Core clock stops
+  bit stop_armed = 1'b0;
+  int stop_cycle = 0;
+  int stop_periods = 0;
+  bit core_stopped = 1'b0;
+  bit restart_due = 1'b0;
+  int stop_words = 0;
+  bit burst_in_stop = 1'b0;
+  int burst_line = 0;
+
   typedef enum {ZEROS, CHECK, GAP, WAIT_RESET, DONE} check_state_t;
   check_state_t state = ZEROS;
   int segment = 0;
@@ -211,6 +221,21 @@ module harz_tsp_tb;
         end
       end
       core_clk = ~core_clk;
+      if (restart_due) begin
+        restart_due = 1'b0;
+        core_stopped = 1'b0;
+        $display("[%0d] core_clk runs again, %0d burst words sent while it was stopped", cycle, stop_words);
+      end
+
+      // Hold core_clk low for whole periods, so that its edges stay on the grid that safe_time assumes.
+      if (!core_clk && stop_armed && cycle == stop_cycle) begin
+        stop_armed = 1'b0;
+        core_stopped = 1'b1;
+        stop_words = 0;
+        $display("[%0d] core_clk stopped for %0d periods", cycle, stop_periods);
+        #(stop_periods * period());
+        restart_due = 1'b1;
+      end
     end
   endtask
 
@@ -229,6 +254,10 @@ module harz_tsp_tb;
     if (rst_n)
       bst_edges = bst_edges + 1;
     if (burst_last_byte) begin
+      if (burst_in_stop && core_stopped)
+        stop_words++;
+      else if (burst_in_stop)
+        fail($sformatf("burst word of line %0d ends while core_clk runs", burst_line));
       burst_last_byte = 1'b0;
       worker_busy = 1'b0;
     end
@@ -346,6 +375,8 @@ module harz_tsp_tb;
       end else if (burst_queue.size() != 0 && rst_n && bst_edges >= BURST_RESET_EDGES) begin
         event_t item;
         item = burst_queue.pop_front();
+        burst_in_stop = item.kind == "Q";
+        burst_line = item.line;
         burst_packet = {item.value[0][2:0], item.value[1][0], 1'b0, item.value[2][2:0],
                         3'b000, item.value[3][4:0], item.data[15:0]};
         bst_valid = 1'b1;
@@ -480,6 +511,34 @@ module harz_tsp_tb;
             fail($sformatf("line %0d: no SPI transfer to cut off in cycle %0d", item.line, item.cycle));
           end
         end
+        "Q": begin
+          wait (!worker_busy);
+          worker_busy = 1'b1;
+          worker_kind = "B";
+          burst_queue.push_back(item);
+        end
+        "K": begin
+          wait_cycle(item.cycle);
+          if (cycle != item.cycle)
+            fail($sformatf("line %0d: core_clk stop for cycle %0d taken in cycle %0d", item.line, item.cycle, cycle));
+          stop_cycle = cycle;
+          stop_periods = item.value[0];
+          stop_armed = 1'b1;
+          if (item.value[1] != 0) begin
+            if (item.value[2] + item.value[3] > half_ns() + item.value[0] * period() - 100.0)
+              fail($sformatf("line %0d: rst_n rises less than 100 ns before core_clk runs again", item.line));
+            next_free = 0;
+            fork
+              begin
+                event_t job = item;
+                wait (core_stopped);
+                #(job.value[2]);
+                $display("[%0d] rst_n asserted for %0d ns while core_clk is stopped", cycle, job.value[3]);
+                apply_reset(job.value[3], 1'b0, 1'b0);
+              end
+            join_none
+          end
+        end
         "N": begin
           noise_packet = {item.value[0][2:0], item.value[1][0], 1'b0, item.value[2][2:0],
                           3'b000, item.value[3][4:0], item.data[15:0]};
@@ -509,6 +568,33 @@ module harz_tsp_tb;
   endtask
 
   // Stimulus and expected samples
+
+  // Check that a line holds exactly the given fields, d for a decimal and h
+  // for a hexadecimal number.
+  function automatic bit fields_fit(string text, string kinds);
+    int count;
+    bit in_word;
+    count = 0;
+    in_word = 1'b0;
+    for (int k = 0; k < text.len(); k++) begin
+      byte character;
+      character = text.getc(k);
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        in_word = 1'b0;
+      end else begin
+        if (!in_word) begin
+          count++;
+          in_word = 1'b1;
+        end
+        if (count > kinds.len())
+          return 1'b0;
+        if (!(character inside {["0":"9"]}
+              || (kinds.getc(count - 1) == "h" && character inside {["a":"f"], ["A":"F"]})))
+          return 1'b0;
+      end
+    end
+    return count == kinds.len();
+  endfunction
 
   task automatic load_stimulus();
     int fd;
@@ -559,6 +645,35 @@ module harz_tsp_tb;
           item.value[2] = d;
           item.value[3] = e;
           item.data = x;
+        end
+        "Q": begin
+          fields = $sscanf(line, "%d %d %d %d %h", b, c, d, e, x);
+          item.cycle = 0;
+          item.value[0] = b;
+          item.value[1] = c;
+          item.value[2] = d;
+          item.value[3] = e;
+          item.data = x;
+          if (!fields_fit(line, "ddddh")) begin
+            $display("error: %s line %0d: a Q line takes carrier, parity, timeslot, word and data", stim_path,
+                     line_number);
+            errors++;
+            item.kind = "-";
+          end
+        end
+        "K": begin
+          fields = fields_fit(line, "dddd") ? $sscanf(line, "%d %d %d %d", a, b, c, d) : $sscanf(line, "%d %d", a, b);
+          item.cycle = a;
+          item.value[0] = b;
+          item.value[1] = fields == 4;
+          item.value[2] = c;
+          item.value[3] = d;
+          if (!(fields_fit(line, "dd") || fields_fit(line, "dddd")) || b < 1 || (fields == 4 && d < 1)) begin
+            $display("error: %s line %0d: a K line takes a cycle and periods, and may add the reset's start and length",
+                     stim_path, line_number);
+            errors++;
+            item.kind = "-";
+          end
         end
         "X": begin
           fields = $sscanf(line, "%d %d %d", a, b, c);
@@ -847,6 +962,14 @@ module harz_tsp_tb;
       reset_armed = 1'b1;
   end
 
+  // core_clk gives no edge in a reset while it is stopped, so check the pins as rst_n rises.
+  always @(posedge rst_n) begin
+    if (core_stopped && (dac_i !== 16'h8000 || dac_q !== 16'h8000 || dac_clk !== 1'b0))
+      fail($sformatf("rst_n is low, but dac_clk is %b, dac_i %h and dac_q %h", dac_clk, dac_i, dac_q));
+    if (core_stopped && spi_cs_n && spi_miso !== 1'b0)
+      fail($sformatf("spi_cs_n is high, but spi_miso is %b", spi_miso));
+  end
+
   // No control output is unknown once the first reset has ended
 
   always @(negedge core_clk) begin
@@ -862,6 +985,9 @@ module harz_tsp_tb;
     foreach (stimulus[n])
       if (stimulus[n].kind == "X" || stimulus[n].kind == "E")
         budget = budget + longint'(stimulus[n].cycle) + 64;
+      else if (stimulus[n].kind == "K")
+        budget = budget + longint'(stimulus[n].value[0])
+                 + (stimulus[n].value[1] != 0 ? longint'(stimulus[n].cycle) + 64 : 0);
     #(budget * period());
     fail($sformatf("watchdog: no verdict after %0d cycles", budget));
     finish_run();
