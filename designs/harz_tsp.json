@@ -42,7 +42,9 @@
       "+test=hopping", "+test=frame", "+test=ramp_cut",
       "+test=spi_access",
       "+test=reset_traffic",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=overflow",
+      "+test=stop_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,11 +1,11 @@
 --- a/designs/harz_tsp.json
 +++ b/designs/harz_tsp.json
-@@ -42,7 +42,8 @@
-       "+test=hopping", "+test=frame", "+test=ramp_cut",
-       "+test=spi_access",
+@@ -44,7 +44,8 @@
        "+test=reset_traffic",
--      "+test=reset_sweep"
-+      "+test=reset_sweep",
+       "+test=reset_sweep",
+       "+test=overflow",
+-      "+test=stop_reset"
++      "+test=stop_reset",
 +      "+test=ramp_change"
      ]
    },
@@ -32,7 +32,7 @@
    string stim_path;
    string exp_path;
    real period_ns = 7.692;
-@@ -876,8 +877,9 @@
+@@ -1002,8 +1003,9 @@
      end
      if ($value$plusargs("period_ns=%f", period_ns))
        half_ps = longint'(period_ns * 500.0);
@@ -57,10 +57,10 @@
  
  Cases
  =====
-@@ -51,6 +53,9 @@
-    * - ``reset_sweep``
-      - ``rst_n`` started in every cycle of a burst word, of an SPI write, of the crossings of an SPI read and of the ``bst_frame`` crossing, each reset at its minimum of 200 ns, then the outcome of every swept write and a slot of traffic. The swept burst word is word 0 of carrier 0 in FN 1 TN 0, which the next phase sends after a realignment, and every sweep step writes it with new data. Burst bytes of a third value run through each of these resets and the four ``bst_clk`` edges after it, and must write nothing. The ``bst_frame`` pulse is placed so that the core sees it in cycle f, 12 cycles after the pulse starts, with the sampling ``bst_clk`` edge in cycle 4, and ``rst_n`` starts in cycles 1 to f + 6. Each next phase reads TB_NOW after 1,124 cycles and then sends FN 1 TN 0, so a realignment that survived the reset shows as FN 1 in the read and as FN 2 TN 0 at the DAC.
-      - 817,000
+@@ -57,6 +59,9 @@
+    * - ``stop_reset``
+      - One ``bst_frame`` pulse leaves the frame toggle at 1, and ``rst_n`` then falls 40 ns into a stop of 60 periods and stays low for 200 ns. After the restart TB_NOW reads FN 0 TN 0, and a second pulse starts FN 1 TN 0 at the DAC pins. The first STATUS read reaches the register file 95 cycles after the core sees the first pulse, inside the realignment's run of 140 cycles, and reads BUSY at 1, and a second read gives 0. The ``E`` line falls in the data bits of the last read, which the bench still completes and compares.
+      - 45,000
 +   * - ``ramp_change``
 +     - The ramp tables at modulation changes, on all eight carriers. A short slot sends power-0 bursts in the other modulation on carriers 0, 3, 4 and 7, so that the first full slot after its realignment ramps up with the change table on those four and with the own table on the rest. In the seven full slots that follow, every carrier sends GMSK after GMSK, 8PSK after 8PSK and each modulation after the other, changes modulation across a time base load from FN 2 TN 3 to FN 40,001 TN 5, and sends a burst after an idle slot in the modulation other than that of the burst before it. ``rst_n`` in the last slot is followed by a burst that ramps up with its own table, although every carrier changes modulation. Every ramp-down before a change is compared as well. The generator writes the two files in the patched copy, and neither is stored.
 +     - 495,000
@@ -69,11 +69,11 @@
  SRAMs (a fetch of the burst reader, a read of the hop engine). The generator
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -1050,7 +1050,92 @@
+@@ -1212,7 +1212,92 @@
      return case
  
  
--CASE_LIST = [workload, hopping, frame, ramp_cut, spi_access, reset_traffic, reset_sweep]
+-CASE_LIST = [workload, hopping, frame, ramp_cut, spi_access, reset_traffic, reset_sweep, overflow, stop_reset]
 +# Modulation of each carrier over the seven full slots of ramp_change: G and
 +# P are GMSK and 8PSK bursts, I an idle slot (en = 0). Every row holds the
 +# pairs GG, GP, PP and PG of adjacent bursts, a change across the time base
@@ -159,7 +159,7 @@
 +    return case
 +
 +
-+CASE_LIST = [workload, hopping, frame, ramp_cut, spi_access, reset_traffic, reset_sweep, ramp_change]
++CASE_LIST = [workload, hopping, frame, ramp_cut, spi_access, reset_traffic, reset_sweep, overflow, stop_reset, ramp_change]
  
  
  def main(names):

@@ -89,6 +89,32 @@ of f + 1, which are 0 or 2 cycles apart.
 N arms burst bytes that the bench sends through the next reset, which the
 chip ignores, so the model skips the line.
 
+K stops core_clk. The bench holds it low after the falling edge in the K
+cycle, and the rising edge that would start the next cycle comes the given
+number of whole periods late. The cycle count runs on, so the model keeps
+counting core cycles and moves every later clock edge by the stop
+(edge_time, cycle_at). With two more fields rst_n falls that many ns after
+the stop's falling edge and stays low for the last field's ns, and the
+restart starts cycle 0 as after any reset. Q sends a burst word as soon as
+the port is free, so that Q words follow each other with bst_valid held
+high. The bench fails a run in which a Q word's last byte is sampled while
+core_clk runs, and the model refuses it. SPI transfers and bst_frame
+pulses next to a stop are reported.
+
+Every burst word is written into the FIFO at the bst_clk edge after the one
+that samples its last byte, and the write side counts it until it sees the
+take, fifo_seen_edges bst_clk edges later. A word that finds FIFO_DEPTH
+counted words is dropped. The core takes one word a cycle, fifo_take_edges
+cycles after the write, and the word is in its burst SRAM burst_ram_edges
+cycles after the take. These exact cycles replace the 12-cycle bound above
+only for words that a stop or a full FIFO delays. A drop reports an
+overflow unless the report before it has not been acknowledged yet, in
+which case it joins that report. STATUS.OVERFLOW then reads 1 from
+overflow_set_edges cycles after the drop, counted like BUSY in the cycles
+of the register file. After a stop that cycle is exact, and otherwise it
+has one cycle of doubt. A read next to it and a clear within race_margin
+of it are reported. A clear in the cycle of a set leaves the bit at 1.
+
 C and X start at their own cycle without waiting for the event before.
 C raises spi_cs_n in the middle of the transfer in progress, and a C
 without one is an error. The transfer is dropped unless SCLK edge 55 came
@@ -147,6 +173,7 @@ ENGINE_WORST_CYCLES = 900
 LOAD_CONVERSION_CYCLES = 23
 REALIGN_CYCLES = 1024
 SPI_BITS = 56
+FIFO_DEPTH = 8
 
 INV_SINC = np.array([1, -4, 10, -34, 310, -34, 10, -4, 1], dtype=np.int64)
 
@@ -205,6 +232,11 @@ class BenchTiming:
     bst_half_ns: float = 500.0 / 26.0
     bst_reset_edges: int = 4
     frame_sync_edges: int = 3
+    fifo_take_edges: int = 3
+    fifo_seen_edges: int = 2
+    burst_ram_edges: int = 3
+    overflow_set_edges: int = 4
+    stop_guard_cycles: int = 16
     dac_latency: int = 45
 
 
@@ -245,6 +277,8 @@ class ModelResult:
     pin_offsets: list = dataclasses.field(default_factory=list)
     raced: list = dataclasses.field(default_factory=list)
     sampled_end: int = 0
+    fifo: list = dataclasses.field(default_factory=list)
+    stops: list = dataclasses.field(default_factory=list)
 
     def pin_cycles(self, row):
         """First and last bench cycle in which the DAC can capture row, counted from the row's last reset."""
@@ -277,6 +311,14 @@ def parse_stim(source):
         elif kind == "B":
             carrier, parity, tn, word = (int(value) for value in fields[2:6])
             events.append(Event(kind, int(fields[1]), (carrier, parity, tn, word, int(fields[6], 16)), number))
+        elif kind == "Q":
+            carrier, parity, tn, word = (int(value) for value in fields[1:5])
+            events.append(Event(kind, 0, (carrier, parity, tn, word, int(fields[5], 16)), number))
+        elif kind == "K":
+            values = [int(value) for value in fields[1:]]
+            if len(values) not in (2, 4):
+                raise ValueError(f"line {number}: a K line takes a cycle and periods, and may add a reset")
+            events.append(Event(kind, values[0], tuple(values[1:]), number))
         elif kind == "F":
             events.append(Event(kind, int(fields[1]), (), number))
         elif kind == "X":
@@ -524,6 +566,8 @@ class Chip:
         self.warnings = []
         self.queue = []
         self.sequence = 0
+        self.overflow_sets = []
+        self.overflow_clears = []
         self.clear_registers()
 
     def clear_registers(self):
@@ -665,6 +709,24 @@ class Chip:
             self.warn(cycle, "STATUS read next to a change of BUSY")
         return busy
 
+    # STATUS.OVERFLOW
+
+    def set_overflow(self, cycle, late):
+        """A drop reported across the crossing sets the bit; cycle and late are in the model's read cycles."""
+        self.overflow = True
+        self.overflow_sets.append((cycle, late))
+        margin = self.timing.race_margin
+        if any(cycle - margin <= clear <= late + margin for clear in self.overflow_clears):
+            self.warn(cycle, "STATUS.OVERFLOW is cleared next to an overflow")
+
+    def overflow_bit(self, cycle):
+        # A set reaches the register file in a cycle that the model knows
+        # only to the crossing's doubt, like a change of BUSY.
+        margin = self.timing.busy_margin
+        if any(early - margin <= cycle <= late + margin for early, late in self.overflow_sets):
+            self.warn(cycle, "STATUS read next to a change of OVERFLOW")
+        return int(self.overflow)
+
     def check_engine_race(self, cycle, key):
         start = self.engine_start
         if start is None or key not in self.engine_reads:
@@ -765,6 +827,10 @@ class Chip:
         elif address == REG_STATUS:
             if data & 1:
                 self.overflow = False
+                self.overflow_clears.append(cycle)
+                margin = self.timing.race_margin
+                if any(early - margin <= cycle <= late + margin for early, late in self.overflow_sets):
+                    self.warn(cycle, "STATUS.OVERFLOW is cleared next to an overflow")
         elif 0x1000 <= address < 0x1400:
             index = address - 0x1000
             self.hop_ram[index // 64][index % 64] = data
@@ -799,7 +865,7 @@ class Chip:
         if address == REG_GAIN:
             return self.gain
         if address == REG_STATUS:
-            return int(self.overflow) | self.busy_bit(cycle) << 1
+            return self.overflow_bit(cycle) | self.busy_bit(cycle) << 1
         if 0x1000 <= address < 0x1400:
             index = address - 0x1000
             self.note_sram_access(cycle)
@@ -809,6 +875,32 @@ class Chip:
             self.note_sram_access(cycle)
             return (self.ctx_ram[entry] >> (32 * (address & 1))) & 0xFFFFFFFF
         return 0
+
+    def process(self, end_cycle):
+        """Take the queued events in cycle order up to end_cycle."""
+        while self.queue and self.queue[0][0] < end_cycle:
+            cycle, _order, _sequence, kind, payload = heapq.heappop(self.queue)
+            if kind == "strobe":
+                generation, realigned = payload
+                if generation == self.strobe_generation:
+                    self.strobe(cycle, realigned)
+            elif kind == "load":
+                epoch, strobe_cycle, slot, contexts = payload
+                if epoch == self.epoch:
+                    self.ctx_load(cycle, strobe_cycle, slot, contexts)
+            elif kind == "write":
+                self.write(cycle, *payload)
+            elif kind == "read":
+                index, address = payload
+                self.reads.append((index, address, self.read(cycle, address)))
+            elif kind == "burst":
+                self.burst_write(cycle, *payload)
+            elif kind == "overflow":
+                self.set_overflow(cycle, payload)
+            elif kind == "frame":
+                self.realign(cycle, payload)
+            elif kind == "reset":
+                self.reset(cycle, payload)
 
     def burst_write(self, cycle, carrier, parity, tn, word, data):
         address = (parity << 8) | (tn << 5) | word
@@ -840,11 +932,12 @@ def advance(slot):
 
 
 ORDER_WRITE = 0
-ORDER_READ = 1
-ORDER_LOAD = 2
-ORDER_STROBE = 3
-ORDER_FRAME = 4
-ORDER_RESET = 5
+ORDER_OVERFLOW = 1
+ORDER_READ = 2
+ORDER_LOAD = 3
+ORDER_STROBE = 4
+ORDER_FRAME = 5
+ORDER_RESET = 6
 
 
 # Bench replay
@@ -891,10 +984,38 @@ class HostReplay:
         self.transfer = None
         self.bst_times = []
         self.bst_ideal = timing.bst_first_edge_ns
+        self.stops = []
+        self.words = []
+        self.fifo = []
+        self.port_free = None
+        self.frame_times = []
+        self.reset_points = []
 
     def warn(self, cycle, text):
         after = f" after reset {len(self.resets)}" if self.resets else ""
         self.warnings.append(f"cycle {cycle - self.base}{after}: {text}")
+
+    # Core clock edges
+    # A K line holds core_clk low for whole periods, so every later edge
+    # moves by those periods while the cycle count runs on.
+    def edge_time(self, cycle):
+        """Time of the rising core_clk edge that starts absolute cycle cycle."""
+        shift = sum(stop["periods"] for stop in self.stops if stop["cycle"] < cycle)
+        return (cycle + shift) * self.period
+
+    def cycle_at(self, time):
+        """Absolute cycle in progress at time, which stays the stop's own cycle until core_clk runs again."""
+        shift = 0
+        for stop in self.stops:
+            if time < stop["restart"]:
+                if time >= stop["fall"]:
+                    return stop["cycle"]
+                break
+            shift += stop["periods"]
+        return time // self.period - shift
+
+    def in_stop(self, time):
+        return any(stop["fall"] <= time < stop["restart"] for stop in self.stops)
 
     # Move a time off the core clock edges, as the bench does to every
     # asynchronous edge that it drives.
@@ -919,23 +1040,26 @@ class HostReplay:
             self.bst_ideal = ideal + timing.bst_half_ns
         return self.bst_times[number]
 
+    def bst_after(self, time):
+        """Number of the first bst_clk edge after time."""
+        while self.bst_edge(len(self.bst_times) - 1 if self.bst_times else 0) <= time:
+            self.bst_edge(2 * len(self.bst_times) + 64)
+        return bisect.bisect_right(self.bst_times, time)
+
     def bst_rising_after(self, time):
-        number = 0
-        while self.bst_edge(number) <= time:
-            number += 2
-        return number
+        number = self.bst_after(time)
+        return number + number % 2
 
     def port_edge(self, time):
         """Number of the first falling bst_clk edge after time at which the bench drives the burst port."""
-        number = self.bst_rising_after(self.reset_rise) + 2 * (self.timing.bst_reset_edges - 1)
-        while self.bst_edge(number + 1) <= time:
-            number += 2
-        return number + 1
+        first = self.bst_rising_after(self.reset_rise) + 2 * (self.timing.bst_reset_edges - 1) + 1
+        number = self.bst_after(time)
+        return max(first, number + 1 - number % 2)
 
     def frame_seen(self, time):
         """First cycle in which the core can see a bst_frame pulse that the bench starts at time."""
         toggled = self.bst_edge(self.port_edge(time) + 3)
-        return toggled // self.period + self.timing.frame_sync_edges
+        return self.cycle_at(toggled) + self.timing.frame_sync_edges
 
     def sampled_end(self, end_cycle):
         """Last cycle, counted from the last reset, whose rising dac_clk edge the bench samples.
@@ -946,11 +1070,11 @@ class HostReplay:
         """
         _edge, time = self.wait_cycle(self.now, end_cycle)
         finish = max(time, self.worker_end)
-        return (finish - 1) // self.period - self.base
+        return self.cycle_at(finish - 1) - self.base
 
     def wait_cycle(self, after, cycle):
-        edge = max(after // self.period + 1, self.base + cycle)
-        return edge, edge * self.period + self.timing.drive_ps
+        edge = max(self.cycle_at(after) + 1, self.base + cycle)
+        return edge, self.edge_time(edge) + self.timing.drive_ps
 
     def add(self, cycle, order, kind, payload, index, event, lost_before):
         action = HostAction(cycle, order, kind, payload, index, event.line, lost_before)
@@ -964,9 +1088,10 @@ class HostReplay:
 
     def replay(self, events):
         handlers = {"W": self.spi, "R": self.spi, "B": self.burst, "F": self.frame,
-                    "C": self.cut_event, "X": self.reset}
+                    "C": self.cut_event, "X": self.reset, "K": self.stop, "Q": self.queued_burst}
         for index, event in enumerate(events):
             handlers[event.kind](index, event)
+        self.settle_fifo()
 
     def spi(self, index, event):
         timing = self.timing
@@ -975,6 +1100,8 @@ class HostReplay:
         ready = max(self.spi_free, self.reset_rise + timing.spi_reset_wait_ps)
         if time < ready:
             time = self.off_edge(ready)
+        if self.in_stop(time):
+            self.warn(edge, f"SPI transfer at line {event.line} starts while core_clk is stopped")
         cs_fall = self.off_edge(time)
         if self.cs_rise is not None and cs_fall - self.cs_rise < timing.spi_cs_high_ps:
             high_ns = (cs_fall - self.cs_rise) / 1000
@@ -994,11 +1121,11 @@ class HostReplay:
         done = self.off_edge(cs_fall + (2 * SPI_BITS + 1) * timing.spi_half_ps)
         if event.kind == "W":
             last = after_origin(timing.spi_lead_cycles + (SPI_BITS - 1) * timing.spi_sclk_cycles)
-            action = self.add(cs_rise // self.period + timing.spi_write_latency, ORDER_WRITE, "write",
+            action = self.add(self.cycle_at(cs_rise) + timing.spi_write_latency, ORDER_WRITE, "write",
                               (address, data), index, event, last)
         else:
             last = after_origin(timing.spi_lead_cycles + 15 * timing.spi_sclk_cycles)
-            action = self.add(last // self.period + timing.spi_read_latency, ORDER_READ, "read", (index, address),
+            action = self.add(self.cycle_at(last) + timing.spi_read_latency, ORDER_READ, "read", (index, address),
                               index, event, last)
 
         self.transfer = {"index": index, "line": event.line, "start": time, "end": cs_rise, "action": action,
@@ -1018,16 +1145,41 @@ class HostReplay:
         if self.burst_free is not None:
             packet = max(packet, self.burst_free)
         done = packet + timing.burst_word_cycles
-        last_byte = (packet + timing.burst_last_byte_cycles) * self.period + timing.drive_ps
-        self.add(done + timing.burst_latency, ORDER_WRITE, "burst", event.args, index, event, last_byte)
+        last_byte = self.edge_time(packet + timing.burst_last_byte_cycles) + timing.drive_ps
+        action = self.add(done + timing.burst_latency, ORDER_WRITE, "burst", event.args, index, event, last_byte)
         self.burst_free = done
         self.next_free = start + timing.burst_word_cycles
         self.now = time
-        self.worker_free = done * self.period - 1
+        self.worker_free = self.edge_time(done) - 1
 
         # The bench drives the four bytes on falling bst_clk edges and is
         # free at the rising edge after the last.
-        self.worker_end = self.bst_edge(self.port_edge(time) + 7)
+        first = self.port_edge(time if self.port_free is None else max(time, self.port_free))
+        self.worker_end = self.bst_edge(first + 7)
+        self.send_word(action, event, first)
+
+    def queued_burst(self, index, event):
+        """A Q word goes out as soon as the port is free, without waiting for a core cycle."""
+        time = max(self.now, self.worker_end)
+        first = self.port_edge(time)
+        sampled = self.bst_edge(first + 7)
+        written = self.bst_edge(first + 9)
+        stop = self.stops[-1] if self.stops else None
+        if stop is None or not stop["fall"] < sampled < stop["restart"]:
+            raise ValueError(f"line {event.line}: the last byte of a Q word is sampled while core_clk runs")
+        cycle = self.cycle_at(written) + self.timing.fifo_take_edges + self.timing.burst_ram_edges
+        action = self.add(cycle, ORDER_WRITE, "burst", event.args, index, event, written)
+        self.now = time
+        self.worker_free = sampled
+        self.worker_end = sampled
+        self.send_word(action, event, first)
+
+    def send_word(self, action, event, first):
+        # The receiver writes the FIFO at the bst_clk edge after the one that
+        # samples the last byte.
+        self.port_free = self.bst_edge(first + 7)
+        self.words.append({"action": action, "line": event.line, "written": self.bst_edge(first + 9),
+                           "epoch": len(self.reset_points)})
 
     def frame(self, index, event):
         timing = self.timing
@@ -1039,7 +1191,10 @@ class HostReplay:
         self.add(edge + timing.frame_latency, ORDER_FRAME, "frame", seen, index, event, time)
         self.next_free = start + timing.frame_cycles
         self.now = time
-        self.worker_free = (edge + timing.frame_cycles) * self.period - 1
+        self.worker_free = self.edge_time(edge + timing.frame_cycles) - 1
+        self.frame_times.append(time)
+        if any(stop["fall"] - self.frame_guard() <= time < stop["restart"] for stop in self.stops):
+            self.warn(edge, f"bst_frame pulse at line {event.line} meets a stop of core_clk")
         self.worker_end = self.bst_edge(self.port_edge(time) + 2)
 
     def active_transfer(self, time):
@@ -1071,10 +1226,13 @@ class HostReplay:
         self.spi_free = time + high_ns * 1000
 
     def reset(self, index, event):
-        timing = self.timing
         length_ns = event.args[0]
         keep = event.args[1] if len(event.args) > 1 else 0
         edge, fall = self.wait_cycle(self.now, event.cycle)
+        self.apply_reset(index, event, edge, fall, length_ns, keep)
+
+    def apply_reset(self, index, event, edge, fall, length_ns, keep):
+        timing = self.timing
         if length_ns * 1000 < timing.reset_min_ps:
             self.warn(edge, f"rst_n is low for {length_ns} ns, less than the {timing.reset_min_ps // 1000} ns minimum")
 
@@ -1107,18 +1265,119 @@ class HostReplay:
 
         # Restart the count at the first rising edge after rst_n rises
         rise = self.off_edge(fall + length_ns * 1000)
-        release = rise // self.period + 1
+        release = self.cycle_at(rise) + 1
         self.add(edge, ORDER_RESET, "reset", release, index, event, 0)
         self.resets.append({"cycle": edge - self.base, "line": event.line, "release": release - self.base})
         self.reset_cycles.append(edge)
+        self.reset_points.append((fall, edge))
         self.row_starts.append(release + timing.core_start)
         self.base = release
-        self.now = release * self.period
+        self.now = self.edge_time(release)
         self.next_free = 0
         self.reset_rise = rise
         self.burst_free = None
+        self.port_free = None
         self.worker_free = transfer["end"] if kept else fall
         self.worker_end = transfer["done"] if kept else fall
+
+    def frame_guard(self):
+        """No bst_frame pulse may start this long before a stop of core_clk."""
+        return round(8 * 2 * self.timing.bst_half_ns * 1000)
+
+    def stop(self, index, event):
+        """Hold core_clk low after the falling edge of the K cycle, with rst_n pulsed meanwhile if asked."""
+        timing = self.timing
+        periods = event.args[0]
+        edge, time = self.wait_cycle(self.now, event.cycle)
+        if edge - self.base != event.cycle:
+            raise ValueError(f"line {event.line}: core_clk stop planned for cycle {event.cycle} cannot come before "
+                             f"cycle {edge - self.base}")
+        self.now = time
+        fall = self.edge_time(edge) + self.period // 2
+        restart = self.edge_time(edge + 1) + periods * self.period
+
+        # Check the host's SPI transfer and bst_frame pulses
+        transfer = self.transfer
+        guard = timing.stop_guard_cycles * self.period
+        if transfer is not None and not transfer["cut"] and fall < transfer["end"] + guard:
+            self.warn(edge, f"SPI transfer at line {transfer['line']} meets the stop of core_clk")
+        if any(fall - self.frame_guard() <= pulse for pulse in self.frame_times):
+            self.warn(edge, "bst_frame pulse less than 8 bst_clk periods before the stop of core_clk")
+        self.stops.append({"cycle": edge, "fall": fall, "restart": restart, "periods": periods, "line": event.line})
+
+        if len(event.args) > 1:
+            reset_at, length_ns = event.args[1:3]
+            reset_fall = fall + reset_at * 1000
+            if reset_fall + length_ns * 1000 > restart - 100000:
+                raise ValueError(f"line {event.line}: rst_n rises less than 100 ns before core_clk runs again")
+            self.apply_reset(index, event, edge, reset_fall, length_ns, 0)
+
+    # Burst FIFO
+    # Replayed once every event is known, because a later K line can stop
+    # the core before it takes a word that was sent earlier.
+    def settle_fifo(self):
+        """Keep or drop every burst word at its FIFO write, and report the drops to STATUS.OVERFLOW."""
+        timing = self.timing
+        kept = []
+        last_take = None
+        report_until = None
+        epoch = 0
+        for word in self.words:
+            action = word["action"]
+            written = word["written"]
+            if word["epoch"] < len(self.reset_points) and written >= self.reset_points[word["epoch"]][0]:
+                continue
+            if word["epoch"] != epoch:
+                epoch = word["epoch"]
+                kept = []
+                last_take = None
+                report_until = None
+
+            # The write side counts a word until it sees the take, two
+            # bst_clk edges after it or three if the synchronizer misses.
+            count = sum(1 for seen, _late in kept if seen >= written)
+            if count != sum(1 for _seen, late in kept if late >= written) and count + 1 >= FIFO_DEPTH:
+                self.warnings.append(f"line {word['line']}: burst word races the FIFO's full flag")
+            base = self.cycle_at(written)
+            if count >= FIFO_DEPTH:
+                action.dropped = True
+                self.fifo.append({"line": word["line"], "kept": False, "written": written})
+
+                # A drop joins the report in flight until the core's
+                # acknowledge is back, two bst_clk edges after the core took
+                # the toggle.
+                if report_until is not None and written <= report_until:
+                    continue
+                if report_until is not None and written <= self.bst_edge(self.bst_rising_after(report_until)):
+                    self.warnings.append(f"line {word['line']}: dropped word races the overflow acknowledge")
+                seen = base + timing.fifo_take_edges
+                report_until = self.bst_edge(self.bst_rising_after(self.edge_time(seen)) + 2)
+                register = base + timing.overflow_set_edges
+                if not any(written < fall and register >= cycle for fall, cycle in self.reset_points):
+                    early = register + timing.register_read_lead
+                    late = early + (0 if self.in_stop(written) else 1)
+                    self.add(early, ORDER_OVERFLOW, "overflow", late, None, self.event_at(word), written)
+                continue
+
+            # The core takes one word a cycle, and a stop delays the take.
+            take = base + timing.fifo_take_edges
+            if last_take is not None:
+                take = max(take, last_take + 1)
+            last_take = take
+            seen = self.bst_edge(self.bst_rising_after(self.edge_time(take)) + 2 * (timing.fifo_seen_edges - 1))
+            late = self.bst_edge(self.bst_rising_after(self.edge_time(take + 1)) + 2 * timing.fifo_seen_edges)
+            kept.append((seen, late))
+            sram = take + timing.burst_ram_edges
+            delayed = take > base + timing.fifo_take_edges or any(base <= stop["cycle"] < sram for stop in self.stops)
+            self.fifo.append({"line": word["line"], "kept": True, "written": written, "take": take, "sram": sram})
+            if delayed and not action.dropped:
+                action.cycle = sram
+                if any(written < fall and sram >= cycle for fall, cycle in self.reset_points):
+                    action.dropped = True
+
+    @staticmethod
+    def event_at(word):
+        return Event("Q", 0, (), word["line"])
 
 
 def run_control(events, end_cycle, timing, flip=()):
@@ -1137,27 +1396,7 @@ def run_control(events, end_cycle, timing, flip=()):
             chip.push(action.cycle, action.order, action.kind, action.payload)
     chip.schedule_strobe(timing.core_start)
 
-    while chip.queue and chip.queue[0][0] < end_cycle:
-        cycle, _order, _sequence, kind, payload = heapq.heappop(chip.queue)
-        if kind == "strobe":
-            generation, realigned = payload
-            if generation == chip.strobe_generation:
-                chip.strobe(cycle, realigned)
-        elif kind == "load":
-            epoch, strobe_cycle, slot, contexts = payload
-            if epoch == chip.epoch:
-                chip.ctx_load(cycle, strobe_cycle, slot, contexts)
-        elif kind == "write":
-            chip.write(cycle, *payload)
-        elif kind == "read":
-            index, address = payload
-            chip.reads.append((index, address, chip.read(cycle, address)))
-        elif kind == "burst":
-            chip.burst_write(cycle, *payload)
-        elif kind == "frame":
-            chip.realign(cycle, payload)
-        elif kind == "reset":
-            chip.reset(cycle, payload)
+    chip.process(end_cycle)
 
     # A read that never reached the core is not checked by the bench
     for index, address in host.lost_reads:
@@ -1249,7 +1488,7 @@ def run(events, end_cycle, timing=None, flip=()):
     resets = [dict(record, row=first) for record, first in zip(host.resets, firsts[1:])]
     warnings = host.warnings + chip.warnings
     return ModelResult(dac_code(output), output, partitions, segments, chip.reads, warnings, slots, end_cycle, timing,
-                       kinds, resets, sorted(host.cut), offsets, host.raced, host.sampled)
+                       kinds, resets, sorted(host.cut), offsets, host.raced, host.sampled, host.fifo, host.stops)
 
 
 def write_exp(path, result):

@@ -687,10 +687,135 @@ def check_cut():
           kinds == [("W", (5, 0x200)), ("C", (300,)), ("X", (250, 1))] and end_cycle == 2000, f"{kinds}")
 
 
+def stopped_words(stop=2000, periods=230, count=10, after=True):
+    """Old words at carrier 2 parity 0 TN 3, then count new ones sent while core_clk is stopped in cycle stop."""
+    events = []
+    for word in range(count + 1):
+        events.append(model.Event("B", 100, (2, 0, 3, word, 0x1000 + word)))
+    events.append(model.Event("K", stop, (periods,)))
+    for word in range(count):
+        events.append(model.Event("Q", 0, (2, 0, 3, word, 0xA000 + word)))
+    if after:
+        events.append(model.Event("B", stop + 100, (2, 0, 3, count, 0xB000)))
+    for number, event in enumerate(events, 1):
+        event.line = number
+    return events
+
+
+def chip_after(events, end_cycle, reads=()):
+    """Chip state at end_cycle, with STATUS read in each cycle of reads as the model counts reads."""
+    timing = model.BenchTiming()
+    host = model.HostReplay(timing)
+    host.replay(events)
+    chip = model.Chip(timing)
+    for action in host.actions:
+        if not action.dropped:
+            chip.push(action.cycle, action.order, action.kind, action.payload)
+    for number, cycle in enumerate(reads):
+        chip.push(cycle, model.ORDER_READ, "read", (number, model.REG_STATUS))
+    chip.schedule_strobe(timing.core_start)
+    chip.process(end_cycle)
+    return host, chip
+
+
+def check_overflow():
+    section("burst FIFO overflow")
+    timing = model.BenchTiming()
+    stop = 2000
+    restart = stop + 1
+    host, chip = chip_after(stopped_words(), 3000)
+    kept = [entry["kept"] for entry in host.fifo]
+    check("eighth word of a stop kept, ninth and tenth dropped",
+          kept[11:21] == [True] * 8 + [False] * 2 and chip.burst_ram[2][96 + 7] == 0xA007
+          and chip.burst_ram[2][96 + 8] == 0x1008 and chip.burst_ram[2][96 + 9] == 0x1009, f"{kept}")
+    check("first word after the FIFO drains is kept again", kept[21] and chip.burst_ram[2][96 + 10] == 0xB000,
+          f"{kept[21:]}")
+    takes = [entry.get("sram") for entry in host.fifo[11:19]]
+    check("kept word k is in the burst SRAM from cycle R + 5 + k", takes == [restart + 5 + k for k in range(8)],
+          f"{takes}")
+
+    # two drops set the bit once, from cycle R + 3 in the register file
+    reports = [(action.cycle, action.payload) for action in host.actions if action.kind == "overflow"]
+    lead = timing.register_read_lead
+    check("two drops in one stop make one report", len(reports) == 1, f"{reports}")
+    check("OVERFLOW reads 1 from cycle R + 3 after a stop, with no doubt",
+          reports == [(restart + 3 + lead, restart + 3 + lead)], f"{reports}")
+    margin = timing.busy_margin
+    reads = (restart + lead - margin - 1, restart + 3 + lead + margin + 1, restart + 3 + lead)
+    _host, chip = chip_after(stopped_words(), 3000, reads)
+    values = [value for _index, _address, value in sorted(chip.reads)]
+    raced = [text for text in chip.warnings if "change of OVERFLOW" in text]
+    check("STATUS reads 0 before the set and 1 after it, and a race next to it",
+          values == [0, 1, 1] and len(raced) == 1, f"{values} {chip.warnings}")
+
+    # a drop that finds a report in flight joins it
+    host, _chip = chip_after(stopped_words(count=9, after=False), 3000)
+    check("one drop makes one report", [action.kind for action in host.actions].count("overflow") == 1)
+    host, _chip = chip_after(stopped_words(count=8, after=False), 3000)
+    check("eight words fill the FIFO without a drop", all(entry["kept"] for entry in host.fifo)
+          and "overflow" not in [action.kind for action in host.actions])
+
+    # W1C, and an overflow in the cycle of the clear
+    set_cycle = restart + 3 + lead
+    for offset, expected in ((400, 0), (0, 1), (1, 0)):
+        events = stopped_words() + [model.Event("R", 0, (model.REG_STATUS, 0))]
+        host = model.HostReplay(timing)
+        host.replay(events)
+        chip = model.Chip(timing)
+        for action in host.actions:
+            if not action.dropped and action.kind != "read":
+                chip.push(action.cycle, action.order, action.kind, action.payload)
+        chip.push(set_cycle + offset, model.ORDER_WRITE, "write", (model.REG_STATUS, 1))
+        chip.push(set_cycle + 500, model.ORDER_READ, "read", (0, model.REG_STATUS))
+        chip.schedule_strobe(timing.core_start)
+        chip.process(set_cycle + 600)
+        bit = chip.reads[0][2] & 1
+        raced = any("cleared next to an overflow" in text for text in chip.warnings)
+        if offset == 400:
+            check("writing 1 to STATUS clears OVERFLOW", bit == 0 and not raced, f"{bit} {chip.warnings}")
+        elif offset == 0:
+            check("an overflow in the cycle of the clear keeps OVERFLOW, and races", bit == 1 and raced, f"{bit}")
+        else:
+            check("a clear in the cycle after the overflow clears OVERFLOW", bit == 0 and raced, f"{bit}")
+
+    result = model.run(stopped_words() + [model.Event("R", stop + 100, (model.REG_STATUS, 0))], 4000)
+    check("a whole stop gives no warnings", not result.warnings, f"{result.warnings}")
+
+
+def check_stop():
+    section("core_clk stops")
+    host = replay([model.Event("K", 1000, (300,)), model.Event("W", 1100, (model.REG_GAIN, 1))])
+    period = model.BenchTiming().period_ps
+    check("cycles after a stop come its periods late", host.edge_time(1001) == (1001 + 300) * period
+          and host.cycle_at(host.edge_time(1001) - 1) == 1000 and host.cycle_at(host.edge_time(1001)) == 1001)
+    check("the cycle count runs on after a stop", host.actions[0].cycle == 1100 + 368 + 6, f"{host.actions[0]}")
+
+    result = model.run([model.Event("W", 100, (model.REG_GAIN, 0x200)), model.Event("K", 1000, (100, 50, 300)),
+                        model.Event("R", 0, (model.REG_GAIN, 0))], 2000)
+    check("rst_n while core_clk is stopped clears the registers", result.reads[0][2] == 128, f"{result.reads}")
+    releases = [reset["release"] for reset in result.resets]
+    check("the restart starts cycle 0 after a reset in a stop", releases == [1001], f"{result.resets}")
+
+    for events, text in (([model.Event("Q", 0, (0, 0, 0, 0, 1), 4)], "Q word without a stop"),
+                         ([model.Event("K", 1000, (60, 300, 200), 4)], "rst_n rising 100 ns before the restart"),
+                         ([model.Event("W", 900, (model.REG_GAIN, 1)), model.Event("K", 1000, (60,), 4)], None)):
+        try:
+            result = model.run(events, 3000)
+            refused = text is None and any("meets the stop" in warning for warning in result.warnings)
+        except ValueError as error:
+            refused = text is not None and "line 4" in str(error)
+        check(f"refused: {text or 'SPI transfer during a stop'}", refused)
+
+    events, _end = model.parse_stim("K 500 230\nQ 2 1 0 3 abcd\nK 900 60 40 200\nE 1000\n")
+    check("parser takes K with and without a reset, and Q",
+          [(event.kind, event.cycle, event.args) for event in events]
+          == [("K", 500, (230,)), ("Q", 0, (2, 1, 0, 3, 0xABCD)), ("K", 900, (60, 40, 200))])
+
+
 def main():
     for step in (check_tables, check_cic, check_mapper, check_lane, check_output_stage,
                  check_hopping, check_time_base, check_registers, check_bench_timing, check_busy, check_run,
-                 check_workload, check_expected_file, check_reset, check_cut):
+                 check_workload, check_expected_file, check_reset, check_cut, check_stop, check_overflow):
         step()
     if failures:
         print(f"{len(failures)} checks failed")

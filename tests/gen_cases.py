@@ -102,6 +102,7 @@ class Case:
         self.burst_data = {}
         self.cut_margin = 32
         self.doubtful = 0
+        self.checks = []
         self.start_phase(0)
 
     def start_phase(self, busy):
@@ -198,11 +199,36 @@ class Case:
         self.phase += 1
         self.start_phase(busy)
 
+    def stop_clock(self, cycle, periods, reset=None):
+        """Hold core_clk low from the falling edge in cycle for periods whole periods. reset gives the start of an
+        rst_n pulse after that edge and its length, in ns, and the events after it count from the restart."""
+        if cycle <= self.last_start or cycle < self.cursor:
+            raise ValueError(f"{self.name}: core_clk stop in cycle {cycle} comes before the event in cycle "
+                             f"{max(self.last_start, self.cursor)}")
+        if reset is None:
+            self.lines.append(f"K {cycle} {periods}")
+            self.last_start = cycle
+            self.cursor = cycle + 1
+            return
+        self.lines.append(f"K {cycle} {periods} {reset[0]} {reset[1]}")
+        self.phase += 1
+        self.start_phase(0)
+
+    def queue_burst(self, carrier, parity, tn, word, data):
+        """Send a burst word as soon as the port is free, while core_clk is stopped."""
+        self.lines.append(f"Q {carrier} {parity} {tn} {word} {data & 0xFFFF:04x}")
+        self.burst_data[(carrier, parity, tn, word)] = data & 0xFFFF
+
     def until(self, cycle):
         self.cursor = max(self.cursor, cycle)
 
-    def end(self, cycle=None):
-        self.end_cycle = self.at(cycle)
+    def end(self, cycle=None, in_transfer=False):
+        if not in_transfer:
+            self.end_cycle = self.at(cycle)
+            return
+        if self.last_transfer is None or not self.last_transfer < cycle < self.last_transfer + SPI_CS_RISE:
+            raise ValueError(f"{self.name}: no transfer in progress in cycle {cycle}")
+        self.end_cycle = cycle
 
     # helpers
 
@@ -389,6 +415,8 @@ class Case:
         raced = [line for line in result.raced if line in flips]
         if raced:
             other = model.run(events, end, TIMING, flip=raced)
+        for check in self.checks:
+            check(result)
         exp, total = self.expected(result, other)
         os.makedirs(CASES, exist_ok=True)
         with open(os.path.join(CASES, self.name + ".stim"), "w") as handle:
@@ -1050,7 +1078,141 @@ def reset_sweep():
     return case
 
 
-CASE_LIST = [workload, hopping, frame, ramp_cut, spi_access, reset_traffic, reset_sweep]
+# The burst readers fetch at lane time 480 n, from cycle 5 on until the
+# first load. Kept word k of a stop in cycle c reaches its lane's write port
+# in cycle c + 4 + k, as the RTL has them.
+STOP_PERIODS = 230
+STOP_WRITE_LEAD = 4
+STOP_MARGIN = 40
+FETCH_FIRST = TIMING.core_start + 4
+
+# Words sent while core_clk is stopped, in order: carrier, word, kept
+OVERFLOW_WORDS = [(5, 10, True), (2, 2, True), (2, 3, True), (2, 4, True), (2, 5, True), (3, 4, True),
+                  (2, 7, True), (5, 11, True), (2, 8, False), (3, 5, False)]
+OVERFLOW_CHAIN = (1, 4)
+
+
+def expect_fifo(case, outcome):
+    """Check which Q words the model keeps."""
+    def check(result):
+        queued = [line for line, text in enumerate(case.stimulus({}), 1) if text.startswith("Q ")]
+        found = [entry["kept"] for entry in result.fifo if entry["line"] in queued]
+        if found != outcome:
+            raise ValueError(f"{case.name}: the model keeps {found} of the Q words, not {outcome}")
+        stop = result.stops[-1]
+        last = max(entry["written"] for entry in result.fifo if entry["line"] in queued)
+        if last > stop["restart"] - 100000:
+            raise ValueError(f"{case.name}: the last Q word is written less than 100 ns before the restart")
+    case.checks.append(check)
+
+
+def overflow():
+    """core_clk stopped while the host sends ten burst words, of which the last two find the FIFO full.
+
+    The stop holds core_clk for 230 periods (1.77 us) from a cycle c eight
+    cycles before a fetch of every burst reader, which is cycle 22557 with
+    the fetch in 22565, and the restart R is c + 1. Kept words 1 to 4 are for
+    carrier 2 and reach its lane's write port in cycles c + 5 to c + 8,
+    where the fetch in c + 8 meets the last of them, which then waits one
+    cycle in the held entry. The dropped words' addresses hold words written
+    before the stop.
+
+    STATUS reads 0 before the stop, 1 after it, and 0 once a write of 1 has
+    cleared it. A burst word after the drain is kept, and the realigned slot
+    FN 1 TN 0 sends every address to the end of its burst.
+    """
+    case = Case("overflow", "burst FIFO overflow while core_clk is stopped, and the words kept and dropped", 67)
+    carriers = (2, 3, 5)
+    write_lists(case, {hop_list: HOP_LISTS[hop_list] for hop_list in (5, 6, 14)})
+    write_slot(case, 0, mixed_entries(0, active=carriers))
+    write_slot(case, 1, mixed_entries(1, active=()))
+    write_slot_bursts(case, 1, 0, carriers)
+    case.write(REG_CTRL, RUN)
+    case.read(REG_STATUS)
+
+    # stop eight cycles before a fetch, with the port and the FIFO idle
+    earliest = max(case.cursor, case.burst_tail) + STOP_MARGIN
+    fetch = FETCH_FIRST + SYMBOL * math.ceil((earliest + 8 - FETCH_FIRST) / SYMBOL)
+    stop = fetch - 8
+    chain = [stop + STOP_WRITE_LEAD + k for k in range(OVERFLOW_CHAIN[0], OVERFLOW_CHAIN[1] + 1)]
+    if not chain[0] + 2 <= fetch <= chain[-1]:
+        raise ValueError(f"{case.name}: the fetch in cycle {fetch} does not meet carrier 2's writes {chain}")
+    print(f"overflow: core_clk stops in cycle {stop} for {STOP_PERIODS} periods, the readers fetch in cycle {fetch}")
+    case.stop_clock(stop, STOP_PERIODS)
+    for carrier, word, _kept in OVERFLOW_WORDS:
+        old = case.burst_data[(carrier, 1, 0, word)]
+        data = old
+        while data == old:
+            data = case.random.getrandbits(16)
+        case.queue_burst(carrier, 1, 0, word, data)
+    expect_fifo(case, [kept for _carrier, _word, kept in OVERFLOW_WORDS])
+
+    # STATUS.OVERFLOW after the restart, then cleared
+    case.until(stop + 1 + STOP_MARGIN)
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 1)
+    case.read(REG_STATUS)
+
+    # a word after the drain is kept again
+    case.burst(5, 1, 0, 12, case.burst_data[(5, 1, 0, 12)] ^ 0x5A5A)
+    strobe = realign(case)
+    case.end(strobe + SLOT - 2000)
+    return case
+
+
+# Four carriers hop cyclically in TN 0, so a realignment's run takes 140
+# cycles and a STATUS read right after the bst_frame pulse meets it.
+BUSY_CARRIERS = range(4)
+
+
+def busy_entries():
+    entries = [ctx_entry(hop_list=0, count=8, hop=1, hsn=0, maio=carrier, mod=carrier % 2, en=1,
+                         power=170 + 20 * carrier, spare=0x0F0F) for carrier in BUSY_CARRIERS]
+    return entries + [ctx_entry(spare=0x0F0F)] * (8 - len(entries))
+
+
+def stop_reset():
+    """rst_n while core_clk is stopped after one bst_frame pulse, STATUS.BUSY in a realignment's run, and a run
+    that ends in the middle of an SPI read.
+
+    The pulse leaves the frame toggle at 1, and rst_n then falls 40 ns into
+    a stop of 60 periods in the middle of the realigned slot's burst and
+    stays low for 200 ns. After the restart TB_NOW must read FN 0 TN 0 once
+    a realignment from a toggle that outlived the reset would have taken
+    effect. A second pulse then starts FN 1 TN 0 again, whose slot timing
+    the bench checks at the DAC pins. The first STATUS read reaches the
+    register file 95 cycles after the core sees the first pulse, inside the
+    run of 140 cycles that the realignment starts.
+    """
+    case = Case("stop_reset", "rst_n while core_clk is stopped, BUSY after a realignment, a run ending in a read", 71)
+    clock = FrameClock(case)
+    write_lists(case, {0: HOP_LISTS[0]})
+    write_slot(case, 0, busy_entries())
+    write_slot(case, 1, mixed_entries(1, active=()))
+    write_slot_bursts(case, 1, 0, BUSY_CARRIERS)
+    case.write(REG_CTRL, RUN)
+
+    # STATUS in the realignment's run and after it
+    pulse = max(case.cursor, case.burst_tail)
+    seen = clock.seen(pulse)
+    strobe = strobe_after_frame(case.frame(pulse, exact=True))
+    start = case.read(REG_STATUS)
+    print(f"stop_reset: STATUS read reaches the register file {start + STATUS_TAKEN - seen} cycles after f")
+    case.read(REG_STATUS)
+
+    # stop core_clk in the burst, with rst_n pulsed while it is stopped
+    case.stop_clock(strobe + 20000, 60, reset=(40, RESET_MIN_NS))
+    case.write(REG_CTRL, RUN, SPI_FIRST)
+    case.read(REG_TB_NOW, REALIGN + 100)
+
+    # FN 1 TN 0 again, and the run ends in the data bits of the last read
+    strobe = strobe_after_frame(case.frame())
+    start = case.read(REG_TB_NOW, strobe + 2000)
+    case.end(start + 200, in_transfer=True)
+    return case
+
+
+CASE_LIST = [workload, hopping, frame, ramp_cut, spi_access, reset_traffic, reset_sweep, overflow, stop_reset]
 
 
 def main(names):
