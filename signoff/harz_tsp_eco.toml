@@ -117,9 +117,9 @@ reason = "the board loads each output pad with 10 pF, beyond the pad's Liberty l
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_burst_rx.write_gray*", "u_burst_rx.read_gray*", "u_burst_rx.overflow_toggle", "u_burst_rx.frame_toggle",
+from = ["u_burst_rx.write_gray*", "u_burst_rx.read_gray*", "u_burst_rx.overflow_toggle", "u_burst_rx.overflow_seen", "u_burst_rx.frame_toggle",
         "u_spi_slave.request_toggle", "u_spi_slave.answer_toggle"]
-reason = "Gray pointers of the burst FIFO and the toggles of the frame, overflow and SPI handshakes"
+reason = "Gray pointers of the burst FIFO, the toggles of the frame, overflow and SPI handshakes, and the overflow acknowledge"
 
 [[crossing]]
 scheme = "qualified"

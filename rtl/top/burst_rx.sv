@@ -103,6 +103,9 @@ module burst_rx (
     logic        full;
     logic        push;
     logic        overflow_toggle;
+    logic        overflow_seen;
+    logic        overflow_ack_in_bst;
+    logic        overflow_report;
     logic        frame_toggle;
     logic        clk_write_pointer;
     logic [DEPTH-1:0] entry_write;
@@ -111,12 +114,17 @@ module burst_rx (
     assign push = word_done && !full;
     assign write_binary_next = write_binary + 4'd1;
 
+    // The overflow toggle carries one report at a time. A word dropped while
+    // the last report has not come back from the core joins that report, so
+    // that drops seen by a slow or stopped core_clk still set OVERFLOW.
+    assign overflow_report = word_done && full && overflow_toggle == overflow_ack_in_bst;
+
     always_ff @(posedge bst_clk or negedge bst_rst_n) begin
         if (!bst_rst_n) begin
             overflow_toggle <= 1'b0;
             frame_toggle    <= 1'b0;
         end else begin
-            if (word_done && full) begin
+            if (overflow_report) begin
                 overflow_toggle <= ~overflow_toggle;
             end
             if (frame_q && !frame_previous) begin
@@ -217,7 +225,6 @@ module burst_rx (
 
     // Overflow and frame pulses into the core domain
     logic overflow_toggle_in_core;
-    logic overflow_seen;
     logic frame_toggle_in_core;
     logic frame_seen;
 
@@ -226,6 +233,14 @@ module burst_rx (
         .rst_n (rst_n),
         .d     (overflow_toggle),
         .q     (overflow_toggle_in_core)
+    );
+
+    // The core's copy of the toggle goes back as the report's acknowledge
+    sync_2ff u_overflow_ack_sync (
+        .clk   (bst_clk),
+        .rst_n (bst_rst_n),
+        .d     (overflow_seen),
+        .q     (overflow_ack_in_bst)
     );
 
     sync_2ff u_frame_sync (
