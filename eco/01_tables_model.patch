@@ -53,7 +53,7 @@
      resets     one record a reset: the cycle of its X event, the stimulus
                 line, the new cycle 0 in the count before it (release), and
                 the first row after it
-@@ -152,6 +153,13 @@
+@@ -157,6 +158,13 @@
  
  SRAM contents are 0 in the model; reading a word that was never written is
  reported in the warnings, because the chip returns undefined data there.
@@ -67,7 +67,7 @@
  """
  
  import bisect
-@@ -181,6 +189,7 @@
+@@ -186,6 +194,7 @@
  COS = np.array(tables.COS, dtype=np.int64)
  SIN = np.array(tables.SIN, dtype=np.int64)
  RAMP = {0: np.array(tables.RAMP_GMSK, dtype=np.int64), 1: np.array(tables.RAMP_8PSK, dtype=np.int64)}
@@ -75,7 +75,7 @@
  QT = np.array(tables.QT, dtype=np.int64)
  RNTABLE = tables.RNTABLE
  
-@@ -396,11 +405,12 @@
+@@ -403,11 +412,12 @@
      return (wrap_signed(integrated, 24) + 16) >> 5
  
  
@@ -90,7 +90,7 @@
      ramp[(q >= 32) & (q < 2368)] = 256
      down = (q >= 2368) & (q < 2400)
      ramp[down] = table[2399 - q[down]]
-@@ -428,7 +438,7 @@
+@@ -435,7 +445,7 @@
      return saturate(o_i, 16), saturate(o_q, 16)
  
  
@@ -99,7 +99,7 @@
      """Lane samples 0..count_j-1 after a ctx_load with this context and burst."""
      zeros = np.zeros(count_j, dtype=np.int64)
      if not context.en or count_j == 0:
-@@ -446,7 +456,7 @@
+@@ -453,7 +463,7 @@
      y_i = cic_interpolate(x_i, count_j)
      y_q = cic_interpolate(x_q, count_j)
  
@@ -108,7 +108,7 @@
      b_i = (y_i * gain + 32768) >> 16
      b_q = (y_q * gain + 32768) >> 16
      return nco_mix(b_i, b_q, context.freq)
-@@ -1427,8 +1437,17 @@
+@@ -1459,8 +1469,17 @@
  
      partitions = np.zeros((CARRIER_COUNT // 2, count, 2), dtype=np.int64)
      slots = []
@@ -126,7 +126,7 @@
          epoch_end = firsts[epoch] + counts[epoch]
          first = firsts[epoch] + (load["cycle"] - host.row_starts[epoch]) // 2
          last = epoch_end
-@@ -1436,11 +1455,11 @@
+@@ -1468,11 +1487,11 @@
              last = min(last, firsts[epoch] + (chip.loads[index + 1]["cycle"] - host.row_starts[epoch]) // 2)
          strobe = load["strobe"] - host.row_starts[epoch] + timing.core_start
          slots.append({"strobe": strobe, "fn": load["fn"], "tn": load["tn"], "epoch": epoch,
@@ -218,7 +218,7 @@
  
  
  def check_output_stage():
-@@ -812,10 +839,131 @@
+@@ -871,11 +898,132 @@
            == [("K", 500, (230,)), ("Q", 0, (2, 1, 0, 3, 0xABCD)), ("K", 900, (60, 40, 200))])
  
  
@@ -346,8 +346,9 @@
  def main():
      for step in (check_tables, check_cic, check_mapper, check_lane, check_output_stage,
                   check_hopping, check_time_base, check_registers, check_bench_timing, check_busy, check_run,
--                 check_workload, check_expected_file, check_reset, check_cut, check_stop, check_overflow):
-+                 check_workload, check_expected_file, check_reset, check_cut, check_stop, check_overflow, check_ramp_change):
+                  check_workload, check_expected_file, check_reset, check_cut, check_stop, check_overflow,
+-                 check_write_in_stop):
++                 check_write_in_stop, check_ramp_change):
          step()
      if failures:
          print(f"{len(failures)} checks failed")

@@ -69,7 +69,7 @@
  SRAMs (a fetch of the burst reader, a read of the hop engine). The generator
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -1212,7 +1212,92 @@
+@@ -1252,7 +1252,92 @@
      return case
  
  

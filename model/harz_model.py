@@ -99,7 +99,12 @@ restart starts cycle 0 as after any reset. Q sends a burst word as soon as
 the port is free, so that Q words follow each other with bst_valid held
 high. The bench fails a run in which a Q word's last byte is sampled while
 core_clk runs, and the model refuses it. SPI transfers and bst_frame
-pulses next to a stop are reported.
+pulses next to a stop are reported, with one exception. A write whose last
+SCLK edge falls in the stop, stop_write_guard_ps or more before the restart,
+reaches the register file in cycle R + stop_write_edges, where R is the
+cycle that the restart starts. That is the cycle of the overflow report of
+the words dropped in the stop, and a W1C write of STATUS there is exact, so
+the set wins without a race.
 
 Every burst word is written into the FIFO at the bst_clk edge after the one
 that samples its last byte, and the write side counts it until it sees the
@@ -237,6 +242,8 @@ class BenchTiming:
     burst_ram_edges: int = 3
     overflow_set_edges: int = 4
     stop_guard_cycles: int = 16
+    stop_write_guard_ps: int = 100000
+    stop_write_edges: int = 2
     dac_latency: int = 45
 
 
@@ -715,9 +722,17 @@ class Chip:
         """A drop reported across the crossing sets the bit; cycle and late are in the model's read cycles."""
         self.overflow = True
         self.overflow_sets.append((cycle, late))
-        margin = self.timing.race_margin
-        if any(cycle - margin <= clear <= late + margin for clear in self.overflow_clears):
+        if any(self.clear_races(clear, exact, cycle, late) for clear, exact in self.overflow_clears):
             self.warn(cycle, "STATUS.OVERFLOW is cleared next to an overflow")
+
+    def clear_races(self, clear, exact, early, late):
+        # A clear and a set that both reach the register file in one known
+        # cycle meet exactly, and the set wins. Any other clear near a set is
+        # a race, because the pins place neither to the cycle.
+        if exact and early == late == clear:
+            return False
+        margin = self.timing.race_margin
+        return early - margin <= clear <= late + margin
 
     def overflow_bit(self, cycle):
         # A set reaches the register file in a cycle that the model knows
@@ -802,7 +817,7 @@ class Chip:
 
     # host access
 
-    def write(self, cycle, address, data):
+    def write(self, cycle, address, data, exact=False):
         data &= 0xFFFFFFFF
         if address == REG_CTRL:
             running = bool(data & CTRL_RUN)
@@ -827,9 +842,8 @@ class Chip:
         elif address == REG_STATUS:
             if data & 1:
                 self.overflow = False
-                self.overflow_clears.append(cycle)
-                margin = self.timing.race_margin
-                if any(early - margin <= cycle <= late + margin for early, late in self.overflow_sets):
+                self.overflow_clears.append((cycle, exact))
+                if any(self.clear_races(cycle, exact, early, late) for early, late in self.overflow_sets):
                     self.warn(cycle, "STATUS.OVERFLOW is cleared next to an overflow")
         elif 0x1000 <= address < 0x1400:
             index = address - 0x1000
@@ -1129,7 +1143,7 @@ class HostReplay:
                               index, event, last)
 
         self.transfer = {"index": index, "line": event.line, "start": time, "end": cs_rise, "action": action,
-                         "cut": False, "done": done}
+                         "cut": False, "done": done, "kind": event.kind, "last": last}
         self.next_free = start + timing.spi_transfer_cycles + timing.spi_gap_cycles
         self.now = time
         self.worker_free = cs_rise
@@ -1299,7 +1313,10 @@ class HostReplay:
         # Check the host's SPI transfer and bst_frame pulses
         transfer = self.transfer
         guard = timing.stop_guard_cycles * self.period
-        if transfer is not None and not transfer["cut"] and fall < transfer["end"] + guard:
+        if transfer is not None and not transfer["cut"] and transfer["kind"] == "W" and transfer["last"] >= fall \
+                and len(event.args) == 1:
+            self.write_in_stop(transfer, edge, restart)
+        elif transfer is not None and not transfer["cut"] and fall < transfer["end"] + guard:
             self.warn(edge, f"SPI transfer at line {transfer['line']} meets the stop of core_clk")
         if any(fall - self.frame_guard() <= pulse for pulse in self.frame_times):
             self.warn(edge, "bst_frame pulse less than 8 bst_clk periods before the stop of core_clk")
@@ -1311,6 +1328,21 @@ class HostReplay:
             if reset_fall + length_ns * 1000 > restart - 100000:
                 raise ValueError(f"line {event.line}: rst_n rises less than 100 ns before core_clk runs again")
             self.apply_reset(index, event, edge, reset_fall, length_ns, 0)
+
+    def write_in_stop(self, transfer, edge, restart):
+        """Place a write that ends while core_clk is stopped in the cycle R + stop_write_edges of the restart."""
+        timing = self.timing
+        if transfer["last"] > restart - timing.stop_write_guard_ps:
+            self.warn(edge, f"SPI write at line {transfer['line']} does not end "
+                            f"{timing.stop_write_guard_ps // 1000} ns before core_clk runs again")
+            return
+
+        # Both synchronizer stages take the request toggle at the first two
+        # edges after the restart, and the request is registered at the third.
+        action = transfer["action"]
+        register = edge + 1 + timing.stop_write_edges
+        action.cycle = register + 1 + timing.register_read_lead
+        action.payload = action.payload + (True,)
 
     # Burst FIFO
     # Replayed once every event is known, because a later K line can stop

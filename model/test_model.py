@@ -782,6 +782,65 @@ def check_overflow():
     check("a whole stop gives no warnings", not result.warnings, f"{result.warnings}")
 
 
+def write_in_stop(stop, periods, lead=8):
+    """A write of 1 to STATUS whose SCLK edge 55 comes lead cycles after core_clk stops in cycle stop."""
+    events = [model.Event("W", stop - 361 + lead, (model.REG_STATUS, 1)), model.Event("K", stop, (periods,))]
+    for number, event in enumerate(events, 1):
+        event.line = number
+    return events
+
+
+def check_write_in_stop():
+    section("SPI write ending while core_clk is stopped")
+    timing = model.BenchTiming()
+    lead = timing.register_read_lead
+    stop = 2000
+    restart = stop + 1
+
+    # H in the register file is R + 2, and the write is exact
+    host = replay(write_in_stop(stop, 250))
+    action = host.actions[0]
+    check("a write ending in a stop reaches the register file in cycle R + 2",
+          action.cycle == restart + 2 + 1 + lead and action.payload[-1] is True and not host.warnings,
+          f"{action} {host.warnings}")
+
+    # last SCLK edge 107.3 ns and 99.6 ns before the restart, and after it
+    for periods, refused in ((16, False), (15, True), (2, True)):
+        host = replay(write_in_stop(stop, periods, lead=3))
+        warned = any("does not end 100 ns before" in text for text in host.warnings)
+        gap_ns = (host.stops[0]["restart"] - host.transfer["last"]) / 1000
+        place = f"{gap_ns:.1f} ns before" if gap_ns > 0 else f"{-gap_ns:.1f} ns after"
+        check(f"a write ending {place} the restart is {'refused' if refused else 'taken'}",
+              warned == refused, f"{host.warnings}")
+
+    # W1C in the cycle of the report: the set wins, and it is no race
+    events = stopped_words(stop=stop, periods=250, after=False)
+    events = events[:11] + write_in_stop(stop, 250)[:1] + events[11:]
+    events.append(model.Event("R", stop + 100, (model.REG_STATUS, 0)))
+    for number, event in enumerate(events, 1):
+        event.line = number
+    host = replay(events)
+    report = next(action for action in host.actions if action.kind == "overflow")
+    write = next(action for action in host.actions if action.kind == "write")
+    check("the write and the overflow report meet in one cycle", write.cycle == report.cycle == report.payload,
+          f"{write.cycle} {report}")
+    result = model.run(events, 3000)
+    check("a write of 1 that meets the overflow report leaves OVERFLOW at 1, with no race",
+          result.reads[0][2] & 1 == 1 and not result.warnings, f"{result.reads} {result.warnings}")
+
+    # the same write ending before the stop is an ordinary race
+    events[11] = model.Event("W", stop - 361 - 20, (model.REG_STATUS, 1), events[11].line)
+    result = model.run(events, 3000)
+    check("a write ending 20 cycles before the stop still meets the stop",
+          any("meets the stop" in text for text in result.warnings), f"{result.warnings}")
+
+    # a write with a reset in the stop is not placed
+    host = replay([model.Event("W", stop - 361 + 8, (model.REG_STATUS, 1)),
+                   model.Event("K", stop, (250, 100, 300))])
+    check("a write ending in a stop with a reset in it is refused",
+          any("meets the stop" in text for text in host.warnings), f"{host.warnings}")
+
+
 def check_stop():
     section("core_clk stops")
     host = replay([model.Event("K", 1000, (300,)), model.Event("W", 1100, (model.REG_GAIN, 1))])
@@ -798,13 +857,13 @@ def check_stop():
 
     for events, text in (([model.Event("Q", 0, (0, 0, 0, 0, 1), 4)], "Q word without a stop"),
                          ([model.Event("K", 1000, (60, 300, 200), 4)], "rst_n rising 100 ns before the restart"),
-                         ([model.Event("W", 900, (model.REG_GAIN, 1)), model.Event("K", 1000, (60,), 4)], None)):
+                         ([model.Event("R", 900, (model.REG_GAIN, 0)), model.Event("K", 1000, (60,), 4)], None)):
         try:
             result = model.run(events, 3000)
             refused = text is None and any("meets the stop" in warning for warning in result.warnings)
         except ValueError as error:
             refused = text is not None and "line 4" in str(error)
-        check(f"refused: {text or 'SPI transfer during a stop'}", refused)
+        check(f"refused: {text or 'SPI read during a stop'}", refused)
 
     events, _end = model.parse_stim("K 500 230\nQ 2 1 0 3 abcd\nK 900 60 40 200\nE 1000\n")
     check("parser takes K with and without a reset, and Q",
@@ -815,7 +874,8 @@ def check_stop():
 def main():
     for step in (check_tables, check_cic, check_mapper, check_lane, check_output_stage,
                  check_hopping, check_time_base, check_registers, check_bench_timing, check_busy, check_run,
-                 check_workload, check_expected_file, check_reset, check_cut, check_stop, check_overflow):
+                 check_workload, check_expected_file, check_reset, check_cut, check_stop, check_overflow,
+                 check_write_in_stop):
         step()
     if failures:
         print(f"{len(failures)} checks failed")

@@ -199,16 +199,21 @@ class Case:
         self.phase += 1
         self.start_phase(busy)
 
-    def stop_clock(self, cycle, periods, reset=None):
+    def stop_clock(self, cycle, periods, reset=None, in_write=False):
         """Hold core_clk low from the falling edge in cycle for periods whole periods. reset gives the start of an
-        rst_n pulse after that edge and its length, in ns, and the events after it count from the restart."""
-        if cycle <= self.last_start or cycle < self.cursor:
+        rst_n pulse after that edge and its length, in ns, and the events after it count from the restart. With
+        in_write the stop comes before the last SCLK edge of the write in progress, which runs on."""
+        if in_write:
+            start = self.last_transfer
+            if start is None or not self.last_start == start < cycle < start + SPI_LAST_EDGE:
+                raise ValueError(f"{self.name}: no write in progress at the core_clk stop in cycle {cycle}")
+        elif cycle <= self.last_start or cycle < self.cursor:
             raise ValueError(f"{self.name}: core_clk stop in cycle {cycle} comes before the event in cycle "
                              f"{max(self.last_start, self.cursor)}")
         if reset is None:
             self.lines.append(f"K {cycle} {periods}")
             self.last_start = cycle
-            self.cursor = cycle + 1
+            self.cursor = max(self.cursor, cycle + 1)
             return
         self.lines.append(f"K {cycle} {periods} {reset[0]} {reset[1]}")
         self.phase += 1
@@ -1091,6 +1096,16 @@ OVERFLOW_WORDS = [(5, 10, True), (2, 2, True), (2, 3, True), (2, 4, True), (2, 5
                   (2, 7, True), (5, 11, True), (2, 8, False), (3, 5, False)]
 OVERFLOW_CHAIN = (1, 4)
 
+# The second stop comes 8 cycles before SCLK edge 55 of a write of 1 to
+# STATUS, which then reaches the register file in the cycle of the overflow
+# report. Its 250 periods hold the rest of the write and ten words of 20
+# cycles, and leave 239 ns from the last word's FIFO write to the restart,
+# where 100 ns is the least.
+MEET_LEAD = 8
+MEET_PERIODS = 250
+MEET_WORDS = [(3, 16, True), (2, 16, True), (5, 16, True), (3, 17, True), (2, 17, True), (5, 17, True),
+              (3, 18, True), (2, 18, True), (5, 18, False), (3, 19, False)]
+
 
 def expect_fifo(case, outcome):
     """Check which Q words the model keeps."""
@@ -1099,15 +1114,27 @@ def expect_fifo(case, outcome):
         found = [entry["kept"] for entry in result.fifo if entry["line"] in queued]
         if found != outcome:
             raise ValueError(f"{case.name}: the model keeps {found} of the Q words, not {outcome}")
-        stop = result.stops[-1]
-        last = max(entry["written"] for entry in result.fifo if entry["line"] in queued)
-        if last > stop["restart"] - 100000:
-            raise ValueError(f"{case.name}: the last Q word is written less than 100 ns before the restart")
+        for entry in result.fifo:
+            if entry["line"] not in queued:
+                continue
+            stop = [stop for stop in result.stops if stop["fall"] < entry["written"]][-1]
+            if entry["written"] > stop["restart"] - 100000:
+                raise ValueError(f"{case.name}: the Q word of line {entry['line']} is written less than 100 ns "
+                                 f"before the restart")
     case.checks.append(check)
 
 
+def send_stopped(case, words):
+    for carrier, word, _kept in words:
+        old = case.burst_data[(carrier, 1, 0, word)]
+        data = old
+        while data == old:
+            data = case.random.getrandbits(16)
+        case.queue_burst(carrier, 1, 0, word, data)
+
+
 def overflow():
-    """core_clk stopped while the host sends ten burst words, of which the last two find the FIFO full.
+    """core_clk stopped twice while the host sends ten burst words, of which the last two find the FIFO full.
 
     The stop holds core_clk for 230 periods (1.77 us) from a cycle c eight
     cycles before a fetch of every burst reader, which is cycle 22557 with
@@ -1118,10 +1145,17 @@ def overflow():
     before the stop.
 
     STATUS reads 0 before the stop, 1 after it, and 0 once a write of 1 has
-    cleared it. A burst word after the drain is kept, and the realigned slot
-    FN 1 TN 0 sends every address to the end of its burst.
+    cleared it. A burst word after the drain is kept.
+
+    A second stop starts 8 cycles before SCLK edge 55 of a write of 1 to
+    STATUS, and ten more words follow the write, the last two dropped. The
+    write and the overflow report both reach the register file in cycle
+    R + 2, where the set wins, so STATUS reads 1 after the stop and 0 once
+    another write of 1 has cleared it. The realigned slot FN 1 TN 0 sends
+    every address of both stops to the end of its burst.
     """
-    case = Case("overflow", "burst FIFO overflow while core_clk is stopped, and the words kept and dropped", 67)
+    case = Case("overflow", "burst FIFO overflow while core_clk is stopped, the words kept and dropped, and a clear "
+                            "that meets the overflow", 67)
     carriers = (2, 3, 5)
     write_lists(case, {hop_list: HOP_LISTS[hop_list] for hop_list in (5, 6, 14)})
     write_slot(case, 0, mixed_entries(0, active=carriers))
@@ -1139,13 +1173,8 @@ def overflow():
         raise ValueError(f"{case.name}: the fetch in cycle {fetch} does not meet carrier 2's writes {chain}")
     print(f"overflow: core_clk stops in cycle {stop} for {STOP_PERIODS} periods, the readers fetch in cycle {fetch}")
     case.stop_clock(stop, STOP_PERIODS)
-    for carrier, word, _kept in OVERFLOW_WORDS:
-        old = case.burst_data[(carrier, 1, 0, word)]
-        data = old
-        while data == old:
-            data = case.random.getrandbits(16)
-        case.queue_burst(carrier, 1, 0, word, data)
-    expect_fifo(case, [kept for _carrier, _word, kept in OVERFLOW_WORDS])
+    send_stopped(case, OVERFLOW_WORDS)
+    expect_fifo(case, [kept for _carrier, _word, kept in OVERFLOW_WORDS + MEET_WORDS])
 
     # STATUS.OVERFLOW after the restart, then cleared
     case.until(stop + 1 + STOP_MARGIN)
@@ -1155,6 +1184,17 @@ def overflow():
 
     # a word after the drain is kept again
     case.burst(5, 1, 0, 12, case.burst_data[(5, 1, 0, 12)] ^ 0x5A5A)
+
+    # stop again in a write of 1 to STATUS, which meets the next overflow
+    start = case.write(REG_STATUS, 1, case.burst_tail + STOP_MARGIN)
+    second = start + SPI_LAST_EDGE - MEET_LEAD
+    print(f"overflow: core_clk stops again in cycle {second} for {MEET_PERIODS} periods, in the write from {start}")
+    case.stop_clock(second, MEET_PERIODS, in_write=True)
+    send_stopped(case, MEET_WORDS)
+    case.until(second + 1 + STOP_MARGIN)
+    case.read(REG_STATUS)
+    case.write(REG_STATUS, 1)
+    case.read(REG_STATUS)
     strobe = realign(case)
     case.end(strobe + SLOT - 2000)
     return case
