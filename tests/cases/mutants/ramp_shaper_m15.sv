@@ -1,7 +1,7 @@
-// Ramp shaper, sign-off mutant 14
-// Sign-off mutant 14 of the chip's draw (all) as RTL: bit 0 of the hold arm of slot_power stuck at 0, written as an else arm that clears slot_power[0]
+// Ramp shaper, sign-off mutant 15
+// Sign-off mutant 15 of the chip's draw (all) as RTL: bit 0 of the hold arm of slot_power stuck at 0, written as an else arm that clears slot_power[0]
 
-module ramp_shaper_m14 (
+module ramp_shaper_m15 (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               mod,
