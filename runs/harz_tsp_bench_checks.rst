@@ -259,14 +259,90 @@ with the same change. The change's model checks passed (145 checks), and
 its bench passed at both levels on the patched sources (11 of 11 and 13 of
 13 items).
 
+Overflow and a stopped core clock
+---------------------------------
+
+Two cases stop ``core_clk`` with ``K`` lines and send burst words during the
+stop with ``Q`` lines. ``overflow`` stops the clock twice while ten words
+arrive each time. The FIFO keeps eight and drops two, and the realigned slot
+sends every kept and every dropped address, so a word that is lost, or
+written where it should be dropped, shows at the DAC pins. STATUS.OVERFLOW
+is read after each stop and cleared, the second time by a write of 1 that
+reaches the register file in cycle R + 2 together with the overflow report.
+``stop_reset`` pulses ``rst_n`` inside a stop, reads STATUS.BUSY at 1 in the
+hop engine's run after a realignment, and ends its run in the data bits of a
+read, so the bench has to wait for that read at the ``E`` line.
+
+Each bad input was made in scratch copies of the RTL, the cases and the
+bench at commit 0c16d3f, never in ``rtl/``, and built and run with the
+sign-off's own Verilator command lines. On the unchanged copies all nine
+cases pass. Stimulus line numbers below are those of the case files.
+
+=========================  ==============================================  ==========================================
+check                      bad input                                       result
+=========================  ==============================================  ==========================================
+word into a full FIFO      ``push = word_done``, so a full FIFO is         ``overflow`` fails (segment 0, sample
+                           written                                         6236), the other eight pass
+FIFO full at eight words   full seen one word late, so the ninth word      ``overflow`` fails (segment 0, sample
+                           is kept                                         12707)
+OVERFLOW set by a drop     overflow input of ``reg_file`` tied to 0        ``overflow`` fails at its read after the
+                                                                           first stop (line 161, 0 for 1)
+set wins over a clear      ``reg_file`` takes the clear before the set     ``overflow`` fails at its read after the
+                                                                           second stop (line 177, 0 for 1)
+any number of drops        ``burst_rx.sv`` of release 1.1, which loses     ``overflow`` fails (line 161, 0 for 1)
+                           an even number of drops
+held entry                 ``held_load`` tied to 0                         ``workload``, ``hopping``, ``ramp_cut``
+                                                                           and ``overflow`` fail (``workload`` at
+                                                                           segment 0, sample 3826)
+held entry                 ``held_valid`` stuck at 1 in ``held_load``      ``overflow`` fails (segment 0, sample
+                           (``burst_ram.sv`` line 59)                      15589), the other eight pass
+frame synchronizer reset   ``u_frame_sync`` reset tied high                all nine pass
+wait for a read at ``E``   bench ends at the ``E`` cycle without waiting   ``stop_reset`` fails (``run ended in
+                           for the host                                    segment 1 after 945 of 1029 samples``),
+                                                                           the other eight pass
+read compared after ``E``  last read of ``stop_reset`` expects 2 where     fails in cycle 4918, 167 cycles after the
+                           TB_NOW gives 1                                  ``E`` cycle (line 179)
+BUSY after a realignment   BUSY stuck at 0                                 ``stop_reset`` fails (line 173), and
+                                                                           ``reset_traffic`` (line 151)
+BUSY after a realignment   BUSY without the engine's busy flag             ``stop_reset`` fails (line 173), and
+                                                                           ``reset_traffic`` (line 151)
+``K`` and ``Q`` lines      12 malformed or mistimed stimuli                each fails with its own message
+=========================  ==============================================  ==========================================
+
+With the acknowledge left out of the new receiver, so that the toggle flips
+at every drop, every case gives the same result as with release 1.1, because
+the logic is then that of release 1.1 with one unused synchronizer. The
+bench without the wait checks 3 of the 4 reads of ``stop_reset`` and stops
+before the wrong value is read, so only the waiting bench reports it.
+
+The malformed stimuli are refused as the bench reads them (``a K line takes
+a cycle and periods, and may add the reset's start and length``): one
+number, a stop of 0 periods, a reset of 0 ns, three or five numbers, a
+fraction and a letter. A ``Q`` line with four fields is refused in the same
+way. The mistimed ones fail in the run. A stop too short for its ten words
+gives ``burst word of line 9 ends while core_clk runs``, words without a
+stop give the same for line 3, a reset that ends less than 100 ns before the
+restart gives ``rst_n rises less than 100 ns before core_clk runs again``,
+and a stop named for the cycle of the read on the line before it gives
+``core_clk stop for cycle 40 taken in cycle 41``.
+
+The reset of the ``bst_frame`` synchronizer still escapes, for a reason that
+no stimulus can change. In ``stop_reset`` both flops of the synchronizer
+hold 1 when ``rst_n`` falls inside the stop, while ``frame_toggle`` resets
+to 0. The core's reset synchronizer keeps ``frame_seen`` and
+``frame_align`` in reset through the first two ``core_clk`` edges after the
+stop, and those two edges load the synchronizer with the reset toggle, so no
+``frame_align`` pulse follows. A probe in a scratch bench showed this in
+``stop_reset``. In ``reset_sweep`` 11 resets find the synchronizer at 1,
+and there ``core_clk`` runs through the 200 ns reset and reloads it before
+the release.
+
 Not checked
 -----------
 
 - BUSY is not read in the one cycle at 0 between a conversion and its
-  run, within three cycles of any edge, after a realignment, or where a
-  realignment drops a conversion. The first read after a ``bst_frame``
-  pulse reaches the register file about 97 cycles after f, after the end
-  of every realignment run in these cases.
+  run, within three cycles of any edge, or where a realignment drops a
+  conversion.
 - The model takes the length of a run from the engine's steps in the RTL
   (``ENGINE_*_STEPS``), so a change of the engine's timing needs those
   numbers changed, like ``BenchTiming.dac_latency``.
@@ -276,17 +352,22 @@ Not checked
   flag are loaded again in every transfer (at bits 23 and 15), and the
   cases passed with either of them left out of the ``spi_cs_n`` reset.
 - A reset left out of the two flops of the ``bst_frame`` synchronizer
-  still escapes every case, since the core clock reloads them with the
-  held toggle within two cycles of the 200 ns reset, so nothing at the
-  pins shows it.
+  escapes every case. The core's reset synchronizer holds ``frame_seen``
+  in reset through the two ``core_clk`` edges that load the synchronizer
+  with the reset toggle, also after a reset inside a stop, so nothing at
+  the pins can show it.
 - The bench relies on the RTL's latency of 45 cycles from the model's row
   to the pins (``BenchTiming.dac_latency``).
 - The MISO check at the pins covers ``spi_miso`` while ``spi_cs_n`` is
   high. A MISO register that ``spi_cs_n`` fails to clear is loaded again
   before its next read data bit, so it shows at no checked pin.
-- Every case ends with the host idle, so the bench's wait for a transfer
-  in progress at the ``E`` line is checked only in the model, for an SPI
-  transfer. The waits for a burst word and a ``bst_frame`` pulse are
-  modelled from the bench's ``bst_clk`` edges and have not been run.
+- ``stop_reset`` ends in the data bits of a read, so the bench's wait for
+  an SPI transfer at the ``E`` line is run. No case ends in a burst word or
+  a ``bst_frame`` pulse. Those two waits are modelled from the bench's
+  ``bst_clk`` edges and have not been run.
+- STATUS.OVERFLOW is set only by drops while ``core_clk`` is stopped. No
+  case runs ``core_clk`` slowly enough for the FIFO to fill while it runs,
+  so the set at the fourth or fifth ``core_clk`` edge after a drop is not
+  checked.
 - The model's own ``write_exp`` writes no ``D`` lines and stops at the
   later timing. Only ``tests/gen_cases.py`` writes the cases.
