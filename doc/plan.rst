@@ -910,6 +910,11 @@ Clocking
        synchronizers, words qualified by the pointers
    * - ``bst_frame``
      - toggle on ``bst_clk``, two-register synchronizer into ``core_clk``
+   * - burst FIFO overflow
+     - toggle on ``bst_clk`` into ``core_clk``, whose copy in the core
+       returns through a two-register synchronizer as the acknowledge. The
+       toggle flips only while it equals the acknowledge, so a drop while a
+       report is crossing joins that report.
    * - ``spi_sclk`` to ``core_clk`` and back
      - toggle handshake through synchronizers, held data qualified by the
        toggle
