@@ -1,5 +1,6 @@
 // Burst port receiver, release 1.0
-// Release 1.0 source of burst_rx, the reference for the gate proofs
+// Release 1.0 source of burst_rx, the reference for the gate proofs, with
+// release 1.2's acknowledged overflow report
 
 module burst_rx (
     // burst port domain
@@ -87,11 +88,15 @@ module burst_rx (
     logic        full;
     logic        push;
     logic        overflow_toggle;
+    logic        overflow_seen;
+    logic        overflow_ack_in_bst;
+    logic        overflow_report;
     logic        frame_toggle;
 
     assign full = write_gray == {~read_gray_in_bst[3:2], read_gray_in_bst[1:0]};
     assign push = word_done && !full;
     assign write_binary_next = write_binary + 4'd1;
+    assign overflow_report = word_done && full && overflow_toggle == overflow_ack_in_bst;
 
     always_ff @(posedge bst_clk or negedge bst_rst_n) begin
         if (!bst_rst_n) begin
@@ -108,7 +113,7 @@ module burst_rx (
                 write_binary              <= write_binary_next;
                 write_gray                <= write_binary_next ^ (write_binary_next >> 1);
             end
-            if (word_done && full) begin
+            if (overflow_report) begin
                 overflow_toggle <= ~overflow_toggle;
             end
             if (frame_q && !frame_previous) begin
@@ -156,7 +161,6 @@ module burst_rx (
 
     // Overflow and frame pulses into the core domain
     logic overflow_toggle_in_core;
-    logic overflow_seen;
     logic frame_toggle_in_core;
     logic frame_seen;
 
@@ -165,6 +169,13 @@ module burst_rx (
         .rst_n (rst_n),
         .d     (overflow_toggle),
         .q     (overflow_toggle_in_core)
+    );
+
+    sync_2ff u_overflow_ack_sync (
+        .clk   (bst_clk),
+        .rst_n (bst_rst_n),
+        .d     (overflow_seen),
+        .q     (overflow_ack_in_bst)
     );
 
     sync_2ff u_frame_sync (
