@@ -19,20 +19,20 @@ harz_tsp,wire_length_um,1.25392e+06
 harz_tsp_eco,bench_checked_from_ns,260178
 harz_tsp_eco,bench_checked_to_ns,3.18068e+06
 harz_tsp_eco,bench_output_msps,65.0026
-harz_tsp_eco,cell_area_um2,349423
+harz_tsp_eco,cell_area_um2,345641
 harz_tsp_eco,core_area_um2,3.71791e+06
 harz_tsp_eco,die_area_um2,7.2361e+06
-harz_tsp_eco,excepted_endpoints,6330
+harz_tsp_eco,excepted_endpoints,6334
 harz_tsp_eco,exceptions,18
-harz_tsp_eco,hold_slack_ns,0.11673
+harz_tsp_eco,hold_slack_ns,0.054701
 harz_tsp_eco,max_delays_ns,17.692
 harz_tsp_eco,multicycles,1
 harz_tsp_eco,period_ns,7.692
-harz_tsp_eco,power_mw,166.327
-harz_tsp_eco,setup_slack_ns,0.429292
-harz_tsp_eco,synth_cells,17303
+harz_tsp_eco,power_mw,164.829
+harz_tsp_eco,setup_slack_ns,0.650705
+harz_tsp_eco,synth_cells,17244
 harz_tsp_eco,timed_endpoints,21019
-harz_tsp_eco,wire_length_um,1.34682e+06
+harz_tsp_eco,wire_length_um,1.25392e+06
 modulator,bench_checked_from_ns,260178
 modulator,bench_checked_to_ns,3.18068e+06
 modulator,bench_output_msps,65.0026
