@@ -68,8 +68,9 @@ print(f"equiv: scan enable held low at {held} flops")
 
 # Fold each copy of a clock gate that the tree builder made back into its
 # gate, which the checker cannot pair. A copy is folded only where its clock,
-# enable and test enable reach back through buffers to the original's nets,
-# or to cells of the same type whose inputs do; any other copy stops the job.
+# enable and test enable reach back through buffers or pairs of inverters to
+# the original's nets, or to cells of the same function, in any drive
+# strength, whose inputs do; any other copy stops the job.
 instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 outputs = ("X", "Y", "Q", "Q_N", "GCLK")
@@ -86,9 +87,16 @@ for match in instance.finditer(text):
             driver[value] = (name, key)
 def root(net):
     for _ in range(100):
-        if net not in driver or not cells[driver[net][0]][0].startswith("sg13g2_buf_"):
+        if net not in driver:
             return net
-        net = cells[driver[net][0]][1]["A"]
+        kind, pins = cells[driver[net][0]]
+        inner = pins.get("A")
+        if kind.startswith("sg13g2_buf_"):
+            net = inner
+        elif kind.startswith("sg13g2_inv_") and inner in driver and cells[driver[inner][0]][0].startswith("sg13g2_inv_"):
+            net = cells[driver[inner][0]][1]["A"]
+        else:
+            return net
     return net
 def alike(first, second, depth=0):
     first, second = root(first), root(second)
@@ -98,7 +106,8 @@ def alike(first, second, depth=0):
         return False
     (kind_a, pins_a), (kind_b, pins_b) = cells[driver[first][0]], cells[driver[second][0]]
     inputs = [key for key in pins_a if key not in outputs]
-    return kind_a == kind_b and all(alike(pins_a[key], pins_b[key], depth + 1) for key in inputs)
+    same_function = re.sub(r"_\d+$", "", kind_a) == re.sub(r"_\d+$", "", kind_b)
+    return same_function and all(alike(pins_a[key], pins_b[key], depth + 1) for key in inputs)
 folded = {}
 for name, (kind, pins) in cells.items():
     copy = re.match(r"(.*)_copy_\d+$", name)
