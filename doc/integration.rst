@@ -1203,15 +1203,13 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit 2371938, run from a
-clean checkout (``runs/signoff/``), for release 1.1 (the run on commit
-d3f26ca gave the same figures and GDS), in which both levels
-were synthesized and laid out again with the clock gates. Every
-configuration was run with the release bars. The partition passes them.
-The chip fails only ``mutants`` (25 of 30 caught, 26 needed), which
-``signoff/pending`` lists as a tool row: the survivor that decides it
-changes nothing while ``scan_en`` is 0, which ``make mutant-equiv`` proves,
-but sign-off's analysis of it did not finish at the chip's size.
+These figures come from ``make signoff`` on commit 33192df, run from a
+clean checkout (``runs/signoff/``), for release 1.2. The top was
+synthesized and laid out again with the acknowledged overflow report of
+the burst receiver, and the partition's layout is that of release 1.1
+(its GDS is equal to 1.1's by ``strmcmp``). Every configuration was run
+with the release bars, and both levels pass them. The chip's mutants check
+catches 27 of 30 and 19 of 20 with the nine bench cases.
 
 .. list-table::
    :header-rows: 1
@@ -1222,16 +1220,16 @@ but sign-off's analysis of it did not finish at the chip's size.
      - ``harz_tsp``
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, ``mutants`` only (tool row)
+     - SIGNOFF PASS
    * - setup slack (ns)
      - 0.204
-     - 0.429
+     - 0.651
    * - hold slack (ns)
      - 0.086
-     - 0.117
+     - 0.055
    * - timed endpoints
      - 18,262
-     - 21,288
+     - 21,298
    * - timing exceptions
      - 3
      - 18
@@ -1240,16 +1238,16 @@ but sign-off's analysis of it did not finish at the chip's size.
      - 2690 x 2690
    * - cell area (um2)
      - 329,750
-     - 349,423
+     - 345,641
    * - static IR drop
      - 0.024%
      - 0.57%
    * - power on the workload (mW), goal
      - 21.07, at most 22.0
-     - 166.3, at most 175.0
+     - 164.8, at most 175.0
    * - clock gates
      - 36
-     - 53 and 15 copies, with 4 x 36 in the partitions
+     - 53 and 14 copies, with 4 x 36 in the partitions
    * - output rate in the testbench (MS/s)
      - 65.003
      - 65.003
@@ -1259,9 +1257,10 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit 2371938
+These figures come from the same ``make signoff`` on commit 33192df
 (``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``). The change
-was made again on the 1.1 partition database.
+is that of release 1.1 on the same partition database, and the chip over
+it is frozen from the 1.2 top.
 
 .. list-table::
    :header-rows: 1
@@ -1272,16 +1271,16 @@ was made again on the 1.1 partition database.
      - ``harz_tsp`` over it
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, ``mutants`` only (tool row)
+     - SIGNOFF PASS
    * - setup slack (ns)
      - 0.078
-     - 0.429
+     - 0.651
    * - hold slack (ns)
      - 0.086
-     - 0.117
+     - 0.055
    * - timed endpoints
      - 18,278
-     - 21,288
+     - 21,298
    * - timing exceptions
      - 3
      - 18
@@ -1296,13 +1295,13 @@ was made again on the 1.1 partition database.
      - 2690 x 2690
    * - power on the workload (mW), goal
      - 21.08, at most 22.0
-     - 166.3, at most 175.0
+     - 164.8, at most 175.0
 
 Ramp-table change
 =================
 
-The ramp-table change is made on the signed-off partition database of the
-current release (1.1), so
+The ramp-table change is made on the signed-off partition database of
+release 1.1, which release 1.2 keeps, so
 every placement of the partition (``u_mod0`` to ``u_mod3``) takes the same
 ECO database. The chip top is not laid out again: its netlist, placement,
 routing and seal ring stay, and only the partition's views and GDS change

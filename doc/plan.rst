@@ -1200,7 +1200,7 @@ can reach one half there. The partition's port registers (``ctx_data_q``,
 enable from the ``ctx_valid`` and ``bw_valid`` ports would arrive late in the
 cycle, not from a flip-flop of the partition.
 
-The top's 53 gates sit in front of 2,094 of its 2,810 flip-flops:
+The top's 53 gates sit in front of 2,094 of its 2,812 flip-flops:
 
 ============================  ======  =======  ========================================  =============
 unit                          gates   bits     enables                                   rate

@@ -97,6 +97,33 @@ As on 1.0, sign-off counts no marker and leaves out only the 1,026 Pad.fR
 markers where each bond pad meets its I/O cell; the partitions' own runs
 give none.
 
+Release 1.2 layouts
+-------------------
+
+Release 1.2 lays out the top again, and the partition and its change keep
+their 1.1 layouts. Both chip configurations ran again on the build of the
+1.2 sources (commit 2240d5e), whose chip GDS files ``strmcmp`` finds equal
+to those of the release run on commit 33192df:
+
+=====================  ===========  ================  ========
+configuration          time         markers counted   ``drc``
+=====================  ===========  ================  ========
+``harz_tsp``           996 s        0                 PASS
+``harz_tsp_eco``       822 s        0                 PASS
+=====================  ===========  ================  ========
+
+Both ran 863 rules with density. As before, sign-off leaves out only the
+1,026 Pad.fR markers where each bond pad meets its I/O cell.
+
+A first run at the chip failed, with 2,048 counted markers of
+metal1_pin_Offgrid (features 1 nm off the 5 nm grid). It started while a
+``make signoff`` in the same build had emptied the partition's sign-off
+folder, so sign-off found no passed partition report and checked inside the
+partitions. The off-grid pin shapes belong to the word-line driver cells
+(``RSC_IHPSG13_WLDRVX4``) inside the kit's burst SRAM, which every level
+reads as the kit's black box. The run was repeated once the partition's
+report was back and passed.
+
 Partition in the chip GDS
 -------------------------
 

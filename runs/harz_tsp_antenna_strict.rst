@@ -208,3 +208,22 @@ chip top                               d3f26ca    0               0
 
 The release runs on commits d3f26ca and 2371938 wrote the chip GDS again,
 and ``strmcmp`` finds each the same as the one that the deck read.
+
+Release 1.2
+-----------
+
+The top was laid out again for the changed burst receiver, and the deck ran
+on the chip GDS of the build of the 1.2 sources (commit 2240d5e), one
+thread, 30 minutes::
+
+   antenna: deck ended with status 0 after 30 minutes, peak 2007 MB
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+
+=====================================  =========  ==============  ==============
+layout                                 commit     gates over 200  gates over 220
+=====================================  =========  ==============  ==============
+chip top                               2240d5e    0               0
+=====================================  =========  ==============  ==============
+
+The release run on commit 33192df wrote the chip GDS again, and ``strmcmp``
+finds it the same as the one that the deck read.

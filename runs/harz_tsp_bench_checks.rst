@@ -326,6 +326,15 @@ restart gives ``rst_n rises less than 100 ns before core_clk runs again``,
 and a stop named for the cycle of the read on the line before it gives
 ``core_clk stop for cycle 40 taken in cycle 41``.
 
+At the chip, sign-off's ``coverage`` check on the nine cases reaches four
+lines and two branches that no case reached before, all in ``overflow``:
+the toggle of a dropped word's report in ``rtl/top/burst_rx.sv`` (lines 127
+and 128, and the taken arm of ``if (overflow_report)``) and the set of the
+sticky bit in ``rtl/top/reg_file.sv`` (lines 95 and 96, and the arm of
+``if (overflow)``). Lines rise from 1,835 to 1,839 of 1,840 (99.9%) and
+branches from 996 to 998 of 1,055 (94.6%). The one line left is
+``rtl/top/rn_rom.sv`` line 125, the ROM's default entry.
+
 The reset of the ``bst_frame`` synchronizer still escapes, for a reason that
 no stimulus can change. In ``stop_reset`` both flops of the synchronizer
 hold 1 when ``rst_n`` falls inside the stop, while ``frame_toggle`` resets

@@ -65,3 +65,12 @@ drc_extra_rules_harz_tsp_eco_bd67579,harz_tsp_eco,sign-off drc alone with the ki
 mutants_retry_harz_tsp_bd67579,harz_tsp,sign-off mutants alone on the 1.1 sources: 25 of 30 and survivor 14 undecided again (open tool row),-,-,-,-,-,-
 release_make_signoff_d3f26ca,all four configurations,release 1.1: partition and change signed off (release bars); both chip configurations fail mutants alone (25 of 30; tool row); every project check and 44 views,0.204,0.00,0.086,0,0,329751
 release_make_signoff_2371938,all four configurations,release 1.1 again with the views' corner-order check: same verdicts and figures; GDS equal by strmcmp,0.204,0.00,0.086,0,0,329751
+harz_tsp_overflow_ack,harz_tsp,top synthesized and laid out again with the acknowledged overflow report (sign-off figures; global route overflow 4 tracks as in 1.1; router 0 violations),0.651,0.00,0.055,4,0,345641
+bench_mutants_harz_tsp_0c16d3f,harz_tsp,sign-off bench coverage and mutants on the RTL with the nine cases: 27 of 30 and 19 of 20 (overflow catches burst_rx push and burst_ram line 59),-,-,-,-,-,-
+bench_mutants_modulator_0c16d3f,modulator,sign-off bench and mutants of the partition with overflow and stop_reset added to its bench (scratch): same five survivors so the partition bench is unchanged,-,-,-,-,-,-
+make_signoff_2240d5e,all four configurations,make signoff on the 1.2 sources over the re-laid-out top (incremental build): four sign-off runs pass but the chip-over-change record (rows then old) and gate-equiv (burst_rx against its 1.0 copy) fail,0.204,0.00,0.086,0,0,329751
+record_harz_tsp_2240d5e,harz_tsp and harz_tsp_eco,record runs of design bench size placement routing slack exceptions and power on the 1.2 top,0.651,0.00,0.055,-,-,345641
+harz_tsp_antenna_strict_2240d5e,harz_tsp,strict antenna deck on the 1.2 chip GDS,-,-,-,-,0,-
+drc_extra_rules_harz_tsp_2240d5e,harz_tsp,sign-off drc alone with the kit's extra rules and density on the 1.2 chip (863 rules; 1026 Pad.fR markers not counted; a first run during a make signoff in the same build found no partition report and counted 2048 off-grid pin markers inside the kit's SRAM),-,-,-,-,0,-
+drc_extra_rules_harz_tsp_eco_2240d5e,harz_tsp_eco,sign-off drc alone with the kit's extra rules and density on the 1.2 chip over the change (863 rules; 1026 Pad.fR markers not counted),-,-,-,-,0,-
+release_make_signoff_33192df,all four configurations,release 1.2: SIGNOFF PASS at all four configurations with the release bars; every project check and 44 views; the top laid out again and the partition and change GDS equal to 1.1's by strmcmp,0.204,0.00,0.086,0,0,329751

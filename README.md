@@ -18,87 +18,103 @@ the plan are in [doc/design_review.rst](doc/design_review.rst).
 handed over. The routed partition is pictured in
 [doc/images/modulator_final.png](doc/images/modulator_final.png).
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 recovers power with clock gates and a cheaper clock tree, with
-the function, the floorplans and every target of release 1.0 kept. It holds
-the chip and the ramp-table change, made again on the 1.1 partition
-database in all four placements. The previous release, 1.0, is commit
-0b9ee11 (figures from b3cb5e8). The figures below come from `make signoff`
-on commit 2371938, run from a clean checkout with an empty build folder,
-in which sign-off's `lock` check also passed; its excerpts are in
-`runs/signoff/`, with the project checks in `runs/signoff/checks.txt`. Both
-levels were synthesized and laid out again from the 1.1 RTL. The same
-run on commit d3f26ca gave the same verdicts and figures, and the four GDS
-files of both runs are equal by `strmcmp`.
+Release 1.2 tests the burst port's overflow protection and closes the bench
+gaps that release 1.1 listed. A new case stops `core_clk` while the host
+keeps sending burst words. On the 1.1 RTL it showed that an even number of
+dropped words never set STATUS.OVERFLOW, so the burst receiver now carries
+one overflow report at a time with an acknowledge from the core, and the
+top was synthesized and laid out again. The partition, its ramp-table
+change and the floorplans are those of 1.1 (the partition and change GDS
+files are equal to 1.1's by `strmcmp`). The figures below come from `make
+signoff` on commit 33192df, run from a clean checkout with an empty build
+folder, in which sign-off's `lock` check also passed. Its excerpts are in
+`runs/signoff/`, with the project checks in `runs/signoff/checks.txt`. The
+earlier releases are 1.1 (commit 8749a24, figures from 2371938) and 1.0
+(commit 0b9ee11, figures from b3cb5e8).
 
 | configuration | what it is | verdict |
 |---|---|---|
 | `signoff/modulator.toml` | the partition | SIGNOFF PASS |
-| `signoff/harz_tsp.toml` | the chip top over it, timed with the partition's Liberty from its sign-off parasitics | SIGNOFF FAIL, `mutants` only (tool row) |
+| `signoff/harz_tsp.toml` | the chip top over it, timed with the partition's Liberty from its sign-off parasitics | SIGNOFF PASS |
 | `signoff/modulator_eco.toml` | the partition after the ramp-table change | SIGNOFF PASS |
-| `signoff/harz_tsp_eco.toml` | the chip top, frozen, over the changed partition | SIGNOFF FAIL, `mutants` only (tool row) |
+| `signoff/harz_tsp_eco.toml` | the chip top, frozen, over the changed partition | SIGNOFF PASS |
 
-The two chip configurations fail one check, `mutants`, which is listed in
-`signoff/pending` as a tool row: 25 of 30 mutants are caught against 26
-needed. One survivor changes only the hold arm of a gated bank, which its
-clock gate never clocks unless the gate's test pin rises. Sign-off's own
-rule sets such a mutant aside, but its analysis did not finish at the
-chip's size. `make mutant-equiv` proves that mutant equal to its unit with
-`scan_en` at 0, and stands in for it. Every other check passes at all four
-configurations, and every project check passes on both databases, but
-`make signoff` ends with status 2 because of these two verdicts (68
-minutes; 44 of 44 views written). A second run of the mutants on the 1.1
-sources gave the same 25 of 30.
+All four configurations pass with the release bars, every project check
+passes on both databases, and `make signoff` ends with status 0 (65
+minutes; 44 of 44 views written). `signoff/pending` lists no open item.
+
+What changed:
+
+- `doc/interface.rst` (Burst port, Overflow) specifies a stopped or slow
+  `core_clk`: the FIFO keeps the first eight words and drops the rest, the
+  kept words reach the burst SRAM from cycle R + 5 + k after the restart,
+  STATUS.OVERFLOW reads 1 from R + 3, a drop while a report is crossing
+  joins it, and a write of 1 that ends during the stop meets the report in
+  R + 2, where the set wins.
+- The chip bench reads `K` lines (a `core_clk` stop, optionally with an
+  `rst_n` pulse inside it) and `Q` lines (burst words sent back to back
+  during the stop). The model follows both, and two cases use them:
+  `overflow` (two stops of ten words each, the dropped and kept addresses
+  sent at the DAC pins, carrier 2's drained words meeting a fetch, and the
+  clear meeting the overflow) and `stop_reset` (`rst_n` inside a stop,
+  STATUS.BUSY read after a realignment, and a run that ends in the data
+  bits of its last read).
+- `overflow` failed on the 1.1 RTL at its STATUS read, and `burst_rx.sv`
+  was fixed at the cause. It also catches the two 1.1 survivors that needed
+  a full FIFO, so the chip's main draw catches 27 of 30 and the tool row is
+  gone. Each new check failed once on a bad input in a scratch copy
+  (`runs/harz_tsp_bench_checks.rst`).
 
 | target (specification) | measured | level | source |
 |---|---|---|---|
-| power on the workload at most 22.0 mW a partition, 175.0 mW the chip | 21.07 mW (change: 21.08 mW); 166.3 mW (1.0: 25.53 and 189.3 mW) | both | sign-off `power`, `goals` |
-| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.204 ns (partition), +0.429 ns (top), +0.078 ns (changed partition) | both | sign-off `slack` |
-| hold with 50 ps uncertainty, slow and fast | +0.086 ns (partition), +0.117 ns (top) | both | sign-off `slack` |
-| setup and hold flat across both levels, func and shift, slow and fast | setup +0.288 ns, hold +0.086 ns; partition ports +0.441 ns setup, +0.210 ns hold | chip | `make check-flat` |
-| clock insertion at most 6.0 ns from the pad, every gated sink counted | 3.31 ns (slow), 1.45 ns (fast) | chip | `make check-flat` |
-| skew at most 0.7 ns across both levels, both modes | func 0.453 ns (slow), 0.246 ns (fast); shift 0.633 and 0.288 ns, over every flip-flop, gated or not | chip | `make check-flat` |
-| clock pin slew at typical at most 150 ps | 89 ps (partition), 112 ps (top) | both | sign-off `clocks` |
+| power on the workload at most 22.0 mW a partition, 175.0 mW the chip | 21.07 mW (change: 21.08 mW); 164.8 mW (1.1: 166.3 mW; 1.0: 25.53 and 189.3 mW) | both | sign-off `power`, `goals` |
+| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.204 ns (partition), +0.651 ns (top), +0.078 ns (changed partition) | both | sign-off `slack` |
+| hold with 50 ps uncertainty, slow and fast | +0.086 ns (partition), +0.055 ns (top) | both | sign-off `slack` |
+| setup and hold flat across both levels, func and shift, slow and fast | setup +0.288 ns, hold +0.055 ns; partition ports +0.674 ns setup, +0.213 ns hold | chip | `make check-flat` |
+| clock insertion at most 6.0 ns from the pad, every gated sink counted | 2.78 ns (slow), 1.22 ns (fast) | chip | `make check-flat` |
+| skew at most 0.7 ns across both levels, both modes | func 0.275 ns (slow), 0.118 ns (fast); shift 0.376 and 0.142 ns, over every flip-flop, gated or not | chip | `make check-flat` |
+| clock pin slew at typical at most 150 ps | 89 ps (partition), 80 ps (top) | both | sign-off `clocks` |
 | DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins (slow and fast) | top | sign-off `slack`, `sdc` |
 | output rate at least 65.0 MS/s | 65.0026 MS/s, every sample checked | chip | bench `test=workload` |
-| utilization 62% (partition), 63% (top, plan's definition) | 62.4%, 63.6%, within the plan's one point | both | `make check-floorplan-routed` |
+| utilization 62% (partition), 63% (top, plan's definition) | 62.4%, 63.2%, within the plan's one point | both | `make check-floorplan-routed` |
 | die area at most 695,000 um2 (partition), 7,300,000 um2 (top) | 694,531 um2; 7,236,100 um2 (2690 x 2690 um) | both | sign-off `goals` |
 | channels between partitions at most 50 um | 49.92 um; trunk channel 30.24 um | top | `make check-floorplan-routed` |
-| IR drop 1.0% partition, 2.0% top | 0.024%; 0.57% | both | sign-off `ir` |
-| DC current density within the technology LEF | 8% (partition), 46% (top) of the limit at worst | both | `make check-em` |
-| antenna ratio, strict deck across the partition edge | no gate over 200 on the chip GDS | top | `make check-antenna-strict` (separate run) |
+| IR drop 1.0% partition, 2.0% top | 0.024%; 0.56% | both | sign-off `ir` |
+| DC current density within the technology LEF | 8% (partition), 44% (top) of the limit at worst | both | `make check-em` |
+| antenna ratio, strict deck across the partition edge | no gate over 200 on the 1.2 chip GDS | top | `make check-antenna-strict` (separate run) |
 | TopMetal2 spacing (TM2.bR) | no violation | top | `make check-tm2` |
 | DRC and LVS, no waiver | 0 counted markers, LVS clean | both | sign-off `drc`, `lvs` |
 | partition layout in the chip GDS | the same as the signed-off partition GDS, chip and chip over the ECO | chip | `make check-gds-partition` |
-| coverage 90% of lines and branches | 100% / 96.9% (partition), 99.7% / 94.4% (chip); the hold arms of the gated banks are reached only in scan shift | both | sign-off `coverage` |
-| mutants caught (26 of 30 and 14 of 20 needed) | 26 of 30 and 19 of 20 (partition); 25 of 30 and 19 of 20 (chip, open as a tool row) | both | sign-off `mutants`, `make mutant-equiv` |
-| each gated unit equal to its 1.0 source | 20 units proved, with the gate passing the clock and as a load enable | both | `make gate-equiv` |
+| coverage 90% of lines and branches | 100% / 96.9% (partition), 99.9% / 94.6% (chip); the hold arms of the gated banks are reached only in scan shift | both | sign-off `coverage` |
+| mutants caught (26 of 30 and 14 of 20 needed) | 26 of 30 and 19 of 20 (partition); 27 of 30 and 19 of 20 (chip) | both | sign-off `mutants`, `make mutant-equiv` |
+| each gated unit equal to its 1.0 source | 20 units proved, with the gate passing the clock and as a load enable; `burst_rx`'s 1.0 copy carries the 1.2 overflow acknowledge | both | `make gate-equiv` |
 | ECO: outline, pins and top netlist unchanged | unchanged; 0 start cells moved or resized, 58 cells and 25 buffers added, 44 spares taken, 130 nets rerouted | both | sign-off `frozen` |
 
 Sizes: the partition is 937.44 x 740.88 um (core 927.84 x 725.76 um) with
 two burst SRAMs; the die is 2690 x 2690 um (core 1924.80 x 1931.58 um,
 spine 419.58 um, pad pitch 98.4 um). The partition holds 36 clock gates in
-front of 932 of its 2,562 flip-flops, and the top 53 gates, with 15 copies,
-in front of 2,094 of its 2,810. The gates, their banks and enable rates are
+front of 932 of its 2,562 flip-flops, and the top 53 gates, with 14 copies,
+in front of 2,094 of its 2,812. The gates, their banks and enable rates are
 in the plan's section Dynamic power, and the power of both releases by
 level, unit and group in `runs/power_release_1_1.rst`.
 
-Closed in this release: the power goals at both levels, with the gates
-proved against the 1.0 sources (`make gate-equiv`), their rates measured on
-the workload (`make gate-rates`), the partition's tree built with smaller
-leaf buffers, and the ramp-table change made again on the new database.
-Each timing model is written in a session of one corner, and the flow
-checks that every delay of each set grows from the fast corner to the slow
-one (`views.py corners`, in `make views` and after each partition's
-views), since a session with several corners can give the fast model the
-slow corner's delays and hide hold misses at the chip.
+Closed in this release: the burst port's overflow protection, specified
+and tested at the pins with a stopped `core_clk`, and fixed where the new
+case showed a fault; the mutant bar at both chip configurations; and the
+bench gaps that release 1.1 listed, where a stimulus within the
+specification can show them (STATUS.BUSY after a realignment, a run that
+ends in an SPI read). Release 1.1 closed the power goals with clock gates
+proved against the 1.0 sources (`make gate-equiv`) and made each timing
+model in a session of one corner, with a check that every delay grows from
+the fast corner to the slow one (`views.py corners`).
+
 What is open or rests on an assumption:
 
-- The chip configurations miss the mutant bar by one (tool row above). The
-  survivors and why no case can show them are in `tests/cases/README.rst`;
-  the five that a clock gate hides are proved equal to their units by
-  `make mutant-equiv`.
+- Four chip mutants and five of the partition's survive every case. Why
+  no case can show them is in `tests/cases/README.rst`, and the five that a
+  clock gate hides are proved equal to their units by `make mutant-equiv`.
 - The test program must mask `spi_miso` during shift, compare `scan_out`
   only in shift and change `rst_n` at least 15 ns from a rising test clock
   edge; the constraints rely on all three (`doc/integration.rst`, section
@@ -112,24 +128,27 @@ What is open or rests on an assumption:
   timing read sign-off's parasitics of both levels and pass.
 - Neither level's extraction counts the floating metal fill.
 - The strict antenna deck is not part of `make signoff` (about 30 minutes a
-  layout). It ran once on the chip GDS of the 1.1 layout, which the release
-  run rebuilt bit for bit, and found no gate over 200
+  layout). It ran once on the chip GDS of the 1.2 layout, which the release
+  run rebuilt with the same geometry, and found no gate over 200
   (`runs/harz_tsp_antenna_strict.rst`).
 - `make signoff` runs sign-off's DRC without the kit's extra rules, as
-  sign-off does for a release of over 10,000 cells. Run on their own on
-  the 1.1 layouts (862 rules at the partition, 863 with density at the
-  chip), they passed at all four configurations with no counted marker;
-  sign-off leaves out 1,026 Pad.fR markers where the bond pads meet their
-  I/O cells (`runs/drc_extra_rules.rst`).
+  sign-off does for a release of over 10,000 cells. Run on their own (862
+  rules at the partition on its 1.1 layouts, which 1.2 keeps, and 863 with
+  density on the 1.2 chip layouts), they passed at all four configurations
+  with no counted marker. Sign-off leaves out 1,026 Pad.fR markers where
+  the bond pads meet their I/O cells (`runs/drc_extra_rules.rst`).
 - Registers of the top that reset to a value other than zero (45
   flip-flops) stay ungated, and pipelines that hold valid data in only some
   cycles have no enable from their valid bit, about 0.2 mW and 0.7 mW a
   partition left (`runs/power_release_1_1.rst`). Power was computed at the
   typical corner only.
-- The bench does not read STATUS.BUSY within three cycles of a change or
-  after a realignment. A reset left out of the `bst_frame` synchronizer's
-  two flops would pass every case, and no case ends the run while the host
-  is still busy (`runs/harz_tsp_bench_checks.rst`).
+- The bench does not read STATUS.BUSY within three cycles of a change. A
+  reset left out of the `bst_frame` synchronizer's two flops would pass
+  every case, because the core's reset synchronizer holds the pulse logic
+  through the two edges that reload them, also after a reset inside a
+  `core_clk` stop. No case sets STATUS.OVERFLOW with a slow running
+  `core_clk`, and no run ends in a burst word or a `bst_frame` pulse
+  (`runs/harz_tsp_bench_checks.rst`).
 
 Figures name the run that made them. Every layout run is a row of
 `runs/runs.csv`, with a record beside it where the run decided something.
