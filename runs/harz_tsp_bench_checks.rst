@@ -335,6 +335,13 @@ sticky bit in ``rtl/top/reg_file.sv`` (lines 95 and 96, and the arm of
 branches from 996 to 998 of 1,055 (94.6%). The one line left is
 ``rtl/top/rn_rom.sv`` line 125, the ROM's default entry.
 
+The partition's bench is the chip bench with the mutants in ``u_mod0``. A
+sign-off run of its bench and mutants with ``overflow`` and ``stop_reset``
+added (in a scratch copy of ``designs/modulator.json``) caught 26 of 30
+and 19 of 20 and left the same five survivors as its seven cases, so the
+new stimulus reaches none of them and the partition's bench keeps its
+seven cases.
+
 The reset of the ``bst_frame`` synchronizer still escapes, for a reason that
 no stimulus can change. In ``stop_reset`` both flops of the synchronizer
 hold 1 when ``rst_n`` falls inside the stop, while ``frame_toggle`` resets
