@@ -74,3 +74,5 @@ harz_tsp_antenna_strict_2240d5e,harz_tsp,strict antenna deck on the 1.2 chip GDS
 drc_extra_rules_harz_tsp_2240d5e,harz_tsp,sign-off drc alone with the kit's extra rules and density on the 1.2 chip (863 rules; 1026 Pad.fR markers not counted; a first run during a make signoff in the same build found no partition report and counted 2048 off-grid pin markers inside the kit's SRAM),-,-,-,-,0,-
 drc_extra_rules_harz_tsp_eco_2240d5e,harz_tsp_eco,sign-off drc alone with the kit's extra rules and density on the 1.2 chip over the change (863 rules; 1026 Pad.fR markers not counted),-,-,-,-,0,-
 release_make_signoff_33192df,all four configurations,release 1.2: SIGNOFF PASS at all four configurations with the release bars; every project check and 44 views; the top laid out again and the partition and change GDS equal to 1.1's by strmcmp,0.204,0.00,0.086,0,0,329751
+bench_gatesim_coverage_mutants_harz_tsp_33192df,harz_tsp,sign-off bench gatesim coverage and mutants alone on the release build: 14 of 14 bench items; 9 runs on both netlists from three random starts and all ones; 27 of 30 and 19 of 20 mutants,-,-,-,-,-,-
+bench_gatesim_coverage_mutants_harz_tsp_eco_33192df,harz_tsp_eco,sign-off bench gatesim coverage and mutants alone on the release build over the change: 15 of 15 bench items; 10 runs on both netlists; 27 of 30 and 19 of 20 mutants,-,-,-,-,-,-
