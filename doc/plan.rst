@@ -723,6 +723,176 @@ register of the partition then stays on a chain, and the partition's
 chains 0 and 1 grow by two registers each.
 
 
+Spare cells
+===========
+
+The partition's spare cells stand beside its ramp shapers, and the
+ramp-table change took most of them. The top gets spare groups of its own,
+so that a late fix in the shared logic can be made in the metal and via
+layers alone. Their places follow a rule that knows no particular change.
+
+Placement rule
+--------------
+
+A regular grid with a pitch of 280 um is laid over the core. The standard-cell
+regions are found by query: the placement rows, cut where a macro or
+partition with its halo or a full placement blockage covers them. The partial
+blockages of the pin zones and the vertical channel stay open. Each grid point
+takes the nearest free row place within half a pitch, at least 14 um from the
+end of its row piece, and a point within half a pitch of one already taken is
+dropped. Narrow regions therefore get one group a pitch along their length.
+On the current floorplan this gives 26 groups: 6 in the clock trunk channel
+along the bottom pad ring, which is the top's only strip beside the ring, 6 in
+the vertical channel between the partitions and 14 in the spine. The groups
+are inserted after scan stitching and ahead of legalization and the clock
+tree, by ``flow/harz_tsp/spares.tcl``, so the placer settles them among the
+logic.
+
+Group contents
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 1 each
+     - an inversion, or a strong inverting driver
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - a delay for hold, or a repeater for a long rerouted net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decodes and enables, and any small function by composition
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one cell, such as a new read-mux arm
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a polarity or format change, or a compare
+   * - ``sg13g2_mux2_1``
+     - 1
+     - the load select of a new register, or a path select
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - one new register bit, with a reset and its own scan pins
+
+A group holds 14 spare cells and 4 tie cells, 18 in all. The 26 groups add
+364 spare cells and 104 tie cells, 2.2% of the top's 21,647 cells. A fix at
+the top is expected to need a register bit or two, their decode and a few
+gates in a data path, which one or two groups near the change cover.
+
+Tie-off and names
+-----------------
+
+Every input of a spare cell is tied low through an ``sg13g2_tielo``. A tie
+cell serves at most 8 inputs, the kit's fanout limit. Outputs stay open. The
+flip-flop's clock pin is on the ungated ``core_clk`` register tree
+(``clock_registers``), and its D, SCD, SCE and RESET_B are tied low, so it
+holds in reset and stays off the scan chains. The gates and tie cells are
+dont_touch, so that repair leaves them alone. The flip-flops are left free,
+because a dont_touch flip-flop stops the tree builder.
+
+The cells are named ``spare_gNN_KIND_K``, where NN is the group, KIND the
+cell's name without ``sg13g2_`` and K its index in the group (for example
+``spare_g14_xor2_1_0``). Tie cells are ``spare_gNN_tie_K`` and drive the nets
+``spare_gNN_low_K``. A change finds its spares by query: instances whose name
+starts with ``spare_`` and whose master has the wanted function, sorted by
+distance from the cells that they will join. A spare is free while every
+input is still on a ``spare_gNN_low_K`` net. The project's scan checks count
+such idle spare flip-flops apart from the chains.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (routed top)
+     - release 1.2
+     - with spares
+   * - top cells
+     - 21,187
+     - 21,647
+   * - top cell area
+     - 345,641 um2
+     - 351,322 um2
+   * - utilization (plan point 63%)
+     - 63.2%
+     - 63.8%
+   * - spare and tie cell area
+     - 0
+     - 5,850 um2
+   * - spare leakage, typical / slow corner
+     - 0
+     - 0.08 / 0.32 uW
+
+The leakage is the sum of the cells' Liberty leakage. The flip-flops' clock
+pins add about 26 x 6.4 uW = 0.17 mW of clock power on the free tree.
+
+
+Revision A1
+===========
+
+Revision A0 is the chip of release 1.3 in all layers, with the top's spare
+cells. Revision A1 is a change on A0's signed-off database that only the
+metal and via layers carry: the register OUTFMT at 0x08, whose FORMAT bit
+selects two's complement at ``dac_i`` and ``dac_q`` (see ``doc/interface.rst``).
+A1 sits over the changed partition, so its database is the chip that
+``harz_tsp_eco`` signs off. The RTL, model and bench changes are kept as
+patches in ``eco/a1``, applied after the ramp-table change's.
+
+Logic cone
+----------
+
+The change touches ``reg_file`` and the two output stages, and nothing else:
+
+* The FORMAT register, one spare flip-flop near ``reg_file``. Its D comes
+  from a spare ``sg13g2_mux2_1`` that holds Q and loads bit 0 of the write
+  data on a register write at index 0x08. RESET_B moves from its tie cell to
+  the core reset, the clock stays on the register tree.
+* The address decode: a register write (request, write and the register
+  region) with index 0x08, built from existing nets of the same function
+  where they exist and from spare NAND and NOR gates otherwise.
+* The read-back: bit 0 of the register read value gains an AND-OR term for
+  FORMAT at index 0x08, ahead of ``access_register_value[0]``.
+* One spare XOR or XNOR in each MSB path, in ``u_output_stage_i`` and
+  ``u_output_stage_q``, between the inverted saturated MSB and the DAC
+  register's load select (``phase``). A gate after the select would flip the
+  held code when FORMAT changes between loads, and the reset value 0x8000 of
+  the register would no longer show at the pins.
+
+The spares are the nearest free ones to each gate's inputs. FORMAT's net runs
+from the spine's centre to both DAC registers, about 1 mm each way, and is
+repeated with spare buffers where its slew or delay needs it.
+
+Scripted stage
+--------------
+
+``flow/a1`` copies A0's signed-off database of the chip over the changed
+partition, connects the spares by a script, reroutes only the changed nets,
+refills the metal and writes the GDS. Hold and setup are repaired with spare
+buffers and rerouting alone, and antenna violations with layer changes alone,
+because a diode is a base-layer change. The FORMAT flip-flop joins a scan
+chain through its own SCD and SCE pins, and the chain list for the scan
+checks follows. The changed RTL is synthesized for equivalence only.
+
+Frozen
+------
+
+No cell is added, removed, moved or resized, the fill cells included. The
+ports, pins and their order, the outline, the clock tree and every base layer
+stay as in A0, and sign-off's frozen check compares them with the database
+that ``harz_tsp_eco`` read. Only Metal1 to TopMetal2 and their vias change.
+A fix that needs a cell where no spare stands, a diode, a cell of another
+drive strength or a new clock branch cannot be made this way and needs new
+base masks.
+
+
 Floorplan
 =========
 

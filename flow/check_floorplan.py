@@ -479,8 +479,12 @@ def check_scan(level, design, lef, in_prefix, out_prefix, partitions):
            + (f" and {len(muxed)} flip-flops behind scan multiplexers" if muxed else "")
            + (f"; {'; '.join(faults)}" if faults else ""))
     if not faults:
-        report(f"{level} scan coverage", stitched == len(scan_flops),
-               f"{len(scan_flops) - stitched} scan flip-flops on no chain")
+        # Spare flops whose scan enable is still tied low stay off the chains
+        idle = {name for name in scan_flops
+                if re.match(r"spare_(lane|g)\d+_", name) and re.match(r"spare_(lane|g)\d+_low", pin_net.get((name, "SCE"), ""))}
+        report(f"{level} scan coverage", stitched == len(scan_flops) - len(idle),
+               f"{len(scan_flops) - len(idle) - stitched} scan flip-flops on no chain"
+               + (f", {len(idle)} idle spares tied off" if idle else ""))
 
 
 BUFFERS = [("sg13g2_buf_*", "A", "X"), ("sg13g2_dlygate*", "A", "X"), ("sg13g2_inv_*", "A", "Y")]

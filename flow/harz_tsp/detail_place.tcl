@@ -2,6 +2,10 @@
 
 source flow/common/open.tcl
 source flow/harz_tsp/geometry.tcl
+source flow/common/scan_cells.tcl
+
+# Add the spare groups ahead of legalization and the clock tree
+source flow/harz_tsp/spares.tcl
 
 # Leave the DAC outputs out of placement's timing. Until the tree is built
 # their forwarded clock is ideal at the port, without the delay of its own

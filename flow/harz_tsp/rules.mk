@@ -28,7 +28,7 @@ $(eval $(call layout_stage,harz_tsp,5_scan,$(B)/harz_tsp/4_macros.odb,$(HARZ_TSP
 $(eval $(call layout_stage,harz_tsp,6_pdn,$(B)/harz_tsp/5_scan.odb,$(HARZ_TSP_FLOW)/pdn.tcl,$(HARZ_TSP_SETTINGS)))
 $(eval $(call layout_stage,harz_tsp,7_global_place,$(B)/harz_tsp/6_pdn.odb,$(HARZ_TSP_FLOW)/global_place.tcl,$(HARZ_TSP_SETTINGS)))
 $(eval $(call layout_stage,harz_tsp,8_stitch,$(B)/harz_tsp/7_global_place.odb,$(HARZ_TSP_FLOW)/stitch.tcl,flow/common/scan_stitch.tcl flow/common/scan_cells.tcl))
-$(eval $(call layout_stage,harz_tsp,9_place,$(B)/harz_tsp/8_stitch.odb,$(HARZ_TSP_FLOW)/detail_place.tcl,$(HARZ_TSP_SETTINGS)))
+$(eval $(call layout_stage,harz_tsp,9_place,$(B)/harz_tsp/8_stitch.odb,$(HARZ_TSP_FLOW)/detail_place.tcl,$(HARZ_TSP_SETTINGS) $(HARZ_TSP_FLOW)/spares.tcl flow/common/scan_cells.tcl))
 harz_tsp_PLACED := $(B)/harz_tsp/9_place.odb
 
 # Floorplan and scan check of both placed levels
@@ -141,3 +141,22 @@ $(B)/harz_tsp/harz_tsp_routed.png: $(B)/harz_tsp/final.odb flow/common/picture.t
 
 .PHONY: picture-harz_tsp
 picture-harz_tsp: $(B)/harz_tsp/harz_tsp_routed.png
+
+# Hold buffers that each corner alone needs, on the routed top
+define harz_tsp_hold_need
+$(B)/harz_tsp/reports/hold_need_$(1)_$(2).csv: $(B)/harz_tsp/final.odb $(HARZ_TSP_FLOW)/hold_need.tcl constraints/harz_tsp_$(1).sdc
+	@LEVEL=harz_tsp STAGE=hold_need_$(1)_$(2) STAGE_IN=$(B)/harz_tsp/final.odb MODE=$(1) CORNER=$(2) \
+	LIB_FILES="$$(call harz_tsp_LIBS,$(2))" SDC_FILE=constraints/harz_tsp_$(1).sdc REPORT=$$@ \
+	REPORTS=$(B)/harz_tsp/reports RCX_RULES=$(RCX_RULES) \
+	$$(call PNR_RUN,$(B)/harz_tsp/logs/hold_need_$(1)_$(2).log) $(HARZ_TSP_FLOW)/hold_need.tcl > /dev/null
+	@grep -h "^hold need:" $(B)/harz_tsp/logs/hold_need_$(1)_$(2).log
+endef
+HARZ_TSP_HOLD_NEED := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(B)/harz_tsp/reports/hold_need_$(mode)_$(corner).csv))
+$(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call harz_tsp_hold_need,$(mode),$(corner)))))
+
+# A chain needs the most buffers that any mode and corner alone asks of it
+.PHONY: hold-need-harz_tsp
+hold-need-harz_tsp: $(HARZ_TSP_HOLD_NEED)
+	@awk -F, 'FNR > 1 {size[$$1] = $$2; if ($$7 > need[$$1]) need[$$1] = $$7; if ($$5 == "untimed") untimed[$$1] = 1} \
+	  END {n = 0; m = 0; u = 0; for (c in size) {m += size[c]; n += need[c]; if (c in untimed) u++} \
+	  printf "hold need: %d of %d hold buffers are needed at some corner alone (%d chains untimed in some mode)\n", n, m, u}' $^
