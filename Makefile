@@ -239,6 +239,7 @@ doc-pictures: doc/images/harz_tsp_routed.png doc/images/modulator_final.png
 
 # Ramp-table change: patched sources, the database change and its sign-off
 -include eco/rules.mk
+-include eco/a1/rules.mk
 -include flow/eco/rules.mk
 
 # Hand-off views of every level

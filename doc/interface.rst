@@ -123,12 +123,12 @@ Chip ports
      - out
      - 16
      - ``core_clk``
-     - I code, offset binary
+     - I code, offset binary or two's complement (OUTFMT)
    * - ``dac_q[15:0]``
      - out
      - 16
      - ``core_clk``
-     - Q code, offset binary
+     - Q code, in the format of ``dac_i``
    * - ``test_mode``
      - in
      - 1
@@ -336,6 +336,12 @@ Registers
 Unused register bits read 0, and unused addresses up to 0x00FF read 0 and
 ignore writes.
 
+Release 1.3 comes in two revisions. Revision A0 has the registers below
+except OUTFMT, and its address 0x08 is unused, so it reads 0 and ignores
+writes, and the DAC codes are always in offset binary. Revision A1 is a
+metal-only change of A0 that adds OUTFMT and changes nothing else in the
+register map.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 10 14 8 12 48
@@ -408,6 +414,13 @@ ignore writes.
      - 0
      - the time base is converting a loaded frame number, or the hop engine
        is computing the next slot's contexts (cycles below)
+   * - 0x08
+     - OUTFMT
+     - [0] FORMAT
+     - RW
+     - 0
+     - DAC code format, 0 for offset binary and 1 for two's complement (see
+       `Output format`_). Revision A1 only.
 
 A load is taken by the first strobe at which TB_LOAD is pending, with TB_FN
 and TB_TN as they are in that strobe's cycle, and sets the time of the slot
@@ -519,10 +532,11 @@ sends the carrier an all-zero shadow context, whatever the other fields hold.
 DAC output
 ==========
 
-``dac_i`` and ``dac_q`` carry one I/Q pair every two core cycles (65 MS/s) in
-offset binary, the saturated sample with its MSB inverted (0x8000 for 0).
-They change on the core clock edge at which ``dac_clk`` falls, and the DAC
-captures them on the next rising edge of ``dac_clk``.
+``dac_i`` and ``dac_q`` carry one I/Q pair every two core cycles (65 MS/s).
+After reset the codes are in offset binary, the saturated sample with its
+MSB inverted (0x8000 for 0). They change on the core clock edge at which
+``dac_clk`` falls, and the DAC captures them on the next rising edge of
+``dac_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +551,39 @@ captures them on the next rising edge of ``dac_clk``.
    * - load on every output pin
      - 10 pF
    * - output during reset
-     - 0x8000 on both buses
+     - 0x8000 on both buses, in either format
+
+Output format
+-------------
+
+In revision A1, OUTFMT.FORMAT selects the code format of both buses:
+
+=======  ===================  ===========  ===========  ===========
+FORMAT   code                 zero         +32767       -32768
+=======  ===================  ===========  ===========  ===========
+0        offset binary        0x8000       0xFFFF       0x0000
+1        two's complement     0x0000       0x7FFF       0x8000
+=======  ===================  ===========  ===========  ===========
+
+The register sits ahead of the DAC output registers, which take it with the
+MSB whenever they load. A write that reaches the register file in cycle H
+(see `Requests that meet`_) holds the new FORMAT from cycle H + 1. The
+output registers load at the end of every cycle with ``phase`` at 1, the
+cycle that ends with the falling edge of ``dac_clk``. The first code in the
+new format is loaded at the end of H + 1 if ``phase`` is 1 there, and at the
+end of H + 2 otherwise, so the DAC captures it at the start of cycle H + 3 or
+H + 4. Every earlier code is in the old format. One register feeds both
+buses, so I and Q of one sample always share one format.
+
+The pins place H only to within one cycle. Where the earlier choice of H is
+a cycle with ``phase`` at 1, the later choice gives the same first sample.
+Otherwise the new format starts with one of two adjacent samples.
+
+FORMAT changes the code alone, never the sample value, the gain or the
+saturation. While CTRL.RUN is 0 every lane outputs 0, so the buses show
+0x8000 with FORMAT at 0 and 0x0000 with FORMAT at 1. ``rst_n`` clears
+FORMAT. While ``rst_n`` is low both buses show 0x8000 whatever FORMAT held,
+and the first code after the release is in offset binary.
 
 Slot timing at the DAC pins
 ---------------------------
@@ -838,3 +884,34 @@ the boundary to be sure of one outcome.
      - The new gain applies from a sample boundary within the write's
        8-cycle bound. Which sample is first is not fixed, but I and Q of one
        sample always use the same gain.
+   * - OUTFMT
+     - a write while samples flow
+     - The new format applies from the sample given under `Output format`_,
+       on both buses at once. From the pins the order is free for H next to
+       a cycle with ``phase`` at 0, and the first sample in the new format is
+       one of two adjacent ones.
+   * - OUTFMT, GAIN
+     - writes of both for the same sample
+     - Two writes reach the register file at least 390 cycles apart (55
+       SCLK periods, 200 ns of ``spi_cs_n`` high and the two 25 ns
+       margins around it), so each write
+       takes effect as its own row gives. FORMAT changes only the code of a
+       sample and GAIN only its value, so the outcome does not depend on
+       their order.
+   * - OUTFMT
+     - a write next to ``rst_n`` falling
+     - A write with H before ``rst_n`` falls is cleared with the other
+       registers, and a later one is lost. The pins show 0x8000 while
+       ``rst_n`` is low and offset binary after the release in both cases.
+   * - OUTFMT
+     - a write during a ``bst_frame`` realignment
+     - The write takes effect in the core cycles given under `Output
+       format`_, independent of the slot timing. The realignment moves the
+       slot's samples by 0 or 2 core cycles, so counted from the slot's
+       sample 0 the first sample in the new format is one of two adjacent
+       ones even where H is exact.
+   * - OUTFMT
+     - a read after a write
+     - A read with H in the cycle after the write's H or later returns the
+       new value. A read reaches the register file at least 130 cycles
+       after the write before it, so it always returns that write's value.

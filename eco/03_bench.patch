@@ -64,9 +64,9 @@
 +   * - ``ramp_change``
 +     - The ramp tables at modulation changes, on all eight carriers. A short slot sends power-0 bursts in the other modulation on carriers 0, 3, 4 and 7, so that the first full slot after its realignment ramps up with the change table on those four and with the own table on the rest. In the seven full slots that follow, every carrier sends GMSK after GMSK, 8PSK after 8PSK and each modulation after the other, changes modulation across a time base load from FN 2 TN 3 to FN 40,001 TN 5, and sends a burst after an idle slot in the modulation other than that of the burst before it. ``rst_n`` in the last slot is followed by a burst that ramps up with its own table, although every carrier changes modulation. Every ramp-down before a change is compared as well. The generator writes the two files in the patched copy, and neither is stored.
 +     - 495,000
- 
- Some cases aim an access at a cycle in which the chip reads one of its own
- SRAMs (a fetch of the burst reader, a read of the hop engine). The generator
+    * - ``dac_format``
+      - OUTFMT at 0x08, which exists in revision A1 only. FORMAT is set in mid-traffic, read back, kept through an ``rst_n`` pulse in mid-traffic (the pins show 0x8000 during the reset and offset binary after it, and FORMAT reads 0), set with CTRL.RUN at 0 and cleared again in mid-traffic, with a register access in the first allowed cycle after the reset. In revision A0 the same writes are ignored and 0x08 reads 0, which the stored files expect. The A1 files, written in the patched copy, mark each change of format with an ``F`` line (see ``eco/README.rst``).
+      - 25,000
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -1252,7 +1252,92 @@

@@ -95,3 +95,65 @@ example::
 
     diff -u --label a/rtl/modulator/ramp_shaper.sv --label b/rtl/modulator/ramp_shaper.sv \
         rtl/modulator/ramp_shaper.sv ../changed/rtl/modulator/ramp_shaper.sv > eco/02_rtl.patch
+
+
+Revision A1
+===========
+
+Revision A1 is a metal-only change of release 1.3 that adds the register
+OUTFMT at 0x08, which selects offset binary or two's complement at the DAC
+pins (``doc/interface.rst``, section "Output format"). It sits over the
+changed partition, so its sources are the frozen ones, then the patches in
+this folder, then those in ``eco/a1/`` in name order, each applied with
+``patch -p1 --fuzz=0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - patch
+     - change
+   * - ``a1/01_rtl.patch``
+     - ``reg_file.sv`` holds ``dac_format`` at 0x08, written like GAIN and
+       read back in bit 0, and ``output_stage.sv`` flips the MSB with it
+       ahead of the DAC register's load select. One register feeds the
+       output stages of I and Q.
+   * - ``a1/02_model.patch``
+     - ``model/harz_model.py`` keeps FORMAT with the cycle of the register
+       file, sets the code format of every row from it and reports a write
+       that the crossing's extra cycle would move by one sample.
+       ``write_exp()`` finds a segment's first row from the output value, so
+       that zeros in two's complement count as zero, and marks each format
+       change with an ``F`` line. ``model/test_model.py`` checks the
+       read-back, the first sample in the new format at both phases of the
+       write, the reset, RUN at 0, and that the frozen model ignores 0x08.
+   * - ``a1/03_bench.patch``
+     - The chip testbench follows the FORMAT that the host writes, so that
+       the zero of either format counts as zero while it waits for a
+       segment, and takes both zeros from SCLK edge 55 of the write until
+       the new format must be at the pins. After a segment that starts a
+       sample late it expects the sample before an ``F`` line in the new
+       format. ``tests/gen_cases.py`` writes the ``F`` lines.
+
+The case ``dac_format`` is in the frozen sources. Revision A0 ignores its
+writes to 0x08 and reads 0 there, and the stored expected file is that of
+A0. The A1 copy writes its own from the patched model.
+
+=================  ============================================================
+target             what it does
+=================  ============================================================
+``a1-sources``     Copies the frozen sources to ``build/a1/src``, applies both
+                   sets of patches, stopping on any offset, fuzz or failure,
+                   and writes the bench cases there with the patched model.
+``a1-model``       Runs the patched ``model/test_model.py``, with
+                   ``FROZEN_MODEL`` naming the frozen model.
+``a1-designs``     Writes ``build/a1/designs/harz_tsp.json``, which points the
+                   bench at the A1 copy and its cases. The file is rewritten
+                   only when its content changes.
+``bench-a1``       Runs sign-off's lock, design, bench, coverage and mutants
+                   checks of ``signoff/harz_tsp_a1.toml`` on the A1 copy, with
+                   its own out folder under ``build/a1/signoff``.
+=================  ============================================================
+
+``A1_SRC`` names the copy and ``A1_harz_tsp_RTL`` its chip RTL, in the order
+of ``harz_tsp_RTL``.

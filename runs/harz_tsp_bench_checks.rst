@@ -387,3 +387,106 @@ Not checked
   checked.
 - The model's own ``write_exp`` writes no ``D`` lines and stops at the
   later timing. Only ``tests/gen_cases.py`` writes the cases.
+
+Output format register (revision A1)
+====================================
+
+The case ``dac_format`` drives OUTFMT at 0x08. Carrier 3 sends FN 1 TN 0
+after each of two realignments. The first phase sets FORMAT in mid-traffic
+and ends in an ``rst_n`` pulse with FORMAT at 1. The second reads OUTFMT
+in the first allowed cycle after the reset, sets FORMAT while CTRL.RUN is
+0, so that the pins show 0x0000, starts the slot in two's complement and
+clears FORMAT in mid-traffic. Every FORMAT write is placed so that the
+register file takes it in a cycle with ``phase`` at 1, where the crossing's
+extra cycle moves no sample. The case has 25,144 cycles and 3,153 samples.
+
+Revision A0 ignores the writes and reads 0x08 as 0, and its expected file
+is the stored one. Revision A1 writes its own in ``build/a1/src``. The
+nine older cases come out byte-identical in both, and identical to those of
+the ramp-table change in the A1 copy.
+
+A first A1 run failed at the format changes. The model placed each row at
+its model cycle, but after a realignment the chip sends the row 4 or 6
+cycles later (the segment's ``T`` shift), so FORMAT reached the pins 2 and 3
+samples before the model's change::
+
+    [17372] error: segment 0 sample 762: dac_i fe7a dac_q fcc0, expected 7e7a 7cc0
+    [4510] error: segment 1 sample 761: dac_i 7ed1 dac_q 7c9f, expected fed1 fc9f
+
+The model now applies FORMAT in the chip's cycles, at the segment's earlier
+timing, and marks each change with an ``F`` line. The bench expects the
+sample before the line in the new format where a segment starts at its
+later ``T`` cycle. While it waits for a segment it takes the zero code of
+the FORMAT that the host wrote, and both zero codes from SCLK edge 55 of the
+write until 8 cycles later.
+
+Each new check failed on a bad input in a scratch copy and passes on the
+sources of its revision. The RTL copies are the A1 copy with one change,
+and the last row of the RTL group is the frozen RTL with the A1 RTL patch
+alone, run against the stored A0 files.
+
+====================================  ======================================  ============================================
+check                                 bad input                               result on the bad input
+====================================  ======================================  ============================================
+samples in the new format             ``dac_format`` left out of the MSB      ``dac_format`` fails from segment 0 sample
+                                      (FORMAT never takes effect)             762 (42 errors)
+first sample of each format           FORMAT through a register loaded on     fails at segment 0 sample 762 and segment 1
+                                      ``phase``, one sample late              sample 761
+I and Q in one format                 Q's output stage fed through that       fails at segment 0 sample 762
+                                      register                                (``fe7a 7cc0``, expected ``fe7a fcc0``)
+FORMAT reset                          ``dac_format`` left out of the reset    segment 1 starts in cycle 4, expected 2988
+                                                                              to 2990, with 0x0000 on both buses
+read-back of 0x08                     FORMAT read back in bit 1               both reads of 1 give 0x00000002
+revision A0 ignores 0x08              the A1 RTL patch on the frozen RTL      fails from segment 0 sample 762 against the
+                                                                              A0 expected file
+zero code with FORMAT at 1            bench zero fixed at 0x8000              segment 1 starts in cycle 794, where RUN is 0
+                                                                              and FORMAT has reached the pins
+late segment start                    ``T 15846 15848`` in a copy of the      fails at segment 0 sample 761, the sample
+                                      A1 expected file                        before the ``F`` line
+model: register file cycle            ``write_register_lead`` 9, not 10       3 checks fail: the write with H = 464 is
+                                                                              reported as a race, and the one with H = 465
+                                                                              is not and lands in cycle 470
+model: FORMAT reset                   reset leaves FORMAT of the pins         "rst_n clears FORMAT" fails
+model: race at phase 0                warning left out                        "H = 465 ... reported as a race" fails
+model: read-back                      FORMAT keeps bits [1:0]                 "OUTFMT reads 0 after reset..." fails
+model: I and Q                        format applied to I alone               7 checks fail
+model: ``F`` line                     no ``F`` line written                   "one F line ..." fails
+model: zero rows                      ``write_exp`` zero taken from 0x8000    "zero output in two's complement writes no
+                                                                              sample" fails
+model: A0 ignores 0x08                the A1 model given as FROZEN_MODEL      both revision A0 checks fail
+====================================  ======================================  ============================================
+
+Sign-off ran from the worktree root, each run with its own out folder under
+the build. A1 ran on a scratch copy of ``signoff/harz_tsp_eco.toml`` whose
+design is ``build/a1/designs/harz_tsp.json``.
+
+=================================  ==============================  ======================================
+configuration                      checks                          result
+=================================  ==============================  ======================================
+``signoff/harz_tsp.toml`` (A0)     bench                           15 of 15, 10 runs, 25 s
+A1 scratch configuration           bench                           16 of 16, 11 runs, 25 s
+A1 scratch configuration           bench, coverage, mutants        lines 99.95% (1,883 of 1,884), branches
+                                                                   94.78% (1,034 of 1,091), mutants 27 of
+                                                                   30 and 19 of 20, 7 min 48 s
+=================================  ==============================  ======================================
+
+The bench runs of A1 take 38.5 s together (``dac_format`` 0.6 s,
+``reset_sweep`` 13.3 s, ``ramp_change`` 7.3 s, ``workload`` 6.7 s), and those
+of A0 31.4 s. The mutant draw of A1 leaves the four survivors listed in
+``tests/cases/README.rst`` (hop engine line 146, burst reader line 67, ramp
+shaper line 88 and, in the control draw, ``ctx_regs`` line 38). No mutant of
+the draw lies in the new logic, and coverage reaches every new line and
+branch.
+
+Not checked
+-----------
+
+- No simulation starts a segment at its later ``T`` cycle, so the bench's
+  handling of an ``F`` line there has run only on the edited expected file
+  above, where it fails as it should.
+- The zero-code window of 8 cycles after SCLK edge 55 is not exercised at
+  its end by a bad input.
+- A FORMAT write in a cycle with ``phase`` at 0 is refused by the model, so
+  no case runs one.
+- A write to 0x08 that ``spi_cs_n`` cuts after SCLK edge 55 is not in the
+  case. The bench follows FORMAT from that edge, as the chip does.

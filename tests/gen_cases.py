@@ -265,7 +265,7 @@ class Case:
         samples = result.samples
         count = len(samples)
         self.doubtful = 0
-        idle = (samples[:, 0] == 0x8000) & (samples[:, 1] == 0x8000)
+        idle = ~result.output.any(axis=1)
         first_rows = [0] + [reset["row"] for reset in result.resets]
         ends = first_rows[1:] + [count]
         # The slot in progress is cut near cycle pulse + 1032, known only to a few cycles.
@@ -1260,6 +1260,65 @@ def main(names):
     for make in chosen:
         make().generate()
     return 0
+
+
+# OUTFMT (0x08) exists in revision A1 only. Revision A0 ignores its writes
+# and reads it as 0, so the same stimulus checks both, each with the
+# expected file of its own model.
+REG_OUTFMT = 0x08
+FORMAT_CARRIERS = (3,)
+
+# Cycles from the start of an SPI write to the cycle in which the register
+# file takes it, the third core_clk edge after SCLK edge 55
+WRITE_TAKEN = SPI_LAST_EDGE + 3
+
+
+def write_format(case, value, cycle=None):
+    """Write OUTFMT so that the register file takes it in a cycle with phase 1, where one more cycle in the
+    crossing moves the change by no DAC sample."""
+    start = max(case.at(cycle), case.spi_ready, case.burst_tail)
+    start += (start + WRITE_TAKEN - TIMING.core_start + 1) % 2
+    return case.write(REG_OUTFMT, value, start, exact=True)
+
+
+def dac_format():
+    """OUTFMT set in mid-traffic, kept through rst_n, set with RUN at 0, and cleared in mid-traffic.
+
+    Carrier 3 sends FN 1 TN 0 after each realignment. The first phase turns
+    two's complement on in its slot and ends in an rst_n pulse with FORMAT
+    at 1. The second reads OUTFMT in the first allowed cycle after the
+    reset, sets FORMAT while RUN is 0, so that the zero output reads 0x0000,
+    and turns it off again in the next slot.
+    """
+    case = Case("dac_format", "DAC output format in mid-traffic, through rst_n and with RUN at 0", 73)
+    case.read(REG_OUTFMT, SPI_FIRST)
+    case.write_list(6, HOP_LISTS[6])
+    write_slot(case, 0, mixed_entries(0, active=FORMAT_CARRIERS))
+    write_slot(case, 1, mixed_entries(1, active=()))
+    write_slot_bursts(case, 1, 0, FORMAT_CARRIERS)
+    case.write(REG_CTRL, RUN)
+    strobe = realign(case)
+
+    # two's complement in mid-traffic, then rst_n with FORMAT at 1
+    write_format(case, 1, strobe + 1500)
+    case.read(REG_OUTFMT)
+    case.reset(strobe + 3500)
+
+    # the first access after the reset, then FORMAT with RUN at 0
+    case.read(REG_OUTFMT, SPI_FIRST)
+    write_format(case, 1)
+    case.read(REG_OUTFMT)
+    case.write(REG_CTRL, RUN)
+    strobe = realign(case)
+
+    # offset binary again in mid-traffic
+    write_format(case, 0, strobe + 1500)
+    case.read(REG_OUTFMT)
+    case.end(strobe + 3500)
+    return case
+
+
+CASE_LIST.append(dac_format)
 
 
 if __name__ == "__main__":
