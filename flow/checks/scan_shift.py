@@ -17,6 +17,7 @@ INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_FLOPS = re.compile(r"sg13g2_df\w+$")
 SPARE = re.compile(r"(^|/)spare_(lane|g)\d+_")
+TIES = re.compile(r"sg13g2_tie(lo|hi)$")
 SCAN_MUXES = re.compile(r"sg13g2_mux2_1$")
 LATCHES = re.compile(r"sg13g2_dl\w+$")
 CLOCK_MUXES = re.compile(r"sg13g2_mux2_\d+$")
@@ -354,10 +355,20 @@ def main():
     # stay off the chains
     if len(traced_chains) == options.chains:
         off = []
+        idle = set()
         for module_name, path in (("harz_tsp", ""), ("modulator", None)):
             index = indexes[module_name]
             registers = {plain(index.name(position)) for position in range(len(index.module.instances))
                          if SCAN_FLOPS.match(index.cell(position)) or PLAIN_FLOPS.match(index.cell(position))}
+            # A spare stays off the chains only while its scan enable, or
+            # the D pin of a flop without scan, is tied off
+            for position in range(len(index.module.instances)):
+                cell = index.cell(position)
+                if SPARE.search(plain(index.name(position))) and (SCAN_FLOPS.match(cell) or PLAIN_FLOPS.match(cell)):
+                    net = index.pins[position].get("SCE" if SCAN_FLOPS.match(cell) else "D", "")
+                    driver = index.driver.get(net)
+                    if net.startswith("1'b") or (driver and TIES.match(index.cell(driver[0]))):
+                        idle.add(plain(index.name(position)))
             if module_name == "harz_tsp":
                 seen = {element[1] for elements in traced_chains for element in elements if element[0] == "flop"}
                 off += sorted(registers - seen)
@@ -371,10 +382,10 @@ def main():
                         if top[0] == "block" and top[1] == block for element in flatten(top[3]) if element[0] == "flop"}
                 off += ["%s/%s" % (block, name) for name in sorted(registers - seen)]
         else:
-            spares = [name for name in off if SPARE.search(name)]
-            others = [name for name in off if not SPARE.search(name)]
+            spares = [name for name in off if name.split("/")[-1] in idle]
+            others = [name for name in off if name.split("/")[-1] not in idle]
             verdicts.item("scan_shift_registers", not others,
-                          "%d registers off the chains, %d of them spares%s"
+                          "%d registers off the chains, %d of them idle spares with their scan input tied%s"
                           % (len(off), len(spares), ": " + " ".join(others[:5]) if others else ""))
 
     # Take a broken chain's length from the reports, so that the simulation

@@ -195,7 +195,7 @@ if {[llength $gated_nets]} {
   }
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tap_buffer \
-  -sink_clustering_size $tree_cluster_size
+  -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter
 foreach inst $gated_buffers {
   $inst setDoNotTouch 0
 }

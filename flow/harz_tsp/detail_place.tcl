@@ -27,6 +27,36 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Check that legalization kept each spare group together
+set spare_span 60.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spare_boxes [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+    lassign [$inst getLocation] x y
+    if {[dict exists $spare_boxes $group]} {
+      lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+      dict set spare_boxes $group [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    } else {
+      dict set spare_boxes $group [list $x $y $x $y]
+    }
+  }
+}
+set spread {}
+dict for {group box} $spare_boxes {
+  lassign $box x0 y0 x1 y1
+  set width [expr {($x1 - $x0) / double($dbu)}]
+  set height [expr {($y1 - $y0) / double($dbu)}]
+  puts [format "spares: %s legalized at (%.1f, %.1f) um, %.1f x %.1f um" $group [expr {$x0 / double($dbu)}] \
+    [expr {$y0 / double($dbu)}] $width $height]
+  if {$width > $spare_span || $height > $spare_span} {
+    lappend spread $group
+  }
+}
+if {[llength $spread]} {
+  error "spares: groups spread over more than $spare_span um: $spread"
+}
+
 # Report timing at the slow corner
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $::env(REPORTS)/place_setup.txt

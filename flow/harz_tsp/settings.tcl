@@ -97,6 +97,7 @@ set trunk_spacing 300.0
 set tap_buffer sg13g2_buf_16
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 7
+set tree_cluster_diameter 120
 set gate_root_buffer sg13g2_buf_4
 set gate_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set gate_leaf_buffer sg13g2_buf_2

@@ -5,12 +5,14 @@
 # reset input is tied low, so the flops stay in reset. Tie cells serve at most
 # eight inputs each, the fanout limit. The gates and ties are dont_touch, so
 # that repair leaves them alone; the flops stay free, because a dont_touch flop
-# stops the tree builder, and join the ungated core_clk register tree.
+# stops the tree builder. The clock tree stage hangs the flops on the ungated
+# core_clk register tree.
 set spare_group {
     sg13g2_inv_1 1
     sg13g2_inv_4 1
     sg13g2_buf_1 1
     sg13g2_buf_4 1
+    sg13g2_dlygate4sd3_1 1
     sg13g2_nand2_1 2
     sg13g2_nor2_1 2
     sg13g2_a21oi_1 1
@@ -28,7 +30,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find what rows may not hold: macros and partitions with their halos, and
-# full placement blockages. Partial and soft blockages stay open.
+# placement blockages. Legalization treats partial blockages as full, so
+# only soft ones stay open.
 set obstacles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -44,8 +47,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach blockage [$block getBlockages] {
-    set density [$blockage getMaxDensity]
-    if {![$blockage isSoft] && ($density == 0 || $density >= 100)} {
+    if {![$blockage isSoft]} {
         set box [$blockage getBBox]
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
