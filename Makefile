@@ -171,8 +171,9 @@ validate:
 	@$(call each_level,signoff validate signoff/$$level.toml)
 
 # The whole sign-off of both levels, the partition first, then of the
-# ramp-table change over them, then the project's own checks on the
-# signed-off layouts and on the changed ones, and last the hand-off views.
+# ramp-table change over them, then of revision A1 on the chip over the
+# changed partition, then the project's own checks on the signed-off
+# layouts and on the changed ones, and last the hand-off views.
 # The chip's run times each partition with the timing models written from
 # that partition's own sign-off parasitics.
 # It runs with the release bars, under which nothing may be open;
@@ -185,9 +186,9 @@ signoff-levels: place gds-modulator gds-harz_tsp
 	  || failed="$$failed harz_tsp"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-SIGNOFF_STEPS := signoff-levels signoff-eco checks check-flat-eco check-scan-eco check-xprop-eco check-em-eco \
+SIGNOFF_STEPS := signoff-levels signoff-eco signoff-a1 checks check-flat-eco check-scan-eco check-xprop-eco check-em-eco \
                  check-floorplan-routed check-floorplan-routed-eco check-tm2 check-gds-partition \
-                 check-gds-partition-eco views
+                 check-gds-partition-eco checks-a1 views
 signoff:
 	@echo "signoff: commit $$(git rev-parse --short=12 HEAD)$$([ -z "$$(git status --porcelain)" ] || echo -dirty)"
 	@failed=""; \
@@ -200,7 +201,7 @@ signoff:
 # the end if any of them failed
 CI_CHECKS := validate bench place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed \
              equiv pictures check-floorplan check-scan check-xprop eco-model bench-eco eco-modulator equiv-modulator-eco \
-             check-scan-eco check-xprop-eco gate-equiv gate-rates mutant-equiv
+             check-scan-eco check-xprop-eco a1-model bench-a1 gate-equiv gate-rates mutant-equiv
 ci:
 	@failed=""; \
 	for check in $(CI_CHECKS); do \
@@ -241,6 +242,7 @@ doc-pictures: doc/images/harz_tsp_routed.png doc/images/modulator_final.png
 -include eco/rules.mk
 -include eco/a1/rules.mk
 -include flow/eco/rules.mk
+-include flow/a1/rules.mk
 
 # Hand-off views of every level
 -include flow/views/rules.mk

@@ -1402,6 +1402,93 @@ holds these to its goals (at most 200 added, 8 removed and 500 rerouted,
 none resized or moved). The run record is ``runs/modulator_eco.rst``.
 
 
+Revision A1
+===========
+
+Revision A1 adds the register OUTFMT (SPI address 0x08, bit 0 FORMAT),
+which selects offset binary or two's complement at ``dac_i`` and
+``dac_q``. It is made in metal alone on the chip database over the changed
+partition, the one that ``signoff/harz_tsp_eco.toml`` signs off. Spare
+cells of the top's spare groups take all of the new logic, so no cell is
+added, removed, moved or resized, and the base layers of the chip GDS are
+those of the signed-off GDS. The RTL change is the patch
+``eco/a1/01_rtl.patch``, applied after the ramp-table patches to a copy in
+``build/a1/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - what it does
+   * - ``eco-a1``
+     - Copies the signed-off chip database with its netlist and chain list
+       to ``build/a1/harz_tsp/start.*``, finds the decode nets that the
+       change reuses, connects the spares, routes the changed nets, runs
+       the top's final stage, and writes the chip GDS. It then compares
+       the base layers with the signed-off GDS and writes the report of
+       instances touched, ``reports/a1_touched.txt``.
+   * - ``equiv-a1``
+     - Proves the A1 netlist equal to the A1 RTL.
+   * - ``signoff-a1``
+     - Signs off ``signoff/harz_tsp_a1.toml`` into
+       ``build/a1/signoff/harz_tsp``.
+   * - ``checks-a1``
+     - Flat timing, scan shift, the four-state run, current density, the
+       routed floorplan, TopMetal2 spacing and the partition in the chip
+       GDS, each also as ``check-*-a1``
+
+The edit finds every net by its function in the signed-off netlist, not by
+name. It reuses the register write strobe (``register_write``), the
+register access strobe (``host_req`` in the register region), the decode of
+``host_addr[7:4]`` at zero and the inverted ``host_addr[0]`` and
+``host_addr[1]``. Each spare is the unused one of its kind nearest to the
+logic that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - spare
+     - role
+     - function
+   * - ``sdfrbpq_1``
+     - FORMAT
+     - the register, reset with the register file and clocked by the
+       free ``core_clk`` tree that it already stood on
+   * - ``mux2_1``
+     - load
+     - holds FORMAT or loads ``host_wdata[0]`` on a write of index 0x08
+   * - 3 ``nand2_1``, 2 ``nor2_1``
+     - write decode
+     - ``register_write`` and ``host_addr[7:0]`` at 0x08
+   * - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``inv_1``
+     - read-back
+     - FORMAT into the D pin of ``access_register_value[0]`` on a register
+       access of index 0x08, the old value otherwise
+   * - 2 ``buf_4``
+     - fanout
+     - FORMAT to each output stage, since the flop alone gives both long
+       wires a slew over the limit
+   * - 2 ``xor2_1``
+     - sign
+     - ``saturated[15]`` with FORMAT, ahead of the load select of
+       ``dac_code[15]`` in ``u_output_stage_i`` and ``u_output_stage_q``
+
+The register joins a scan chain through its own SCD and SCE pins, just
+ahead of the nearest chained scan flop on the same clock, and the chain list
+``reports/scan_chains.txt`` takes it in that place. The changed nets are
+routed again incrementally, and the router cures antennas with metal
+bridges alone. The router may also move a few wires of neighbouring nets,
+which the report of instances touched lists as rerouted.
+
+The chip GDS is streamed without fill, takes the device fill of the
+signed-off GDS as it is, and is filled again on the metals. The fill script
+places device and metal fill together and drops device fill where metal
+fill crowds it, so a fill of its own would change base layers. A
+hierarchical XOR of every layer but Metal1 to TopMetal2 and their vias
+(``reports/base_layers.txt``) must find no difference.
+
 Test
 ====
 

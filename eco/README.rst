@@ -150,9 +150,10 @@ target             what it does
 ``a1-designs``     Writes ``build/a1/designs/harz_tsp.json``, which points the
                    bench at the A1 copy and its cases. The file is rewritten
                    only when its content changes.
-``bench-a1``       Runs sign-off's lock, design, bench, coverage and mutants
-                   checks of ``signoff/harz_tsp_a1.toml`` on the A1 copy, with
-                   its own out folder under ``build/a1/signoff``.
+``bench-a1``       Runs sign-off's lock, design, bench and coverage checks of
+                   ``signoff/harz_tsp_a1.toml`` on the A1 copy, with its own
+                   out folder under ``build/a1/signoff``. ``make signoff``
+                   draws A1's mutants in its full run.
 =================  ============================================================
 
 ``A1_SRC`` names the copy and ``A1_harz_tsp_RTL`` its chip RTL, in the order

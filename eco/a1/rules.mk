@@ -56,7 +56,9 @@ $(A1_DESIGNS)/harz_tsp.json: $(A1_SRC)/.patched flow/eco/design.py FORCE
 
 a1-designs: $(A1_DESIGNS)/harz_tsp.json
 
-# Bench, coverage and mutants of the chip at revision A1
+# Bench and coverage of the chip at revision A1, for continuous integration.
+# Its mutants are drawn by make signoff, since the chip's draw takes about
+# eight minutes.
 bench-a1: a1-designs
-	signoff run signoff/harz_tsp_a1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/harz_tsp_a1.toml --only lock,design,bench,coverage -j $(THREADS) \
 	  --out $(B)/a1/signoff/harz_tsp.bench

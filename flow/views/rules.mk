@@ -3,7 +3,7 @@
 VIEWS        := $(B)/views
 VIEWS_FLOW   := flow/views
 VIEWS_SCRIPT := $(VIEWS_FLOW)/views.py
-VIEWS_ROUTED := modulator harz_tsp modulator_eco
+VIEWS_ROUTED := modulator harz_tsp modulator_eco harz_tsp_a1
 VIEWS_MODES  := func shift
 VIEWS_LIB_CORNERS  := slow fast
 VIEWS_PARTITION_LIB_CORNERS := slow typ fast
@@ -54,6 +54,17 @@ views_modulator_eco_lib_corners = $(VIEWS_PARTITION_LIB_CORNERS)
 # The chip over the ECO partition has views of its own only for its GDS and
 # its timing model
 views_harz_tsp_eco_top := harz_tsp
+
+# Revision A1, the metal change on the chip over the ECO partition: its GDS,
+# netlist, parasitics and constraints
+A1 ?= $(B)/a1/harz_tsp
+views_harz_tsp_a1_top     := harz_tsp
+views_harz_tsp_a1_routed  := $(A1)/final.odb
+views_harz_tsp_a1_ready    = $(call views_eco_input,$(A1)/final.odb)
+views_harz_tsp_a1_gds     := $(A1)/final.gds
+views_harz_tsp_a1_libs     = $(CELL_LIB_$(1)) $(IO_LIB_$(1)) $(call sram_lib,$(harz_tsp_SRAMS),$(1)) $(VIEWS)/modulator_eco/modulator_$(1).lib
+views_harz_tsp_a1_sdc      = constraints/harz_tsp_$(1).sdc
+views_harz_tsp_a1_signoff := $(B)/a1/signoff/harz_tsp
 
 # Run the router on one view: $(call views_run,LEVEL,INPUT,LIBS,SDC,SCRIPT,LOG) with VIEW_FILE set
 views_run = LEVEL=$(1) TOP=$(views_$(1)_top) STAGE=views STAGE_IN=$(2) LIB_FILES="$(3)" SDC_FILE=$(4) \
@@ -169,8 +180,15 @@ views_top_sdc      = $(VIEWS)/harz_tsp/harz_tsp_$(1).sdc
 views_level_spef   = $(VIEWS)/$(views_level)/$(views_$(views_level)_top)_$(1).spef
 views_level_sdc    = $(VIEWS)/$(views_level)/$(views_$(views_level)_top)_$(1).sdc
 
+views_a1_list = --view harz_tsp_a1 gds $(views_harz_tsp_a1_gds) harz_tsp.gds \
+	--view harz_tsp_a1 netlist $(A1)/final.v harz_tsp.v \
+	$(foreach corner,$(views_spef_names),--view harz_tsp_a1 spef $(VIEWS)/harz_tsp_a1/harz_tsp_$(corner).spef harz_tsp_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),--view harz_tsp_a1 sdc $(VIEWS)/harz_tsp_a1/harz_tsp_$(mode).sdc harz_tsp_$(mode).sdc) \
+	--view harz_tsp_a1 pads $(VIEWS)/harz_tsp/harz_tsp_pads.txt harz_tsp_pads.txt
+
 VIEWS_LIST = \
-	$(foreach views_level,$(VIEWS_ROUTED),$(call views_list,$(views_level),$(views_$(views_level)_gds),\
+	$(views_a1_list) \
+	$(foreach views_level,$(filter-out harz_tsp_a1,$(VIEWS_ROUTED)),$(call views_list,$(views_level),$(views_$(views_level)_gds),\
 	  $(views_$(views_level)_lef),views_$(views_level)_lib,$(basename $(views_$(views_level)_routed)).v,views_level_spef,views_level_sdc)) \
 	$(call views_list,harz_tsp_eco,$(ECO_HARZ_TSP_GDS),$(VIEWS)/harz_tsp/harz_tsp.lef,views_written_lib,$(B)/harz_tsp/final.v,\
 	  views_top_spef,views_top_sdc) \
@@ -187,7 +205,8 @@ VIEWS_PRODUCTS := \
 
 VIEWS_SOURCES = $(B)/modulator/final.gds $(B)/harz_tsp/final.gds $(MODULATOR_LEF) $(MODULATOR_LIBS) \
 	$(call views_eco_input,$(ECO_MODULATOR)/final.gds $(ECO_MODULATOR)/final.v $(ECO_MODULATOR_VIEWS)/modulator.lef \
-	  $(foreach corner,$(VIEWS_LIB_CORNERS),$(ECO_MODULATOR_VIEWS)/modulator_$(corner).lib) $(ECO_HARZ_TSP_GDS))
+	  $(foreach corner,$(VIEWS_LIB_CORNERS),$(ECO_MODULATOR_VIEWS)/modulator_$(corner).lib) $(ECO_HARZ_TSP_GDS)) \
+	$(call views_eco_input,$(A1)/final.gds $(A1)/final.v)
 
 # Check the chip models' corner order, copy the views, write the manifest
 # and fail on any view that is missing
