@@ -582,8 +582,11 @@ Otherwise the new format starts with one of two adjacent samples.
 FORMAT changes the code alone, never the sample value, the gain or the
 saturation. While CTRL.RUN is 0 every lane outputs 0, so the buses show
 0x8000 with FORMAT at 0 and 0x0000 with FORMAT at 1. ``rst_n`` clears
-FORMAT. While ``rst_n`` is low both buses show 0x8000 whatever FORMAT held,
-and the first code after the release is in offset binary.
+FORMAT, and ``spi_cs_n`` does not. While ``rst_n`` is low both buses show
+0x8000 whatever FORMAT held, and the first code after the release is in
+offset binary. A DAC set for two's complement reads 0x8000 as negative full
+scale, so after every ``rst_n`` you must write OUTFMT before the DAC
+converts, or keep the DAC asleep until then.
 
 Slot timing at the DAC pins
 ---------------------------

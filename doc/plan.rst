@@ -736,17 +736,19 @@ Placement rule
 
 A regular grid with a pitch of 280 um is laid over the core. The standard-cell
 regions are found by query: the placement rows, cut where a macro or
-partition with its halo or a full placement blockage covers them. The partial
-blockages of the pin zones and the vertical channel stay open. Each grid point
-takes the nearest free row place within half a pitch, at least 14 um from the
-end of its row piece, and a point within half a pitch of one already taken is
-dropped. Narrow regions therefore get one group a pitch along their length.
-On the current floorplan this gives 26 groups: 6 in the clock trunk channel
-along the bottom pad ring, which is the top's only strip beside the ring, 6 in
-the vertical channel between the partitions and 14 in the spine. The groups
-are inserted after scan stitching and ahead of legalization and the clock
-tree, by ``flow/harz_tsp/spares.tcl``, so the placer settles them among the
-logic.
+partition with its halo or a placement blockage covers them. Only soft
+blockages stay open. Legalization takes the partial blockages of the pin
+zones and the vertical channel for full ones, so the vertical channel holds
+no top cell at all. Each grid point takes the nearest free row place within
+half a pitch, at least 14 um from the end of its row piece, and a point
+within half a pitch of one already taken is dropped. Narrow regions therefore
+get one group a pitch along their length. On the current floorplan this
+gives 23 groups: 7 in the clock trunk channel along the bottom pad ring,
+which is the top's only strip beside the ring, and 16 in the spine. The
+groups are inserted after scan stitching and ahead of legalization and the
+clock tree, by ``flow/harz_tsp/spares.tcl``, so the placer settles them
+among the logic. The placement stage fails if legalization spreads a group
+over more than 60 um; the widest spans 55 um.
 
 Group contents
 --------------
@@ -763,7 +765,10 @@ Group contents
      - an inversion, or a strong inverting driver
    * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
      - 1 each
-     - a delay for hold, or a repeater for a long rerouted net
+     - a repeater for a long rerouted net, or a short delay
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - about 0.24 ns of delay for a hold repair, as the flow's own repair uses
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
      - decodes and enables, and any small function by composition
@@ -780,21 +785,24 @@ Group contents
      - 1
      - one new register bit, with a reset and its own scan pins
 
-A group holds 14 spare cells and 4 tie cells, 18 in all. The 26 groups add
-364 spare cells and 104 tie cells, 2.2% of the top's 21,647 cells. A fix at
+A group holds 15 spare cells and 4 tie cells, 19 in all. The 23 groups add
+345 spare cells and 92 tie cells, 2.0% of the top's 21,718 cells. A fix at
 the top is expected to need a register bit or two, their decode and a few
-gates in a data path, which one or two groups near the change cover.
+gates in a data path, which two or three groups near the change cover.
 
 Tie-off and names
 -----------------
 
 Every input of a spare cell is tied low through an ``sg13g2_tielo``. A tie
 cell serves at most 8 inputs, the kit's fanout limit. Outputs stay open. The
-flip-flop's clock pin is on the ungated ``core_clk`` register tree
+flip-flop's clock pin is a sink of the ungated ``core_clk`` register tree
 (``clock_registers``), and its D, SCD, SCE and RESET_B are tied low, so it
-holds in reset and stays off the scan chains. The gates and tie cells are
-dont_touch, so that repair leaves them alone. The flip-flops are left free,
-because a dont_touch flip-flop stops the tree builder.
+holds in reset and stays off the scan chains. The tree's sink clusters span
+at most 120 um, so that a spare flip-flop far from other registers gets a
+leaf of its own and does not stretch a leaf of port or DAC registers. The
+gates and tie cells are dont_touch, so that repair leaves them alone. The
+flip-flops are left free, because a dont_touch flip-flop stops the tree
+builder.
 
 The cells are named ``spare_gNN_KIND_K``, where NN is the group, KIND the
 cell's name without ``sg13g2_`` and K its index in the group (for example
@@ -802,8 +810,9 @@ cell's name without ``sg13g2_`` and K its index in the group (for example
 ``spare_gNN_low_K``. A change finds its spares by query: instances whose name
 starts with ``spare_`` and whose master has the wanted function, sorted by
 distance from the cells that they will join. A spare is free while every
-input is still on a ``spare_gNN_low_K`` net. The project's scan checks count
-such idle spare flip-flops apart from the chains.
+input is still on a ``spare_gNN_low_K`` net. The project's scan checks accept
+a flip-flop off the chains only while it is such a spare with its scan enable
+tied off.
 
 Cost
 ----
@@ -814,25 +823,33 @@ Cost
 
    * - figure (routed top)
      - release 1.2
-     - with spares
+     - revision A0
    * - top cells
      - 21,187
-     - 21,647
+     - 21,718
    * - top cell area
      - 345,641 um2
-     - 351,322 um2
-   * - utilization (plan point 63%)
+     - 352,206 um2
+   * - utilization (plan point 63%, 62 to 64% allowed)
      - 63.2%
-     - 63.8%
+     - 63.9%
    * - spare and tie cell area
      - 0
-     - 5,850 um2
+     - 5,550 um2
    * - spare leakage, typical / slow corner
      - 0
      - 0.08 / 0.32 uW
+   * - hold buffers
+     - 298
+     - 370
 
 The leakage is the sum of the cells' Liberty leakage. The flip-flops' clock
-pins add about 26 x 6.4 uW = 0.17 mW of clock power on the free tree.
+pins add about 23 x 6.4 uW = 0.15 mW of clock power on the free tree. The
+flow repairs hold with both corners loaded and a margin of 0.08 ns. Timed one
+corner at a time, as sign-off does, about 113 of the 370 hold buffers are
+needed (``make hold-need-harz_tsp``, an estimate per chain of buffers from
+each chain's delay and the worst hold slack through it). The hold repair
+itself is unchanged in this release.
 
 
 Revision A1
@@ -849,26 +866,40 @@ patches in ``eco/a1``, applied after the ramp-table change's.
 Logic cone
 ----------
 
-The change touches ``reg_file`` and the two output stages, and nothing else:
+The change touches ``reg_file`` and the two output stages, and nothing else.
+Its nets are found by their function in the signed-off netlist, not by name.
+The register write strobe (request, write and the register region), the
+register access strobe, ``host_addr[7:4]`` at 0 and the inverted
+``host_addr[0]`` and ``host_addr[1]`` exist already and are reused.
 
-* The FORMAT register, one spare flip-flop near ``reg_file``. Its D comes
-  from a spare ``sg13g2_mux2_1`` that holds Q and loads bit 0 of the write
-  data on a register write at index 0x08. RESET_B moves from its tie cell to
-  the core reset, the clock stays on the register tree.
-* The address decode: a register write (request, write and the register
-  region) with index 0x08, built from existing nets of the same function
-  where they exist and from spare NAND and NOR gates otherwise.
-* The read-back: bit 0 of the register read value gains an AND-OR term for
-  FORMAT at index 0x08, ahead of ``access_register_value[0]``.
-* One spare XOR or XNOR in each MSB path, in ``u_output_stage_i`` and
-  ``u_output_stage_q``, between the inverted saturated MSB and the DAC
-  register's load select (``phase``). A gate after the select would flip the
-  held code when FORMAT changes between loads, and the reset value 0x8000 of
-  the register would no longer show at the pins.
+* The FORMAT register is a spare ``sg13g2_sdfrbpq_1``. A spare
+  ``sg13g2_mux2_1`` in front of it holds Q, and loads ``host_wdata[0]`` on a
+  register write of index 0x08. Its RESET_B moves from its tie cell to the
+  register file's reset, behind the core reset synchronizer, and its clock
+  stays on the free register tree.
+* The write decode, the register write strobe with ``host_addr[7:0]`` at
+  0x08, takes three spare NAND2 and two NOR2. Decoding the whole register
+  address keeps 0x0108 and 0x2008 away from FORMAT.
+* The read-back takes a NAND2, a NOR2, an AND-OR-invert and an inverter,
+  which put FORMAT into the D pin of ``access_register_value[0]`` on a
+  register access of index 0x08, and leave the old function otherwise.
+* One spare XOR2 in each output stage takes ``saturated[15]`` and FORMAT, and
+  replaces ``saturated[15]`` at the pin of the DAC register's load select
+  alone. Synthesis stores ``dac_code[15]`` inverted, in a flip-flop that
+  resets to 1 with an inverter to the pad, and builds the select from an
+  AND-OR and a NOR with an inverted input. The other loads of
+  ``saturated[15]`` (its own bank's hold and the scan chain) keep the net. A
+  gate after the select would flip the held code when FORMAT changes between
+  loads, and the reset code 0x8000 would no longer show at the pins.
+* FORMAT drives each output stage through its own spare ``sg13g2_buf_4``.
+  From the register beside ``reg_file`` the wires run about 0.8 mm to
+  ``u_output_stage_i`` at the spine's right end and about 1.8 mm to
+  ``u_output_stage_q`` in the trunk channel. Without the buffers the
+  register's net had a slew of 2.70 ns against a limit of 2.51 ns.
 
-The spares are the nearest free ones to each gate's inputs. FORMAT's net runs
-from the spine's centre to both DAC registers, about 1 mm each way, and is
-repeated with spare buffers where its slew or delay needs it.
+The change takes 15 spares from four groups, each the nearest unused one of
+its kind. The report of the spares taken and the nets routed again is in
+``doc/integration.rst``.
 
 Scripted stage
 --------------
@@ -876,10 +907,14 @@ Scripted stage
 ``flow/a1`` copies A0's signed-off database of the chip over the changed
 partition, connects the spares by a script, reroutes only the changed nets,
 refills the metal and writes the GDS. Hold and setup are repaired with spare
-buffers and rerouting alone, and antenna violations with layer changes alone,
-because a diode is a base-layer change. The FORMAT flip-flop joins a scan
-chain through its own SCD and SCE pins, and the chain list for the scan
-checks follows. The changed RTL is synthesized for equivalence only.
+buffers and rerouting alone, and antenna violations with jumpers to a higher
+metal alone, because a diode is a base-layer change. The FORMAT flip-flop
+joins a scan chain through its own SCD and SCE pins, just ahead of the
+nearest chained flip-flop on the same clock leaf, and the chain list for the
+scan checks follows. The changed RTL is synthesized for equivalence only.
+The GDS keeps A0's device fill as it is and gets new metal fill, since the
+fill script drops device fill where metal fill crowds it, and an XOR of
+every base layer against A0's GDS must be empty.
 
 Frozen
 ------
