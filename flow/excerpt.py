@@ -11,10 +11,11 @@ COMMANDS = {
     "harz_tsp": "signoff run signoff/harz_tsp.toml",
     "modulator_eco": "signoff run signoff/modulator_eco.toml --out build/eco/signoff/modulator",
     "harz_tsp_eco": "signoff run signoff/harz_tsp_eco.toml --out build/eco/signoff/harz_tsp",
+    "harz_tsp_a1": "signoff run signoff/harz_tsp_a1.toml -j 8 --out build/a1/signoff/harz_tsp",
 }
 VERDICT = re.compile(r"^(PASS|FAIL|N/A|ERROR|OPEN)\s")
-CHECK_LINE = re.compile(r"^(== check|== eco|PASS |FAIL |check-[a-z-]+: |checks: |scan shift: |four-state |flat: |"
-                        r"floorplan|check_tm2: |em: |antenna: |signoff: |views: )")
+CHECK_LINE = re.compile(r"^(== check|== eco|== a1|PASS |FAIL |check-[a-z0-9-]+: |checks: |checks-a1: |scan shift: |"
+                        r"four-state |flat: |floorplan|check_tm2: |em: |antenna: |signoff: |views: |base: |touched: )")
 
 # Slack of each partition port, which the port budget table carries
 PORT_LINE = re.compile(r"^flat: u_mod\d \S+\s+setup ")
