@@ -387,3 +387,225 @@ run on commit 2371938 repeated with the same verdicts and figures.
      - Corrected in the plan.
      - reading of the plan
      - closed
+   * - 29
+     - The placement rule keeps the vertical channels' 30% blockages open,
+       but detailed placement takes a partial blockage for a hard one. In an
+       A0 build of this flow (26 groups, 21,647 top cells) all six channel
+       groups left the channels when they were legalized. ``spare_g10``,
+       set at (1353.5, 525.4) um, ended in the trunk channel at y = 394 um,
+       ``spare_g12`` and ``spare_g14`` moved into the spine, and
+       ``spare_g11``, ``spare_g15`` and ``spare_g16`` were split into two
+       halves on either side of a pin zone, 300 to 350 um apart, with tie
+       nets of up to 354 um across the zone. The channels hold no spare
+       and no other top cell, and the trunk buffer set in the lower channel
+       was moved out in the same way.
+     - high
+     - Every non-soft placement blockage counts as an obstacle, so the
+       grid gives 23 groups, 7 in the trunk channel and 16 in the spine,
+       and none in the vertical channel. The placement stage fails if a
+       group spreads over more than 60 um; the widest spans 55 um. The
+       plan says that the vertical channel holds no top cell.
+     - the placement stage's group check, seen failing at a 5 um limit in
+       a scratch copy (``runs/harz_tsp_spares.rst``), and ``make
+       check-floorplan-routed``
+     - closed
+   * - 30
+     - The spare flip-flops are sinks of ``clock_registers`` when the tree
+       is built, so they shape its clusters. In the A0 build one leaf,
+       driven by an ``sg13g2_buf_16`` in the trunk channel, carries
+       ``spare_g17`` there and ``spare_g11`` at the spine's lower edge,
+       together with ``u_ctx_broadcast.ctx_load[1]`` and two input
+       registers of ``u_mod1``'s Q sample bus, 849 um from the buffer.
+       Without spares those three registers sat on a leaf of 52 um. The
+       leaf of ``dac_q[11]``, ``[12]`` and ``[14]`` grew from 29 to 299 um.
+       These are the port and DAC registers that the skew and port budgets
+       protect, and the plan gives no judged skew for A0.
+     - medium
+     - The register tree's sink clusters span at most 120 um, so a far
+       spare flip-flop gets a leaf of its own. Hanging the spares on
+       leaves after the tree, as proposed, was tried and left skew at 0.45
+       ns and setup at +0.117 ns, so it was not kept
+       (``runs/harz_tsp_spares.rst``).
+     - ``make check-flat`` on A0 and ``make check-flat-a1`` in both modes
+       at both corners (insertion, skew, partition ports), and the clock
+       tree stage's figures
+     - closed
+   * - 31
+     - The scan shift check lets a register stay off the chains only if its
+       name matches ``spare_lane<N>_``. The top's idle flops are named
+       ``spare_gNN_sdfrbpq_1_0``, so the check counts 26 registers off the
+       chains and fails on A0. Widened by name alone, it would pass an A1
+       netlist whose FORMAT flop, which keeps its spare name, was left off
+       its chain with SCE still on a tie net.
+     - high
+     - ``flow/checks/scan_shift.py`` accepts a register off the chains
+       only while it is a spare whose SCE (or D, for a flop without scan)
+       is driven by a tie cell, and prints how many such spares it found.
+       ``flow/check_floorplan.py`` counts idle spares the same way.
+     - ``make check-scan`` and ``make check-scan-a1``; the check failed on
+       a scratch copy of the A0 netlist with one spare's SCE untied
+     - closed
+   * - 32
+     - The plan puts each XOR between "the inverted saturated MSB" and the
+       load select, but the netlist has no such net. ``dac_code[15]`` resets
+       to 1, so synthesis keeps it in an ``sg13g2_sdfrbpq_2`` that stores
+       the complement, with an ``sg13g2_inv_4`` between its Q and the pad.
+       The select is an ``a21o`` and ``nor2b`` pair, with ``saturated[15]``
+       on pin A1 in ``u_output_stage_i`` and on pin B_N in
+       ``u_output_stage_q``. ``saturated[15]`` also feeds its own bank's
+       hold logic and the scan chain. An XOR on that whole net changes
+       those too, and one on the Q side lies in the pin path and flips the
+       held code at once.
+     - medium
+     - Each XOR replaces ``saturated[15]`` at the select pin of the DAC
+       register alone (pin A1 of an ``a21o`` in ``u_output_stage_i``, pin
+       B_N of a ``nor2b`` in ``u_output_stage_q``), found by function. The
+       other loads keep the net, and the register keeps its inverted
+       storage. The plan says so.
+     - sign-off's ``equiv`` and ``rtl`` checks of A1, the DAC port slack
+       of A1 at both corners, and ``test=dac_format`` on the A1 netlists
+       (sign-off's ``gatesim``)
+     - closed
+   * - 33
+     - FORMAT is cleared by ``rst_n`` and the DAC registers reset to 0x8000,
+       which a DAC set for two's complement converts as negative full scale.
+       ``dac_clk`` is low in reset, so the DAC holds its last code, and from
+       the first rising edge after reset it converts 0x8000 until the
+       host's OUTFMT write lands, at least 32 core cycles and one 56-bit
+       transfer (about 3 us) after every reset. A write still in the SPI
+       crossing when ``rst_n`` falls is lost. The plan names RESET_B's
+       source only as "the core reset", and the pad's ``rst_n`` or the SPI
+       reset would release FORMAT without the synchronizer.
+     - medium
+     - ``doc/interface.rst`` gives FORMAT's reset, says that ``spi_cs_n``
+       does not clear it, and tells you to write OUTFMT after every
+       ``rst_n`` before a two's-complement DAC converts. RESET_B of the
+       FORMAT flop takes the register file's reset, behind the core reset
+       synchronizer.
+     - ``test=dac_format`` (``rst_n`` in mid-traffic at FORMAT 1, 0x8000
+       during the reset, OUTFMT 0 after it, an access in the first allowed
+       cycle) and sign-off's ``crossings`` check of A1
+     - closed
+   * - 34
+     - The first DAC load that ends a cycle after H takes the new format, so
+       the first new code reaches the pins at the start of cycle H + 2 or
+       H + 3. I and Q load on one edge from one register and never differ in
+       format, but the pins place H only to within one cycle, so one pair
+       can come out in either format. The bench compares every pair with
+       the model, which then fails on that pair if it fixes the cycle, and
+       misses a split pair if it allows I and Q apart.
+     - medium
+     - ``doc/interface.rst`` gives the first sample in the new format and
+       a row under Requests that meet. The A1 model marks each change with
+       an ``F`` line, and the bench accepts the boundary pair in either
+       format only as a whole pair, so I and Q always share one format.
+     - ``test=dac_format`` at A1, and the bad inputs of
+       ``runs/harz_tsp_bench_checks.rst`` (I and Q flipping in different
+       samples, the MSB one sample late)
+     - closed
+   * - 35
+     - The plan decodes the read-back term from index 0x08 and joins it to
+       ``access_register_value[0]`` after the region select. A read of
+       0x0108 or 0x4008, which must return 0, would then return FORMAT in
+       bit 0. The write decode must keep the region and the request as
+       well. Six of the nine locked cases (``workload``, ``frame``,
+       ``ramp_cut``, ``overflow``, ``reset_traffic`` and ``reset_sweep``)
+       write 0x2008 with bit 0 set, such as 0x94645009, which would set
+       FORMAT and flip every later DAC MSB.
+     - medium
+     - The write decode and the read-back use the register region strobes
+       and the whole index 0x08, found by function in the netlist.
+     - sign-off's ``equiv`` and ``rtl`` checks of A1, ``make equiv-a1``,
+       and the nine locked cases on the A1 netlists, which write 0x2008
+     - closed
+   * - 36
+     - Joining FORMAT's flop to a chain needs SCE from the scan enable tree
+       and RESET_B from the reset tree. In the release 1.2 layout 223 of 467
+       scan enable nets and 239 of 458 reset nets already drive 8 pins, the
+       fanout limit. A new hop from a flop on another leaf must hold in
+       shift at the fast corner against up to 0.29 ns of shift skew. The
+       group's ``sg13g2_buf_1`` gives 36 to 80 ps at that corner and the
+       mix has no ``sg13g2_dlygate4sd3_1`` (about 0.24 ns), the cell that
+       the flow's own hold repair uses. The chain report that the scan
+       shift check compares must also follow the new order.
+     - medium
+     - An ``sg13g2_dlygate4sd3_1`` joined each group while A0 still took
+       every layer. The FORMAT flop is spliced just ahead of the nearest
+       chained flop on its own clock leaf, so no chain end moves, and A1
+       writes its own chain list. Sign-off's fanout and shift hold checks
+       judge the new connections.
+     - sign-off's ``slack`` (shift, fast corner) and ``electrical`` checks
+       of A1, and ``make check-scan-a1`` with A1's chain list
+     - closed
+   * - 37
+     - The nearest group to ``u_reg_file`` is ``spare_g19`` at
+       (1642, 1400) um. From there FORMAT runs about 1.8 mm to
+       ``u_output_stage_q.dac_code[15]`` at (859, 397) um, not about 1 mm,
+       down the lower vertical channel beside the clock trunk and along the
+       trunk channel past the ``dac_q`` registers, the ``dac_clk`` divider
+       and their pad wires. With the channel groups gone (row 29), the
+       0.8 mm in the channel has no spare buffer. A detailed route after an
+       edit also reroutes neighbouring nets, so the ``dac_q`` and
+       ``dac_clk`` wires, and t_data - t_clock at the pins, can change.
+     - medium
+     - The plan gives the route lengths (about 0.8 mm to
+       ``u_output_stage_i``, 1.8 mm to ``u_output_stage_q``) and the spare
+       ``sg13g2_buf_4`` on each branch. ``doc/integration.rst`` lists
+       every net routed again, neighbours included.
+     - sign-off's ``slack`` and ``electrical`` checks of A1 in both modes
+       at both corners, the ``nets_rerouted`` figure, and the port budgets
+       of ``make check-flat-a1``
+     - closed
+   * - 38
+     - The top's edit procedures for routed layouts (``eco_begin`` and
+       ``eco_end``) remove the fill cells, legalize and fill again, and the
+       partition's edit repairs timing with new and resized cells. Reused
+       for A1, either changes base layers, since fill and decap cells carry
+       Activ and GatPoly. ``signoff/harz_tsp_eco.toml`` keeps ``netlist``,
+       which A1 must change, and not ``base_layers``. The spares are
+       dont_touch, and the database refuses to reconnect a pin of a
+       dont_touch cell.
+     - high
+     - ``flow/a1`` runs an incremental global route and a detailed route
+       of the changed nets, takes no fill cell out, adds or sizes no cell,
+       and clears dont_touch only on the spares that it takes.
+       ``signoff/harz_tsp_a1.toml`` keeps ports, clock tree, base layers,
+       pins, pin order and outline, holds TopVia2 and TopMetal2, and has
+       goals of 0 cells added, removed, moved and resized. The GDS keeps
+       A0's device fill.
+     - sign-off's ``frozen`` and ``goals`` checks of A1 against the
+       database that ``harz_tsp_eco`` read, and the XOR of the 20 base
+       layers against A0's GDS in ``make eco-a1``
+     - closed
+   * - 39
+     - The flow repairs antennas on the global routes with
+       ``sg13g2_antennanp`` diodes, and a detailed route repairs none.
+       FORMAT's new gates are small (0.4433 um2 at an ``sg13g2_xor2_1``
+       input, 0.3146 um2 at an ``sg13g2_buf_4`` input), so under the kit's
+       cumulative ratio of 200 a stub of 89 or 63 um2 of metal that reaches
+       the gate before the driver joins breaks the rule, 300 to 450 um of
+       minimum-width wire. The kit's deck passes most such stubs
+       (``runs/harz_tsp_antenna_strict.rst``), and a rerouted net at a
+       partition pin keeps only the diode that stands there.
+     - medium
+     - The A1 stage repairs antennas with jumpers alone (``repair_antennas
+       -jumper_only``) and checks them before the detailed route.
+     - ``check_antennas`` in the A1 stage, sign-off's ``antenna`` check,
+       and ``make check-antenna-strict`` on A1's GDS
+     - closed
+   * - 40
+     - The plan expects one or two groups to cover a top fix. FORMAT alone
+       needs the flop, its load multiplexer, a write decode of nine address
+       and request terms, the read term and two XORs, about 12 spares, of
+       which 6 to 8 are NAND, NOR or AND-OR gates where a group holds 6. The
+       groups nearest ``u_reg_file`` are ``spare_g19`` at 180 um and
+       ``spare_g15``, which legalization split (row 29), so the change
+       takes three or four groups up to about 300 um apart, unless existing
+       decode nets serve.
+     - low
+     - The change takes 15 spares from four groups, the farthest 208 um
+       from its target, with the existing decode nets reused. The mix
+       keeps two NAND2 and two NOR2 a group, since a third pair would push
+       the routed top's utilization, at 63.9%, against its 64% limit.
+     - ``doc/integration.rst`` (spares taken by name and place)
+     - closed
