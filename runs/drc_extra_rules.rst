@@ -52,7 +52,7 @@ wire ends whose via pad is missing there, for example at (1635.26,
 and the checked GDS has only the wire and its 5 nm patch.
 
 Layouts with nothing over the partitions
----------------------------------------
+----------------------------------------
 
 The partitions now carry their own fill and the top was laid out again with
 nothing over them but TopMetal2 (``runs/harz_tsp_gds_fill.rst``). The same
@@ -123,6 +123,25 @@ partitions. The off-grid pin shapes belong to the word-line driver cells
 (``RSC_IHPSG13_WLDRVX4``) inside the kit's burst SRAM, which every level
 reads as the kit's black box. The run was repeated once the partition's
 report was back and passed.
+
+Release 1.3 layouts
+-------------------
+
+Release 1.3 lays out the top again with its spare groups (revision A0) and
+changes the chip over the changed partition in metal (revision A1). Both
+ran with the extra rules and density on the development build, A0 from the
+layout scripts of commit 7c95e66 and A1 from the flow of commit 1e162e7:
+
+=====================  ===========  ================  ========
+configuration          time         markers counted   ``drc``
+=====================  ===========  ================  ========
+``harz_tsp``           1,062 s      0                 PASS
+``harz_tsp_a1``        995 s        0                 PASS
+=====================  ===========  ================  ========
+
+Sign-off again leaves out only the 1,026 Pad.fR markers where each bond pad
+meets its I/O cell. The chip over the change at A0, whose top is that of
+``harz_tsp``, was not run with the extra rules.
 
 Partition in the chip GDS
 -------------------------

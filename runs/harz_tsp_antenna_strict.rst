@@ -227,3 +227,22 @@ chip top                               2240d5e    0               0
 
 The release run on commit 33192df wrote the chip GDS again, and ``strmcmp``
 finds it the same as the one that the deck read.
+
+Release 1.3
+-----------
+
+Revision A0 laid the top out again with its spare groups, and revision A1
+rerouted 39 nets of it with jumper-only antenna repair. The deck ran on the
+A0 chip GDS from the layout scripts of commit 7c95e66 and on the A1 GDS from
+those of commit 1e162e7, both in the development build, one thread each, in
+29 and 31 minutes. Both ended the same way::
+
+   antenna: deck ended with status 0 after 29 minutes, peak 2020 MB
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+
+=====================================  =========  ==============  ==============
+layout                                 commit     gates over 200  gates over 220
+=====================================  =========  ==============  ==============
+chip top, revision A0                  7c95e66    0               0
+chip over the change, revision A1      1e162e7    0               0
+=====================================  =========  ==============  ==============

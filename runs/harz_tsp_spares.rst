@@ -58,17 +58,17 @@ own where no register is near, and is kept. Release 1.2's top had a leaf of
 Cost
 ----
 
-===========================================  ==========  ==========
-figure (routed top)                          release 1.2  A0
-===========================================  ==========  ==========
-top cells                                    21,187      21,718
-top cell area (um2)                          345,641     352,206
-utilization, plan point 63%, 62 to 64%       63.2%       63.9%
-spare and tie cells                          0           437
-spare and tie cell area (um2)                0           5,550
-spare leakage, typical / slow (uW)           0           0.08 / 0.32
-hold buffers                                 298         370
-===========================================  ==========  ==========
+===========================================  ============  ============
+figure (routed top)                          release 1.2   A0
+===========================================  ============  ============
+top cells                                    21,187        21,718
+top cell area (um2)                          345,641       352,206
+utilization, plan point 63%, 62 to 64%       63.2%         63.9%
+spare and tie cells                          0             437
+spare and tie cell area (um2)                0             5,550
+spare leakage, typical / slow (uW)           0             0.08 / 0.32
+hold buffers                                 298           370
+===========================================  ============  ============
 
 The leakage is summed from the kit's Liberty. Sign-off reads 165.16 mW for
 the chip on its workload (1.2: 164.83 mW), against the goal of 175 mW.

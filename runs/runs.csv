@@ -76,3 +76,14 @@ drc_extra_rules_harz_tsp_eco_2240d5e,harz_tsp_eco,sign-off drc alone with the ki
 release_make_signoff_33192df,all four configurations,release 1.2: SIGNOFF PASS at all four configurations with the release bars; every project check and 44 views; the top laid out again and the partition and change GDS equal to 1.1's by strmcmp,0.204,0.00,0.086,0,0,329751
 bench_gatesim_coverage_mutants_harz_tsp_33192df,harz_tsp,sign-off bench gatesim coverage and mutants alone on the release build: 14 of 14 bench items; 9 runs on both netlists from three random starts and all ones; 27 of 30 and 19 of 20 mutants,-,-,-,-,-,-
 bench_gatesim_coverage_mutants_harz_tsp_eco_33192df,harz_tsp_eco,sign-off bench gatesim coverage and mutants alone on the release build over the change: 15 of 15 bench items; 10 runs on both netlists; 27 of 30 and 19 of 20 mutants,-,-,-,-,-,-
+spares_first_placement_05d9183,harz_tsp,routed top with 26 spare groups (6 in the vertical channel moved or split by legalization; spares as plain tree sinks; leaf of 849 um); utilization 63.8%,0.800,0.000,0.126,0,0,351322
+spares_hung_after_tree_trial,harz_tsp,routed top with 23 groups and the spare flops hung on the nearest leaf after the tree (not kept: skew 0.450 ns slow),0.117,0.000,0.125,0,0,-
+spares_clusters_120um_7c95e66,harz_tsp,routed top with 23 groups and register tree clusters of at most 120 um (kept; skew 0.379 ns slow; insertion 2.82 ns); utilization 63.9%,1.063,0.000,0.127,0,0,352206
+signoff_harz_tsp_a0_dev_7c95e66,harz_tsp,sign-off with the release bars on the development build: 30 passed; record failed on setup 0.963 against 0.651 and was recorded again,0.963,0.00,0.102,0,0,352206
+signoff_harz_tsp_eco_a0_dev_7c95e66,harz_tsp_eco,sign-off with the release bars over the change on the development build: 31 passed (frozen against the A0 run); record recorded again,0.963,0.00,0.102,0,0,352206
+harz_tsp_a1_dev_1e162e7,harz_tsp_a1,revision A1 on the development build: 15 spares taken; 0 cells added removed moved or resized; 39 nets rerouted; 20 base layers equal to A0 by XOR; SIGNOFF PASS with the release bars (32 passed),0.930,0.00,0.102,0,0,352206
+hold_need_harz_tsp_7c95e66,harz_tsp,hold buffers timed one corner and mode at a time: about 113 of 370 needed (estimate per chain),-,-,-,-,-,-
+antenna_strict_harz_tsp_a0_7c95e66,harz_tsp,strict antenna deck on the A0 chip GDS (29 minutes): 0 gates over 200,-,-,-,-,0,-
+antenna_strict_harz_tsp_a1_1e162e7,harz_tsp_a1,strict antenna deck on the A1 GDS (31 minutes): 0 gates over 200,-,-,-,-,0,-
+drc_extra_rules_harz_tsp_a0_7c95e66,harz_tsp,sign-off drc alone with the kit's extra rules and density on the A0 chip (1026 Pad.fR markers not counted),-,-,-,-,0,-
+drc_extra_rules_harz_tsp_a1_1e162e7,harz_tsp_a1,sign-off drc alone with the kit's extra rules and density on the A1 chip (1026 Pad.fR markers not counted),-,-,-,-,0,-
