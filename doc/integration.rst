@@ -6,7 +6,9 @@ Harz-TSP is handed over at two levels: the chip top ``harz_tsp`` with its
 80-pad ring, and the hardened partition ``modulator``, which the top places
 four times (``u_mod0`` to ``u_mod3``). The ramp-table change is a second
 database of the partition (the ECO database), and the chip built over it is
-the ECO chip. This page tells you what you receive for each of them, what
+the ECO chip. Revision A1 is the ECO chip with a metal-only change that adds
+the register OUTFMT. The chip without it, in all layers, is revision A0.
+This page tells you what you receive for each of them, what
 the partition's ports may take from the top, where the pads are, and how far
 each database has been signed off. The design is specified in
 ``doc/plan.rst`` and its pins and registers in ``doc/interface.rst``.
@@ -16,8 +18,8 @@ Hand-off views
 ==============
 
 ``make views`` writes every view into ``build/views/<level>/``, one folder
-for each of ``modulator``, ``harz_tsp``, ``modulator_eco`` and
-``harz_tsp_eco``. It builds whatever layout a view needs, copies the views
+for each of ``modulator``, ``harz_tsp``, ``modulator_eco``,
+``harz_tsp_eco`` and ``harz_tsp_a1``. It builds whatever layout a view needs, copies the views
 that the flow already wrote, writes the rest from the routed databases, and
 lists every file with its size and SHA-256 checksum in
 ``build/views/manifest.txt``. If any view of any level is missing, the
@@ -72,7 +74,9 @@ scripts.
 
 The ECO chip's views are the chip's, apart from its GDS, which carries the
 ECO partition, and its Liberty, which is written with the ECO partition's
-timing models. The partition's Liberty is written from constraints without
+timing models. Revision A1 has its own GDS, netlist, SPEF (from its sign-off
+run) and SDC, and shares the chip's pad table. Its LEF is the chip's, since
+the change keeps every pin and the outline. The partition's Liberty is written from constraints without
 their port drivers, because a timing model counts the driving cell into
 every arc.
 
@@ -1203,13 +1207,13 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit 33192df, run from a
-clean checkout (``runs/signoff/``), for release 1.2. The top was
-synthesized and laid out again with the acknowledged overflow report of
-the burst receiver, and the partition's layout is that of release 1.1
-(its GDS is equal to 1.1's by ``strmcmp``). Every configuration was run
-with the release bars, and both levels pass them. The chip's mutants check
-catches 27 of 30 and 19 of 20 with the nine bench cases.
+These figures come from ``make signoff`` on commit a72ae21, run from a
+clean checkout (``runs/signoff/``), for release 1.3. The top is revision
+A0: the 1.2 top with its spare groups, laid out again. The partition's
+layout is that of release 1.1 (its GDS is equal to 1.2's by ``strmcmp``).
+Every configuration was run with the release bars, and both levels pass
+them. The chip's mutants check catches 27 of 30 and 19 of 20 with the ten
+bench cases.
 
 .. list-table::
    :header-rows: 1
@@ -1223,10 +1227,10 @@ catches 27 of 30 and 19 of 20 with the nine bench cases.
      - SIGNOFF PASS
    * - setup slack (ns)
      - 0.204
-     - 0.651
+     - 0.963
    * - hold slack (ns)
      - 0.086
-     - 0.055
+     - 0.102
    * - timed endpoints
      - 18,262
      - 21,298
@@ -1238,13 +1242,13 @@ catches 27 of 30 and 19 of 20 with the nine bench cases.
      - 2690 x 2690
    * - cell area (um2)
      - 329,750
-     - 345,641
+     - 352,206, with 5,550 of spare and tie cells
    * - static IR drop
      - 0.024%
      - 0.57%
    * - power on the workload (mW), goal
      - 21.07, at most 22.0
-     - 164.8, at most 175.0
+     - 165.2, at most 175.0
    * - clock gates
      - 36
      - 53 and 14 copies, with 4 x 36 in the partitions
@@ -1257,10 +1261,10 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit 33192df
+These figures come from the same ``make signoff`` on commit a72ae21
 (``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``). The change
 is that of release 1.1 on the same partition database, and the chip over
-it is frozen from the 1.2 top.
+it is frozen from the A0 top.
 
 .. list-table::
    :header-rows: 1
@@ -1274,10 +1278,10 @@ it is frozen from the 1.2 top.
      - SIGNOFF PASS
    * - setup slack (ns)
      - 0.078
-     - 0.651
+     - 0.963
    * - hold slack (ns)
      - 0.086
-     - 0.055
+     - 0.102
    * - timed endpoints
      - 18,278
      - 21,298
@@ -1295,7 +1299,43 @@ it is frozen from the 1.2 top.
      - 2690 x 2690
    * - power on the workload (mW), goal
      - 21.08, at most 22.0
-     - 164.8, at most 175.0
+     - 165.2, at most 175.0
+
+Revision A1 database
+--------------------
+
+Revision A1 is signed off with ``signoff/harz_tsp_a1.toml``, which includes
+the chip's locked limits, sits over the changed partition and freezes the
+database that the ``harz_tsp_eco`` run read. These figures come from the
+same ``make signoff`` (``runs/signoff/harz_tsp_a1.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - ``harz_tsp`` at revision A1
+   * - verdict
+     - SIGNOFF PASS
+   * - setup slack (ns)
+     - 0.930
+   * - hold slack (ns)
+     - 0.102
+   * - timed endpoints
+     - 21,305
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0; 15 spares taken
+   * - nets rerouted (sign-off's ``frozen``)
+     - 39, of which 15 are new nets between spares
+   * - unchanged
+     - ports, clock tree, base layers, pins, pin order, outline, and the
+       wires of TopVia2 and TopMetal2
+   * - power on the workload (mW), goal
+     - 165.2, at most 175.0
+   * - mutants caught
+     - 27 of 30 and 19 of 20, with eleven bench cases
+   * - output rate in the testbench (MS/s)
+     - 65.003
 
 Ramp-table change
 =================
@@ -1489,6 +1529,104 @@ fill crowds it, so a fill of its own would change base layers. A
 hierarchical XOR of every layer but Metal1 to TopMetal2 and their vias
 (``reports/base_layers.txt``) must find no difference.
 
+Instances touched
+-----------------
+
+These come from ``reports/a1_touched.txt`` of the same run, which compares
+the A1 database with the signed-off one. No cell was added, removed, moved
+or resized. The change takes 15 spares from four groups and reconnects
+four pins of existing cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - spare taken
+     - cell
+     - place (um)
+     - role
+   * - ``spare_g02_xor2_1_0``
+     - ``sg13g2_xor2_1``
+     - 794.88, 396.90
+     - msb q
+   * - ``spare_g13_nand2_1_0``
+     - ``sg13g2_nand2_1``
+     - 1362.24, 1504.44
+     - read format n
+   * - ``spare_g13_nand2_1_1``
+     - ``sg13g2_nand2_1``
+     - 1370.88, 1504.44
+     - decode write n
+   * - ``spare_g13_nor2_1_0``
+     - ``sg13g2_nor2_1``
+     - 1372.80, 1504.44
+     - read format
+   * - ``spare_g16_a21oi_1_0``
+     - ``sg13g2_a21oi_1``
+     - 1624.80, 1398.60
+     - read merge n
+   * - ``spare_g16_buf_4_0``
+     - ``sg13g2_buf_4``
+     - 1640.16, 1398.60
+     - format i
+   * - ``spare_g16_inv_1_0``
+     - ``sg13g2_inv_1``
+     - 1629.12, 1398.60
+     - read merge
+   * - ``spare_g16_mux2_1_0``
+     - ``sg13g2_mux2_1``
+     - 1650.24, 1398.60
+     - format load
+   * - ``spare_g16_nand2_1_0``
+     - ``sg13g2_nand2_1``
+     - 1648.32, 1398.60
+     - decode addr3
+   * - ``spare_g16_nand2_1_1``
+     - ``sg13g2_nand2_1``
+     - 1655.04, 1398.60
+     - decode addr01
+   * - ``spare_g16_nor2_1_0``
+     - ``sg13g2_nor2_1``
+     - 1656.96, 1398.60
+     - decode index8 high
+   * - ``spare_g16_nor2_1_1``
+     - ``sg13g2_nor2_1``
+     - 1658.88, 1398.60
+     - decode write
+   * - ``spare_g16_sdfrbpq_1_0``
+     - ``sg13g2_sdfrbpq_1``
+     - 1629.12, 1402.38
+     - format register
+   * - ``spare_g17_buf_4_0``
+     - ``sg13g2_buf_4``
+     - 1638.72, 1557.36
+     - format q
+   * - ``spare_g22_xor2_1_0``
+     - ``sg13g2_xor2_1``
+     - 2193.12, 1353.24
+     - msb i
+
+The pins reconnected are ``_28261_/A1``, ``_28304_/B_N``,
+``u_hop_ram2.rdata[17]$_DFF_PN0_/SCD``,
+``u_reg_file.access_register_value[0]$_DFFE_PN0P_/D``.
+The change adds 15 nets between the spares (named ``a1_*``) and routes
+24 existing nets again: the spares' own tie nets, the nets that the
+new gates now also load, and a few neighbours that the router moved:
+
+``_00635_``, ``_00644_``, ``_00737_``, ``_00749_``, ``_00860_``,
+``_01199_``, ``_14463_``, ``net2035``, ``net769``, ``spare_g02_low_2``,
+``spare_g13_low_0``, ``spare_g13_low_1``, ``spare_g16_low_0``,
+``spare_g16_low_1``, ``spare_g16_low_2``, ``spare_g16_low_3``,
+``spare_g17_low_0``, ``spare_g22_low_2``, ``u_hop_ram2.rdata[16]``,
+``u_output_stage_i.saturated[15]``, ``u_output_stage_q.saturated[15]``,
+``u_spi_slave.host_addr[2]``, ``u_spi_slave.host_addr[3]``,
+``u_spi_slave.host_wdata[0]``.
+
+Sign-off's ``frozen`` counts these 24 and the 15 new nets, 39 in all, as
+rerouted. The new and changed paths are timed by the sign-off run with
+FORMAT free, so the DAC output budget at the pins holds in both formats.
+
+
 Test
 ====
 
@@ -1498,15 +1636,16 @@ where it crosses between clock tree branches, and shifts by one register a
 test clock cycle. The clock gates add no lockup latch, because every gated
 branch belongs to the tree of the clock that feeds its gate, and in shift
 ``scan_en`` opens every gate. The ECO database puts the change's two new
-registers of each lane on chains 1 and 2.
+registers of each lane on chains 1 and 2, and revision A1 puts the FORMAT
+register on chain 1. The spare flip-flops stay off the chains.
 
-=======  ===================================  ===============================
-chain    shift cycles, signed-off database    shift cycles, ECO database
-=======  ===================================  ===============================
-0        4,353                                4,353
-1        4,353                                4,361
-2        4,351                                4,359
-=======  ===================================  ===============================
+=======  =====================  =====================  =====================
+chain    shift cycles, A0       over the ECO database  revision A1
+=======  =====================  =====================  =====================
+0        4,354                  4,354                  4,354
+1        4,353                  4,361                  4,362
+2        4,352                  4,360                  4,360
+=======  =====================  =====================  =====================
 
 With ``test_mode`` at 1 every register runs on ``core_clk``. ``scan_en`` at
 1 shifts and at 0 captures. The shift constraints time both at a

@@ -87,3 +87,4 @@ antenna_strict_harz_tsp_a0_7c95e66,harz_tsp,strict antenna deck on the A0 chip G
 antenna_strict_harz_tsp_a1_1e162e7,harz_tsp_a1,strict antenna deck on the A1 GDS (31 minutes): 0 gates over 200,-,-,-,-,0,-
 drc_extra_rules_harz_tsp_a0_7c95e66,harz_tsp,sign-off drc alone with the kit's extra rules and density on the A0 chip (1026 Pad.fR markers not counted),-,-,-,-,0,-
 drc_extra_rules_harz_tsp_a1_1e162e7,harz_tsp_a1,sign-off drc alone with the kit's extra rules and density on the A1 chip (1026 Pad.fR markers not counted),-,-,-,-,0,-
+release_make_signoff_a72ae21,all five configurations,release 1.3: SIGNOFF PASS at all five configurations with the release bars (A1 over the change with base layers frozen); every project check and 52 views in 105 minutes; partition and change GDS equal to 1.2's and A0 and A1 chip GDS equal to the development build's by strmcmp,0.204,0.00,0.086,0,0,329751

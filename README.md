@@ -18,100 +18,132 @@ the plan are in [doc/design_review.rst](doc/design_review.rst).
 handed over. The routed partition is pictured in
 [doc/images/modulator_final.png](doc/images/modulator_final.png).
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 tests the burst port's overflow protection and closes the bench
-gaps that release 1.1 listed. A new case stops `core_clk` while the host
-keeps sending burst words. On the 1.1 RTL it showed that an even number of
-dropped words never set STATUS.OVERFLOW, so the burst receiver now carries
-one overflow report at a time with an acknowledge from the core, and the
-top was synthesized and laid out again. The partition, its ramp-table
-change and the floorplans are those of 1.1 (the partition and change GDS
-files are equal to 1.1's by `strmcmp`). The figures below come from `make
-signoff` on commit 33192df, run from a clean checkout with an empty build
-folder, in which sign-off's `lock` check also passed. Its excerpts are in
-`runs/signoff/`, with the project checks in `runs/signoff/checks.txt`. The
-earlier releases are 1.1 (commit 8749a24, figures from 2371938) and 1.0
+Release 1.3 comes in two revisions. Revision A0 is the chip in all layers:
+the 1.2 design with 23 groups of spare cells spread over the chip top by a
+fixed grid rule, so that a late fix at the top can be made in metal, and
+the top laid out again. Revision A1 is one such fix, made on A0's
+signed-off database of the chip over the changed partition with the metal
+and via layers alone: a register OUTFMT at 0x08 whose FORMAT bit puts
+`dac_i` and `dac_q` in two's complement for a board whose DAC takes it. The
+partition, its ramp-table change and the floorplans are those of 1.2 (the
+partition and change GDS files are equal to 1.2's by `strmcmp`). The
+figures below come from `make signoff` on commit a72ae21, run from a clean
+checkout with an empty build folder, in which sign-off's `lock` check also
+passed. Its excerpts are in `runs/signoff/`, with the project checks in
+`runs/signoff/checks.txt`. The earlier releases are 1.2 (commit 0d61b59,
+figures from 33192df), 1.1 (commit 8749a24, figures from 2371938) and 1.0
 (commit 0b9ee11, figures from b3cb5e8).
 
 | configuration | what it is | verdict |
 |---|---|---|
 | `signoff/modulator.toml` | the partition | SIGNOFF PASS |
-| `signoff/harz_tsp.toml` | the chip top over it, timed with the partition's Liberty from its sign-off parasitics | SIGNOFF PASS |
+| `signoff/harz_tsp.toml` | the chip top over it (revision A0), timed with the partition's Liberty from its sign-off parasitics | SIGNOFF PASS |
 | `signoff/modulator_eco.toml` | the partition after the ramp-table change | SIGNOFF PASS |
-| `signoff/harz_tsp_eco.toml` | the chip top, frozen, over the changed partition | SIGNOFF PASS |
+| `signoff/harz_tsp_eco.toml` | the A0 top, frozen, over the changed partition | SIGNOFF PASS |
+| `signoff/harz_tsp_a1.toml` | revision A1: the chip over the changed partition with OUTFMT, base layers frozen | SIGNOFF PASS |
 
-All four configurations pass with the release bars, every project check
-passes on both databases, and `make signoff` ends with status 0 (65
-minutes; 44 of 44 views written). `signoff/pending` lists no open item.
+All five configurations pass with the release bars, every project check
+passes on every database, and `make signoff` ends with status 0
+(105 minutes; 52 of 52 views written). `signoff/pending` lists no open
+item.
 
 What changed:
 
-- `doc/interface.rst` (Burst port, Overflow) specifies a stopped or slow
-  `core_clk`: the FIFO keeps the first eight words and drops the rest, the
-  kept words reach the burst SRAM from cycle R + 5 + k after the restart,
-  STATUS.OVERFLOW reads 1 from R + 3, a drop while a report is crossing
-  joins it, and a write of 1 that ends during the stop meets the report in
-  R + 2, where the set wins.
-- The chip bench reads `K` lines (a `core_clk` stop, optionally with an
-  `rst_n` pulse inside it) and `Q` lines (burst words sent back to back
-  during the stop). The model follows both, and two cases use them:
-  `overflow` (two stops of ten words each, the dropped and kept addresses
-  sent at the DAC pins, carrier 2's drained words meeting a fetch, and the
-  clear meeting the overflow) and `stop_reset` (`rst_n` inside a stop,
-  STATUS.BUSY read after a realignment, and a run that ends in the data
-  bits of its last read).
-- `overflow` failed on the 1.1 RTL at its STATUS read, and `burst_rx.sv`
-  was fixed at the cause. It also catches the two 1.1 survivors that needed
-  a full FIFO, so the chip's main draw catches 27 of 30 and the tool row is
-  gone. Each new check failed once on a bad input in a scratch copy
-  (`runs/harz_tsp_bench_checks.rst`).
+- `flow/harz_tsp/spares.tcl` finds the top's free row regions by query and
+  puts a group of 15 spare cells (inverters and buffers of two sizes, a
+  delay cell, NAND2, NOR2, AND-OR, OR-AND, XOR2, XNOR2, MUX2 and a scan
+  flip-flop with reset) and 4 tie cells at each point of a 280 um grid: 7
+  groups in the trunk channel and 16 in the spine. The spares cost 437
+  cells, 5,550 um2 and 0.7 points of utilization (`doc/plan.rst`, section
+  Spare cells; `runs/harz_tsp_spares.rst`).
+- The top's register tree now clusters its sinks within 120 um, so that a
+  spare flip-flop far from other registers gets a leaf of its own.
+- `doc/interface.rst` specifies OUTFMT (revision A1 only; in A0 the address
+  reads 0 and ignores writes). The RTL, model and bench changes are the
+  patches in `eco/a1/`, applied after the ramp-table change's, and the new
+  case `dac_format` sets FORMAT in mid-traffic, keeps it through a reset,
+  sets it with CTRL.RUN at 0 and reads it back. Its stored files are A0's.
+- `flow/a1/` makes the change on the signed-off database: 15 spares taken
+  from four groups, nets found by function in the netlist, one XOR ahead of
+  each DAC MSB load select, the FORMAT register spliced into scan chain 1,
+  jumper-only antenna repair, 39 nets rerouted, and A0's device fill kept
+  in the GDS (`doc/integration.rst`, section Revision A1).
+- `doc/design_review.rst` gains twelve rows on the spare rule and the
+  change, each closed with the check that covers it.
 
-| target (specification) | measured | level | source |
+| target (specification) | A0 (`harz_tsp`, over the change `harz_tsp_eco`) | A1 (`harz_tsp_a1`) | source |
 |---|---|---|---|
-| power on the workload at most 22.0 mW a partition, 175.0 mW the chip | 21.07 mW (change: 21.08 mW); 164.8 mW (1.1: 166.3 mW; 1.0: 25.53 and 189.3 mW) | both | sign-off `power`, `goals` |
-| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.204 ns (partition), +0.651 ns (top), +0.078 ns (changed partition) | both | sign-off `slack` |
-| hold with 50 ps uncertainty, slow and fast | +0.086 ns (partition), +0.055 ns (top) | both | sign-off `slack` |
-| setup and hold flat across both levels, func and shift, slow and fast | setup +0.288 ns, hold +0.055 ns; partition ports +0.674 ns setup, +0.213 ns hold | chip | `make check-flat` |
-| clock insertion at most 6.0 ns from the pad, every gated sink counted | 2.78 ns (slow), 1.22 ns (fast) | chip | `make check-flat` |
-| skew at most 0.7 ns across both levels, both modes | func 0.275 ns (slow), 0.118 ns (fast); shift 0.376 and 0.142 ns, over every flip-flop, gated or not | chip | `make check-flat` |
-| clock pin slew at typical at most 150 ps | 89 ps (partition), 80 ps (top) | both | sign-off `clocks` |
-| DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins (slow and fast) | top | sign-off `slack`, `sdc` |
-| output rate at least 65.0 MS/s | 65.0026 MS/s, every sample checked | chip | bench `test=workload` |
-| utilization 62% (partition), 63% (top, plan's definition) | 62.4%, 63.2%, within the plan's one point | both | `make check-floorplan-routed` |
-| die area at most 695,000 um2 (partition), 7,300,000 um2 (top) | 694,531 um2; 7,236,100 um2 (2690 x 2690 um) | both | sign-off `goals` |
-| channels between partitions at most 50 um | 49.92 um; trunk channel 30.24 um | top | `make check-floorplan-routed` |
-| IR drop 1.0% partition, 2.0% top | 0.024%; 0.56% | both | sign-off `ir` |
-| DC current density within the technology LEF | 8% (partition), 44% (top) of the limit at worst | both | `make check-em` |
-| antenna ratio, strict deck across the partition edge | no gate over 200 on the 1.2 chip GDS | top | `make check-antenna-strict` (separate run) |
-| TopMetal2 spacing (TM2.bR) | no violation | top | `make check-tm2` |
-| DRC and LVS, no waiver | 0 counted markers, LVS clean | both | sign-off `drc`, `lvs` |
-| partition layout in the chip GDS | the same as the signed-off partition GDS, chip and chip over the ECO | chip | `make check-gds-partition` |
-| coverage 90% of lines and branches | 100% / 96.9% (partition), 99.9% / 94.6% (chip); the hold arms of the gated banks are reached only in scan shift | both | sign-off `coverage` |
-| mutants caught (26 of 30 and 14 of 20 needed) | 26 of 30 and 19 of 20 (partition); 27 of 30 and 19 of 20 (chip) | both | sign-off `mutants`, `make mutant-equiv` |
-| each gated unit equal to its 1.0 source | 20 units proved, with the gate passing the clock and as a load enable; `burst_rx`'s 1.0 copy carries the 1.2 overflow acknowledge | both | `make gate-equiv` |
-| ECO: outline, pins and top netlist unchanged | unchanged; 0 start cells moved or resized, 58 cells and 25 buffers added, 44 spares taken, 130 nets rerouted | both | sign-off `frozen` |
+| power on the workload at most 22.0 mW a partition, 175.0 mW the chip | 21.07 mW (change: 21.08 mW); 165.2 mW (1.2: 164.8 mW) | 165.2 mW | sign-off `power`, `goals` |
+| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.204 ns (partition), +0.963 ns (top), +0.078 ns (changed partition) | +0.930 ns | sign-off `slack` |
+| hold with 50 ps uncertainty, slow and fast | +0.086 ns (partition), +0.102 ns (top) | +0.102 ns | sign-off `slack` |
+| setup and hold flat across both levels, func and shift, slow and fast | setup +0.288 ns, hold +0.086 ns; partition ports +0.963 ns setup, +0.228 ns hold | setup +0.288 ns, hold +0.086 ns; partition ports +0.963 ns setup, +0.228 ns hold | `make check-flat`, `check-flat-a1` |
+| clock insertion at most 6.0 ns from the pad, every gated sink counted | 2.79 ns (slow), 1.22 ns (fast) | 2.79 ns (slow), 1.22 ns (fast) | `make check-flat` |
+| skew at most 0.7 ns across both levels, both modes | func 0.371 ns (slow), 0.161 ns (fast); shift 0.372 and 0.161 ns | func 0.371 ns (slow), 0.161 ns (fast); shift 0.372 and 0.161 ns | `make check-flat` |
+| clock pin slew at typical at most 150 ps | 89 ps (partition), 81 ps (top) | 81 ps | sign-off `clocks` |
+| DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins (slow and fast) | met, FORMAT free (both formats) | sign-off `slack`, `sdc` |
+| output rate at least 65.0 MS/s | 65.0026 MS/s, every sample checked | 65.0026 MS/s | bench `test=workload` |
+| utilization 62% (partition), 63% (top, plan's definition) | 62.4% (change: 62.6%), 63.9% (1.2: 63.2%), within the plan's one point | 63.9% | `make check-floorplan-routed` |
+| die area at most 695,000 um2 (partition), 7,300,000 um2 (top) | 694,531 um2; 7,236,100 um2 (2690 x 2690 um) | 7,236,100 um2 | sign-off `goals` |
+| channels between partitions at most 50 um | 49.92 um; trunk channel 30.24 um | unchanged | `make check-floorplan-routed` |
+| IR drop 1.0% partition, 2.0% top | 0.024%; 0.57% | 0.57% | sign-off `ir` |
+| DC current density within the technology LEF | 8% (partition), 41% (top) of the limit at worst | 41% of the limit at worst | `make check-em`, `check-em-a1` |
+| antenna ratio, strict deck across the partition edge | no gate over 200 on the A0 chip GDS | no gate over 200 on the A1 GDS | `make check-antenna-strict` (separate runs) |
+| TopMetal2 spacing (TM2.bR) | no violation | no violation | `make check-tm2`, `check-tm2-a1` |
+| DRC and LVS, no waiver | 0 counted markers, LVS clean | 0 counted markers, LVS clean | sign-off `drc`, `lvs` |
+| partition layout in the chip GDS | the same as the signed-off partition GDS, chip and chip over the ECO | the same as the changed partition's | `make check-gds-partition` |
+| metal-only change | - | 0 cells added, removed, moved or resized; ports, clock tree, base layers, pins, pin order, outline, TopVia2 and TopMetal2 unchanged; 20 base layers equal to A0's GDS by XOR | sign-off `frozen`, `goals`; `make eco-a1` |
+| coverage 90% of lines and branches | 100% / 96.9% (partition), 99.9% / 94.6% (chip) | 99.9% / 94.8% (1,883 of 1,884 lines, 1,034 of 1,091 branches) | sign-off `coverage` |
+| mutants caught (26 of 30 and 14 of 20 needed) | 26 of 30 and 19 of 20 (partition); 27 of 30 and 19 of 20 (chip) | 27 of 30 and 19 of 20 | sign-off `mutants`, `make mutant-equiv` |
+| each gated unit equal to its 1.0 source | 20 units proved, with the gate passing the clock and as a load enable | - | `make gate-equiv` |
+| equivalence of the changed netlist with its RTL | - | proved (sign-off `equiv`, `rtl`; `make equiv-a1`) | |
 
 Sizes: the partition is 937.44 x 740.88 um (core 927.84 x 725.76 um) with
 two burst SRAMs; the die is 2690 x 2690 um (core 1924.80 x 1931.58 um,
 spine 419.58 um, pad pitch 98.4 um). The partition holds 36 clock gates in
 front of 932 of its 2,562 flip-flops, and the top 53 gates, with 14 copies,
-in front of 2,094 of its 2,812. The gates, their banks and enable rates are
-in the plan's section Dynamic power, and the power of both releases by
-level, unit and group in `runs/power_release_1_1.rst`.
+in front of 2,094 of its 2,812 functional flip-flops, besides 23 spare
+flip-flops held in reset. The gates, their banks and enable rates are in
+the plan's section Dynamic power, and the power of the releases by level,
+unit and group in `runs/power_release_1_1.rst`.
 
-Closed in this release: the burst port's overflow protection, specified
-and tested at the pins with a stopped `core_clk`, and fixed where the new
-case showed a fault; the mutant bar at both chip configurations; and the
-bench gaps that release 1.1 listed, where a stimulus within the
-specification can show them (STATUS.BUSY after a realignment, a run that
-ends in an SPI read). Release 1.1 closed the power goals with clock gates
-proved against the 1.0 sources (`make gate-equiv`) and made each timing
-model in a session of one corner, with a check that every delay grows from
-the fast corner to the slow one (`views.py corners`).
+Closed in this release: spare cells over the chip top by a rule that knows
+no particular change, with their cost recorded; a functional change made
+and signed off in the metal and via layers alone, with the base layers
+proved unchanged; the top's hold buffers measured one corner at a time
+(about 113 of 370 needed, `make hold-need-harz_tsp`). Release 1.2 closed
+the burst port's overflow protection and the mutant bar at both chip
+configurations, and release 1.1 the power goals.
 
 What is open or rests on an assumption:
 
+- The partition's spare cells stand only beside its ramp shapers, and the
+  ramp-table change took 44 of its 60, so a further metal-only fix inside
+  the partition has 16 spares, all beside the ramp shapers. The partition's
+  spare rule is unchanged in this release. The top's groups sit in the
+  trunk channel and the spine only, because legalization treats the
+  vertical channel's partial blockage as full.
+- Sign-off's `[frozen] layers` holds every layer that it names, so
+  `signoff/harz_tsp_a1.toml` names only TopVia2 and TopMetal2, which the
+  change leaves alone, and holds the base layers with `keep`. Listing the
+  metal and via layers there would forbid the change itself.
+- After every `rst_n`, FORMAT is 0 and the pins show 0x8000 until the host
+  writes OUTFMT, which a two's-complement DAC reads as negative full scale
+  (`doc/interface.rst`, section Output format).
+- The A1 bench runs take about 38.5 s of sign-off's 40 s budget. Its
+  handling of a segment that starts one sample late at an `F` line has run
+  only on an edited expected file, the end of its 8-cycle window for both
+  zero codes has no bad input of its own, and no case cuts a write to 0x08
+  with `spi_cs_n` after its last clock edge
+  (`runs/harz_tsp_bench_checks.rst`).
+- The flow's hold repair, with both corners loaded and a 0.08 ns margin,
+  put 370 hold buffers into the top, where about 113 are needed one corner
+  at a time (`runs/harz_tsp_spares.rst`). The repair is unchanged.
+- The clock trunk's buffer planned in the lower vertical channel is
+  legalized about 135 um away into the spine's pin zone, as in release 1.2,
+  so the trunk runs about 750 um up the channel without a buffer. Sign-off's
+  clock slew and the flat insertion and skew pass.
 - Four chip mutants and five of the partition's survive every case. Why
   no case can show them is in `tests/cases/README.rst`, and the five that a
   clock gate hides are proved equal to their units by `make mutant-equiv`.
@@ -128,9 +160,9 @@ What is open or rests on an assumption:
   timing read sign-off's parasitics of both levels and pass.
 - Neither level's extraction counts the floating metal fill.
 - The strict antenna deck is not part of `make signoff` (about 30 minutes a
-  layout). It ran once on the chip GDS of the 1.2 layout, which the release
-  run rebuilt with the same geometry, and found no gate over 200
-  (`runs/harz_tsp_antenna_strict.rst`).
+  layout). It ran once on the A0 chip GDS and once on the A1 GDS of the
+  development build, which the release run rebuilt with the same geometry,
+  and found no gate over 200 on either (`runs/harz_tsp_antenna_strict.rst`).
 - `make signoff` runs sign-off's DRC without the kit's extra rules, as
   sign-off does for a release of over 10,000 cells. Run on their own (862
   rules at the partition on its 1.1 layouts, which 1.2 keeps, and 863 with
@@ -164,12 +196,15 @@ flow calls, and their versions, are listed in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, the ECO's model, bench, database, equivalence, scan and four-state checks, and the clock gate proofs and rates |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, the ECO's model, bench, database, equivalence, scan and four-state checks, revision A1's model checks, bench and coverage, and the clock gate proofs and rates |
 | `make place` | synthesis and placement of both levels |
 | `make route-modulator route-harz_tsp` | clock trees, routing and fill |
 | `make gds-modulator gds-harz_tsp` | GDS, the top's with seal ring and fill |
 | `make eco-modulator` | the ramp-table change on the signed-off partition database |
-| `make signoff` | the whole sign-off of both levels and of the ECO, with the release bars, the project's own checks on both databases, and the hand-off views |
+| `make eco-a1` | revision A1 on the signed-off chip database over the changed partition, its GDS, base-layer XOR and report of instances touched |
+| `make equiv-a1`, `make checks-a1` | equivalence of A1's netlist with its RTL, and the project checks at A1 |
+| `make hold-need-harz_tsp` | how many of the top's hold buffers each mode and corner alone needs |
+| `make signoff` | the whole sign-off of both levels, of the ECO and of revision A1, with the release bars, the project's own checks on every database, and the hand-off views |
 | `make checks` | scan shift, four-state, flat timing, port budget and current density checks, and the three clock gate checks below |
 | `make gate-equiv` | proves every unit that the clock gates changed equal to its release 1.0 source in `tests/cases/release_1_0/` |
 | `make gate-rates` | runs the workload with a monitor on every clock gate and writes each gate's enable rate |
@@ -194,9 +229,9 @@ missing and runs `make ci`.
 | `rtl/` | SystemVerilog: `modulator/` the partition, `top/` the chip top, `common/` the wrappers of kit cells |
 | `model/` | the bit-exact reference model and the generator of the ROM tables |
 | `tb/`, `tests/` | the chip testbench, its cases and their generator |
-| `eco/` | the ramp-table change as patches to the frozen sources |
+| `eco/` | the ramp-table change as patches to the frozen sources, and revision A1's in `eco/a1/` |
 | `constraints/` | SDC of both levels in the `func` and `shift` modes |
-| `flow/` | the layout scripts, one per stage, the ECO (`flow/eco/`), the views (`flow/views/`) and the project's own checks (`flow/checks/`) |
+| `flow/` | the layout scripts, one per stage, the ECO (`flow/eco/`), revision A1 (`flow/a1/`), the views (`flow/views/`) and the project's own checks (`flow/checks/`) |
 | `designs/`, `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and sign-off excerpts |
 | `tools/` | everything that names the tools |
