@@ -72,6 +72,7 @@ overblock-probe:
 
 include flow/checks/em.mk
 include flow/checks/antenna.mk
+include flow/checks/power_corners.mk
 
 # All of them, failing at the end if any failed
 checks:
