@@ -188,7 +188,7 @@ signoff-levels: place gds-modulator gds-harz_tsp
 
 SIGNOFF_STEPS := signoff-levels signoff-eco signoff-a1 checks check-flat-eco check-scan-eco check-xprop-eco check-em-eco \
                  check-floorplan-routed check-floorplan-routed-eco check-tm2 check-gds-partition \
-                 check-gds-partition-eco checks-a1 views
+                 check-gds-partition-eco checks-a1 check-fill-timing power-corners views
 signoff:
 	@echo "signoff: commit $$(git rev-parse --short=12 HEAD)$$([ -z "$$(git status --porcelain)" ] || echo -dirty)"
 	@failed=""; \
@@ -243,6 +243,9 @@ doc-pictures: doc/images/harz_tsp_routed.png doc/images/modulator_final.png
 -include eco/a1/rules.mk
 -include flow/eco/rules.mk
 -include flow/a1/rules.mk
+
+# Timing with the metal fill of every configuration
+include flow/checks/fill.mk
 
 # Hand-off views of every level
 -include flow/views/rules.mk

@@ -1,0 +1,103 @@
+# Timing with the metal fill
+
+set mode $::env(FILL_MODE)
+set corner $::env(FILL_CORNER)
+set case $::env(FILL_CASE)
+set out $::env(REPORT_PREFIX)
+
+set spefs [dict values $::env(SPEFS)]
+foreach path [concat $::env(NETLISTS) $spefs $::env(SDC_FILE) $::env(LEF_FILES) $::env(LIB_FILES)] {
+    if {![file exists $path]} {
+        puts "FAIL missing $path"
+        exit 1
+    }
+}
+
+# Link the design; at the chip the partition is a module, so that each
+# placement is timed through its own cells
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design -hier $::env(TOP)
+
+# Read each SPEF under its instance path; the top's have none
+foreach {path spef} $::env(SPEFS) {
+    puts "fill: $case parasitics [expr {$path eq "-" ? "of the top" : "of $path"}] from $spef"
+    if {$path eq "-"} {
+        read_spef $spef
+    } else {
+        read_spef -path $path $spef
+    }
+}
+
+# Count the loaded nets whose driver has no parasitics
+sta::with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+set missed 0
+foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        incr missed
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {$other ne $pin && [get_property $other direction] ne "output"} {
+            incr missed
+            break
+        }
+    }
+}
+puts "fill: $case unannotated loaded nets $missed"
+
+# Constrain as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+set_propagated_clock [all_clocks]
+
+# Worst slack and the worst paths of the check this corner judges
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+set worst [sta::worst_slack -$check]
+puts [format "fill: %s %s %s %s worst %.4f" $case $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] $worst]
+sta::with_output_to_variable ends {
+    report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 4
+}
+set file [open ${out}_paths.txt w]
+puts $file $ends
+close $file
+report_checks -path_delay $check -group_path_count 3 -sort_by_slack -digits 4 -fields {cap slew} > ${out}_detail.txt
+
+# Slack at the driver of every net, for the nets that lost most
+if {$check eq "max"} {
+    set file [open ${out}_drivers.txt w]
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        if {[get_property $pin is_hierarchical]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set slack [get_property $pin slack_max]
+        if {$net ne "" && $slack ne "" && $slack < 1e29} {
+            puts $file "[get_full_name $pin] [get_full_name $net] [format %.4f $slack]"
+        }
+    }
+    close $file
+}
+puts "fill: $case done"
