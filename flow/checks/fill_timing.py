@@ -108,6 +108,32 @@ def corner_spef(raw, corner, path):
     return path
 
 
+def spef_parts(path):
+    text = open(path).read()
+    start = text.index("*D_NET")
+    head = text[:start]
+    names = {value.replace("\\", ""): "*" + key for key, value in re.findall(r"^\*(\d+) (\S+)", head, re.M)}
+    blocks = re.split(r"(?m)^(?=\*D_NET )", text[start:])
+    nets = {block.split(None, 2)[1]: block for block in blocks if block.startswith("*D_NET ")}
+    return head, names, nets
+
+
+def clock_bare_spef(with_path, without_path, clock_nets, path):
+    # Take the clock nets' parasitics from the extraction without fill
+    head, names, nets = spef_parts(with_path)
+    bare_head, bare_names, bare_nets = spef_parts(without_path)
+    if names != bare_names:
+        raise CheckError(f"{with_path} and {without_path} name their nets differently")
+    swapped = 0
+    for name in clock_nets:
+        token = names.get(name)
+        if token in nets:
+            nets[token] = bare_nets[token]
+            swapped += 1
+    open(path, "w").write(head + "".join(nets.values()))
+    return swapped
+
+
 def spef_body(path):
     return [line for line in open(path).read().splitlines() if not line.startswith("*DATE")]
 
@@ -130,7 +156,8 @@ def timing(args, level, mode, corner, case, spefs, prefix):
     environment = {"FILL_MODE": mode, "FILL_CORNER": corner, "FILL_CASE": case, "REPORT_PREFIX": prefix,
                    "NETLISTS": " ".join(netlists), "SPEFS": " ".join(spefs), "TOP": args.top,
                    "SDC_FILE": args.sdc_func if mode == "func" else args.sdc_shift,
-                   "LEF_FILES": args.lefs, "LIB_FILES": libs}
+                   "LEF_FILES": args.lefs, "LIB_FILES": libs,
+                   "CLOCK_NETS": prefix + "_clock_nets.txt" if case == "without" else ""}
     log = run(shlex.split(args.timer) + ["-log", prefix + ".log", os.path.join(HERE, "fill_timing.tcl")],
               prefix + ".out", environment)
     log = open(prefix + ".log").read()
@@ -336,24 +363,61 @@ def main():
             runs[futures[future]] = future.result()
             note(f"{args.name}: timed {' '.join(futures[future])}")
 
+    # Time again with the fill on data nets only. The clock's capturing
+    # branch gains delay from the fill as well, which credits setup; with
+    # the clock nets bare, that credit is not taken.
+    bare = {}
+    for mode in MODES:
+        for corner in ("slow", "fast"):
+            clock_nets = [line.strip().replace("\\", "") for line in
+                          open(need(runs[(mode, corner, "without")]["prefix"] + "_clock_nets.txt", "clock nets"))]
+            if not clock_nets:
+                raise CheckError(f"no clock net in {mode} mode")
+            files = []
+            swapped = 0
+            for (path, with_path), (_, without_path) in zip(pairs(listed[("with", corner)]), pairs(listed[("without", corner)])):
+                if with_path == without_path:
+                    files += [path, with_path]
+                    continue
+                inner = [name[len(path) + 1:] for name in clock_nets if name.startswith(path + "/")] if path != "-" else \
+                        [name for name in clock_nets if not re.match(r"u_mod\d/", name)] if chip else clock_nets
+                bare_path = with_path[:-5] + f"_{mode}_clock_bare.spef"
+                swapped += clock_bare_spef(with_path, without_path, inner, bare_path)
+                files += [path, bare_path]
+            note(f"{args.name}: {mode} {corner} {swapped} of {len(clock_nets)} clock nets without fill")
+            verdict(swapped >= len(clock_nets) * 0.95,
+                    f"clock nets: {swapped} of {len(clock_nets)} found in the parasitics, {mode} {corner}")
+            bare[(mode, corner)] = files
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs // 2)) as pool:
+        futures = {pool.submit(timing, args, args.level, mode, corner, "clock_bare", files,
+                               os.path.join(args.work, f"timing_clock_bare_{mode}_{corner}")): (mode, corner, "clock_bare")
+                   for (mode, corner), files in bare.items()}
+        for future in concurrent.futures.as_completed(futures):
+            runs[futures[future]] = future.result()
+            note(f"{args.name}: timed {' '.join(futures[future])}")
+
     slack_rows = []
     for mode in MODES:
         for corner in ("slow", "fast"):
             without, with_fill = runs[(mode, corner, "without")], runs[(mode, corner, "with")]
+            clock_bare = runs[(mode, corner, "clock_bare")]
             verdict(with_fill["missed"] == without["missed"],
                     f"annotation: {mode} {corner} {with_fill['missed']} loaded nets without parasitics with fill, "
                     f"{without['missed']} without")
-            slack_rows.append((mode, corner, with_fill["check"], without["worst"], with_fill["worst"]))
-            verdict(with_fill["worst"] >= 0,
-                    f"{with_fill['check']} {mode} {corner}: {with_fill['worst']:.3f} ns with fill "
-                    f"({without['worst']:.3f} ns without)")
+            worst = min(with_fill["worst"], clock_bare["worst"])
+            slack_rows.append((mode, corner, with_fill["check"], without["worst"], with_fill["worst"], clock_bare["worst"]))
+            verdict(worst >= 0,
+                    f"{with_fill['check']} {mode} {corner}: {worst:.3f} ns with fill ({with_fill['worst']:.3f} on every net, "
+                    f"{clock_bare['worst']:.3f} with bare clock nets; {without['worst']:.3f} ns without)")
 
     # Report the worst paths and the nets that lost most
     report = [f"Timing with metal fill, {args.name}", "", "Written by flow/checks/fill_timing.py (make check-fill-timing).",
               f"GDS {args.gds}, commit {commit()}", ""]
-    report += ["Worst slack (ns)", "", f"{'mode':6} {'corner':6} {'check':6} {'without':>8} {'with':>8} {'change':>8}"]
-    for mode, corner, check, without, with_fill in slack_rows:
-        report.append(f"{mode:6} {corner:6} {check:6} {without:8.3f} {with_fill:8.3f} {with_fill - without:8.3f}")
+    report += ["Worst slack (ns); with fill on every net, and on data nets with the clock nets bare", "",
+               f"{'mode':6} {'corner':6} {'check':6} {'without':>8} {'with':>8} {'clocks bare':>12} {'change':>8}"]
+    for mode, corner, check, without, with_fill, clock_bare in slack_rows:
+        worst = min(with_fill, clock_bare)
+        report.append(f"{mode:6} {corner:6} {check:6} {without:8.3f} {with_fill:8.3f} {clock_bare:12.3f} {worst - without:8.3f}")
     report += ["", "Capacitance that the fill adds, typical extraction (fF)", "",
                f"{'level':10} {'fill layer':20} {'shapes':>8} {'added':>10} {'of total':>9}"]
     for level, name, count, gain, share in cap_rows:
@@ -388,6 +452,10 @@ def main():
         return 1
     print(f"check-fill-timing {args.name}: PASS")
     return 0
+
+
+def pairs(listed):
+    return list(zip(listed[0::2], listed[1::2]))
 
 
 def commit():

@@ -73,6 +73,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 set_propagated_clock [all_clocks]
 
+# List the clock nets, whose parasitics the third case takes without fill
+if {$::env(CLOCK_NETS) ne ""} {
+    set file [open $::env(CLOCK_NETS) w]
+    foreach net [sta::find_all_clk_nets] {
+        puts $file [get_full_name $net]
+    }
+    close $file
+}
+
 # Worst slack and the worst paths of the check this corner judges
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set worst [sta::worst_slack -$check]
