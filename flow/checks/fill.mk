@@ -2,7 +2,10 @@
 
 FILL_TIMING := $(B)/checks/fill
 FILL_TIMING_JOBS ?= 6
-FILL_TIMING_TIMER = $(PNR) -no_init -no_splash -exit -threads 2
+# The partition is timed in sign-off's own timer, whose figures it must
+# repeat without the fill; the chip flat, as check-flat times it
+FILL_PARTITION_TIMER := openroad -no_init -no_splash -exit -threads 2
+FILL_CHIP_TIMER = $(PNR) -no_init -no_splash -exit -threads 2
 
 # Each configuration's GDS, databases and sign-off parasitics
 fill_partition_args = --partition-odb $(1)/modulator/layout/final.odb --partition-netlist $(1)/modulator/layout/final.v \
@@ -11,7 +14,7 @@ fill_top_args = --top-odb $(1)/harz_tsp/layout/final.odb --top-netlist $(1)/harz
 	--top-def $(1)/harz_tsp/layout/final.def --top-parasitics $(1)/harz_tsp/parasitics --pad-spef $(2)
 
 fill_run = python3 flow/checks/fill_timing.py --name $(1) --work $(FILL_TIMING)/$(1) --rules $(RCX_RULES) \
-	--extractor "$(SIGNOFF_EXTRACTOR)" --timer "$(FILL_TIMING_TIMER)" --jobs $(FILL_TIMING_JOBS) \
+	--extractor "$(SIGNOFF_EXTRACTOR)" --jobs $(FILL_TIMING_JOBS) \
 	--sdc-func $($(2)_SDC) --sdc-shift $($(2)_SDC_shift) $(3)
 
 # The top's port nets that abut their pads, written as check-flat does
@@ -22,11 +25,13 @@ fill_pads = mkdir -p $(FILL_TIMING)/$(1) && \
 .PHONY: check-fill-timing $(addprefix check-fill-timing-,modulator modulator_eco harz_tsp harz_tsp_eco harz_tsp_a1)
 check-fill-timing-modulator:
 	@$(call fill_run,modulator,modulator,--level partition --top modulator --gds $(B)/modulator/final.gds \
+	  --timer "$(FILL_PARTITION_TIMER)" --signoff-report $(SIGNOFF_OUT)/modulator/report.json \
 	  $(call fill_partition_args,$(SIGNOFF_OUT)) --lefs "$(modulator_LEFS)" \
 	  --libs-slow "$(call modulator_LIBS,slow)" --libs-fast "$(call modulator_LIBS,fast)")
 
 check-fill-timing-modulator_eco:
 	@$(call fill_run,modulator_eco,modulator,--level partition --top modulator --gds $(ECO_MODULATOR)/final.gds \
+	  --timer "$(FILL_PARTITION_TIMER)" --signoff-report $(ECO_SIGNOFF)/modulator/report.json \
 	  $(call fill_partition_args,$(ECO_SIGNOFF)) --lefs "$(modulator_LEFS)" \
 	  --libs-slow "$(call modulator_LIBS,slow)" --libs-fast "$(call modulator_LIBS,fast)")
 
@@ -34,7 +39,7 @@ check-fill-timing-modulator_eco:
 define fill_chip
 check-fill-timing-$(1):
 	@$$(call fill_pads,$(1),$(5),$(3))
-	@$$(call fill_run,$(1),harz_tsp,--level chip --top harz_tsp --gds $(2) \
+	@$$(call fill_run,$(1),harz_tsp,--level chip --top harz_tsp --gds $(2) --timer "$$(FILL_CHIP_TIMER)" \
 	  $$(call fill_partition_args,$(4)) $$(call fill_top_args,$(3),$(FILL_TIMING)/$(1)/pad_nets.spef) \
 	  --lefs "$$(FLAT_LEFS)" --libs-slow "$$(call FLAT_LIBS,slow)" --libs-fast "$$(call FLAT_LIBS,fast)")
 endef

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import shlex
@@ -205,6 +206,7 @@ def main():
     parser.add_argument("--top-def")
     parser.add_argument("--top-parasitics")
     parser.add_argument("--pad-spef")
+    parser.add_argument("--signoff-report")
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--libs-slow", required=True)
     parser.add_argument("--libs-fast", required=True)
@@ -404,6 +406,11 @@ def main():
             verdict(with_fill["missed"] == without["missed"],
                     f"annotation: {mode} {corner} {with_fill['missed']} loaded nets without parasitics with fill, "
                     f"{without['missed']} without")
+            if args.signoff_report:
+                figure = f"{with_fill['check']}_slack_{mode}_{CORNERS[corner]}_ns"
+                theirs = json.load(open(need(args.signoff_report, "sign-off report"))).get("figures", {}).get(figure)
+                verdict(theirs is not None and abs(theirs - without["worst"]) < 0.0005,
+                        f"timing setup: {mode} {corner} without fill {without['worst']:.4f} ns, sign-off's {figure} {theirs}")
             worst = min(with_fill["worst"], clock_bare["worst"])
             slack_rows.append((mode, corner, with_fill["check"], without["worst"], with_fill["worst"], clock_bare["worst"]))
             verdict(worst >= 0,
@@ -441,6 +448,20 @@ def main():
             for loss, pin, net in chosen[:10]:
                 gain, total = net_gain(net, base, added, chip)
                 report.append(f"{pin:70} {before[pin][1]:8.3f} {after[pin][1]:8.3f} {loss:7.3f} {gain:8.2f} {total:8.2f}")
+
+        # List the nets that the fill loaded most, with their drivers' slack
+        drivers = {after[pin][0].replace("\\", ""): pin for pin in after}
+        gains = []
+        for net in drivers:
+            gain, total = net_gain(net, base, added, chip)
+            if gain == gain:
+                gains.append((gain, total, net))
+        report += ["", f"Nets with the most capacitance from the fill, {mode} mode, slow corner", "",
+                   f"{'net':60} {'fill fF':>8} {'net fF':>8} {'without':>8} {'with':>8} {'lost':>7}"]
+        for gain, total, net in sorted(gains, reverse=True)[:10]:
+            pin = drivers[net]
+            report.append(f"{net:60} {gain:8.2f} {total:8.2f} {before[pin][1]:8.3f} {after[pin][1]:8.3f} "
+                          f"{before[pin][1] - after[pin][1]:7.3f}")
 
     report += ["", "Verdicts", ""] + lines
     report.append("")

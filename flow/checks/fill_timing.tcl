@@ -77,7 +77,10 @@ set_propagated_clock [all_clocks]
 if {$::env(CLOCK_NETS) ne ""} {
     set file [open $::env(CLOCK_NETS) w]
     foreach net [sta::find_all_clk_nets] {
-        puts $file [get_full_name $net]
+        if {[catch {get_full_name $net} name]} {
+            set name [$net getName]
+        }
+        puts $file $name
     }
     close $file
 }
@@ -86,12 +89,8 @@ if {$::env(CLOCK_NETS) ne ""} {
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set worst [sta::worst_slack -$check]
 puts [format "fill: %s %s %s %s worst %.4f" $case $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] $worst]
-sta::with_output_to_variable ends {
-    report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 4
-}
-set file [open ${out}_paths.txt w]
-puts $file $ends
-close $file
+report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 4 \
+    > ${out}_paths.txt
 report_checks -path_delay $check -group_path_count 3 -sort_by_slack -digits 4 -fields {cap slew} > ${out}_detail.txt
 
 # Slack at the driver of every net, for the nets that lost most
