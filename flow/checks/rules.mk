@@ -54,6 +54,7 @@ check-gds-partition: $(CHECK_CHIP_GDS) $(CHECK_PARTITION_GDS)
 	  --cell $(modulator_TOP) --report $(CHECKS)/gds_partition.txt
 
 include flow/checks/flat.mk
+include flow/checks/pads.mk
 
 # Port slack of every partition copy from the flat timing reports
 .PHONY: port-budgets
