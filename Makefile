@@ -161,10 +161,11 @@ each_level = failed=""; for level in $(LEVELS); do $(1) || failed="$$failed $$le
 
 .PHONY: bench early signoff signoff-levels ci validate
 bench:
-	@$(call each_level,signoff run signoff/$$level.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(B)/signoff/$$level.bench)
+	@$(call each_level,signoff run signoff/$$level.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS) \
+	  --out $(B)/signoff/$$level.bench)
 
 early: $(modulator_PLACED) $(harz_tsp_PLACED)
-	@$(call each_level,signoff run signoff/$$level.toml --early $$(case $$level in \
+	@$(call each_level,signoff run signoff/$$level.toml -j $(THREADS) --early $$(case $$level in \
 	  $(foreach level,$(LEVELS),$(level)$(rparen) echo $(basename $($(level)_PLACED)).def;;) esac))
 
 validate:
@@ -188,7 +189,7 @@ signoff-levels: place gds-modulator gds-harz_tsp
 
 SIGNOFF_STEPS := signoff-levels signoff-eco signoff-a1 checks check-flat-eco check-scan-eco check-xprop-eco check-em-eco \
                  check-floorplan-routed check-floorplan-routed-eco check-tm2 check-gds-partition \
-                 check-gds-partition-eco checks-a1 check-fill-timing power-corners views
+                 check-gds-partition-eco checks-a1 check-fill-timing check-pads power-corners views
 signoff:
 	@echo "signoff: commit $$(git rev-parse --short=12 HEAD)$$([ -z "$$(git status --porcelain)" ] || echo -dirty)"
 	@failed=""; \
@@ -197,19 +198,69 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-# Continuous integration runs every check, one after the other, and fails at
-# the end if any of them failed
+# Continuous integration runs every check of CI_CHECKS once, in lanes that
+# run side by side. A lane runs its checks one after the other with its own
+# thread count, so that the lanes together never use more than 15 cores. The
+# flow lane keeps the thread counts that the layout stages set for themselves.
+# Each check's output is printed whole when it ends, with its verdict, and the
+# run fails at the end if any check failed.
 CI_CHECKS := validate bench place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed \
              equiv pictures check-floorplan check-scan check-xprop eco-model bench-eco eco-modulator equiv-modulator-eco \
              check-scan-eco check-xprop-eco a1-model bench-a1 gate-equiv gate-rates mutant-equiv
+
+CI_LANES := flow levels proofs
+CI_LANE_flow := place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed equiv pictures \
+                check-floorplan check-scan check-xprop eco-modulator equiv-modulator-eco check-scan-eco check-xprop-eco \
+                gate-rates mutant-equiv eco-model bench-eco
+CI_LANE_levels := validate bench
+CI_LANE_proofs := gate-equiv a1-model bench-a1
+CI_THREADS_levels := 6
+CI_THREADS_proofs := 1
+CI_THREADS_bench-eco := 8
+CI_OUT := $(B)/ci
+
+ci_lane_checks := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+ifneq ($(sort $(ci_lane_checks)) $(words $(ci_lane_checks)),$(sort $(CI_CHECKS)) $(words $(CI_CHECKS)))
+$(error the CI lanes must hold every check of CI_CHECKS exactly once)
+endif
+
+# The sources of both changes are patched once, before the lanes start. The
+# lanes then take them as they are (make -o), because two lanes that each
+# checked the same stamp could patch a copy again while the other reads it.
+CI_SHARED := $(B)/eco/src.stamp $(B)/a1/src.stamp
+
+# Run one check: $(call ci_check,NAME,TARGETS,MAKE ARGUMENTS)
+ci_check = echo "== ci: $(1) started"; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory CI_SERIAL=1 $(3) $(2) > $(CI_OUT)/$(1).log 2>&1; then verdict=passed; \
+	else verdict=FAILED; echo $(1) >> $(CI_OUT)/failed; fi; \
+	{ flock 9; cat $(CI_OUT)/$(1).log; echo "== ci: $(1) $$verdict in $$(($$(date +%s) - start)) s"; } 9> $(CI_OUT)/print.lock
+
+# Checks inside a lane run one at a time, whatever make -j the lanes got
+ifdef CI_SERIAL
+.NOTPARALLEL:
+endif
+
+# A check's thread count is its own, else its lane's, else the flow's
+ci_threads = $(addprefix THREADS=,$(firstword $(CI_THREADS_$(1)) $(CI_THREADS_$(2))))
+
+define ci_lane
+.PHONY: ci-lane-$(1)
+ci-lane-$(1):
+	@$$(foreach check,$$(CI_LANE_$(1)),$$(call ci_check,$$(check),$$(check),$$(addprefix -o ,$$(CI_SHARED)) $$(call ci_threads,$$(check),$(1)));)
+endef
+$(foreach lane,$(CI_LANES),$(eval $(call ci_lane,$(lane))))
+
+.PHONY: ci
 ci:
-	@failed=""; \
-	for check in $(CI_CHECKS); do \
-	  echo "== ci: $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "== ci: failed:$$failed"; exit 1; fi; \
-	echo "== ci: passed"
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	@echo "== ci: commit $$(git rev-parse --short=12 HEAD 2>/dev/null), lanes$(foreach lane,$(CI_LANES), $(lane):$(words $(CI_LANE_$(lane)))$(if $(CI_THREADS_$(lane)),:THREADS=$(CI_THREADS_$(lane))))"
+	@$(call ci_check,sources,eco-sources a1-sources,)
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES))
+	@total=$$(($(words $(CI_CHECKS)) + 1)); failed=$$(cat $(CI_OUT)/failed 2>/dev/null | wc -l); \
+	if [ $$failed -ne 0 ]; then echo "== ci: failed:" $$(cat $(CI_OUT)/failed); else echo "== ci: passed"; fi; \
+	echo "ci: $$((total - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 .PHONY: clean
 clean:
