@@ -15,7 +15,8 @@ COMMANDS = {
 }
 VERDICT = re.compile(r"^(PASS|FAIL|N/A|ERROR|OPEN)\s")
 CHECK_LINE = re.compile(r"^(== check|== eco|== a1|PASS |FAIL |check-[a-z0-9-]+: |checks: |checks-a1: |scan shift: |"
-                        r"four-state |flat: |floorplan|check_tm2: |em: |antenna: |signoff: |views: |base: |touched: )")
+                        r"four-state |flat: |floorplan|check_tm2: |em: |antenna: |signoff: |views: |base: |touched: |"
+                        r"check-fill-timing |fill: \w+ (PASS|FAIL) |== power)")
 
 # Slack of each partition port, which the port budget table carries
 PORT_LINE = re.compile(r"^flat: u_mod\d \S+\s+setup ")
