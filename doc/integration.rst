@@ -1087,13 +1087,32 @@ pairs. The order and sides are fixed, but the positions follow the chip's
 floorplan. Take them from ``build/views/harz_tsp/harz_tsp_pads.txt``, which
 ``make views`` writes from the layout.
 
-Every output pad drives the board's 10 pF, about 4.8 times the 2.1 pF that
-the kit's Liberty gives ``sg13g2_IOPadOut16mA`` as its maximum load. The
-pad's delay tables reach 10 pF, and the chip's timing, including the DAC
-window at the pins, uses them there. Sign-off's electrical check excepts
-the pads' output pins with that reason (``signoff/harz_tsp.toml``). The
-pads' timing at 10 pF therefore rests on the kit's tables beyond their
-stated limit, which this project has not characterized.
+Every output pad drives the board's 10 pF. The kit's Liberty gives
+``sg13g2_IOPadOut16mA`` a ``max_capacitance`` of 2.095 pF at the slow
+corner, 4.213 pF at the typical and 6.496 pF at the fast one, so the
+board's load lies beyond it at every corner. The pad's delay tables reach
+15 pF, and sign-off times the pins with them. Sign-off's electrical check
+excepts the pads' output pins with that reason (``signoff/harz_tsp.toml``).
+
+``make check-pads`` checks those tables with ngspice. It simulates the kit's
+SPICE netlist of the pad with the kit's models at the slow, typical and
+fast corners of the three pad Liberty files, driven with the input slew
+that the routed netlist shows at each pad and loaded with a lumped 10 pF.
+The plan gives no package parasitics, so none is simulated. At 2.1 pF the
+simulation must lie within 15% of the tables, and it lies 5% to 12% below
+them at every corner. At 10 pF the simulated delays are 6% to 9% shorter
+than the tables. The check then times the output pins of the chip and of
+revision A1 at the slow and fast corners with each pad's simulated delays,
+and every budget holds: the DAC window in both output formats, ``spi_miso``
+and the scan outputs in shift. The DAC window changes by under 0.03 ns,
+because ``dac_clk`` leaves through the same pad type. The largest change is
+0.33 ns less hold on the scan outputs at the slow corner, with 7.4 ns
+left. The run is recorded in ``runs/harz_tsp_pads_spice.rst``.
+
+To simulate at all in ngspice 45, the check drops the soft breakdown
+(NBV) from the kit's antenna diode model ``darea`` in a run-time copy of
+the diode library. Your own pad simulations in ngspice will need the same
+or another remedy.
 
 ======  ======  ===============  ===========  =========  ==========
 number  side    name             kind         direction  supply
@@ -1183,6 +1202,110 @@ number  side    name             kind         direction  supply
 The DAC outputs are specified into 10 pF, with data valid 3.0 ns before to
 1.5 ns after the rising edge of ``dac_clk`` at the pins. The data changes
 when ``dac_clk`` falls.
+
+
+Power and supply currents
+=========================
+
+The chip's power on the sign-off workload is given below for each corner
+and each supply, for the partition and for the chip at revisions A0 and
+A1. VDD feeds the core, the SRAMs, the four partitions and the pads' core
+side. IOVDD feeds the pad drivers and the board's load on every output pad,
+taken as 10 pF. The currents are the power divided by the corner's supply
+voltage, so they are averages over the workload and not peaks. Leakage is
+included in every figure and given on its own for the slow corner (125 C).
+
+.. list-table:: Workload power and mean current by supply
+   :header-rows: 1
+   :widths: 16 22 12 12 12 12 14
+
+   * - level
+     - corner
+     - VDD (mW)
+     - VDD (mA)
+     - IOVDD (mW)
+     - IOVDD (mA)
+     - leakage (uW)
+   * - partition, each
+     - slow (1.08 V, 125 C)
+     - 17.30
+     - 16.0
+     - 0
+     - 0
+     - 19.2
+   * - partition, each
+     - typical (1.20 V, 25 C)
+     - 21.07
+     - 17.6
+     - 0
+     - 0
+     -
+   * - partition, each
+     - fast (1.32 V, -40 C)
+     - 25.84
+     - 19.6
+     - 0
+     - 0
+     -
+   * - chip A0
+     - slow (1.08 V, 3.0 V, 125 C)
+     - 83.4
+     - 77.2
+     - 52.3
+     - 17.4
+     - 102.0 VDD, 0.2 IOVDD
+   * - chip A0
+     - typical (1.20 V, 3.3 V, 25 C)
+     - 101.5
+     - 84.6
+     - 63.6
+     - 19.3
+     -
+   * - chip A0
+     - fast (1.32 V, 3.6 V, -40 C)
+     - 124.3
+     - 94.2
+     - 76.3
+     - 21.2
+     -
+   * - chip A1
+     - slow (1.08 V, 3.0 V, 125 C)
+     - 83.4
+     - 77.3
+     - 52.3
+     - 17.4
+     - 102.2 VDD, 0.2 IOVDD
+   * - chip A1
+     - typical (1.20 V, 3.3 V, 25 C)
+     - 101.6
+     - 84.7
+     - 63.6
+     - 19.3
+     -
+   * - chip A1
+     - fast (1.32 V, 3.6 V, -40 C)
+     - 124.4
+     - 94.2
+     - 76.3
+     - 21.2
+     -
+
+The chip's VDD figures include its four partitions. The typical figures
+are sign-off's own (21.07 mW and 165.2 mW). The changed partition of A1
+draws 0.01 mW more than the partition of A0 at every corner.
+
+Of the IOVDD power, the board's 10 pF take 46.3, 56.0 and 66.7 mW at the
+three corners, and the pad drivers themselves the rest. The 10 pF figures
+scale with your real load at each pin. ``scan_out[0]`` and ``scan_out[2]``
+show the last register of their scan chains in functional operation and
+toggle with the data, so they take about 2.5 mW at the typical corner into
+10 pF. If you leave them unloaded, that power is not drawn.
+
+The activity is that of sign-off's gate-level run of the workload case
+(``test=workload``) without cell delays, so glitch power is not included.
+``make power-corners`` writes these figures into
+``build/checks/power_corners/`` from the sign-off runs, and
+``runs/harz_tsp_power_corners.rst`` describes the method.
 
 
 Clocks
@@ -1336,6 +1459,71 @@ same ``make signoff`` (``runs/signoff/harz_tsp_a1.txt``).
      - 27 of 30 and 19 of 20, with eleven bench cases
    * - output rate in the testbench (MS/s)
      - 65.003
+
+Metal fill
+----------
+
+Sign-off extracts the routed databases, which do not hold the metal fill
+of the GDS. ``make check-fill-timing`` extracts every configuration again
+with the fill of the GDS that ships, taken as grounded metal, which gives
+each net at least the capacitance of the real, floating fill (the plan's
+section Metal fill). It times setup at the slow corner and hold at the
+fast corner in both modes, with the chip flat across both levels, and
+passes at all five configurations. The fill adds 12% to the partition's
+wire capacitance and 9% to the top's.
+
+.. list-table:: Worst slack with the fill (ns)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - configuration
+     - setup, func
+     - without fill
+     - setup, shift
+     - without fill
+     - hold
+     - without fill
+   * - ``modulator``
+     - 0.127
+     - 0.204
+     - 12.819
+     - 12.896
+     - 0.102
+     - 0.086
+   * - ``modulator_eco``
+     - 0.009
+     - 0.078
+     - 12.701
+     - 12.771
+     - 0.102
+     - 0.086
+   * - ``harz_tsp``, flat
+     - 0.173
+     - 0.288
+     - 2.786
+     - 2.961
+     - 0.100
+     - 0.086
+   * - ``harz_tsp_eco``, flat
+     - 0.173
+     - 0.288
+     - 2.786
+     - 2.961
+     - 0.100
+     - 0.086
+   * - ``harz_tsp_a1``, flat
+     - 0.173
+     - 0.288
+     - 2.787
+     - 2.959
+     - 0.100
+     - 0.086
+
+The changed partition keeps the least, 9 ps, on the recovery of a ramp
+shaper register. If you extract the layouts yourself, extract them with
+the fill, or keep these margins in mind. The reports of each configuration
+are in ``runs/fill_timing/``, and ``runs/harz_tsp_fill_timing.rst`` tells
+how they were made.
 
 Ramp-table change
 =================
@@ -1695,6 +1883,9 @@ Open items
   the partition inputs than the hand-off Liberty (see section Port
   budgets). The chip's sign-off and the flat timing check read sign-off's
   parasitics, and both pass.
-* Neither level's extraction counts the floating metal fill, and the
-  output pads' timing at the board's 10 pF rests on the kit's tables
-  beyond their stated limit (section Pads and package).
+* The fill's effect on timing is bounded with the fill as grounded metal
+  (section Metal fill). The fill's own potential is not computed, and
+  hold, which the fill can move either way, is timed with the fill and
+  without it, not between.
+* The output pads were simulated without package parasitics, which the
+  plan does not give (section Pads and package).

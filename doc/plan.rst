@@ -1256,6 +1256,53 @@ one input where the partition's view holds looser than the flat path, which
 runs through fast buffers inside the partition, so the top puts a delay cell
 in front of each partition's ``scan_en`` in its shift repair.
 
+Metal fill
+----------
+
+The GDS carries metal fill that the routed databases do not hold: the
+partition's own on Metal1 to TopMetal1, the chip's on the same layers
+outside the partitions, and the chip's TopMetal2 over the whole die.
+Sign-off extracts the databases, so its timing sees no fill.
+``make check-fill-timing`` reads the fill of each configuration's GDS, adds
+it to the signed-off database, extracts with the kit's rules as sign-off
+does and times setup at the slow corner and hold at the fast corner in both
+modes, with sign-off's constraints, 5% OCV and uncertainties. Extracted
+without the fill, the same setup must give sign-off's own parasitics line
+for line, and at the partition sign-off's own slacks. At the chip, the partition is extracted once for each placement,
+with the chip's TopMetal2 over that placement carried into the partition's
+coordinates, and both levels are timed flat.
+
+The fill is floating, and the extractor has no floating conductor, so the
+fill is added as the wires of a grounded net. Grounded fill bounds floating
+fill from above, net by net. With every other conductor at 0 V, a net's
+capacitance follows from the least field energy over the potentials that
+are constant on each conductor. A floating shape may take any constant, a
+grounded one only 0. Grounding therefore narrows the set over which the
+least energy is taken and can only raise the capacitance, while removing
+the fill widens it and can only lower it. Each net's capacitance with the
+real fill lies between sign-off's and the check's, and the timer, which
+counts coupling capacitance as capacitance to ground, gives each net its
+longest delay with the grounded fill.
+
+A setup slack also depends on the capturing clock, and fill on the clock's
+branches delays the capture, which credits setup. The check therefore also
+times the fill on the data nets with the clock nets as sign-off extracts
+them, and takes the worse of the two slacks. A launching branch at the
+grounded bound together with a capturing branch at none is not timed. The
+difference between the two cases, up to 117 ps in shift at the chip and
+8 ps elsewhere, shows its size. Hold is
+bounded by neither model, because the fill slows clock branches as well as
+data. It is timed with the fill here and without it at sign-off.
+
+With the fill, setup loses 115 ps in func and up to 175 ps in shift at the
+chip (flat), and 70 to 77 ps at the partition alone, and every
+configuration keeps a positive slack. The smallest margin is the changed
+partition's, 9 ps, on the recovery of a ramp shaper register. Hold gains
+about 15 ps. No layout was changed for the fill, which keeps its spacing of
+0.42 um to other metal on Metal1 to Metal5 and 3 um on TopMetal1 and
+TopMetal2. The figures of each configuration are in
+``runs/harz_tsp_fill_timing.rst``.
+
 
 Power
 =====
