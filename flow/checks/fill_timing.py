@@ -132,7 +132,7 @@ def clock_bare_spef(with_path, without_path, clock_nets, path):
             nets[token] = bare_nets[token]
             swapped += 1
     open(path, "w").write(head + "".join(nets.values()))
-    return swapped
+    return swapped, [name for name in clock_nets if names.get(name) not in nets]
 
 
 def spef_body(path):
@@ -151,14 +151,16 @@ def net_caps(path):
     return caps
 
 
-def timing(args, level, mode, corner, case, spefs, prefix):
+def timing(args, level, mode, corner, case, spefs, prefix, pinned=""):
     libs = args.libs_slow if corner == "slow" else args.libs_fast
     netlists = [args.partition_netlist] if level == "partition" else [args.partition_netlist, args.top_netlist]
     environment = {"FILL_MODE": mode, "FILL_CORNER": corner, "FILL_CASE": case, "REPORT_PREFIX": prefix,
                    "NETLISTS": " ".join(netlists), "SPEFS": " ".join(spefs), "TOP": args.top,
                    "SDC_FILE": args.sdc_func if mode == "func" else args.sdc_shift,
                    "LEF_FILES": args.lefs, "LIB_FILES": libs,
-                   "CLOCK_NETS": prefix + "_clock_nets.txt" if case == "without" else ""}
+                   "CLOCK_NETS": prefix + "_clock_nets.txt" if case == "without" else "",
+                   "REFERENCE_OUT": prefix + "_reference.txt" if case == "without" else "", "PINNED_REFERENCE": pinned,
+                   "LIST_ENDS": str(MIXED_LIST_NS) if (case, corner) in (("clock_bare", "slow"), ("data_bare", "fast")) else ""}
     log = run(shlex.split(args.timer) + ["-log", prefix + ".log", os.path.join(HERE, "fill_timing.tcl")],
               prefix + ".out", environment)
     log = open(prefix + ".log").read()
@@ -312,6 +314,16 @@ def main():
         if set(caps) != set(base[level]):
             raise CheckError(f"{case}: the extraction with fill has other nets than without")
         added[case] = (sum(caps.values()) - sum(base[level].values()), caps)
+
+    # Grounded fill can only add capacitance; the extractor's rounding of
+    # small couplings to ground may take off a little, up to its threshold
+    for case in ["partition"] + (["top"] + sorted(case for case in added if case.startswith("placement_")) if chip else []):
+        level = "top" if case == "top" else "partition"
+        losses = sorted((base[level][name] - value, name) for name, value in added[case][1].items() if value < base[level][name])
+        largest = losses[-1] if losses else (0.0, "-")
+        verdict(largest[0] <= COUPLING_THRESHOLD_FF,
+                f"net capacitance: {len(losses)} nets of {case} lose capacitance with the fill, at most {largest[0]:.3f} fF "
+                f"({largest[1]}), limit {COUPLING_THRESHOLD_FF} fF")
     cap_rows = []
     for level, _ in levels:
         total = sum(base[level].values())
@@ -353,56 +365,81 @@ def main():
 
     # Write each corner's files once, ahead of the sessions that read them
     listed = {(case, corner): spefs(case, corner) for case in ("without", "with") for corner in ("slow", "fast")}
-    runs = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs // 2)) as pool:
-        futures = {}
-        for mode in MODES:
-            for corner in ("slow", "fast"):
-                for case in ("without", "with"):
-                    prefix = os.path.join(args.work, f"timing_{case}_{mode}_{corner}")
-                    futures[pool.submit(timing, args, args.level, mode, corner, case, listed[(case, corner)], prefix)] = (mode, corner, case)
-        for future in concurrent.futures.as_completed(futures):
-            runs[futures[future]] = future.result()
-            note(f"{args.name}: timed {' '.join(futures[future])}")
+    def time_all(cases):
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs // 2)) as pool:
+            futures = {pool.submit(timing, args, args.level, mode, corner, case, files,
+                                   os.path.join(args.work, f"timing_{case}_{mode}_{corner}"), pinned): (mode, corner, case)
+                       for (mode, corner, case), (files, pinned) in cases.items()}
+            for future in concurrent.futures.as_completed(futures):
+                runs[futures[future]] = future.result()
+                note(f"{args.name}: timed {' '.join(futures[future])}")
 
-    # Time again with the fill on data nets only. The clock's capturing
-    # branch gains delay from the fill as well, which credits setup; with
-    # the clock nets bare, that credit is not taken.
-    bare = {}
+    # Time without the fill first, which gives the clock nets and the
+    # budgets' reference latency
+    runs = {}
+    time_all({(mode, corner, "without"): (listed[("without", corner)], "") for mode in MODES for corner in ("slow", "fast")})
+
+    # Make the files with the clock nets bare, and with only the clock nets
+    # filled. The fill on a capturing clock branch credits setup, and on a
+    # launching one credits hold; each credit is left out in one of them.
+    cases = {}
     for mode in MODES:
         for corner in ("slow", "fast"):
             clock_nets = [line.strip().replace("\\", "") for line in
                           open(need(runs[(mode, corner, "without")]["prefix"] + "_clock_nets.txt", "clock nets"))]
             if not clock_nets:
                 raise CheckError(f"no clock net in {mode} mode")
-            files = []
+            clock_bare, data_bare = [], []
             swapped = 0
+            absent = None
             for (path, with_path), (_, without_path) in zip(pairs(listed[("with", corner)]), pairs(listed[("without", corner)])):
                 if with_path == without_path:
-                    files += [path, with_path]
+                    clock_bare += [path, with_path]
+                    data_bare += [path, with_path]
                     continue
                 inner = [name[len(path) + 1:] for name in clock_nets if name.startswith(path + "/")] if path != "-" else \
                         [name for name in clock_nets if not re.match(r"u_mod\d/", name)] if chip else clock_nets
-                bare_path = with_path[:-5] + f"_{mode}_clock_bare.spef"
-                swapped += clock_bare_spef(with_path, without_path, inner, bare_path)
-                files += [path, bare_path]
-            note(f"{args.name}: {mode} {corner} {swapped} of {len(clock_nets)} clock nets without fill")
-            verdict(swapped >= len(clock_nets) * 0.95,
-                    f"clock nets: {swapped} of {len(clock_nets)} found in the parasitics, {mode} {corner}")
-            bare[(mode, corner)] = files
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs // 2)) as pool:
-        futures = {pool.submit(timing, args, args.level, mode, corner, "clock_bare", files,
-                               os.path.join(args.work, f"timing_clock_bare_{mode}_{corner}")): (mode, corner, "clock_bare")
-                   for (mode, corner), files in bare.items()}
-        for future in concurrent.futures.as_completed(futures):
-            runs[futures[future]] = future.result()
-            note(f"{args.name}: timed {' '.join(futures[future])}")
+                stem = os.path.join(args.work, os.path.basename(with_path)[:-5])
+                done, missing = clock_bare_spef(with_path, without_path, inner, f"{stem}_{mode}_clock_bare.spef")
+                clock_bare_spef(without_path, with_path, inner, f"{stem}_{mode}_data_bare.spef")
+                swapped += done
+                prefix = "" if path == "-" else path + "/"
+                found = {prefix + name for name in missing}
+                absent = found if absent is None else absent | found
+                clock_bare += [path, f"{stem}_{mode}_clock_bare.spef"]
+                data_bare += [path, f"{stem}_{mode}_data_bare.spef"]
+            # A clock net that its file of parasitics does not hold has no wire
+            unfound = sorted(absent or [])
+            verdict(swapped + len(unfound) == len(clock_nets) and swapped > 0,
+                    f"clock nets: {swapped} of {len(clock_nets)} swapped, {mode} {corner}; without parasitics: "
+                    + (", ".join(unfound[:6]) if unfound else "none"))
+
+            # Hold the partition's port budgets at the reference latency
+            # that the run without fill gave
+            pinned = ""
+            if not chip:
+                reference = open(need(runs[(mode, corner, "without")]["prefix"] + "_reference.txt", "reference")).read().split()
+                if len(reference) != 3:
+                    raise CheckError(f"no budget reference pin in the {mode} {corner} run without fill")
+                pinned = f"{reference[1]} {reference[2]}"
+                cases[(mode, corner, "pinned")] = (listed[("without", corner)], pinned)
+            cases[(mode, corner, "with")] = (listed[("with", corner)], pinned)
+            cases[(mode, corner, "clock_bare")] = (clock_bare, pinned)
+            cases[(mode, corner, "data_bare")] = (data_bare, pinned)
+    time_all(cases)
 
     slack_rows = []
+    mixed_rows = []
     for mode in MODES:
         for corner in ("slow", "fast"):
             without, with_fill = runs[(mode, corner, "without")], runs[(mode, corner, "with")]
-            clock_bare = runs[(mode, corner, "clock_bare")]
+            clock_bare, data_bare = runs[(mode, corner, "clock_bare")], runs[(mode, corner, "data_bare")]
+            if not chip:
+                pinned = runs[(mode, corner, "pinned")]
+                verdict(abs(pinned["worst"] - without["worst"]) < 0.0005,
+                        f"budget reference: {mode} {corner} without fill {pinned['worst']:.4f} ns with the reference held, "
+                        f"{without['worst']:.4f} ns with it found")
+            mixed = mixed_bound(runs, mode, corner, chip)
             verdict(with_fill["missed"] == without["missed"],
                     f"annotation: {mode} {corner} {with_fill['missed']} loaded nets without parasitics with fill, "
                     f"{without['missed']} without")
@@ -411,20 +448,31 @@ def main():
                 theirs = json.load(open(need(args.signoff_report, "sign-off report"))).get("figures", {}).get(figure)
                 verdict(theirs is not None and abs(theirs - without["worst"]) < 0.0005,
                         f"timing setup: {mode} {corner} without fill {without['worst']:.4f} ns, sign-off's {figure} {theirs}")
-            worst = min(with_fill["worst"], clock_bare["worst"])
-            slack_rows.append((mode, corner, with_fill["check"], without["worst"], with_fill["worst"], clock_bare["worst"]))
+            worst = min(with_fill["worst"], clock_bare["worst"], data_bare["worst"], mixed["bound"])
+            slack_rows.append((mode, corner, with_fill["check"], without["worst"], with_fill["worst"], clock_bare["worst"],
+                               data_bare["worst"], mixed["bound"]))
             verdict(worst >= 0,
                     f"{with_fill['check']} {mode} {corner}: {worst:.3f} ns with fill ({with_fill['worst']:.3f} on every net, "
-                    f"{clock_bare['worst']:.3f} with bare clock nets; {without['worst']:.3f} ns without)")
+                    f"{clock_bare['worst']:.3f} with bare clock nets, {data_bare['worst']:.3f} with bare data nets, "
+                    f"{mixed['bound']:.3f} with the launching clock moved alone; {without['worst']:.3f} ns without)")
+            mixed_rows.append((mode, corner, mixed))
 
     # Report the worst paths and the nets that lost most
     report = [f"Timing with metal fill, {args.name}", "", "Written by flow/checks/fill_timing.py (make check-fill-timing).",
               f"GDS {args.gds}, commit {commit()}", ""]
-    report += ["Worst slack (ns); with fill on every net, and on data nets with the clock nets bare", "",
-               f"{'mode':6} {'corner':6} {'check':6} {'without':>8} {'with':>8} {'clocks bare':>12} {'change':>8}"]
-    for mode, corner, check, without, with_fill, clock_bare in slack_rows:
-        worst = min(with_fill, clock_bare)
-        report.append(f"{mode:6} {corner:6} {check:6} {without:8.3f} {with_fill:8.3f} {clock_bare:12.3f} {worst - without:8.3f}")
+    report += ["Worst slack (ns) without the fill, with it on every net, on data nets alone (clocks bare), on clock",
+               "nets alone (data bare), and bounded with the launching clock's shift alone (mixed)", "",
+               f"{'mode':6} {'corner':6} {'check':6} {'without':>8} {'with':>8} {'clocks bare':>12} {'data bare':>10} "
+               f"{'mixed':>8} {'worst':>8} {'change':>8}"]
+    for mode, corner, check, without, with_fill, clock_bare, data_bare, mixed in slack_rows:
+        worst = min(with_fill, clock_bare, data_bare, mixed)
+        report.append(f"{mode:6} {corner:6} {check:6} {without:8.3f} {with_fill:8.3f} {clock_bare:12.3f} {data_bare:10.3f} "
+                      f"{mixed:8.3f} {worst:8.3f} {worst - without:8.3f}")
+    report += ["", "Mixed bound: the slack with the capturing clock at the other end, less the launching clock's shift", "",
+               f"{'mode':6} {'corner':6} {'listed':>7} {'largest shift':>14} {'floor':>7} {'worst endpoint':60} {'bound':>7}"]
+    for mode, corner, mixed in mixed_rows:
+        report.append(f"{mode:6} {corner:6} {mixed['listed']:7d} {mixed['shift']:14.3f} {mixed['floor']:7.3f} "
+                      f"{mixed['endpoint']:60} {mixed['bound']:7.3f}")
     report += ["", "Capacitance that the fill adds, typical extraction (fF)", "",
                f"{'level':10} {'fill layer':20} {'shapes':>8} {'added':>10} {'of total':>9}"]
     for level, name, count, gain, share in cap_rows:
@@ -473,6 +521,59 @@ def main():
         return 1
     print(f"check-fill-timing {args.name}: PASS")
     return 0
+
+
+MIXED_LIST_NS = 0.5
+# The extractor grounds couplings below this
+COUPLING_THRESHOLD_FF = 0.1
+
+
+def read_arrivals(path):
+    arrivals = {}
+    for line in open(need(path, "clock arrivals")).read().splitlines():
+        words = line.split()
+        if len(words) == 3:
+            arrivals[words[0].rsplit("/", 1)[0]] = (float(words[1]), float(words[2]))
+    if not arrivals:
+        raise CheckError(f"no register clock arrival in {path}")
+    return arrivals
+
+
+def mixed_bound(runs, mode, corner, chip):
+    # Move the launching clock by its own shift from the fill while the
+    # capturing one stays at the other end: setup takes the run with clock
+    # nets bare and adds each launch's delay from the fill, hold takes the
+    # run with only clock nets filled and takes the launch's delay away.
+    # Ports launch from outside, against the held reference.
+    setup = corner == "slow"
+    source = runs[(mode, corner, "clock_bare" if setup else "data_bare")]["prefix"]
+    filled = read_arrivals(runs[(mode, corner, "with" if setup else "data_bare")]["prefix"] + "_clock_arrivals.txt")
+    bare = read_arrivals(runs[(mode, corner, "clock_bare" if setup else "without")]["prefix"] + "_clock_arrivals.txt")
+    side = 1 if setup else 0
+    shifts = {name: filled[name][side] - bare[name][side] for name in filled if name in bare}
+    largest = max([0.0] + list(shifts.values()))
+    result = {"listed": 0, "shift": largest, "floor": MIXED_LIST_NS - largest, "endpoint": "-", "bound": MIXED_LIST_NS - largest}
+    for line in open(need(source + "_ends.txt", "endpoint list")).read().splitlines():
+        words = line.split()
+        if len(words) != 3:
+            raise CheckError(f"unreadable line in {source}_ends.txt: {line}")
+        endpoint, start, slack = words[0], words[1], float(words[2])
+        result["listed"] += 1
+        instance = start.rsplit("/", 1)[0] if "/" in start else None
+        if instance is None or (chip and "/" not in start):
+            shift = 0.0
+        else:
+            shift = shifts.get(instance, largest)
+        bound = slack - max(0.0, shift)
+        if bound < result["bound"]:
+            result["bound"], result["endpoint"] = bound, endpoint
+
+    # Endpoints left off the list have at least the listing's slack, or the
+    # run's worst where nothing was listed
+    if not result["listed"]:
+        result["floor"] = runs[(mode, corner, "clock_bare" if setup else "data_bare")]["worst"] - largest
+        result["bound"] = result["floor"]
+    return result
 
 
 def pairs(listed):

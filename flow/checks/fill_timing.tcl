@@ -62,6 +62,27 @@ foreach line [split $listing "\n"] {
 }
 puts "fill: $case unannotated loaded nets $missed"
 
+# Hold the port budgets' reference at its latency without the fill. The
+# partition's ports are budgeted against that latency, and the fill inside
+# the partition does not move the top's registers beyond them.
+if {$::env(PINNED_REFERENCE) ne ""} {
+    lassign $::env(PINNED_REFERENCE) ::pinned_min ::pinned_max
+    proc ::pinned_delay {command args} {
+        set at [lsearch -exact $args -reference_pin]
+        if {$at >= 0} {
+            set args [lreplace $args $at [expr {$at + 1}]]
+            set latency [expr {"-min" in $args ? $::pinned_min : $::pinned_max}]
+            set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+            lset args end-1 [expr {[lindex $args end-1] + $sign * $latency}]
+        }
+        uplevel 2 [list ::unpinned_$command {*}$args]
+    }
+    foreach command {set_input_delay set_output_delay} {
+        rename ::$command ::unpinned_$command
+        proc ::$command {args} "::pinned_delay $command {*}\$args"
+    }
+}
+
 # Constrain as sign-off does
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -85,6 +106,23 @@ if {$::env(CLOCK_NETS) ne ""} {
     close $file
 }
 
+# Write the budgets' reference pin and its latency, for the runs with fill
+if {$::env(REFERENCE_OUT) ne ""} {
+    set file [open $::env(REFERENCE_OUT) w]
+    if {[info exists ::outside] && [lsearch -exact $::outside -reference_pin] >= 0} {
+        set reference [lindex $::outside [expr {[lsearch -exact $::outside -reference_pin] + 1}]]
+        puts $file "[get_full_name $reference] [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]"
+    }
+    close $file
+}
+
+# Write the clock arrival at every register, early and late
+set file [open ${out}_clock_arrivals.txt w]
+foreach pin [all_registers -clock_pins] {
+    puts $file "[get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+}
+close $file
+
 # Worst slack and the worst paths of the check this corner judges
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set worst [sta::worst_slack -$check]
@@ -92,6 +130,17 @@ puts [format "fill: %s %s %s %s worst %.4f" $case $mode $corner [expr {$check eq
 report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end -digits 4 \
     > ${out}_paths.txt
 report_checks -path_delay $check -group_path_count 3 -sort_by_slack -digits 4 -fields {cap slew} > ${out}_detail.txt
+
+# List every endpoint near failing with its startpoint
+if {$::env(LIST_ENDS) ne ""} {
+    set file [open ${out}_ends.txt w]
+    foreach end [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1 \
+                     -slack_max $::env(LIST_ENDS)] {
+        set start [[$end path] start_path]
+        puts $file "[get_full_name [$end pin]] [get_full_name [$start pin]] [format %.4f [expr {[$end slack] * 1e9}]]"
+    }
+    close $file
+}
 
 # Slack at the driver of every net, for the nets that lost most
 if {$check eq "max"} {
