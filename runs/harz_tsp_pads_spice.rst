@@ -6,7 +6,8 @@ the kit's Liberty states a ``max_capacitance`` of 2.095 pF at the slow
 corner, 4.213 pF at the typical and 6.496 pF at the fast one. The chip's
 timing at the pins rested on the tables beyond that limit.
 ``make check-pads`` now simulates the pad in ngspice and times the pins
-again with the simulated delays. This record is from the release 1.3
+again with the simulated delays. It also gives the peak supply currents
+of every output pad for the package. This record is from the release 1.3
 build (the chip and revision A1 as signed off).
 
 Setup
@@ -94,8 +95,9 @@ pad, slow        slew in    rise, table   rise, ngspice   fall, table   fall, ng
 ``scan_out[2]``  1.555      4.992         4.704           4.140         3.786
 ===============  =========  ============  ==============  ============  ==============
 
-The tables extrapolate well to 10 pF. They are 6% to 9% slower than the
-simulation there, the same share as at 2.1 pF.
+The tables reach 15 pF, so 10 pF is interpolated, and they hold there as
+well as at 2.1 pF. They are 6% to 9% slower than the simulation at 10 pF,
+the same share as at 2.1 pF.
 
 Budgets at the pins
 -------------------
@@ -105,7 +107,11 @@ netlists and sign-off's parasitics, the mode's constraints with their
 uncertainties and 5% derates, and reports the output ports first with the
 tables and then with every pad's ``c2p`` to ``pad`` arc set to its
 simulated delays (the derates apply to both). The ``dac_clk`` pad is set
-too, so the forwarded clock at the pin moves with it. Worst slack in ns:
+too, so the forwarded clock at the pin moves with it. A budget must hold
+with both sets of delays, and the check fails if either set leaves a timed
+port without a slack. The tables give the lower setup slack at every pin,
+and the simulated delays give the lower hold slack at ``spi_miso`` and the
+scan outputs. Worst slack in ns:
 
 =========  =====  ======  ============  ============  ==============  ============  ==============
 database   mode   corner  ports         setup tables  setup ngspice   hold tables   hold ngspice
@@ -131,8 +137,9 @@ A1         shift  fast    ``scan_out``  25.746        25.872          3.027     
 In shift the DAC and ``dac_clk`` pins are timed against the tester too,
 and hold there with at least 2.475 ns (fast) with the simulated delays.
 In A1 the FORMAT register (``spare_g16_sdfrbpq_1_0``) was also held at 0
-and at 1. Both give the same slacks as FORMAT free, because the format
-acts ahead of the DAC registers and not between them and the pads.
+and at 1, with the tables and with the simulated delays. Both give the
+same slacks as FORMAT free, because the format acts ahead of the DAC
+registers and not between them and the pads.
 
 The DAC window gains 0.02 to 0.03 ns, since the clock and the data leave
 through the same pad and the simulation shortens both. ``spi_miso`` gains
@@ -142,9 +149,64 @@ left. No budget fails with either set of delays. The table figures agree
 with sign-off's own to 1 ps (``dac_i[0]`` setup 3.342 ns here and 3.341 ns
 in sign-off's functional slow run).
 
-The whole check took 2 minutes 29 seconds: 6 timing sessions for the
+The whole check took 2 minutes 37 seconds: 6 timing sessions for the
 slews, 125 ngspice runs (4 at a time, 1 thread each) and 8 timing sessions
 for the budgets.
+
+Peak supply currents
+--------------------
+
+Every 10 pF run also measures the peak current drawn from IOVDD while the
+output rises and the peak current sunk into IOVSS while it falls. The
+supplies are ideal sources at the die. The peak is set by the driver and
+the load and not by the input slew, so all 37 pads give the same figures
+to 0.1 mA at each corner:
+
+======  ==================  ===============  ==================  ===============
+corner  10% to 90% rise     IOVDD peak       10% to 90% fall     IOVSS peak
+======  ==================  ===============  ==================  ===============
+slow    3.665 ns            8.7 mA           3.474 ns            9.0 mA
+typ     2.378 ns            14.7 mA          2.212 ns            15.3 mA
+fast    1.671 ns            22.8 mA          1.569 ns            23.3 mA
+======  ==================  ===============  ==================  ===============
+
+The sums below take every output of a side as switching the same way on
+one edge. The 16 data outputs of each DAC load on the core edge at which
+``dac_clk`` falls. ``dac_clk`` is counted in both sums of the bottom side,
+although it falls on that edge, so its IOVDD sum is high by one pad. Each
+output is grouped with the nearest IOVDD and IOVSS pair on its own side,
+named by pad numbers (IOVDD/IOVSS) as in the integration notes. The check
+takes the pad order from the chip's layout settings. The top
+side has two pairs: the scan outputs (pads 45 to 47) sit next to pads 42
+and 41, and ``spi_miso`` (pad 53) is nearer pads 58 and 57. The left side
+has inputs only. The peaks of different pads are added as if they fell at
+the same instant, so the sums are an upper bound. The figures are those of
+A0, and A1 gives the same to 0.1 mA:
+
+======  ==========  =====  =======  =================  ==================
+side    pair        pads   corner   IOVDD rising (mA)  IOVSS falling (mA)
+======  ==========  =====  =======  =================  ==================
+bottom  10/12       17     slow     147.8              152.7
+bottom  10/12       17     typ      249.6              260.0
+bottom  10/12       17     fast     388.4              396.4
+right   31/32       16     slow     139.1              143.7
+right   31/32       16     typ      234.9              244.7
+right   31/32       16     fast     365.6              373.0
+top     42/41       3      slow     26.1               26.9
+top     42/41       3      typ      44.0               45.9
+top     42/41       3      fast     68.5               69.9
+top     58/57       1      slow     8.7                9.0
+top     58/57       1      typ      14.7               15.3
+top     58/57       1      fast     22.8               23.3
+top     both        4      slow     34.8               35.9
+top     both        4      typ      58.7               61.2
+top     both        4      fast     91.4               93.3
+left    78/77       0      any      0                  0
+======  ==========  =====  =======  =================  ==================
+
+The fast corner is the worst, with up to 396 mA through the bottom pair.
+These figures are given to the package and are not judged, but the check
+fails if any simulation lacks one of its current measurements.
 
 Bad inputs
 ----------
@@ -164,16 +226,38 @@ under a wrong name                          .../sg13g2_io.spi.missing, 125 of 12
 shift constraints holding           FAIL    a0_shift_slow hold at ``scan_out[1]``:
 ``scan_out`` 7.6 ns after the edge          -0.178 ns with the simulated pad delays,
                                             0.156 ns with the tables
+functional constraints with         FAIL    a0_func_slow all setup at spi_miso: -0.085 ns
+``spi_miso`` output delay -max              with the Liberty tables, 0.220 ns with the
+15.4 ns (5.0 ns)                            simulated pad delays (A1 -0.089 ns and
+                                            0.217 ns, FORMAT free, 0 and 1)
+deck without the                    FAIL    measurement fall_iovss_peak missing in
+``fall_iovss_peak`` measurement             .../slow_10pF_0.345_0.295/ngspice.log,
+                                            125 of 125 simulations without all 6
+                                            measurements
 ==================================  ======  =============================================
 
-The last one is the case that the check is for: the tables pass the
+The third row is the case that the simulation is for: the tables pass the
 scan outputs' hold at the slow corner and the simulated delays do not.
+The fourth is the opposite case. Judged by the simulated slack alone, as
+the check did before, the same constraints pass (A0, functional mode,
+slow corner, ``spi_miso``):
+
+=====================  ============  =============  ==========
+budget judged with     setup tables  setup ngspice  check-pads
+=====================  ============  =============  ==========
+simulated delays only  -0.085 ns     0.220 ns       PASS
+both sets of delays    -0.085 ns     0.220 ns       FAIL
+=====================  ============  =============  ==========
 
 What was not checked
 --------------------
 
 - No package parasitics: the plan gives none. A bond wire and lead add
   inductance and capacitance that this load leaves out.
+- Simultaneous switching noise is not simulated. The supplies are ideal
+  at the die, so the ground bounce that the summed currents cause in the
+  package inductance is left out, and the DAC window is judged at the die
+  pads. The plan gives no package model.
 - The wrong-corner deck gave typical transistors at all corners. At the
   slow corner it lands far outside the tolerance, but at the fast corner
   it lands within 3% of the tables, so the 15% tolerance does not catch a

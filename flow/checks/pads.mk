@@ -32,4 +32,5 @@ check-pads:
 	  --spef slow=$(FLAT_SPEF_slow) typ=$(PADS_SPEF_typ) fast=$(FLAT_SPEF_fast) \
 	  --sdc func=$(harz_tsp_SDC) shift=$(harz_tsp_SDC_shift) --lefs $(FLAT_LEFS) \
 	  $(foreach corner,slow typ fast,--libs $(corner)=$(call FLAT_LIBS,$(corner))) \
-	  --timing "$(call PNR_RUN,{log})" --timing-script flow/checks/pads_timing.tcl
+	  --timing "$(call PNR_RUN,{log})" --timing-script flow/checks/pads_timing.tcl \
+	  --pad-order $(HARZ_TSP_FLOW)/settings.tcl

@@ -31,6 +31,14 @@ TIMED_PORTS = {
     "shift": lambda port: port != "spi_miso",
 }
 
+# Figures that every simulation measures: delays and slews in ns, peak
+# supply currents in mA
+MEASUREMENTS = ("rise_delay", "fall_delay", "rise_slew", "fall_slew", "rise_iovdd_peak", "fall_iovss_peak")
+SIDES = ("bottom", "right", "top", "left")
+
+# Delays that each budget is timed with, and must hold with
+DELAYS = {"tables": "Liberty tables", "simulation": "simulated pad delays"}
+
 # Errors by which ngspice tells that a model, netlist or include was not loaded
 LOAD_ERRORS = re.compile(r"could not find|unable to find|unknown subckt|unknown model|no such file|"
                          r"error on line|cannot open|can't open|not found", re.IGNORECASE)
@@ -154,6 +162,50 @@ def read_tsv(path):
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
+# Pad ring
+
+def read_pad_order(path):
+    # Number the pads counterclockwise from the left end of the bottom side.
+    # The layout settings list bottom and top from left to right, and left
+    # and right from bottom to top.
+    text = Path(path).read_text()
+    order = {}
+    first = {"bottom": 1, "right": 21, "top": 60, "left": 80}
+    step = {"bottom": 1, "right": 1, "top": -1, "left": -1}
+    for side in SIDES:
+        found = re.search(rf"^set pads_{side}\s*\{{([^}}]*)\}}", text, re.M)
+        if not found:
+            fail(f"{path} gives no pad order for the {side} side")
+        names = []
+        for item in found.group(1).split():
+            bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", item)
+            if bus:
+                high, low = int(bus.group(2)), int(bus.group(3))
+                indices = range(high, low - 1, -1) if high >= low else range(high, low + 1)
+                names += [f"{bus.group(1)}[{index}]" for index in indices]
+            else:
+                names.append(item)
+        for position, name in enumerate(names):
+            order.setdefault(name, []).append({"side": side, "position": position,
+                                               "number": first[side] + step[side] * position})
+    return order
+
+
+def supply_pairs(order):
+    # Pair each side's IOVDD and IOVSS pads in their order along the side
+    pairs = {}
+    for side in SIDES:
+        power = sorted((place for place in order.get("iovdd", []) if place["side"] == side),
+                       key=lambda place: place["position"])
+        ground = sorted((place for place in order.get("iovss", []) if place["side"] == side),
+                        key=lambda place: place["position"])
+        if len(power) != len(ground):
+            fail(f"the {side} side has {len(power)} IOVDD and {len(ground)} IOVSS pads")
+        pairs[side] = [{"name": f"{vdd['number']}/{vss['number']}",
+                        "position": (vdd["position"] + vss["position"]) / 2} for vdd, vss in zip(power, ground)]
+    return pairs
+
+
 # Simulation
 
 def prepare_models(args):
@@ -211,11 +263,17 @@ def simulate(job):
     (folder / "ngspice.log").write_text(text)
     problems = [line.strip() for line in text.splitlines() if LOAD_ERRORS.search(line)]
     figures = {}
-    for name in ("rise_delay", "fall_delay", "rise_slew", "fall_slew"):
+    for name in MEASUREMENTS:
         found = re.search(rf"^{name}\s*=\s*([-+\d.eE]+)", text, re.M)
-        if found:
-            value = float(found.group(1)) * 1e9
-            figures[name] = value / derate if name.endswith("slew") else value
+        if not found:
+            continue
+        value = float(found.group(1))
+        if name.endswith("peak"):
+            figures[name] = value * 1e3
+        elif name.endswith("slew"):
+            figures[name] = value * 1e9 / derate
+        else:
+            figures[name] = value * 1e9
     return {"problems": problems, "figures": figures, "log": folder / "ngspice.log"}
 
 
@@ -239,6 +297,7 @@ def main():
     parser.add_argument("--libs", nargs="+", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--timing", required=True)
     parser.add_argument("--timing-script", type=Path, required=True)
+    parser.add_argument("--pad-order", type=Path, required=True)
     parser.add_argument("--report", type=Path, required=True)
     args = parser.parse_args()
 
@@ -256,7 +315,7 @@ def main():
     ngspice = shutil.which(args.ngspice)
     if not ngspice:
         fail(f"ngspice ({args.ngspice}) is not on the path")
-    for path in [args.netlist, args.spiceinit, args.deck, args.models / "cornerMOSlv.lib"]:
+    for path in [args.netlist, args.spiceinit, args.deck, args.models / "cornerMOSlv.lib", args.pad_order]:
         if not Path(path).exists():
             fail(f"missing {path}")
     liberty = {}
@@ -271,6 +330,8 @@ def main():
         if len(fields) != 6:
             fail(f"database {spec} needs six fields")
         databases.append({"name": fields[0], "files": fields[1:]})
+    pad_order = read_pad_order(args.pad_order)
+    pairs = supply_pairs(pad_order)
     print(f"check-pads: {PAD_CELL} with ngspice {ngspice}")
     for corner in CORNERS:
         library = liberty[corner]
@@ -290,6 +351,19 @@ def main():
             if not rows:
                 fail(f"no output pads in {out}")
             slews[database["name"], corner] = rows
+
+    # Place every output pad on its side and with the nearest I/O supply pair there
+    places = {}
+    for rows in slews.values():
+        for row in rows:
+            found = pad_order.get(row["port"], [])
+            if len(found) != 1:
+                fail(f"{args.pad_order} places output {row['port']} {len(found)} times")
+            side = found[0]["side"]
+            if not pairs[side]:
+                fail(f"output {row['port']} is on the {side} side, which has no I/O supply pair")
+            pair = min(pairs[side], key=lambda pair: abs(pair["position"] - found[0]["position"]))
+            places[row["port"]] = {"side": side, "number": found[0]["number"], "pair": pair["name"]}
 
     # Simulate every pad at the board load, and three input slews at the table load
     diode_lib = prepare_models(args)
@@ -333,15 +407,18 @@ def main():
 
     failures = []
     for key, result in results.items():
+        missing = [name for name in MEASUREMENTS if name not in result["figures"]]
+        drawn = [name for name in MEASUREMENTS if name.endswith("peak") and result["figures"].get(name, 1) <= 0]
         if result["problems"]:
             failures.append(f"ngspice did not load the deck in {result['log'].parent}: {result['problems'][0]}")
-        elif len(result["figures"]) != 4:
-            missing = sorted({"rise_delay", "fall_delay", "rise_slew", "fall_slew"} - set(result["figures"]))
+        elif missing:
             failures.append(f"measurement {', '.join(missing)} missing in {result['log']}")
+        elif drawn:
+            failures.append(f"no supply current ({', '.join(drawn)}) in {result['log']}")
     if failures:
         for line in failures[:10]:
             print(f"check-pads: FAIL {line}")
-        fail(f"{len(failures)} of {len(results)} simulations without all four measurements")
+        fail(f"{len(failures)} of {len(results)} simulations without all {len(MEASUREMENTS)} measurements")
 
     # Compare with the tables at the table load
     report = []
@@ -403,6 +480,40 @@ def main():
             line.append(f"{min(differences):+.1f}% to {max(differences):+.1f}%")
         spread_rows.append(line)
 
+    # Peak supply currents of every pad at the board load, and summed by side
+    # and by supply pair for all outputs of a side switching on one edge
+    current_rows = []
+    sum_rows = []
+    for database in databases:
+        for corner in CORNERS:
+            pads = []
+            for row in slews[database["name"], corner]:
+                simulated = results[pad_jobs[database["name"], corner, row["instance"]]]["figures"]
+                pads.append((places[row["port"]], row["port"], simulated))
+            if database is databases[0]:
+                for place, port, simulated in sorted(pads, key=lambda pad: pad[0]["number"]):
+                    current_rows.append([corner, str(place["number"]), port, place["side"], place["pair"],
+                                         f"{simulated['rise_slew']:.3f}", f"{simulated['rise_iovdd_peak']:.1f}",
+                                         f"{simulated['fall_slew']:.3f}", f"{simulated['fall_iovss_peak']:.1f}"])
+            for side in SIDES:
+                groups = [pair["name"] for pair in pairs[side]]
+                if len(groups) > 1:
+                    groups.append(None)
+                for group in groups:
+                    members = [simulated for place, port, simulated in pads
+                               if place["side"] == side and group in (None, place["pair"])]
+                    line = [database["name"], corner, side, group or "side", str(len(members)),
+                            f"{sum(pad['rise_iovdd_peak'] for pad in members):.1f}",
+                            f"{sum(pad['fall_iovss_peak'] for pad in members):.1f}"]
+                    for name in ("rise_slew", "fall_slew"):
+                        values = [pad[name] for pad in members]
+                        line.append(f"{min(values):.2f} to {max(values):.2f}" if values else "")
+                    sum_rows.append(line)
+    print("check-pads: peak IOVDD current on the rising edge and IOVSS current on the falling edge (mA),")
+    print("check-pads: summed over the outputs of each side and supply pair, with their 10% to 90% times (ns)")
+    for line in sum_rows:
+        print("  " + "  ".join(line))
+
     # Judge the budgets at the pins with the tables and with the simulated delays
     slack_rows = []
     budget_failed = []
@@ -416,10 +527,18 @@ def main():
                            args.work / f"delays_{database['name']}_{corner}.tsv")
                 rows = read_tsv(out)
                 slack_rows.extend(rows)
-                timed = {row["port"] for row in rows if row["case"] == "all"}
+                timed = {(row["port"], row["delays"], row["case"]) for row in rows}
+                cases = ["all"]
+                if mode == "func" and database["files"][4]:
+                    cases += ["format_0", "format_1"]
                 for row in slews[database["name"], corner]:
-                    if TIMED_PORTS[mode](row["port"]) and row["port"] not in timed:
-                        budget_failed.append(f"{label}: no output budget timed at {row['port']}")
+                    if not TIMED_PORTS[mode](row["port"]):
+                        continue
+                    for delays in ("tables", "simulation"):
+                        for case in cases:
+                            if (row["port"], delays, case) not in timed:
+                                budget_failed.append(f"{label}: no slack with the {DELAYS[delays]} at "
+                                                     f"{row['port']} ({case})")
     groups = {}
     for row in slack_rows:
         group = re.sub(r"\[\d+\]$", "", row["port"])
@@ -435,15 +554,14 @@ def main():
     for (run, case, group), entry in sorted(groups.items()):
         line = [run, case, group, str(len(entry["ports"]))]
         for check in ("setup", "hold"):
-            table_value = entry.get(f"tables_{check}", (None, ""))[0]
-            simulated_value, port = entry.get(f"simulation_{check}", (None, ""))
-            line += [f"{table_value:.3f}" if table_value is not None else "",
-                     f"{simulated_value:.3f}" if simulated_value is not None else ""]
-            if simulated_value is None or simulated_value < 0:
-                simulated_text = "no slack" if simulated_value is None else f"{simulated_value:.3f} ns"
-                table_text = "no slack" if table_value is None else f"{table_value:.3f} ns"
-                budget_failed.append(f"{run} {case} {check} at {port or group}: {simulated_text} with the "
-                                     f"simulated pad delays, {table_text} with the tables")
+            worst = {delays: entry.get(f"{delays}_{check}", (None, "")) for delays in DELAYS}
+            line += [f"{worst[delays][0]:.3f}" if worst[delays][0] is not None else "" for delays in DELAYS]
+            failing = [delays for delays in DELAYS if worst[delays][0] is None or worst[delays][0] < 0]
+            if failing:
+                port = worst[failing[0]][1] or group
+                texts = [f"{'no slack' if worst[delays][0] is None else f'{worst[delays][0]:.3f} ns'} with the "
+                         f"{DELAYS[delays]}" for delays in DELAYS]
+                budget_failed.append(f"{run} {case} {check} at {port}: {', '.join(texts)}")
         budget_rows.append(line)
     if not budget_rows:
         budget_failed.append("no output budget was reported")
@@ -477,7 +595,18 @@ def main():
     report += table(["corner", "pads", "rise delay", "fall delay", "rise slew", "fall slew"], spread_rows)
     report += table(["corner", "port", "slew in", "rise table", "timer", "ngspice", "fall table", "timer", "ngspice",
                      "rise slew table", "ngspice", "fall slew table", "ngspice"], board_rows)
-    report += ["Worst slack at the pins (ns)", "-" * 28, ""]
+    report += [f"Peak supply currents at {args.board_load:g} pF", "-" * 30, "",
+               "Each pad's peak current drawn from IOVDD while its output rises and sunk into IOVSS while it falls,",
+               "with ideal supplies, and the output's 10% to 90% time. A sum assumes that every output of the side",
+               "or of the supply pair switches the same way on one edge. Each output is counted with the nearest",
+               "IOVDD and IOVSS pair on its own side (pad numbers). These figures are not judged.", ""]
+    report += table(["database", "corner", "side", "pair", "outputs", "IOVDD rising (mA)", "IOVSS falling (mA)",
+                     "rise time (ns)", "fall time (ns)"], sum_rows)
+    report += [f"{databases[0]['name']} pads", ""]
+    report += table(["corner", "pad", "port", "side", "pair", "rise time (ns)", "IOVDD (mA)", "fall time (ns)",
+                     "IOVSS (mA)"], current_rows)
+    report += ["Worst slack at the pins (ns)", "-" * 28, "",
+               "A budget must hold both with the Liberty tables and with the simulated pad delays.", ""]
     report += table(["run", "case", "ports", "count", "setup tables", "setup ngspice", "hold tables",
                      "hold ngspice"], budget_rows)
     verdicts = ([f"FAIL table load: {line}" for line in table_failed]

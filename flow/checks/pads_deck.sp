@@ -28,6 +28,10 @@ meas tran rise_delay trig v(c2p) val=$input_rise rise=1 targ v(pad) val=$output_
 meas tran fall_delay trig v(c2p) val=$input_fall fall=1 targ v(pad) val=$output_fall fall=1
 meas tran rise_slew trig v(pad) val=$slew_low_rise rise=1 targ v(pad) val=$slew_high_rise rise=1
 meas tran fall_slew trig v(pad) val=$slew_high_fall fall=1 targ v(pad) val=$slew_low_fall fall=1
+let iovdd_current = -i(Viovdd)
+let iovss_current = i(Viovss)
+meas tran rise_iovdd_peak max iovdd_current from=${rise_start}n to=${fall_start}n
+meas tran fall_iovss_peak max iovss_current from=${fall_start}n to=${stop}n
 .endc
 
 .end

@@ -118,8 +118,32 @@ proc paths {title} {
     }
 }
 
+# Find the format register of revision A1
+set format ""
+if {[info exists ::env(FORMAT_PIN)] && $::env(FORMAT_PIN) ne ""} {
+    set format [get_pins -quiet $::env(FORMAT_PIN)]
+    if {$format eq ""} {
+        puts "pads: FAIL no format register pin $::env(FORMAT_PIN)"
+        exit 1
+    }
+}
+
+# Time each output format of revision A1 alone
+proc formats {file source} {
+    global format
+    if {$format eq ""} {
+        return
+    }
+    foreach value {0 1} {
+        set_case_analysis $value $format
+        slacks $file $source format_$value
+        unset_case_analysis $format
+    }
+}
+
 # Report the ports with the tables, then with the simulated pad delays
 slacks $file tables all
+formats $file tables
 paths "With the Liberty tables"
 
 set delays [open $::env(PADS_DELAYS)]
@@ -144,20 +168,7 @@ if {$annotated != [llength $pads]} {
 }
 puts "pads: $annotated pad arcs annotated with the simulated delays"
 slacks $file simulation all
+formats $file simulation
 paths "With the simulated pad delays"
-
-# Time each output format of revision A1 alone
-if {[info exists ::env(FORMAT_PIN)] && $::env(FORMAT_PIN) ne ""} {
-    set format [get_pins -quiet $::env(FORMAT_PIN)]
-    if {$format eq ""} {
-        puts "pads: FAIL no format register pin $::env(FORMAT_PIN)"
-        exit 1
-    }
-    foreach value {0 1} {
-        set_case_analysis $value $format
-        slacks $file simulation format_$value
-        unset_case_analysis $format
-    }
-}
 close $file
 puts "pads: slacks written to $::env(PADS_OUT)"
