@@ -30,12 +30,16 @@ harz_tsp       fast_1p32V_m40C  124.344   76.338      200.682     85.26         
 modulator_eco  slow_1p08V_125C  17.309    0.000       17.309      19.30             0.000
 modulator_eco  typ_1p20V_25C    21.080    0.000       21.080      4.27              0.000
 modulator_eco  fast_1p32V_m40C  25.846    0.000       25.846      9.58              0.000
+harz_tsp_eco   slow_1p08V_125C  83.436    52.270      135.706     102.22            0.204
+harz_tsp_eco   typ_1p20V_25C    101.580   63.579      165.159     31.70             0.031
+harz_tsp_eco   fast_1p32V_m40C  124.386   76.296      200.681     85.37             0.055
 harz_tsp_a1    slow_1p08V_125C  83.441    52.270      135.711     102.22            0.204
 harz_tsp_a1    typ_1p20V_25C    101.584   63.579      165.163     31.70             0.031
 harz_tsp_a1    fast_1p32V_m40C  124.390   76.296      200.686     85.37             0.055
 =============  ===============  ========  ==========  ==========  ================  ==================
 
-``harz_tsp`` is the chip at A0 over the partition ``modulator``.
+``harz_tsp`` is the chip at A0 over the partition ``modulator``, and
+``harz_tsp_eco`` the A0 top over the changed partition.
 ``harz_tsp_a1`` is the chip at A1 over the changed partition
 ``modulator_eco``, whose own figures are listed because A1 counts them. The
 leakage is part of each total. At the slow corner (125 C) the chip leaks
@@ -47,16 +51,19 @@ at -40 C than its typical cells at 25 C.
 
 The pads' share of the chip:
 
-===========  ===============  ================  =========================  =========================
-level        corner           pads on VDD (mW)  pad drivers on IOVDD (mW)  10 pF loads on IOVDD (mW)
-===========  ===============  ================  =========================  =========================
-harz_tsp     slow_1p08V_125C  0.033             5.986                      46.313
-harz_tsp     typ_1p20V_25C    0.041             7.576                      56.038
-harz_tsp     fast_1p32V_m40C  0.054             9.648                      66.690
-harz_tsp_a1  slow_1p08V_125C  0.033             5.983                      46.287
-harz_tsp_a1  typ_1p20V_25C    0.041             7.572                      56.007
-harz_tsp_a1  fast_1p32V_m40C  0.054             9.642                      66.653
-===========  ===============  ================  =========================  =========================
+=============  ===============  ================  =========================  =========================
+level          corner           pads on VDD (mW)  pad drivers on IOVDD (mW)  10 pF loads on IOVDD (mW)
+=============  ===============  ================  =========================  =========================
+harz_tsp       slow_1p08V_125C  0.033             5.986                      46.313
+harz_tsp       typ_1p20V_25C    0.041             7.576                      56.038
+harz_tsp       fast_1p32V_m40C  0.054             9.648                      66.690
+harz_tsp_eco   slow_1p08V_125C  0.033             5.983                      46.287
+harz_tsp_eco   typ_1p20V_25C    0.041             7.572                      56.007
+harz_tsp_eco   fast_1p32V_m40C  0.054             9.642                      66.653
+harz_tsp_a1    slow_1p08V_125C  0.033             5.983                      46.287
+harz_tsp_a1    typ_1p20V_25C    0.041             7.572                      56.007
+harz_tsp_a1    fast_1p32V_m40C  0.054             9.642                      66.653
+=============  ===============  ================  =========================  =========================
 
 At the typical corner the 32 DAC data pads toggle at 26.7 million edges a
 second on average and take 46.5 mW together in their 10 pF, and

@@ -10,6 +10,7 @@ POWER_CORNERS_JOBS ?= 4
 POWER_LEVELS ?= --level modulator signoff/modulator.toml $(SIGNOFF_OUT)/modulator \
                 --level harz_tsp signoff/harz_tsp.toml $(SIGNOFF_OUT)/harz_tsp modulator \
                 --level modulator_eco signoff/modulator_eco.toml $(B)/eco/signoff/modulator \
+                --level harz_tsp_eco signoff/harz_tsp_eco.toml $(B)/eco/signoff/harz_tsp modulator_eco \
                 --level harz_tsp_a1 signoff/harz_tsp_a1.toml $(B)/a1/signoff/harz_tsp modulator_eco
 
 .PHONY: power-corners
