@@ -1100,14 +1100,75 @@ fast corners of the three pad Liberty files, driven with the input slew
 that the routed netlist shows at each pad and loaded with a lumped 10 pF.
 The plan gives no package parasitics, so none is simulated. At 2.1 pF the
 simulation must lie within 15% of the tables, and it lies 5% to 12% below
-them at every corner. At 10 pF the simulated delays are 6% to 9% shorter
+them at every corner. At 10 pF the simulated delays are 5% to 9% shorter
 than the tables. The check then times the output pins of the chip and of
-revision A1 at the slow and fast corners with each pad's simulated delays,
-and every budget holds: the DAC window in both output formats, ``spi_miso``
-and the scan outputs in shift. The DAC window changes by under 0.03 ns,
+revision A1 at the slow and fast corners with each pad's simulated delays
+and with the tables, and every budget holds with both: the DAC window in
+both output formats, ``spi_miso`` and the scan outputs in shift. The DAC window changes by under 0.03 ns,
 because ``dac_clk`` leaves through the same pad type. The largest change is
 0.33 ns less hold on the scan outputs at the slow corner, with 7.4 ns
 left. The run is recorded in ``runs/harz_tsp_pads_spice.rst``.
+
+``make check-pads`` also gives the supply currents for the package design.
+Every 10 pF simulation measures the peak current drawn from IOVDD while
+the output rises and the peak current sunk into IOVSS while it falls. One
+output pad draws 22.8 mA and sinks 23.3 mA at the fast corner, with 10% to
+90% times of 1.67 ns rising and 1.57 ns falling. The table below sums
+these peaks for the case in which every output of a side switches the
+same way on one edge. That happens on the DAC sides, because the data
+registers load on the core edge at which ``dac_clk`` falls. Each output is
+counted with the nearest IOVDD and IOVSS pair on its own side, named here
+by pad numbers (IOVDD/IOVSS). ``dac_clk`` is counted in both sums of the
+bottom side. The fast corner is the worst, and the slow and typical
+corners are given in ``runs/harz_tsp_pads_spice.rst``.
+
+.. list-table:: Peak I/O supply current at the fast corner, all outputs of a side on one edge
+   :header-rows: 1
+   :widths: 12 14 30 18 18
+
+   * - side
+     - pair
+     - outputs
+     - IOVDD rising (mA)
+     - IOVSS falling (mA)
+   * - bottom
+     - 10/12
+     - 17 (``dac_q``, ``dac_clk``)
+     - 388
+     - 396
+   * - right
+     - 31/32
+     - 16 (``dac_i``)
+     - 366
+     - 373
+   * - top
+     - 42/41
+     - 3 (``scan_out``)
+     - 69
+     - 70
+   * - top
+     - 58/57
+     - 1 (``spi_miso``)
+     - 23
+     - 23
+   * - top
+     - both
+     - 4
+     - 91
+     - 93
+   * - left
+     - 78/77
+     - none
+     - 0
+     - 0
+
+The sums add the peaks of different pads as if they fell at the same
+instant, so they bound the current of the side. The supplies are ideal
+sources at the die pads. Simultaneous switching noise (ground bounce in
+the package inductance) is not simulated, because the plan gives no
+package model. The DAC window is therefore judged at the die pads
+with ideal supplies. You must check the bounce with your own package
+model and these currents.
 
 To simulate at all in ngspice 45, the check drops the soft breakdown
 (NBV) from the kit's antenna diode model ``darea`` in a run-time copy of

@@ -1284,15 +1284,24 @@ real fill lies between sign-off's and the check's, and the timer, which
 counts coupling capacitance as capacitance to ground, gives each net its
 longest delay with the grounded fill.
 
-A setup slack also depends on the capturing clock, and fill on the clock's
-branches delays the capture, which credits setup. The check therefore also
-times the fill on the data nets with the clock nets as sign-off extracts
-them, and takes the worse of the two slacks. A launching branch at the
-grounded bound together with a capturing branch at none is not timed. The
-difference between the two cases, up to 117 ps in shift at the chip and
-8 ps elsewhere, shows its size. Hold is
-bounded by neither model, because the fill slows clock branches as well as
-data. It is timed with the fill here and without it at sign-off.
+A slack depends on the clock as well as the data, and fill on a clock
+branch can credit a check: a later capture credits setup, a later launch
+credits hold. The check therefore times the fill on every net, on the data
+nets alone with the clock nets as sign-off extracts them, and on the clock
+nets alone. For every endpoint within 0.5 ns of failing it then takes the
+slack with the capturing clock at the end that hurts and moves the
+launching register's clock by its own delay from the fill. Counting that
+delay whole, on branches that launch and capture share too, leaves the
+result on the safe side. The least of these slacks counts. Since each net's
+capacitance lies between the two ends, each endpoint's slack with the real
+fill lies above it.
+
+At the partition, the ports keep the reference latency that their budgets
+were set against, the mean clock arrival without the fill, because the fill
+inside the partition does not move the top's registers beyond its ports.
+Held so without the fill, the reference gives sign-off's slacks exactly,
+which the check asserts. The chip's ports count from their clocks at the
+pads.
 
 With the fill, setup loses 115 ps in func and up to 175 ps in shift at the
 chip (flat), and 70 to 77 ps at the partition alone, and every
