@@ -609,3 +609,123 @@ run on commit 2371938 repeated with the same verdicts and figures.
        the routed top's utilization, at 63.9%, against its 64% limit.
      - ``doc/integration.rst`` (spares taken by name and place)
      - closed
+
+Fill, pads and power (release 1.4)
+==================================
+
+Release 1.4 changes no layout. It adds the plan's section Metal fill and
+three checks, on the fill in the timing, the output pads at 10 pF and the
+power at every corner. One reviewer with only the requirements, the new
+plan section, the integration notes and the checks' scripts and records
+worked cases through them (rows 41 to 50). The status of each row is that
+of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 41
+     - The fill check bounded the launching and capturing clocks together.
+       At ``modulator_eco`` the recovery of
+       ``g_lane[1].u_lane.u_ramp.table_change`` from ``rst_n`` had a port
+       reference that the fill delayed by 125 ps and a capture delayed by
+       117 ps. With the reference at the grounded end and the capture bare,
+       the slack was -0.109 ns, while both timed cases gave 8 and 17 ps.
+     - medium
+     - The partition's ports keep the reference latency of their budget
+       without the fill, which sign-off's slacks confirm. For every
+       endpoint within 0.5 ns of failing, the check also moves the
+       launching register's clock alone by its delay from the fill, counted
+       whole, and the least slack counts.
+     - ``check-fill-timing`` (budget reference and mixed bound verdicts)
+     - closed
+   * - 42
+     - The DAC window is given at the pins, but 17 outputs of the bottom
+       side (``dac_q`` and ``dac_clk``) switch on one edge through one I/O
+       supply pair, with about 23 mA each at the fast corner. Only the mean
+       supply current was given, and no ground bounce is simulated.
+     - medium
+     - ``check-pads`` measures each pad's peak IOVDD and IOVSS current and
+       sums them per side and supply pair (388 and 396 mA at the bottom,
+       fast corner). The integration notes give the table and ask for the
+       bounce to be checked with the package model, which the plan does not
+       give.
+     - ``check-pads`` (peak current measurements)
+     - open: no package model
+   * - 43
+     - ``check-pads`` failed a budget only on the simulated delays, which
+       are 5% to 12% faster than the tables. With ``spi_miso``'s output
+       delay at 15.4 ns the tables gave -0.085 ns and the check passed.
+     - low
+     - A budget fails with either set of delays.
+     - ``check-pads``, bad input in ``runs/harz_tsp_pads_spice.rst``
+     - closed
+   * - 44
+     - The extractor does not keep the grounded fill's bound net by net:
+       37 partition nets and 53 top nets lose up to 0.038 fF with the fill,
+       from its rounding of small couplings.
+     - low
+     - The check counts the nets that lose capacitance and fails above the
+       extractor's coupling threshold of 0.1 fF.
+     - ``check-fill-timing`` (net capacitance verdicts)
+     - closed
+   * - 45
+     - The partition's extraction sees neither the top's TopMetal2 supply
+       straps over it nor the top's fill just outside its edge, in
+       sign-off's run and in the fill check. The TopMetal2 fill over a
+       placement adds 27 to 33 fF (0.03%).
+     - low
+     - Named in the fill record. Left as is, since the straps are at
+       least as far from the partition's signal wires as that fill.
+     - ``runs/harz_tsp_fill_timing.rst``
+     - open
+   * - 46
+     - Hold was timed with fill on the data nets in every case, which helps
+       hold, so the table showed a gain of 15 ps. Fill on the clock nets
+       with the data nets bare was not timed.
+     - low
+     - The check times the fill on the clock nets alone, and moves the
+       launching clock alone for hold too.
+     - ``check-fill-timing``
+     - closed
+   * - 47
+     - Insertion, skew, slew and capacitance limits are not judged with
+       the fill. The worst func path's launch clock rises from 2.885 to
+       3.094 ns.
+     - low
+     - The check reports the largest clock arrival shift from the fill
+       (0.240 ns at the chip, slow corner), against 3.2 ns of room to the
+       insertion limit. Skew, slew and capacitance are not remeasured.
+     - ``runs/harz_tsp_fill_timing.rst``
+     - open
+   * - 48
+     - The clock nets taken bare had to number only 95% of all, which
+       would pass with 150 of the chip's clock nets still filled.
+     - low
+     - Every clock net with parasitics must be taken. The six without are
+       named (four pad port nets and two leaf nets that drive nothing).
+     - ``check-fill-timing`` (clock nets verdicts)
+     - closed
+   * - 49
+     - The power section did not say that the partitions count with their
+       own workload run, and left out the A0 top over the changed
+       partition.
+     - low
+     - Both are stated, and ``harz_tsp_eco`` is a level of
+       ``make power-corners``.
+     - ``power-corners``
+     - closed
+   * - 50
+     - Three statements did not follow from the runs: the pads' 10 pF delay
+       range, the tables taken as extrapolated at 10 pF (they reach
+       15 pF), and fill reports written from an uncommitted tree.
+     - low
+     - Corrected, and the fill reports are those of the release run.
+     - reading of the documents
+     - closed

@@ -1351,9 +1351,12 @@ included in every figure and given on its own for the slow corner (125 C).
      - 21.2
      -
 
-The chip's VDD figures include its four partitions. The typical figures
-are sign-off's own (21.07 mW and 165.2 mW). The changed partition of A1
-draws 0.01 mW more than the partition of A0 at every corner.
+The chip's VDD figures include its four partitions, each counted with the
+activity of the partition's own workload run, as sign-off counts them. The
+typical figures are sign-off's own (21.07 mW and 165.2 mW). The changed
+partition of A1 draws 0.01 mW more than the partition of A0 at every corner,
+and the A0 top over the changed partition (``harz_tsp_eco``) draws the same
+as A1 to within 0.01 mW (135.7, 165.2 and 200.7 mW).
 
 Of the IOVDD power, the board's 10 pF take 46.3, 56.0 and 66.7 mW at the
 three corners, and the pad drivers themselves the rest. The 10 pF figures
@@ -1529,11 +1532,13 @@ of the GDS. ``make check-fill-timing`` extracts every configuration again
 with the fill of the GDS that ships, taken as grounded metal, which gives
 each net at least the capacitance of the real, floating fill (the plan's
 section Metal fill). It times setup at the slow corner and hold at the
-fast corner in both modes, with the chip flat across both levels, and
-passes at all five configurations. The fill adds 12% to the partition's
-wire capacitance and 9% to the top's.
+fast corner in both modes, with the chip flat across both levels. It takes
+the fill on every net, on data nets alone and on clock nets alone, and
+bounds each endpoint near failing with its launching clock moved alone by
+the fill. It passes at all five configurations. The fill adds 12% to the
+partition's wire capacitance and 9% to the top's.
 
-.. list-table:: Worst slack with the fill (ns)
+.. list-table:: Worst slack with the fill, the least of its cases (ns)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -1545,46 +1550,47 @@ wire capacitance and 9% to the top's.
      - hold
      - without fill
    * - ``modulator``
-     - 0.127
+     - 0.007
      - 0.204
-     - 12.819
+     - 12.668
      - 12.896
-     - 0.102
+     - 0.046
      - 0.086
    * - ``modulator_eco``
-     - 0.009
+     - 0.008
      - 0.078
-     - 12.701
+     - 12.560
      - 12.771
-     - 0.102
+     - 0.047
      - 0.086
    * - ``harz_tsp``, flat
-     - 0.173
+     - 0.018
      - 0.288
-     - 2.786
+     - 2.545
      - 2.961
-     - 0.100
+     - 0.034
      - 0.086
    * - ``harz_tsp_eco``, flat
-     - 0.173
+     - 0.020
      - 0.288
-     - 2.786
+     - 2.545
      - 2.961
-     - 0.100
+     - 0.034
      - 0.086
    * - ``harz_tsp_a1``, flat
-     - 0.173
+     - 0.020
      - 0.288
-     - 2.787
+     - 2.546
      - 2.959
-     - 0.100
+     - 0.034
      - 0.086
 
-The changed partition keeps the least, 9 ps, on the recovery of a ramp
-shaper register. If you extract the layouts yourself, extract them with
-the fill, or keep these margins in mind. The reports of each configuration
-are in ``runs/fill_timing/``, and ``runs/harz_tsp_fill_timing.rst`` tells
-how they were made.
+The partition's least slack is at ``scan_out[1]``, whose launching clock
+the fill delays while the port keeps its budget's reference latency. If
+you extract the layouts yourself, extract them with the fill, or keep
+these margins in mind. The reports of each configuration are in
+``runs/fill_timing/``, and ``runs/harz_tsp_fill_timing.rst`` tells how they
+were made.
 
 Ramp-table change
 =================
@@ -1945,8 +1951,14 @@ Open items
   budgets). The chip's sign-off and the flat timing check read sign-off's
   parasitics, and both pass.
 * The fill's effect on timing is bounded with the fill as grounded metal
-  (section Metal fill). The fill's own potential is not computed, and
-  hold, which the fill can move either way, is timed with the fill and
-  without it, not between.
+  (section Metal fill), and its own potential is not computed. The bound
+  counts the fill's delay on clock branches that launch and capture share,
+  so the real slack lies above it by an amount that is not computed. The
+  least margins it leaves are small (7 ps of setup at the partition). Skew, slew and
+  capacitance limits are not judged with the fill. The partition's
+  extraction does not see the top's TopMetal2 straps over it.
+* Simultaneous switching of a side's outputs is not simulated. Check the
+  ground bounce with your package model and the peak currents of section
+  Pads and package.
 * The output pads were simulated without package parasitics, which the
   plan does not give (section Pads and package).

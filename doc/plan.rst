@@ -1294,7 +1294,9 @@ launching register's clock by its own delay from the fill. Counting that
 delay whole, on branches that launch and capture share too, leaves the
 result on the safe side. The least of these slacks counts. Since each net's
 capacitance lies between the two ends, each endpoint's slack with the real
-fill lies above it.
+fill lies above it. The extractor rounds small couplings to ground, which
+takes up to 0.04 fF off a few nets with the fill, and the check fails if a
+net loses more than its coupling threshold of 0.1 fF.
 
 At the partition, the ports keep the reference latency that their budgets
 were set against, the mean clock arrival without the fill, because the fill
@@ -1303,14 +1305,16 @@ Held so without the fill, the reference gives sign-off's slacks exactly,
 which the check asserts. The chip's ports count from their clocks at the
 pads.
 
-With the fill, setup loses 115 ps in func and up to 175 ps in shift at the
-chip (flat), and 70 to 77 ps at the partition alone, and every
-configuration keeps a positive slack. The smallest margin is the changed
-partition's, 9 ps, on the recovery of a ramp shaper register. Hold gains
-about 15 ps. No layout was changed for the fill, which keeps its spacing of
-0.42 um to other metal on Metal1 to Metal5 and 3 um on TopMetal1 and
-TopMetal2. The figures of each configuration are in
-``runs/harz_tsp_fill_timing.rst``.
+With the fill, every configuration keeps a positive slack. The least is
+7 ps of setup at the partition, at its ``scan_out[1]`` port, whose
+launching register's clock the fill delays by up to 151 ps while the port
+keeps its budget's reference. The changed partition keeps 8 ps. At the
+chip, timed flat, setup keeps 18 ps in func, where the moved launch counts
+in the trunk that launch and capture share, and 2.5 ns in shift. Hold keeps
+34 ps at the chip and 46 ps at the partition. No layout was changed for the
+fill, which keeps its spacing of 0.42 um to other metal on Metal1 to Metal5
+and 3 um on TopMetal1 and TopMetal2. The figures of each configuration are
+in ``runs/harz_tsp_fill_timing.rst``.
 
 
 Power

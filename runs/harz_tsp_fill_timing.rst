@@ -9,59 +9,75 @@ floating fill from above (``doc/plan.rst``, section Metal fill), and times
 setup at the slow corner and hold at the fast corner in both modes. It
 passes at all five configurations. No layout was changed.
 
-The figures below are from the development build of release 1.3's layouts;
-``runs/fill_timing/`` holds the full report of each configuration as the
-check writes it, with the ten worst setup endpoints with and without the
-fill, the drivers that lost most slack and the nets that the fill loaded
-most. The release run rewrites these reports.
+The figures below are from the development build of release 1.3's
+layouts, which the release 1.4 run rebuilds unchanged; ``runs/fill_timing/``
+holds the full report of each configuration as the check writes it, with
+the ten worst setup endpoints with and without the fill, the drivers that
+lost most slack and the nets that the fill loaded most.
 
 Worst slack
 -----------
 
-"With fill" is the worse of two cases: the fill on every net, and the fill
-on data nets with the clock nets as sign-off extracts them. The chip
-configurations are timed flat across both levels.
+The check times four cases in each mode: without the fill (sign-off's
+parasitics), with the fill on every net, on data nets alone with the clock
+nets bare, and on clock nets alone with the data nets bare. It then bounds
+every endpoint within 0.5 ns of failing with its launching register's clock
+moved alone by that register's own delay from the fill ("mixed"). The least
+of these counts. At the partition the ports keep their budget's reference
+latency from the run without the fill, which must and does give sign-off's
+slacks. The chip configurations are timed flat across both levels.
 
-==============  ======  ======  ===========  ===========  =============  ========
-configuration   mode    check   without fill every net    clocks bare    change
-==============  ======  ======  ===========  ===========  =============  ========
-modulator       func    setup   0.204        0.134        0.127          -0.077
-modulator       func    hold    0.086        0.104        0.102          +0.017
-modulator       shift   setup   12.896       12.826       12.819         -0.077
-modulator       shift   hold    0.086        0.104        0.102          +0.017
-modulator_eco   func    setup   0.078        0.009        0.017          -0.070
-modulator_eco   func    hold    0.086        0.104        0.102          +0.017
-modulator_eco   shift   setup   12.771       12.701       12.709         -0.070
-modulator_eco   shift   hold    0.086        0.104        0.102          +0.017
-harz_tsp        func    setup   0.288        0.173        0.180          -0.115
-harz_tsp        func    hold    0.086        0.100        0.102          +0.015
-harz_tsp        shift   setup   2.961        2.903        2.786          -0.175
-harz_tsp        shift   hold    0.086        0.100        0.102          +0.015
-harz_tsp_eco    func    setup   0.288        0.173        0.180          -0.115
-harz_tsp_eco    func    hold    0.086        0.100        0.102          +0.015
-harz_tsp_eco    shift   setup   2.961        2.903        2.786          -0.175
-harz_tsp_eco    shift   hold    0.086        0.100        0.102          +0.015
-harz_tsp_a1     func    setup   0.288        0.173        0.180          -0.115
-harz_tsp_a1     func    hold    0.086        0.100        0.102          +0.015
-harz_tsp_a1     shift   setup   2.959        2.902        2.787          -0.172
-harz_tsp_a1     shift   hold    0.086        0.100        0.102          +0.015
-==============  ======  ======  ===========  ===========  =============  ========
+==============  ======  ======  =======  =======  ===========  =========  =======  =======
+configuration   mode    check   without  every    clocks bare  data bare  mixed    least
+==============  ======  ======  =======  =======  ===========  =========  =======  =======
+modulator       func    setup   0.204    0.007    0.127        0.113      0.008    0.007
+modulator       func    hold    0.086    0.081    0.102        0.065      0.046    0.046
+modulator       shift   setup   12.896   12.699   12.819       12.805     12.668   12.668
+modulator       shift   hold    0.086    0.081    0.102        0.065      0.046    0.046
+modulator_eco   func    setup   0.078    0.008    0.017        0.114      0.010    0.008
+modulator_eco   func    hold    0.086    0.081    0.102        0.066      0.047    0.047
+modulator_eco   shift   setup   12.771   12.701   12.709       12.807     12.560   12.560
+modulator_eco   shift   hold    0.086    0.081    0.102        0.066      0.047    0.047
+harz_tsp        func    setup   0.288    0.173    0.180        0.281      0.018    0.018
+harz_tsp        func    hold    0.086    0.100    0.102        0.088      0.034    0.034
+harz_tsp        shift   setup   2.961    2.903    2.786        3.079      2.545    2.545
+harz_tsp        shift   hold    0.086    0.100    0.102        0.080      0.034    0.034
+harz_tsp_eco    func    setup   0.288    0.173    0.180        0.281      0.020    0.020
+harz_tsp_eco    func    hold    0.086    0.100    0.102        0.088      0.034    0.034
+harz_tsp_eco    shift   setup   2.961    2.903    2.786        3.079      2.545    2.545
+harz_tsp_eco    shift   hold    0.086    0.100    0.102        0.080      0.034    0.034
+harz_tsp_a1     func    setup   0.288    0.173    0.180        0.281      0.020    0.020
+harz_tsp_a1     func    hold    0.086    0.100    0.102        0.088      0.034    0.034
+harz_tsp_a1     shift   setup   2.959    2.902    2.787        3.074      2.546    2.546
+harz_tsp_a1     shift   hold    0.086    0.100    0.102        0.081      0.034    0.034
+==============  ======  ======  =======  =======  ===========  =========  =======  =======
 
-Slacks in ns, setup at the slow corner, hold at the fast corner. The
-partition is timed in sign-off's own timer, and its "without fill" column
-must equal sign-off's slack within 0.5 ps, which the check asserts. The chip
-is timed flat as ``make check-flat`` times it, and its column equals that
-check's figures.
+Slacks in ns, setup at the slow corner, hold at the fast corner. The chip's
+"without" column equals ``make check-flat``'s figures.
 
-The changed partition keeps 9 ps, on the recovery check of
-``g_lane[1].u_lane.u_ramp.table_change``, whose reset arrives through the
-partition's reset tree. The partition's worst setup endpoint becomes
-``scan_out[1]`` (0.127 ns), whose port budget counts from the mean clock
-arrival. At the chip the worst func path stays inside the partitions, on
-the NCO's ``part_b_low[23]`` in all four placements. In shift, the worst
-path runs from the ``scan_en`` pad to the scan enable of the falling-edge
-register ``u_spi_slave.spi_miso``. With the clock nets bare, that
-register's capturing clock comes earlier, and the slack falls by 117 ps.
+At the partition the least setup slack is ``scan_out[1]``, 7 ps. The fill
+delays its launching register's clock by up to 151 ps, while the port's
+budget keeps its reference, and loads the scan output buffer's net with
+24 fF. The changed partition's worst func endpoint with the fill on every
+net is the recovery of ``g_lane[1].u_lane.u_ramp.table_change`` from
+``rst_n`` (8 ps), where the capture gains from the fill; with the clock
+nets bare it keeps 17 ps. At the chip, the func bound of 18 ps is the
+NCO's ``part_b_low[23]`` in ``u_mod2``. The moved launch there counts the
+whole 0.240 ns by which the fill delays the chip's clock arrivals, most of
+it on the trunk and tree that launch and capture share, so the real slack
+lies nearer the 0.173 to 0.180 ns of the timed cases. Hold is least at an
+SRAM data input of ``u_ram`` (``A_DIN[2]``), 34 ps at the chip and 46 ps
+at the partition, with the launching register's clock moved alone by up to
+95 ps at the fast corner.
+
+In shift, the worst chip path runs from the ``scan_en`` pad to the scan
+enable of the falling-edge register ``u_spi_slave.spi_miso``, and no
+endpoint lies within 0.5 ns of failing, so the bound is the worst slack
+with bare clock nets less the largest clock shift.
+
+The fill delays the chip's clock arrivals by at most 0.240 ns at the slow
+corner, against 3.2 ns of room between the flat insertion (2.79 ns) and its
+limit of 6.0 ns. Skew, slew and capacitance are not judged with the fill.
 
 Capacitance by layer
 --------------------
@@ -94,7 +110,14 @@ The top's counts include the partitions' own fill, which lies inside their
 outlines where no top wire reaches. The chip's TopMetal2 over each
 placement adds 26.5 to 32.9 fF to the partition's nets (0.03%), through the
 gaps of the partition's TopMetal1 straps. The layers do not add up to the
-whole, because each layer's fill also screens the others.
+whole, because each layer's fill also screens the others. The top's
+TopMetal2 supply straps over the partitions are not in the partition's
+extraction, in sign-off's run or here.
+
+The grounded fill should only add capacitance. The extractor grounds
+couplings below 0.1 fF, and with the fill 37 of the changed partition's
+nets and 53 of the top's lose up to 0.038 fF (``_06846_``, 0.732 to
+0.694 fF). The check fails if a net loses more than that threshold.
 
 In the partition, the nets that the fill loads most are a scan output,
 the clock root and the context enables (up to 32 fF on a net of 171 fF).
@@ -109,20 +132,34 @@ Runs and bad inputs
 -------------------
 
 The extraction without fill gives sign-off's slow and fast parasitics line
-for line (apart from the date) at both levels, which the check asserts.
-A chip configuration takes about 4.5 minutes, most of it the top's
-extraction with 1.7 million fill shapes (single-threaded, 1.2 GB), and a
-partition half a minute.
+for line (apart from the date) at both levels, and at the partition the
+timing without fill gives sign-off's slacks within 0.5 ps, with the
+budgets' reference found and with it held; the check asserts all three.
+Every clock net with parasitics is taken bare in the third case; the six
+without are the four clock port nets at the pads and two leaf nets that
+drive nothing. A chip configuration takes about 5 minutes, most of it the
+top's extraction with 1.7 million fill shapes (single-threaded, 1.2 GB),
+and a partition about 2 minutes.
 
-Two bad inputs, on the changed partition in a scratch folder, made the
-check fail:
+Three bad inputs, in a scratch folder, made the check fail:
 
-* The partition GDS with its Metal3 fill (50,139 shapes) removed:
-  ``FAIL fill capacitance: partition Metal3 0 shapes add 0.0 fF``.
-* The partition's functional SDC with the clock period cut from 7.692 to
-  7.620 ns, where sign-off's parasitics still leave 6 ps:
-  ``FAIL setup func slow: -0.064 ns with fill (0.006 ns without)``.
+* The changed partition's GDS with its Metal3 fill (50,139 shapes)
+  removed: ``FAIL fill capacitance: partition Metal3 0 shapes add
+  0.0 fF``.
+* The changed partition's functional SDC with the clock period cut from
+  7.692 to 7.620 ns, where sign-off's parasitics still leave 6 ps:
+  ``FAIL setup func slow: -0.064 ns with fill (-0.064 on every net, -0.056
+  with bare clock nets, 0.042 with bare data nets, -0.062 with the
+  launching clock moved alone; 0.006 ns without)``. The timing without
+  fill then also differs from sign-off's run on the real SDC, and that
+  verdict failed too.
+* The chip's functional SDC with the core clock period cut by 30 ps, to
+  7.662 ns, where every timed case still passes and only the launching
+  clock moved alone fails: ``FAIL setup func slow: -0.012 ns with fill
+  (0.143 on every net, 0.150 with bare clock nets, 0.251 with bare data
+  nets, -0.012 with the launching clock moved alone; 0.258 ns without)``.
 
 Not covered: the floating fill's own potential, which no extraction here
-can give; a launching clock branch at the grounded bound with a capturing
-branch at none (see the plan); and crosstalk, which no limit asks for.
+can give; skew, slew and capacitance limits with the fill; the top's
+TopMetal2 straps over the partitions; and crosstalk, which no limit asks
+for.
