@@ -173,6 +173,12 @@ cores on average, up to 4 in its second half.
      - 99 min
      - 0.9 cores on average
      - 25 of 25 passed (24 checks and the source patching)
+   * - 3180da0 (release 1.4 checks added to make signoff, not to CI),
+       under ``nice -n 10`` beside the release's ``make signoff``
+     - 14 min 46 s (``.ci/run`` whole)
+     - not measured
+     - load 9.9 at the start, the release run's
+     - 25 of 25 passed
 
 The lanes in the second run, with each check's end in seconds from the
 start:
