@@ -88,3 +88,4 @@ antenna_strict_harz_tsp_a1_1e162e7,harz_tsp_a1,strict antenna deck on the A1 GDS
 drc_extra_rules_harz_tsp_a0_7c95e66,harz_tsp,sign-off drc alone with the kit's extra rules and density on the A0 chip (1026 Pad.fR markers not counted),-,-,-,-,0,-
 drc_extra_rules_harz_tsp_a1_1e162e7,harz_tsp_a1,sign-off drc alone with the kit's extra rules and density on the A1 chip (1026 Pad.fR markers not counted),-,-,-,-,0,-
 release_make_signoff_a72ae21,all five configurations,release 1.3: SIGNOFF PASS at all five configurations with the release bars (A1 over the change with base layers frozen); every project check and 52 views in 105 minutes; partition and change GDS equal to 1.2's and A0 and A1 chip GDS equal to the development build's by strmcmp,0.204,0.00,0.086,0,0,329751
+release_make_signoff_e97e1dd,all five configurations,release 1.4: SIGNOFF PASS at all five configurations with the release bars; every project check with check-fill-timing (least 0.007 ns setup and 0.034 ns hold with the fill) check-pads and power-corners; 52 views in 141 minutes; partition change A0 and A1 chip GDS equal to 1.3's by strmcmp,0.204,0.00,0.086,0,0,329751
