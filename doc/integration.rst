@@ -1394,8 +1394,9 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit a72ae21, run from a
-clean checkout (``runs/signoff/``), for release 1.3. The top is revision
+These figures come from ``make signoff`` on commit e97e1dd, run from a
+clean checkout (``runs/signoff/``), for release 1.4, and equal those of
+release 1.3, whose layouts it ships unchanged. The top is revision
 A0: the 1.2 top with its spare groups, laid out again. The partition's
 layout is that of release 1.1 (its GDS is equal to 1.2's by ``strmcmp``).
 Every configuration was run with the release bars, and both levels pass
@@ -1448,7 +1449,7 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit a72ae21
+These figures come from the same ``make signoff`` on commit e97e1dd
 (``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``). The change
 is that of release 1.1 on the same partition database, and the chip over
 it is frozen from the A0 top.

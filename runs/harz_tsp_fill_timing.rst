@@ -9,9 +9,10 @@ floating fill from above (``doc/plan.rst``, section Metal fill), and times
 setup at the slow corner and hold at the fast corner in both modes. It
 passes at all five configurations. No layout was changed.
 
-The figures below are from the development build of release 1.3's
-layouts, which the release 1.4 run rebuilds unchanged; ``runs/fill_timing/``
-holds the full report of each configuration as the check writes it, with
+The figures below are from the release 1.4 run of ``make signoff`` on
+commit e97e1dd, whose layouts are those of release 1.3, and equal the
+development build's. ``runs/fill_timing/`` holds the full report of each
+configuration as the check wrote it in that run, with
 the ten worst setup endpoints with and without the fill, the drivers that
 lost most slack and the nets that the fill loaded most.
 
@@ -84,7 +85,7 @@ Capacitance by layer
 
 Each layer's fill is extracted on its own as well, and the check fails if
 a layer that the fill script fills has no shape or adds no capacitance. The
-figures are from the typical extraction of release 1.3's A0 layouts:
+figures are from the typical extraction of the A0 layouts:
 
 ===========  ==========  ==========  ============  ========
 level        fill layer  shapes      added (fF)    of total

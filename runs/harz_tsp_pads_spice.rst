@@ -7,8 +7,9 @@ corner, 4.213 pF at the typical and 6.496 pF at the fast one. The chip's
 timing at the pins rested on the tables beyond that limit.
 ``make check-pads`` now simulates the pad in ngspice and times the pins
 again with the simulated delays. It also gives the peak supply currents
-of every output pad for the package. This record is from the release 1.3
-build (the chip and revision A1 as signed off).
+of every output pad for the package. This record is from the development
+build of release 1.3's layouts (the chip and revision A1 as signed off),
+and the release 1.4 run (commit e97e1dd) gave the same tables.
 
 Setup
 -----

@@ -1,13 +1,14 @@
-Power of release 1.3 at every corner
-====================================
+Power at every corner
+=====================
 
 Sign-off measures the workload's power at the typical corner only, as one
 figure for each level. The package and board teams need it at the slow and
 fast corners as well, and split between the core supply (VDD) and the pads'
 I/O supply (IOVDD). ``make power-corners`` computes it for the partition,
-the chip at revision A0 and the chip at revision A1, from the release 1.3
-sign-off runs, and writes the tables below into
-``build/checks/power_corners/``. The figures describe the layouts as they
+the chip at revision A0 and the chip at revision A1, from the sign-off
+runs, and writes the tables below into ``build/checks/power_corners/``.
+The tables are from the development build of release 1.3's layouts, and
+the release 1.4 run (commit e97e1dd) gave the same. The figures describe the layouts as they
 are. They are not goals.
 
 Results

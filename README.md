@@ -18,23 +18,32 @@ the plan are in [doc/design_review.rst](doc/design_review.rst).
 handed over. The routed partition is pictured in
 [doc/images/modulator_final.png](doc/images/modulator_final.png).
 
-## Status: release 1.3
+## Status: release 1.4
 
-Release 1.3 comes in two revisions. Revision A0 is the chip in all layers:
-the 1.2 design with 23 groups of spare cells spread over the chip top by a
-fixed grid rule, so that a late fix at the top can be made in metal, and
-the top laid out again. Revision A1 is one such fix, made on A0's
-signed-off database of the chip over the changed partition with the metal
-and via layers alone: a register OUTFMT at 0x08 whose FORMAT bit puts
-`dac_i` and `dac_q` in two's complement for a board whose DAC takes it. The
-partition, its ramp-table change and the floorplans are those of 1.2 (the
-partition and change GDS files are equal to 1.2's by `strmcmp`). The
-figures below come from `make signoff` on commit a72ae21, run from a clean
-checkout with an empty build folder, in which sign-off's `lock` check also
-passed. Its excerpts are in `runs/signoff/`, with the project checks in
-`runs/signoff/checks.txt`. The earlier releases are 1.2 (commit 0d61b59,
-figures from 33192df), 1.1 (commit 8749a24, figures from 2371938) and 1.0
-(commit 0b9ee11, figures from b3cb5e8).
+Release 1.4 ships the layouts of release 1.3 unchanged and measures, on
+those layouts, the two assumptions under their timing that 1.3 left open:
+the metal fill, which sign-off's extraction does not see, and the output
+pads at the board's 10 pF, beyond the load for which the kit's Liberty
+states them. It also gives the workload's power at every corner, split
+between the core and I/O supplies, and brings CI back within its budget.
+The figures below come from `make signoff` on commit e97e1dd, run from a
+clean checkout beside the lock with an empty build folder, in which
+sign-off's `lock` check also passed (141 minutes). Its excerpts are in
+`runs/signoff/`, with the project checks in `runs/signoff/checks.txt`.
+The partition, change, A0 and A1 chip GDS files are equal to 1.3's by
+`strmcmp`. The earlier releases are 1.3 (commit b21407e, figures from a72ae21),
+1.2 (commit 0d61b59, figures from 33192df), 1.1 (commit 8749a24, figures
+from 2371938) and 1.0 (commit 0b9ee11, figures from b3cb5e8).
+
+Both revisions of 1.3 are shipped. Revision A0 is the chip in all layers,
+with 23 groups of spare cells spread over the chip top by a fixed grid rule.
+Revision A1 is a fix made on A0's signed-off database of the chip over the
+changed partition with the metal and via layers alone: a register OUTFMT at
+0x08 whose FORMAT bit puts `dac_i` and `dac_q` in two's complement. Its
+configuration holds the base layers with `[frozen] keep` and freezes
+TopVia2 and TopMetal2 with `[frozen] layers`, which sign-off defines as the
+layers whose wires, vias and fill stay exactly as they were, so the metal
+and via layers that the change reroutes cannot be listed there.
 
 | configuration | what it is | verdict |
 |---|---|---|
@@ -45,44 +54,47 @@ figures from 33192df), 1.1 (commit 8749a24, figures from 2371938) and 1.0
 | `signoff/harz_tsp_a1.toml` | revision A1: the chip over the changed partition with OUTFMT, base layers frozen | SIGNOFF PASS |
 
 All five configurations pass with the release bars, every project check
-passes on every database, and `make signoff` ends with status 0
-(105 minutes; 52 of 52 views written). `signoff/pending` lists no open
-item.
+passes on every database, the fill timing and the pad simulation included,
+and `make signoff` ends with status 0 (52 of 52 views written).
+`signoff/pending` lists no open item.
 
 What changed:
 
-- `flow/harz_tsp/spares.tcl` finds the top's free row regions by query and
-  puts a group of 15 spare cells (inverters and buffers of two sizes, a
-  delay cell, NAND2, NOR2, AND-OR, OR-AND, XOR2, XNOR2, MUX2 and a scan
-  flip-flop with reset) and 4 tie cells at each point of a 280 um grid: 7
-  groups in the trunk channel and 16 in the spine. The spares cost 437
-  cells, 5,550 um2 and 0.7 points of utilization (`doc/plan.rst`, section
-  Spare cells; `runs/harz_tsp_spares.rst`).
-- The top's register tree now clusters its sinks within 120 um, so that a
-  spare flip-flop far from other registers gets a leaf of its own.
-- `doc/interface.rst` specifies OUTFMT (revision A1 only; in A0 the address
-  reads 0 and ignores writes). The RTL, model and bench changes are the
-  patches in `eco/a1/`, applied after the ramp-table change's, and the new
-  case `dac_format` sets FORMAT in mid-traffic, keeps it through a reset,
-  sets it with CTRL.RUN at 0 and reads it back. Its stored files are A0's.
-- `flow/a1/` makes the change on the signed-off database: 15 spares taken
-  from four groups, nets found by function in the netlist, one XOR ahead of
-  each DAC MSB load select, the FORMAT register spliced into scan chain 1,
-  jumper-only antenna repair, 39 nets rerouted, and A0's device fill kept
-  in the GDS (`doc/integration.rst`, section Revision A1).
-- `doc/design_review.rst` gains twelve rows on the spare rule and the
-  change, each closed with the check that covers it.
+- `make check-fill-timing` reads the metal fill of each configuration's
+  GDS, adds it to the signed-off database as grounded metal, which bounds
+  the floating fill's capacitance from above, and extracts it with the
+  kit's rules as sign-off does. It times both modes, the chip flat across
+  both levels, with the fill on every net, on data nets alone and on clock
+  nets alone, and bounds each endpoint near failing with its launching
+  clock moved alone by the fill (`doc/plan.rst`, section Metal fill;
+  `runs/harz_tsp_fill_timing.rst`). No layout needed a change.
+- `make check-pads` simulates the kit's output pad in ngspice at the three
+  pad corners, checks the simulation against the kit's tables at 2.1 pF,
+  times every output pin of A0 and A1 with the simulated delays at 10 pF
+  and with the tables, and gives the pads' peak supply currents
+  (`runs/harz_tsp_pads_spice.rst`).
+- `make power-corners` gives the workload's power at the slow, typical and
+  fast corners for the partition and the chip at A0 and A1, split into VDD
+  and IOVDD with the board's 10 pF, and reproduces sign-off's typical
+  figures (`doc/integration.rst`, section Power and supply currents).
+- `make ci` runs its checks in three lanes side by side with fixed thread
+  counts: 16 minutes from a fresh clone, against 27.7 at 1.3
+  (`runs/ci_steps.rst`).
+- `doc/design_review.rst` gains ten rows from a fresh review of these
+  checks, eight closed.
 
 | target (specification) | A0 (`harz_tsp`, over the change `harz_tsp_eco`) | A1 (`harz_tsp_a1`) | source |
 |---|---|---|---|
 | power on the workload at most 22.0 mW a partition, 175.0 mW the chip | 21.07 mW (change: 21.08 mW); 165.2 mW (1.2: 164.8 mW) | 165.2 mW | sign-off `power`, `goals` |
+| power at the slow and fast corners, for the package (no target) | 17.30 and 25.84 mW a partition; 135.7 and 200.7 mW, of which IOVDD 52.3 and 76.3 mW with the 10 pF loads; leakage 0.10 mW at 125 C | 135.7 and 200.7 mW | `make power-corners` |
 | core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.204 ns (partition), +0.963 ns (top), +0.078 ns (changed partition) | +0.930 ns | sign-off `slack` |
 | hold with 50 ps uncertainty, slow and fast | +0.086 ns (partition), +0.102 ns (top) | +0.102 ns | sign-off `slack` |
 | setup and hold flat across both levels, func and shift, slow and fast | setup +0.288 ns, hold +0.086 ns; partition ports +0.963 ns setup, +0.228 ns hold | setup +0.288 ns, hold +0.086 ns; partition ports +0.963 ns setup, +0.228 ns hold | `make check-flat`, `check-flat-a1` |
+| setup and hold with the metal fill, bounded as grounded metal, both levels | setup +0.007 ns (partition), +0.008 ns (changed partition), +0.018 ns (chip flat, func), +2.545 ns (shift); hold +0.046 ns (partition), +0.034 ns (chip) | setup +0.020 ns, hold +0.034 ns | `make check-fill-timing` |
 | clock insertion at most 6.0 ns from the pad, every gated sink counted | 2.79 ns (slow), 1.22 ns (fast) | 2.79 ns (slow), 1.22 ns (fast) | `make check-flat` |
 | skew at most 0.7 ns across both levels, both modes | func 0.371 ns (slow), 0.161 ns (fast); shift 0.372 and 0.161 ns | func 0.371 ns (slow), 0.161 ns (fast); shift 0.372 and 0.161 ns | `make check-flat` |
 | clock pin slew at typical at most 150 ps | 89 ps (partition), 81 ps (top) | 81 ps | sign-off `clocks` |
-| DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins (slow and fast) | met, FORMAT free (both formats) | sign-off `slack`, `sdc` |
+| DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins with the kit's tables and with the pads simulated at 10 pF: setup +3.342 and +3.366 ns, hold +5.223 and +5.239 ns (slow corner, tables and simulation) | met with both, FORMAT free, at 0 and at 1 | sign-off `slack`, `sdc`; `make check-pads` |
 | output rate at least 65.0 MS/s | 65.0026 MS/s, every sample checked | 65.0026 MS/s | bench `test=workload` |
 | utilization 62% (partition), 63% (top, plan's definition) | 62.4% (change: 62.6%), 63.9% (1.2: 63.2%), within the plan's one point | 63.9% | `make check-floorplan-routed` |
 | die area at most 695,000 um2 (partition), 7,300,000 um2 (top) | 694,531 um2; 7,236,100 um2 (2690 x 2690 um) | 7,236,100 um2 | sign-off `goals` |
@@ -108,13 +120,13 @@ flip-flops held in reset. The gates, their banks and enable rates are in
 the plan's section Dynamic power, and the power of the releases by level,
 unit and group in `runs/power_release_1_1.rst`.
 
-Closed in this release: spare cells over the chip top by a rule that knows
-no particular change, with their cost recorded; a functional change made
-and signed off in the metal and via layers alone, with the base layers
-proved unchanged; the top's hold buffers measured one corner at a time
-(about 113 of 370 needed, `make hold-need-harz_tsp`). Release 1.2 closed
-the burst port's overflow protection and the mutant bar at both chip
-configurations, and release 1.1 the power goals.
+Closed in this release: the timing with the metal fill and the output
+pads' timing at 10 pF, both measured on the layouts that ship; the power at
+every corner by supply; CI within its budget. Release 1.3 closed spare cells
+over the chip top and a functional change made and signed off in the metal
+and via layers alone, release 1.2 the burst port's overflow protection and
+the mutant bar at both chip configurations, and release 1.1 the power
+goals.
 
 What is open or rests on an assumption:
 
@@ -124,10 +136,6 @@ What is open or rests on an assumption:
   spare rule is unchanged in this release. The top's groups sit in the
   trunk channel and the spine only, because legalization treats the
   vertical channel's partial blockage as full.
-- Sign-off's `[frozen] layers` holds every layer that it names, so
-  `signoff/harz_tsp_a1.toml` names only TopVia2 and TopMetal2, which the
-  change leaves alone, and holds the base layers with `keep`. Listing the
-  metal and via layers there would forbid the change itself.
 - After every `rst_n`, FORMAT is 0 and the pins show 0x8000 until the host
   writes OUTFMT, which a two's-complement DAC reads as negative full scale
   (`doc/interface.rst`, section Output format).
@@ -152,13 +160,23 @@ What is open or rests on an assumption:
   edge; the constraints rely on all three (`doc/integration.rst`, section
   Test), and the scan shift bench asserts the last one.
 - The SRAM timing rests on the kit's Liberty views, which are not
-  characterized by this project, and the output pads drive the board's
-  10 pF, beyond the 2.1 pF up to which the kit's Liberty characterizes
-  them (`doc/integration.rst`, section Pads and package).
+  characterized by this project.
+- The timing with the metal fill is a bound with the fill grounded, which
+  counts the fill's delay on clock branches that launch and capture share
+  whole. Its least margins are small: 7 ps of setup at the partition's
+  `scan_out[1]` port and 18 ps at the chip in func. Skew, slew and
+  capacitance limits are not judged with the fill, and the partition's
+  extraction does not see the top's TopMetal2 straps over it.
+- The output pads were simulated without package parasitics, which the plan
+  does not give, and with ideal supplies. Simultaneous switching of a
+  side's outputs (up to about 0.4 A of peak IOVDD or IOVSS current on each
+  DAC side at the fast corner) is not simulated. To run at all, the pad
+  simulation drops the soft breakdown from the kit's antenna diode model,
+  and its 15% tolerance against the tables would not catch typical
+  transistors at the fast corner (`runs/harz_tsp_pads_spice.rst`).
 - The top was laid out and repaired against the flow's own partition
   views, from one nominal extraction. The chip's sign-off and the flat
   timing read sign-off's parasitics of both levels and pass.
-- Neither level's extraction counts the floating metal fill.
 - The strict antenna deck is not part of `make signoff` (about 30 minutes a
   layout). It ran once on the A0 chip GDS and once on the A1 GDS of the
   development build, which the release run rebuilt with the same geometry,
@@ -172,8 +190,8 @@ What is open or rests on an assumption:
 - Registers of the top that reset to a value other than zero (45
   flip-flops) stay ungated, and pipelines that hold valid data in only some
   cycles have no enable from their valid bit, about 0.2 mW and 0.7 mW a
-  partition left (`runs/power_release_1_1.rst`). Power was computed at the
-  typical corner only.
+  partition left (`runs/power_release_1_1.rst`). The power at every corner
+  counts no glitches, and each partition counts with its own workload run.
 - The bench does not read STATUS.BUSY within three cycles of a change. A
   reset left out of the `bst_frame` synchronizer's two flops would pass
   every case, because the core's reset synchronizer holds the pulse logic
@@ -211,6 +229,9 @@ flow calls, and their versions, are listed in
 | `make mutant-equiv` | proves the sign-off mutants that a clock gate hides (`tests/cases/mutants/`) equal to their units with `scan_en` at 0 |
 | `python3 flow/checks/power_breakdown.py DIR` | breaks a sign-off run's power down by unit and group |
 | `make check-gds-partition` | compares the partition cell in the chip GDS with the partition's own GDS (`check-gds-partition-eco` for the chip over the ECO) |
+| `make check-fill-timing` | extracts every configuration with the metal fill of its GDS and times it (`check-fill-timing-NAME` for one) |
+| `make check-pads` | simulates the output pads at 10 pF, compares them with the kit's tables and times the output pins with them |
+| `make power-corners` | the workload's power at the slow, typical and fast corners by supply, from the sign-off runs |
 | `signoff run signoff/LEVEL.toml --only drc --out DIR` | sign-off's DRC alone, with the kit's extra rules, after `make signoff` |
 | `make check-antenna-strict` | the strict antenna deck on the chip GDS (`ANTENNA_GDS=build/eco/harz_tsp/final.gds` for the chip over the ECO) |
 | `make views` | the hand-off views of every level into `build/views/` |
