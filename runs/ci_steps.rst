@@ -179,6 +179,11 @@ cores on average, up to 4 in its second half.
      - not measured
      - load 9.9 at the start, the release run's
      - 25 of 25 passed
+   * - 28c735d (release 1.4 with its records), fresh clone, empty HOME
+     - 14 min 49 s (``.ci/run`` whole)
+     - not measured
+     - none: load 0.2 at the start, the machine otherwise idle
+     - 25 of 25 passed
 
 The lanes in the second run, with each check's end in seconds from the
 start:

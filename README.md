@@ -78,10 +78,11 @@ What changed:
   and IOVDD with the board's 10 pF, and reproduces sign-off's typical
   figures (`doc/integration.rst`, section Power and supply currents).
 - `make ci` runs its checks in three lanes side by side with fixed thread
-  counts: 16 minutes from a fresh clone, against 27.7 at 1.3
-  (`runs/ci_steps.rst`).
+  counts, every check of 1.3 kept: 14 min 49 s from a fresh clone with an
+  empty HOME on an idle machine (commit 28c735d), against 27 min 45 s at
+  1.3 (`runs/ci_steps.rst`).
 - `doc/design_review.rst` gains ten rows from a fresh review of these
-  checks, eight closed.
+  checks, seven closed.
 
 | target (specification) | A0 (`harz_tsp`, over the change `harz_tsp_eco`) | A1 (`harz_tsp_a1`) | source |
 |---|---|---|---|
