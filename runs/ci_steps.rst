@@ -220,9 +220,8 @@ The changed partition's mutants are limited by their longest runs, not by
 cores. They took 547 s on 8 threads against 582 s on 4, and starting them
 after the layout put them on the critical path. A lane of their own from the
 start, with 2 to 4 threads, should bring the run to about the length of
-``bench``, which is still to be measured. No run was made on a machine with
-no other load at all, and no run with a failing check went through the full
-CI. A failure in one lane was seen to fail ``make ci`` on a reduced set of
+``bench``, which is still to be measured. The run on 28c735d had the
+machine to itself. No run with a failing check went through the full CI. A failure in one lane was seen to fail ``make ci`` on a reduced set of
 checks in a scratch copy whose mutant cases had been removed: the other
 lane's check still ran and passed, and the run ended with
 ``ci: 3 passed, 1 failed``.
