@@ -72,6 +72,9 @@ module carrier_lane (
 
   assign sample_load = restart | (slot_cycle == 5'd29);
 
+  // Hold the sample count at its end
+  // Close bst_frame pulses can stretch a slot without limit. A count that
+  // wrapped would start the burst again with no ctx_load.
   clock_gate u_gate_sample_index (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -86,7 +89,7 @@ module carrier_lane (
     end else if (sample_load) begin
       if (restart) begin
         sample_index <= '0;
-      end else begin
+      end else if (sample_index != 12'hFFF) begin
         sample_index <= sample_index + 12'd1;
       end
     end
