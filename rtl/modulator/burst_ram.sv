@@ -23,33 +23,48 @@ module burst_ram (
   logic [15:0] held_data;
   logic        held_load;
   logic        clk_held;
+  logic [1:0]  access_reset;
+
+  // Sample the reset for the macro's enables
+  // The macro takes address and data up to 0.85 ns after its clock edge, so
+  // a reset that changed its pins at once could write another word. The
+  // registers below change only at clock edges, and the enables clear from
+  // the reset as sampled here.
+  always_ff @(posedge clk) begin
+    access_reset <= {access_reset[0], rst_n};
+  end
 
   // Drive the macro from flip-flops
   // A read takes the port first. A write that meets it waits one cycle in
   // the held entry, which is enough because reads are at least two cycles
   // apart.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!access_reset[1]) begin
       mem_enable <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      mem_addr <= '0;
-      mem_din <= '0;
     end else if (rd_req) begin
       mem_enable <= 1'b1;
       write_enable <= 1'b0;
       read_enable <= 1'b1;
-      mem_addr <= rd_addr;
     end else if (held_valid) begin
       mem_enable <= 1'b1;
       write_enable <= 1'b1;
       read_enable <= 1'b0;
-      mem_addr <= held_addr;
-      mem_din <= held_data;
     end else begin
       mem_enable <= wr_valid;
       write_enable <= wr_valid;
       read_enable <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_req) begin
+      mem_addr <= rd_addr;
+    end else if (held_valid) begin
+      mem_addr <= held_addr;
+      mem_din <= held_data;
+    end else begin
       mem_addr <= wr_addr;
       mem_din <= wr_data;
     end

@@ -280,7 +280,7 @@ module harz_tsp (
     logic        engine_start;
     logic [3:0]  slot_id;
     logic [21:0] next_fn;
-    logic [2:0]  next_tn;
+    logic [2:0]  access_tn;
     logic [5:0]  next_t1r;
     logic [4:0]  next_t2;
     logic [5:0]  next_t3;
@@ -302,7 +302,7 @@ module harz_tsp (
         .now_fn          (now_fn),
         .now_tn          (now_tn),
         .next_fn         (next_fn),
-        .next_tn         (next_tn),
+        .access_tn       (access_tn),
         .next_t1r        (next_t1r),
         .next_t2         (next_t2),
         .next_t3         (next_t3)
@@ -330,7 +330,7 @@ module harz_tsp (
         .run              (run),
         .busy             (engine_busy),
         .next_fn          (next_fn),
-        .next_tn          (next_tn),
+        .access_tn        (access_tn),
         .next_t1r         (next_t1r),
         .next_t2          (next_t2),
         .next_t3          (next_t3),

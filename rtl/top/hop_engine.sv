@@ -10,7 +10,7 @@ module hop_engine (
 
     // next slot
     input  logic [21:0] next_fn,
-    input  logic [2:0]  next_tn,
+    input  logic [2:0]  access_tn,
     input  logic [5:0]  next_t1r,
     input  logic [4:0]  next_t2,
     input  logic [5:0]  next_t3,
@@ -126,8 +126,8 @@ module hop_engine (
     logic engine_ctx_grant;
     logic engine_hop_grant;
 
-    assign engine_ctx_grant = state == STATE_CTX_READ && !host_ctx_request;
-    assign engine_hop_grant = state == STATE_HOP_READ && !host_hop_request;
+    assign engine_ctx_grant = access_state == STATE_CTX_READ && !host_ctx_request;
+    assign engine_hop_grant = access_state == STATE_HOP_READ && !host_hop_request;
 
     always_comb begin
         ctx_ram_wdata = {host_wdata, host_wdata};
@@ -140,7 +140,7 @@ module hop_engine (
         end else begin
             ctx_ram_read  = engine_ctx_grant;
             ctx_ram_write = 1'b0;
-            ctx_ram_addr  = {next_tn, carrier};
+            ctx_ram_addr  = {access_tn, access_carrier};
         end
         if (host_hop_request) begin
             hop_ram_read  = host_write ? 4'b0000 : (4'b0001 << host_hop_macro);
@@ -169,6 +169,119 @@ module hop_engine (
     assign shadow_write = !start_delayed && (state == STATE_DISABLE || state == STATE_HOP_TAKE || (state == STATE_CTX_TAKE && !ctx_ram_rdata[24]));
 
     // Carrier sequence
+    state_t      state_d;
+    logic        busy_d;
+    logic [2:0]  carrier_d;
+    logic [6:0]  count_n_d;
+    logic [5:0]  mai_d;
+    logic        shadow_valid_d;
+
+    always_comb begin
+        state_d        = state;
+        busy_d         = busy;
+        carrier_d      = carrier;
+        count_n_d      = count_n;
+        mai_d          = mai;
+        shadow_valid_d = 1'b0;
+        if (start_delayed) begin
+            // Restart the sequence for the new next slot. With RUN at 0
+            // every carrier gets a disabled context and no SRAM is read,
+            // so contents that were never written reach no carrier.
+            state_d = run ? STATE_CTX_READ : STATE_DISABLE;
+            busy_d = 1'b1;
+            carrier_d = '0;
+        end else begin
+            case (state)
+                STATE_DISABLE: begin
+                    shadow_valid_d = 1'b1;
+                    carrier_d = carrier + 3'd1;
+                    if (carrier == 3'd7) begin
+                        busy_d = 1'b0;
+                        state_d = STATE_IDLE;
+                    end
+                end
+                STATE_CTX_READ: begin
+                    if (engine_ctx_grant) begin
+                        state_d = STATE_CTX_WAIT;
+                    end
+                end
+                STATE_CTX_WAIT: begin
+                    state_d = STATE_CTX_TAKE;
+                end
+                STATE_CTX_TAKE: begin
+                    count_n_d = {1'b0, ctx_ram_rdata[17:12]} + 7'd1;
+
+                    // Give a carrier with EN at 0 an all-zero context at
+                    // once, without reading its hop-list word, which the
+                    // host need not have written.
+                    if (ctx_ram_rdata[24]) begin
+                        state_d = STATE_RN_LOOKUP;
+                    end else begin
+                        shadow_valid_d = 1'b1;
+                        carrier_d = carrier + 3'd1;
+                        if (carrier == 3'd7) begin
+                            busy_d = 1'b0;
+                            state_d = STATE_IDLE;
+                        end else begin
+                            state_d = STATE_CTX_READ;
+                        end
+                    end
+                end
+                STATE_RN_LOOKUP: begin
+                    state_d = STATE_M_FORM;
+                end
+                STATE_M_FORM: begin
+                    state_d = STATE_M_COMPARE;
+                end
+                STATE_M_COMPARE: begin
+                    state_d = STATE_SELECT;
+                end
+                STATE_SELECT: begin
+                    if (!hopping || hsn == 6'd0 || m_below_n) begin
+                        state_d = STATE_MOD_MAI;
+                    end else begin
+                        state_d = STATE_MOD_S;
+                    end
+                end
+                STATE_MOD_S: begin
+                    if (operand_count == 5'd1) begin
+                        state_d = STATE_S_PLUS_MAIO;
+                    end
+                end
+                STATE_S_PLUS_MAIO: begin
+                    state_d = STATE_MOD_MAI;
+                end
+                STATE_MOD_MAI: begin
+                    if (operand_count == 5'd1) begin
+                        mai_d = remainder_next;
+                        state_d = STATE_HOP_READ;
+                    end
+                end
+                STATE_HOP_READ: begin
+                    if (engine_hop_grant) begin
+                        state_d = STATE_HOP_WAIT;
+                    end
+                end
+                STATE_HOP_WAIT: begin
+                    state_d = STATE_HOP_TAKE;
+                end
+                STATE_HOP_TAKE: begin
+                    shadow_valid_d = 1'b1;
+                    carrier_d = carrier + 3'd1;
+                    if (carrier == 3'd7) begin
+                        busy_d = 1'b0;
+                        state_d = STATE_IDLE;
+                    end else begin
+                        state_d = STATE_CTX_READ;
+                    end
+                end
+                default: begin
+                    state_d = STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= STATE_IDLE;
@@ -176,110 +289,31 @@ module hop_engine (
             carrier       <= '0;
             start_delayed <= 1'b0;
             count_n       <= 7'd1;
-            mai           <= '0;
             shadow_valid  <= 1'b0;
         end else begin
             // Take the start one cycle late, off the strobe's wide fan-out
             start_delayed <= start;
-            shadow_valid  <= 1'b0;
-            if (start_delayed) begin
-                // Restart the sequence for the new next slot. With RUN at 0
-                // every carrier gets a disabled context and no SRAM is read,
-                // so contents that were never written reach no carrier.
-                state   <= run ? STATE_CTX_READ : STATE_DISABLE;
-                busy    <= 1'b1;
-                carrier <= '0;
-            end else begin
-                case (state)
-                    STATE_DISABLE: begin
-                        shadow_valid <= 1'b1;
-                        carrier      <= carrier + 3'd1;
-                        if (carrier == 3'd7) begin
-                            busy  <= 1'b0;
-                            state <= STATE_IDLE;
-                        end
-                    end
-                    STATE_CTX_READ: begin
-                        if (engine_ctx_grant) begin
-                            state <= STATE_CTX_WAIT;
-                        end
-                    end
-                    STATE_CTX_WAIT: begin
-                        state <= STATE_CTX_TAKE;
-                    end
-                    STATE_CTX_TAKE: begin
-                        count_n <= {1'b0, ctx_ram_rdata[17:12]} + 7'd1;
-
-                        // Give a carrier with EN at 0 an all-zero context at
-                        // once, without reading its hop-list word, which the
-                        // host need not have written.
-                        if (ctx_ram_rdata[24]) begin
-                            state <= STATE_RN_LOOKUP;
-                        end else begin
-                            shadow_valid <= 1'b1;
-                            carrier      <= carrier + 3'd1;
-                            if (carrier == 3'd7) begin
-                                busy  <= 1'b0;
-                                state <= STATE_IDLE;
-                            end else begin
-                                state <= STATE_CTX_READ;
-                            end
-                        end
-                    end
-                    STATE_RN_LOOKUP: begin
-                        state <= STATE_M_FORM;
-                    end
-                    STATE_M_FORM: begin
-                        state <= STATE_M_COMPARE;
-                    end
-                    STATE_M_COMPARE: begin
-                        state <= STATE_SELECT;
-                    end
-                    STATE_SELECT: begin
-                        if (!hopping || hsn == 6'd0 || m_below_n) begin
-                            state <= STATE_MOD_MAI;
-                        end else begin
-                            state <= STATE_MOD_S;
-                        end
-                    end
-                    STATE_MOD_S: begin
-                        if (operand_count == 5'd1) begin
-                            state <= STATE_S_PLUS_MAIO;
-                        end
-                    end
-                    STATE_S_PLUS_MAIO: begin
-                        state <= STATE_MOD_MAI;
-                    end
-                    STATE_MOD_MAI: begin
-                        if (operand_count == 5'd1) begin
-                            mai   <= remainder_next;
-                            state <= STATE_HOP_READ;
-                        end
-                    end
-                    STATE_HOP_READ: begin
-                        if (engine_hop_grant) begin
-                            state <= STATE_HOP_WAIT;
-                        end
-                    end
-                    STATE_HOP_WAIT: begin
-                        state <= STATE_HOP_TAKE;
-                    end
-                    STATE_HOP_TAKE: begin
-                        shadow_valid <= 1'b1;
-                        carrier      <= carrier + 3'd1;
-                        if (carrier == 3'd7) begin
-                            busy  <= 1'b0;
-                            state <= STATE_IDLE;
-                        end else begin
-                            state <= STATE_CTX_READ;
-                        end
-                    end
-                    default: begin
-                        state <= STATE_IDLE;
-                    end
-                endcase
-            end
+            state         <= state_d;
+            busy          <= busy_d;
+            carrier       <= carrier_d;
+            count_n       <= count_n_d;
+            shadow_valid  <= shadow_valid_d;
         end
+    end
+
+    // Copy the sequence for the SRAM pins
+    // The SRAMs take address and data up to 0.85 ns after the clock edge, so
+    // a reset must not change these pins at once. The copies load what the
+    // sequence registers load and have no reset, so they take the reset
+    // values at the next clock edge. MAI and the list serve only the hop-list
+    // read and need no reset.
+    state_t      access_state;
+    logic [2:0]  access_carrier;
+
+    always_ff @(posedge clk) begin
+        access_state   <= state_d;
+        access_carrier <= carrier_d;
+        mai            <= mai_d;
     end
 
     // Context fields
@@ -299,7 +333,6 @@ module hop_engine (
         if (!rst_n) begin
             maio       <= '0;
             hsn        <= '0;
-            list       <= '0;
             hopping    <= 1'b0;
             modulation <= 1'b0;
             power      <= '0;
@@ -308,12 +341,17 @@ module hop_engine (
         end else if (context_take) begin
             maio       <= ctx_ram_rdata[5:0];
             hsn        <= ctx_ram_rdata[11:6];
-            list       <= ctx_ram_rdata[21:18];
             hopping    <= ctx_ram_rdata[22];
             modulation <= ctx_ram_rdata[23];
             power      <= ctx_ram_rdata[32:25];
             rn_addr    <= {1'b0, ctx_ram_rdata[11:6] ^ next_t1r} + {1'b0, next_t3};
             fn_low_sum <= {1'b0, next_fn[10:0]} + {6'h00, ctx_ram_rdata[5:0]};
+        end
+    end
+
+    always_ff @(posedge clk_context) begin
+        if (context_take) begin
+            list <= ctx_ram_rdata[21:18];
         end
     end
 

@@ -148,14 +148,19 @@ module reg_file (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mem_hop_request <= 1'b0;
-            mem_ctx_request <= 1'b0;
-            access_stage    <= '0;
+            access_stage <= '0;
         end else begin
-            mem_hop_request <= host_req && in_hop_lists;
-            mem_ctx_request <= host_req && in_contexts;
-            access_stage    <= {access_stage[1:0], host_req};
+            access_stage <= {access_stage[1:0], host_req};
         end
+    end
+
+    // Drive the SRAM requests from registers without a reset
+    // The SRAMs take address and data up to 0.85 ns after the clock edge, so
+    // a reset must not change these pins at once. host_req is 0 in reset,
+    // so the requests clear at the next clock edge.
+    always_ff @(posedge clk) begin
+        mem_hop_request <= host_req && in_hop_lists;
+        mem_ctx_request <= host_req && in_contexts;
     end
 
     // Gate the request fields
@@ -169,25 +174,24 @@ module reg_file (
 
     always_ff @(posedge clk_access or negedge rst_n) begin
         if (!rst_n) begin
-            mem_write             <= 1'b0;
-            mem_hop_macro         <= '0;
-            mem_hop_addr          <= '0;
-            mem_ctx_addr          <= '0;
-            mem_ctx_upper         <= 1'b0;
-            mem_wdata             <= '0;
             access_hop            <= 1'b0;
             access_ctx            <= 1'b0;
             access_register_value <= '0;
         end else if (host_req) begin
-            mem_write             <= host_write;
-            mem_hop_macro         <= host_addr[9:8];
-            mem_hop_addr          <= host_addr[7:0];
-            mem_ctx_addr          <= host_addr[6:1];
-            mem_ctx_upper         <= host_addr[0];
-            mem_wdata             <= host_wdata;
             access_hop            <= in_hop_lists;
             access_ctx            <= in_contexts;
             access_register_value <= in_registers ? register_value : 32'h0;
+        end
+    end
+
+    always_ff @(posedge clk_access) begin
+        if (host_req) begin
+            mem_write     <= host_write;
+            mem_hop_macro <= host_addr[9:8];
+            mem_hop_addr  <= host_addr[7:0];
+            mem_ctx_addr  <= host_addr[6:1];
+            mem_ctx_upper <= host_addr[0];
+            mem_wdata     <= host_wdata;
         end
     end
 

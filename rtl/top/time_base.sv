@@ -23,7 +23,7 @@ module time_base (
 
     // next slot, for the hop engine
     output logic [21:0] next_fn,
-    output logic [2:0]  next_tn,
+    output logic [2:0]  access_tn,
     output logic [5:0]  next_t1r,
     output logic [4:0]  next_t2,
     output logic [5:0]  next_t3
@@ -38,6 +38,8 @@ module time_base (
     localparam logic [5:0] T2_DIVISOR = 6'd26;
     localparam logic [6:0] T3_DIVISOR = 7'd51;
     localparam logic [4:0] FN_BITS = 5'd22;
+
+    logic [2:0]  next_tn;
 
     // Slot cycle counter and strobe
     // A realignment at cycle f puts the next strobe at f + 1024 when f has
@@ -276,16 +278,33 @@ module time_base (
     assign frame_step = frame_align || (slot_strobe && !take_load && next_tn == 3'd7);
     assign next_frame_load = frame_step || (!take_load && convert_done);
 
+    logic [2:0] next_tn_d;
+
+    always_comb begin
+        next_tn_d = next_tn;
+        if (frame_step) begin
+            next_tn_d = 3'd0;
+        end else if (take_load) begin
+            next_tn_d = load_tn;
+        end else if (slot_strobe && !convert_done) begin
+            next_tn_d = next_tn + 3'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_tn <= '0;
-        end else if (frame_step) begin
-            next_tn <= 3'd0;
-        end else if (take_load) begin
-            next_tn <= load_tn;
-        end else if (slot_strobe && !convert_done) begin
-            next_tn <= next_tn + 3'd1;
+        end else begin
+            next_tn <= next_tn_d;
         end
+    end
+
+    // Copy TN for the context SRAM's address
+    // The SRAM takes its address up to 0.85 ns after the clock edge, so a
+    // reset must not change it at once. The copy has no reset and takes the
+    // reset value at the next clock edge.
+    always_ff @(posedge clk) begin
+        access_tn <= next_tn_d;
     end
 
     // Gate the next frame numbers
