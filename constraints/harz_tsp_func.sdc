@@ -58,11 +58,12 @@ set_input_delay -clock bst_clk -max 30.47 [get_ports {bst_valid bst_frame bst_da
 set_input_delay -clock bst_clk -min 4.0 [get_ports {bst_valid bst_frame bst_data[*]}]
 
 # SPI port
-# The host changes MOSI after SCLK falls, between 25 and 35 ns after the rising
-# edge that precedes it. MISO is launched on the falling edge and must be valid
-# 20 ns later, which leaves 5 ns before the host's capturing rising edge.
-set_input_delay -clock spi_sclk -max 35.0 [get_ports spi_mosi]
-set_input_delay -clock spi_sclk -min 25.0 [get_ports spi_mosi]
+# MOSI is valid from 10 ns before to 10 ns after each rising SCLK edge, so it
+# may change from 10 to 40 ns after the rising edge that precedes it. MISO is
+# launched on the falling edge and must be valid 20 ns later, which leaves
+# 5 ns before the host's capturing rising edge.
+set_input_delay -clock spi_sclk -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -min 10.0 [get_ports spi_mosi]
 set_output_delay -clock spi_sclk -max 5.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 

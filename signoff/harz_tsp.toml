@@ -75,12 +75,13 @@ name = "spi_sclk"
 modes = ["func"]
 uncertainty_ns = [0.05, 0.23]
 
-# Ports that the specification leaves to the design
+# The interface's MOSI window, 10 ns either side of each rising SCLK edge
 [[timing.port]]
 name = "spi_mosi"
 modes = ["func"]
-input_ns = [25.0, 35.0]
+input_ns = [10.0, 40.0]
 
+# Ports that the specification leaves to the design
 [[timing.port]]
 name = ["spi_miso", "scan_out*"]
 modes = ["func"]
@@ -131,7 +132,7 @@ reason = "SCLK runs only during a transfer, so the SPI logic is reset directly; 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-stage synchronizer in each clock domain"
+reason = "asserted asynchronously and released through a two-stage synchronizer in each clock domain; the registers that drive the SRAM pins have no asynchronous reset and take their reset values at a clock edge, so a reset never changes an SRAM pin between edges"
 
 [[crossing]]
 scheme = "other"
