@@ -185,14 +185,20 @@ word 0 is the first bit of the burst.
    * - parameter
      - value
    * - ``bst_clk`` frequency
-     - 26 MHz (38.46 ns)
+     - 26 MHz (38.46 ns) at most, each phase at least 19.2 ns. Slower and
+       uneven periods are allowed, and the clock may stop in either level
+       once the edge after the one that samples the last byte or
+       ``bst_frame`` pulse has passed.
    * - ``bst_valid``, ``bst_data``, ``bst_frame`` valid at the pins
      - from 8 ns before to 4 ns after each rising ``bst_clk`` edge
    * - ``bst_frame`` pulse
      - high for one ``bst_clk`` cycle, low for at least one cycle between
        pulses, independent of ``bst_valid``
    * - word in the burst SRAM
-     - at most 16 core cycles after the ``bst_clk`` edge that samples B3
+     - not before the cycle that starts at the sixth rising ``core_clk``
+       edge after the ``bst_clk`` edge that writes it into the FIFO (the
+       seventh if the synchronizer's first register misses it), and at most
+       16 core cycles after the ``bst_clk`` edge that samples B3
    * - words of a slot
      - in the burst SRAM before the slot's ``ctx_load``, unchanged until the
        next ``ctx_load``
@@ -229,8 +235,9 @@ take, so a word is dropped whenever eight words arrive within that time.
 Cycles below count from the rising ``core_clk`` edge that ends the stop,
 which starts cycle R. The core sees the kept words in cycle R + 1 and takes
 them one a cycle from there, in the order of arrival. Kept word k (k = 0 to
-7) is in its burst SRAM from cycle R + 5 + k, so all eight are there by cycle
-R + 12. A slot that reads their addresses after that sends the new data. The
+7) is in its burst SRAM from cycle R + 5 + k, so a read that reaches the SRAM
+in that cycle or later returns it. All eight are there by cycle R + 12, and a
+slot that reads their addresses after that sends the new data. The
 address of a dropped word keeps what was written there before. A word that
 arrives once the write side has seen words taken is kept again. The write
 side sees a take at most three ``bst_clk`` edges after it.
@@ -250,7 +257,8 @@ An SPI transfer and a ``bst_frame`` pulse need a running ``core_clk``. Start
 no transfer while the clock is stopped, and send no ``bst_frame`` pulse
 during the stop or in the 8 ``bst_clk`` periods before it. A write may end
 while the clock is stopped, with its last SCLK edge at least 100 ns before
-the restart. It then reaches the register file in cycle R + 2 (H under
+the restart. A write that is under way when the clock stops must end so. It
+then reaches the register file in cycle R + 2 (H under
 `Requests that meet`_), the cycle in which the report of words dropped
 during the stop arrives. A write of 1 to STATUS.OVERFLOW there meets the
 overflow, and the bit stays 1. A read must end before the stop. ``rst_n`` may fall
@@ -453,9 +461,10 @@ the register file, BUSY reads 1 in these cycles:
 
 A run ends with the shadow write of carrier 7, and BUSY reads 0 from the
 cycle before that write's ``ctx_valid`` pulse reaches the partition ports.
-With RUN at 0 a run takes 8 cycles, so BUSY reads 1 in cycles E + 2 to E + 9.
-With RUN at 1 the run ends within K cycles of the strobe or realignment that
-starts it, as bounded in ``doc/plan.rst``. Note that a 0 read in cycle
+BUSY reads 1 in at least cycles E + 2 to E + 9, whatever RUN holds. With RUN
+at 0 a run takes 8 cycles, so BUSY reads 0 again from cycle E + 10. With RUN
+at 1 the run ends within K cycles of the strobe or realignment that starts
+it, as bounded in ``doc/plan.rst``. Note that a 0 read in cycle
 S + 24 does not mean that the run for a loaded time is over.
 
 
@@ -799,12 +808,15 @@ the boundary to be sure of one outcome.
    * - burst SRAM, slot being read
      - a burst write to a word of the active slot
      - The reader fetches the word that holds a symbol's last bit at the
-       start of that symbol (lane cycle 480n), so a word is fetched again for
-       every symbol that uses it. A symbol is sent with the word as it stood
-       at its own fetch, so a write lands from the next symbol that fetches
-       the word. The order of a write and the fetch in one cycle is the row
-       above. Keep a slot's words unchanged while it is active, since the
-       reference model does not model a change within a slot.
+       start of that symbol (lane cycle 480n, whose read reaches the SRAM in
+       lane cycle 480n + 1), so a word is fetched again for every symbol that
+       uses it. A symbol is sent with the word as it stood at its own fetch,
+       so a write lands from the next symbol that fetches the word. An 8PSK
+       symbol whose first bits lie in the word before takes them as the
+       previous symbol's fetch returned them. The order of a write and the
+       fetch in one cycle is the row above. Keep a slot's words unchanged
+       while it is active, since the reference model does not model a change
+       within a slot.
    * - shadow context of a lane
      - ``ctx_valid`` and ``ctx_load`` in the same cycle
      - The active context takes the shadow's value from before the write,
@@ -884,9 +896,13 @@ the boundary to be sure of one outcome.
        before or after the change.
    * - GAIN
      - a write while samples flow
-     - The new gain applies from a sample boundary within the write's
-       8-cycle bound. Which sample is first is not fixed, but I and Q of one
-       sample always use the same gain.
+     - GAIN is read as each sample enters the output stage, five register
+       stages ahead of the DAC registers. The first code with the new gain
+       is loaded into the DAC registers at the end of H + 6 if ``phase`` is
+       1 there, and at the end of H + 7 otherwise, on both buses at once, so
+       the DAC captures it at the start of cycle H + 8 or H + 9. The pins
+       place H only to within one cycle, so the first sample with the new
+       gain is one of two adjacent ones.
    * - OUTFMT
      - a write while samples flow
      - The new format applies from the sample given under `Output format`_,
