@@ -6,8 +6,10 @@ Harz-TSP is handed over at two levels: the chip top ``harz_tsp`` with its
 80-pad ring, and the hardened partition ``modulator``, which the top places
 four times (``u_mod0`` to ``u_mod3``). The ramp-table change is a second
 database of the partition (the ECO database), and the chip built over it is
-the ECO chip. Revision A1 is the ECO chip with a metal-only change that adds
-the register OUTFMT. The chip without it, in all layers, is revision A0.
+the ECO chip. Revision A0 is the chip over the frozen partition, in all
+layers, so its bursts ramp up without the ramp-table change. Revision A1 is
+the ECO chip with a metal-only change of the A0 top that adds the register
+OUTFMT, so it has the ramp-table change and OUTFMT.
 This page tells you what you receive for each of them, what
 the partition's ports may take from the top, where the pads are, and how far
 each database has been signed off. The design is specified in

@@ -344,11 +344,12 @@ Registers
 Unused register bits read 0, and unused addresses up to 0x00FF read 0 and
 ignore writes.
 
-Release 1.3 comes in two revisions. Revision A0 has the registers below
-except OUTFMT, and its address 0x08 is unused, so it reads 0 and ignores
-writes, and the DAC codes are always in offset binary. Revision A1 is a
-metal-only change of A0 that adds OUTFMT and changes nothing else in the
-register map.
+The chip is shipped in two revisions. Revision A0 has the frozen partition,
+so every burst ramps up with the table of its own modulation. Revision A1 is
+a metal-only change of the A0 top over the changed partition, which ramps as
+given under `Ramp after a modulation change`_. A1 adds OUTFMT and changes
+nothing else in the register map. In A0 the address 0x08 is unused, so it
+reads 0 and ignores writes, and the DAC codes are always in offset binary.
 
 .. list-table::
    :header-rows: 1
@@ -623,13 +624,13 @@ checks the first sample of every slot at these cycles.
 Ramp after a modulation change
 ------------------------------
 
-The ramp-table change (section "Ramp-table change" of ``doc/plan.rst``)
-changes no pin, port or register. It changes the DAC output in one case
-only: a burst whose carrier sent a burst of the other modulation in the slot
-just before it. Such a burst ramps up with RAMP_CHANGE, so its carrier adds 0
-to the output for the first 120 samples of the slot and then rises over the
-next 360. Its ramp-down, and every ramp of other bursts, is the same as in
-the frozen design.
+Revision A1 has the ramp-table change (section "Ramp-table change" of
+``doc/plan.rst``), and revision A0 does not. The change alters no pin, port or
+register. It changes the DAC output in one case only: a burst whose carrier
+sent a burst of the other modulation in the slot just before it. Such a
+burst ramps up with RAMP_CHANGE, so its carrier adds 0 to the output for the
+first 120 samples of the slot and then rises over the next 360. Its
+ramp-down, and every ramp of other bursts, is the same as in revision A0.
 
 .. list-table::
    :header-rows: 1

@@ -35,10 +35,12 @@ The partition, change, A0 and A1 chip GDS files are equal to 1.3's by
 1.2 (commit 0d61b59, figures from 33192df), 1.1 (commit 8749a24, figures
 from 2371938) and 1.0 (commit 0b9ee11, figures from b3cb5e8).
 
-Both revisions of 1.3 are shipped. Revision A0 is the chip in all layers,
-with 23 groups of spare cells spread over the chip top by a fixed grid rule.
-Revision A1 is a fix made on A0's signed-off database of the chip over the
-changed partition with the metal and via layers alone: a register OUTFMT at
+Both revisions of 1.3 are shipped. Revision A0 is the chip over the frozen
+partition in all layers, with 23 groups of spare cells spread over the chip
+top by a fixed grid rule, so its bursts ramp up without the ramp-table
+change. Revision A1 has that change. It is a fix made on A0's signed-off
+database of the chip over the changed partition with the metal and via
+layers alone: a register OUTFMT at
 0x08 whose FORMAT bit puts `dac_i` and `dac_q` in two's complement. Its
 configuration holds the base layers with `[frozen] keep` and freezes
 TopVia2 and TopMetal2 with `[frozen] layers`, which sign-off defines as the
