@@ -24,6 +24,7 @@ module burst_ram (
   logic        held_load;
   logic        clk_held;
   logic [1:0]  access_reset;
+  logic        held_access;
 
   // Sample the reset for the macro's enables
   // The macro takes address and data up to 0.85 ns after its clock edge, so
@@ -47,7 +48,7 @@ module burst_ram (
       mem_enable <= 1'b1;
       write_enable <= 1'b0;
       read_enable <= 1'b1;
-    end else if (held_valid) begin
+    end else if (held_access) begin
       mem_enable <= 1'b1;
       write_enable <= 1'b1;
       read_enable <= 1'b0;
@@ -61,7 +62,7 @@ module burst_ram (
   always_ff @(posedge clk) begin
     if (rd_req) begin
       mem_addr <= rd_addr;
-    end else if (held_valid) begin
+    end else if (held_access) begin
       mem_addr <= held_addr;
       mem_din <= held_data;
     end else begin
@@ -84,13 +85,23 @@ module burst_ram (
   always_ff @(posedge clk_held or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-      held_addr <= '0;
-      held_data <= '0;
     end else if (held_load) begin
       held_valid <= wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk_held) begin
+    if (held_load) begin
       held_addr <= wr_addr;
       held_data <= wr_data;
     end
+  end
+
+  // Copy the held flag for the port select
+  // The copy loads what held_valid loads and has no reset, so the select of
+  // address and data changes only at clock edges.
+  always_ff @(posedge clk) begin
+    held_access <= held_load ? wr_valid : held_valid;
   end
 
   RM_IHPSG13_1P_512x16_c2_bm_bist u_sram (

@@ -24,6 +24,8 @@ module carrier_lane (
   logic               sample_load;
   logic               clk_sample_index;
   logic               rd_req;
+  logic [11:0]        index_next;
+  logic               fetch_access;
   logic [8:0]         rd_addr;
   logic [15:0]        rd_data;
   logic               bits_valid;
@@ -87,18 +89,23 @@ module carrier_lane (
     if (!rst_n) begin
       sample_index <= '0;
     end else if (sample_load) begin
-      if (restart) begin
-        sample_index <= '0;
-      end else if (sample_index != 12'hFFF) begin
-        sample_index <= sample_index + 12'd1;
-      end
+      sample_index <= restart ? 12'd0 : index_next;
     end
+  end
+
+  assign index_next = (sample_index == 12'hFFF) ? sample_index : sample_index + 12'd1;
+
+  // Copy the fetch request for the burst SRAM
+  // The copy loads the request of the next cycle and has no reset, so the
+  // burst SRAM's port select changes only at clock edges.
+  always_ff @(posedge clk) begin
+    fetch_access <= sample_load && (restart || index_next[3:0] == 4'd0);
   end
 
   burst_ram u_ram (
     .clk      (clk),
     .rst_n    (rst_n),
-    .rd_req   (rd_req),
+    .rd_req   (fetch_access),
     .rd_addr  (rd_addr),
     .wr_valid (bw_valid),
     .wr_addr  (bw_addr),

@@ -49,9 +49,6 @@ module modulator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bw_valid_q <= 1'b0;
-      bw_carrier_q <= 1'b0;
-      bw_addr_q <= '0;
-      bw_data_q <= '0;
       ctx_valid_q <= 1'b0;
       ctx_carrier_q <= 1'b0;
       ctx_data_q <= '0;
@@ -59,15 +56,21 @@ module modulator #(
       ctx_slot_q <= '0;
     end else begin
       bw_valid_q <= bw_valid;
-      bw_carrier_q <= bw_carrier;
-      bw_addr_q <= bw_addr;
-      bw_data_q <= bw_data;
       ctx_valid_q <= ctx_valid;
       ctx_carrier_q <= ctx_carrier;
       ctx_data_q <= ctx_data[41:0];
       ctx_load_q <= ctx_load;
       ctx_slot_q <= ctx_slot;
     end
+  end
+
+  // Register the burst word without a reset
+  // A reset clears bw_valid_q alone, so a write in flight keeps its lane,
+  // address and data.
+  always_ff @(posedge clk) begin
+    bw_carrier_q <= bw_carrier;
+    bw_addr_q <= bw_addr;
+    bw_data_q <= bw_data;
   end
 
   // Sample phase and active slot

@@ -166,10 +166,8 @@ module burst_rx (
             .gclk    (clk_memory)
         );
 
-        always_ff @(posedge clk_memory or negedge bst_rst_n) begin
-            if (!bst_rst_n) begin
-                memory[entry] <= '0;
-            end else if (entry_write[entry]) begin
+        always_ff @(posedge clk_memory) begin
+            if (entry_write[entry]) begin
                 memory[entry] <= new_word;
             end
         end
@@ -182,6 +180,7 @@ module burst_rx (
     logic [3:0] write_gray_in_core;
     logic       read_advance;
     logic       clk_read_pointer;
+    logic [2:0] read_select;
 
     sync_2ff #(.WIDTH(4)) u_write_pointer_sync (
         .clk   (clk),
@@ -201,7 +200,7 @@ module burst_rx (
     // The word is taken only when the synchronized write pointer shows it,
     // so the memory entry has been stable for two core cycles.
     assign word_valid = read_gray != write_gray_in_core;
-    assign word_data = memory[read_binary[2:0]];
+    assign word_data = memory[read_select];
     assign read_binary_next = read_binary + 4'd1;
     assign read_advance = word_pop && word_valid;
 
@@ -221,6 +220,14 @@ module burst_rx (
             read_binary <= read_binary_next;
             read_gray   <= read_binary_next ^ (read_binary_next >> 1);
         end
+    end
+
+    // Copy the read pointer for the word select
+    // The words and their select have no reset, so a reset changes no word
+    // that the burst writer may be taking. The copy loads what the pointer
+    // loads and takes the reset value at the next clock edge.
+    always_ff @(posedge clk) begin
+        read_select <= read_advance ? read_binary_next[2:0] : read_binary[2:0];
     end
 
     // Overflow and frame pulses into the core domain

@@ -37,12 +37,11 @@ module burst_writer (
         .gclk    (clk_word)
     );
 
-    always_ff @(posedge clk_word or negedge rst_n) begin
-        if (!rst_n) begin
-            bw_carrier <= 1'b0;
-            bw_addr    <= '0;
-            bw_data    <= '0;
-        end else if (word_valid) begin
+    // Hold the word without a reset
+    // A reset clears bw_valid alone, so a write in flight keeps its lane,
+    // address and data.
+    always_ff @(posedge clk_word) begin
+        if (word_valid) begin
             bw_carrier <= word_data[25];
             bw_addr    <= word_data[24:16];
             bw_data    <= word_data[15:0];

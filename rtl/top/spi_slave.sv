@@ -169,12 +169,11 @@ module spi_slave (
         .gclk    (clk_request)
     );
 
-    always_ff @(posedge clk_request or negedge rst_n) begin
-        if (!rst_n) begin
-            host_write <= 1'b0;
-            host_addr  <= '0;
-            host_wdata <= '0;
-        end else if (request_new) begin
+    // Hold the request without a reset
+    // A reset must not change a request's fields while the register file
+    // samples host_req, or an SRAM write could take a cleared address.
+    always_ff @(posedge clk_request) begin
+        if (request_new) begin
             host_write <= request_write;
             host_addr  <= request_addr;
             host_wdata <= request_wdata;
