@@ -485,7 +485,8 @@ clock domain other than the SPI logic can be reset alone.
      - Every register of the ``core_clk`` and ``bst_clk`` domains, the SPI
        logic and all four partitions. Registers take their reset values, every
        lane is disabled, the DAC outputs show 0x8000 and ``dac_clk`` is low.
-       SRAM contents are kept.
+       SRAM contents are kept. The registers that drive SRAM pins change only
+       at ``core_clk`` edges (below).
      - 200 ns
      - The burst port, SPI and the partition ports accept nothing. The core
        leaves reset on the second rising ``core_clk`` edge after ``rst_n``
@@ -503,8 +504,22 @@ clock domain other than the SPI logic can be reset alone.
 ``rst_n`` is asserted asynchronously and released through a two-register
 synchronizer in each of the ``core_clk`` and ``bst_clk`` domains. The 200 ns
 cover 26 core cycles and four ``bst_clk`` periods. The partition has no
-synchronizer of its own, because its ``rst_n`` port is the top's synchronized
-core reset. The two sides of every crossing reset to equal values (empty FIFO,
+release synchronizer of its own, because its ``rst_n`` port is the top's
+synchronized core reset.
+
+The SRAMs take address, data and mask up to 0.85 ns after their clock edge
+(slow corner), so a reset that changed those pins at once could write
+another word. The registers that drive SRAM enable, address, data and mask
+pins therefore have no asynchronous reset. Address, data and mask registers
+have no reset at all. The burst SRAM's enables clear from ``rst_n`` sampled
+on two registers, the host's SRAM requests clear at the first clock edge in
+reset because the request they copy is then 0, and the hop engine drives its
+SRAM reads from copies of its state, carrier and TN that load the same next
+values as the originals, so they take the reset values at the first clock
+edge. An access that a reset meets is thus either completed or not started,
+and no other word changes. With ``core_clk`` stopped through the whole reset,
+these registers keep their values, and the first edge after the restart
+repeats the access they hold. The two sides of every crossing reset to equal values (empty FIFO,
 equal toggles), so the order in which the domains leave reset does not
 matter. SCLK runs only during a transfer, so the SPI logic has no reset
 synchronizer. The wait of 32 core cycles lets the core and the SPI crossing
