@@ -193,7 +193,7 @@
          elif q < 2368:
              level = 256
          elif q < 2400:
-@@ -230,6 +239,24 @@
+@@ -236,6 +245,24 @@
      off = model.Context(freq=12345, power=200, mod=0, en=0)
      out_i, out_q = model.lane_output(off, [0xFFFF] * 32, 37500)
      check("disabled lane is exactly 0", not out_i.any() and not out_q.any())
@@ -218,7 +218,7 @@
  
  
  def check_output_stage():
-@@ -871,11 +898,132 @@
+@@ -885,11 +912,132 @@
            == [("K", 500, (230,)), ("Q", 0, (2, 1, 0, 3, 0xABCD)), ("K", 900, (60, 40, 200))])
  
  

@@ -223,6 +223,12 @@ def check_lane():
         check(f"{'8PSK' if mod else 'GMSK'} ramp down and idle tail", list(full_i[tail]) == ref_i[35000:] and list(full_q[tail]) == ref_q[35000:])
         check(f"{'8PSK' if mod else 'GMSK'} zero after ramp", not full_i[36000:].any() and not full_q[36000:].any())
 
+        # A slot that close bst_frame pulses stretch runs past q = 8192
+        long_i, long_q = model.lane_output(context, words, 123000)
+        check(f"{'8PSK' if mod else 'GMSK'} zero after ramp in a stretched slot",
+              list(long_i[:37500]) == list(full_i) and list(long_q[:37500]) == list(full_q)
+              and not long_i[36000:].any() and not long_q[36000:].any())
+
         x_i, x_q = model.pulse_shaper(model.psk8_phases(model.burst_bits(words), 157) if mod else
                                       model.gmsk_phases(model.burst_bits(words), 157), 2500)
         check(f"{'8PSK' if mod else 'GMSK'} pulse shaper below 2^13", np.abs(x_i).max() < 8192 and np.abs(x_q).max() < 8192)
@@ -308,6 +314,14 @@ def check_time_base():
         _row, early, late = result.pin_offsets[1]
         check("the chip's realigned strobe is known to one sample", early % 2 == 0 and late - early in (0, 2),
               f"{result.pin_offsets}")
+
+    pulses = range(100000, 340001, 130)
+    seen = pulses[-1] + model.BenchTiming().frame_latency
+    delay = 1024 + (seen - 1) % 2
+    result = model.run([model.Event("F", cycle) for cycle in pulses], seen + delay + 2000)
+    strobes = [(slot["strobe"], slot["fn"], slot["tn"]) for slot in result.slots]
+    check("bst_frame pulses 130 cycles apart give one strobe, after the last",
+          strobes == [(1, 0, 0), (75001, 0, 1), (seen + delay, 1, 0)], f"{strobes}")
 
     pending = stim_writes([(model.REG_TB_FN, 900), (model.REG_TB_TN, 2), (model.REG_CTRL, 1)], cycle=80000)
     result = model.run(pending + [model.Event("F", 100000)], 260000)

@@ -189,7 +189,7 @@
  
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -1019,11 +1019,109 @@
+@@ -1033,11 +1033,109 @@
            and not any(any(slot["changes"]) for slot in again.slots))
  
  
