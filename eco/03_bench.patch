@@ -69,7 +69,7 @@
       - 25,000
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -1252,7 +1252,92 @@
+@@ -1256,7 +1256,92 @@
      return case
  
  

@@ -158,6 +158,10 @@ class Case:
             raise ValueError(f"{self.name}: a bst_frame pulse planned for cycle {cycle} cannot start before {start}")
         self.lines.append(f"F {start}")
         self.last_start = start
+
+        # A pulse less than A cycles after the last one takes over its realignment, which then cuts no slot.
+        if self.frames and self.frames[-1][0] == self.phase and start - self.frames[-1][1] < REALIGN:
+            self.frames.pop()
         self.frames.append((self.phase, start))
         self.cursor = start + FRAME
         return start
@@ -1319,6 +1323,65 @@ def dac_format():
 
 
 CASE_LIST.append(dac_format)
+
+
+# Close bst_frame pulses in the FN 1 TN 0 slot, one every 26 bst_clk periods
+# from STRETCH_START cycles after its strobe for STRETCH_CYCLES cycles
+STRETCH_START = 600
+STRETCH_PERIOD = 130
+STRETCH_CYCLES = 240000
+STRETCH_NEXT = 8000
+
+
+def stretch_entries(tn):
+    """mixed_entries with POWER from 160 to 250, timeslot 0 enabled and every other one off."""
+    entries = mixed_entries(tn, active=range(8) if tn == 0 else ())
+    powers = [160 + 90 * (3 * carrier % 8) // 7 for carrier in range(8)]
+    return [entry & ~(0xFF << 25) | power << 25 for entry, power in zip(entries, powers)]
+
+
+def expect_time_base(case, slots):
+    """Check the FN and TN that the model's TB_NOW reads give."""
+    def check(result):
+        found = [(value & 0x3FFFFF, value >> 22) for _index, address, value in result.reads if address == REG_TB_NOW]
+        if found != slots:
+            raise ValueError(f"{case.name}: TB_NOW reads {found}, not {slots}")
+    case.checks.append(check)
+
+
+def slot_stretch():
+    """A slot stretched by bst_frame pulses that take over from each other, then the next slot.
+
+    Each pulse comes 130 cycles after the one before, less than A, so it
+    takes over the realignment and no strobe falls. The FN 1 TN 0 slot runs
+    on for about 240,000 cycles, over three times its length, and every
+    carrier must stay at ramp 0 from q = 2400 until the ctx_load of FN 2 TN 0,
+    which follows the last pulse by A cycles. TB_NOW reads FN 1 TN 0 after
+    the last pulse and FN 2 TN 0 in the next slot.
+    """
+    case = Case("slot_stretch", "slot stretched by bst_frame pulses less than A cycles apart", 79)
+    write_lists(case)
+    for tn in range(8):
+        write_slot(case, tn, stretch_entries(tn))
+    for parity in (1, 0):
+        write_slot_bursts(case, parity, 0, range(8))
+    case.write(REG_CTRL, RUN)
+    strobe = realign(case, wait=STRETCH_START)
+
+    # pulses every 26 bst_clk periods
+    for pulse in range(strobe + STRETCH_START, strobe + STRETCH_START + STRETCH_CYCLES + 1, STRETCH_PERIOD):
+        last = case.frame(pulse, exact=True)
+    case.read(REG_TB_NOW)
+
+    # FN 2 TN 0 from A cycles after the last pulse
+    second = strobe_after_frame(last)
+    case.read(REG_TB_NOW, second + 2000)
+    expect_time_base(case, [(1, 0), (2, 0)])
+    case.end(second + STRETCH_NEXT)
+    return case
+
+
+CASE_LIST.append(slot_stretch)
 
 
 if __name__ == "__main__":

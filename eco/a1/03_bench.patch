@@ -116,7 +116,7 @@
      state = CHECK;
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -375,7 +375,11 @@
+@@ -379,7 +379,11 @@
  
      @staticmethod
      def rows(result, begin, stop, doubtful):
