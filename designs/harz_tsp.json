@@ -40,7 +40,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hopping", "+test=frame", "+test=ramp_cut",
-      "+test=spi_access", "+test=dac_format",
+      "+test=spi_access", "+test=dac_format", "+test=slot_stretch",
       "+test=reset_traffic",
       "+test=reset_sweep",
       "+test=overflow",

@@ -33,6 +33,7 @@
       "+test=workload",
       "+test=hopping",
       "+test=frame",
+      "+test=slot_stretch",
       "+test=ramp_cut",
       "+test=spi_access",
       "+test=reset_traffic",
