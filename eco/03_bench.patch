@@ -12,7 +12,7 @@
    "spec": "doc/plan.rst",
 --- a/designs/modulator.json
 +++ b/designs/modulator.json
-@@ -36,7 +36,8 @@
+@@ -37,7 +37,8 @@
        "+test=ramp_cut",
        "+test=spi_access",
        "+test=reset_traffic",
@@ -69,7 +69,7 @@
       - 25,000
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -1252,7 +1252,92 @@
+@@ -1256,7 +1256,92 @@
      return case
  
  
