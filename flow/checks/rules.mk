@@ -74,6 +74,7 @@ overblock-probe:
 include flow/checks/em.mk
 include flow/checks/antenna.mk
 include flow/checks/power_corners.mk
+include flow/checks/sram_reset.mk
 
 # All of them, failing at the end if any failed
 checks:

@@ -1,0 +1,27 @@
+// No macro at all
+module sram_case(clk, rst_n, wr_valid, wr_addr, wr_data, rd_data);
+  input clk;
+  input rst_n;
+  input wr_valid;
+  input [1:0] wr_addr;
+  input wr_data;
+  output [15:0] rd_data;
+  wire one;
+  wire zero;
+  wire zero_inverted;
+  wire enable;
+  wire address_low;
+  wire address_high;
+  wire address_both;
+  wire data;
+  wire reset_sync;
+  sg13g2_tiehi tie_one (.L_HI(one));
+  sg13g2_tielo tie_zero (.L_LO(zero));
+  sg13g2_inv_1 tie_inverter (.A(zero), .Y(zero_inverted));
+  sg13g2_dfrbpq_1 reset_sync_reg (.CLK(clk), .D(one), .RESET_B(rst_n), .Q(reset_sync));
+  sg13g2_dfrbpq_1 enable_reg (.CLK(clk), .D(reset_sync), .RESET_B(one), .Q(enable));
+  sg13g2_dfrbpq_1 address_low_reg (.CLK(clk), .D(wr_addr[0]), .RESET_B(one), .Q(address_low));
+  sg13g2_dfrbpq_1 address_high_reg (.CLK(clk), .D(wr_addr[1]), .RESET_B(zero_inverted), .Q(address_high));
+  sg13g2_nand2_1 address_gate (.A(address_low), .B(address_high), .Y(address_both));
+  sg13g2_dfrbpq_1 data_reg (.CLK(clk), .D(wr_data), .RESET_B(1'b1), .Q(data));
+endmodule
