@@ -188,7 +188,7 @@ signoff-levels: place gds-modulator gds-harz_tsp
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 SIGNOFF_STEPS := signoff-levels signoff-eco signoff-a1 checks check-flat-eco check-scan-eco check-xprop-eco check-em-eco \
-                 check-floorplan-routed check-floorplan-routed-eco check-tm2 check-gds-partition \
+                 check-sram-reset-eco check-floorplan-routed check-floorplan-routed-eco check-tm2 check-gds-partition \
                  check-gds-partition-eco checks-a1 check-fill-timing check-pads power-corners views
 signoff:
 	@echo "signoff: commit $$(git rev-parse --short=12 HEAD)$$([ -z "$$(git status --porcelain)" ] || echo -dirty)"
@@ -206,10 +206,10 @@ signoff:
 # run fails at the end if any check failed.
 CI_CHECKS := validate bench place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed \
              equiv pictures check-floorplan check-scan check-xprop eco-model bench-eco eco-modulator equiv-modulator-eco \
-             check-scan-eco check-xprop-eco a1-model bench-a1 gate-equiv gate-rates mutant-equiv
+             check-scan-eco check-xprop-eco a1-model bench-a1 gate-equiv gate-rates mutant-equiv check-sram-reset-synth
 
 CI_LANES := flow levels proofs
-CI_LANE_flow := place early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed equiv pictures \
+CI_LANE_flow := place check-sram-reset-synth early route-modulator route-harz_tsp gate-modulator-routed gate-harz_tsp-routed equiv pictures \
                 check-floorplan check-scan check-xprop eco-modulator equiv-modulator-eco check-scan-eco check-xprop-eco \
                 gate-rates mutant-equiv eco-model bench-eco
 CI_LANE_levels := validate bench

@@ -133,7 +133,7 @@ signoff-a1: a1-designs eco-a1 $(A1)/synth.v
 A1_modulator_RTL = $(patsubst $(ECO_SRC)/%,$(A1_SRC)/%,$(ECO_modulator_RTL))
 
 .PHONY: check-flat-a1 check-scan-a1 check-xprop-a1 check-em-a1 check-floorplan-routed-a1 check-tm2-a1 \
-        check-gds-partition-a1 checks-a1
+        check-gds-partition-a1 check-sram-reset-a1 checks-a1
 $(A1_SIGNOFF)/modulator:
 	@mkdir -p $(A1_SIGNOFF)
 	ln -sfn $(abspath $(ECO_SIGNOFF)/modulator) $@
@@ -171,11 +171,15 @@ check-gds-partition-a1: $(A1_GDS) $(ECO_MODULATOR)/final.gds
 	@$(MAKE) --no-print-directory check-gds-partition CHECK_CHIP_GDS=$(A1_GDS) \
 	  CHECK_PARTITION_GDS=$(ECO_MODULATOR)/final.gds CHECKS=$(A1_CHECKS)
 
+check-sram-reset-a1: $(A1)/synth.v $(A1)/final.odb
+	@$(MAKE) --no-print-directory check-sram-reset CHECKS=$(A1_CHECKS) SRAM_RESET_PARTITION= \
+	  SRAM_RESET_CHIP="a1-synth=$(A1)/synth.v a1-routed=$(A1)/final.v"
+
 # All of them, failing at the end if any failed
 checks-a1:
 	@failed=""; \
 	for check in check-flat-a1 check-scan-a1 check-xprop-a1 check-em-a1 check-floorplan-routed-a1 check-tm2-a1 \
-	             check-gds-partition-a1; do \
+	             check-gds-partition-a1 check-sram-reset-a1; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-a1: FAIL in$$failed"; exit 1; fi; echo "checks-a1: PASS"

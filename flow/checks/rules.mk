@@ -79,7 +79,8 @@ include flow/checks/sram_reset.mk
 # All of them, failing at the end if any failed
 checks:
 	@failed=""; \
-	for check in check-em-case check-scan check-xprop check-flat port-budgets check-em gate-equiv gate-rates mutant-equiv; do \
+	for check in check-em-case check-scan check-xprop check-flat port-budgets check-em check-sram-reset gate-equiv gate-rates \
+	             mutant-equiv; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL in$$failed"; exit 1; fi; echo "checks: PASS"

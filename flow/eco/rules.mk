@@ -202,6 +202,13 @@ check-em-eco:
 check-floorplan-routed-eco: $(ECO_MODULATOR)/final.odb
 	@$(MAKE) --no-print-directory check-floorplan-routed CHECK_PARTITION_DEF=$(ECO_MODULATOR)/final.def
 
+# SRAM inputs of the changed partition against asynchronous resets. The
+# chip over it keeps the top's netlist, which check-sram-reset covers.
+.PHONY: check-sram-reset-eco
+check-sram-reset-eco: $(ECO_MODULATOR)/synth.v $(ECO_MODULATOR)/final.odb
+	@$(MAKE) --no-print-directory check-sram-reset CHECKS=$(B)/eco/checks SRAM_RESET_CHIP= \
+	  SRAM_RESET_PARTITION="modulator_eco-synth=$(ECO_MODULATOR)/synth.v modulator_eco-routed=$(ECO_MODULATOR)/final.v"
+
 .PHONY: check-gds-partition-eco
 check-gds-partition-eco: $(ECO_HARZ_TSP_GDS) $(ECO_MODULATOR)/final.gds
 	@$(MAKE) --no-print-directory check-gds-partition CHECK_CHIP_GDS=$(ECO_HARZ_TSP_GDS) \
