@@ -1636,6 +1636,9 @@ under it. The source changes are patches in ``eco/`` (see
    * - ``check-scan-eco``, ``check-xprop-eco``
      - Scan shift through every chain and the four-state run of the chip
        with the ECO partition in all four places
+   * - ``check-sram-reset-eco``
+     - The SRAM reset check on the ECO partition's synthesized and routed
+       netlists
 
 In each lane, the inputs of ``ramp_q[8:0]`` change and ``table_change`` and
 ``prev_burst`` are new registers. Each ``ramp_q`` input keeps its

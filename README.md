@@ -215,7 +215,7 @@ flow calls, and their versions, are listed in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, the ECO's model, bench, database, equivalence, scan and four-state checks, revision A1's model checks, bench and coverage, and the clock gate proofs and rates |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, both levels through detailed routing, the flow gate, equivalence, early sign-off, floorplan, scan and four-state checks, the ECO's model, bench, database, equivalence, scan and four-state checks, revision A1's model checks, bench and coverage, the clock gate proofs and rates, and the SRAM reset check on the synthesized netlists |
 | `make place` | synthesis and placement of both levels |
 | `make route-modulator route-harz_tsp` | clock trees, routing and fill |
 | `make gds-modulator gds-harz_tsp` | GDS, the top's with seal ring and fill |
@@ -224,7 +224,8 @@ flow calls, and their versions, are listed in
 | `make equiv-a1`, `make checks-a1` | equivalence of A1's netlist with its RTL, and the project checks at A1 |
 | `make hold-need-harz_tsp` | how many of the top's hold buffers each mode and corner alone needs |
 | `make signoff` | the whole sign-off of both levels, of the ECO and of revision A1, with the release bars, the project's own checks on every database, and the hand-off views |
-| `make checks` | scan shift, four-state, flat timing, port budget and current density checks, and the three clock gate checks below |
+| `make checks` | scan shift, four-state, flat timing, port budget, current density and SRAM reset checks, and the three clock gate checks below |
+| `make check-sram-reset` | traces every SRAM input of the synthesized and routed netlists of both levels back to its flip-flops and ports (`check-sram-reset-synth`, `-eco` and `-a1` for the others) |
 | `make gate-equiv` | proves every unit that the clock gates changed equal to its release 1.0 source in `tests/cases/release_1_0/` |
 | `make gate-rates` | runs the workload with a monitor on every clock gate and writes each gate's enable rate |
 | `make mutant-equiv` | proves the sign-off mutants that a clock gate hides (`tests/cases/mutants/`) equal to their units with `scan_en` at 0 |
@@ -239,6 +240,20 @@ flow calls, and their versions, are listed in
 | `python3 model/test_model.py` | checks of the reference model |
 | `python3 tests/gen_cases.py` | rewrites the bench's stimulus and expected files |
 | `python3 flow/excerpt.py LOG --commit C` | writes the excerpts in `runs/signoff/` from a `make signoff` log |
+
+`make check-sram-reset` looks for SRAM inputs that `rst_n` can change
+between clock edges. The macros sample address, data and mask long after
+their clock edge at the slow corner, so a reset that falls just after the
+edge would write another word. For every enable, address, data and mask pin of every
+macro, the check follows the netlist back through combinational cells to
+flip-flops, latches, ports and constants. A pin fails where a flip-flop or
+latch in its cone has a clear or preset pin that is not tied inactive, or
+where the cone reaches a port or a black box such as a partition. The
+check also fails on a BIST pin that is not tied, on a cell that has neither
+a Liberty nor a LEF view, on a netlist that it cannot read, and where a
+level does not hold its 2 (partition) or 5 (top) macros. It runs first on
+the small netlists in `tests/cases/sram_reset/`, each of which must give
+the verdict that `expected.txt` there lists.
 
 `build/` holds every result and is not kept in the repository. A stage is
 rebuilt when the content of its inputs changes. `.ci/run` installs what is
