@@ -15,7 +15,7 @@
    logic [8:0]         ramp;
    logic [8:0]         ramp_q;
    logic [12:0]        gain_low;
-@@ -52,13 +55,19 @@
+@@ -55,13 +58,19 @@
      end
    end
  
@@ -35,7 +35,7 @@
        end
        power_load <= mark_first;
      end
-@@ -90,8 +99,16 @@
+@@ -93,8 +102,16 @@
      .data (rom_data)
    );
  
