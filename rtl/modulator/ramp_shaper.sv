@@ -48,10 +48,12 @@ module ramp_shaper (
   always_ff @(posedge clk_position or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
-    end else if (mark_first) begin
-      position <= '0;
-    end else if (mark && position != 12'hFFF) begin
-      position <= position + 12'd1;
+    end else if (mark) begin
+      if (mark_first) begin
+        position <= '0;
+      end else if (position != 12'hFFF) begin
+        position <= position + 12'd1;
+      end
     end
   end
 

@@ -68,6 +68,8 @@ module hop_engine (
 
     state_t      state;
     logic [2:0]  carrier;
+    state_t      access_state;
+    logic [2:0]  access_carrier;
     logic        start_delayed;
 
     // Context fields
@@ -307,9 +309,6 @@ module hop_engine (
     // sequence registers load and have no reset, so they take the reset
     // values at the next clock edge. MAI and the list serve only the hop-list
     // read and need no reset.
-    state_t      access_state;
-    logic [2:0]  access_carrier;
-
     always_ff @(posedge clk) begin
         access_state   <= state_d;
         access_carrier <= carrier_d;
