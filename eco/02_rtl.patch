@@ -15,7 +15,7 @@
    logic [8:0]         ramp;
    logic [8:0]         ramp_q;
    logic [12:0]        gain_low;
-@@ -55,13 +58,19 @@
+@@ -57,13 +60,19 @@
      end
    end
  
@@ -35,7 +35,7 @@
        end
        power_load <= mark_first;
      end
-@@ -93,8 +102,16 @@
+@@ -95,8 +104,16 @@
      .data (rom_data)
    );
  
