@@ -37,6 +37,7 @@ module ramp_shaper_m15 (
   // which covers the table and gain pipeline below. Modulation and power are
   // copied when sample 0 of a slot reaches the stage that uses them, because
   // the last samples of a slot that a load cuts short are still in flight.
+  // The position holds at its end, past the ramp-down, in a stretched slot.
   clock_gate u_gate_position (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -48,8 +49,10 @@ module ramp_shaper_m15 (
   always_ff @(posedge clk_position or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
-    end else if (mark) begin
-      position <= mark_first ? 12'd0 : position + 12'd1;
+    end else if (mark_first) begin
+      position <= '0;
+    end else if (mark && position != 12'hFFF) begin
+      position <= position + 12'd1;
     end
   end
 
