@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -265,16 +266,43 @@ def run_proof(name, model, work, sides, libraries, extra, new_ports, timeout):
     return True
 
 
+def patched_references(references, patch, out):
+    """Copies of the reference folder with patch applied, in the order given."""
+    folders = {reference.parent for reference in references}
+    if len(folders) != 1:
+        sys.exit(f"gate_equiv: FAIL, the references lie in {len(folders)} folders, expected one")
+    source = folders.pop()
+    target = out / "reference"
+    shutil.rmtree(target, ignore_errors=True)
+    target.mkdir(parents=True)
+    for path in sorted(source.glob("*.sv")):
+        shutil.copy2(path, target / path.name)
+
+    # Apply with no fuzz, so that a hunk whose context moved fails
+    result = subprocess.run(["patch", "-p1", "--fuzz=0", "--batch", "--forward", "--no-backup-if-mismatch",
+                             "--reject-file=-", "-d", str(target), "-i", str(patch)],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    for line in result.stdout.splitlines():
+        print(f"gate_equiv: patch: {line}")
+    if result.returncode != 0:
+        sys.exit(f"gate_equiv: FAIL, {patch} does not apply cleanly to {source}")
+    return [target / reference.name for reference in references]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("references", nargs="+", type=Path, help="release 1.0 sources, one unit each")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--root", type=Path, default=Path("."), help="checkout that holds the new sources")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each unit")
+    parser.add_argument("--patch", type=Path, help="later fixes of function, applied to a copy of the references")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
     args.out.mkdir(parents=True, exist_ok=True)
+    if args.patch:
+        args.references = patched_references([path.resolve() for path in args.references], args.patch.resolve(),
+                                             args.out.resolve())
     failed = [reference.stem for reference in args.references
               if not prove(reference.resolve(), args.root.resolve(), args.out.resolve(), args.timeout)]
     if failed:

@@ -225,7 +225,7 @@ flow calls, and their versions, are listed in
 | `make hold-need-harz_tsp` | how many of the top's hold buffers each mode and corner alone needs |
 | `make signoff` | the whole sign-off of both levels, of the ECO and of revision A1, with the release bars, the project's own checks on every database, and the hand-off views |
 | `make checks` | scan shift, four-state, flat timing, port budget and current density checks, and the three clock gate checks below |
-| `make gate-equiv` | proves every unit that the clock gates changed equal to its release 1.0 source in `tests/cases/release_1_0/` |
+| `make gate-equiv` | proves every unit that the clock gates changed equal to its release 1.0 source in `tests/cases/release_1_0/`, with release 1.5's fixes applied from `fixes_1_5.patch` there |
 | `make gate-rates` | runs the workload with a monitor on every clock gate and writes each gate's enable rate |
 | `make mutant-equiv` | proves the sign-off mutants that a clock gate hides (`tests/cases/mutants/`) equal to their units with `scan_en` at 0 |
 | `python3 flow/checks/power_breakdown.py DIR` | breaks a sign-off run's power down by unit and group |
