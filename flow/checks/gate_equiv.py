@@ -236,13 +236,17 @@ def run_proof(name, model, work, sides, libraries, extra, new_ports, timeout):
     script += ["design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate"]
     for port in extra:
         script.append(f"add -input {port} {new_ports[port][1] or 1} gold")
+
+    # Induct without the kit's pads and SRAMs, which equiv_induct cannot model.
+    # Their outputs become free inputs there, so the induction still holds for
+    # every value that they can give.
     script += [
         "async2sync",
         "opt_clean",
         "equiv_make gold gate equiv",
         "hierarchy -top equiv",
         "equiv_simple -seq 2",
-        "equiv_induct -seq 2",
+        "equiv_induct -seq 2 equiv/* equiv/t:sg13g2_* %d equiv/t:RM_IHPSG13_* %d",
         f"tee -o {folder / 'status.txt'} equiv_status",
         "equiv_status -assert",
     ]
