@@ -80,7 +80,10 @@ def kit_libraries(cells):
 def read_side(name, side, files, libraries, define=True):
     lines = [f"read_liberty -lib {library}" for library in libraries]
     option = f"-D {GATE_DEFINE} " if define else ""
-    lines.append(f"read_slang --ignore-assertions {option}--top {name} " + " ".join(str(path) for path in files))
+
+    # Read arrays as flip-flops, because a memory with one gated clock per
+    # word cannot be mapped and its gates could not become load enables
+    lines.append(f"read_slang --ignore-assertions --no-implicit-memories {option}--top {name} " + " ".join(str(path) for path in files))
     lines += ["proc", "memory", f"rename {name} {side}", f"design -stash {side}"]
     return lines
 
