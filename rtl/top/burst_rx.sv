@@ -95,7 +95,7 @@ module burst_rx (
     assign new_word = {header, word_index, data_high, data_q};
 
     // FIFO write side
-    logic [27:0] memory [DEPTH];
+    logic [DEPTH-1:0][27:0] memory;
     logic [3:0]  write_binary;
     logic [3:0]  write_binary_next;
     logic [3:0]  write_gray;
@@ -155,6 +155,7 @@ module burst_rx (
     // Gate each FIFO entry
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
         logic clk_memory;
+        logic [27:0] word;
 
         assign entry_write[entry] = push && write_binary[2:0] == entry;
 
@@ -166,11 +167,14 @@ module burst_rx (
             .gclk    (clk_memory)
         );
 
+        // Keep each word in a register of its own, without a reset
         always_ff @(posedge clk_memory) begin
             if (entry_write[entry]) begin
-                memory[entry] <= new_word;
+                word <= new_word;
             end
         end
+
+        assign memory[entry] = word;
     end
 
     // Pointer crossings
