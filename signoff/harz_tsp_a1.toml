@@ -148,7 +148,7 @@ reason = "Gray pointers of the burst FIFO, the toggles of the frame, overflow an
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_burst_rx.memory*"]
+from = ["u_burst_rx.g_entry*"]
 reason = "FIFO words, read only once the synchronized write pointer shows them"
 
 [[crossing]]
