@@ -1,7 +1,7 @@
-// Slot context registers, sign-off mutant 94
-// Sign-off mutant 94 of the chip's draw (control) as RTL: ctx_valid stuck at 1 as the load condition of the shadow bank, written as if (1'b1)
+// Slot context registers, sign-off mutant 93
+// Sign-off mutant 93 of the chip's draw (control) as RTL: ctx_valid stuck at 1 as the load condition of the shadow bank, written as if (1'b1)
 
-module ctx_regs_m94 (
+module ctx_regs_m93 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ctx_valid,

@@ -1,7 +1,7 @@
-// Linearized GMSK pulse shaper, partition mutant 102
-// Sign-off mutant 102 of the partition's draw (control) as RTL: symbol_in_valid stuck at 1 as the load condition of the gated history bank, written as if (1'b1)
+// Linearized GMSK pulse shaper, partition mutant 104
+// Sign-off mutant 104 of the partition's draw (control) as RTL: symbol_in_valid stuck at 1 as the load condition of the gated history bank, written as if (1'b1)
 
-module pulse_shaper_m102 (
+module pulse_shaper_m104 (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                en,
