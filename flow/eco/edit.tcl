@@ -117,14 +117,17 @@ foreach item $targets {
 # Put the new registers on the scan chains
 source flow/eco/scan.tcl
 
-# Remove the gates that the change leaves without a load, round by round,
-# since each removal can free the gates ahead of it. Spares and their ties
-# are dont_touch and stay.
-set removed {}
+# List the gates that the change leaves without a load, round by round,
+# since each one frees the gates ahead of it. They stay where they are,
+# because every start cell keeps its place (sign-off's [frozen] placement).
+# Spares and their ties are dont_touch and are not listed.
+set unloaded {}
+set unloaded_names {}
 while 1 {
-    set dead {}
+    set found {}
     foreach inst [$block getInsts] {
-        if {[dict exists $cell_of [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        if {[dict exists $cell_of [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+            || [dict exists $unloaded_names [$inst getName]]} {
             continue
         }
         set outputs 0
@@ -135,36 +138,30 @@ while 1 {
                 continue
             }
             incr outputs
-            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && ![dict exists $unloaded_names [[$load getInst] getName]]} {
+                    set loaded 1
+                }
+            }
+            if {[llength [$net getBTerms]]} {
                 set loaded 1
             }
         }
         if {$outputs && !$loaded} {
-            lappend dead $inst
+            lappend found $inst
         }
     }
-    if {![llength $dead]} {
+    if {![llength $found]} {
         break
     }
-    foreach inst $dead {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
-                lappend nets [$iterm getNet]
-            }
-        }
-        lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-        odb::dbInst_destroy $inst
-        foreach net $nets {
-            if {![llength [$net getITerms]]} {
-                odb::dbNet_destroy $net
-            }
-        }
+    foreach inst $found {
+        dict set unloaded_names [$inst getName] 1
+        lappend unloaded [list [$inst getName] [[$inst getMaster] getName]]
     }
 }
 global_connect
 puts "eco: [llength $added] cells added, [llength $spares] spares taken, [dict size $reconnected] cells reconnected,\
-    [llength $removed] gates without a load removed"
+    [llength $unloaded] gates left without a load"
 
 # Legalize the new cells with every other cell held where it is
 proc legalize {movable} {
@@ -265,8 +262,8 @@ foreach item $added {
 foreach item $spares {
     puts $report "spare [join $item]"
 }
-foreach item $removed {
-    puts $report "removed [join $item]"
+foreach item $unloaded {
+    puts $report "unloaded [join $item]"
 }
 dict for {name lane} $reconnected {
     puts $report "reconnected $lane $name"
