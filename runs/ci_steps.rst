@@ -184,6 +184,13 @@ cores on average, up to 4 in its second half.
      - not measured
      - none: load 0.2 at the start, the machine otherwise idle
      - 25 of 25 passed
+   * - f574d04 (release 1.5 sources, ``check-sram-reset-synth`` added to
+       the flow lane), fresh clone, empty HOME, under ``nice -n 10`` beside
+       a development ``make signoff``
+     - 14 min 37 s (``make ci``)
+     - not measured
+     - load 16 to 18, the development run's
+     - 26 of 26 passed
 
 The lanes in the second run, with each check's end in seconds from the
 start:
@@ -206,6 +213,12 @@ start:
    * - proofs
      - gate-equiv 259, a1-model 8, bench-a1 163
      - 440 s
+
+In the release 1.5 run the lanes ended with ``bench-eco`` (560 s) in the
+flow lane, ``bench`` (868 s) in the levels lane and ``bench-a1`` (254 s)
+after ``gate-equiv`` (328 s) in the proofs lane. The bench now runs
+``slot_stretch`` as well, and the clock gate proofs apply the 1.5 fixes to
+the 1.0 copies first.
 
 Both runs gave the same verdict in every check. The routed partition, the
 routed top and the changed partition came out byte for byte the same, and so
