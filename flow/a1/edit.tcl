@@ -135,7 +135,7 @@ proc output {inst pin name} {
 }
 
 # Gather the existing nets and the places they serve
-foreach role {upper_zero addr0_low addr1_low register_write register_access addr2 addr3 write_data} {
+foreach role {upper_zero register_write register_access addr2 addr3 write_data} {
   set net_of($role) [find_net [dict get $a1_nets $role]]
 }
 set read_flop [find_inst $a1_read_flop]
@@ -144,6 +144,18 @@ set decode_point $read_point
 foreach iterm [$net_of(register_write) getITerms] {
   if {[$iterm isOutputSignal]} {
     set decode_point [centre [$iterm getInst]]
+  }
+}
+
+# Take each address bit's complement from its net, or from a spare inverter
+# where the signed-off netlist has none with room
+foreach role {addr0_low addr1_low} {
+  if {[dict exists $a1_invert $role]} {
+    set cell [take_spare inv_1 $role $decode_point]
+    set net_of($role) [output $cell Y a1_$role]
+    attach $cell A [find_net [dict get $a1_invert $role]]
+  } else {
+    set net_of($role) [find_net [dict get $a1_nets $role]]
   }
 }
 

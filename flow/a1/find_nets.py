@@ -141,16 +141,24 @@ def fanout(net):
     return len(loads[net])
 
 
-# Take the existing net of each function with the most room for a load
+# Take the existing net of each function with the most room for a load.
+# An address bit's complement that no net gives comes from a spare inverter
+# on the bit's register.
+inverted = {"addr0_low": 0, "addr1_low": 1}
 found = {}
+invert = {}
 lines = []
 for role, table in wanted.items():
     candidates = sorted((net for net, other in decoded.items() if other == table), key=lambda net: (fanout(net), net))
     candidates = [net for net in candidates if fanout(net) < MAX_FANOUT]
-    if not candidates:
+    if candidates:
+        found[role] = candidates[0]
+        lines.append(f"{role:16} {plain(candidates[0]):24} {fanout(candidates[0])} loads, {len(candidates) - 1} other nets alike")
+    elif role in inverted and fanout(sources[inverted[role]]) < MAX_FANOUT:
+        invert[role] = sources[inverted[role]]
+        lines.append(f"{role:16} spare inverter on {plain(invert[role])}, {fanout(invert[role])} loads")
+    else:
         sys.exit(f"a1: no net of the signed-off netlist gives {role} with room for a load")
-    found[role] = candidates[0]
-    lines.append(f"{role:16} {plain(candidates[0]):24} {fanout(candidates[0])} loads, {len(candidates) - 1} other nets alike")
 found["addr2"] = sources[2]
 found["addr3"] = sources[3]
 found["write_data"] = output_net(register(r"u_spi_slave\.host_wdata\[0\]\$_\w+"))
@@ -229,6 +237,10 @@ def odb(name):
 with open(args.tcl, "w") as out:
     out.write("set a1_nets [dict create \\\n")
     for role, net in found.items():
+        out.write(f"    {role} {odb(net)} \\\n")
+    out.write("]\n")
+    out.write("set a1_invert [dict create \\\n")
+    for role, net in invert.items():
         out.write(f"    {role} {odb(net)} \\\n")
     out.write("]\n")
     out.write(f"set a1_read_flop {odb(read_flop)}\n")
