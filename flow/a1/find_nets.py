@@ -217,10 +217,18 @@ for side in ("i", "q"):
     msb[side] = hits[0]
     lines.append(f"{'msb ' + side:16} {plain(hits[0][0])}/{hits[0][1]} reads {plain(hits[0][2])}")
 
-# Resets of the register file's flops on the free clock, for the new register
+# Resets of the register file's flops on the free clock, for the new register.
+# Flops without a reset have RESET_B on a tie cell, which is no reset.
+def tied(net):
+    return net in driver and cells[driver[net][0]][0].startswith("sg13g2_tie")
+
+
 resets = sorted({cells[name][1]["RESET_B"] for name in cells
                  if plain(name).startswith("u_reg_file.") and cells[name][0].startswith("sg13g2_sdfrbpq")
-                 and not plain(name).startswith(("u_reg_file.access_", "u_reg_file.tb_fn"))})
+                 and not plain(name).startswith(("u_reg_file.access_", "u_reg_file.tb_fn"))
+                 and not tied(cells[name][1]["RESET_B"])})
+if not resets:
+    sys.exit("a1: no flop of the register file has a reset net")
 lines.append(f"{'resets':16} {len(resets)} nets")
 
 
