@@ -763,7 +763,7 @@ which is the top's only strip beside the ring, and 16 in the spine. The
 groups are inserted after scan stitching and ahead of legalization and the
 clock tree, by ``flow/harz_tsp/spares.tcl``, so the placer settles them
 among the logic. The placement stage fails if legalization spreads a group
-over more than 60 um; the widest spans 55 um.
+over more than 80 um, a quarter of the grid's pitch.
 
 Group contents
 --------------

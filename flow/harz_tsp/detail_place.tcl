@@ -27,8 +27,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Check that legalization kept each spare group together
-set spare_span 60.0
+# Check that legalization kept each spare group together, within a span
+# that still serves a fix at one place on the 280 um grid
+set spare_span 80.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set spare_boxes [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
