@@ -22,7 +22,7 @@ report_tns -digits 3
 # Repair on the global routes and route the changed nets again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.25
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

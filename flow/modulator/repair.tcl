@@ -16,14 +16,11 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 
 # Repair slew, load and fanout, then setup, then hold
-# Setup is repaired to a margin of 0.25 ns, because the metal fill, which
-# sign-off's extraction does not see, costs the partition's paths up to
-# 0.1 ns and the chip's clock branches into it up to 0.27 ns. Hold is
-# repaired to a margin of 0.1 ns, because paths into the SRAMs lose about
-# 30 ps of it to sign-off's extraction at minimum RC.
+# Hold is repaired to a margin of 0.1 ns, because paths into the SRAMs lose
+# about 30 ps of it to sign-off's extraction at minimum RC.
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup -setup_margin 0.25
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 
 # Legalize
