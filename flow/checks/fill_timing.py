@@ -13,6 +13,9 @@ import time
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pending  # noqa: E402
+
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 FILL_DATATYPE = 22
 BOUNDARY = (189, 4)
@@ -223,13 +226,23 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     chip = args.level == "chip"
     failures = []
+    listed = []
     lines = []
+    open_rows = pending.read()
 
     def verdict(passed, text):
-        lines.append(("PASS " if passed else "FAIL ") + text)
-        print(f"fill: {args.name} " + lines[-1], flush=True)
-        if not passed:
+        # A miss whose key, the configuration and the verdict's topic, is
+        # in signoff/pending is listed there and does not fail the check
+        key = f"fill-{args.name}-" + re.sub(r"\W+", "-", text.split(":")[0].strip()).strip("-")
+        if passed:
+            lines.append("PASS " + text)
+        elif key in open_rows:
+            lines.append(f"FAIL {text} (pending {key}: {open_rows[key]})")
+            listed.append(key)
+        else:
+            lines.append(f"FAIL {text} (key {key})")
             failures.append(text)
+        print(f"fill: {args.name} " + lines[-1], flush=True)
 
     # Read the fill of each level from the GDS that ships
     for path in [args.gds, args.partition_odb, args.partition_netlist, args.rules, args.sdc_func, args.sdc_shift]:
@@ -513,12 +526,15 @@ def main():
 
     report += ["", "Verdicts", ""] + lines
     report.append("")
-    report.append(f"fill timing {args.name}: " + ("FAIL" if failures else "PASS"))
+    report.append(f"fill timing {args.name}: " + ("FAIL" if failures else "PASS with pending misses" if listed else "PASS"))
     open(os.path.join(args.work, "summary.txt"), "w").write("\n".join(report) + "\n")
     print("\n".join(report[:report.index("Ten worst setup endpoints without fill, func mode, slow corner") - 1]), flush=True)
     if failures:
         print(f"check-fill-timing {args.name}: FAIL, {len(failures)} failed: " + "; ".join(failures))
         return 1
+    if listed:
+        print(f"check-fill-timing {args.name}: PASS with pending misses ({' '.join(sorted(set(listed)))})")
+        return 0
     print(f"check-fill-timing {args.name}: PASS")
     return 0
 
