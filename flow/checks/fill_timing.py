@@ -226,7 +226,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     chip = args.level == "chip"
     failures = []
-    listed = []
+    misses = []
     lines = []
     open_rows = pending.read()
 
@@ -238,7 +238,7 @@ def main():
             lines.append("PASS " + text)
         elif key in open_rows:
             lines.append(f"FAIL {text} (pending {key}: {open_rows[key]})")
-            listed.append(key)
+            misses.append(key)
         else:
             lines.append(f"FAIL {text} (key {key})")
             failures.append(text)
@@ -526,14 +526,14 @@ def main():
 
     report += ["", "Verdicts", ""] + lines
     report.append("")
-    report.append(f"fill timing {args.name}: " + ("FAIL" if failures else "PASS with pending misses" if listed else "PASS"))
+    report.append(f"fill timing {args.name}: " + ("FAIL" if failures else "PASS with pending misses" if misses else "PASS"))
     open(os.path.join(args.work, "summary.txt"), "w").write("\n".join(report) + "\n")
     print("\n".join(report[:report.index("Ten worst setup endpoints without fill, func mode, slow corner") - 1]), flush=True)
     if failures:
         print(f"check-fill-timing {args.name}: FAIL, {len(failures)} failed: " + "; ".join(failures))
         return 1
-    if listed:
-        print(f"check-fill-timing {args.name}: PASS with pending misses ({' '.join(sorted(set(listed)))})")
+    if misses:
+        print(f"check-fill-timing {args.name}: PASS with pending misses ({' '.join(sorted(set(misses)))})")
         return 0
     print(f"check-fill-timing {args.name}: PASS")
     return 0
