@@ -170,3 +170,23 @@ Not run
 
 The extra rules are not part of ``make signoff``, and the density rules
 are not run at the partition, whose configuration does not ask for them.
+
+Release 1.5
+-----------
+
+Release 1.5 laid both levels out again. Sign-off's ``drc`` check ran on its
+own, with the kit's extra rules, on the partition and the A0 chip of the
+development build of commit f574d04 (``-j 2``, beside the release run),
+whose GDS files the release run on commit 7b75bf0 repeats (``strmcmp``):
+
+=====================  =========  ===========  ================  ========
+configuration          rules run  time         markers counted   ``drc``
+=====================  =========  ===========  ================  ========
+``modulator``          862        1,002 s      0                 PASS
+``harz_tsp``           863,       1,842 s      0                 PASS
+                       density
+=====================  =========  ===========  ================  ========
+
+Sign-off again leaves out only the 1,026 Pad.fR markers where each bond pad
+meets its I/O cell. The changed partition, the chip over it and revision A1
+were not run with the extra rules in release 1.5.

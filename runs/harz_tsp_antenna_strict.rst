@@ -246,3 +246,23 @@ layout                                 commit     gates over 200  gates over 220
 chip top, revision A0                  7c95e66    0               0
 chip over the change, revision A1      1e162e7    0               0
 =====================================  =========  ==============  ==============
+
+Release 1.5
+-----------
+
+Release 1.5 laid both levels out again. The deck ran on the A0 chip GDS of
+the development build of commit f574d04 and on the A1 GDS of the
+development build of commit 968c5ee, one thread each, in 26 and 28
+minutes. Both ended the same way::
+
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+
+=====================================  =========  ==============  ==============
+layout                                 commit     gates over 200  gates over 220
+=====================================  =========  ==============  ==============
+chip top, revision A0                  f574d04    0               0
+chip over the change, revision A1      968c5ee    0               0
+=====================================  =========  ==============  ==============
+
+The release run on commit 7b75bf0 wrote the A0 chip GDS again, and
+``strmcmp`` finds it the same as the one that the deck read.
