@@ -31,7 +31,7 @@ harz_tsp_a1,period_ns,7.692
 harz_tsp_a1,power_mw,165.9
 harz_tsp_a1,setup_slack_ns,0.946204
 harz_tsp_a1,synth_cells,17316
-harz_tsp_a1,timed_endpoints,21305
+harz_tsp_a1,timed_endpoints,20642
 harz_tsp_a1,wire_length_um,1.28899e+06
 harz_tsp_eco,bench_checked_from_ns,260178
 harz_tsp_eco,bench_checked_to_ns,3.18068e+06
