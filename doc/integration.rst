@@ -87,16 +87,16 @@ alone, since a session with several corners can give the fast model the
 slow corner's clock-to-output and hide hold misses at the chip. The flow
 checks every written set (``views.py corners``): each delay table (clock to
 output, combinational, clock tree path), read at the same transition and
-load, grows from the fast corner to the slow one. On the 1.1 layouts the
-partition's 164 tables, 160 of them clock to output, run from 0.62 ns
-(fast) through 0.95 ns (typical) to 1.53 ns (slow) at ``smp_valid``; a slow
+load, grows from the fast corner to the slow one. The partition's models
+hold 164 tables, 160 of them clock to output, and at ``smp_valid`` they run
+from 0.64 ns (fast) through 0.97 ns (typical) to 1.55 ns (slow). A slow
 model given the fast model's name fails the check at all 164 tables.
 
 The chip's timing model covers the functional mode only. The timer leaves
 out exceptions that name ``-through`` or ``-to`` points when it writes the
 model, so the model can be tighter than the chip's own constraints.
 
-The ``area`` of each timing model is the area of its cells (655,045 um2
+The ``area`` of each timing model is the area of its cells (655,013 um2
 for the partition), not its outline. Take the outline from the LEF
 (937.44 x 740.88 um for the partition, 2690 x 2690 um for the chip).
 
@@ -352,9 +352,10 @@ that run's reports. A port marked open has nothing connected on the top
 side (``smp_valid`` in placements 1 to 3), and a figure given as none has
 no timed path: ``scan_en`` is a constant in functional mode, and the
 removal of ``rst_n`` is not timed in shift, as the shift constraints
-explain. In functional mode the smallest setup margin is at the scan links
-(``u_mod0/scan_in[0]``, 0.441 ns at the slow corner), and the smallest hold
-margin is at ``u_mod2/smp_q[14]`` (0.210 ns at the fast corner).
+explain. In functional mode the smallest setup margin is at the scan inputs
+of ``u_mod0``, which the ``scan_in`` pads drive (1.022 ns at the slow
+corner), and the smallest hold margin is at ``u_mod3/ctx_valid`` (0.181 ns
+at the fast corner).
 
 .. list-table:: Worst slack (ns) at the partition ports, flat timing of both levels
    :header-rows: 1
@@ -374,696 +375,696 @@ margin is at ``u_mod2/smp_q[14]`` (0.210 ns at the fast corner).
    * - ``u_mod0``
      - ``bw_addr``
      - in
-     - 3.785
-     - 1.816
-     - 6.208
-     - 0.565
-     - 46.093
-     - 1.816
-     - 48.516
-     - 0.565
+     - 4.074
+     - 1.640
+     - 6.286
+     - 0.526
+     - 46.382
+     - 1.640
+     - 48.594
+     - 0.526
    * - ``u_mod0``
      - ``bw_carrier``
      - in
-     - 4.618
-     - 1.847
-     - 6.489
-     - 0.563
-     - 46.926
-     - 1.847
-     - 48.797
-     - 0.563
+     - 4.087
+     - 2.329
+     - 6.299
+     - 0.748
+     - 46.394
+     - 2.329
+     - 48.607
+     - 0.748
    * - ``u_mod0``
      - ``bw_data``
      - in
-     - 3.546
-     - 1.515
-     - 6.143
-     - 0.469
-     - 45.854
-     - 1.515
-     - 48.451
-     - 0.469
+     - 3.900
+     - 1.691
+     - 6.226
+     - 0.547
+     - 46.208
+     - 1.691
+     - 48.534
+     - 0.547
    * - ``u_mod0``
      - ``bw_valid``
      - in
-     - 3.715
-     - 2.565
-     - 6.223
-     - 0.771
-     - 46.023
-     - 2.565
-     - 48.531
-     - 0.771
+     - 5.558
+     - 1.183
+     - 6.794
+     - 0.358
+     - 47.866
+     - 1.183
+     - 49.102
+     - 0.358
    * - ``u_mod0``
      - ``ctx_carrier``
+     - in
+     - 5.182
+     - 1.553
+     - 6.635
+     - 0.517
+     - 47.490
+     - 1.553
+     - 48.943
+     - 0.517
+   * - ``u_mod0``
+     - ``ctx_data``
+     - in
+     - 4.820
+     - 1.419
+     - 6.521
+     - 0.462
+     - 47.128
+     - 1.418
+     - 48.829
+     - 0.462
+   * - ``u_mod0``
+     - ``ctx_load``
+     - in
+     - 5.165
+     - 1.477
+     - 6.671
+     - 0.449
+     - 47.473
+     - 1.477
+     - 48.979
+     - 0.449
+   * - ``u_mod0``
+     - ``ctx_slot``
+     - in
+     - 4.606
+     - 1.775
+     - 6.470
+     - 0.552
+     - 46.914
+     - 1.775
+     - 48.778
+     - 0.552
+   * - ``u_mod0``
+     - ``ctx_valid``
+     - in
+     - 5.925
+     - 0.944
+     - 6.902
+     - 0.296
+     - 48.233
+     - 0.944
+     - 49.210
+     - 0.296
+   * - ``u_mod0``
+     - ``rst_n``
+     - in
+     - 2.640
+     - 2.982
+     - 5.577
+     - 1.111
+     - 3.624
+     - none
+     - 7.004
+     - none
+   * - ``u_mod0``
+     - ``scan_en``
+     - in
+     - none
+     - none
+     - none
+     - none
+     - 20.931
+     - 5.368
+     - 25.879
+     - 2.060
+   * - ``u_mod0``
+     - ``scan_in``
+     - in
+     - 1.022
+     - 1.304
+     - 2.731
+     - 0.313
+     - 26.407
+     - 1.304
+     - 28.115
+     - 0.313
+   * - ``u_mod0``
+     - ``scan_out``
+     - out
+     - 4.100
+     - 1.863
+     - 6.289
+     - 0.598
+     - 46.408
+     - 1.863
+     - 48.597
+     - 0.598
+   * - ``u_mod0``
+     - ``smp_i``
+     - out
+     - 5.728
+     - 0.790
+     - 6.822
+     - 0.269
+     - 48.036
+     - 0.790
+     - 49.130
+     - 0.269
+   * - ``u_mod0``
+     - ``smp_q``
+     - out
+     - 5.854
+     - 0.722
+     - 6.859
+     - 0.251
+     - 48.162
+     - 0.722
+     - 49.167
+     - 0.251
+   * - ``u_mod0``
+     - ``smp_valid``
+     - out
+     - 5.792
+     - 1.026
+     - 6.836
+     - 0.346
+     - 48.100
+     - 1.026
+     - 49.144
+     - 0.346
+   * - ``u_mod1``
+     - ``bw_addr``
+     - in
+     - 4.070
+     - 1.642
+     - 6.283
+     - 0.527
+     - 46.378
+     - 1.642
+     - 48.591
+     - 0.527
+   * - ``u_mod1``
+     - ``bw_carrier``
+     - in
+     - 4.083
+     - 2.332
+     - 6.297
+     - 0.751
+     - 46.391
+     - 2.332
+     - 48.605
+     - 0.751
+   * - ``u_mod1``
+     - ``bw_data``
+     - in
+     - 3.894
+     - 1.693
+     - 6.222
+     - 0.549
+     - 46.202
+     - 1.693
+     - 48.530
+     - 0.549
+   * - ``u_mod1``
+     - ``bw_valid``
+     - in
+     - 5.144
+     - 1.511
+     - 6.652
+     - 0.470
+     - 47.452
+     - 1.511
+     - 48.960
+     - 0.470
+   * - ``u_mod1``
+     - ``ctx_carrier``
+     - in
+     - 5.185
+     - 1.549
+     - 6.638
+     - 0.515
+     - 47.493
+     - 1.549
+     - 48.946
+     - 0.515
+   * - ``u_mod1``
+     - ``ctx_data``
+     - in
+     - 4.826
+     - 1.416
+     - 6.526
+     - 0.460
+     - 47.134
+     - 1.416
+     - 48.834
+     - 0.460
+   * - ``u_mod1``
+     - ``ctx_load``
+     - in
+     - 4.956
+     - 1.663
+     - 6.597
+     - 0.514
+     - 47.264
+     - 1.663
+     - 48.905
+     - 0.514
+   * - ``u_mod1``
+     - ``ctx_slot``
+     - in
+     - 4.608
+     - 1.774
+     - 6.472
+     - 0.551
+     - 46.916
+     - 1.774
+     - 48.780
+     - 0.551
+   * - ``u_mod1``
+     - ``ctx_valid``
+     - in
+     - 6.073
+     - 0.810
+     - 6.943
+     - 0.259
+     - 48.381
+     - 0.810
+     - 49.251
+     - 0.259
+   * - ``u_mod1``
+     - ``rst_n``
+     - in
+     - 2.069
+     - 3.497
+     - 5.360
+     - 1.308
+     - 3.147
+     - none
+     - 6.819
+     - none
+   * - ``u_mod1``
+     - ``scan_en``
+     - in
+     - none
+     - none
+     - none
+     - none
+     - 20.731
+     - 5.486
+     - 25.770
+     - 2.154
+   * - ``u_mod1``
+     - ``scan_in``
+     - in
+     - 4.100
+     - 1.863
+     - 6.289
+     - 0.598
+     - 46.408
+     - 1.863
+     - 48.597
+     - 0.598
+   * - ``u_mod1``
+     - ``scan_out``
+     - out
+     - 3.755
+     - 2.213
+     - 6.174
+     - 0.713
+     - 46.063
+     - 2.213
+     - 48.482
+     - 0.713
+   * - ``u_mod1``
+     - ``smp_i``
+     - out
+     - 5.790
+     - 0.875
+     - 6.837
+     - 0.298
+     - 48.098
+     - 0.875
+     - 49.145
+     - 0.298
+   * - ``u_mod1``
+     - ``smp_q``
+     - out
+     - 5.783
+     - 0.770
+     - 6.840
+     - 0.270
+     - 48.091
+     - 0.770
+     - 49.148
+     - 0.270
+   * - ``u_mod1``
+     - ``smp_valid``
+     - out
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - ``u_mod2``
+     - ``bw_addr``
+     - in
+     - 4.208
+     - 1.691
+     - 6.329
+     - 0.544
+     - 46.516
+     - 1.691
+     - 48.637
+     - 0.544
+   * - ``u_mod2``
+     - ``bw_carrier``
+     - in
+     - 4.789
+     - 1.773
+     - 6.527
+     - 0.568
+     - 47.097
+     - 1.773
+     - 48.835
+     - 0.568
+   * - ``u_mod2``
+     - ``bw_data``
+     - in
+     - 3.940
+     - 1.743
+     - 6.241
+     - 0.560
+     - 46.248
+     - 1.743
+     - 48.549
+     - 0.560
+   * - ``u_mod2``
+     - ``bw_valid``
+     - in
+     - 5.707
+     - 1.050
+     - 6.846
+     - 0.312
+     - 48.015
+     - 1.050
+     - 49.154
+     - 0.312
+   * - ``u_mod2``
+     - ``ctx_carrier``
+     - in
+     - 5.879
+     - 0.986
+     - 6.861
+     - 0.333
+     - 48.187
+     - 0.986
+     - 49.169
+     - 0.333
+   * - ``u_mod2``
+     - ``ctx_data``
+     - in
+     - 5.269
+     - 0.843
+     - 6.676
+     - 0.273
+     - 47.577
+     - 0.842
+     - 48.984
+     - 0.273
+   * - ``u_mod2``
+     - ``ctx_load``
+     - in
+     - 5.760
+     - 1.031
+     - 6.856
+     - 0.312
+     - 48.068
+     - 1.031
+     - 49.164
+     - 0.312
+   * - ``u_mod2``
+     - ``ctx_slot``
+     - in
+     - 5.216
+     - 1.325
+     - 6.675
+     - 0.404
+     - 47.524
+     - 1.325
+     - 48.983
+     - 0.404
+   * - ``u_mod2``
+     - ``ctx_valid``
+     - in
+     - 6.307
+     - 0.599
+     - 7.019
+     - 0.191
+     - 48.615
+     - 0.599
+     - 49.327
+     - 0.191
+   * - ``u_mod2``
+     - ``rst_n``
+     - in
+     - 3.887
+     - 1.852
+     - 6.047
+     - 0.686
+     - 4.757
+     - none
+     - 7.426
+     - none
+   * - ``u_mod2``
+     - ``scan_en``
+     - in
+     - none
+     - none
+     - none
+     - none
+     - 21.623
+     - 4.576
+     - 26.106
+     - 1.797
+   * - ``u_mod2``
+     - ``scan_in``
+     - in
+     - 3.755
+     - 2.213
+     - 6.174
+     - 0.713
+     - 46.063
+     - 2.213
+     - 48.482
+     - 0.713
+   * - ``u_mod2``
+     - ``scan_out``
+     - out
+     - 4.072
+     - 1.916
+     - 6.280
+     - 0.615
+     - 46.380
+     - 1.916
+     - 48.588
+     - 0.615
+   * - ``u_mod2``
+     - ``smp_i``
+     - out
+     - 6.001
+     - 0.636
+     - 6.907
+     - 0.223
+     - 48.309
+     - 0.636
+     - 49.215
+     - 0.223
+   * - ``u_mod2``
+     - ``smp_q``
+     - out
+     - 6.131
+     - 0.621
+     - 6.937
+     - 0.219
+     - 48.439
+     - 0.621
+     - 49.245
+     - 0.219
+   * - ``u_mod2``
+     - ``smp_valid``
+     - out
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - ``u_mod3``
+     - ``bw_addr``
+     - in
+     - 4.205
+     - 1.694
+     - 6.326
+     - 0.546
+     - 46.513
+     - 1.694
+     - 48.634
+     - 0.546
+   * - ``u_mod3``
+     - ``bw_carrier``
+     - in
+     - 4.785
+     - 1.776
+     - 6.524
+     - 0.570
+     - 47.093
+     - 1.776
+     - 48.832
+     - 0.570
+   * - ``u_mod3``
+     - ``bw_data``
+     - in
+     - 3.936
+     - 1.751
+     - 6.238
+     - 0.566
+     - 46.244
+     - 1.751
+     - 48.546
+     - 0.566
+   * - ``u_mod3``
+     - ``bw_valid``
+     - in
+     - 4.733
+     - 1.838
+     - 6.525
+     - 0.572
+     - 47.041
+     - 1.838
+     - 48.833
+     - 0.572
+   * - ``u_mod3``
+     - ``ctx_carrier``
+     - in
+     - 5.881
+     - 0.984
+     - 6.863
+     - 0.331
+     - 48.189
+     - 0.984
+     - 49.171
+     - 0.331
+   * - ``u_mod3``
+     - ``ctx_data``
      - in
      - 5.271
-     - 1.407
-     - 6.640
-     - 0.483
+     - 0.840
+     - 6.678
+     - 0.271
      - 47.579
-     - 1.407
-     - 48.948
-     - 0.483
-   * - ``u_mod0``
-     - ``ctx_data``
-     - in
-     - 4.611
-     - 1.498
-     - 6.446
-     - 0.511
-     - 46.919
-     - 1.498
-     - 48.754
-     - 0.511
-   * - ``u_mod0``
+     - 0.840
+     - 48.986
+     - 0.271
+   * - ``u_mod3``
      - ``ctx_load``
      - in
-     - 5.236
-     - 1.453
-     - 6.690
-     - 0.446
-     - 47.544
-     - 1.453
-     - 48.998
-     - 0.446
-   * - ``u_mod0``
+     - 5.791
+     - 1.001
+     - 6.866
+     - 0.302
+     - 48.099
+     - 1.001
+     - 49.174
+     - 0.302
+   * - ``u_mod3``
      - ``ctx_slot``
      - in
-     - 4.758
-     - 1.060
-     - 6.529
-     - 0.360
-     - 47.066
-     - 1.060
-     - 48.837
-     - 0.360
-   * - ``u_mod0``
+     - 5.219
+     - 1.324
+     - 6.677
+     - 0.403
+     - 47.527
+     - 1.324
+     - 48.985
+     - 0.403
+   * - ``u_mod3``
      - ``ctx_valid``
      - in
-     - 5.808
-     - 0.973
-     - 6.823
-     - 0.337
-     - 48.116
-     - 0.973
-     - 49.131
-     - 0.337
-   * - ``u_mod0``
+     - 6.335
+     - 0.574
+     - 7.028
+     - 0.181
+     - 48.643
+     - 0.574
+     - 49.336
+     - 0.181
+   * - ``u_mod3``
      - ``rst_n``
      - in
-     - 2.169
-     - 3.454
-     - 5.356
-     - 1.300
-     - 3.660
+     - 3.659
+     - 2.058
+     - 5.964
+     - 0.760
+     - 4.567
      - none
-     - 7.018
+     - 7.359
      - none
-   * - ``u_mod0``
+   * - ``u_mod3``
      - ``scan_en``
      - in
      - none
      - none
      - none
      - none
-     - 21.431
-     - 4.810
-     - 25.991
-     - 1.900
-   * - ``u_mod0``
+     - 20.846
+     - 5.379
+     - 25.788
+     - 2.142
+   * - ``u_mod3``
      - ``scan_in``
      - in
-     - 0.441
-     - 1.654
-     - 2.573
-     - 0.461
-     - 25.826
-     - 1.654
-     - 27.957
-     - 0.461
-   * - ``u_mod0``
+     - 4.072
+     - 1.916
+     - 6.280
+     - 0.615
+     - 46.380
+     - 1.916
+     - 48.588
+     - 0.615
+   * - ``u_mod3``
      - ``scan_out``
      - out
-     - 3.884
-     - 1.916
-     - 6.194
-     - 0.625
-     - 46.192
-     - 1.916
-     - 48.502
-     - 0.625
-   * - ``u_mod0``
+     - 1.683
+     - 1.660
+     - 3.383
+     - 0.547
+     - 22.837
+     - 1.660
+     - 24.537
+     - 0.547
+   * - ``u_mod3``
      - ``smp_i``
      - out
-     - 4.929
-     - 0.631
-     - 6.495
-     - 0.229
-     - 47.237
-     - 0.631
-     - 48.803
-     - 0.229
-   * - ``u_mod0``
-     - ``smp_q``
-     - out
-     - 5.903
-     - 0.611
-     - 6.858
-     - 0.235
-     - 48.211
-     - 0.611
-     - 49.166
-     - 0.235
-   * - ``u_mod0``
-     - ``smp_valid``
-     - out
-     - 5.819
-     - 0.916
-     - 6.862
-     - 0.287
-     - 48.127
-     - 0.916
-     - 49.170
-     - 0.287
-   * - ``u_mod1``
-     - ``bw_addr``
-     - in
-     - 3.782
-     - 1.818
-     - 6.205
-     - 0.566
-     - 46.089
-     - 1.818
-     - 48.513
-     - 0.566
-   * - ``u_mod1``
-     - ``bw_carrier``
-     - in
-     - 4.616
-     - 1.849
-     - 6.487
-     - 0.565
-     - 46.924
-     - 1.849
-     - 48.795
-     - 0.565
-   * - ``u_mod1``
-     - ``bw_data``
-     - in
-     - 3.540
-     - 1.523
-     - 6.138
-     - 0.476
-     - 45.848
-     - 1.523
-     - 48.446
-     - 0.476
-   * - ``u_mod1``
-     - ``bw_valid``
-     - in
-     - 5.255
-     - 1.344
-     - 6.705
-     - 0.393
-     - 47.563
-     - 1.344
-     - 49.013
-     - 0.393
-   * - ``u_mod1``
-     - ``ctx_carrier``
-     - in
-     - 5.272
-     - 1.405
-     - 6.642
-     - 0.481
-     - 47.580
-     - 1.405
-     - 48.950
-     - 0.481
-   * - ``u_mod1``
-     - ``ctx_data``
-     - in
-     - 4.615
-     - 1.496
-     - 6.449
-     - 0.510
-     - 46.923
-     - 1.496
-     - 48.757
-     - 0.510
-   * - ``u_mod1``
-     - ``ctx_load``
-     - in
-     - 5.715
-     - 1.055
-     - 6.847
-     - 0.316
-     - 48.023
-     - 1.055
-     - 49.155
-     - 0.316
-   * - ``u_mod1``
-     - ``ctx_slot``
-     - in
-     - 4.761
-     - 1.058
-     - 6.531
-     - 0.358
-     - 47.069
-     - 1.058
-     - 48.839
-     - 0.358
-   * - ``u_mod1``
-     - ``ctx_valid``
-     - in
-     - 5.876
-     - 0.911
-     - 6.847
-     - 0.316
-     - 48.184
-     - 0.911
-     - 49.155
-     - 0.316
-   * - ``u_mod1``
-     - ``rst_n``
-     - in
-     - 2.166
-     - 3.457
-     - 5.353
-     - 1.303
-     - 3.656
-     - none
-     - 7.014
-     - none
-   * - ``u_mod1``
-     - ``scan_en``
-     - in
-     - none
-     - none
-     - none
-     - none
-     - 20.927
-     - 5.312
-     - 25.823
-     - 2.062
-   * - ``u_mod1``
-     - ``scan_in``
-     - in
-     - 3.884
-     - 1.916
-     - 6.194
-     - 0.625
-     - 46.192
-     - 1.916
-     - 48.502
-     - 0.625
-   * - ``u_mod1``
-     - ``scan_out``
-     - out
-     - 3.656
-     - 2.199
-     - 6.110
-     - 0.723
-     - 45.964
-     - 2.199
-     - 48.418
-     - 0.723
-   * - ``u_mod1``
-     - ``smp_i``
-     - out
-     - 5.724
-     - 0.735
-     - 6.818
-     - 0.249
-     - 48.032
-     - 0.735
-     - 49.126
-     - 0.249
-   * - ``u_mod1``
-     - ``smp_q``
-     - out
-     - 5.795
+     - 6.101
      - 0.661
-     - 6.835
-     - 0.223
-     - 48.103
+     - 6.929
+     - 0.233
+     - 48.409
      - 0.661
-     - 49.143
-     - 0.223
-   * - ``u_mod1``
-     - ``smp_valid``
-     - out
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-   * - ``u_mod2``
-     - ``bw_addr``
-     - in
-     - 4.165
-     - 1.693
-     - 6.332
-     - 0.531
-     - 46.473
-     - 1.693
-     - 48.640
-     - 0.531
-   * - ``u_mod2``
-     - ``bw_carrier``
-     - in
-     - 4.527
-     - 1.918
-     - 6.459
-     - 0.589
-     - 46.835
-     - 1.918
-     - 48.767
-     - 0.589
-   * - ``u_mod2``
-     - ``bw_data``
-     - in
-     - 3.678
-     - 1.513
-     - 6.187
-     - 0.468
-     - 45.986
-     - 1.513
-     - 48.495
-     - 0.468
-   * - ``u_mod2``
-     - ``bw_valid``
-     - in
-     - 5.345
-     - 1.278
-     - 6.727
-     - 0.378
-     - 47.653
-     - 1.278
-     - 49.035
-     - 0.378
-   * - ``u_mod2``
-     - ``ctx_carrier``
-     - in
-     - 5.873
-     - 0.916
-     - 6.840
-     - 0.323
-     - 48.181
-     - 0.916
-     - 49.148
-     - 0.323
-   * - ``u_mod2``
-     - ``ctx_data``
-     - in
-     - 5.599
-     - 0.865
-     - 6.762
-     - 0.307
-     - 47.907
-     - 0.865
-     - 49.070
-     - 0.307
-   * - ``u_mod2``
-     - ``ctx_load``
-     - in
-     - 6.186
-     - 0.629
-     - 6.939
-     - 0.229
-     - 48.494
-     - 0.629
-     - 49.247
-     - 0.229
-   * - ``u_mod2``
-     - ``ctx_slot``
-     - in
-     - 5.149
-     - 1.060
-     - 6.608
-     - 0.361
-     - 47.457
-     - 1.060
-     - 48.916
-     - 0.361
-   * - ``u_mod2``
-     - ``ctx_valid``
-     - in
-     - 6.160
-     - 0.654
-     - 6.930
-     - 0.239
-     - 48.468
-     - 0.654
-     - 49.238
-     - 0.239
-   * - ``u_mod2``
-     - ``rst_n``
-     - in
-     - 1.681
-     - 3.897
-     - 5.174
-     - 1.465
-     - 3.189
-     - none
-     - 6.841
-     - none
-   * - ``u_mod2``
-     - ``scan_en``
-     - in
-     - none
-     - none
-     - none
-     - none
-     - 21.836
-     - 4.602
-     - 26.187
-     - 1.761
-   * - ``u_mod2``
-     - ``scan_in``
-     - in
-     - 3.656
-     - 2.199
-     - 6.110
-     - 0.723
-     - 45.964
-     - 2.199
-     - 48.418
-     - 0.723
-   * - ``u_mod2``
-     - ``scan_out``
-     - out
-     - 3.995
-     - 1.841
-     - 6.234
-     - 0.603
-     - 46.303
-     - 1.841
-     - 48.542
-     - 0.603
-   * - ``u_mod2``
-     - ``smp_i``
-     - out
-     - 6.018
-     - 0.632
-     - 6.908
-     - 0.213
-     - 48.326
-     - 0.632
-     - 49.216
-     - 0.213
-   * - ``u_mod2``
-     - ``smp_q``
-     - out
-     - 6.050
-     - 0.626
-     - 6.917
-     - 0.210
-     - 48.358
-     - 0.626
-     - 49.225
-     - 0.210
-   * - ``u_mod2``
-     - ``smp_valid``
-     - out
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-   * - ``u_mod3``
-     - ``bw_addr``
-     - in
-     - 4.161
-     - 1.697
-     - 6.329
-     - 0.534
-     - 46.469
-     - 1.697
-     - 48.637
-     - 0.534
-   * - ``u_mod3``
-     - ``bw_carrier``
-     - in
-     - 4.526
-     - 1.919
-     - 6.458
-     - 0.590
-     - 46.834
-     - 1.919
-     - 48.766
-     - 0.590
-   * - ``u_mod3``
-     - ``bw_data``
-     - in
-     - 3.671
-     - 1.517
-     - 6.181
-     - 0.470
-     - 45.979
-     - 1.516
-     - 48.489
-     - 0.470
-   * - ``u_mod3``
-     - ``bw_valid``
-     - in
-     - 4.815
-     - 1.698
-     - 6.554
-     - 0.517
-     - 47.123
-     - 1.698
-     - 48.862
-     - 0.517
-   * - ``u_mod3``
-     - ``ctx_carrier``
-     - in
-     - 5.875
-     - 0.913
-     - 6.841
-     - 0.321
-     - 48.183
-     - 0.913
-     - 49.149
-     - 0.321
-   * - ``u_mod3``
-     - ``ctx_data``
-     - in
-     - 5.605
-     - 0.863
-     - 6.766
-     - 0.305
-     - 47.913
-     - 0.863
-     - 49.074
-     - 0.305
-   * - ``u_mod3``
-     - ``ctx_load``
-     - in
-     - 6.238
-     - 0.580
-     - 6.957
-     - 0.212
-     - 48.546
-     - 0.580
-     - 49.265
-     - 0.212
-   * - ``u_mod3``
-     - ``ctx_slot``
-     - in
-     - 5.152
-     - 1.059
-     - 6.610
-     - 0.360
-     - 47.460
-     - 1.059
-     - 48.918
-     - 0.360
-   * - ``u_mod3``
-     - ``ctx_valid``
-     - in
-     - 6.141
-     - 0.673
-     - 6.924
-     - 0.245
-     - 48.449
-     - 0.673
-     - 49.232
-     - 0.245
-   * - ``u_mod3``
-     - ``rst_n``
-     - in
-     - 1.684
-     - 3.893
-     - 5.177
-     - 1.462
-     - 3.192
-     - none
-     - 6.844
-     - none
-   * - ``u_mod3``
-     - ``scan_en``
-     - in
-     - none
-     - none
-     - none
-     - none
-     - 21.816
-     - 4.655
-     - 26.201
-     - 1.757
-   * - ``u_mod3``
-     - ``scan_in``
-     - in
-     - 3.995
-     - 1.841
-     - 6.234
-     - 0.603
-     - 46.303
-     - 1.841
-     - 48.542
-     - 0.603
-   * - ``u_mod3``
-     - ``scan_out``
-     - out
-     - 1.264
-     - 1.573
-     - 3.228
-     - 0.529
-     - 22.418
-     - 1.573
-     - 24.381
-     - 0.529
-   * - ``u_mod3``
-     - ``smp_i``
-     - out
-     - 6.060
-     - 0.619
-     - 6.914
-     - 0.211
-     - 48.368
-     - 0.619
-     - 49.222
-     - 0.211
+     - 49.237
+     - 0.233
    * - ``u_mod3``
      - ``smp_q``
      - out
-     - 6.088
-     - 0.621
-     - 6.925
-     - 0.213
-     - 48.396
-     - 0.621
-     - 49.233
-     - 0.213
+     - 6.157
+     - 0.608
+     - 6.949
+     - 0.218
+     - 48.465
+     - 0.608
+     - 49.257
+     - 0.218
    * - ``u_mod3``
      - ``smp_valid``
      - out
@@ -1106,10 +1107,12 @@ them at every corner. At 10 pF the simulated delays are 5% to 9% shorter
 than the tables. The check then times the output pins of the chip and of
 revision A1 at the slow and fast corners with each pad's simulated delays
 and with the tables, and every budget holds with both: the DAC window in
-both output formats, ``spi_miso`` and the scan outputs in shift. The DAC window changes by under 0.03 ns,
-because ``dac_clk`` leaves through the same pad type. The largest change is
-0.33 ns less hold on the scan outputs at the slow corner, with 7.4 ns
-left. The run is recorded in ``runs/harz_tsp_pads_spice.rst``.
+both output formats, ``spi_miso`` and the scan outputs in shift. The DAC
+window changes by 0.03 ns at most, because ``dac_clk`` leaves through the
+same pad type. The largest change is 0.33 ns less hold at ``spi_miso`` in
+the functional mode at the slow corner, with 32.6 ns left. The scan outputs
+lose 0.32 ns of hold in shift at the slow corner, with 7.0 ns left. The run
+is recorded in ``runs/harz_tsp_pads_spice.rst``.
 
 ``make check-pads`` also gives the supply currents for the package design.
 Every 10 pF simulation measures the peak current drawn from IOVDD while
@@ -1291,80 +1294,80 @@ included in every figure and given on its own for the slow corner (125 C).
      - leakage (uW)
    * - partition, each
      - slow (1.08 V, 125 C)
-     - 17.30
+     - 17.33
      - 16.0
      - 0
      - 0
-     - 19.2
+     - 19.1
    * - partition, each
      - typical (1.20 V, 25 C)
-     - 21.07
+     - 21.11
      - 17.6
      - 0
      - 0
      -
    * - partition, each
      - fast (1.32 V, -40 C)
-     - 25.84
+     - 25.91
      - 19.6
      - 0
      - 0
      -
    * - chip A0
      - slow (1.08 V, 3.0 V, 125 C)
-     - 83.4
-     - 77.2
-     - 52.3
-     - 17.4
-     - 102.0 VDD, 0.2 IOVDD
+     - 83.9
+     - 77.7
+     - 52.4
+     - 17.5
+     - 101.7 VDD, 0.2 IOVDD
    * - chip A0
      - typical (1.20 V, 3.3 V, 25 C)
-     - 101.5
-     - 84.6
-     - 63.6
+     - 102.2
+     - 85.2
+     - 63.7
      - 19.3
      -
    * - chip A0
      - fast (1.32 V, 3.6 V, -40 C)
-     - 124.3
-     - 94.2
-     - 76.3
+     - 125.2
+     - 94.9
+     - 76.4
      - 21.2
      -
    * - chip A1
      - slow (1.08 V, 3.0 V, 125 C)
-     - 83.4
-     - 77.3
+     - 84.0
+     - 77.8
      - 52.3
      - 17.4
-     - 102.2 VDD, 0.2 IOVDD
+     - 102.0 VDD, 0.2 IOVDD
    * - chip A1
      - typical (1.20 V, 3.3 V, 25 C)
-     - 101.6
-     - 84.7
-     - 63.6
+     - 102.2
+     - 85.2
+     - 63.7
      - 19.3
      -
    * - chip A1
      - fast (1.32 V, 3.6 V, -40 C)
-     - 124.4
-     - 94.2
-     - 76.3
+     - 125.3
+     - 94.9
+     - 76.4
      - 21.2
      -
 
 The chip's VDD figures include its four partitions, each counted with the
 activity of the partition's own workload run, as sign-off counts them. The
-typical figures are sign-off's own (21.07 mW and 165.2 mW). The changed
-partition of A1 draws 0.01 mW more than the partition of A0 at every corner,
-and the A0 top over the changed partition (``harz_tsp_eco``) draws the same
-as A1 to within 0.01 mW (135.7, 165.2 and 200.7 mW).
+typical figures are sign-off's own (21.11 mW and 165.9 mW). The changed
+partition of A1 draws 0.01 to 0.02 mW more than the partition of A0, and
+the A0 top over the changed partition (``harz_tsp_eco``) draws the same as
+A1 to within 0.01 mW (136.3, 165.9 and 201.7 mW).
 
-Of the IOVDD power, the board's 10 pF take 46.3, 56.0 and 66.7 mW at the
+Of the IOVDD power, the board's 10 pF take 46.4, 56.1 and 66.8 mW at the
 three corners, and the pad drivers themselves the rest. The 10 pF figures
 scale with your real load at each pin. ``scan_out[0]`` and ``scan_out[2]``
 show the last register of their scan chains in functional operation and
-toggle with the data, so they take about 2.5 mW at the typical corner into
+toggle with the data, so they take about 2.6 mW at the typical corner into
 10 pF. If you leave them unloaded, that power is not drawn.
 
 The activity is that of sign-off's gate-level run of the workload case
@@ -1396,14 +1399,12 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures come from ``make signoff`` on commit e97e1dd, run from a
-clean checkout (``runs/signoff/``), for release 1.4, and equal those of
-release 1.3, whose layouts it ships unchanged. The top is revision
-A0: the 1.2 top with its spare groups, laid out again. The partition's
-layout is that of release 1.1 (its GDS is equal to 1.2's by ``strmcmp``).
-Every configuration was run with the release bars, and both levels pass
-them. The chip's mutants check catches 27 of 30 and 19 of 20 with the ten
-bench cases.
+These figures are those of release 1.5. They come from ``make signoff``
+on commit 7b75bf0, run from a clean checkout into an empty build folder
+(``runs/signoff/``). Both levels are laid out from synthesis, and the top
+is revision A0 with its spare groups. Every configuration was run with the
+release bars, and both levels pass them. The chip's mutants check catches
+26 of 30 and 19 of 20 with the eleven bench cases.
 
 .. list-table::
    :header-rows: 1
@@ -1416,14 +1417,14 @@ bench cases.
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack (ns)
-     - 0.204
-     - 0.963
+     - 0.196
+     - 0.947
    * - hold slack (ns)
-     - 0.086
-     - 0.102
+     - 0.084
+     - 0.120
    * - timed endpoints
-     - 18,262
-     - 21,298
+     - 18,038
+     - 20,635
    * - timing exceptions
      - 3
      - 18
@@ -1431,17 +1432,17 @@ bench cases.
      - 937.44 x 740.88
      - 2690 x 2690
    * - cell area (um2)
-     - 329,750
-     - 352,206, with 5,550 of spare and tie cells
+     - 329,548
+     - 354,822, with 5,550 of spare and tie cells
    * - static IR drop
-     - 0.024%
-     - 0.57%
+     - 0.026%
+     - 0.58%
    * - power on the workload (mW), goal
-     - 21.07, at most 22.0
-     - 165.2, at most 175.0
+     - 21.11, at most 22.0
+     - 165.9, at most 175.0
    * - clock gates
      - 36
-     - 53 and 14 copies, with 4 x 36 in the partitions
+     - 53 and 12 copies, with 4 x 36 in the partitions
    * - output rate in the testbench (MS/s)
      - 65.003
      - 65.003
@@ -1451,10 +1452,10 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit e97e1dd
+These figures come from the same ``make signoff`` on commit 7b75bf0
 (``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``). The change
-is that of release 1.1 on the same partition database, and the chip over
-it is frozen from the A0 top.
+is made on the partition database above, and the chip over it is frozen
+from the A0 top.
 
 .. list-table::
    :header-rows: 1
@@ -1467,29 +1468,30 @@ it is frozen from the A0 top.
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack (ns)
-     - 0.078
-     - 0.963
+     - 0.197
+     - 0.947
    * - hold slack (ns)
-     - 0.086
-     - 0.102
+     - 0.084
+     - 0.120
    * - timed endpoints
-     - 18,278
-     - 21,298
+     - 18,054
+     - 20,635
    * - timing exceptions
      - 3
      - 18
    * - instances touched
-     - 54 cells, 4 scan multiplexers and 25 buffers added, 44 spares
-       taken, none removed, resized or moved; sign-off's ``frozen`` counts
-       87 added, 4 removed and 257 nets rerouted
+     - 62 cells, 4 scan multiplexers and 30 buffers added, 45 spares
+       taken, none removed, resized or moved, and 2 gates left without a
+       load. Sign-off's ``frozen`` counts 100 added, 4 removed and 280 nets
+       rerouted.
      - none; ports, netlist, clock tree, placement, pins, pin order,
        outline and the wires of every layer unchanged
    * - die (um)
      - 937.44 x 740.88
      - 2690 x 2690
    * - power on the workload (mW), goal
-     - 21.08, at most 22.0
-     - 165.2, at most 175.0
+     - 21.12, at most 22.0
+     - 165.9, at most 175.0
 
 Revision A1 database
 --------------------
@@ -1538,8 +1540,12 @@ section Metal fill). It times setup at the slow corner and hold at the
 fast corner in both modes, with the chip flat across both levels. It takes
 the fill on every net, on data nets alone and on clock nets alone, and
 bounds each endpoint near failing with its launching clock moved alone by
-the fill. It passes at all five configurations. The fill adds 12% to the
-partition's wire capacitance and 9% to the top's.
+the fill. The fill adds 12% to the partition's wire capacitance and 9% to
+the top's. Functional setup at the slow corner misses with the fill at all
+five configurations. The top's extraction with grounded fill gives 51 nets
+less capacitance than without it, by up to 1.3 fF (53 nets and 1.8 fF at
+revision A1), so the bound is not proven on those nets. These misses stand
+open in ``signoff/pending``, with their figures and causes.
 
 .. list-table:: Worst slack with the fill, the least of its cases (ns)
    :header-rows: 1
@@ -1553,53 +1559,56 @@ partition's wire capacitance and 9% to the top's.
      - hold
      - without fill
    * - ``modulator``
-     - 0.007
-     - 0.204
-     - 12.668
-     - 12.896
-     - 0.046
-     - 0.086
+     - -0.124
+     - 0.196
+     - 12.555
+     - 12.816
+     - 0.041
+     - 0.084
    * - ``modulator_eco``
-     - 0.008
-     - 0.078
-     - 12.560
-     - 12.771
-     - 0.047
-     - 0.086
+     - -0.131
+     - 0.197
+     - 12.552
+     - 12.817
+     - 0.040
+     - 0.084
    * - ``harz_tsp``, flat
-     - 0.018
-     - 0.288
-     - 2.545
-     - 2.961
-     - 0.034
-     - 0.086
+     - -0.013
+     - 0.228
+     - 2.533
+     - 3.147
+     - 0.030
+     - 0.084
    * - ``harz_tsp_eco``, flat
-     - 0.020
-     - 0.288
-     - 2.545
-     - 2.961
-     - 0.034
-     - 0.086
+     - -0.017
+     - 0.229
+     - 2.533
+     - 3.147
+     - 0.029
+     - 0.084
    * - ``harz_tsp_a1``, flat
-     - 0.020
-     - 0.288
-     - 2.546
-     - 2.959
-     - 0.034
-     - 0.086
+     - -0.016
+     - 0.229
+     - 2.534
+     - 3.147
+     - 0.029
+     - 0.084
 
-The partition's least slack is at ``scan_out[1]``, whose launching clock
-the fill delays while the port keeps its budget's reference latency. If
-you extract the layouts yourself, extract them with the fill, or keep
-these margins in mind. The reports of each configuration are in
+The partition's least slack is at ``scan_out[0]``, where the 1x buffer
+that drives the wire from the chain's last register to the port loses
+0.32 ns to the fill. The chip's least slack is a bound at
+``u_mod2/g_lane[1].u_lane.u_ramp.prod_high[23]``, which moves the
+launching clock alone by its fill delay and counts a shared trunk whole.
+With the fill on every net that endpoint keeps +0.132 ns. If you extract
+the layouts yourself, extract them with the fill, or keep these margins in
+mind. The reports of each configuration are in
 ``runs/fill_timing/``, and ``runs/harz_tsp_fill_timing.rst`` tells how they
 were made.
 
 Ramp-table change
 =================
 
-The ramp-table change is made on the signed-off partition database of
-release 1.1, which release 1.2 keeps, so
+The ramp-table change is made on the signed-off partition database, so
 every placement of the partition (``u_mod0`` to ``u_mod3``) takes the same
 ECO database. The chip top is not laid out again: its netlist, placement,
 routing and seal ring stay, and only the partition's views and GDS change
@@ -1618,7 +1627,8 @@ under it. The source changes are patches in ``eco/`` (see
        netlist, patches a copy of ``build/modulator/final.odb`` (spares
        first, then new cells beside each ramp shaper and fanout buffers
        along the nets that they drive, every start cell held
-       in place), routes the touched nets, fills and streams the GDS. The
+       in place and a gate that the change leaves without a load kept
+       where it is), routes the touched nets, fills and streams the GDS. The
        results are ``build/eco/modulator/final.{odb,def,v,gds}`` and the
        report of instances touched, ``reports/eco_touched.txt``.
    * - ``views-modulator-eco``
@@ -1651,7 +1661,7 @@ They are spare flops of the lane's spare group, renamed. A new multiplexer in fr
 each one's D pin, selected by ``scan_en``, makes it a scan cell, and both
 are put on the chain just ahead of the nearest ramp-shaper scan flop of
 their lane that is on the same clock, outside the gated banks (lane 0 on
-chain 1, lane 1 on chain 2). Nothing changes at the
+chain 0, lane 1 on chain 2). Nothing changes at the
 partition's pins, and the outline, pin shapes and pin order are the
 signed-off ones.
 
@@ -1663,41 +1673,46 @@ signed-off ones.
      - lane 0
      - lane 1
      - total
-   * - spares taken (of 30)
+   * - spares taken (of 30 in each lane)
+     - 23
      - 22
-     - 22
-     - 44
+     - 45 of 60
    * - cells added by the patch, scan multiplexers included
-     - 30
-     - 28
-     - 58
+     - 37
+     - 29
+     - 66
    * - scan multiplexers among them
      - 2
      - 2
      - 4
    * - buffers added for fanout
-     - 14
-     - 11
-     - 25
+     - 17
+     - 13
+     - 30
    * - cells removed, resized or moved
      - 0
      - 0
      - 0
    * - start cells reconnected
-     - 35
-     - 44
-     - 79
+     - 37
+     - 66
+     - 103
    * - nets added
-     - 64
-     - 63
-     - 127
-   * - nets rerouted
-     - 61
+     - 72
      - 69
-     - 130
+     - 141
+   * - nets rerouted
+     - 74
+     - 65
+     - 139
 
-The sign-off's ``frozen`` check gives 87 cells added, 4 removed, 0 resized,
-0 moved and 257 nets rerouted. It counts each renamed spare flop as one cell
+The change leaves two gates of lane 0 (``_26898_`` and ``_26899_``)
+without a load. They stay in place, because sign-off's frozen placement
+holds every start cell where it is, and ``reports/eco_edit.txt`` lists
+them as unloaded.
+
+The sign-off's ``frozen`` check gives 100 cells added, 4 removed, 0 resized,
+0 moved and 280 nets rerouted. It counts each renamed spare flop as one cell
 removed and one added, and each new net as rerouted. The configuration
 holds these to its goals (at most 200 added, 8 removed and 500 rerouted,
 none resized or moved). The run record is ``runs/modulator_eco.rst``.
@@ -1742,9 +1757,10 @@ those of the signed-off GDS. The RTL change is the patch
 The edit finds every net by its function in the signed-off netlist, not by
 name. It reuses the register write strobe (``register_write``), the
 register access strobe (``host_req`` in the register region), the decode of
-``host_addr[7:4]`` at zero and the inverted ``host_addr[0]`` and
-``host_addr[1]``. Each spare is the unused one of its kind nearest to the
-logic that it serves.
+``host_addr[7:4]`` at zero and the inverted ``host_addr[1]``. The top
+decodes ``host_addr[0]`` without an inverter, so a spare inverter on the
+bit's register gives its complement. Each spare is the unused one of its
+kind nearest to the logic that it serves.
 
 .. list-table::
    :header-rows: 1
@@ -1760,6 +1776,9 @@ logic that it serves.
    * - ``mux2_1``
      - load
      - holds FORMAT or loads ``host_wdata[0]`` on a write of index 0x08
+   * - ``inv_1``
+     - address
+     - the complement of ``host_addr[0]``
    * - 3 ``nand2_1``, 2 ``nor2_1``
      - write decode
      - ``register_write`` and ``host_addr[7:0]`` at 0x08
@@ -1795,7 +1814,7 @@ Instances touched
 
 These come from ``reports/a1_touched.txt`` of the same run, which compares
 the A1 database with the signed-off one. No cell was added, removed, moved
-or resized. The change takes 15 spares from four groups and reconnects
+or resized. The change takes 16 spares from five groups and reconnects
 four pins of existing cells.
 
 .. list-table::
@@ -1808,82 +1827,86 @@ four pins of existing cells.
      - role
    * - ``spare_g02_xor2_1_0``
      - ``sg13g2_xor2_1``
-     - 794.88, 396.90
+     - 794.40, 396.90
      - msb q
-   * - ``spare_g13_nand2_1_0``
-     - ``sg13g2_nand2_1``
-     - 1362.24, 1504.44
-     - read format n
-   * - ``spare_g13_nand2_1_1``
-     - ``sg13g2_nand2_1``
-     - 1370.88, 1504.44
-     - decode write n
-   * - ``spare_g13_nor2_1_0``
-     - ``sg13g2_nor2_1``
-     - 1372.80, 1504.44
-     - read format
-   * - ``spare_g16_a21oi_1_0``
-     - ``sg13g2_a21oi_1``
-     - 1624.80, 1398.60
-     - read merge n
-   * - ``spare_g16_buf_4_0``
-     - ``sg13g2_buf_4``
-     - 1640.16, 1398.60
-     - format i
-   * - ``spare_g16_inv_1_0``
-     - ``sg13g2_inv_1``
-     - 1629.12, 1398.60
-     - read merge
-   * - ``spare_g16_mux2_1_0``
-     - ``sg13g2_mux2_1``
-     - 1650.24, 1398.60
-     - format load
-   * - ``spare_g16_nand2_1_0``
-     - ``sg13g2_nand2_1``
-     - 1648.32, 1398.60
-     - decode addr3
+   * - ``spare_g14_xor2_1_0``
+     - ``sg13g2_xor2_1``
+     - 1633.44, 396.90
+     - msb i
    * - ``spare_g16_nand2_1_1``
      - ``sg13g2_nand2_1``
-     - 1655.04, 1398.60
-     - decode addr01
-   * - ``spare_g16_nor2_1_0``
-     - ``sg13g2_nor2_1``
-     - 1656.96, 1398.60
-     - decode index8 high
+     - 1649.76, 1398.60
+     - read format n
    * - ``spare_g16_nor2_1_1``
      - ``sg13g2_nor2_1``
-     - 1658.88, 1398.60
-     - decode write
-   * - ``spare_g16_sdfrbpq_1_0``
-     - ``sg13g2_sdfrbpq_1``
-     - 1629.12, 1402.38
-     - format register
-   * - ``spare_g17_buf_4_0``
+     - 1656.48, 1398.60
+     - read format
+   * - ``spare_g19_a21oi_1_0``
+     - ``sg13g2_a21oi_1``
+     - 1908.00, 1357.02
+     - read merge n
+   * - ``spare_g19_buf_4_0``
      - ``sg13g2_buf_4``
-     - 1638.72, 1557.36
+     - 1916.16, 1349.46
+     - format i
+   * - ``spare_g19_inv_1_0``
+     - ``sg13g2_inv_1``
+     - 1908.00, 1349.46
+     - addr0 low
+   * - ``spare_g19_mux2_1_0``
+     - ``sg13g2_mux2_1``
+     - 1924.80, 1357.02
+     - format load
+   * - ``spare_g19_nand2_1_0``
+     - ``sg13g2_nand2_1``
+     - 1926.24, 1349.46
+     - decode addr3
+   * - ``spare_g19_nand2_1_1``
+     - ``sg13g2_nand2_1``
+     - 1928.16, 1349.46
+     - decode addr01
+   * - ``spare_g19_nor2_1_0``
+     - ``sg13g2_nor2_1``
+     - 1930.08, 1349.46
+     - decode index8 high
+   * - ``spare_g19_nor2_1_1``
+     - ``sg13g2_nor2_1``
+     - 1932.00, 1349.46
+     - decode write
+   * - ``spare_g19_sdfrbpq_1_0``
+     - ``sg13g2_sdfrbpq_1``
+     - 1910.40, 1360.80
+     - format register
+   * - ``spare_g20_buf_4_0``
+     - ``sg13g2_buf_4``
+     - 1865.28, 1557.36
      - format q
-   * - ``spare_g22_xor2_1_0``
-     - ``sg13g2_xor2_1``
-     - 2193.12, 1353.24
-     - msb i
+   * - ``spare_g20_inv_1_0``
+     - ``sg13g2_inv_1``
+     - 1858.56, 1557.36
+     - read merge
+   * - ``spare_g20_nand2_1_0``
+     - ``sg13g2_nand2_1``
+     - 1873.44, 1557.36
+     - decode write n
 
-The pins reconnected are ``_28261_/A1``, ``_28304_/B_N``,
-``u_hop_ram2.rdata[17]$_DFF_PN0_/SCD``,
-``u_reg_file.access_register_value[0]$_DFFE_PN0P_/D``.
-The change adds 15 nets between the spares (named ``a1_*``) and routes
-24 existing nets again: the spares' own tie nets, the nets that the
-new gates now also load, and a few neighbours that the router moved:
+The pins reconnected are ``_28292_/B``, ``_28339_/B``,
+``u_ctx_broadcast.slot_delayed[2]$_DFFE_PN0P_/SCD``,
+``u_reg_file.access_register_value[0]$_DFFE_PN0P_/D``. The change adds 16
+nets between the spares (named ``a1_*``) and routes 24 existing nets again:
+the spares' own tie nets, the nets that the new gates now also load, and a
+few neighbours that the router moved:
 
-``_00635_``, ``_00644_``, ``_00737_``, ``_00749_``, ``_00860_``,
-``_01199_``, ``_14463_``, ``net2035``, ``net769``, ``spare_g02_low_2``,
-``spare_g13_low_0``, ``spare_g13_low_1``, ``spare_g16_low_0``,
-``spare_g16_low_1``, ``spare_g16_low_2``, ``spare_g16_low_3``,
-``spare_g17_low_0``, ``spare_g22_low_2``, ``u_hop_ram2.rdata[16]``,
-``u_output_stage_i.saturated[15]``, ``u_output_stage_q.saturated[15]``,
-``u_spi_slave.host_addr[2]``, ``u_spi_slave.host_addr[3]``,
-``u_spi_slave.host_wdata[0]``.
+``_00483_``, ``_00484_``, ``_00487_``, ``_00758_``, ``_14285_``,
+``_14492_``, ``net1053``, ``net1632``, ``net2163``, ``spare_g02_low_2``,
+``spare_g14_low_2``, ``spare_g16_low_0``, ``spare_g16_low_1``,
+``spare_g19_low_0``, ``spare_g19_low_1``, ``spare_g19_low_2``,
+``spare_g19_low_3``, ``spare_g20_low_0``,
+``u_ctx_broadcast.slot_delayed[1]``, ``u_output_stage_q.saturated[15]``,
+``u_spi_slave.host_addr[0]``, ``u_spi_slave.host_addr[2]``,
+``u_spi_slave.host_addr[3]``, ``u_spi_slave.host_wdata[0]``.
 
-Sign-off's ``frozen`` counts these 24 and the 15 new nets, 39 in all, as
+Sign-off's ``frozen`` counts these 24 and the 16 new nets, 40 in all, as
 rerouted. The new and changed paths are timed by the sign-off run with
 FORMAT free, so the DAC output budget at the pins holds in both formats.
 
@@ -1897,15 +1920,15 @@ where it crosses between clock tree branches, and shifts by one register a
 test clock cycle. The clock gates add no lockup latch, because every gated
 branch belongs to the tree of the clock that feeds its gate, and in shift
 ``scan_en`` opens every gate. The ECO database puts the change's two new
-registers of each lane on chains 1 and 2, and revision A1 puts the FORMAT
+registers of each lane on chains 0 and 2, and revision A1 puts the FORMAT
 register on chain 1. The spare flip-flops stay off the chains.
 
 =======  =====================  =====================  =====================
 chain    shift cycles, A0       over the ECO database  revision A1
 =======  =====================  =====================  =====================
-0        4,354                  4,354                  4,354
-1        4,353                  4,361                  4,362
-2        4,352                  4,360                  4,360
+0        4,382                  4,390                  4,390
+1        4,358                  4,358                  4,359
+2        4,364                  4,372                  4,372
 =======  =====================  =====================  =====================
 
 With ``test_mode`` at 1 every register runs on ``core_clk``. ``scan_en`` at
@@ -1943,9 +1966,10 @@ Open items
   exceptions that the timer cannot carry into a model.
 * Your test program must keep to the three rules of section Test.
 * ``make signoff`` runs sign-off's DRC without the kit's extra rules, as
-  sign-off does for a release of over 10,000 cells. Sign-off's ``drc``
-  check, run alone with them, passed at all four configurations
-  (``runs/drc_extra_rules.rst``). They are not rerun by ``make signoff``.
+  sign-off does for a release of over 10,000 cells. The extra rules have
+  not been run on these layouts. ``runs/drc_extra_rules.rst`` records
+  sign-off's ``drc`` check run alone with them on the layouts of an
+  earlier release, where it passed at all four configurations.
 * At the chip, sign-off does not count 1,026 markers of the kit's
   recommended rule Pad.fR (Metal2 to TopMetal2) where each of the kit's
   bond pads meets its I/O cell. No other marker is left at either level,
@@ -1959,9 +1983,11 @@ Open items
 * The fill's effect on timing is bounded with the fill as grounded metal
   (section Metal fill), and its own potential is not computed. The bound
   counts the fill's delay on clock branches that launch and capture share,
-  so the real slack lies above it by an amount that is not computed. The
-  least margins it leaves are small (7 ps of setup at the partition). Skew, slew and
-  capacitance limits are not judged with the fill. The partition's
+  so the real slack lies above it by an amount that is not computed.
+  Functional setup misses with the fill at every configuration (-0.124 ns
+  at the partition's ``scan_out[0]``), and these misses stand open in
+  ``signoff/pending``. Skew, slew and capacitance limits are not judged
+  with the fill. The partition's
   extraction does not see the top's TopMetal2 straps over it.
 * Simultaneous switching of a side's outputs is not simulated. Check the
   ground bounce with your package model and the peak currents of section
