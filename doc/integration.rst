@@ -1498,8 +1498,10 @@ Revision A1 database
 
 Revision A1 is signed off with ``signoff/harz_tsp_a1.toml``, which includes
 the chip's locked limits, sits over the changed partition and freezes the
-database that the ``harz_tsp_eco`` run read. These figures come from the
-same ``make signoff`` (``runs/signoff/harz_tsp_a1.txt``).
+database that the ``harz_tsp_eco`` run read. These figures come from its
+sign-off with the release bars on the build of that ``make signoff``, run
+again once ``runs/signoff.csv`` held A1's timed endpoints
+(``runs/signoff/harz_tsp_a1.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -1510,22 +1512,22 @@ same ``make signoff`` (``runs/signoff/harz_tsp_a1.txt``).
    * - verdict
      - SIGNOFF PASS
    * - setup slack (ns)
-     - 0.930
+     - 0.946
    * - hold slack (ns)
-     - 0.102
+     - 0.119
    * - timed endpoints
-     - 21,305
+     - 20,642
    * - cells added, removed, moved, resized
-     - 0, 0, 0, 0; 15 spares taken
+     - 0, 0, 0, 0; 16 spares taken
    * - nets rerouted (sign-off's ``frozen``)
-     - 39, of which 15 are new nets between spares
+     - 40, of which 16 are new nets between spares
    * - unchanged
      - ports, clock tree, base layers, pins, pin order, outline, and the
        wires of TopVia2 and TopMetal2
    * - power on the workload (mW), goal
-     - 165.2, at most 175.0
+     - 165.9, at most 175.0
    * - mutants caught
-     - 27 of 30 and 19 of 20, with eleven bench cases
+     - 26 of 30 and 19 of 20, with twelve bench cases
    * - output rate in the testbench (MS/s)
      - 65.003
 

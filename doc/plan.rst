@@ -1310,8 +1310,9 @@ delay whole, on branches that launch and capture share too, leaves the
 result on the safe side. The least of these slacks counts. Since each net's
 capacitance lies between the two ends, each endpoint's slack with the real
 fill lies above it. The extractor rounds small couplings to ground, which
-takes up to 0.04 fF off a few nets with the fill, and the check fails if a
-net loses more than its coupling threshold of 0.1 fF.
+takes a little off a few nets with the fill, and the check fails if a net
+loses more than its coupling threshold of 0.1 fF, because the bound then
+does not hold for that net.
 
 At the partition, the ports keep the reference latency that their budgets
 were set against, the mean clock arrival without the fill, because the fill
@@ -1320,16 +1321,19 @@ Held so without the fill, the reference gives sign-off's slacks exactly,
 which the check asserts. The chip's ports count from their clocks at the
 pads.
 
-With the fill, every configuration keeps a positive slack. The least is
-7 ps of setup at the partition, at its ``scan_out[1]`` port, whose
-launching register's clock the fill delays by up to 151 ps while the port
-keeps its budget's reference. The changed partition keeps 8 ps. At the
-chip, timed flat, setup keeps 18 ps in func, where the moved launch counts
-in the trunk that launch and capture share, and 2.5 ns in shift. Hold keeps
-34 ps at the chip and 46 ps at the partition. No layout was changed for the
-fill, which keeps its spacing of 0.42 um to other metal on Metal1 to Metal5
-and 3 um on TopMetal1 and TopMetal2. The figures of each configuration are
-in ``runs/harz_tsp_fill_timing.rst``.
+With the fill, hold keeps 30 ps at the chip and 41 ps at the partition,
+and setup keeps 2.5 ns in shift. Setup in func misses at two places, and
+the extraction at a third, which ``signoff/pending`` lists as open. The
+partition's ``scan_out[0]``
+port, whose wire from the chain's last register a 1x buffer drives, keeps
+-124 ps (-131 ps at the changed partition). At the chip, timed flat, the
+bound that moves the launching clock alone by its fill delay keeps -13 ps
+at a ramp shaper's product register, where the fill on every net leaves
++132 ps. The extraction of the top with grounded Metal5 fill lowers 51
+nets by up to 1.3 fF, so the bound is not proven for them. No layout was
+changed for the fill, which keeps its spacing of 0.42 um to other metal on
+Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2. The figures of each
+configuration are in ``runs/harz_tsp_fill_timing.rst``.
 
 
 Power
