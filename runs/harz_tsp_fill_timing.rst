@@ -12,7 +12,7 @@ passes at all five configurations. No layout was changed.
 The figures below are from the release 1.4 run of ``make signoff`` on
 commit e97e1dd, whose layouts are those of release 1.3, and equal the
 development build's. ``runs/fill_timing/`` holds the full report of each
-configuration as the check wrote it in that run, with
+configuration as the check wrote it in the release 1.5 run (below), with
 the ten worst setup endpoints with and without the fill, the drivers that
 lost most slack and the nets that the fill loaded most.
 
@@ -164,3 +164,32 @@ Not covered: the floating fill's own potential, which no extraction here
 can give; skew, slew and capacitance limits with the fill; the top's
 TopMetal2 straps over the partitions; and crosstalk, which no limit asks
 for.
+
+
+Release 1.5
+-----------
+
+Release 1.5 laid both levels out again, and ``make signoff`` on commit
+7b75bf0 ran the check on the new layouts. It misses at three places, which
+``signoff/pending`` lists, so each configuration passes with its misses
+listed (``check-fill-timing NAME: PASS with pending misses``):
+
+======================  =========================  ==========  ==========  =========
+configuration           func setup, least bound    with fill   without     hold
+======================  =========================  ==========  ==========  =========
+``modulator``           ``scan_out[0]``            -0.124      +0.196      +0.041
+``modulator_eco``       ``scan_out[0]``            -0.131      +0.197      +0.040
+``harz_tsp``            ``prod_high[23]`` (mixed)  -0.013      +0.228      +0.030
+``harz_tsp_eco``        ``prod_high[23]`` (mixed)  -0.017      +0.229      +0.029
+``harz_tsp_a1``         ``prod_high[23]`` (mixed)  -0.016      +0.229      +0.029
+======================  =========================  ==========  ==========  =========
+
+At the partition the miss is the wire from the scan chain's last register
+to ``scan_out[0]``, which a 1x buffer drives. At the chip the fill on every
+net leaves +0.132 ns, and the miss is the bound that moves the launching
+clock alone by its fill delay (0.27 ns). The extraction of the top with
+grounded Metal5 fill also lowers 51 nets by up to 1.3 fF (53 by up to
+1.8 fF at A1), against the check's 0.1 fF, so the bound is not proven for
+them. The fix that was tried and taken back is in
+``runs/release_1_5_faults.rst``.
+

@@ -89,3 +89,6 @@ drc_extra_rules_harz_tsp_a0_7c95e66,harz_tsp,sign-off drc alone with the kit's e
 drc_extra_rules_harz_tsp_a1_1e162e7,harz_tsp_a1,sign-off drc alone with the kit's extra rules and density on the A1 chip (1026 Pad.fR markers not counted),-,-,-,-,0,-
 release_make_signoff_a72ae21,all five configurations,release 1.3: SIGNOFF PASS at all five configurations with the release bars (A1 over the change with base layers frozen); every project check and 52 views in 105 minutes; partition and change GDS equal to 1.2's and A0 and A1 chip GDS equal to the development build's by strmcmp,0.204,0.00,0.086,0,0,329751
 release_make_signoff_e97e1dd,all five configurations,release 1.4: SIGNOFF PASS at all five configurations with the release bars; every project check with check-fill-timing (least 0.007 ns setup and 0.034 ns hold with the fill) check-pads and power-corners; 52 views in 141 minutes; partition change A0 and A1 chip GDS equal to 1.3's by strmcmp,0.204,0.00,0.086,0,0,329751
+dev_make_signoff_f574d04,all five configurations,release 1.5 development build: all five laid out again; records and crossings failed before they were renewed; A1 failed to find addr0_low and was mended in 101ebf4 and 968c5ee (SIGNOFF FAIL on record only); fill timing missed at three places,0.196,0.00,0.084,0,0,329548
+dev_signoff_levels_6f1b97d,modulator harz_tsp,partition with a 4x scan output buffer and a 0.25 ns setup repair margin: partition +0.341 ns and fill bound met; chip flat hold in shift -0.267 ns at the fast corner from the rebuffered scan enable; taken back,0.341,0.00,0.079,0,0,330841
+release_make_signoff_7b75bf0,all five configurations,release 1.5: SIGNOFF PASS at the partition the top and both change configurations with the release bars; A1 failed record (timed endpoints left at 1.4's) and passed after fdb2c08; every project check passes with the three fill misses of signoff/pending; 52 views in 114 minutes,0.196,0.00,0.084,0,0,329548
