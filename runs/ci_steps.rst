@@ -191,6 +191,13 @@ cores on average, up to 4 in its second half.
      - not measured
      - load 16 to 18, the development run's
      - 26 of 26 passed
+   * - 63d344c (release 1.5 with its flow changes for the change and A1,
+       the fill check's pending misses and the records), fresh clone, empty
+       HOME, under ``nice -n 19`` beside the release run
+     - 15 min 21 s (``make ci``)
+     - not measured
+     - load 8 to 15, the release run's
+     - 26 of 26 passed
 
 The lanes in the second run, with each check's end in seconds from the
 start:
