@@ -264,5 +264,5 @@ chip top, revision A0                  f574d04    0               0
 chip over the change, revision A1      968c5ee    0               0
 =====================================  =========  ==============  ==============
 
-The release run on commit 7b75bf0 wrote the A0 chip GDS again, and
-``strmcmp`` finds it the same as the one that the deck read.
+The release run on commit 7b75bf0 wrote the A0 and A1 chip GDS again, and
+``strmcmp`` finds each the same as the one that the deck read.

@@ -203,7 +203,7 @@ What is open or rests on an assumption:
 - The strict antenna deck is not part of `make signoff` (about 30 minutes a
   layout). It ran once on the A0 chip GDS and once on the A1 GDS of the
   development builds and found no gate over 200 on either. The release run
-  wrote the A0 GDS again the same (`runs/harz_tsp_antenna_strict.rst`).
+  wrote both GDS files again the same (`runs/harz_tsp_antenna_strict.rst`).
 - `make signoff` runs sign-off's DRC without the kit's extra rules, as
   sign-off does for a release of over 10,000 cells. Run on their own on the
   1.5 layouts (862 rules at the partition, 863 with density at the A0
