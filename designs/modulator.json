@@ -2,6 +2,7 @@
   "top": "modulator",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff_noreset.sv",
     "rtl/modulator/*.sv"
   ],
   "inc": [],

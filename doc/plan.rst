@@ -512,7 +512,7 @@ The SRAMs take address, data and mask up to 0.85 ns after their clock edge
 another word. The registers that drive SRAM enable, address, data and mask
 pins therefore have no asynchronous reset. Address, data and mask registers
 have no reset at all. The burst SRAM's enables clear from ``rst_n`` sampled
-on two registers, the host's SRAM requests clear at the first clock edge in
+by a two-register synchronizer without a reset (``sync_2ff_noreset``), the host's SRAM requests clear at the first clock edge in
 reset because the request they copy is then 0, and the hop engine drives its
 SRAM reads from copies of its state, carrier and TN that load the same next
 values as the originals, so they take the reset values at the first clock

@@ -12,7 +12,7 @@
    "spec": "doc/plan.rst",
 --- a/designs/modulator.json
 +++ b/designs/modulator.json
-@@ -37,7 +37,8 @@
+@@ -38,7 +38,8 @@
        "+test=ramp_cut",
        "+test=spi_access",
        "+test=reset_traffic",

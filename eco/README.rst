@@ -70,7 +70,8 @@ Make targets
 Other rules take the patched copy from ``ECO_SRC`` and the patched RTL file
 lists from ``ECO_modulator_RTL`` and ``ECO_harz_tsp_RTL``, which are in the
 order of ``modulator_RTL`` and ``harz_tsp_RTL``. Both lists hold
-``rtl/common/clock_gate.sv``, which the partition's list names first.
+``rtl/common/clock_gate.sv`` and ``rtl/common/sync_2ff_noreset.sv``, which
+the partition's list names first.
 
 The ECO configurations in ``signoff/`` read the design descriptions from
 ``build/eco/designs``. If you build in another folder (``B=...``), run

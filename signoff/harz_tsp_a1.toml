@@ -167,7 +167,7 @@ reason = "SCLK runs only during a transfer, so the SPI logic is reset directly; 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-stage synchronizer in each clock domain; the registers that drive the SRAM pins have no asynchronous reset and take their reset values at a clock edge, so a reset never changes an SRAM pin between edges"
+reason = "asserted asynchronously and released through a two-stage synchronizer in each clock domain; the registers that drive the SRAM pins have no asynchronous reset and take their reset values at a clock edge, and the burst SRAMs' enables clear from the reset as sampled by sync_2ff_noreset, a synchronizer without a reset, so a reset never changes an SRAM pin between edges"
 
 [[crossing]]
 scheme = "other"

@@ -2,7 +2,7 @@
 
 GATE_EQUIV := flow/checks/gate_equiv.py
 GATE_EQUIV_REFERENCES = $(sort $(wildcard tests/cases/release_1_0/*.sv))
-GATE_EQUIV_FIXES := tests/cases/release_1_0/fixes_1_5.patch
+GATE_EQUIV_FIXES := tests/cases/release_1_0/fixes_1_6.patch
 
 # Prove every unit that has a release 1.0 copy, with the release 1.5 fixes
 # applied, with its gates as passed clocks and as load enables

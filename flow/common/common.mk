@@ -65,7 +65,7 @@ MODULATOR_DEF      := $(B)/modulator/7_place.def
 
 # Levels
 modulator_TOP  := modulator
-modulator_RTL   = rtl/common/clock_gate.sv $(sort $(wildcard rtl/modulator/*.sv))
+modulator_RTL   = rtl/common/clock_gate.sv rtl/common/sync_2ff_noreset.sv $(sort $(wildcard rtl/modulator/*.sv))
 modulator_SRAMS := $(SRAM_BURST)
 modulator_LEFS  := $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(modulator_SRAMS))
 modulator_LIBS   = $(CELL_LIB_$(1)) $(call sram_lib,$(modulator_SRAMS),$(1))

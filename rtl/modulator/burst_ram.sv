@@ -23,24 +23,27 @@ module burst_ram (
   logic [15:0] held_data;
   logic        held_load;
   logic        clk_held;
-  logic [1:0]  access_reset;
+  logic        access_reset_n;
   logic        held_access;
 
   // Sample the reset for the macro's enables
   // The macro takes address and data up to 0.85 ns after its clock edge, so
   // a reset that changed its pins at once could write another word. The
   // registers below change only at clock edges, and the enables clear from
-  // the reset as sampled here.
-  always_ff @(posedge clk) begin
-    access_reset <= {access_reset[0], rst_n};
-  end
+  // the reset as sampled here. The synchronizer has no reset of its own,
+  // since that would clear the enables between edges again.
+  sync_2ff_noreset u_access_reset (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (access_reset_n)
+  );
 
   // Drive the macro from flip-flops
   // A read takes the port first. A write that meets it waits one cycle in
   // the held entry, which is enough because reads are at least two cycles
   // apart.
   always_ff @(posedge clk) begin
-    if (!access_reset[1]) begin
+    if (!access_reset_n) begin
       mem_enable <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;

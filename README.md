@@ -249,7 +249,7 @@ flow calls, and their versions, are listed in
 | `make signoff` | the whole sign-off of both levels, of the ECO and of revision A1, with the release bars, the project's own checks on every database, and the hand-off views |
 | `make checks` | scan shift, four-state, flat timing, port budget, current density and SRAM reset checks, and the three clock gate checks below |
 | `make check-sram-reset` | traces every SRAM input of the synthesized and routed netlists of both levels back to its flip-flops and ports (`check-sram-reset-synth`, `-eco` and `-a1` for the others) |
-| `make gate-equiv` | proves every unit that the clock gates changed equal to its release 1.0 source in `tests/cases/release_1_0/`, with release 1.5's fixes applied from `fixes_1_5.patch` there |
+| `make gate-equiv` | proves every unit that the clock gates changed equal to its release 1.0 source in `tests/cases/release_1_0/`, with the fixes of releases 1.5 and 1.6 applied from `fixes_1_6.patch` there |
 | `make gate-rates` | runs the workload with a monitor on every clock gate and writes each gate's enable rate |
 | `make mutant-equiv` | proves the sign-off mutants that a clock gate hides (`tests/cases/mutants/`) equal to their units with `scan_en` at 0 |
 | `python3 flow/checks/power_breakdown.py DIR` | breaks a sign-off run's power down by unit and group |
