@@ -258,7 +258,10 @@ for {set k 0} {$k < $chains} {incr k} {
     }
 
     # Drive the scan output through a buffer in place of the RTL's constant,
-    # unless the chain's last element drives it already
+    # unless the chain's last element drives it already. The buffer drives
+    # the wire to the port from wherever the chain ends, so it is a strong
+    # one: the metal fill's capacitance on that wire cost a 1x buffer 0.3 ns
+    # against the port budget.
     set tail [core_side_net $block "scan_out\[$k\]"]
     if {$tail ne $net} {
         foreach iterm [$tail getITerms] {
@@ -270,7 +273,7 @@ for {set k 0} {$k < $chains} {incr k} {
                 odb::dbInst_destroy $inst
             }
         }
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$k"]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_out_buffer_$k"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $tail
         set driver [[lindex [$net getITerms] 0] getInst]

@@ -31,11 +31,13 @@ proc snapshot {} {
 }
 lassign [snapshot] start_cells start_nets
 
-# Report the timing before the change
+# Report the timing before the change, setup with the scan enable held low
 source flow/modulator/layers.tcl
 estimate_parasitics -global_routing
 puts "eco: before the change"
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min -digits 3
 
 # Open the global routes for an incremental change
@@ -188,7 +190,8 @@ legalize $movable
 # that grows must move and the change keeps every start cell in place. Setup
 # and hold are repaired only where they fall below the partition flow's
 # margins, since the router's timing repair also resizes cells on paths that
-# met.
+# met. Setup is judged with the scan enable held low, as in the partition
+# flow, so that the enable's tree is left as it is.
 set frozen {}
 foreach inst [$block getInsts] {
     if {![dict exists $cell_of [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -197,9 +200,11 @@ foreach inst [$block getInsts] {
     }
 }
 repair_design
-if {[sta::worst_slack -max] < 0.05} {
-    repair_timing -setup -setup_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+if {[sta::worst_slack -max] < 0.25} {
+    repair_timing -setup -setup_margin 0.25
 }
+unset_case_analysis [get_ports scan_en]
 if {[sta::worst_slack -min] < 0.1} {
     repair_timing -hold -hold_margin 0.1
 }
@@ -282,7 +287,9 @@ foreach name $touched {
 }
 close $report
 
-# Report both corners on the global routes
+# Report both corners on the global routes, with the scan enable held low as
+# the functional constraints hold it
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach corner {slow fast} {

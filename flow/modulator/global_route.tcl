@@ -19,10 +19,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Repair on the global routes and route the changed nets again
+# Repair on the global routes and route the changed nets again, setup with
+# the scan enable held low as after the tree
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.25
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -35,7 +38,9 @@ global_route -end_incremental
 check_antennas
 check_placement -verbose
 
-# Report both corners
+# Report both corners with the scan enable held low, as the functional
+# constraints hold it; the shift constraints time it at the test clock
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach corner {slow fast} {

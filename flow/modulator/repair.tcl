@@ -16,11 +16,18 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 
 # Repair slew, load and fanout, then setup, then hold
-# Hold is repaired to a margin of 0.1 ns, because paths into the SRAMs lose
-# about 30 ps of it to sign-off's extraction at minimum RC.
+# Setup is repaired to a margin of 0.25 ns, because the metal fill, which
+# sign-off's extraction does not see, costs the partition's paths up to
+# 0.1 ns and the chip's clock branches into it up to 0.27 ns. The scan enable
+# is held low for it, so that the enable's tree keeps the buffers that
+# repair_design gave it. Hold is repaired to a margin of 0.1 ns with the
+# enable free, because paths into the SRAMs lose about 30 ps of it to
+# sign-off's extraction at minimum RC.
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup -setup_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.25
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
 
 # Legalize
@@ -31,7 +38,9 @@ check_placement -verbose
 source flow/common/scan_cells.tcl
 check_test_enables [ord::get_db_block]
 
-# Report both corners
+# Report both corners with the scan enable held low, as the functional
+# constraints hold it; the shift constraints time it at the test clock
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -digits 3
