@@ -9,13 +9,16 @@ import klayout.db as db
 # Metal fill: layer, fill size x and y, gap between fills and spacing to the
 # layer's own shapes, in microns. Metal1 to Metal5 take a second, smaller
 # square where the first does not fit. Metal4 and Metal5 are filled more
-# thinly, since their straps already take much of the die.
+# thinly, since their straps already take much of the die. Metal5 fill keeps
+# 0.8 um from the layer's wires, because the extraction rules give a Metal5
+# wire less capacitance with a grounded neighbour 0.45 to 0.55 um away than
+# with none, which would hide the fill's load from the timing with fill.
 METALS = {
     "Metal1": (8, 4.0, 4.0, 1.2, 0.45),
     "Metal2": (10, 4.0, 4.0, 1.2, 0.45),
     "Metal3": (30, 4.0, 4.0, 1.2, 0.45),
     "Metal4": (50, 3.0, 3.0, 1.5, 0.45),
-    "Metal5": (67, 3.0, 3.0, 1.5, 0.45),
+    "Metal5": (67, 3.0, 3.0, 1.5, 0.8),
     "TopMetal1": (126, 5.0, 10.0, 3.1, 3.1),
     "TopMetal2": (134, 5.0, 10.0, 3.1, 3.1),
 }
