@@ -198,6 +198,12 @@ cores on average, up to 4 in its second half.
      - not measured
      - load 8 to 15, the release run's
      - 26 of 26 passed
+   * - 461d57f (release 1.6 sources and records), fresh clone, empty HOME,
+       beside the release run and the development build's checks
+     - 18 min 24 s (``make ci``)
+     - not measured
+     - load 16 to 18 at the end
+     - 26 of 26 passed
 
 The lanes in the second run, with each check's end in seconds from the
 start:
@@ -220,6 +226,11 @@ start:
    * - proofs
      - gate-equiv 259, a1-model 8, bench-a1 163
      - 440 s
+
+In the release 1.6 run ``bench`` (993 s) ended the levels lane and the
+run, ``bench-eco`` (522 s) the flow lane and ``bench-a1`` (219 s) the
+proofs lane, after ``gate-equiv`` (720 s on one thread beside the other
+runs).
 
 In the release 1.5 run the lanes ended with ``bench-eco`` (560 s) in the
 flow lane, ``bench`` (868 s) in the levels lane and ``bench-a1`` (254 s)

@@ -190,3 +190,25 @@ configuration          rules run  time         markers counted   ``drc``
 Sign-off again leaves out only the 1,026 Pad.fR markers where each bond pad
 meets its I/O cell. The changed partition, the chip over it and revision A1
 were not run with the extra rules in release 1.5.
+
+Release 1.6 layouts
+-------------------
+
+Release 1.6 lays out both levels again. The development build of commit
+af61155 ran every configuration's full sign-off without the release bars,
+so its ``drc`` check ran the extra rules, 862 at the partitions and 863
+with density at the chips:
+
+=====================  ================  ========
+configuration          markers counted   ``drc``
+=====================  ================  ========
+``modulator``          0                 PASS
+``modulator_eco``      0                 PASS
+``harz_tsp``           0                 PASS
+``harz_tsp_eco``       0                 PASS
+``harz_tsp_a1``        0                 PASS
+=====================  ================  ========
+
+As before, sign-off leaves out only the 1,026 Pad.fR markers where each
+bond pad meets its I/O cell. KLayout's ``strmcmp`` finds the five GDS files of
+the release run on commit 461d57f equal to the development build's.

@@ -266,3 +266,17 @@ chip over the change, revision A1      968c5ee    0               0
 
 The release run on commit 7b75bf0 wrote the A0 and A1 chip GDS again, and
 ``strmcmp`` finds each the same as the one that the deck read.
+
+Release 1.6
+-----------
+
+Release 1.6 lays out both levels again. The deck ran on the A0 and A1 chip
+GDS of the development build of commit af61155, one thread each, beside
+that build's other checks (44 and 36 minutes). Both passed with no gate
+over 200. The A0 run ended::
+
+   antenna: deck ended with status 0 after 44 minutes, peak 1983 MB
+   check-antenna-strict: 0 gates over 1.1 times their rule, 0 over the rule within it, 0 items of other rules
+
+The release run on commit 461d57f wrote both GDS files again, and
+``strmcmp`` finds each the same as the one that the deck read.

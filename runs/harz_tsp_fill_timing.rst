@@ -7,12 +7,12 @@ extracts each configuration's signed-off database with the fill of its
 GDS added as grounded metal, which bounds each net's capacitance with the
 floating fill from above (``doc/plan.rst``, section Metal fill), and times
 setup at the slow corner and hold at the fast corner in both modes. It
-passes at all five configurations. No layout was changed.
+passes at all five configurations.
 
 The figures below are from the release 1.4 run of ``make signoff`` on
 commit e97e1dd, whose layouts are those of release 1.3, and equal the
 development build's. ``runs/fill_timing/`` holds the full report of each
-configuration as the check wrote it in the release 1.5 run (below), with
+configuration as the check wrote it in the release 1.6 run (below), with
 the ten worst setup endpoints with and without the fill, the drivers that
 lost most slack and the nets that the fill loaded most.
 
@@ -170,9 +170,8 @@ Release 1.5
 -----------
 
 Release 1.5 laid both levels out again, and ``make signoff`` on commit
-7b75bf0 ran the check on the new layouts. It misses at three places, which
-``signoff/pending`` lists, so each configuration passes with its misses
-listed (``check-fill-timing NAME: PASS with pending misses``):
+7b75bf0 ran the check on the new layouts. It missed at three places, which
+``signoff/pending`` then listed:
 
 ======================  =========================  ==========  ==========  =========
 configuration           func setup, least bound    with fill   without     hold
@@ -184,12 +183,34 @@ configuration           func setup, least bound    with fill   without     hold
 ``harz_tsp_a1``         ``prod_high[23]`` (mixed)  -0.016      +0.229      +0.029
 ======================  =========================  ==========  ==========  =========
 
-At the partition the miss is the wire from the scan chain's last register
-to ``scan_out[0]``, which a 1x buffer drives. At the chip the fill on every
-net leaves +0.132 ns, and the miss is the bound that moves the launching
-clock alone by its fill delay (0.27 ns). The extraction of the top with
-grounded Metal5 fill also lowers 51 nets by up to 1.3 fF (53 by up to
-1.8 fF at A1), against the check's 0.1 fF, so the bound is not proven for
-them. The fix that was tried and taken back is in
-``runs/release_1_5_faults.rst``.
+At the partition the miss was the wire from the scan chain's last register
+to ``scan_out[0]``, which a 1x buffer drove. At the chip the miss was the
+bound that moves the launching clock alone by its fill delay (0.27 ns). The
+extraction of the top with grounded Metal5 fill also lowered 51 nets by up
+to 1.3 fF (53 by up to 1.8 fF at A1), against the check's 0.1 fF.
 
+Release 1.6
+-----------
+
+Release 1.6 laid both levels out again with a 4x scan-out buffer, a
+partition setup repair margin of 0.25 ns with the scan enable held low,
+and Metal5 fill kept 0.8 um from the layer's wires
+(``runs/release_1_6.rst``). The check passes at all five configurations
+with no pending row. Least slack in ns, the bound that counts with the
+fill, the figure without it and the endpoint of the least bound:
+
+=================  ==========  =======  ======  =======  ================================================
+configuration      func setup  without  hold    without  least setup bound at
+=================  ==========  =======  ======  =======  ================================================
+``modulator``      +0.195      +0.408   +0.054  +0.083   ``g_lane[1].u_lane.u_nco.part_a_low[23]``
+``modulator_eco``  +0.197      +0.306   +0.055  +0.083   ``g_lane[1].u_lane.u_nco.part_a_low[23]``
+``harz_tsp``       +0.170      +0.452   +0.007  +0.045   ``u_mod2/g_lane[1].u_lane.u_nco.part_a_low[23]``
+``harz_tsp_eco``   +0.173      +0.453   +0.007  +0.044   ``u_mod2/g_lane[1].u_lane.u_nco.part_a_low[23]``
+``harz_tsp_a1``    +0.173      +0.453   +0.007  +0.044   ``u_mod2/g_lane[1].u_lane.u_nco.part_a_low[23]``
+=================  ==========  =======  ======  =======  ================================================
+
+The least hold with the fill is at a scan flip-flop's scan enable pin in
+shift at every chip configuration, where the fill on the clock nets alone
+makes the capture later. The most that any net of the top loses in the
+extraction with grounded fill is 0.019 fF, and of the partition 0.036 fF,
+within the check's 0.1 fF.

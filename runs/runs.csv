@@ -92,3 +92,5 @@ release_make_signoff_e97e1dd,all five configurations,release 1.4: SIGNOFF PASS a
 dev_make_signoff_f574d04,all five configurations,release 1.5 development build: all five laid out again; records and crossings failed before they were renewed; A1 failed to find addr0_low and was mended in 101ebf4 and 968c5ee (SIGNOFF FAIL on record only); fill timing missed at three places,0.196,0.00,0.084,0,0,329548
 dev_signoff_levels_6f1b97d,modulator harz_tsp,partition with a 4x scan output buffer and a 0.25 ns setup repair margin: partition +0.341 ns and fill bound met; chip flat hold in shift -0.267 ns at the fast corner from the rebuffered scan enable; taken back,0.341,0.00,0.079,0,0,330841
 release_make_signoff_7b75bf0,all five configurations,release 1.5: SIGNOFF PASS at the partition the top and both change configurations with the release bars; A1 failed record (timed endpoints left at 1.4's) and passed after fdb2c08; every project check passes with the three fill misses of signoff/pending; 52 views in 114 minutes,0.196,0.00,0.084,0,0,329548
+dev_signoff_levels_af61155,all five configurations,release 1.6 development build: both levels laid out again with the 4x scan-out buffer and setup repaired to 0.25 ns with scan_en held low (change: same rule) and Metal5 fill kept 0.8 um from its wires; each sign-off without the release bars passed every check but record (slacks recorded in 461d57f) and at the chip over the change gatesim and mutants which a re-patch of the change's sources by a concurrent make broke and which passed when run again alone; fill timing met at all five (least setup 0.170 ns and hold 0.007 ns with the fill); every project check passed; strict antenna deck 0 gates over 200 on A0 and A1,0.408,0.00,0.083,0,0,329223
+release_make_signoff_461d57f,all five configurations,release 1.6: SIGNOFF PASS at all five configurations with the release bars; every project check passes with check-fill-timing and no pending row (least setup 0.170 ns and hold 0.007 ns with the fill); 52 views in 148 minutes; all five GDS files equal to the development build's by strmcmp,0.408,0.00,0.083,0,0,329223
