@@ -89,14 +89,14 @@ checks every written set (``views.py corners``): each delay table (clock to
 output, combinational, clock tree path), read at the same transition and
 load, grows from the fast corner to the slow one. The partition's models
 hold 164 tables, 160 of them clock to output, and at ``smp_valid`` they run
-from 0.64 ns (fast) through 0.97 ns (typical) to 1.55 ns (slow). A slow
+from 0.60 ns (fast) through 0.92 ns (typical) to 1.47 ns (slow). A slow
 model given the fast model's name fails the check at all 164 tables.
 
 The chip's timing model covers the functional mode only. The timer leaves
 out exceptions that name ``-through`` or ``-to`` points when it writes the
 model, so the model can be tighter than the chip's own constraints.
 
-The ``area`` of each timing model is the area of its cells (655,013 um2
+The ``area`` of each timing model is the area of its cells (655,014 um2
 for the partition), not its outline. Take the outline from the LEF
 (937.44 x 740.88 um for the partition, 2690 x 2690 um for the chip).
 
@@ -353,8 +353,8 @@ side (``smp_valid`` in placements 1 to 3), and a figure given as none has
 no timed path: ``scan_en`` is a constant in functional mode, and the
 removal of ``rst_n`` is not timed in shift, as the shift constraints
 explain. In functional mode the smallest setup margin is at the scan inputs
-of ``u_mod0``, which the ``scan_in`` pads drive (1.022 ns at the slow
-corner), and the smallest hold margin is at ``u_mod3/ctx_valid`` (0.181 ns
+of ``u_mod0``, which the ``scan_in`` pads drive (1.077 ns at the slow
+corner), and the smallest hold margin is at ``u_mod3/smp_q[8]`` (0.213 ns
 at the fast corner).
 
 .. list-table:: Worst slack (ns) at the partition ports, flat timing of both levels
@@ -375,112 +375,112 @@ at the fast corner).
    * - ``u_mod0``
      - ``bw_addr``
      - in
-     - 4.074
-     - 1.640
-     - 6.286
-     - 0.526
-     - 46.382
-     - 1.640
-     - 48.594
-     - 0.526
+     - 4.233
+     - 1.822
+     - 6.344
+     - 0.580
+     - 46.541
+     - 1.821
+     - 48.652
+     - 0.580
    * - ``u_mod0``
      - ``bw_carrier``
      - in
-     - 4.087
-     - 2.329
-     - 6.299
-     - 0.748
-     - 46.394
-     - 2.329
-     - 48.607
-     - 0.748
+     - 4.147
+     - 2.331
+     - 6.323
+     - 0.743
+     - 46.455
+     - 2.331
+     - 48.631
+     - 0.743
    * - ``u_mod0``
      - ``bw_data``
      - in
-     - 3.900
-     - 1.691
-     - 6.226
-     - 0.547
-     - 46.208
-     - 1.691
-     - 48.534
-     - 0.547
+     - 3.262
+     - 1.877
+     - 6.032
+     - 0.597
+     - 45.570
+     - 1.877
+     - 48.340
+     - 0.597
    * - ``u_mod0``
      - ``bw_valid``
      - in
-     - 5.558
-     - 1.183
-     - 6.794
-     - 0.358
-     - 47.866
-     - 1.183
-     - 49.102
-     - 0.358
+     - 5.299
+     - 1.430
+     - 6.743
+     - 0.410
+     - 47.607
+     - 1.430
+     - 49.051
+     - 0.410
    * - ``u_mod0``
      - ``ctx_carrier``
      - in
-     - 5.182
-     - 1.553
-     - 6.635
+     - 5.267
+     - 1.512
+     - 6.653
      - 0.517
-     - 47.490
-     - 1.553
-     - 48.943
+     - 47.575
+     - 1.512
+     - 48.961
      - 0.517
    * - ``u_mod0``
      - ``ctx_data``
      - in
-     - 4.820
-     - 1.419
-     - 6.521
-     - 0.462
-     - 47.128
-     - 1.418
-     - 48.829
-     - 0.462
+     - 4.737
+     - 1.579
+     - 6.518
+     - 0.534
+     - 47.045
+     - 1.578
+     - 48.826
+     - 0.534
    * - ``u_mod0``
      - ``ctx_load``
      - in
-     - 5.165
-     - 1.477
-     - 6.671
-     - 0.449
-     - 47.473
-     - 1.477
-     - 48.979
-     - 0.449
+     - 5.700
+     - 1.182
+     - 6.808
+     - 0.397
+     - 48.008
+     - 1.182
+     - 49.116
+     - 0.397
    * - ``u_mod0``
      - ``ctx_slot``
      - in
-     - 4.606
-     - 1.775
-     - 6.470
-     - 0.552
-     - 46.914
-     - 1.775
-     - 48.778
-     - 0.552
+     - 4.681
+     - 1.682
+     - 6.498
+     - 0.534
+     - 46.989
+     - 1.682
+     - 48.806
+     - 0.534
    * - ``u_mod0``
      - ``ctx_valid``
      - in
-     - 5.925
-     - 0.944
-     - 6.902
-     - 0.296
-     - 48.233
-     - 0.944
-     - 49.210
-     - 0.296
+     - 5.825
+     - 1.069
+     - 6.848
+     - 0.361
+     - 48.133
+     - 1.068
+     - 49.156
+     - 0.361
    * - ``u_mod0``
      - ``rst_n``
      - in
-     - 2.640
-     - 2.982
-     - 5.577
-     - 1.111
-     - 3.624
+     - 3.006
+     - 2.846
+     - 5.691
+     - 1.079
+     - 3.936
      - none
-     - 7.004
+     - 7.099
      - none
    * - ``u_mod0``
      - ``scan_en``
@@ -489,350 +489,350 @@ at the fast corner).
      - none
      - none
      - none
-     - 20.931
-     - 5.368
-     - 25.879
-     - 2.060
+     - 19.432
+     - 5.124
+     - 25.421
+     - 1.857
    * - ``u_mod0``
      - ``scan_in``
      - in
-     - 1.022
-     - 1.304
-     - 2.731
-     - 0.313
-     - 26.407
-     - 1.304
-     - 28.115
-     - 0.313
+     - 1.077
+     - 1.363
+     - 2.790
+     - 0.340
+     - 26.462
+     - 1.363
+     - 28.175
+     - 0.340
    * - ``u_mod0``
      - ``scan_out``
      - out
-     - 4.100
-     - 1.863
-     - 6.289
-     - 0.598
-     - 46.408
-     - 1.863
-     - 48.597
-     - 0.598
+     - 4.034
+     - 1.783
+     - 6.251
+     - 0.581
+     - 46.342
+     - 1.783
+     - 48.559
+     - 0.581
    * - ``u_mod0``
      - ``smp_i``
      - out
-     - 5.728
-     - 0.790
-     - 6.822
-     - 0.269
-     - 48.036
-     - 0.790
-     - 49.130
-     - 0.269
-   * - ``u_mod0``
-     - ``smp_q``
-     - out
-     - 5.854
-     - 0.722
-     - 6.859
-     - 0.251
-     - 48.162
-     - 0.722
-     - 49.167
-     - 0.251
-   * - ``u_mod0``
-     - ``smp_valid``
-     - out
-     - 5.792
-     - 1.026
-     - 6.836
-     - 0.346
-     - 48.100
-     - 1.026
-     - 49.144
-     - 0.346
-   * - ``u_mod1``
-     - ``bw_addr``
-     - in
-     - 4.070
-     - 1.642
-     - 6.283
-     - 0.527
-     - 46.378
-     - 1.642
-     - 48.591
-     - 0.527
-   * - ``u_mod1``
-     - ``bw_carrier``
-     - in
-     - 4.083
-     - 2.332
-     - 6.297
-     - 0.751
-     - 46.391
-     - 2.332
-     - 48.605
-     - 0.751
-   * - ``u_mod1``
-     - ``bw_data``
-     - in
-     - 3.894
-     - 1.693
-     - 6.222
-     - 0.549
-     - 46.202
-     - 1.693
-     - 48.530
-     - 0.549
-   * - ``u_mod1``
-     - ``bw_valid``
-     - in
-     - 5.144
-     - 1.511
-     - 6.652
-     - 0.470
-     - 47.452
-     - 1.511
-     - 48.960
-     - 0.470
-   * - ``u_mod1``
-     - ``ctx_carrier``
-     - in
-     - 5.185
-     - 1.549
-     - 6.638
-     - 0.515
-     - 47.493
-     - 1.549
-     - 48.946
-     - 0.515
-   * - ``u_mod1``
-     - ``ctx_data``
-     - in
-     - 4.826
-     - 1.416
-     - 6.526
-     - 0.460
-     - 47.134
-     - 1.416
-     - 48.834
-     - 0.460
-   * - ``u_mod1``
-     - ``ctx_load``
-     - in
-     - 4.956
-     - 1.663
-     - 6.597
-     - 0.514
-     - 47.264
-     - 1.663
-     - 48.905
-     - 0.514
-   * - ``u_mod1``
-     - ``ctx_slot``
-     - in
-     - 4.608
-     - 1.774
-     - 6.472
-     - 0.551
-     - 46.916
-     - 1.774
-     - 48.780
-     - 0.551
-   * - ``u_mod1``
-     - ``ctx_valid``
-     - in
-     - 6.073
-     - 0.810
-     - 6.943
-     - 0.259
-     - 48.381
-     - 0.810
-     - 49.251
-     - 0.259
-   * - ``u_mod1``
-     - ``rst_n``
-     - in
-     - 2.069
-     - 3.497
-     - 5.360
-     - 1.308
-     - 3.147
-     - none
-     - 6.819
-     - none
-   * - ``u_mod1``
-     - ``scan_en``
-     - in
-     - none
-     - none
-     - none
-     - none
-     - 20.731
-     - 5.486
-     - 25.770
-     - 2.154
-   * - ``u_mod1``
-     - ``scan_in``
-     - in
-     - 4.100
-     - 1.863
-     - 6.289
-     - 0.598
-     - 46.408
-     - 1.863
-     - 48.597
-     - 0.598
-   * - ``u_mod1``
-     - ``scan_out``
-     - out
-     - 3.755
-     - 2.213
-     - 6.174
-     - 0.713
-     - 46.063
-     - 2.213
-     - 48.482
-     - 0.713
-   * - ``u_mod1``
-     - ``smp_i``
-     - out
-     - 5.790
-     - 0.875
-     - 6.837
-     - 0.298
-     - 48.098
-     - 0.875
-     - 49.145
-     - 0.298
-   * - ``u_mod1``
-     - ``smp_q``
-     - out
-     - 5.783
-     - 0.770
-     - 6.840
-     - 0.270
-     - 48.091
-     - 0.770
-     - 49.148
-     - 0.270
-   * - ``u_mod1``
-     - ``smp_valid``
-     - out
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-   * - ``u_mod2``
-     - ``bw_addr``
-     - in
-     - 4.208
-     - 1.691
-     - 6.329
-     - 0.544
-     - 46.516
-     - 1.691
-     - 48.637
-     - 0.544
-   * - ``u_mod2``
-     - ``bw_carrier``
-     - in
-     - 4.789
-     - 1.773
-     - 6.527
-     - 0.568
-     - 47.097
-     - 1.773
-     - 48.835
-     - 0.568
-   * - ``u_mod2``
-     - ``bw_data``
-     - in
-     - 3.940
-     - 1.743
-     - 6.241
-     - 0.560
-     - 46.248
-     - 1.743
-     - 48.549
-     - 0.560
-   * - ``u_mod2``
-     - ``bw_valid``
-     - in
-     - 5.707
-     - 1.050
+     - 5.819
+     - 0.759
      - 6.846
-     - 0.312
-     - 48.015
-     - 1.050
+     - 0.273
+     - 48.127
+     - 0.759
      - 49.154
-     - 0.312
-   * - ``u_mod2``
-     - ``ctx_carrier``
+     - 0.273
+   * - ``u_mod0``
+     - ``smp_q``
+     - out
+     - 5.909
+     - 0.677
+     - 6.872
+     - 0.249
+     - 48.217
+     - 0.677
+     - 49.180
+     - 0.249
+   * - ``u_mod0``
+     - ``smp_valid``
+     - out
+     - 5.880
+     - 0.969
+     - 6.872
+     - 0.325
+     - 48.188
+     - 0.969
+     - 49.180
+     - 0.325
+   * - ``u_mod1``
+     - ``bw_addr``
      - in
-     - 5.879
-     - 0.986
-     - 6.861
-     - 0.333
-     - 48.187
-     - 0.986
-     - 49.169
-     - 0.333
-   * - ``u_mod2``
-     - ``ctx_data``
+     - 4.228
+     - 1.825
+     - 6.340
+     - 0.582
+     - 46.536
+     - 1.824
+     - 48.648
+     - 0.582
+   * - ``u_mod1``
+     - ``bw_carrier``
+     - in
+     - 4.142
+     - 2.337
+     - 6.318
+     - 0.747
+     - 46.450
+     - 2.337
+     - 48.626
+     - 0.747
+   * - ``u_mod1``
+     - ``bw_data``
+     - in
+     - 3.258
+     - 1.882
+     - 6.028
+     - 0.601
+     - 45.566
+     - 1.882
+     - 48.336
+     - 0.601
+   * - ``u_mod1``
+     - ``bw_valid``
+     - in
+     - 4.916
+     - 1.723
+     - 6.581
+     - 0.539
+     - 47.224
+     - 1.723
+     - 48.889
+     - 0.539
+   * - ``u_mod1``
+     - ``ctx_carrier``
      - in
      - 5.269
-     - 0.843
-     - 6.676
-     - 0.273
+     - 1.511
+     - 6.654
+     - 0.516
      - 47.577
-     - 0.842
-     - 48.984
-     - 0.273
+     - 1.511
+     - 48.962
+     - 0.516
+   * - ``u_mod1``
+     - ``ctx_data``
+     - in
+     - 4.741
+     - 1.577
+     - 6.524
+     - 0.532
+     - 47.049
+     - 1.577
+     - 48.832
+     - 0.532
+   * - ``u_mod1``
+     - ``ctx_load``
+     - in
+     - 5.899
+     - 1.002
+     - 6.878
+     - 0.334
+     - 48.207
+     - 1.002
+     - 49.186
+     - 0.334
+   * - ``u_mod1``
+     - ``ctx_slot``
+     - in
+     - 4.683
+     - 1.680
+     - 6.500
+     - 0.532
+     - 46.991
+     - 1.680
+     - 48.808
+     - 0.532
+   * - ``u_mod1``
+     - ``ctx_valid``
+     - in
+     - 5.857
+     - 1.040
+     - 6.859
+     - 0.351
+     - 48.165
+     - 1.039
+     - 49.167
+     - 0.351
+   * - ``u_mod1``
+     - ``rst_n``
+     - in
+     - 3.007
+     - 2.845
+     - 5.692
+     - 1.078
+     - 3.937
+     - none
+     - 7.100
+     - none
+   * - ``u_mod1``
+     - ``scan_en``
+     - in
+     - none
+     - none
+     - none
+     - none
+     - 24.540
+     - 0.488
+     - 27.385
+     - 0.045
+   * - ``u_mod1``
+     - ``scan_in``
+     - in
+     - 4.034
+     - 1.783
+     - 6.251
+     - 0.581
+     - 46.342
+     - 1.783
+     - 48.559
+     - 0.581
+   * - ``u_mod1``
+     - ``scan_out``
+     - out
+     - 3.928
+     - 1.908
+     - 6.220
+     - 0.617
+     - 46.236
+     - 1.908
+     - 48.528
+     - 0.617
+   * - ``u_mod1``
+     - ``smp_i``
+     - out
+     - 5.835
+     - 0.799
+     - 6.853
+     - 0.279
+     - 48.143
+     - 0.799
+     - 49.160
+     - 0.279
+   * - ``u_mod1``
+     - ``smp_q``
+     - out
+     - 5.880
+     - 0.751
+     - 6.872
+     - 0.265
+     - 48.188
+     - 0.751
+     - 49.180
+     - 0.265
+   * - ``u_mod1``
+     - ``smp_valid``
+     - out
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - ``u_mod2``
+     - ``bw_addr``
+     - in
+     - 3.897
+     - 2.031
+     - 6.247
+     - 0.647
+     - 46.205
+     - 2.031
+     - 48.555
+     - 0.647
+   * - ``u_mod2``
+     - ``bw_carrier``
+     - in
+     - 4.177
+     - 2.303
+     - 6.339
+     - 0.727
+     - 46.485
+     - 2.303
+     - 48.647
+     - 0.727
+   * - ``u_mod2``
+     - ``bw_data``
+     - in
+     - 3.887
+     - 1.805
+     - 6.249
+     - 0.567
+     - 46.195
+     - 1.805
+     - 48.557
+     - 0.567
+   * - ``u_mod2``
+     - ``bw_valid``
+     - in
+     - 5.541
+     - 1.221
+     - 6.794
+     - 0.368
+     - 47.849
+     - 1.221
+     - 49.102
+     - 0.368
+   * - ``u_mod2``
+     - ``ctx_carrier``
+     - in
+     - 5.918
+     - 0.981
+     - 6.874
+     - 0.335
+     - 48.226
+     - 0.981
+     - 49.182
+     - 0.335
+   * - ``u_mod2``
+     - ``ctx_data``
+     - in
+     - 5.459
+     - 0.921
+     - 6.762
+     - 0.316
+     - 47.767
+     - 0.921
+     - 49.070
+     - 0.316
    * - ``u_mod2``
      - ``ctx_load``
      - in
-     - 5.760
-     - 1.031
-     - 6.856
-     - 0.312
-     - 48.068
-     - 1.031
-     - 49.164
-     - 0.312
+     - 6.194
+     - 0.732
+     - 6.973
+     - 0.243
+     - 48.502
+     - 0.732
+     - 49.281
+     - 0.243
    * - ``u_mod2``
      - ``ctx_slot``
      - in
-     - 5.216
-     - 1.325
-     - 6.675
-     - 0.404
-     - 47.524
-     - 1.325
-     - 48.983
-     - 0.404
+     - 5.242
+     - 1.193
+     - 6.692
+     - 0.364
+     - 47.550
+     - 1.193
+     - 49.000
+     - 0.364
    * - ``u_mod2``
      - ``ctx_valid``
      - in
-     - 6.307
-     - 0.599
-     - 7.019
-     - 0.191
-     - 48.615
-     - 0.599
-     - 49.327
-     - 0.191
+     - 6.097
+     - 0.820
+     - 6.934
+     - 0.280
+     - 48.405
+     - 0.820
+     - 49.242
+     - 0.280
    * - ``u_mod2``
      - ``rst_n``
      - in
-     - 3.887
-     - 1.852
-     - 6.047
-     - 0.686
-     - 4.757
+     - 3.459
+     - 2.432
+     - 5.870
+     - 0.915
+     - 4.323
      - none
-     - 7.426
+     - 7.247
      - none
    * - ``u_mod2``
      - ``scan_en``
@@ -841,54 +841,54 @@ at the fast corner).
      - none
      - none
      - none
-     - 21.623
-     - 4.576
-     - 26.106
-     - 1.797
+     - 19.347
+     - 5.128
+     - 25.282
+     - 1.959
    * - ``u_mod2``
      - ``scan_in``
      - in
-     - 3.755
-     - 2.213
-     - 6.174
-     - 0.713
-     - 46.063
-     - 2.213
-     - 48.482
-     - 0.713
+     - 3.928
+     - 1.908
+     - 6.220
+     - 0.617
+     - 46.236
+     - 1.908
+     - 48.528
+     - 0.617
    * - ``u_mod2``
      - ``scan_out``
      - out
-     - 4.072
-     - 1.916
-     - 6.280
-     - 0.615
-     - 46.380
-     - 1.916
-     - 48.588
-     - 0.615
+     - 4.062
+     - 1.766
+     - 6.260
+     - 0.576
+     - 46.370
+     - 1.766
+     - 48.568
+     - 0.576
    * - ``u_mod2``
      - ``smp_i``
      - out
-     - 6.001
-     - 0.636
-     - 6.907
-     - 0.223
-     - 48.309
-     - 0.636
-     - 49.215
-     - 0.223
+     - 6.135
+     - 0.656
+     - 6.929
+     - 0.236
+     - 48.443
+     - 0.656
+     - 49.237
+     - 0.236
    * - ``u_mod2``
      - ``smp_q``
      - out
-     - 6.131
-     - 0.621
-     - 6.937
-     - 0.219
-     - 48.439
-     - 0.621
-     - 49.245
-     - 0.219
+     - 6.188
+     - 0.623
+     - 6.946
+     - 0.226
+     - 48.496
+     - 0.623
+     - 49.254
+     - 0.226
    * - ``u_mod2``
      - ``smp_valid``
      - out
@@ -903,112 +903,112 @@ at the fast corner).
    * - ``u_mod3``
      - ``bw_addr``
      - in
-     - 4.205
-     - 1.694
-     - 6.326
-     - 0.546
-     - 46.513
-     - 1.694
-     - 48.634
-     - 0.546
+     - 3.890
+     - 2.035
+     - 6.241
+     - 0.650
+     - 46.198
+     - 2.035
+     - 48.549
+     - 0.650
    * - ``u_mod3``
      - ``bw_carrier``
      - in
-     - 4.785
-     - 1.776
-     - 6.524
-     - 0.570
-     - 47.093
-     - 1.776
-     - 48.832
-     - 0.570
+     - 4.173
+     - 2.307
+     - 6.335
+     - 0.730
+     - 46.481
+     - 2.307
+     - 48.643
+     - 0.730
    * - ``u_mod3``
      - ``bw_data``
      - in
-     - 3.936
-     - 1.751
-     - 6.238
-     - 0.566
-     - 46.244
-     - 1.751
-     - 48.546
-     - 0.566
+     - 3.880
+     - 1.812
+     - 6.244
+     - 0.572
+     - 46.188
+     - 1.812
+     - 48.552
+     - 0.572
    * - ``u_mod3``
      - ``bw_valid``
      - in
-     - 4.733
-     - 1.838
-     - 6.525
-     - 0.572
-     - 47.041
-     - 1.838
-     - 48.833
-     - 0.572
+     - 4.584
+     - 1.986
+     - 6.482
+     - 0.616
+     - 46.892
+     - 1.986
+     - 48.790
+     - 0.616
    * - ``u_mod3``
      - ``ctx_carrier``
      - in
-     - 5.881
-     - 0.984
-     - 6.863
-     - 0.331
-     - 48.189
-     - 0.984
-     - 49.171
-     - 0.331
+     - 5.918
+     - 0.981
+     - 6.874
+     - 0.335
+     - 48.226
+     - 0.981
+     - 49.182
+     - 0.335
    * - ``u_mod3``
      - ``ctx_data``
      - in
-     - 5.271
-     - 0.840
-     - 6.678
-     - 0.271
-     - 47.579
-     - 0.840
-     - 48.986
-     - 0.271
+     - 5.462
+     - 0.920
+     - 6.765
+     - 0.316
+     - 47.770
+     - 0.920
+     - 49.073
+     - 0.316
    * - ``u_mod3``
      - ``ctx_load``
      - in
-     - 5.791
-     - 1.001
-     - 6.866
-     - 0.302
-     - 48.099
-     - 1.001
-     - 49.174
-     - 0.302
+     - 6.092
+     - 0.825
+     - 6.934
+     - 0.280
+     - 48.400
+     - 0.825
+     - 49.242
+     - 0.280
    * - ``u_mod3``
      - ``ctx_slot``
      - in
-     - 5.219
-     - 1.324
-     - 6.677
-     - 0.403
-     - 47.527
-     - 1.324
-     - 48.985
-     - 0.403
+     - 5.242
+     - 1.193
+     - 6.692
+     - 0.364
+     - 47.550
+     - 1.193
+     - 49.000
+     - 0.364
    * - ``u_mod3``
      - ``ctx_valid``
      - in
-     - 6.335
-     - 0.574
-     - 7.028
-     - 0.181
-     - 48.643
-     - 0.574
-     - 49.336
-     - 0.181
+     - 6.183
+     - 0.736
+     - 6.962
+     - 0.251
+     - 48.491
+     - 0.736
+     - 49.270
+     - 0.251
    * - ``u_mod3``
      - ``rst_n``
      - in
-     - 3.659
-     - 2.058
-     - 5.964
-     - 0.760
-     - 4.567
+     - 2.682
+     - 3.136
+     - 5.554
+     - 1.201
+     - 3.627
      - none
-     - 7.359
+     - 6.964
      - none
    * - ``u_mod3``
      - ``scan_en``
@@ -1017,54 +1017,54 @@ at the fast corner).
      - none
      - none
      - none
-     - 20.846
-     - 5.379
-     - 25.788
-     - 2.142
+     - 20.498
+     - 4.050
+     - 25.743
+     - 1.516
    * - ``u_mod3``
      - ``scan_in``
      - in
-     - 4.072
-     - 1.916
-     - 6.280
-     - 0.615
-     - 46.380
-     - 1.916
-     - 48.588
-     - 0.615
+     - 4.062
+     - 1.766
+     - 6.260
+     - 0.576
+     - 46.370
+     - 1.766
+     - 48.568
+     - 0.576
    * - ``u_mod3``
      - ``scan_out``
      - out
-     - 1.683
-     - 1.660
-     - 3.383
-     - 0.547
-     - 22.837
-     - 1.660
-     - 24.537
-     - 0.547
+     - 2.389
+     - 1.465
+     - 3.595
+     - 0.491
+     - 23.543
+     - 1.465
+     - 24.749
+     - 0.491
    * - ``u_mod3``
      - ``smp_i``
      - out
-     - 6.101
-     - 0.661
-     - 6.929
-     - 0.233
-     - 48.409
-     - 0.661
-     - 49.237
-     - 0.233
+     - 6.225
+     - 0.578
+     - 6.965
+     - 0.222
+     - 48.533
+     - 0.578
+     - 49.273
+     - 0.222
    * - ``u_mod3``
      - ``smp_q``
      - out
-     - 6.157
-     - 0.608
-     - 6.949
-     - 0.218
-     - 48.465
-     - 0.608
-     - 49.257
-     - 0.218
+     - 6.251
+     - 0.558
+     - 6.963
+     - 0.213
+     - 48.559
+     - 0.558
+     - 49.271
+     - 0.213
    * - ``u_mod3``
      - ``smp_valid``
      - out
@@ -1110,8 +1110,8 @@ and with the tables, and every budget holds with both: the DAC window in
 both output formats, ``spi_miso`` and the scan outputs in shift. The DAC
 window changes by 0.03 ns at most, because ``dac_clk`` leaves through the
 same pad type. The largest change is 0.33 ns less hold at ``spi_miso`` in
-the functional mode at the slow corner, with 32.6 ns left. The scan outputs
-lose 0.32 ns of hold in shift at the slow corner, with 7.0 ns left. The run
+the functional mode at the slow corner, with 32.5 ns left. The scan outputs
+lose 0.32 ns of hold in shift at the slow corner, with 6.9 ns left. The run
 is recorded in ``runs/harz_tsp_pads_spice.rst``.
 
 ``make check-pads`` also gives the supply currents for the package design.
@@ -1294,74 +1294,74 @@ included in every figure and given on its own for the slow corner (125 C).
      - leakage (uW)
    * - partition, each
      - slow (1.08 V, 125 C)
-     - 17.33
+     - 17.26
      - 16.0
      - 0
      - 0
      - 19.1
    * - partition, each
      - typical (1.20 V, 25 C)
-     - 21.11
-     - 17.6
+     - 21.02
+     - 17.5
      - 0
      - 0
      -
    * - partition, each
      - fast (1.32 V, -40 C)
-     - 25.91
-     - 19.6
+     - 25.80
+     - 19.5
      - 0
      - 0
      -
    * - chip A0
      - slow (1.08 V, 3.0 V, 125 C)
-     - 83.9
-     - 77.7
+     - 83.6
+     - 77.4
      - 52.4
      - 17.5
-     - 101.7 VDD, 0.2 IOVDD
+     - 101.4 VDD, 0.2 IOVDD
    * - chip A0
      - typical (1.20 V, 3.3 V, 25 C)
-     - 102.2
-     - 85.2
+     - 101.7
+     - 84.8
      - 63.7
      - 19.3
      -
    * - chip A0
      - fast (1.32 V, 3.6 V, -40 C)
-     - 125.2
-     - 94.9
+     - 124.6
+     - 94.4
      - 76.4
      - 21.2
      -
    * - chip A1
      - slow (1.08 V, 3.0 V, 125 C)
-     - 84.0
-     - 77.8
+     - 83.6
+     - 77.4
      - 52.3
      - 17.4
-     - 102.0 VDD, 0.2 IOVDD
+     - 101.7 VDD, 0.2 IOVDD
    * - chip A1
      - typical (1.20 V, 3.3 V, 25 C)
-     - 102.2
-     - 85.2
+     - 101.8
+     - 84.8
      - 63.7
      - 19.3
      -
    * - chip A1
      - fast (1.32 V, 3.6 V, -40 C)
-     - 125.3
-     - 94.9
+     - 124.7
+     - 94.5
      - 76.4
      - 21.2
      -
 
 The chip's VDD figures include its four partitions, each counted with the
 activity of the partition's own workload run, as sign-off counts them. The
-typical figures are sign-off's own (21.11 mW and 165.9 mW). The changed
-partition of A1 draws 0.01 to 0.02 mW more than the partition of A0, and
-the A0 top over the changed partition (``harz_tsp_eco``) draws the same as
-A1 to within 0.01 mW (136.3, 165.9 and 201.7 mW).
+typical figures are sign-off's own (21.02 mW and 165.4 mW). The changed
+partition of A1 draws 0.01 mW more than the partition of A0, and the A0
+top over the changed partition (``harz_tsp_eco``) draws the same as A1 to
+within 0.01 mW (136.0, 165.4 and 201.1 mW).
 
 Of the IOVDD power, the board's 10 pF take 46.4, 56.1 and 66.8 mW at the
 three corners, and the pad drivers themselves the rest. The 10 pF figures
@@ -1399,10 +1399,14 @@ the slow and fast corners.
 Signed-off database
 -------------------
 
-These figures are those of release 1.5. They come from ``make signoff``
-on commit 7b75bf0, run from a clean checkout into an empty build folder
-(``runs/signoff/``). Both levels are laid out from synthesis, and the top
-is revision A0 with its spare groups. Every configuration was run with the
+These figures are those of release 1.6. They come from ``make signoff`` on
+commit 461d57f, run from a clean checkout into an empty build folder
+(``runs/signoff/``). The earlier releases are 1.5 (commit 1765516, figures
+from 7b75bf0), 1.4 (commit 8cdda94, figures from e97e1dd), 1.3 (commit
+b21407e, figures from a72ae21), 1.2 (commit 0d61b59, figures from 33192df),
+1.1 (commit 8749a24, figures from 2371938) and 1.0 (commit 0b9ee11, figures
+from b3cb5e8). Both levels are laid out from synthesis, and the top is
+revision A0 with its spare groups. Every configuration was run with the
 release bars, and both levels pass them. The chip's mutants check catches
 26 of 30 and 19 of 20 with the eleven bench cases.
 
@@ -1417,13 +1421,13 @@ release bars, and both levels pass them. The chip's mutants check catches
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack (ns)
-     - 0.196
-     - 0.947
+     - 0.408
+     - 0.772
    * - hold slack (ns)
-     - 0.084
-     - 0.120
+     - 0.083
+     - 0.100
    * - timed endpoints
-     - 18,038
+     - 18,042
      - 20,635
    * - timing exceptions
      - 3
@@ -1432,14 +1436,14 @@ release bars, and both levels pass them. The chip's mutants check catches
      - 937.44 x 740.88
      - 2690 x 2690
    * - cell area (um2)
-     - 329,548
-     - 354,822, with 5,550 of spare and tie cells
+     - 329,223
+     - 353,763, with 5,550 of spare and tie cells
    * - static IR drop
-     - 0.026%
+     - 0.029%
      - 0.58%
    * - power on the workload (mW), goal
-     - 21.11, at most 22.0
-     - 165.9, at most 175.0
+     - 21.02, at most 22.0
+     - 165.4, at most 175.0
    * - clock gates
      - 36
      - 53 and 12 copies, with 4 x 36 in the partitions
@@ -1452,7 +1456,7 @@ ECO database
 
 The ECO database is signed off with its own configurations, which hold the
 frozen design's limits, a ``[frozen]`` table and the change's own goals.
-These figures come from the same ``make signoff`` on commit 7b75bf0
+These figures come from the same ``make signoff`` on commit 461d57f
 (``runs/signoff/modulator_eco.txt`` and ``harz_tsp_eco.txt``). The change
 is made on the partition database above, and the chip over it is frozen
 from the A0 top.
@@ -1468,21 +1472,21 @@ from the A0 top.
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack (ns)
-     - 0.197
-     - 0.947
+     - 0.306
+     - 0.772
    * - hold slack (ns)
-     - 0.084
-     - 0.120
+     - 0.083
+     - 0.100
    * - timed endpoints
-     - 18,054
+     - 18,058
      - 20,635
    * - timing exceptions
      - 3
      - 18
    * - instances touched
-     - 62 cells, 4 scan multiplexers and 30 buffers added, 45 spares
+     - 61 cells, 4 scan multiplexers and 33 buffers added, 46 spares
        taken, none removed, resized or moved, and 2 gates left without a
-       load. Sign-off's ``frozen`` counts 100 added, 4 removed and 280 nets
+       load. Sign-off's ``frozen`` counts 102 added, 4 removed and 284 nets
        rerouted.
      - none; ports, netlist, clock tree, placement, pins, pin order,
        outline and the wires of every layer unchanged
@@ -1490,8 +1494,8 @@ from the A0 top.
      - 937.44 x 740.88
      - 2690 x 2690
    * - power on the workload (mW), goal
-     - 21.12, at most 22.0
-     - 165.9, at most 175.0
+     - 21.03, at most 22.0
+     - 165.4, at most 175.0
 
 Revision A1 database
 --------------------
@@ -1499,8 +1503,7 @@ Revision A1 database
 Revision A1 is signed off with ``signoff/harz_tsp_a1.toml``, which includes
 the chip's locked limits, sits over the changed partition and freezes the
 database that the ``harz_tsp_eco`` run read. These figures come from its
-sign-off with the release bars on the build of that ``make signoff``, run
-again once ``runs/signoff.csv`` held A1's timed endpoints
+sign-off with the release bars in that ``make signoff``
 (``runs/signoff/harz_tsp_a1.txt``).
 
 .. list-table::
@@ -1512,15 +1515,15 @@ again once ``runs/signoff.csv`` held A1's timed endpoints
    * - verdict
      - SIGNOFF PASS
    * - setup slack (ns)
-     - 0.946
+     - 0.773
    * - hold slack (ns)
-     - 0.119
+     - 0.100
    * - timed endpoints
      - 20,642
    * - cells added, removed, moved, resized
      - 0, 0, 0, 0; 16 spares taken
    * - nets rerouted (sign-off's ``frozen``)
-     - 40, of which 16 are new nets between spares
+     - 42, of which 16 are new nets between spares
    * - unchanged
      - ports, clock tree, base layers, pins, pin order, outline, and the
        wires of TopVia2 and TopMetal2
@@ -1542,12 +1545,10 @@ section Metal fill). It times setup at the slow corner and hold at the
 fast corner in both modes, with the chip flat across both levels. It takes
 the fill on every net, on data nets alone and on clock nets alone, and
 bounds each endpoint near failing with its launching clock moved alone by
-the fill. The fill adds 12% to the partition's wire capacitance and 9% to
-the top's. Functional setup at the slow corner misses with the fill at all
-five configurations. The top's extraction with grounded fill gives 51 nets
-less capacitance than without it, by up to 1.3 fF (53 nets and 1.8 fF at
-revision A1), so the bound is not proven on those nets. These misses stand
-open in ``signoff/pending``, with their figures and causes.
+the fill. The fill adds 11% to the partition's wire capacitance and 9% to
+the top's. Every configuration meets setup and hold with the fill, and no
+net of either level loses more than the extractor's rounding of 0.1 fF in
+the extraction with grounded fill.
 
 .. list-table:: Worst slack with the fill, the least of its cases (ns)
    :header-rows: 1
@@ -1561,51 +1562,49 @@ open in ``signoff/pending``, with their figures and causes.
      - hold
      - without fill
    * - ``modulator``
-     - -0.124
-     - 0.196
-     - 12.555
-     - 12.816
-     - 0.041
-     - 0.084
+     - 0.195
+     - 0.408
+     - 10.568
+     - 10.829
+     - 0.054
+     - 0.083
    * - ``modulator_eco``
-     - -0.131
      - 0.197
-     - 12.552
-     - 12.817
-     - 0.040
-     - 0.084
+     - 0.306
+     - 10.553
+     - 10.828
+     - 0.055
+     - 0.083
    * - ``harz_tsp``, flat
-     - -0.013
-     - 0.228
-     - 2.533
-     - 3.147
-     - 0.030
-     - 0.084
+     - 0.170
+     - 0.452
+     - 2.134
+     - 2.728
+     - 0.007
+     - 0.045
    * - ``harz_tsp_eco``, flat
-     - -0.017
-     - 0.229
-     - 2.533
-     - 3.147
-     - 0.029
-     - 0.084
+     - 0.173
+     - 0.453
+     - 2.134
+     - 2.728
+     - 0.007
+     - 0.044
    * - ``harz_tsp_a1``, flat
-     - -0.016
-     - 0.229
-     - 2.534
-     - 3.147
-     - 0.029
-     - 0.084
+     - 0.173
+     - 0.453
+     - 2.136
+     - 2.729
+     - 0.007
+     - 0.044
 
-The partition's least slack is at ``scan_out[0]``, where the 1x buffer
-that drives the wire from the chain's last register to the port loses
-0.32 ns to the fill. The chip's least slack is a bound at
-``u_mod2/g_lane[1].u_lane.u_ramp.prod_high[23]``, which moves the
+The chip's least setup with the fill is a bound at
+``u_mod2/g_lane[1].u_lane.u_nco.part_a_low[23]``, which moves the
 launching clock alone by its fill delay and counts a shared trunk whole.
-With the fill on every net that endpoint keeps +0.132 ns. If you extract
-the layouts yourself, extract them with the fill, or keep these margins in
-mind. The reports of each configuration are in
-``runs/fill_timing/``, and ``runs/harz_tsp_fill_timing.rst`` tells how they
-were made.
+Its least hold with the fill is at a scan enable pin of a partition's scan
+flip-flop in shift, at the fast corner. If you extract the layouts
+yourself, extract them with the fill, or keep these margins in mind. The
+reports of each configuration are in ``runs/fill_timing/``, and
+``runs/harz_tsp_fill_timing.rst`` tells how they were made.
 
 Ramp-table change
 =================
@@ -1663,7 +1662,7 @@ They are spare flops of the lane's spare group, renamed. A new multiplexer in fr
 each one's D pin, selected by ``scan_en``, makes it a scan cell, and both
 are put on the chain just ahead of the nearest ramp-shaper scan flop of
 their lane that is on the same clock, outside the gated banks (lane 0 on
-chain 0, lane 1 on chain 2). Nothing changes at the
+chain 0, lane 1 on chain 1). Nothing changes at the
 partition's pins, and the outline, pin shapes and pin order are the
 signed-off ones.
 
@@ -1677,44 +1676,44 @@ signed-off ones.
      - total
    * - spares taken (of 30 in each lane)
      - 23
-     - 22
-     - 45 of 60
+     - 23
+     - 46 of 60
    * - cells added by the patch, scan multiplexers included
-     - 37
-     - 29
-     - 66
+     - 38
+     - 27
+     - 65
    * - scan multiplexers among them
      - 2
      - 2
      - 4
    * - buffers added for fanout
-     - 17
-     - 13
-     - 30
+     - 15
+     - 18
+     - 33
    * - cells removed, resized or moved
      - 0
      - 0
      - 0
    * - start cells reconnected
-     - 37
-     - 66
-     - 103
+     - 48
+     - 77
+     - 125
    * - nets added
-     - 72
-     - 69
-     - 141
-   * - nets rerouted
      - 74
-     - 65
-     - 139
+     - 70
+     - 144
+   * - nets rerouted
+     - 66
+     - 74
+     - 140
 
-The change leaves two gates of lane 0 (``_26898_`` and ``_26899_``)
+The change leaves two gates of lane 0 (``_26925_`` and ``_26926_``)
 without a load. They stay in place, because sign-off's frozen placement
 holds every start cell where it is, and ``reports/eco_edit.txt`` lists
 them as unloaded.
 
-The sign-off's ``frozen`` check gives 100 cells added, 4 removed, 0 resized,
-0 moved and 280 nets rerouted. It counts each renamed spare flop as one cell
+The sign-off's ``frozen`` check gives 102 cells added, 4 removed, 0 resized,
+0 moved and 284 nets rerouted. It counts each renamed spare flop as one cell
 removed and one added, and each new net as rerouted. The configuration
 holds these to its goals (at most 200 added, 8 removed and 500 rerouted,
 none resized or moved). The run record is ``runs/modulator_eco.rst``.
@@ -1829,11 +1828,11 @@ four pins of existing cells.
      - role
    * - ``spare_g02_xor2_1_0``
      - ``sg13g2_xor2_1``
-     - 794.40, 396.90
+     - 793.44, 396.90
      - msb q
    * - ``spare_g14_xor2_1_0``
      - ``sg13g2_xor2_1``
-     - 1633.44, 396.90
+     - 1634.40, 396.90
      - msb i
    * - ``spare_g16_nand2_1_1``
      - ``sg13g2_nand2_1``
@@ -1841,43 +1840,43 @@ four pins of existing cells.
      - read format n
    * - ``spare_g16_nor2_1_1``
      - ``sg13g2_nor2_1``
-     - 1656.48, 1398.60
+     - 1653.60, 1398.60
      - read format
    * - ``spare_g19_a21oi_1_0``
      - ``sg13g2_a21oi_1``
-     - 1908.00, 1357.02
+     - 1907.52, 1357.02
      - read merge n
    * - ``spare_g19_buf_4_0``
      - ``sg13g2_buf_4``
-     - 1916.16, 1349.46
+     - 1914.72, 1345.68
      - format i
    * - ``spare_g19_inv_1_0``
      - ``sg13g2_inv_1``
-     - 1908.00, 1349.46
+     - 1907.04, 1349.46
      - addr0 low
    * - ``spare_g19_mux2_1_0``
      - ``sg13g2_mux2_1``
-     - 1924.80, 1357.02
+     - 1925.28, 1357.02
      - format load
    * - ``spare_g19_nand2_1_0``
      - ``sg13g2_nand2_1``
-     - 1926.24, 1349.46
+     - 1927.20, 1349.46
      - decode addr3
    * - ``spare_g19_nand2_1_1``
      - ``sg13g2_nand2_1``
-     - 1928.16, 1349.46
+     - 1929.12, 1349.46
      - decode addr01
    * - ``spare_g19_nor2_1_0``
      - ``sg13g2_nor2_1``
-     - 1930.08, 1349.46
+     - 1931.04, 1349.46
      - decode index8 high
    * - ``spare_g19_nor2_1_1``
      - ``sg13g2_nor2_1``
-     - 1932.00, 1349.46
+     - 1936.32, 1349.46
      - decode write
    * - ``spare_g19_sdfrbpq_1_0``
      - ``sg13g2_sdfrbpq_1``
-     - 1910.40, 1360.80
+     - 1911.36, 1360.80
      - format register
    * - ``spare_g20_buf_4_0``
      - ``sg13g2_buf_4``
@@ -1892,23 +1891,24 @@ four pins of existing cells.
      - 1873.44, 1557.36
      - decode write n
 
-The pins reconnected are ``_28292_/B``, ``_28339_/B``,
-``u_ctx_broadcast.slot_delayed[2]$_DFFE_PN0P_/SCD``,
+The pins reconnected are ``_28292_/B``, ``remap3440/B``,
+``u_ctx_broadcast.slot_delayed[0]$_DFFE_PN0P_/SCD``,
 ``u_reg_file.access_register_value[0]$_DFFE_PN0P_/D``. The change adds 16
-nets between the spares (named ``a1_*``) and routes 24 existing nets again:
+nets between the spares (named ``a1_*``) and routes 26 existing nets again:
 the spares' own tie nets, the nets that the new gates now also load, and a
 few neighbours that the router moved:
 
-``_00483_``, ``_00484_``, ``_00487_``, ``_00758_``, ``_14285_``,
-``_14492_``, ``net1053``, ``net1632``, ``net2163``, ``spare_g02_low_2``,
-``spare_g14_low_2``, ``spare_g16_low_0``, ``spare_g16_low_1``,
-``spare_g19_low_0``, ``spare_g19_low_1``, ``spare_g19_low_2``,
-``spare_g19_low_3``, ``spare_g20_low_0``,
-``u_ctx_broadcast.slot_delayed[1]``, ``u_output_stage_q.saturated[15]``,
+``_00483_``, ``_00484_``, ``_00487_``, ``_00758_``, ``_14492_``,
+``net1765``, ``net2273``, ``net2306``, ``net3862``, ``net790``,
+``spare_g02_low_2``, ``spare_g14_low_2``, ``spare_g16_low_0``,
+``spare_g16_low_1``, ``spare_g19_low_0``, ``spare_g19_low_1``,
+``spare_g19_low_2``, ``spare_g19_low_3``, ``spare_g20_low_0``,
+``u_output_stage_i.saturated[15]``, ``u_output_stage_q.saturated[15]``,
 ``u_spi_slave.host_addr[0]``, ``u_spi_slave.host_addr[2]``,
-``u_spi_slave.host_addr[3]``, ``u_spi_slave.host_wdata[0]``.
+``u_spi_slave.host_addr[3]``, ``u_spi_slave.host_wdata[0]``,
+``u_time_base.now_fn[1]``.
 
-Sign-off's ``frozen`` counts these 24 and the 16 new nets, 40 in all, as
+Sign-off's ``frozen`` counts these 26 and the 16 new nets, 42 in all, as
 rerouted. The new and changed paths are timed by the sign-off run with
 FORMAT free, so the DAC output budget at the pins holds in both formats.
 
@@ -1922,15 +1922,15 @@ where it crosses between clock tree branches, and shifts by one register a
 test clock cycle. The clock gates add no lockup latch, because every gated
 branch belongs to the tree of the clock that feeds its gate, and in shift
 ``scan_en`` opens every gate. The ECO database puts the change's two new
-registers of each lane on chains 0 and 2, and revision A1 puts the FORMAT
+registers of each lane on chains 0 and 1, and revision A1 puts the FORMAT
 register on chain 1. The spare flip-flops stay off the chains.
 
 =======  =====================  =====================  =====================
 chain    shift cycles, A0       over the ECO database  revision A1
 =======  =====================  =====================  =====================
-0        4,382                  4,390                  4,390
-1        4,358                  4,358                  4,359
-2        4,364                  4,372                  4,372
+0        4,370                  4,378                  4,378
+1        4,370                  4,378                  4,379
+2        4,364                  4,364                  4,364
 =======  =====================  =====================  =====================
 
 With ``test_mode`` at 1 every register runs on ``core_clk``. ``scan_en`` at
@@ -1968,10 +1968,10 @@ Open items
   exceptions that the timer cannot carry into a model.
 * Your test program must keep to the three rules of section Test.
 * ``make signoff`` runs sign-off's DRC without the kit's extra rules, as
-  sign-off does for a release of over 10,000 cells. The extra rules have
-  not been run on these layouts. ``runs/drc_extra_rules.rst`` records
-  sign-off's ``drc`` check run alone with them on the layouts of an
-  earlier release, where it passed at all four configurations.
+  sign-off does for a release of over 10,000 cells. Sign-off runs without
+  the release bars on a development build of these layouts ran them at
+  all five configurations and counted no marker
+  (``runs/drc_extra_rules.rst``).
 * At the chip, sign-off does not count 1,026 markers of the kit's
   recommended rule Pad.fR (Metal2 to TopMetal2) where each of the kit's
   bond pads meets its I/O cell. No other marker is left at either level,
@@ -1986,10 +1986,9 @@ Open items
   (section Metal fill), and its own potential is not computed. The bound
   counts the fill's delay on clock branches that launch and capture share,
   so the real slack lies above it by an amount that is not computed.
-  Functional setup misses with the fill at every configuration (-0.124 ns
-  at the partition's ``scan_out[0]``), and these misses stand open in
-  ``signoff/pending``. Skew, slew and capacitance limits are not judged
-  with the fill. The partition's
+  Every configuration meets the bound. The least hold with the fill is
+  7 ps, at a scan enable pin of ``u_mod1`` in shift at the fast corner.
+  Skew, slew and capacitance limits are not judged with the fill. The partition's
   extraction does not see the top's TopMetal2 straps over it.
 * Simultaneous switching of a side's outputs is not simulated. Check the
   ground bounce with your package model and the peak currents of section

@@ -885,7 +885,9 @@ The change touches ``reg_file`` and the two output stages, and nothing else.
 Its nets are found by their function in the signed-off netlist, not by name.
 The register write strobe (request, write and the register region), the
 register access strobe, ``host_addr[7:4]`` at 0 and the inverted
-``host_addr[0]`` and ``host_addr[1]`` exist already and are reused.
+``host_addr[1]`` exist already and are reused. Where the netlist holds no
+complement of ``host_addr[0]``, a spare inverter on the bit's register
+gives it.
 
 * The FORMAT register is a spare ``sg13g2_sdfrbpq_1``. A spare
   ``sg13g2_mux2_1`` in front of it holds Q, and loads ``host_wdata[0]`` on a
@@ -912,8 +914,8 @@ register access strobe, ``host_addr[7:4]`` at 0 and the inverted
   ``u_output_stage_q`` in the trunk channel. Without the buffers the
   register's net had a slew of 2.70 ns against a limit of 2.51 ns.
 
-The change takes 15 spares from four groups, each the nearest unused one of
-its kind. The report of the spares taken and the nets routed again is in
+On the current layout the change takes 16 spares from five groups, each
+the nearest unused one of its kind, the inverter included. The report of the spares taken and the nets routed again is in
 ``doc/integration.rst``.
 
 Scripted stage
@@ -1321,18 +1323,19 @@ Held so without the fill, the reference gives sign-off's slacks exactly,
 which the check asserts. The chip's ports count from their clocks at the
 pads.
 
-With the fill, hold keeps 30 ps at the chip and 41 ps at the partition,
-and setup keeps 2.5 ns in shift. Setup in func misses at two places, and
-the extraction at a third, which ``signoff/pending`` lists as open. The
-partition's ``scan_out[0]``
-port, whose wire from the chain's last register a 1x buffer drives, keeps
--124 ps (-131 ps at the changed partition). At the chip, timed flat, the
-bound that moves the launching clock alone by its fill delay keeps -13 ps
-at a ramp shaper's product register, where the fill on every net leaves
-+132 ps. The extraction of the top with grounded Metal5 fill lowers 51
-nets by up to 1.3 fF, so the bound is not proven for them. No layout was
-changed for the fill, which keeps its spacing of 0.42 um to other metal on
-Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2. The figures of each
+The fill costs the partition's worst paths about 0.12 ns and delays the
+chip's clock branches into a partition by up to 0.22 ns. The partition
+therefore repairs setup to a margin of 0.25 ns, with ``scan_en`` held at 0
+as the functional constraints hold it, so that the enable's tree keeps the
+buffers that ``repair_design`` gave it, and a 4x buffer drives the wire from
+each scan chain's last register to its ``scan_out`` port. The fill keeps
+0.45 um from the layer's own shapes on Metal1 to Metal4, 0.8 um on Metal5
+and 3.1 um on TopMetal1 and TopMetal2. Metal5 keeps the larger space because
+the extraction rules give a Metal5 wire less capacitance with a grounded
+neighbour 0.45 to 0.55 um away than with none, which would leave the bound
+unproven for that wire. With the fill, the chip keeps 0.170 ns of setup in
+func, 2.1 ns in shift and 7 ps of hold, at a scan enable pin in shift, and
+the partition 0.195 ns of setup and 54 ps of hold. The figures of each
 configuration are in ``runs/harz_tsp_fill_timing.rst``.
 
 

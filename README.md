@@ -18,39 +18,39 @@ the plan are in [doc/design_review.rst](doc/design_review.rst).
 handed over. The routed partition is pictured in
 [doc/images/modulator_final.png](doc/images/modulator_final.png).
 
-## Status: release 1.5
+## Status: release 1.6
 
-Release 1.5 fixes two faults of the RTL at their cause, restores the
-interface's SPI input window in the constraints, and lays out the partition
-and the top again from synthesis, with the ramp-table change and revision
-A1 made again over the new layouts.
+Release 1.6 meets the timing with the metal fill at every configuration,
+which release 1.5 missed at three places, and puts the burst SRAM's reset
+sampling behind a synchronizer wrapper. The partition and the top were laid
+out again from synthesis, and the ramp-table change and revision A1 were
+made again over the new layouts.
 
-- A lane's sample count and ramp position hold at their ends, so a slot
-  that close `bst_frame` pulses stretch past 4,096 shaper samples stays at
-  0x8000 until the next `ctx_load` (bench case `slot_stretch`).
-- Every register that drives an SRAM enable, address, data or mask pin
-  changes only at a clock edge, and the address and data of a write have no
-  asynchronous reset on their way there, so a reset that meets an SRAM
-  access can no longer overwrite another word (`make check-sram-reset`).
-- `spi_mosi` is timed with the interface's window, 10 to 40 ns after the
-  rising SCLK edge, in the SDC, in the three chip configurations and in the
-  hand-off SDC.
+- The partition repairs setup to 0.25 ns with `scan_en` held low and hold
+  with it free, and a 4x buffer drives the wire from each scan chain's last
+  register to its port, so the fill leaves the partition's `scan_out[0]`
+  and the chip's flat bound met (+0.195 and +0.170 ns with the fill,
+  against -0.124 and -0.013 ns in release 1.5).
+- Metal5 fill keeps 0.8 um from the layer's wires, because the extraction
+  rules gave a Metal5 wire beside grounded fill less capacitance than
+  without it. No net now loses more than 0.019 fF in the extraction with
+  grounded fill, so the bound holds on every net.
+- `burst_ram` samples `rst_n` for the macro's enables in
+  `sync_2ff_noreset` (`rtl/common/sync_2ff_noreset.sv`), a two-register
+  synchronizer without a reset. The function is unchanged, which
+  `make gate-equiv` proves.
 
-Each fault's cause, fix and figures before and after are in
-`runs/release_1_5_faults.rst`. The figures below come from `make signoff`
-on commit 7b75bf0, run from a clean checkout beside the lock with an empty
-build folder, in which sign-off's `lock` check also passed (114 minutes).
-There the partition, the top and both configurations of the ramp-table
-change gave SIGNOFF PASS. Revision A1 passed every check but `record`,
-because `runs/signoff.csv` still held release 1.4's count of A1's timed
-endpoints, so `make signoff` ended with status 1 for that step alone. With
-the count recorded (commit fdb2c08), A1's sign-off ran again with the
-release bars on the same build and gave SIGNOFF PASS. The excerpts are in
+Each attempt's cause, fix and figures before and after are in
+`runs/release_1_6.rst`. The figures below come from `make signoff` on
+commit 461d57f, run from a clean checkout beside the lock with an empty
+build folder, in which sign-off's `lock` check also passed (148
+minutes). All five configurations gave SIGNOFF PASS with the release bars,
+and every project check passed on every database. The excerpts are in
 `runs/signoff/`, with the project checks in `runs/signoff/checks.txt`. The
-earlier releases are 1.4 (commit 8cdda94, figures from e97e1dd), 1.3
-(commit b21407e, figures from a72ae21), 1.2 (commit 0d61b59, figures from
-33192df), 1.1 (commit 8749a24, figures from 2371938) and 1.0 (commit
-0b9ee11, figures from b3cb5e8).
+earlier releases are 1.5 (commit 1765516, figures from 7b75bf0), 1.4
+(commit 8cdda94, figures from e97e1dd), 1.3 (commit b21407e, figures from
+a72ae21), 1.2 (commit 0d61b59, figures from 33192df), 1.1 (commit 8749a24,
+figures from 2371938) and 1.0 (commit 0b9ee11, figures from b3cb5e8).
 
 Both revisions are shipped. Revision A0 is the chip over the frozen
 partition in all layers, with 23 groups of spare cells spread over the chip
@@ -63,7 +63,7 @@ configuration holds the base layers with `[frozen] keep` and freezes
 TopVia2 and TopMetal2 with `[frozen] layers`, which sign-off defines as the
 layers whose wires, vias and fill stay exactly as they were, so the metal
 and via layers that the change reroutes cannot be listed there. Both
-changes were made again over the 1.5 layouts by their own scripts
+changes were made again over the 1.6 layouts by their own scripts
 (`flow/eco/`, `flow/a1/`), which `make signoff` runs, so no script or patch
 of an earlier change is left that the layouts no longer need.
 
@@ -76,9 +76,9 @@ of an earlier change is left that the layouts no longer need.
 | `signoff/harz_tsp_a1.toml` | revision A1: the chip over the changed partition with OUTFMT, base layers frozen | SIGNOFF PASS |
 
 All five configurations pass with the release bars. Every project check
-passes on every database, the pad simulation included, and 52 of 52 views
-are written. The metal fill check passes with the three misses that
-`signoff/pending` lists (below).
+passes on every database, the pad simulation and the timing with the metal
+fill included, and 52 of 52 views are written. `signoff/pending` lists no
+open item.
 
 The checks that release 1.4 added run on the new layouts: the timing with
 the metal fill of each GDS (`make check-fill-timing`, `doc/plan.rst`,
@@ -89,31 +89,31 @@ section Metal fill), the output pads simulated at the board's 10 pF
 
 | target (specification) | A0 (`harz_tsp`, over the change `harz_tsp_eco`) | A1 (`harz_tsp_a1`) | source |
 |---|---|---|---|
-| power on the workload at most 22.0 mW a partition, 175.0 mW the chip | 21.11 mW (change: 21.12 mW); 165.9 mW | 165.9 mW | sign-off `power`, `goals` |
-| power at the slow and fast corners, for the package (no target) | 17.33 and 25.91 mW a partition; 136.3 and 201.6 mW, of which IOVDD 52.4 and 76.4 mW with the 10 pF loads; leakage 0.10 mW at 125 C | 136.3 and 201.6 mW | `make power-corners` |
-| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.196 ns (partition), +0.947 ns (top), +0.197 ns (changed partition) | +0.946 ns | sign-off `slack` |
-| hold with 50 ps uncertainty, slow and fast | +0.084 ns (partition), +0.120 ns (top) | +0.119 ns | sign-off `slack` |
-| setup and hold flat across both levels, func and shift, slow and fast | setup +0.228 ns, hold +0.084 ns; partition ports +1.022 ns setup, +0.181 ns hold | setup +0.229 ns, hold +0.084 ns; partition ports +1.026 ns setup, +0.181 ns hold | `make check-flat`, `check-flat-a1` |
-| SPI MOSI valid 10 ns either side of the rising SCLK edge | met: setup +3.52 ns (slow), hold +11.49 ns (fast) at the SPI slave's registers | met (sign-off `sdc`, `slack`) | sign-off `sdc`, `slack`; `runs/release_1_5_faults.rst` |
-| setup and hold with the metal fill, bounded as grounded metal, both levels | open: setup -0.124 ns at the partition's `scan_out[0]` (changed partition -0.131 ns), -0.013 ns on the chip's flat func bound (+0.132 ns with the fill on every net), +2.533 ns in shift; hold +0.041 ns (partition), +0.030 ns (chip); 51 top nets lose up to 1.3 fF in the grounded extraction | open: setup -0.016 ns on the bound, hold +0.029 ns; 53 top nets lose up to 1.8 fF | `make check-fill-timing`, `signoff/pending` |
-| clock insertion at most 6.0 ns from the pad, every gated sink counted | 2.93 ns (slow), 1.28 ns (fast) | 2.94 ns (slow), 1.29 ns (fast) | `make check-flat` |
-| skew at most 0.7 ns across both levels, both modes | func 0.376 ns (slow), 0.169 ns (fast); shift 0.541 and 0.244 ns | func 0.375 ns (slow), 0.169 ns (fast) | `make check-flat` |
-| clock pin slew at typical at most 150 ps | 105 ps (partition), 83 ps (top) | 83 ps | sign-off `clocks` |
-| DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins with the kit's tables and with the pads simulated at 10 pF: setup +2.769 and +2.798 ns, hold +5.225 and +5.241 ns (slow corner, tables and simulation) | met with both, FORMAT free, at 0 and at 1 | sign-off `slack`, `sdc`; `make check-pads` |
+| power on the workload at most 22.0 mW a partition, 175.0 mW the chip | 21.02 mW (change: 21.03 mW); 165.4 mW | 165.4 mW | sign-off `power`, `goals` |
+| power at the slow and fast corners, for the package (no target) | 17.26 and 25.80 mW a partition; 135.9 and 201.1 mW, of which IOVDD 52.4 and 76.4 mW with the 10 pF loads; leakage 0.10 mW at 125 C | 136.0 and 201.1 mW | `make power-corners` |
+| core clock 130 MHz, slow corner with 5% OCV, 0.23 ns setup uncertainty | setup +0.408 ns (partition), +0.772 ns (top), +0.306 ns (changed partition) | +0.773 ns | sign-off `slack` |
+| hold with 50 ps uncertainty, slow and fast | +0.083 ns (partition), +0.100 ns (top) | +0.100 ns | sign-off `slack` |
+| setup and hold flat across both levels, func and shift, slow and fast | setup +0.452 ns, hold +0.045 ns (shift, at `u_mod1/scan_en`); partition ports +1.077 ns setup, +0.213 ns hold in func | setup +0.453 ns, hold +0.044 ns; partition ports +1.081 ns setup, +0.214 ns hold in func | `make check-flat`, `check-flat-a1` |
+| SPI MOSI valid 10 ns either side of the rising SCLK edge | met: setup +3.57 ns (slow), hold +10.95 ns (fast) at the SPI slave's registers | met (sign-off `sdc`, `slack`) | sign-off `sdc`, `slack`; `runs/release_1_6.rst` |
+| setup and hold with the metal fill, bounded as grounded metal, both levels | setup +0.195 ns (partition), +0.197 ns (changed partition), +0.170 ns (chip flat, func; +0.173 ns over the change), +2.134 ns in shift; hold +0.054 ns (partition), +0.007 ns (chip, shift); no net loses over 0.019 fF in the grounded extraction | setup +0.173 ns, hold +0.007 ns | `make check-fill-timing` |
+| clock insertion at most 6.0 ns from the pad, every gated sink counted | 2.89 ns (slow), 1.27 ns (fast) | 2.89 ns (slow), 1.26 ns (fast) | `make check-flat` |
+| skew at most 0.7 ns across both levels, both modes | func 0.373 ns (slow), 0.178 ns (fast); shift 0.498 and 0.231 ns | func 0.360 ns (slow), 0.175 ns (fast) | `make check-flat` |
+| clock pin slew at typical at most 150 ps | 98 ps (partition), 79 ps (top) | 79 ps | sign-off `clocks` |
+| DAC data 3.0 ns before to 1.5 ns after `dac_clk`, 10 pF | met at the pins with the kit's tables and with the pads simulated at 10 pF: setup +2.143 and +2.159 ns, hold +5.346 and +5.362 ns (slow corner, tables and simulation) | met with both, FORMAT free, at 0 and at 1 | sign-off `slack`, `sdc`; `make check-pads` |
 | output rate at least 65.0 MS/s | 65.0026 MS/s, every sample checked | 65.0026 MS/s | bench `test=workload` |
-| utilization 62% (partition), 63% (top, plan's definition) | 62.4% (change: 62.5%), 63.7%, within the plan's one point | 63.7% | `make check-floorplan-routed` |
+| utilization 62% (partition), 63% (top, plan's definition) | 62.3% (change: 62.5%), 63.6%, within the plan's one point | 63.6% | `make check-floorplan-routed` |
 | die area at most 695,000 um2 (partition), 7,300,000 um2 (top) | 694,531 um2; 7,236,100 um2 (2690 x 2690 um) | 7,236,100 um2 | sign-off `goals` |
-| IR drop 1.0% partition, 2.0% top | 0.026%; 0.58% | 0.58% | sign-off `ir` |
-| DC current density within the technology LEF | 9% (partition), 43% (top) of the limit at worst | 43% of the limit at worst | `make check-em`, `check-em-a1` |
+| IR drop 1.0% partition, 2.0% top | 0.029%; 0.58% | 0.58% | sign-off `ir` |
+| DC current density within the technology LEF | 9% (partition), 42% (top) of the limit at worst | 42% of the limit at worst | `make check-em`, `check-em-a1` |
 | antenna ratio, strict deck across the partition edge | no gate over 200 on the A0 chip GDS | no gate over 200 on the A1 GDS | `make check-antenna-strict` (separate runs) |
 | TopMetal2 spacing (TM2.bR) | no violation | no violation | `make check-tm2`, `check-tm2-a1` |
 | DRC and LVS, no waiver | 0 counted markers, LVS clean | 0 counted markers, LVS clean | sign-off `drc`, `lvs` |
 | partition layout in the chip GDS | the same as the signed-off partition GDS, chip and chip over the ECO | the same as the changed partition's | `make check-gds-partition` |
 | SRAM enable, address, data and mask pins free of asynchronous resets | 0 of 88 (partition) and 437 (top) pins fail, synthesized and routed | 0 pins fail | `make check-sram-reset` |
-| metal-only change | - | 0 cells added, removed, moved or resized; 16 spares taken, 40 nets rerouted; ports, clock tree, base layers, pins, pin order, outline, TopVia2 and TopMetal2 unchanged; 20 base layers equal to A0's GDS by XOR | sign-off `frozen`, `goals`; `make eco-a1` |
+| metal-only change | - | 0 cells added, removed, moved or resized; 16 spares taken, 42 nets rerouted; ports, clock tree, base layers, pins, pin order, outline, TopVia2 and TopMetal2 unchanged; 20 base layers equal to A0's GDS by XOR | sign-off `frozen`, `goals`; `make eco-a1` |
 | coverage 90% of lines and branches | 100% / 96.9% (partition), 99.9% / 94.9% (chip) | 99.9% / 95.1% | sign-off `coverage` |
 | mutants caught (26 of 30 and 14 of 20 needed) | 27 of 30 and 18 of 20 (partition); 26 of 30 and 19 of 20 (chip) | 26 of 30 and 19 of 20 | sign-off `mutants`, `make mutant-equiv` |
-| each gated unit equal to its 1.0 source with the 1.5 fixes | 20 units proved, with the gate passing the clock and as a load enable | - | `make gate-equiv` |
+| each gated unit equal to its 1.0 source with the fixes of 1.5 and 1.6 | 20 units proved, with the gate passing the clock and as a load enable | - | `make gate-equiv` |
 | equivalence of the changed netlist with its RTL | - | proved (sign-off `equiv`, `rtl`; `make equiv-a1`) | |
 
 Sizes: the partition is 937.44 x 740.88 um (core 927.84 x 725.76 um) with
@@ -125,9 +125,11 @@ banks and enable rates are in
 the plan's section Dynamic power, and the power of the releases by level,
 unit and group in `runs/power_release_1_1.rst`.
 
-Closed in this release: a slot stretched by close `bst_frame` pulses, SRAM
-words that a reset could overwrite, and the SPI input window of the
-interface. Release 1.4 closed the timing with the metal fill, the output
+Closed in this release: the timing with the metal fill of the new
+layouts, and the burst SRAM's reset sampling behind a synchronizer
+wrapper. Release 1.5 closed a slot stretched by close `bst_frame` pulses,
+SRAM words that a reset could overwrite and the SPI input window of the
+interface, release 1.4 the timing with the metal fill, the output
 pads' timing at 10 pF and the power at every corner by supply, release 1.3
 spare cells over the chip top and a functional change made and signed off
 in the metal and via layers alone, release 1.2 the burst port's overflow
@@ -137,13 +139,13 @@ the power goals.
 What is open or rests on an assumption:
 
 - The partition's spare cells stand only beside its ramp shapers, and the
-  ramp-table change took 45 of its 60, so a further metal-only fix inside
-  the partition has 15 spares, all beside the ramp shapers.
+  ramp-table change took 46 of its 60, so a further metal-only fix inside
+  the partition has 14 spares, all beside the ramp shapers.
   The change leaves two gates of the old ramp selection of lane 0 without a
   load, in place, since every start cell keeps its place. The top's groups
   sit in the trunk channel and the spine only, because legalization treats
   the vertical channel's partial blockage as full, and legalization may
-  spread a group over up to 80 um (62.9 um at group 7).
+  spread a group over up to 80 um (52.3 um at group 7).
 - A reset that meets an SRAM access completes or drops it, as argued in
   `runs/release_1_5_faults.rst`. `make check-sram-reset` checks the pin
   registers' cones; that the address, data and port selects reach them free
@@ -154,7 +156,8 @@ What is open or rests on an assumption:
 - After every `rst_n`, FORMAT is 0 and the pins show 0x8000 until the host
   writes OUTFMT, which a two's-complement DAC reads as negative full scale
   (`doc/interface.rst`, section Output format).
-- The A1 bench runs take 42 s, over the 40 s beyond which sign-off notes
+- The chip's bench runs took 41 s in the release run, over the changed
+  partition 46 s and at A1 50 s, over the 40 s beyond which sign-off notes
   that gate-level runs and mutants grow slow. Its
   handling of a segment that starts one sample late at an `F` line has run
   only on an edited expected file, the end of its 8-cycle window for both
@@ -181,15 +184,13 @@ What is open or rests on an assumption:
   characterized by this project.
 - The timing with the metal fill is a bound with the fill grounded, which
   counts the fill's delay on clock branches that launch and capture share
-  whole. On the 1.5 layouts it misses in func: -0.124 ns at the
-  partition's `scan_out[0]` port, whose wire a 1x buffer drives, and
-  -0.013 ns on the chip's bound at a ramp shaper's product register, where
-  the fill on every net leaves +0.132 ns. The extraction of the top with
-  grounded fill lowers 51 nets by up to 1.3 fF, so the bound is not proven
-  for them. The three misses stand in `signoff/pending`
-  (`runs/release_1_5_faults.rst`). Skew, slew and capacitance limits are
-  not judged with the fill, and the partition's extraction does not see the
-  top's TopMetal2 straps over it.
+  whole. Its least hold is 7 ps, at a scan enable pin inside `u_mod1` in
+  shift at the fast corner, where the flat timing without the fill keeps
+  0.045 ns. The partition's scan enable tree is now the one that
+  `repair_design` builds, which reaches that pin 0.13 ns sooner than the
+  tree that release 1.5's setup repair rebuilt (`runs/release_1_6.rst`).
+  Skew, slew and capacitance limits are not judged with the fill, and the
+  partition's extraction does not see the top's TopMetal2 straps over it.
 - The output pads were simulated without package parasitics, which the plan
   does not give, and with ideal supplies. Simultaneous switching of a
   side's outputs (up to about 0.4 A of peak IOVDD or IOVSS current on each
@@ -200,17 +201,17 @@ What is open or rests on an assumption:
 - The top was laid out and repaired against the flow's own partition
   views, from one nominal extraction. The chip's sign-off and the flat
   timing read sign-off's parasitics of both levels and pass.
-- The strict antenna deck is not part of `make signoff` (about 30 minutes a
-  layout). It ran once on the A0 chip GDS and once on the A1 GDS of the
-  development builds and found no gate over 200 on either. The release run
-  wrote both GDS files again the same (`runs/harz_tsp_antenna_strict.rst`).
+- The strict antenna deck is not part of `make signoff` (30 to 45 minutes
+  a layout). It ran once on the A0 chip GDS and once on the A1 GDS of the
+  1.6 development build and found no gate over 200 on either. The release
+  run wrote both GDS files again the same
+  (`runs/harz_tsp_antenna_strict.rst`).
 - `make signoff` runs sign-off's DRC without the kit's extra rules, as
-  sign-off does for a release of over 10,000 cells. Run on their own on the
-  1.5 layouts (862 rules at the partition, 863 with density at the A0
-  chip), they passed with no counted marker. The changed partition, the
-  chip over it and A1 were not run with them in 1.5. Sign-off leaves out
-  1,026 Pad.fR markers where the bond pads meet their I/O cells
-  (`runs/drc_extra_rules.rst`).
+  sign-off does for a release of over 10,000 cells. The 1.6 development
+  build's sign-off runs, without the release bars, ran them at all five
+  configurations (862 rules at the partitions, 863 with density at the
+  chips) and counted no marker. Sign-off leaves out 1,026 Pad.fR markers
+  where the bond pads meet their I/O cells (`runs/drc_extra_rules.rst`).
 - Registers of the top that reset to a value other than zero (45
   flip-flops) stay ungated, and pipelines that hold valid data in only some
   cycles have no enable from their valid bit, about 0.2 mW and 0.7 mW a
