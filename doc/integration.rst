@@ -1528,7 +1528,7 @@ sign-off with the release bars in that ``make signoff``
      - ports, clock tree, base layers, pins, pin order, outline, and the
        wires of TopVia2 and TopMetal2
    * - power on the workload (mW), goal
-     - 165.9, at most 175.0
+     - 165.4, at most 175.0
    * - mutants caught
      - 26 of 30 and 19 of 20, with twelve bench cases
    * - output rate in the testbench (MS/s)
